@@ -1,0 +1,218 @@
+// Job register and decode read sequencer. Every job enters one pending register; CLAIM and CLEAR
+// take effect from there, and a DECODE moves into the active register when the sequencer has no
+// job left to read and the next output set is free. The sequencer walks the set word-major and
+// attempts one read a cycle (every other cycle at 16 byte columns); after an attempt that found
+// its word missing it skips one cycle, so that the queued write can use the bank. A DECODE waiting
+// behind the active job takes over in the cycle of the last read, so back-to-back sets leave no gap.
+module ecr_engine_jobs #(
+  parameter int BYTE_COLUMNS = 32
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         job_valid,
+  output logic         job_ready,
+  input  logic [1:0]   job_op,
+  input  logic         job_set,
+  input  logic [3:0]   job_rows,
+  input  logic [14:0]  job_owner,
+  input  logic [383:0] job_coef,
+
+  output logic         claim_valid,
+  output logic         clear_valid,
+  output logic         op_set,
+  output logic [14:0]  op_owner,
+
+  output logic         rd_attempt,
+  output logic         rd_set,
+  output logic [3:0]   rd_pos,
+  output logic [2:0]   rd_word,
+  input  logic         rd_fire,
+
+  input  logic [1:0]   outset_free,
+  output logic         start_valid,
+  output logic         start_outset,
+  output logic         start_set,
+  output logic [3:0]   start_rows,
+
+  output logic         mac_valid,
+  output logic [31:0]  mac_coef,
+  output logic         mac_first,
+  output logic         mac_last,
+  output logic [2:0]   mac_word,
+  output logic         mac_outset,
+  output logic         busy
+);
+
+  import ecr_pkg::OP_DECODE;
+  import ecr_pkg::OP_CLAIM;
+  import ecr_pkg::OP_CLEAR;
+
+  localparam bit SPACED = (BYTE_COLUMNS == 16);
+
+  // pending register
+  logic         pend_valid_q;
+  logic [1:0]   pend_op_q;
+  logic         pend_set_q;
+  logic [3:0]   pend_rows_q;
+  logic [14:0]  pend_owner_q;
+  logic [383:0] pend_coef_q;
+  logic         pend_decode;
+  logic         pend_leave;
+  logic         take;
+
+  assign job_ready = ~pend_valid_q;
+  assign pend_decode = pend_valid_q & (pend_op_q == OP_DECODE);
+
+  // active job and sequencer
+  logic         act_valid_q;
+  logic         act_set_q;
+  logic         act_outset_q;
+  logic [383:0] act_coef_q;
+  logic [3:0]   pos_q;
+  logic [2:0]   word_q;
+  logic         attempt_q;
+  logic         alloc_q;
+  logic         last_read;
+  logic         act_done;
+  logic         act_next;
+
+  assign last_read = (pos_q == 4'd11) & (word_q == 3'd7);
+  assign act_done = ~act_valid_q | (rd_fire & last_read);
+  assign take = pend_decode & act_done & outset_free[alloc_q];
+  assign act_next = take | (act_valid_q & ~(rd_fire & last_read));
+  assign pend_leave = take | (pend_valid_q & pend_op_q != OP_DECODE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid_q <= 1'b0;
+    end else if (job_valid && job_ready) begin
+      pend_valid_q <= 1'b1;
+    end else if (pend_leave) begin
+      pend_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
+      pend_op_q <= job_op;
+      pend_set_q <= job_set;
+      pend_rows_q <= job_rows;
+      pend_owner_q <= job_owner;
+      pend_coef_q <= job_coef;
+    end
+  end
+
+  // owner operations
+  assign claim_valid = pend_valid_q & (pend_op_q == OP_CLAIM);
+  assign clear_valid = pend_valid_q & (pend_op_q == OP_CLEAR);
+  assign op_set = pend_set_q;
+  assign op_owner = pend_owner_q;
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      act_valid_q <= 1'b0;
+      attempt_q <= 1'b0;
+      alloc_q <= 1'b0;
+      pos_q <= '0;
+      word_q <= '0;
+    end else begin
+      act_valid_q <= act_next;
+      if (SPACED) begin
+        attempt_q <= act_next & ~attempt_q;
+      end else begin
+        attempt_q <= act_next & (~attempt_q | rd_fire);
+      end
+      if (take) begin
+        alloc_q <= ~alloc_q;
+      end
+      if (rd_fire) begin
+        if (pos_q == 4'd11) begin
+          pos_q <= '0;
+          word_q <= word_q + 3'd1;
+        end else begin
+          pos_q <= pos_q + 4'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      act_set_q <= pend_set_q;
+      act_outset_q <= alloc_q;
+      act_coef_q <= pend_coef_q;
+    end
+  end
+
+  assign rd_attempt = attempt_q;
+  assign rd_set = act_set_q;
+  assign rd_pos = pos_q;
+  assign rd_word = word_q;
+
+  assign start_valid = take;
+  assign start_outset = alloc_q;
+  assign start_set = pend_set_q;
+  assign start_rows = pend_rows_q;
+
+  // coefficients of the survivor being read, one byte per row
+  logic [31:0] coef_now;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      coef_now[8*r +: 8] = act_coef_q[8*(12*r + int'(pos_q)) +: 8];
+    end
+  end
+
+  // read pipeline, aligned with the landing buffer's read word
+  logic        r1_valid_q;
+  logic [31:0] r1_coef_q;
+  logic        r1_first_q;
+  logic        r1_last_q;
+  logic [2:0]  r1_word_q;
+  logic        r1_outset_q;
+  logic        r2_valid_q;
+  logic [31:0] r2_coef_q;
+  logic        r2_first_q;
+  logic        r2_last_q;
+  logic [2:0]  r2_word_q;
+  logic        r2_outset_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r1_valid_q <= 1'b0;
+      r2_valid_q <= 1'b0;
+    end else begin
+      r1_valid_q <= rd_fire;
+      r2_valid_q <= r1_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_fire) begin
+      r1_coef_q <= coef_now;
+      r1_first_q <= pos_q == 4'd0;
+      r1_last_q <= pos_q == 4'd11;
+      r1_word_q <= word_q;
+      r1_outset_q <= act_outset_q;
+    end
+    if (r1_valid_q) begin
+      r2_coef_q <= r1_coef_q;
+      r2_first_q <= r1_first_q;
+      r2_last_q <= r1_last_q;
+      r2_word_q <= r1_word_q;
+      r2_outset_q <= r1_outset_q;
+    end
+  end
+
+  assign mac_valid = r2_valid_q;
+  assign mac_coef = r2_coef_q;
+  assign mac_first = r2_first_q;
+  assign mac_last = r2_last_q;
+  assign mac_word = r2_word_q;
+  assign mac_outset = r2_outset_q;
+
+  assign busy = act_valid_q | r1_valid_q | r2_valid_q;
+
+endmodule
