@@ -1,0 +1,250 @@
+// Crossbar ingress. Survivor beats from sdat_* land in a two-entry input buffer straight from the
+// pins, move to a two-beat queue of the engine named in their tag, and leave that queue one 256-bit
+// word a cycle down the engine's lane. Each lane has two pipeline stages with registered ready (a
+// main and a skid entry each), so that every wire of the lane, ready included, runs from flop to flop.
+// sdat_ready is a register as well; it looks two beats ahead, which keeps one beat a cycle flowing
+// while the head of the input buffer moves on every cycle.
+module ecr_ingress (
+  input  logic           clk,
+  input  logic           rst_n,
+
+  input  logic           quiet_active,
+
+  input  logic           sdat_valid,
+  output logic           sdat_ready,
+  input  logic [1023:0]  sdat_data,
+  input  logic [31:0]    sdat_tag,
+  input  logic           sdat_beat,
+  input  logic [31:0]    sdat_crc,
+
+  output logic [3:0]     ing_valid,
+  input  logic [3:0]     ing_ready,
+  output logic [1023:0]  ing_data,
+  output logic [3:0]     ing_set,
+  output logic [15:0]    ing_pos,
+  output logic [11:0]    ing_word,
+  output logic [127:0]   ing_crc,
+  output logic [59:0]    ing_owner
+);
+
+  import ecr_pkg::TAG_SLOT_LSB;
+  import ecr_pkg::TAG_GEN_LSB;
+  import ecr_pkg::TAG_SEGMENT_LSB;
+  import ecr_pkg::TAG_KIND_LSB;
+  import ecr_pkg::TAG_ENGINE_LSB;
+  import ecr_pkg::TAG_SET_BIT;
+  import ecr_pkg::TAG_POS_LSB;
+  import ecr_pkg::TAG_ATTEMPT_BIT;
+  import ecr_pkg::KIND_SURVIVOR;
+
+  localparam int ENGINE_COUNT = 4;
+  localparam int STAGES = 2;
+
+  // lane word: {owner, crc, word, pos, set, data}
+  localparam int LANE_BITS = 15 + 32 + 3 + 4 + 1 + 256;
+
+  // beat fields kept in the buffers: {owner, pos, set, crc, beat}
+  localparam int INFO_BITS = 15 + 4 + 1 + 32 + 1;
+
+  // input buffer
+  logic                 ready_q;
+  logic [1:0]           in_count;
+  logic                 in_write_ptr;
+  logic                 in_read_ptr;
+  logic [1023:0]        in_data [2];
+  logic [INFO_BITS-1:0] in_info [2];
+  logic [1:0]           in_engine [2];
+
+  logic                 accept;
+  logic                 keep;
+  logic [INFO_BITS-1:0] arriving_info;
+  logic [1:0]           arriving_engine;
+  logic                 head_valid;
+  logic [1:0]           head_engine;
+  logic                 head_move;
+  logic [1:0]           count_after_move;
+
+  // engine queues
+  logic [1:0]           queue_count [ENGINE_COUNT];
+  logic                 queue_write_ptr [ENGINE_COUNT];
+  logic                 queue_read_ptr [ENGINE_COUNT];
+  logic [1:0]           queue_word [ENGINE_COUNT];
+  logic [1023:0]        queue_data [ENGINE_COUNT][2];
+  logic [INFO_BITS-1:0] queue_info [ENGINE_COUNT][2];
+
+  logic [ENGINE_COUNT-1:0] queue_room;
+  logic [ENGINE_COUNT-1:0] queue_push;
+  logic [ENGINE_COUNT-1:0] queue_pop;
+  logic [ENGINE_COUNT-1:0] word_sent;
+
+  // lane stages
+  logic                 stage_valid [ENGINE_COUNT][STAGES];
+  logic                 skid_valid [ENGINE_COUNT][STAGES];
+  logic [LANE_BITS-1:0] stage_word [ENGINE_COUNT][STAGES];
+  logic [LANE_BITS-1:0] skid_word [ENGINE_COUNT][STAGES];
+  logic                 stage_in_valid [ENGINE_COUNT][STAGES];
+  logic [LANE_BITS-1:0] stage_in_word [ENGINE_COUNT][STAGES];
+  logic                 stage_out_ready [ENGINE_COUNT][STAGES];
+
+  // arriving beat
+  assign accept = sdat_valid & ready_q;
+  assign keep = accept & ~quiet_active & (sdat_tag[TAG_KIND_LSB +: 2] == KIND_SURVIVOR);
+  assign arriving_engine = sdat_tag[TAG_ENGINE_LSB +: 2];
+  assign arriving_info = {sdat_tag[TAG_ATTEMPT_BIT],
+                          sdat_tag[TAG_GEN_LSB +: 2],
+                          sdat_tag[TAG_SLOT_LSB +: 8],
+                          sdat_tag[TAG_SEGMENT_LSB +: 4],
+                          sdat_tag[TAG_POS_LSB +: 4],
+                          sdat_tag[TAG_SET_BIT],
+                          sdat_crc,
+                          sdat_beat};
+
+  // head of the input buffer
+  assign head_valid = (in_count != 2'd0);
+  assign head_engine = in_engine[in_read_ptr];
+  assign head_move = head_valid & queue_room[head_engine];
+  assign count_after_move = in_count - {1'b0, head_move};
+
+  // The next cycle may bring one beat for every cycle that ready is high, and the head may not move
+  // again, so ready stays high only while the buffer holds at most one beat besides those two.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ({1'b0, count_after_move} + {2'd0, ready_q}) <= 3'd1;
+    end
+  end
+
+  assign sdat_ready = ready_q & rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_count <= 2'd0;
+      in_write_ptr <= 1'b0;
+      in_read_ptr <= 1'b0;
+    end else begin
+      in_count <= count_after_move + {1'b0, keep};
+      if (keep) begin
+        in_write_ptr <= ~in_write_ptr;
+      end
+      if (head_move) begin
+        in_read_ptr <= ~in_read_ptr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (keep) begin
+      in_data[in_write_ptr] <= sdat_data;
+      in_info[in_write_ptr] <= arriving_info;
+      in_engine[in_write_ptr] <= arriving_engine;
+    end
+  end
+
+  // engine queues and lanes
+  for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_engine
+    logic [1023:0]        head_data;
+    logic [INFO_BITS-1:0] head_info;
+    logic [255:0]         word_data;
+
+    assign queue_room[e] = (queue_count[e] != 2'd2) | queue_pop[e];
+    assign queue_push[e] = head_move & (head_engine == e);
+
+    assign head_data = queue_data[e][queue_read_ptr[e]];
+    assign head_info = queue_info[e][queue_read_ptr[e]];
+    assign word_data = head_data[256 * queue_word[e] +: 256];
+
+    // first stage input: {owner, crc, word, pos, set, data}
+    assign stage_in_valid[e][0] = (queue_count[e] != 2'd0);
+    assign stage_in_word[e][0] = {head_info[INFO_BITS-1 -: 15],
+                                  head_info[32:1],
+                                  head_info[0],
+                                  queue_word[e],
+                                  head_info[37:34],
+                                  head_info[33],
+                                  word_data};
+
+    assign word_sent[e] = stage_in_valid[e][0] & ~skid_valid[e][0];
+    assign queue_pop[e] = word_sent[e] & (queue_word[e] == 2'd3);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        queue_count[e] <= 2'd0;
+        queue_write_ptr[e] <= 1'b0;
+        queue_read_ptr[e] <= 1'b0;
+        queue_word[e] <= 2'd0;
+      end else begin
+        queue_count[e] <= queue_count[e] + {1'b0, queue_push[e]} - {1'b0, queue_pop[e]};
+        if (queue_push[e]) begin
+          queue_write_ptr[e] <= ~queue_write_ptr[e];
+        end
+        if (queue_pop[e]) begin
+          queue_read_ptr[e] <= ~queue_read_ptr[e];
+        end
+        if (word_sent[e]) begin
+          queue_word[e] <= queue_word[e] + 2'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (queue_push[e]) begin
+        queue_data[e][queue_write_ptr[e]] <= in_data[in_read_ptr];
+        queue_info[e][queue_write_ptr[e]] <= in_info[in_read_ptr];
+      end
+    end
+
+    // Lane stages. These registers are placed in the channels that the lane crosses. Each one has a
+    // skid entry and offers ready = skid empty, so no ready path spans a channel.
+    for (genvar s = 0; s < STAGES; s++) begin : g_stage
+      logic take;
+      logic give;
+
+      if (s > 0) begin : g_chain
+        assign stage_in_valid[e][s] = stage_valid[e][s-1];
+        assign stage_in_word[e][s] = stage_word[e][s-1];
+        assign stage_out_ready[e][s-1] = ~skid_valid[e][s];
+      end
+
+      assign take = stage_in_valid[e][s] & ~skid_valid[e][s];
+      assign give = stage_valid[e][s] & stage_out_ready[e][s];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          stage_valid[e][s] <= 1'b0;
+          skid_valid[e][s] <= 1'b0;
+        end else begin
+          if (!stage_valid[e][s] || give) begin
+            stage_valid[e][s] <= skid_valid[e][s] | take;
+            skid_valid[e][s] <= 1'b0;
+          end else if (take) begin
+            skid_valid[e][s] <= 1'b1;
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!stage_valid[e][s] || give) begin
+          if (skid_valid[e][s]) begin
+            stage_word[e][s] <= skid_word[e][s];
+          end else if (take) begin
+            stage_word[e][s] <= stage_in_word[e][s];
+          end
+        end else if (take) begin
+          skid_word[e][s] <= stage_in_word[e][s];
+        end
+      end
+    end
+
+    // engine pins
+    assign stage_out_ready[e][STAGES-1] = ing_ready[e];
+    assign ing_valid[e] = stage_valid[e][STAGES-1];
+    assign ing_data[256*e +: 256] = stage_word[e][STAGES-1][255:0];
+    assign ing_set[e] = stage_word[e][STAGES-1][256];
+    assign ing_pos[4*e +: 4] = stage_word[e][STAGES-1][260:257];
+    assign ing_word[3*e +: 3] = stage_word[e][STAGES-1][263:261];
+    assign ing_crc[32*e +: 32] = stage_word[e][STAGES-1][295:264];
+    assign ing_owner[15*e +: 15] = stage_word[e][STAGES-1][310:296];
+  end
+
+endmodule

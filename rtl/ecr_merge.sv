@@ -1,0 +1,274 @@
+// Egress merge at the east end. Each engine's 128-bit egress beats are packed four at a time into a
+// 512-bit rdat beat, and one output register takes a packed beat or a completion record in
+// round-robin order. The parent id, segment and row shards of each beat come from job_meta, which
+// is snooped on every DECODE handshake into a queue per engine, because an engine can accept the
+// next DECODE for a landing set while the previous result of that set is still leaving.
+module ecr_merge (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  input  logic [3:0]    job_valid,
+  input  logic [3:0]    job_ready,
+  input  logic [7:0]    job_op,
+  input  logic [143:0]  job_meta,
+
+  input  logic [3:0]    egr_valid,
+  output logic [3:0]    egr_ready,
+  input  logic [511:0]  egr_data,
+  input  logic [3:0]    egr_set,
+  input  logic [7:0]    egr_row,
+  input  logic [11:0]   egr_word,
+  input  logic [3:0]    egr_half,
+  input  logic [3:0]    egr_last,
+
+  input  logic          rec_valid,
+  output logic          rec_ready,
+  input  logic [63:0]   rec_data,
+
+  output logic          rdat_valid,
+  input  logic          rdat_ready,
+  output logic [511:0]  rdat_data,
+  output logic [31:0]   rdat_info,
+
+  output logic          done_valid,
+  output logic [1:0]    done_engine,
+  output logic          done_set
+);
+
+  import ecr_pkg::OP_DECODE;
+
+  localparam int ENGINE_COUNT = 4;
+  localparam int SOURCES = ENGINE_COUNT + 1;
+  localparam int RECORD_SOURCE = ENGINE_COUNT;
+  localparam int META_DEPTH = 4;
+
+  // record fields: parent id, status, rebuilt bitmap, superseded bitmap
+  localparam logic [63:0] RECORD_FIELDS = 64'h0FFF_0FFF_0007_FFFF;
+
+  // meta snoop
+  logic [ENGINE_COUNT-1:0] snoop_valid;
+  logic [35:0]             snoop_meta [ENGINE_COUNT];
+
+  // meta queues
+  logic [2:0]  meta_count [ENGINE_COUNT];
+  logic [1:0]  meta_write_ptr [ENGINE_COUNT];
+  logic [1:0]  meta_read_ptr [ENGINE_COUNT];
+  logic [35:0] meta_entry [ENGINE_COUNT][META_DEPTH];
+
+  // packers
+  logic [1:0]   pack_count [ENGINE_COUNT];
+  logic [ENGINE_COUNT-1:0] pack_full;
+  logic [ENGINE_COUNT-1:0] pack_last;
+  logic [ENGINE_COUNT-1:0] pack_set;
+  logic [511:0] pack_data [ENGINE_COUNT];
+  logic [25:0]  pack_info [ENGINE_COUNT];
+
+  // record buffer
+  logic        record_valid;
+  logic [63:0] record_data;
+
+  // arbiter and output register
+  logic [SOURCES-1:0] request;
+  logic [SOURCES-1:0] grant;
+  logic [SOURCES-1:0] last_grant;
+  logic               output_load;
+  logic               output_valid;
+  logic [511:0]       output_data;
+  logic [31:0]        output_info;
+  logic               output_last;
+  logic [1:0]         output_engine;
+  logic               output_set;
+
+  // meta snoop and queues
+  for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_meta
+    logic pop;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        snoop_valid[e] <= 1'b0;
+      end else begin
+        snoop_valid[e] <= job_valid[e] & job_ready[e] & (job_op[2*e +: 2] == OP_DECODE);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      snoop_meta[e] <= job_meta[36*e +: 36];
+    end
+
+    assign pop = grant[e] & pack_last[e];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        meta_count[e] <= 3'd0;
+        meta_write_ptr[e] <= 2'd0;
+        meta_read_ptr[e] <= 2'd0;
+      end else begin
+        meta_count[e] <= meta_count[e] + {2'd0, snoop_valid[e]} - {2'd0, pop};
+        if (snoop_valid[e]) begin
+          meta_write_ptr[e] <= meta_write_ptr[e] + 2'd1;
+        end
+        if (pop) begin
+          meta_read_ptr[e] <= meta_read_ptr[e] + 2'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (snoop_valid[e]) begin
+        meta_entry[e][meta_write_ptr[e]] <= snoop_meta[e];
+      end
+    end
+  end
+
+  // Packers. egr_ready is simply "packer not full", a register, so a packer takes four beats and
+  // then waits at least one cycle for its grant. That is 4/5 of the lane rate against the 2/3 that
+  // a full-rate decode produces.
+  for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_pack
+    logic        take;
+    logic [35:0] head;
+    logic [1:0]  row;
+    logic [3:0]  shard;
+
+    assign egr_ready[e] = ~pack_full[e];
+    assign take = egr_valid[e] & ~pack_full[e];
+
+    assign head = meta_entry[e][meta_read_ptr[e]];
+    assign row = egr_row[2*e +: 2];
+    assign shard = head[20 + 4 * row +: 4];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pack_count[e] <= 2'd0;
+        pack_full[e] <= 1'b0;
+      end else begin
+        if (take) begin
+          pack_count[e] <= pack_count[e] + 2'd1;
+        end
+        if (take && pack_count[e] == 2'd3) begin
+          pack_full[e] <= 1'b1;
+        end else if (grant[e]) begin
+          pack_full[e] <= 1'b0;
+        end
+      end
+    end
+
+    // chunk k of the beat is word 2b + k/2, half k%2
+    always_ff @(posedge clk) begin
+      if (take) begin
+        pack_data[e][128 * {egr_word[3*e], egr_half[e]} +: 128] <= egr_data[128*e +: 128];
+      end
+    end
+
+    // beat info: {beat, segment, shard, parent id}
+    always_ff @(posedge clk) begin
+      if (take && pack_count[e] == 2'd0) begin
+        pack_info[e] <= {egr_word[3*e+1 +: 2], head[19:16], shard, head[15:0]};
+        pack_set[e] <= egr_set[e];
+        pack_last[e] <= 1'b0;
+      end
+      if (take && egr_last[e]) begin
+        pack_last[e] <= 1'b1;
+      end
+    end
+  end
+
+  // record buffer
+  assign rec_ready = ~record_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      if (rec_valid && !record_valid) begin
+        record_valid <= 1'b1;
+      end else if (grant[RECORD_SOURCE]) begin
+        record_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rec_valid && !record_valid) begin
+      record_data <= rec_data & RECORD_FIELDS;
+    end
+  end
+
+  // round robin, starting after the last source served
+  assign request = {record_valid, pack_full};
+  assign output_load = ~output_valid | rdat_ready;
+
+  always_comb begin
+    logic [2*SOURCES-1:0] doubled;
+    logic [2*SOURCES-1:0] after_last;
+    logic [2*SOURCES-1:0] first;
+    logic                 found;
+
+    doubled = {request, request};
+    after_last = '0;
+    for (int i = 1; i < 2 * SOURCES; i++) begin
+      after_last[i] = after_last[i-1] | ((i - 1) < SOURCES ? last_grant[i-1] : 1'b0);
+    end
+    first = '0;
+    found = 1'b0;
+    for (int i = 0; i < 2 * SOURCES; i++) begin
+      if (doubled[i] && after_last[i] && !found) begin
+        first[i] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    grant = (first[SOURCES-1:0] | first[2*SOURCES-1:SOURCES]) & {SOURCES{output_load}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant <= {1'b1, {(SOURCES-1){1'b0}}};
+    end else if (grant != '0) begin
+      last_grant <= grant;
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+    end else if (output_load) begin
+      output_valid <= (request != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant[RECORD_SOURCE]) begin
+      output_data <= {448'd0, record_data};
+      output_info <= {5'd0, 1'b1, 10'd0, record_data[15:0]};
+      output_last <= 1'b0;
+    end
+    for (int e = 0; e < ENGINE_COUNT; e++) begin
+      if (grant[e]) begin
+        output_data <= pack_data[e];
+        output_info <= {6'd0, pack_info[e]};
+        output_last <= pack_last[e];
+        output_engine <= 2'(e);
+        output_set <= pack_set[e];
+      end
+    end
+  end
+
+  assign rdat_valid = output_valid;
+  assign rdat_data = output_data;
+  assign rdat_info = output_info;
+
+  // job done once its last beat is taken at the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= output_valid & rdat_ready & output_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_engine <= output_engine;
+    done_set <= output_set;
+  end
+
+endmodule
