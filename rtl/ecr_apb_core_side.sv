@@ -48,7 +48,6 @@ module ecr_apb_core_side (
   localparam logic [6:0] OFFSET_STALE_COUNT = 7'd7;
   localparam logic [6:0] OFFSET_MTX_INDEX = 7'd64;
   localparam logic [6:0] OFFSET_MTX_COEF0 = 7'd65;
-  localparam logic [6:0] OFFSET_MTX_COEF11 = 7'd76;
   localparam logic [6:0] OFFSET_MTX_TAG = 7'd77;
 
   typedef enum logic [1:0] {

@@ -65,8 +65,8 @@ module ecr_clock_ctrl (
     .gated_clk(capture_clk)
   );
 
-  // The shift gate closes on the first low phase of scan_clk after scan_en falls, and the capture gate
-  // opens at least two clk cycles later, so the two gated clocks never overlap.
+  // scan_clk must rest low during capture. The shift gate then closes as soon as scan_en falls and the
+  // capture gate opens at least two clk cycles later, so the two gated clocks never overlap.
   assign test_clk = shift_clk | capture_clk;
 
   // mode multiplexers
