@@ -1,0 +1,304 @@
+// Storage transport model: answers shard reads on scpl and sdat
+module ecr_tb_transport (
+  input  logic          clk,
+  input  logic          sreq_valid,
+  output logic          sreq_ready,
+  input  logic [127:0]  sreq_data,
+  output logic          scpl_valid,
+  output logic [63:0]   scpl_data,
+  output logic          sdat_valid,
+  input  logic          sdat_ready,
+  output logic [1023:0] sdat_data,
+  output logic [31:0]   sdat_tag,
+  output logic          sdat_beat,
+  output logic [31:0]   sdat_crc
+);
+  import ecr_tb_ref_pkg::*;
+  import ecr_tb_env_pkg::*;
+
+  typedef struct {
+    longint due;
+    logic [63:0] data;
+    int id;
+    int shard;
+    bit original;
+  } completion_t;
+
+  typedef struct {
+    longint due;
+    logic [31:0] tag;
+    bit beat;
+    logic [1023:0] data;
+    logic [31:0] crc;
+    int id;
+  } beat_t;
+
+  completion_t completions [$];
+  beat_t beats [$];
+
+  int requests = 0;
+  longint request_cycles [$];
+  longint error_cycle [int];
+  longint first_parity_cycle [int];
+
+  logic          held_valid = 0;
+  logic [127:0]  held_data = '0;
+
+  initial begin
+    sreq_ready = 0;
+    scpl_valid = 0;
+    scpl_data = '0;
+    sdat_valid = 0;
+    sdat_data = '0;
+    sdat_tag = '0;
+    sdat_beat = 0;
+    sdat_crc = '0;
+  end
+
+  function automatic void add_completion(completion_t c);
+    int i;
+    i = completions.size();
+    while (i > 0 && completions[i - 1].due > c.due) i--;
+    completions.insert(i, c);
+  endfunction
+
+  function automatic void add_beat(beat_t b);
+    int i;
+    i = beats.size();
+    while (i > 0 && beats[i - 1].due > b.due) i--;
+    beats.insert(i, b);
+  endfunction
+
+  function automatic logic [63:0] completion_word(logic [31:0] tag, logic [1:0] status);
+    logic [29:0] detail;
+    detail = 30'($urandom);
+    return {detail, status, tag};
+  endfunction
+
+  // Old traffic of reads lost to a core reset stops when the transport
+  // lifetime is over, which the quiet time covers.
+  function automatic bit stale_expired(int id);
+    if (!parents.exists(id)) return 0;
+    if (!parents[id].flushed) return 0;
+    return transport_cutoff_cycle >= 0 && cycle >= longint'(transport_cutoff_cycle);
+  endfunction
+
+  task automatic original_request(parent_read p, logic [127:0] d);
+    logic [31:0] tag;
+    int shard;
+    completion_t c;
+    tag = d[31:0];
+    shard = int'(d[59:56]);
+    if (!p.in_range(shard) || shard > 11) begin
+      fail($sformatf("parent %0d original read of shard %0d outside %0d..%0d", p.id, shard, p.first_shard, p.last_shard));
+      return;
+    end
+    if (int'(d[63:60]) != p.first_segment || int'(d[67:64]) != p.segment_count - 1) begin
+      fail($sformatf("parent %0d original read of shard %0d has segments %0d+%0d, expected %0d+%0d",
+                     p.id, shard, d[63:60], d[67:64] + 1, p.first_segment, p.segment_count));
+    end
+    if (tag[27:20] != 0) fail($sformatf("parent %0d original read tag %h has survivor fields set", p.id, tag));
+    if (int'(tag[17:14]) != p.first_segment) fail($sformatf("parent %0d original read tag %h segment", p.id, tag));
+    if (p.original_issued[shard]) fail($sformatf("parent %0d shard %0d read twice", p.id, shard));
+    p.original_issued[shard] = 1;
+    p.original_issue_cycle[shard] = cycle;
+
+    c.data = '0;
+    c.id = p.id;
+    c.shard = shard;
+    c.original = 1;
+    case (p.original_fault[shard])
+      ORIGINAL_OK: begin
+        c.due = cycle + p.original_latency + $urandom_range(0, p.latency_jitter);
+        c.data = completion_word(tag, 2'd0);
+        add_completion(c);
+      end
+      ORIGINAL_ERROR: begin
+        c.due = cycle + p.original_latency + $urandom_range(0, p.latency_jitter);
+        c.data = completion_word(tag, 2'($urandom_range(1, 3)));
+        add_completion(c);
+      end
+      ORIGINAL_LATE: begin
+        c.due = cycle + p.late_delay[shard];
+        c.data = completion_word(tag, 2'd0);
+        add_completion(c);
+      end
+      default: begin
+        if (p.lost_answer_delay[shard] > 0) begin
+          c.due = cycle + p.lost_answer_delay[shard];
+          c.data = completion_word(tag, 2'd0);
+          add_completion(c);
+        end
+      end
+    endcase
+  endtask
+
+  task automatic survivor_request(parent_read p, logic [127:0] d);
+    logic [31:0] tag;
+    int shard;
+    int segment;
+    int attempt;
+    survivor_fault_e fault;
+    segment_t contents;
+    logic [31:0] crc;
+    completion_t c;
+    beat_t b;
+    longint first_beat;
+    int order;
+    int latency;
+    tag = d[31:0];
+    shard = int'(d[59:56]);
+    segment = int'(d[63:60]);
+    if (!p.segment_in_range(segment)) fail($sformatf("parent %0d survivor read of segment %0d outside its range", p.id, segment));
+    if (d[67:64] != 0) fail($sformatf("parent %0d survivor read with segment count %0d", p.id, d[67:64] + 1));
+    if (int'(tag[13:10]) != shard || int'(tag[17:14]) != segment) fail($sformatf("parent %0d survivor tag %h disagrees with the request", p.id, tag));
+    if (shard < 12 && p.original_fault[shard] == ORIGINAL_ERROR && p.original_answered[shard]
+        && cycle > p.original_answer_cycle[shard] + 12) begin
+      fail($sformatf("parent %0d survivor read of shard %0d whose original read failed", p.id, shard));
+    end
+    if (!p.has_faults()) fail($sformatf("parent %0d survivor read of shard %0d with no erasure", p.id, shard));
+    if (shard >= 12 && !first_parity_cycle.exists(p.id)) first_parity_cycle[p.id] = cycle;
+    p.survivor_reads++;
+    p.survivor_attempts[shard][segment]++;
+    attempt = p.survivor_attempts[shard][segment];
+    fault = p.survivor_fault[shard];
+
+    if (fault == SURVIVOR_LOST || (fault == SURVIVOR_LOST_ONCE && attempt == 1)) return;
+
+    c.id = p.id;
+    c.shard = shard;
+    c.original = 0;
+    latency = p.survivor_latency_override >= 0 ? p.survivor_latency_override : survivor_latency;
+    if (fault == SURVIVOR_ERROR) begin
+      c.due = cycle + latency;
+      c.data = completion_word(tag, 2'd1);
+      add_completion(c);
+      return;
+    end
+
+    contents = shard_segment(p.handle, shard, segment);
+    crc = crc32c(contents);
+    if (fault == SURVIVOR_CRC || (fault == SURVIVOR_CRC_ONCE && attempt == 1)) crc = crc ^ 32'h0000_0100;
+
+    first_beat = cycle + latency;
+    b.id = p.id;
+    b.tag = tag;
+    b.due = first_beat;
+    b.beat = 0;
+    b.data = contents[1023:0];
+    b.crc = 32'($urandom);
+    add_beat(b);
+    b.due = first_beat + 1 + (survivor_beat_gap > 0 ? $urandom_range(0, survivor_beat_gap) : 0);
+    b.beat = 1;
+    b.data = contents[2047:1024];
+    b.crc = crc;
+    add_beat(b);
+
+    // completion before, between or after the beats
+    order = survivor_completion_order == 3 ? $urandom_range(0, 2) : survivor_completion_order;
+    if (p.survivor_completion_lead >= 0) order = 3;
+    case (order)
+      3: c.due = cycle + p.survivor_completion_lead;
+      0: c.due = first_beat - 2;
+      1: c.due = b.due - 1;
+      default: c.due = b.due + 2 + $urandom_range(0, 6);
+    endcase
+    c.data = completion_word(tag, 2'd0);
+    add_completion(c);
+  endtask
+
+  task automatic take_request(logic [127:0] d);
+    parent_read p;
+    logic [31:0] tag;
+    int handle;
+    tag = d[31:0];
+    handle = int'(d[55:32]);
+    requests++;
+    if (d[127:68] != 0) fail($sformatf("request %h has reserved bits set", d));
+    if (tag[31:28] != 0) fail($sformatf("request tag %h has bits 31:28 set", tag));
+    if (int'(tag[13:10]) != int'(d[59:56])) fail($sformatf("request tag %h shard differs from field %0d", tag, d[59:56]));
+    p = find_handle(handle);
+    if (p == null) begin
+      fail($sformatf("request for unknown stripe handle %h", handle));
+      return;
+    end
+    if (!p.accepted) fail($sformatf("parent %0d read before its descriptor was taken", p.id));
+    if (p.outcome == OUTCOME_MALFORMED) fail($sformatf("parent %0d malformed descriptor issued a read", p.id));
+    if (p.record_seen) fail($sformatf("parent %0d read issued after its record", p.id));
+    if (p.slot_known) begin
+      if (p.slot != int'(tag[7:0]) || p.generation != int'(tag[9:8])) begin
+        fail($sformatf("parent %0d read with slot %0d gen %0d, earlier slot %0d gen %0d",
+                       p.id, tag[7:0], tag[9:8], p.slot, p.generation));
+      end
+    end else begin
+      p.slot_known = 1;
+      p.slot = int'(tag[7:0]);
+      p.generation = int'(tag[9:8]);
+    end
+    p.last_issue_cycle = cycle;
+
+    case (tag[19:18])
+      2'd0: original_request(p, d);
+      2'd1: survivor_request(p, d);
+      default: fail($sformatf("request tag %h with reserved kind", tag));
+    endcase
+  endtask
+
+  always @(posedge clk) begin
+    // handshakes of the cycle that ends here
+    if (sreq_valid && sreq_ready) begin
+      request_cycles.push_back(cycle);
+      take_request(sreq_data);
+    end
+    if (held_valid && !(sreq_valid && sreq_ready)) begin
+      if (!sreq_valid || sreq_data != held_data) fail("sreq_data changed or valid fell before the request was taken");
+    end
+    held_valid <= sreq_valid && !sreq_ready && !core_in_reset;
+    held_data <= sreq_data;
+
+    if (sdat_valid && sdat_ready) begin
+      void'(beats.pop_front());
+    end
+
+    // drive the next cycle
+    sreq_ready <= ($urandom_range(1, 100) <= sreq_ready_percent);
+
+    while (completions.size() > 0 && completions[0].due <= cycle && stale_expired(completions[0].id)) begin
+      void'(completions.pop_front());
+    end
+    if (completions.size() > 0 && completions[0].due <= cycle) begin
+      completion_t c;
+      c = completions.pop_front();
+      scpl_valid <= 1;
+      scpl_data <= c.data;
+      if (c.original && parents.exists(c.id)) begin
+        parent_read p;
+        p = parents[c.id];
+        if (!p.original_answered[c.shard]) begin
+          p.original_answered[c.shard] = 1;
+          p.original_answer_cycle[c.shard] = cycle;
+          p.original_answer_ok[c.shard] = (c.data[33:32] == 2'd0);
+          p.original_answer_in_time[c.shard] = !p.may_be_late[c.shard];
+          if (c.data[33:32] != 2'd0 && !error_cycle.exists(c.id)) error_cycle[c.id] = cycle;
+        end
+      end
+    end else begin
+      scpl_valid <= 0;
+      scpl_data <= {$urandom, $urandom};
+    end
+
+    while (beats.size() > 0 && !(sdat_valid && !sdat_ready) && beats[0].due <= cycle && stale_expired(beats[0].id)) begin
+      void'(beats.pop_front());
+    end
+    if (beats.size() > 0 && beats[0].due <= cycle) begin
+      sdat_valid <= 1;
+      sdat_data <= beats[0].data;
+      sdat_tag <= beats[0].tag;
+      sdat_beat <= beats[0].beat;
+      sdat_crc <= beats[0].crc;
+    end else begin
+      sdat_valid <= 0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1019 @@
+`timescale 1ns / 1ps
+
+// Self-checking testbench of ecr_top
+module ecr_top_tb;
+  import ecr_tb_ref_pkg::*;
+  import ecr_tb_env_pkg::*;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_MISS_MASK = 12'h008;
+  localparam logic [11:0] REG_MISS_CLEAR = 12'h00C;
+  localparam logic [11:0] REG_DEADLINE = 12'h010;
+  localparam logic [11:0] REG_ABANDON = 12'h014;
+  localparam logic [11:0] REG_QUIET = 12'h018;
+  localparam logic [11:0] REG_STALE_COUNT = 12'h01C;
+  localparam logic [11:0] REG_MTX_INDEX = 12'h100;
+  localparam logic [11:0] REG_MTX_COEF0 = 12'h104;
+  localparam logic [11:0] REG_MTX_TAG = 12'h134;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [3:0] IR_MBIST_START = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+
+  // clocks
+  real period_ns = 0.714;
+  logic clk = 0;
+  logic pclk = 0;
+  logic tck = 0;
+  logic scan_clk = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.714;
+  end
+
+  always #(period_ns / 2.0) clk = ~clk;
+  always #2.5 pclk = ~pclk;
+  always #10 tck = ~tck;
+
+  // ports
+  logic          rst_n = 0;
+  logic          presetn = 0;
+  logic          trst_n = 0;
+  logic          desc_valid = 0;
+  logic          desc_ready;
+  logic [127:0]  desc_data = '0;
+  logic          sreq_valid;
+  logic          sreq_ready;
+  logic [127:0]  sreq_data;
+  logic          scpl_valid;
+  logic [63:0]   scpl_data;
+  logic          sdat_valid;
+  logic          sdat_ready;
+  logic [1023:0] sdat_data;
+  logic [31:0]   sdat_tag;
+  logic          sdat_beat;
+  logic [31:0]   sdat_crc;
+  logic          rdat_valid;
+  logic          rdat_ready;
+  logic [511:0]  rdat_data;
+  logic [31:0]   rdat_info;
+  logic [11:0]   paddr;
+  logic          psel;
+  logic          penable;
+  logic          pwrite;
+  logic [31:0]   pwdata;
+  logic [31:0]   prdata;
+  logic          pready;
+  logic          pslverr;
+  logic          tms;
+  logic          tdi;
+  logic          tdo;
+  logic          scan_en = 0;
+  logic          test_mode = 0;
+  logic [39:0]   scan_in = '0;
+  logic [39:0]   scan_out;
+
+  ecr_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .sreq_valid(sreq_valid),
+    .sreq_ready(sreq_ready),
+    .sreq_data(sreq_data),
+    .scpl_valid(scpl_valid),
+    .scpl_data(scpl_data),
+    .sdat_valid(sdat_valid),
+    .sdat_ready(sdat_ready),
+    .sdat_data(sdat_data),
+    .sdat_tag(sdat_tag),
+    .sdat_beat(sdat_beat),
+    .sdat_crc(sdat_crc),
+    .rdat_valid(rdat_valid),
+    .rdat_ready(rdat_ready),
+    .rdat_data(rdat_data),
+    .rdat_info(rdat_info),
+    .pclk(pclk),
+    .presetn(presetn),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  ecr_tb_transport u_transport (
+    .clk(clk),
+    .sreq_valid(sreq_valid),
+    .sreq_ready(sreq_ready),
+    .sreq_data(sreq_data),
+    .scpl_valid(scpl_valid),
+    .scpl_data(scpl_data),
+    .sdat_valid(sdat_valid),
+    .sdat_ready(sdat_ready),
+    .sdat_data(sdat_data),
+    .sdat_tag(sdat_tag),
+    .sdat_beat(sdat_beat),
+    .sdat_crc(sdat_crc)
+  );
+
+  ecr_tb_scoreboard u_scoreboard (
+    .clk(clk),
+    .rdat_valid(rdat_valid),
+    .rdat_ready(rdat_ready),
+    .rdat_data(rdat_data),
+    .rdat_info(rdat_info)
+  );
+
+  ecr_tb_apb u_apb (
+    .pclk(pclk),
+    .paddr(paddr),
+    .psel(psel),
+    .penable(penable),
+    .pwrite(pwrite),
+    .pwdata(pwdata),
+    .prdata(prdata),
+    .pready(pready),
+    .pslverr(pslverr)
+  );
+
+  ecr_tb_tap u_tap (
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo)
+  );
+
+  // cycle count and deadline bookkeeping
+  always @(negedge clk) begin
+    cycle++;
+    update_deadlines();
+  end
+
+  // descriptors
+  parent_read desc_queue [$];
+  bit desc_hold = 0;
+  int desc_stall_cycles = 0;
+  int desc_offered_cycles = 0;
+  bit desc_counting = 0;
+  longint core_release_cycle = 0;
+  int quiet_floor = 2048;
+
+  always @(posedge clk) begin
+    if (desc_valid && desc_ready) begin
+      parent_read p;
+      p = desc_queue.pop_front();
+      if (p == null || desc_data != p.descriptor) begin
+        fail("descriptor taken that the bench did not present");
+      end else begin
+        p.accepted = 1;
+        p.accept_cycle = cycle;
+        live_ids.push_back(p.id);
+      end
+      if (core_in_reset) fail("desc_ready high while rst_n is low");
+      if (cycle < core_release_cycle + longint'(quiet_floor - DEADLINE_MARGIN)) begin
+        fail($sformatf("descriptor taken %0d cycles after the core reset, inside the quiet time", cycle - core_release_cycle));
+      end
+    end
+    if (desc_counting && desc_valid) begin
+      desc_offered_cycles++;
+      if (!desc_ready) desc_stall_cycles++;
+    end
+    if (desc_queue.size() > 0 && !desc_hold) begin
+      desc_valid <= 1;
+      desc_data <= desc_queue[0].descriptor;
+    end else if (!(desc_valid && !desc_ready)) begin
+      desc_valid <= 0;
+      desc_data <= {$urandom, $urandom, $urandom, $urandom};
+    end
+  end
+
+  // Ports must refuse transfers while the core is in reset; outputs settle
+  // within two cycles of the asynchronous assertion.
+  int reset_cycles = 0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles++;
+      if (sdat_valid && sdat_ready) fail("sdat_ready high while rst_n is low");
+      if (reset_cycles > 2 && sreq_valid) fail("sreq_valid high while the core is in reset");
+      if (reset_cycles > 2 && rdat_valid) fail("rdat_valid high while the core is in reset");
+    end else begin
+      reset_cycles = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (scan_out !== '0) fail($sformatf("scan_out %h is not tied low", scan_out));
+  end
+
+  function automatic parent_read new_parent(int first_shard, int last_shard, int first_segment, int segment_count);
+    return parent_read::create(first_shard, last_shard, first_segment, segment_count);
+  endfunction
+
+  function automatic void submit(parent_read p);
+    desc_queue.push_back(p);
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // Wait for every submitted parent read to end in a record
+  task automatic wait_all_done(int limit);
+    int waited;
+    waited = 0;
+    forever begin
+      bit pending;
+      pending = desc_queue.size() > 0;
+      foreach (parents[id]) begin
+        if (parents[id].accepted && !parents[id].flushed && !parents[id].record_seen) pending = 1;
+      end
+      if (!pending) break;
+      if (waited >= limit) begin
+        fail($sformatf("parent reads still open after %0d cycles", limit));
+        break;
+      end
+      wait_cycles(16);
+      waited += 16;
+      retire_live();
+    end
+  endtask
+
+  // APB helpers
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    bit error;
+    u_apb.write(address, data, error);
+    if (error) fail($sformatf("APB write %h to %h gave PSLVERR", data, address));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    u_apb.read(address, data, error);
+    if (error) fail($sformatf("APB read of %h gave PSLVERR", address));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (expected & mask)) fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  // matrix cache
+  logic [15:0] entry_mask [256];
+  bit entry_loaded [256];
+  bit entry_used [256];
+  int next_entry = 0;
+  bit firmware_enabled = 0;
+  int misses_served = 0;
+
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      entry_mask[i] = 0;
+      entry_loaded[i] = 0;
+      entry_used[i] = 0;
+    end
+  end
+
+  task automatic load_entry(int index, logic [15:0] mask, matrix_t coef);
+    int first;
+    int last;
+    logic [31:0] data;
+    bit error;
+    first = u_apb.post(REG_MTX_INDEX, 1, 32'(index));
+    for (int k = 0; k < 12; k++) void'(u_apb.post(REG_MTX_COEF0 + 12'(4 * k), 1, coef[32 * k +: 32]));
+    last = u_apb.post(REG_MTX_TAG, 1, 32'(mask));
+    u_apb.wait_ticket(last, data, error);
+    for (int t = first; t <= last; t++) begin
+      if (u_apb.result_error[t]) fail($sformatf("PSLVERR while loading matrix entry %0d", index));
+    end
+    entry_mask[index] = mask;
+    entry_loaded[index] = 1;
+    entry_used[index] = 1;
+  endtask
+
+  function automatic int entry_of(logic [15:0] mask);
+    for (int i = 0; i < 256; i++) begin
+      if (entry_used[i] && entry_mask[i] == mask) return i;
+    end
+    return -1;
+  endfunction
+
+  // Load a pattern into its own entry, or into the next unused one
+  task automatic load_mask(logic [15:0] mask, bit again = 0);
+    matrix_t coef;
+    int index;
+    index = entry_of(mask);
+    if (index >= 0 && entry_loaded[index] && !again) return;
+    if (!decode_matrix(mask, coef)) begin
+      fail($sformatf("no decode matrix for mask %h", mask));
+      return;
+    end
+    if (index < 0) begin
+      while (entry_used[next_entry]) next_entry = (next_entry + 1) % 256;
+      index = next_entry;
+    end
+    load_entry(index, mask, coef);
+  endtask
+
+  // Firmware side of the miss flag
+  task automatic serve_miss();
+    logic [31:0] status;
+    logic [31:0] mask;
+    apb_read(REG_STATUS, status);
+    if (!status[2]) return;
+    apb_read(REG_MISS_MASK, mask);
+    if (mask[31:16] != 0) fail($sformatf("MISS_MASK %h has bits above 15", mask));
+    if ($countones(mask[15:0]) == 0 || $countones(mask[15:0]) > 4) begin
+      fail($sformatf("matrix miss for mask %h", mask));
+    end else begin
+      load_mask(mask[15:0], 1);
+    end
+    apb_write(REG_MISS_CLEAR, 32'h1);
+    misses_served++;
+  endtask
+
+  initial begin
+    forever begin
+      repeat (32) @(posedge pclk);
+      if (firmware_enabled && presetn && rst_n) serve_miss();
+    end
+  end
+
+  // resets
+  task automatic core_reset_pulse(int length);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    core_in_reset = 1;
+    foreach (live_ids[i]) begin
+      if (!parents[live_ids[i]].record_seen) parents[live_ids[i]].flushed = 1;
+    end
+    live_ids.delete();
+    for (int i = 0; i < 256; i++) entry_loaded[i] = 0;
+    wait_cycles(length);
+    #(period_ns * 0.6);
+    rst_n = 1;
+    @(posedge clk);
+    core_in_reset = 0;
+    core_release_cycle = cycle;
+    transport_cutoff_cycle = int'(cycle) + quiet_floor - 2 * DEADLINE_MARGIN;
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    bit error;
+    int tries;
+    tries = 0;
+    forever begin
+      u_apb.read(REG_STATUS, status, error);
+      if (!error && !status[0]) break;
+      tries++;
+      if (tries > 200) begin
+        fail("core still in reset by STATUS");
+        break;
+      end
+    end
+  endtask
+
+  // Set deadlines and the quiet time. The bench keeps the quiet time that
+  // applies after a core reset at the smaller of reset value and setting.
+  task automatic configure(int deadline, int abandon, int quiet);
+    apb_write(REG_DEADLINE, 32'(deadline));
+    apb_write(REG_ABANDON, 32'(abandon));
+    apb_write(REG_QUIET, 32'(quiet));
+    deadline_cycles = deadline;
+    abandon_cycles = abandon;
+    quiet_cycles = quiet;
+    quiet_floor = quiet < 2048 ? quiet : 2048;
+  endtask
+
+  // Run end
+  bit finished = 0;
+  task automatic finish_run(string why);
+    if (finished) return;
+    finished = 1;
+    final_checks();
+    $display("SUMMARY %s: %0d records, %0d rebuilt beats, %0d requests, %0d misses served, %0d cycles, %0d errors",
+             why, records_checked, data_beats_checked, u_transport.requests, misses_served, cycle, error_count);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  int watchdog_cycles = 30000;
+  initial begin
+    #1;
+    while (cycle < longint'(watchdog_cycles)) @(posedge clk);
+    fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_cycles));
+    finish_run("watchdog");
+  end
+
+  // reference self-check against known values
+  task automatic check_reference();
+    segment_t text;
+    matrix_t coef;
+    logic [15:0] mask;
+    segment_t rebuilt;
+    text = '0;
+    for (int i = 0; i < 9; i++) text[8 * i +: 8] = 8'h31 + 8'(i);
+    if (crc32c(text, 9) != 32'hE306_9283) fail($sformatf("reference CRC-32C of 123456789 is %h", crc32c(text, 9)));
+    if (gf_mul(8'h02, 8'h80) != 8'h1D) fail("reference field multiply");
+    if (gf_mul(8'h53, gf_inv(8'h53)) != 8'h01) fail("reference field inverse");
+    mask = 16'b0001_0010_1000_0100;
+    if (!decode_matrix(mask, coef)) fail("reference decode matrix");
+    rebuilt = apply_matrix(77, 3, mask, coef, 1);
+    if (rebuilt != shard_segment(77, 7, 3)) fail("reference decode does not rebuild shard 7");
+    rebuilt = apply_matrix(77, 3, mask, coef, 0);
+    if (rebuilt != shard_segment(77, 2, 3)) fail("reference decode does not rebuild shard 2");
+  endtask
+
+  // ---------------------------------------------------------------- tests
+
+  function automatic parent_read faulty(int first_shard, int last_shard, int first_segment, int segment_count,
+                                        logic [15:0] errors, logic [15:0] lost = 0);
+    return parent_read::create(first_shard, last_shard, first_segment, segment_count, errors, lost);
+  endfunction
+
+  task automatic start_run(int deadline, int abandon, int quiet);
+    wait_core_ready();
+    configure(deadline, abandon, quiet);
+  endtask
+
+  function automatic int issued_count(parent_read p);
+    int count;
+    count = 0;
+    for (int s = 0; s < 12; s++) count += p.original_issued[s];
+    return count;
+  endfunction
+
+  // Ordinary reads of every shape, register defaults and malformed descriptors
+  task automatic test_basic();
+    logic [31:0] data;
+    bit error;
+    watchdog_cycles = 14000;
+    sreq_ready_percent = 80;
+    rdat_ready_percent = 70;
+    wait_core_ready();
+
+    apb_expect(REG_ID, 32'hEC70_0100);
+    apb_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0003);
+    apb_expect(REG_DEADLINE, 32'h0000_0400);
+    apb_expect(REG_ABANDON, 32'h0000_4000);
+    apb_expect(REG_QUIET, 32'h0000_0800);
+    apb_expect(REG_STALE_COUNT, 32'h0);
+    apb_expect(REG_MISS_MASK, 32'h0);
+    apb_expect(REG_MTX_INDEX, 32'h0);
+    u_apb.read(12'h040, data, error);
+    if (!error || data != 0) fail($sformatf("unmapped read gave data %h, PSLVERR %0d", data, error));
+    u_apb.write(12'h138, 32'h1234_5678, error);
+    if (!error) fail("unmapped write gave no PSLVERR");
+    configure(500, 4000, 600);
+    apb_expect(REG_DEADLINE, 32'd500);
+    apb_expect(REG_ABANDON, 32'd4000);
+    apb_expect(REG_QUIET, 32'd600);
+    apb_write(REG_MTX_INDEX, 32'h0000_01A5);
+    apb_expect(REG_MTX_INDEX, 32'h0000_00A5, 32'h0000_00FF);
+
+    for (int i = 0; i < 30; i++) begin
+      int first_shard;
+      int last_shard;
+      int first_segment;
+      int count;
+      first_shard = $urandom_range(0, 11);
+      last_shard = $urandom_range(first_shard, 11);
+      first_segment = $urandom_range(0, 15);
+      count = $urandom_range(1, 16 - first_segment > 4 ? 4 : 16 - first_segment);
+      submit(new_parent(first_shard, last_shard, first_segment, count));
+      if (i == 7) submit(new_parent(6, 3, 0, 1));
+      if (i == 15) submit(new_parent(0, 13, 2, 1));
+      if (i == 23) submit(new_parent(0, 11, 14, 3));
+    end
+    submit(new_parent(11, 11, 15, 1));
+    wait_all_done(9000);
+    wait_cycles(32);
+    apb_expect(REG_STATUS, 32'h0, 32'h0000_000F);
+    apb_expect(REG_STALE_COUNT, 32'h0);
+  endtask
+
+  // One to five erasures by error, loss and CRC failure, and short reads
+  task automatic test_errors();
+    parent_read p;
+    parent_read solo;
+    longint gap;
+    watchdog_cycles = 20000;
+    start_run(300, 3000, 600);
+    load_mask(16'h0004);
+    load_mask(16'h0042);
+    load_mask(16'h0011 | 16'h1000);
+    load_mask(16'h02A8);
+    firmware_enabled = 1;
+
+    // first parity read after an error, on an idle port
+    solo = faulty(0, 11, 0, 1, 16'h0004);
+    submit(solo);
+    wait_all_done(3000);
+    if (!u_transport.error_cycle.exists(solo.id) || !u_transport.first_parity_cycle.exists(solo.id)) begin
+      fail("no error completion or no parity read for the single-error read");
+    end else begin
+      gap = u_transport.first_parity_cycle[solo.id] - u_transport.error_cycle[solo.id];
+      $display("INFO error completion to first parity read: %0d cycles", gap - 1);
+      if (gap > 8) fail($sformatf("first parity read %0d cycles after the error completion, limit 7", gap - 1));
+    end
+
+    // two: error and lost read, two segments
+    submit(faulty(0, 11, 1, 2, 16'h0002, 16'h0040));
+    // three: two errors and a parity read with a bad CRC
+    p = faulty(0, 11, 3, 1, 16'h0011);
+    p.survivor_fault[12] = SURVIVOR_CRC;
+    submit(p);
+    // four errors
+    submit(faulty(0, 11, 4, 1, 16'h02A8));
+    // five: four errors and a bad parity, and five errors
+    p = faulty(0, 11, 5, 1, 16'h000F);
+    p.survivor_fault[12] = SURVIVOR_CRC;
+    p.outcome = OUTCOME_FAIL;
+    p.fail_statuses = 8'b0000_0010;
+    submit(p);
+    p = faulty(0, 11, 6, 1, 16'h001F);
+    p.outcome = OUTCOME_FAIL;
+    p.fail_statuses = 8'b0000_0010;
+    submit(p);
+    // short reads that need survivors outside their range
+    submit(faulty(0, 3, 7, 1, 16'h0004));
+    p = faulty(0, 3, 8, 1, 16'h0002);
+    p.survivor_fault[7] = SURVIVOR_CRC;
+    submit(p);
+    // a parity read lost once, then every parity read lost
+    p = faulty(4, 7, 9, 1, 16'h0020);
+    p.survivor_fault[12] = SURVIVOR_LOST_ONCE;
+    submit(p);
+    p = faulty(4, 7, 10, 1, 16'h0020);
+    for (int s = 12; s < 16; s++) p.survivor_fault[s] = SURVIVOR_LOST;
+    p.outcome = OUTCOME_FAIL;
+    submit(p);
+    // a survivor read that completes with an error
+    p = faulty(0, 11, 11, 1, 16'h0008);
+    p.survivor_fault[8] = SURVIVOR_ERROR;
+    submit(p);
+    // a lost read and a bad survivor CRC over two segments
+    p = faulty(2, 9, 12, 2, 16'h0000, 16'h0010);
+    p.survivor_fault[10] = SURVIVOR_CRC;
+    submit(p);
+    // a single-shard read in error
+    submit(faulty(6, 6, 15, 1, 16'h0040));
+    // a healthy read alongside
+    submit(new_parent(0, 11, 2, 2));
+    wait_all_done(14000);
+  endtask
+
+  // Late shards racing each step of a decode
+  task automatic test_late();
+    parent_read p;
+    watchdog_cycles = 16000;
+    start_run(300, 3000, 600);
+    load_mask(16'h0004);
+    load_mask(16'h0024);
+    load_mask(16'h0020);
+    firmware_enabled = 1;
+    for (int k = 0; k < 16; k++) begin
+      p = faulty(0, 11, k % 16, 1, 16'h0004);
+      p.original_fault[5] = ORIGINAL_LATE;
+      p.late_delay[5] = 280 + 25 * k;
+      submit(p);
+    end
+    for (int k = 0; k < 6; k++) begin
+      p = new_parent(0, 11, k, 1);
+      p.original_fault[5] = ORIGINAL_LATE;
+      p.late_delay[5] = 300 + 45 * k;
+      submit(p);
+    end
+    // after the record
+    p = faulty(0, 11, 9, 1, 16'h0004);
+    p.original_fault[5] = ORIGINAL_LATE;
+    p.late_delay[5] = 1400;
+    submit(p);
+    // commit over several segment sets
+    p = faulty(0, 11, 4, 3, 16'h0004);
+    p.original_fault[5] = ORIGINAL_LATE;
+    p.late_delay[5] = 470;
+    submit(p);
+    wait_all_done(12000);
+  endtask
+
+  // Multi-segment degraded reads whose beats come back to back
+  task automatic test_multiseg();
+    parent_read p;
+    watchdog_cycles = 16000;
+    survivor_beat_gap = 0;
+    survivor_completion_order = 2;
+    start_run(400, 4000, 600);
+    load_mask(16'h0008);
+    load_mask(16'h0010);
+    load_mask(16'h0801);
+    load_mask(16'h0002);
+    firmware_enabled = 1;
+    submit(faulty(0, 11, 0, 4, 16'h0008));
+    submit(faulty(2, 7, 5, 3, 16'h0010));
+    submit(faulty(0, 11, 8, 8, 16'h0801));
+    submit(faulty(0, 5, 0, 3, 16'h0000, 16'h0002));
+    submit(faulty(3, 9, 10, 6, 16'h0010));
+    submit(new_parent(0, 11, 0, 16));
+    wait_all_done(12000);
+  endtask
+
+  // Slot reuse after dropped jobs, abandoned reads and old traffic after a core reset
+  task automatic test_reuse();
+    parent_read p;
+    logic [31:0] stale;
+    watchdog_cycles = 26000;
+    start_run(300, 1500, 600);
+    load_mask(16'h0020);
+    load_mask(16'h0080);
+    load_mask(16'h0004);
+    firmware_enabled = 1;
+
+    // jobs dropped by their late shard, survivor beats long after the completions
+    for (int k = 0; k < 4; k++) begin
+      p = new_parent(0, 11, k, 1);
+      p.original_fault[5] = ORIGINAL_LATE;
+      p.late_delay[5] = 330 + 10 * k;
+      p.survivor_latency_override = 320;
+      p.survivor_completion_lead = 4;
+      submit(p);
+    end
+    wait_cycles(2400);
+    for (int k = 0; k < 16; k++) begin
+      p = faulty(0, 11, k, 1, 16'h0004);
+      submit(p);
+      wait_cycles(12);
+    end
+
+    // abandoned read whose answer comes after the second deadline
+    p = faulty(0, 11, 6, 1, 16'h0000, 16'h0080);
+    p.lost_answer_delay[7] = 2400;
+    submit(p);
+    wait_all_done(6000);
+    wait_cycles(2400);
+    for (int k = 0; k < 8; k++) submit(faulty(0, 11, k, 1, 16'h0080));
+    wait_all_done(4000);
+    apb_read(REG_STALE_COUNT, stale);
+    $display("INFO stale completions and beats dropped: %0d", stale);
+    if (stale == 0) fail("STALE_COUNT is 0 after stale beats and an abandoned read's answer");
+
+    // old traffic after a core reset
+    for (int k = 0; k < 6; k++) submit(faulty(0, 11, k, 2, 16'h0004));
+    wait_cycles(150);
+    core_reset_pulse(20);
+    for (int k = 0; k < 6; k++) submit(faulty(0, 11, k, 2, 16'h0020));
+    wait_all_done(8000);
+  endtask
+
+  // One descriptor a cycle while completions of one slot come back to back
+  task automatic test_rate();
+    parent_read p;
+    parent_read full;
+    watchdog_cycles = 8000;
+    start_run(1000, 8000, 600);
+    full = new_parent(0, 11, 0, 1);
+    full.original_latency = 60;
+    full.latency_jitter = 0;
+    submit(full);
+    while (issued_count(full) < 12) @(posedge clk);
+    desc_hold = 1;
+    for (int k = 0; k < 120; k++) begin
+      p = new_parent(k % 12, k % 12, k % 16, 1);
+      p.latency_jitter = 0;
+      submit(p);
+    end
+    @(posedge clk);
+    desc_counting = 1;
+    desc_hold = 0;
+    while (desc_queue.size() > 0) @(posedge clk);
+    @(posedge clk);
+    desc_counting = 0;
+    $display("INFO descriptors offered on %0d cycles, refused on %0d", desc_offered_cycles, desc_stall_cycles);
+    if (desc_stall_cycles != 0) fail($sformatf("desc_ready low on %0d of %0d cycles at one descriptor a cycle",
+                                               desc_stall_cycles, desc_offered_cycles));
+    wait_all_done(4000);
+  endtask
+
+  // Matrix-cache miss, and an entry rewritten while stripes of its pattern decode
+  task automatic test_matrix();
+    parent_read p;
+    parent_read first;
+    logic [31:0] status;
+    logic [31:0] mask;
+    matrix_t coef;
+    int waited;
+    watchdog_cycles = 24000;
+    start_run(400, 20000, 600);
+
+    // miss, then the fill
+    first = faulty(0, 11, 0, 1, 16'h0004);
+    submit(first);
+    waited = 0;
+    do begin
+      wait_cycles(64);
+      waited += 64;
+      apb_read(REG_STATUS, status);
+    end while (!status[2] && waited < 4000);
+    if (!status[2]) fail("no miss flag for a pattern that is not loaded");
+    apb_expect(REG_MISS_MASK, 32'h0000_0004);
+    if (first.record_seen) fail("record before the matrix was loaded");
+    load_entry(5, 16'h0004, coef_for(16'h0004));
+    apb_write(REG_MISS_CLEAR, 32'h1);
+    apb_expect(REG_STATUS, 32'h0, 32'h0000_0004);
+    wait_all_done(3000);
+
+    // rewrite entry 9 from pattern {3,8} to {1,10} while {3,8} stripes decode
+    load_entry(9, 16'h0108, coef_for(16'h0108));
+    for (int k = 0; k < 10; k++) begin
+      submit(faulty(0, 11, k, 1, 16'h0108));
+    end
+    wait_cycles(300);
+    apb_write(REG_MTX_INDEX, 32'd9);
+    coef = coef_for(16'h0402);
+    for (int k = 0; k < 12; k++) begin
+      apb_write(REG_MTX_COEF0 + 12'(4 * k), coef[32 * k +: 32]);
+      submit(faulty(0, 11, k, 1, 16'h0108));
+    end
+    apb_write(REG_MTX_TAG, 32'h0000_0402);
+    entry_mask[9] = 16'h0402;
+    for (int k = 0; k < 4; k++) submit(faulty(0, 11, k, 1, 16'h0402));
+    submit(faulty(0, 11, 15, 1, 16'h0108));
+    firmware_enabled = 1;
+    wait_all_done(16000);
+  endtask
+
+  function automatic matrix_t coef_for(logic [15:0] mask);
+    matrix_t coef;
+    if (!decode_matrix(mask, coef)) fail($sformatf("no decode matrix for %h", mask));
+    return coef;
+  endfunction
+
+  // TAP and MBIST
+  task automatic tap_read_status(output logic [31:0] status);
+    logic [63:0] out;
+    u_tap.shift_dr(32, 64'h0, out);
+    status = out[31:0];
+  endtask
+
+  task automatic test_mbist();
+    logic [3:0] captured;
+    logic [63:0] out;
+    logic [31:0] status;
+    parent_read p;
+    parent_read blocked;
+    int polls;
+    watchdog_cycles = 90000;
+    start_run(2000, 16000, 600);
+    load_mask(16'h0004);
+
+    // identification and bypass
+    u_tap.reset_to_idle();
+    u_tap.shift_dr(32, 64'h0, out);
+    if (out[31:0] != 32'h1EC7_0001) fail($sformatf("IDCODE after reset %h", out[31:0]));
+    u_tap.shift_ir(IR_BYPASS, captured);
+    if (captured != 4'b0001) fail($sformatf("IR capture %b", captured));
+    u_tap.shift_dr(9, 64'h0B5, out);
+    if (out[8:0] != 9'h16A) fail($sformatf("BYPASS shifted %h, expected 16A", out[8:0]));
+    u_tap.shift_ir(4'b0110, captured);
+    u_tap.shift_dr(9, 64'h1C3, out);
+    if (out[8:0] != 9'h186) fail($sformatf("unlisted instruction is not BYPASS: %h", out[8:0]));
+    u_tap.shift_ir(IR_IDCODE, captured);
+    u_tap.shift_dr(32, 64'h0, out);
+    if (out[31:0] != 32'h1EC7_0001) fail($sformatf("IDCODE %h", out[31:0]));
+
+    // refused while slots are busy
+    for (int k = 0; k < 6; k++) begin
+      p = faulty(0, 11, k, 2, 16'h0004);
+      p.original_fault[9] = ORIGINAL_LATE;
+      p.late_delay[9] = 1200;
+      submit(p);
+    end
+    while (!parents[p.id].accepted) @(posedge clk);
+    wait_cycles(40);
+    apb_expect(REG_STATUS, 32'h8, 32'h8);
+    u_tap.shift_ir(IR_MBIST_START, captured);
+    u_tap.shift_dr(32, 64'hFFFF_FFFF, out);
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    polls = 0;
+    do begin
+      tap_read_status(status);
+      polls++;
+    end while (!status[2] && polls < 4);
+    if (!status[2] || status[3] || status[0]) fail($sformatf("MBIST start with busy slots not refused: status %h", status));
+    wait_all_done(8000);
+    wait_cycles(50);
+    apb_expect(REG_STATUS, 32'h0, 32'h8);
+
+    // the real run
+    u_tap.shift_ir(IR_MBIST_START, captured);
+    u_tap.shift_dr(32, 64'hFFFF_FFFF, out);
+    blocked = new_parent(0, 11, 0, 1);
+    submit(blocked);
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    polls = 0;
+    do begin
+      tap_read_status(status);
+      polls++;
+    end while (!status[0] && polls < 60);
+    $display("INFO MBIST status %h after %0d polls", status, polls);
+    if (!status[0]) fail("MBIST not done");
+    if (!status[1]) fail($sformatf("MBIST failed: macro %0d address %0d", status[8:4], status[16:9]));
+    if (status[2] || status[3] || status[31:17] != 0) fail($sformatf("MBIST status %h", status));
+    if (blocked.accepted) fail("descriptor taken after an MBIST start");
+
+    // status survives a TAP reset
+    trst_n = 0;
+    #45;
+    trst_n = 1;
+    u_tap.reset_to_idle();
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    tap_read_status(status);
+    if (!status[0] || !status[1]) fail($sformatf("MBIST status after a TAP reset %h", status));
+
+    // a core reset must follow, then traffic again
+    core_reset_pulse(20);
+    wait_core_ready();
+    load_mask(16'h0004);
+    submit(faulty(0, 11, 3, 1, 16'h0004));
+    wait_all_done(6000);
+  endtask
+
+  // Each reset alone in mid-traffic, with an access in the first cycle after it
+  task automatic test_resets();
+    parent_read p;
+    logic [31:0] data;
+    logic [63:0] out;
+    logic [3:0] captured;
+    bit error;
+    bit pready_seen;
+    watchdog_cycles = 20000;
+    start_run(300, 3000, 400);
+    load_mask(16'h0004);
+    load_mask(16'h0020);
+    firmware_enabled = 1;
+
+    // core reset
+    for (int k = 0; k < 8; k++) submit(faulty(0, 11, k, 2, 16'h0004));
+    wait_cycles(180);
+    fork
+      core_reset_pulse(200);
+      begin
+        wait_cycles(4);
+        u_apb.read(REG_ID, data, error);
+        if (error || data != 32'hEC70_0100) fail($sformatf("ID read in core reset: %h error %0d", data, error));
+        u_apb.read(REG_DEADLINE, data, error);
+        if (!error) fail("DEADLINE read in core reset gave no PSLVERR");
+        u_apb.read(REG_STATUS, data, error);
+        if (!error && !data[0]) fail($sformatf("STATUS in core reset %h", data));
+      end
+    join
+    for (int k = 0; k < 6; k++) submit(faulty(0, 11, k, 1, 16'h0020));
+    u_apb.read(REG_STATUS, data, error);
+    load_mask(16'h0004);
+    load_mask(16'h0020);
+    if (error || !data[1]) fail($sformatf("STATUS after a core reset %h error %0d, expected quiet", data, error));
+    wait_all_done(6000);
+
+    // APB reset in mid-traffic
+    for (int k = 0; k < 8; k++) submit(faulty(0, 11, k, 1, 16'h0004));
+    wait_cycles(200);
+    @(posedge pclk);
+    #1.1;
+    presetn = 0;
+    u_apb.hold_transfer(REG_ID, 8, pready_seen);
+    if (pready_seen) fail("APB completed a transfer while presetn was low");
+    #1.3;
+    presetn = 1;
+    u_apb.read(REG_ID, data, error);
+    if (error || data != 32'hEC70_0100) fail($sformatf("ID read right after the APB reset: %h error %0d", data, error));
+    apb_expect(REG_DEADLINE, 32'h0000_0400);
+    apb_write(REG_DEADLINE, 32'd300);
+    apb_write(REG_ABANDON, 32'd3000);
+    apb_write(REG_QUIET, 32'd400);
+    wait_all_done(5000);
+
+    // TAP reset in mid-traffic
+    for (int k = 0; k < 6; k++) submit(faulty(0, 11, k + 8, 1, 16'h0004));
+    u_tap.reset_to_idle();
+    u_tap.shift_ir(IR_BYPASS, captured);
+    @(negedge tck);
+    #3;
+    trst_n = 0;
+    // shifting during the reset must leave no instruction behind
+    for (int i = 0; i < 12; i++) u_tap.drive(i < 2 || i == 7, 1);
+    u_tap.drive(0, 0);
+    #4;
+    trst_n = 1;
+    @(posedge tck);
+    u_tap.shift_dr(32, 64'h0, out);
+    if (out[31:0] != 32'h1EC7_0001) fail($sformatf("IDCODE right after the TAP reset %h", out[31:0]));
+    wait_all_done(5000);
+  endtask
+
+  // All four engines decoding four-erasure stripes at full ingress
+  task automatic test_workload();
+    parent_read p;
+    int total;
+    int low;
+    int high;
+    longint start;
+    longint stop;
+    int rows;
+    int segment_cycles;
+    int occupancy;
+    int busy;
+    watchdog_cycles = 16000;
+    survivor_beat_gap = 0;
+    survivor_completion_order = 2;
+    start_run(600, 6000, 600);
+    load_mask(16'h000F);
+    for (int k = 0; k < 80; k++) begin
+      p = faulty(0, 11, (2 * k) % 16, 2, 16'h000F);
+      p.original_latency = 30;
+      submit(p);
+    end
+    wait_all_done(12000);
+
+    total = u_scoreboard.segment_done_cycles.size();
+    low = total / 5;
+    high = total - total / 5 - 1;
+    if (total < 100) begin
+      fail($sformatf("only %0d rebuilt row segments", total));
+      return;
+    end
+    start = u_scoreboard.segment_done_cycles[low];
+    stop = u_scoreboard.segment_done_cycles[high];
+    rows = high - low;
+    // four rows a segment and four engines: cycles of one engine per segment
+    segment_cycles = int'((real'(stop - start) * 16.0) / real'(rows) + 0.5);
+    busy = 0;
+    foreach (u_transport.request_cycles[i]) begin
+      if (u_transport.request_cycles[i] >= start && u_transport.request_cycles[i] < stop) busy++;
+    end
+    occupancy = int'(100.0 * real'(busy) / real'(stop - start) + 0.5);
+    $display("FIGURE segment_cycles %0d", segment_cycles);
+    $display("FIGURE byte_columns 32");
+    $display("FIGURE request_occupancy_pct %0d", occupancy);
+    if (segment_cycles * 32 > 3072) fail($sformatf("segment_cycles %0d times 32 byte columns exceeds 3072", segment_cycles));
+  endtask
+
+  string test_name;
+  int seed;
+  initial begin
+    gf_init();
+    check_reference();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $display("TEST %s period %0.3f ns", test_name, period_ns);
+
+    // power-on reset of every domain
+    rst_n = 0;
+    presetn = 0;
+    trst_n = 0;
+    core_in_reset = 1;
+    #40;
+    presetn = 1;
+    trst_n = 1;
+    @(posedge clk);
+    rst_n = 1;
+    @(posedge clk);
+    core_in_reset = 0;
+    core_release_cycle = cycle;
+
+    case (test_name)
+      "basic": test_basic();
+      "errors": test_errors();
+      "late": test_late();
+      "multiseg": test_multiseg();
+      "reuse": test_reuse();
+      "rate": test_rate();
+      "matrix": test_matrix();
+      "mbist": test_mbist();
+      "resets": test_resets();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run("end");
+  end
+
+endmodule
