@@ -13,4 +13,5 @@ rtl/ecr_mbist_ctrl.sv
 tests/unit/infra/tb_clock_ctrl.sv
 tests/unit/infra/tb_apb_regs.sv
 tests/unit/infra/tb_tap_mbist.sv
+tests/unit/infra/tb_reset_sync.sv
 tests/unit/infra/tb_infra.sv

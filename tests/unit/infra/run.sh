@@ -21,7 +21,7 @@ note() {
 
 # the simulator
 poppy sim --timescale 1ps/1ps -f tests/unit/infra/files.f --top tb_infra --seed 1 > "$build/sim.log" 2>&1
-grep -q "^3 passed, 0 failed" "$build/sim.log"
+grep -q "^4 passed, 0 failed" "$build/sim.log"
 note $? "simulator run" "$build/sim.log"
 
 # Verilator, incremental in its own folder
@@ -29,7 +29,7 @@ verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-s
   --top-module tb_infra -Mdir "$build/verilator" -o tb_infra -f tests/unit/infra/files.f > "$build/verilator_build.log" 2>&1 \
   && "$build/verilator/tb_infra" > "$build/verilator.log" 2>&1
 status=$?
-grep -q "^3 passed, 0 failed" "$build/verilator.log" 2>/dev/null && [ "$status" -eq 0 ]
+grep -q "^4 passed, 0 failed" "$build/verilator.log" 2>/dev/null && [ "$status" -eq 0 ]
 note $? "Verilator run" "$build/verilator.log"
 
 mutant() {
@@ -46,7 +46,7 @@ mutant() {
   sed "s|^rtl/|$folder/rtl/|" tests/unit/infra/files.f > "$folder/files.f"
   poppy sim --timescale 1ps/1ps -f "$folder/files.f" --top tb_infra --seed 1 > "$folder/sim.log" 2>&1
   local result=$?
-  if [ "$result" -ne 0 ] && ! grep -q "^3 passed, 0 failed" "$folder/sim.log"; then
+  if [ "$result" -ne 0 ] && ! grep -q "^4 passed, 0 failed" "$folder/sim.log"; then
     note 0 "mutant $name caught" "$folder/sim.log"
   else
     note 1 "mutant $name not caught" "$folder/sim.log"
@@ -59,6 +59,7 @@ mutant stale_request_executed ecr_apb_core_side.sv "s/stale <= 1'b1;/stale <= 1'
 mutant tdo_on_rising_edge ecr_tap.sv "s/always_ff @(negedge tck)/always_ff @(posedge tck)/"
 mutant wrong_top_macro_number ecr_mbist_ctrl.sv "s/first_macro = FIRST_TOP_MACRO + 5'(macro);/first_macro = FIRST_TOP_MACRO;/"
 mutant march_without_down_elements ecr_mbist_ctrl.sv "s/assign element_down = element == 3'd3 || element == 3'd4;/assign element_down = 1'b0;/"
+mutant reset_release_after_one_edge ecr_reset_sync.sv "s/rst_n \& release_stage2/rst_n \& release_stage1/"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
