@@ -1,0 +1,104 @@
+#!/usr/bin/env bash
+# Unit tests of the ingress, merge and matrix cache in both simulators, lint of the top's own RTL,
+# and mutants that plant one known bug each and must make the testbench fail.
+set -u
+cd "$(dirname "$0")/../../.."
+
+build=build/unit_top
+mkdir -p "$build"
+failed=0
+passed=0
+seed=${SEED:-1}
+
+note() {
+  if [ "$1" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ok    $2"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $2 (log in $3)"
+  fi
+}
+
+# the simulator's command comes from the tool settings
+sim_run=$(printf 'include tools/tools.mk\nprint:\n\t@echo $(SIM_RUN)\n' | make --no-print-directory -s -f - print)
+
+files() {
+  local rtl=$1
+  echo "$rtl/ecr_pkg.sv $rtl/ecr_ingress.sv $rtl/ecr_merge.sv $rtl/ecr_sram_256x128.sv"
+  echo "$rtl/ecr_matrix_cache.sv sim/macros/fakeram_256x128.sv"
+  echo "tests/unit/top/tb_ingress.sv tests/unit/top/tb_merge.sv tests/unit/top/tb_matrix_cache.sv"
+  echo "tests/unit/top/tb_unit_top.sv"
+}
+files rtl > "$build/files.f"
+
+# lint
+lint() {
+  local top=$1
+  shift
+  verilator --lint-only -Wall tests/unit/top/lint.vlt rtl/ecr_pkg.sv "$@" --top-module "$top" \
+    > "$build/lint_$top.log" 2>&1
+  note $? "lint $top" "$build/lint_$top.log"
+}
+lint ecr_ingress rtl/ecr_ingress.sv
+lint ecr_merge rtl/ecr_merge.sv
+lint ecr_matrix_cache rtl/ecr_matrix_cache.sv rtl/ecr_sram_256x128.sv sim/macros/fakeram_256x128.sv
+lint ecr_sram_256x128 rtl/ecr_sram_256x128.sv sim/macros/fakeram_256x128.sv
+lint ecr_regfile_128x64 rtl/ecr_regfile_128x64.sv sim/macros/fakeregfile_128x64.sv
+lint fakeram_256x128 sim/macros/fakeram_256x128.sv
+lint fakeregfile_128x64 sim/macros/fakeregfile_128x64.sv
+
+passes() {
+  [ "$1" -eq 0 ] && grep -q "^PASS" "$2" && ! grep -q "FAIL" "$2"
+}
+
+# the simulator
+$sim_run --timescale 1ns/1ps -f "$build/files.f" --top tb_unit_top --seed "$seed" > "$build/sim.log" 2>&1
+passes $? "$build/sim.log"
+note $? "simulator run, seed $seed" "$build/sim.log"
+
+# Verilator
+verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O0 \
+  --top-module tb_unit_top -Mdir "$build/verilator" -o tb_unit_top -f "$build/files.f" \
+  > "$build/verilator_build.log" 2>&1 \
+  && "$build/verilator/tb_unit_top" +verilator+seed+"$seed" > "$build/verilator.log" 2>&1
+passes $? "$build/verilator.log"
+note $? "Verilator run, seed $seed" "$build/verilator.log"
+
+# each scoreboard must fail on a corrupted expectation
+for unit in ingress merge matrix; do
+  $sim_run --timescale 1ns/1ps -f "$build/files.f" --top tb_unit_top --seed "$seed" +break_$unit \
+    > "$build/break_$unit.log" 2>&1
+  ! passes $? "$build/break_$unit.log"
+  note $? "corrupted $unit expectation caught" "$build/break_$unit.log"
+done
+
+mutant() {
+  local name=$1 file=$2 expression=$3
+  local folder="$build/mutants/$name"
+  rm -rf "$folder"
+  mkdir -p "$folder/rtl"
+  cp rtl/*.sv "$folder/rtl/"
+  sed -i "$expression" "$folder/rtl/$file"
+  if cmp -s "rtl/$file" "$folder/rtl/$file"; then
+    note 1 "mutant $name was not planted" "$folder"
+    return
+  fi
+  files "$folder/rtl" > "$folder/files.f"
+  $sim_run --timescale 1ns/1ps -f "$folder/files.f" --top tb_unit_top --seed "$seed" > "$folder/sim.log" 2>&1
+  ! passes $? "$folder/sim.log"
+  note $? "mutant $name caught" "$folder/sim.log"
+}
+
+mutant beats_kept_in_quiet_time ecr_ingress.sv "s/assign keep = accept \& ~quiet_active \&/assign keep = accept \&/"
+mutant ready_one_beat_late ecr_ingress.sv "s/<= 3'd1;/<= 3'd2;/"
+mutant lane_skid_dropped ecr_ingress.sv "s/skid_valid\[e\]\[s\] <= 1'b1;/skid_valid[e][s] <= 1'b0;/"
+mutant record_fields_unmasked ecr_merge.sv "s/record_data <= rec_data \& RECORD_FIELDS;/record_data <= rec_data;/"
+mutant fixed_priority ecr_merge.sv "s/last_grant <= grant;/last_grant <= last_grant;/"
+mutant chunks_in_wrong_order ecr_merge.sv "s/{egr_word\[3\*e\], egr_half\[e\]}/{egr_half[e], egr_word[3*e]}/"
+mutant commit_takes_lookup_port ecr_matrix_cache.sv "s/assign commit_now = commit_pending \& ~lookup_read;/assign commit_now = commit_pending;/"
+mutant coefficient_write_keeps_valid ecr_matrix_cache.sv "s/entry_valid\[i\] <= 1'b0;/entry_valid[i] <= entry_valid[i];/"
+mutant highest_duplicate_wins ecr_matrix_cache.sv "s/for (int k = 3; k >= 0; k--) begin/for (int k = 0; k < 4; k++) begin/"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,34 @@
+// Runs the unit testbenches of the top's own blocks side by side
+
+module tb_unit_top;
+
+  bit ingress_finished;
+  bit merge_finished;
+  bit matrix_finished;
+  int ingress_errors;
+  int merge_errors;
+  int matrix_errors;
+
+  tb_ingress u_ingress (.finished(ingress_finished), .errors(ingress_errors));
+  tb_merge u_merge (.finished(merge_finished), .errors(merge_errors));
+  tb_matrix_cache u_matrix (.finished(matrix_finished), .errors(matrix_errors));
+
+  initial begin
+    fork
+      begin
+        wait (ingress_finished && merge_finished && matrix_finished);
+      end
+      begin
+        #200000;
+        $error("timeout");
+      end
+    join_any
+    if (!(ingress_finished && merge_finished && matrix_finished)
+        || ingress_errors + merge_errors + matrix_errors != 0) begin
+      $fatal(1, "FAIL");
+    end
+    $display("PASS");
+    $finish;
+  end
+
+endmodule
