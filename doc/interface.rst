@@ -588,20 +588,12 @@ identity 0x000 in ``[11:1]`` (filled in at chip integration) and 1 in ``[0]``.
    * - ``[3]``
      - running
    * - ``[8:4]``
-     - failing macro, 0 to 20, the lowest-numbered macro that failed
+     - failing macro, 0 to 20, the lowest-numbered macro that failed, numbered as in Handloom-ECR test
+       protocol, section Macro numbers
    * - ``[16:9]``
      - first failing word address in that macro
    * - ``[31:17]``
      - 0
-
-======  ==========================================================
-macro   memory
-======  ==========================================================
-4e+0    engine ``e`` landing bank 0 (likewise 4e+1, 4e+2 for banks 1, 2)
-4e+3    engine ``e`` output buffer
-16+j    matrix macro ``j``, coefficient bits ``[128j+127:128j]``
-19+b    context bank ``b`` (slots with bit 0 = ``b``)
-======  ==========================================================
 
 A start request crosses to ``clk`` by handshake. It is refused, setting refused and leaving the other
 fields as they were, when ``test_mode`` is 1 or when any slot is in use (a slot in quarantine counts as in
