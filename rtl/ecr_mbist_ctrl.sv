@@ -58,7 +58,6 @@ module ecr_mbist_ctrl (
 
   state_t       state;
   logic         start_sync;
-  logic         start_stale;
   logic         start_event;
   logic         status_ack_sync;
 
@@ -121,21 +120,16 @@ module ecr_mbist_ctrl (
     .q({start_sync, status_ack_sync})
   );
 
-  // A request still high after a core reset was already answered before it, so it is acknowledged
-  // without starting a run.
+  // A request that is still high when the core leaves reset starts a run then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tap_start_ack <= 1'b0;
-      start_stale <= 1'b1;
     end else begin
       tap_start_ack <= start_sync;
-      if (!start_sync) begin
-        start_stale <= 1'b0;
-      end
     end
   end
 
-  assign start_event = start_sync && !tap_start_ack && !start_stale;
+  assign start_event = start_sync && !tap_start_ack;
 
   // status copy for the TAP, refreshed whenever the handshake is idle
   always_ff @(posedge clk) begin

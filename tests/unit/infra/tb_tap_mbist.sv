@@ -304,6 +304,7 @@ module tb_tap_mbist;
   logic [31:0] scan_out;
   logic [31:0] status;
   int reads_before;
+  int polls;
 
   initial begin
     repeat (3) @(posedge tck);
@@ -398,6 +399,20 @@ module tb_tap_mbist;
     check("engine fault ahead of a top fault", status, {15'd0, 8'h21, 5'd11, 4'b0001});
     engine_fail_enable = '0;
     fault_enable = '0;
+
+    // a request made during a core reset runs when the reset ends
+    rst_n = 1'b0;
+    request_start();
+    repeat (4) @(posedge tck);
+    check("no run in core reset", {31'd0, mbist_lock}, 32'd0);
+    rst_n = 1'b1;
+    polls = 0;
+    do begin
+      repeat (20) @(posedge tck);
+      read_status(status);
+      polls++;
+    end while (!status[0] && polls < 40);
+    check("run after a core reset", status, 32'h3);
 
     $display("tb_tap_mbist: %0d errors", errors);
     finished = 1'b1;
