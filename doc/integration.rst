@@ -1,0 +1,279 @@
+==============================
+Handloom-ECR integration notes
+==============================
+
+Handloom-ECR sits between the initiator core, which sends parent reads and receives shard requests on its
+west side, the transport, which returns completions and survivor data on its north side, and the DMA
+engine, which takes rebuilt data and completion records on its east side. Firmware reaches it over APB,
+and the chip's test controller over the TAP and the scan ports. This note covers what the chip team must
+provide and keep to. Port formats are in Handloom-ECR interface, and sizes and budgets in Handloom-ECR
+specification.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - source
+     - pin
+   * - ``clk``
+     - 1.4 GHz
+     - chip PLL
+     - west edge, middle
+   * - ``pclk``
+     - 200 MHz
+     - chip APB clock
+     - south edge
+   * - ``tck``
+     - 50 MHz
+     - chip TAP controller
+     - south edge
+   * - ``scan_clk``
+     - 200 MHz
+     - tester, in scan test only
+     - south edge
+
+The block assumes no relation between ``clk``, ``pclk`` and ``tck``, and every crossing between them is
+synchronized inside. If the chip derives ``pclk`` from the core PLL by division, it must deliver the
+divided clock itself at the boundary, never ``clk`` with an enable, because the block times APB on
+``pclk`` alone. ``clk`` must run whenever the block is reset, tested or used, MBIST included, because the
+logic uses synchronous resets and the scan capture counts its pulses on ``clk``.
+
+Resets
+======
+
+``rst_n``, ``presetn`` and ``trst_n`` are active low, asserted asynchronously and released inside through
+synchronizers. Because the logic behind them resets synchronously, each reset must be held with its
+clock running: ``rst_n`` for at least 16 ``clk`` cycles, ``presetn`` for at least 4 ``pclk`` cycles and
+``trst_n`` for at least 4 ``tck`` cycles. Each may be asserted alone at any time (Handloom-ECR
+specification, section Resets). At power-on the order is free. The block is ready for traffic when
+``STATUS`` reads 0, that is when the core is out of reset (bit 0) and the quiet time has ended (bit 1).
+
+A core reset drops every parent read in flight without a record. The initiator must treat every parent
+read that has not received its record as failed, and must not send descriptors until ``STATUS`` reads 0.
+
+Transport lifetime
+==================
+
+``scpl_*`` has no ready, and the transport keeps the completions and beats of every read it has taken. The
+block protects itself in two places, and both rely on a bound on how long the transport can hold a read.
+Let ``L`` be the longest time, in ``clk`` cycles, from a request on ``sreq`` to the last completion or beat
+of that read.
+
+* After an abandoned read, its slot is held for ``QUIET`` cycles, less up to 64. Firmware must set
+  ``QUIET`` to at least ``L + 64``.
+* After a core reset the quiet time is always 2,048 cycles (1.46 us), the reset value of ``QUIET``. Beats
+  held by the transport during the reset are taken and discarded in that window, at one a cycle. No
+  completion of a read issued before the reset may arrive after the window ends, so either ``L`` is at most
+  2,048 cycles, or the chip holds ``rst_n`` for at least ``L`` cycles.
+
+A completion or beat that breaks these bounds can be taken for a new read of the same slot and
+generation, and the rebuilt data of that read is then wrong without any error being reported.
+
+Request-port limit
+==================
+
+With four erasures on every stripe, the four engines need half a request a cycle for survivor reads, and
+each parent read adds up to 12 original reads. For parent reads of two or more segments that stays at or
+below 0.75 requests a cycle. Parent reads of one segment fill the request port exactly, so the rate of
+96 cycles a segment is only met for them when stripes lose fewer shards, and any retry in that regime
+slows the block. The initiator should combine reads of degraded stripes into reads of two or more
+segments where it can.
+
+The rate also depends on the transport's read latency, as derived in Handloom-ECR specification, section
+Read latency.
+
+Port timing
+===========
+
+Every functional port is registered at the boundary. The external delays that the chip must meet, and
+the falling-edge timing of ``tdo``, are given in Handloom-ECR specification, section Port budgets.
+
+Pins
+====
+
+The top's pins lie on all four edges. Buses are in ascending bit order in the direction given. Horizontal
+edges use M5 and M7, vertical edges M4 and M6. Exact positions are in the pin-order files of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - edge
+     - direction
+     - order
+   * - west
+     - north to south
+     - ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``, then ``clk`` and ``rst_n`` at the middle of the
+       edge, then ``sreq_valid``, ``sreq_ready``, ``sreq_data[127:0]``
+   * - north
+     - west to east, over the top column
+     - ``scpl_valid``, ``scpl_data[63:0]``, ``sdat_valid``, ``sdat_ready``, ``sdat_beat``,
+       ``sdat_tag[31:0]``, ``sdat_crc[31:0]``, ``sdat_data[1023:0]``
+   * - east
+     - north to south, beside the merge
+     - ``rdat_valid``, ``rdat_ready``, ``rdat_info[31:0]``, ``rdat_data[511:0]``
+   * - south
+     - west to east
+     - under the top column: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``,
+       ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``, ``tck``, ``trst_n``, ``tms``, ``tdi``,
+       ``tdo``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[39:32]``, ``scan_out[39:32]``; then,
+       below the channel west of each ``u_engine<e>`` in turn, ``scan_in[8e+7:8e]`` and
+       ``scan_out[8e+7:8e]``
+
+The engine scan pins sit below their engine's channel so that the chains reach the engine through the
+south channel and that channel, and stay out of the spine.
+
+Engines
+=======
+
+``ecr_engine`` is hardened once and placed four times, ``u_engine0`` to ``u_engine3`` from west to east,
+all in the same orientation (R0) with their pins on the north edge. They must not be mirrored, because
+ingress pins are at each engine's west end and egress pins at its east end. For each level the hand-off
+holds GDS, LEF, Liberty, the netlist, SPEF, the SDC of each mode, the pin orders and the scan chain list.
+The top is built from the engines' LEF, Liberty and netlist, and the merged GDS holds all five layouts.
+
+The spine
+=========
+
+The top's data spine runs east from the top column along the 12 um north channel and over the north third
+of each engine, on M6, which the engines leave free there apart from two or three thin power strap pairs.
+It carries a 313-wire ingress lane to each engine and a 138-wire egress lane back from each engine to the
+merge at the east end, with pipeline registers in the channels. The engines route on M1 to M6, so the chip
+may route over them only on M7 and above in the top's own outline. The track budget is derived in
+Handloom-ECR specification, section Spine.
+
+Power
+=====
+
+The block is fed through a mesh on M8 and M9 over its whole outline (about 590 x 235 um), from bumps at a
+50 um pitch for each rail, about 60 bumps a rail. The top ties the engines' M6 straps to the mesh with M7
+straps. The static drop limit and its split between the top and the engines are in Handloom-ECR
+specification, section Power. They count from the bumps, so the chip's own drop up to the bumps is
+outside them.
+
+Test
+====
+
+Scan, the capture procedure and the MBIST procedure are in Handloom-ECR test protocol. The chip's test
+controller must hold ``test_mode`` and ``scan_en`` at 0 in functional operation. The TAP has no boundary
+register and is meant to sit behind the chip's own TAP. The manufacturer identity in bits ``[11:1]`` of the
+IDCODE is 0 in the delivered netlist. It is a constant of the design and needs a new synthesis of the top
+to change.
+
+Firmware duties
+===============
+
+Firmware does four things.
+
+1. After every core reset, when ``STATUS`` bit 0 reads 0, write ``DEADLINE``, ``ABANDON`` and ``QUIET``.
+   A core reset returns them to their reset values.
+2. Fill the matrix cache with the decode rows of the erasure patterns it expects, after every core reset
+   and after every MBIST run, because a core reset invalidates every entry.
+3. Serve misses. When ``STATUS`` bit 2 is set, read ``MISS_MASK``, compute and write an entry for that
+   mask, and write 1 to ``MISS_CLEAR``. The stripe that missed looks again within 256 cycles. Choosing the
+   entry to replace is up to firmware. It must never leave two valid entries with the same mask.
+4. Watch ``STALE_COUNT``. It should stay at 0 in normal operation, and a rising count points to a
+   transport that breaks the lifetime bound above.
+
+There are 2,501 erasure patterns of one to four shards that erase at least one data shard, so the cache
+holds a working set. A reasonable start is the 12 single and 66 double erasures of data shards, 78
+entries.
+
+Computing an entry
+------------------
+
+For an erasure mask, the survivor positions 0 to 11 are the 12 lowest-numbered shards that the mask leaves,
+in ascending order. Stack the generator rows of those shards into a 12 x 12 matrix over GF(2^8) with the
+polynomial 0x11D. A data shard ``j`` has the unit row, and parity shard ``12 + r`` has the row
+``g(12 + r, j) = 1 / ((12 + r) XOR j)``. Invert the matrix. Row ``r`` of the entry is the row of the
+inverse that belongs to the ``r``-th erased data shard, in ascending order, and rows for which no data
+shard is erased are 0.
+
+Worked example: data shard 5 erased
+-----------------------------------
+
+The mask is 0x0020. The survivors are shards 0 to 4, 6 to 11 and 12 (parity 0), at positions 0 to 11.
+With one erasure the inverse is not needed, because parity 0 gives shard 5 directly. Parity 0 is
+``P = sum over j of g(12, j) * D_j``, so ``D_5 = (P + sum over j != 5 of g(12, j) * D_j) / g(12, 5)``.
+Since ``g(12, 5) = 1 / (12 XOR 5) = 1 / 9``, dividing by it is a multiplication by 9. The coefficient of
+data shard ``j`` is ``9 * g(12, j)`` and the coefficient of parity 0 is 9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - shard
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+   * - coefficient
+     - C8
+     - 93
+     - 8F
+     - 52
+     - AC
+     - 7B
+     - 2C
+     - 45
+     - F6
+     - 8D
+     - 03
+     - 09
+
+Row 0 is entry bytes 0 to 11, and rows 1 to 3 (bytes 12 to 47) are 0. The APB writes for entry 7 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - data
+   * - 0x100
+     - ``MTX_INDEX``
+     - 0x0000_0007
+   * - 0x104
+     - ``MTX_COEF0``
+     - 0x528F_93C8
+   * - 0x108
+     - ``MTX_COEF1``
+     - 0x452C_7BAC
+   * - 0x10C
+     - ``MTX_COEF2``
+     - 0x0903_8DF6
+   * - 0x110 to 0x130
+     - ``MTX_COEF3`` to ``MTX_COEF11``
+     - 0x0000_0000 each
+   * - 0x134
+     - ``MTX_TAG``
+     - 0x0000_0020
+
+Every ``MTX_COEF`` word is written, zeros included, because the staging register keeps whatever was written
+before. Byte ``12r + p`` of the entry is ``job_coef[8(12r+p)+7 : 8(12r+p)]``, and matrix macro ``j`` holds
+bytes ``16j`` to ``16j + 15``. Here macro 16 holds 0x0000_0000_0903_8DF6_452C_7BAC_528F_93C8 at address 7,
+and macros 17 and 18 hold 0 there. A quick check of an entry is to encode a random stripe, erase the
+mask's shards and rebuild them with the entry.
