@@ -120,7 +120,7 @@ edges use M5 and M7, vertical edges M4 and M6. Exact positions are in the pin-or
      - west to east
      - under the top column: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``,
        ``pwdata[31:0]``, ``prdata[31:0]``, ``pready``, ``pslverr``, ``tck``, ``trst_n``, ``tms``, ``tdi``,
-       ``tdo``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[39:32]``, ``scan_out[39:32]``; then,
+       ``tdo``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[39:32]``, ``scan_out[39:32]``, then,
        below the channel west of each ``u_engine<e>`` in turn, ``scan_in[8e+7:8e]`` and
        ``scan_out[8e+7:8e]``
 

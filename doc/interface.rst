@@ -519,12 +519,12 @@ registers read as 0.
      - WO
      -
      - ``MTX_COEFi`` holds coefficient bytes ``4i`` to ``4i+3`` of the entry, byte ``4i+k`` at
-       ``[8k+7:8k]``; byte ``12r+p`` is row ``r``, position ``p``
+       ``[8k+7:8k]``, and byte ``12r+p`` is row ``r``, position ``p``
    * - 0x134
      - ``MTX_TAG``
      - WO
      -
-     - [15:0] erasure mask, bit ``i`` for shard ``i``; commits the entry and sets it valid
+     - [15:0] erasure mask, bit ``i`` for shard ``i``. The write commits the entry and sets it valid
    * - other
      -
      -
@@ -565,7 +565,7 @@ and Shift-DR states.
 IR     instruction     data register
 =====  ==============  ====================================================================
 0001   IDCODE          32 bits, selected at Test-Logic-Reset
-1000   MBIST_START     1 bit, captures 0; Update-DR with the bit at 1 requests a start
+1000   MBIST_START     1 bit, captures 0, Update-DR with the bit at 1 requests a start
 1001   MBIST_STATUS    32 bits, captured from the MBIST status, shifted-in data is ignored
 1111   BYPASS          1 bit, also selected by every code not listed
 =====  ==============  ====================================================================

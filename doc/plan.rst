@@ -44,8 +44,8 @@ are erased shards, lowest numbers first. Survivor reads are issued one segment s
 a free landing set, so a survivor beat always has a place to land. Their data returns on ``sdat_*`` as two
 1024-bit beats per segment, and the engine checks the CRC-32C carried with the second beat.
 
-The tracker counts survivor completions and decides to decode once 12 of the set have completed. The decode
-starts when the engine has reported all 12 segments landed with good CRC and no original read of the
+The tracker counts survivor completions and decides to decode once 12 of the set have completed. It then
+looks up the decode rows for the stripe's erasure mask in the matrix cache. The decode starts when the engine has reported all 12 segments landed with good CRC and no original read of the
 parent read is still waiting for its completion or deadline. That start is the commit point. From then on
 every data shard of the parent read that was still missing is delivered by reconstruction, for every
 segment of the range, even if the shard's own read completes later.
@@ -192,13 +192,8 @@ Request port
 The request port carries one read a cycle. A four-erasure segment set needs 12 survivor reads (4 parity and
 8 data), so four engines at 96 cycles a segment need 48 reads per 96 cycles, or 0.5 a cycle. On top of that
 each parent read issues up to 12 original reads, one per data shard, whatever its length. With every
-stripe losing four shards the port load is
-
-.. math::
-
-   0.5 + \frac{0.5}{n} \text{ reads a cycle, for parent reads of } n \text{ segments,}
-
-which is 0.75 for two segments and less for longer reads. At one segment a read the port is exactly full.
+stripe losing four shards, the port load for parent reads of ``n`` segments is ``0.5 + 0.5 / n`` reads a
+cycle, which is 0.75 for two segments and less for longer reads. At one segment a read the port is exactly full.
 This is a limit of the block: with parent reads of one segment and four erasures on every stripe, the
 request port, not the engines, sets the rate, and any retry pushes the block below 96 cycles a segment.
 The workload run therefore uses parent reads of two or more segments, and prints the port occupancy as
@@ -366,9 +361,9 @@ Resets
 There are three resets, all active low: ``rst_n`` for the core (``clk``), ``presetn`` for APB (``pclk``)
 and ``trst_n`` for the TAP (``tck``). Each is asserted asynchronously and released through its own
 two-flop synchronizer, and the logic behind it uses a synchronous reset, because the kit's scan flops have
-no asynchronous reset. The engines get the core reset already synchronized from the top. In test mode the
-synchronizer output is taken straight from the ``rst_n`` port through a test multiplexer, so the tester
-controls it.
+no asynchronous reset. The engines get the core reset already synchronized from the top. In test mode each
+synchronizer output is taken straight from its reset port through a test multiplexer, so the tester
+controls every reset directly.
 
 No port accepts a transfer while the logic behind it is in reset. Each reset can be asserted alone, at any
 time, and the other domains keep working.
@@ -408,8 +403,9 @@ Quiet time
 The transport cannot refuse completions, and it still holds the completions and beats of reads that were
 issued before a core reset. For ``QUIET`` cycles after the core reset ends the block therefore drops every
 completion, keeps ``sdat_ready`` high and discards every beat, and holds ``desc_ready`` low. ``QUIET`` is
-itself reset by the core reset, so this window is always its reset value, 2,048 cycles (1.46 us). The same rule protects a slot whose read was
-abandoned: it stays unused for ``QUIET`` cycles, with the value that firmware has set. After the window the
+itself reset by the core reset, so this window is always its reset value, 2,048 cycles (1.46 us). The same
+rule protects a slot whose read was abandoned: it stays unused for ``QUIET`` cycles, with the value that
+firmware has set. After the window the
 block behaves as after power-on, and the transport must not return anything for a read issued before the
 reset. During the reset itself ``sdat_ready`` is low, so the transport keeps its beats until the window
 opens, and completions that arrive during the reset are lost, which is harmless because their slots are
@@ -604,5 +600,5 @@ Estimates
 
 These figures rest on the typical-only macro models or on the requirements' cell estimates, and are
 replaced by measured values as the flow produces them: the decide-pipeline margin of about 0.40 ns, the
-macro power of 3 mW each, the peak power and with it the IR budgets in milliwatts, the engine outline of
+macro power of 3 mW each, the peak power to which the drop limits apply, the engine outline of
 104 x 209 um, the top column of 110 x 235 um and the die of about 590 x 235 um.
