@@ -609,7 +609,8 @@ Deadlines
 Each read that the tracker issues for a slot re-arms the slot's two deadlines, ``DEADLINE`` and
 ``ABANDON``, counted from that issue. The deadlines are kept in steps of 64 cycles and each slot is
 checked once every 256 cycles, so a deadline takes effect between 64 cycles before and 400 cycles after
-its nominal time. A testbench keeps traffic out of that window when it needs a definite outcome.
+its nominal time. The check uses cycles in which no completion enters the tracker, so a long unbroken run
+of completions delays it further. A testbench keeps traffic out of that window when it needs a definite outcome.
 ``ABANDON`` must be larger than ``DEADLINE``.
 
 When ``DEADLINE`` passes and an original read of the slot is still outstanding, every such shard becomes
