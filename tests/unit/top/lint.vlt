@@ -1,3 +1,5 @@
 `verilator_config
 // the shared package holds constants that one unit alone never uses all of
 lint_off -rule UNUSEDPARAM -file "*/ecr_pkg.sv"
+// the top's own scan chains are stitched after placement, so their inputs stay unused in the RTL
+lint_off -rule UNUSEDSIGNAL -file "*/ecr_top.sv" -match "*scan_in*"
