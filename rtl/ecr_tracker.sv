@@ -1,0 +1,485 @@
+// Stripe tracker: splitter, 256 slots, the decide pipeline and the landing-set table. Slots come
+// from two free lists, one per context bank; the splitter issues original reads, the decide
+// pipeline takes every completion and the internal events, and the set table runs the parity and
+// survivor reads, matrix lookups and engine jobs of each segment set.
+module ecr_tracker (
+  input  logic          clk,
+  input  logic          rst_sync_n,
+  input  logic          scan_en,
+  input  logic          test_mode,
+
+  // parent reads
+  input  logic          desc_valid,
+  output logic          desc_ready,
+  input  logic [127:0]  desc_data,
+
+  // shard reads
+  output logic          sreq_valid,
+  input  logic          sreq_ready,
+  output logic [127:0]  sreq_data,
+  input  logic          scpl_valid,
+  input  logic [63:0]   scpl_data,
+
+  // engines
+  output logic [3:0]    job_valid,
+  input  logic [3:0]    job_ready,
+  output logic [7:0]    job_op,
+  output logic [3:0]    job_set,
+  output logic [15:0]   job_rows,
+  output logic [59:0]   job_owner,
+  output logic [1535:0] job_coef,
+  output logic [143:0]  job_meta,
+  input  logic [3:0]    evt_land_valid,
+  input  logic [3:0]    evt_land_set,
+  input  logic [15:0]   evt_land_pos,
+  input  logic [3:0]    evt_land_crc_ok,
+
+  // matrix cache
+  output logic          mtx_req_valid,
+  input  logic          mtx_req_ready,
+  output logic [15:0]   mtx_req_mask,
+  output logic [7:0]    mtx_req_id,
+  input  logic          mtx_rsp_valid,
+  input  logic          mtx_rsp_hit,
+  input  logic [7:0]    mtx_rsp_id,
+  input  logic [383:0]  mtx_rsp_coef,
+
+  // merge
+  input  logic          done_valid,
+  input  logic [1:0]    done_engine,
+  input  logic          done_set,
+  output logic          rec_valid,
+  input  logic          rec_ready,
+  output logic [63:0]   rec_data,
+
+  // configuration and status
+  input  logic [15:0]   cfg_deadline,
+  input  logic [19:0]   cfg_abandon,
+  input  logic [15:0]   cfg_quiet,
+  input  logic          mbist_lock,
+  output logic          slots_busy,
+  output logic          cnt_stale_pulse,
+  output logic          quiet_active,
+
+  // context banks under test
+  input  logic [1:0]    regfile_mbist_enable,
+  input  logic [1:0]    regfile_mbist_write,
+  input  logic [13:0]   regfile_mbist_address,
+  input  logic [127:0]  regfile_mbist_write_data,
+  output logic [127:0]  regfile_mbist_read_data
+);
+
+  import ecr_tracker_pkg::*;
+
+  // time base and quiet time
+  logic [20:0] now_q;
+  logic [15:0] quiet_count_q;
+  logic [14:0] now_tick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      now_q <= '0;
+      quiet_count_q <= '0;
+      quiet_active <= 1'b1;
+    end else begin
+      now_q <= now_q + 21'd1;
+      if (quiet_active) begin
+        if (quiet_count_q >= cfg_quiet) begin
+          quiet_active <= 1'b0;
+        end else begin
+          quiet_count_q <= quiet_count_q + 16'd1;
+        end
+      end
+    end
+  end
+
+  assign now_tick = now_q[20:6];
+
+  // free slots
+  logic [1:0] free_empty;
+  logic [7:0] free_head [2];
+  logic [7:0] free_count [2];
+  logic [1:0] free_pop;
+  logic       scan_free_push;
+  logic [7:0] scan_write_slot;
+
+  for (genvar b = 0; b < 2; b++) begin : g_free
+    ecr_tracker_free_fifo #(
+      .BANK(1'(b))
+    ) u_free (
+      .clk(clk),
+      .rst_sync_n(rst_sync_n),
+      .push(scan_free_push & (scan_write_slot[0] == 1'(b))),
+      .push_slot(scan_write_slot),
+      .pop(free_pop[b]),
+      .head_slot(free_head[b]),
+      .empty(free_empty[b]),
+      .count(free_count[b])
+    );
+  end
+
+  // splitter
+  logic          write_bank_valid;
+  logic          write_bank;
+  logic          alloc_valid;
+  logic [7:0]    alloc_slot;
+  logic [3:0]    alloc_first;
+  logic [3:0]    alloc_last;
+  logic [15:0]   alloc_parent;
+  logic [1:0]    alloc_gen;
+  logic [63:0]   alloc_context;
+  logic          read_valid;
+  logic [127:0]  read_data;
+  logic [7:0]    read_slot;
+  logic          read_grant;
+  logic          issue_done;
+  logic [7:0]    issue_done_slot;
+  logic          split_record_valid;
+  logic [63:0]   split_record_data;
+  logic          split_record_grant;
+  logic [3:0]    record_count;
+  logic          decide_record_valid;
+  logic [63:0]   decide_record_data;
+
+  assign split_record_grant = ({1'b0, record_count} + {4'd0, decide_record_valid}) <= 5'd7;
+
+  ecr_splitter u_splitter (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .accept_enable(~quiet_active & ~mbist_lock),
+    .write_bank_valid(write_bank_valid),
+    .write_bank(write_bank),
+    .free_empty(free_empty),
+    .free_head0(free_head[0]),
+    .free_head1(free_head[1]),
+    .free_pop(free_pop),
+    .free_count0(free_count[0]),
+    .free_count1(free_count[1]),
+    .alloc_valid(alloc_valid),
+    .alloc_slot(alloc_slot),
+    .alloc_first(alloc_first),
+    .alloc_last(alloc_last),
+    .alloc_parent(alloc_parent),
+    .alloc_gen(alloc_gen),
+    .alloc_context(alloc_context),
+    .read_valid(read_valid),
+    .read_data(read_data),
+    .read_slot(read_slot),
+    .read_grant(read_grant),
+    .issue_done(issue_done),
+    .issue_done_slot(issue_done_slot),
+    .record_valid(split_record_valid),
+    .record_data(split_record_data),
+    .record_grant(split_record_grant)
+  );
+
+  // request arbiter
+  logic [7:0]    set_read_valid;
+  logic [1023:0] set_read_data;
+  logic [7:0]    set_read_grant;
+  logic          issued_valid;
+  logic [7:0]    issued_slot;
+
+  ecr_tracker_arbiter u_arbiter (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .set_valid(set_read_valid),
+    .set_data(set_read_data),
+    .set_grant(set_read_grant),
+    .read_valid(read_valid),
+    .read_data(read_data),
+    .read_grant(read_grant),
+    .sreq_valid(sreq_valid),
+    .sreq_ready(sreq_ready),
+    .sreq_data(sreq_data),
+    .issued_valid(issued_valid),
+    .issued_slot(issued_slot)
+  );
+
+  // slot flops
+  logic [7:0]   slot_read;
+  slot_fields_t slot_fields;
+  logic [2:0]   slot_state;
+  logic [1:0]   slot_gen;
+  logic [3:0]   slot_first;
+  logic [3:0]   slot_last;
+  logic [15:0]  slot_parent;
+  logic         slot_issuing;
+  logic         decide_write;
+  logic [7:0]   decide_slot;
+  slot_fields_t decide_fields;
+  logic         decide_rearm;
+  logic         retire_valid;
+  logic [7:0]   retire_slot;
+  logic         scan_write;
+  logic [2:0]   scan_write_state;
+  logic         scan_rearm;
+  logic [7:0]   scan_slot;
+  logic [2:0]   scan_state;
+  logic [14:0]  scan_stamp;
+  logic         scan_outstanding_zero;
+  slot_fields_t scan_fields;
+
+  ecr_tracker_slots u_slots (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .now_tick(now_tick),
+    .alloc_valid(alloc_valid),
+    .alloc_slot(alloc_slot),
+    .alloc_first(alloc_first),
+    .alloc_last(alloc_last),
+    .alloc_parent(alloc_parent),
+    .alloc_gen(alloc_gen),
+    .issue_done(issue_done),
+    .issue_done_slot(issue_done_slot),
+    .issued_valid(issued_valid),
+    .issued_slot(issued_slot),
+    .decide_write(decide_write),
+    .decide_slot(decide_slot),
+    .decide_fields(decide_fields),
+    .decide_rearm(decide_rearm),
+    .retire_valid(retire_valid),
+    .retire_slot(retire_slot),
+    .scan_write(scan_write),
+    .scan_write_slot(scan_write_slot),
+    .scan_write_state(scan_write_state),
+    .scan_rearm(scan_rearm),
+    .read_slot(slot_read),
+    .read_fields(slot_fields),
+    .read_state(slot_state),
+    .read_gen(slot_gen),
+    .read_first(slot_first),
+    .read_last(slot_last),
+    .read_parent(slot_parent),
+    .read_issuing(slot_issuing),
+    .scan_slot(scan_slot),
+    .scan_state(scan_state),
+    .scan_stamp(scan_stamp),
+    .scan_outstanding_zero(scan_outstanding_zero),
+    .scan_fields(scan_fields),
+    .slots_busy(slots_busy)
+  );
+
+  // deadline scanner
+  logic       set_any_free;
+  logic       scan_event_valid;
+  logic [2:0] scan_event_kind;
+  logic [7:0] scan_event_slot;
+  logic       scan_event_accept;
+
+  ecr_tracker_scanner u_scanner (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .now_tick(now_tick),
+    .cfg_deadline(cfg_deadline),
+    .cfg_abandon(cfg_abandon),
+    .cfg_quiet(cfg_quiet),
+    .read_slot(scan_slot),
+    .read_state(scan_state),
+    .read_stamp(scan_stamp),
+    .read_outstanding_zero(scan_outstanding_zero),
+    .read_fields(scan_fields),
+    .set_free(set_any_free),
+    .write_valid(scan_write),
+    .write_slot(scan_write_slot),
+    .write_state(scan_write_state),
+    .write_rearm(scan_rearm),
+    .free_push(scan_free_push),
+    .issued_valid(issued_valid),
+    .issued_slot(issued_slot),
+    .event_valid(scan_event_valid),
+    .event_kind(scan_event_kind),
+    .event_slot(scan_event_slot),
+    .event_accept(scan_event_accept)
+  );
+
+  // landing-set table
+  logic         claim_valid;
+  logic [2:0]   claim_index;
+  logic [7:0]   claim_slot;
+  logic [1:0]   claim_gen;
+  logic [3:0]   claim_segment;
+  logic [3:0]   claim_segment_last;
+  logic [4:0]   claim_count;
+  logic         claim_attempt;
+  logic [15:0]  claim_mask;
+  logic [23:0]  claim_handle;
+  logic [15:0]  claim_parent;
+  logic         release_valid;
+  logic [2:0]   release_index;
+  logic         commit_valid;
+  logic [2:0]   commit_index;
+  logic [11:0]  commit_rows;
+  logic         commit_chain;
+  logic         retry_valid;
+  logic [2:0]   retry_index;
+  logic         alloc_set_valid;
+  logic [2:0]   alloc_set_index;
+  logic [127:0] view_mask;
+  logic [95:0]  view_landed;
+  logic         set_event_valid;
+  logic [2:0]   set_event_kind;
+  logic [7:0]   set_event_slot;
+  logic [2:0]   set_event_index;
+  logic         set_event_attempt;
+  logic [4:0]   set_event_count;
+  logic [3:0]   set_event_shard;
+  logic         set_event_accept;
+
+  ecr_tracker_sets u_sets (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .claim_valid(claim_valid),
+    .claim_index(claim_index),
+    .claim_slot(claim_slot),
+    .claim_gen(claim_gen),
+    .claim_segment(claim_segment),
+    .claim_segment_last(claim_segment_last),
+    .claim_count(claim_count),
+    .claim_attempt(claim_attempt),
+    .claim_mask(claim_mask),
+    .claim_handle(claim_handle),
+    .claim_parent(claim_parent),
+    .release_valid(release_valid),
+    .release_index(release_index),
+    .commit_valid(commit_valid),
+    .commit_index(commit_index),
+    .commit_rows(commit_rows),
+    .commit_chain(commit_chain),
+    .retry_valid(retry_valid),
+    .retry_index(retry_index),
+    .alloc_valid(alloc_set_valid),
+    .alloc_index(alloc_set_index),
+    .any_free(set_any_free),
+    .view_mask(view_mask),
+    .view_landed(view_landed),
+    .read_valid(set_read_valid),
+    .read_data(set_read_data),
+    .read_grant(set_read_grant),
+    .event_valid(set_event_valid),
+    .event_kind(set_event_kind),
+    .event_slot(set_event_slot),
+    .event_index(set_event_index),
+    .event_attempt(set_event_attempt),
+    .event_count(set_event_count),
+    .event_shard(set_event_shard),
+    .event_accept(set_event_accept),
+    .job_valid(job_valid),
+    .job_ready(job_ready),
+    .job_op(job_op),
+    .job_set(job_set),
+    .job_rows(job_rows),
+    .job_owner(job_owner),
+    .job_coef(job_coef),
+    .job_meta(job_meta),
+    .evt_land_valid(evt_land_valid),
+    .evt_land_set(evt_land_set),
+    .evt_land_pos(evt_land_pos),
+    .evt_land_crc_ok(evt_land_crc_ok),
+    .mtx_req_valid(mtx_req_valid),
+    .mtx_req_ready(mtx_req_ready),
+    .mtx_req_mask(mtx_req_mask),
+    .mtx_req_id(mtx_req_id),
+    .mtx_rsp_valid(mtx_rsp_valid),
+    .mtx_rsp_hit(mtx_rsp_hit),
+    .mtx_rsp_id(mtx_rsp_id),
+    .mtx_rsp_coef(mtx_rsp_coef),
+    .done_valid(done_valid),
+    .done_engine(done_engine),
+    .done_set(done_set)
+  );
+
+  // decide pipeline
+  ecr_tracker_pipe u_pipe (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .quiet_active(quiet_active),
+    .scpl_valid(scpl_valid),
+    .scpl_data(scpl_data),
+    .cnt_stale_pulse(cnt_stale_pulse),
+    .set_event_valid(set_event_valid),
+    .set_event_kind(set_event_kind),
+    .set_event_slot(set_event_slot),
+    .set_event_index(set_event_index),
+    .set_event_attempt(set_event_attempt),
+    .set_event_count(set_event_count),
+    .set_event_shard(set_event_shard),
+    .set_event_accept(set_event_accept),
+    .scan_event_valid(scan_event_valid),
+    .scan_event_kind(scan_event_kind),
+    .scan_event_slot(scan_event_slot),
+    .scan_event_accept(scan_event_accept),
+    .issued_valid(issued_valid),
+    .issued_slot(issued_slot),
+    .write_bank_valid(write_bank_valid),
+    .write_bank(write_bank),
+    .alloc_valid(alloc_valid),
+    .alloc_slot(alloc_slot),
+    .alloc_context(alloc_context),
+    .slot_read(slot_read),
+    .slot_fields(slot_fields),
+    .slot_state(slot_state),
+    .slot_gen(slot_gen),
+    .slot_first(slot_first),
+    .slot_last(slot_last),
+    .slot_parent(slot_parent),
+    .slot_issuing(slot_issuing),
+    .decide_write(decide_write),
+    .decide_slot(decide_slot),
+    .decide_fields(decide_fields),
+    .decide_rearm(decide_rearm),
+    .retire_valid(retire_valid),
+    .retire_slot(retire_slot),
+    .alloc_set_valid(alloc_set_valid),
+    .alloc_set_index(alloc_set_index),
+    .view_mask(view_mask),
+    .view_landed(view_landed),
+    .claim_valid(claim_valid),
+    .claim_index(claim_index),
+    .claim_slot(claim_slot),
+    .claim_gen(claim_gen),
+    .claim_segment(claim_segment),
+    .claim_segment_last(claim_segment_last),
+    .claim_count(claim_count),
+    .claim_attempt(claim_attempt),
+    .claim_mask(claim_mask),
+    .claim_handle(claim_handle),
+    .claim_parent(claim_parent),
+    .release_valid(release_valid),
+    .release_index(release_index),
+    .commit_valid(commit_valid),
+    .commit_index(commit_index),
+    .commit_rows(commit_rows),
+    .commit_chain(commit_chain),
+    .retry_valid(retry_valid),
+    .retry_index(retry_index),
+    .record_count(record_count),
+    .record_valid(decide_record_valid),
+    .record_data(decide_record_data),
+    .regfile_mbist_enable(regfile_mbist_enable),
+    .regfile_mbist_write(regfile_mbist_write),
+    .regfile_mbist_address(regfile_mbist_address),
+    .regfile_mbist_write_data(regfile_mbist_write_data),
+    .regfile_mbist_read_data(regfile_mbist_read_data)
+  );
+
+  // records
+  ecr_tracker_records u_records (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .decide_write(decide_record_valid),
+    .decide_record(decide_record_data),
+    .splitter_write(split_record_valid & split_record_grant),
+    .splitter_record(split_record_data),
+    .rec_valid(rec_valid),
+    .rec_ready(rec_ready),
+    .rec_data(rec_data),
+    .count(record_count)
+  );
+
+endmodule

@@ -1,0 +1,281 @@
+// Decide rules of cycle 2. From the slot's context and flops, with the completion or event applied
+// to the bitmaps, we count the erasures, find the rows that still need a rebuild, and decide whether
+// the slot claims, restarts, drops or commits a landing set, and whether its record can leave.
+module ecr_tracker_decide (
+  input  logic          op_valid,
+  input  logic          op_live,
+  input  ecr_tracker_pkg::operation_t op,
+  input  ecr_tracker_pkg::context_t context_word,
+  input  ecr_tracker_pkg::slot_fields_t fields,
+  input  logic [3:0]    first,
+  input  logic [3:0]    last,
+  input  logic [15:0]   parent,
+  input  logic          issuing,
+  input  logic [127:0]  set_mask,
+  input  logic [95:0]   set_landed,
+  input  logic          alloc_set_valid,
+  input  logic [2:0]    alloc_set_index,
+  input  logic          record_space,
+
+  output logic          write,
+  output ecr_tracker_pkg::context_t new_context,
+  output ecr_tracker_pkg::slot_fields_t new_fields,
+  output logic          rearm,
+  output logic          retire,
+  output logic          stale,
+  output logic          claim,
+  output logic [2:0]    claim_index,
+  output logic [3:0]    claim_segment,
+  output logic [3:0]    claim_segment_last,
+  output logic [4:0]    claim_count,
+  output logic [15:0]   claim_mask,
+  output logic          release_set,
+  output logic [2:0]    release_index,
+  output logic          commit,
+  output logic [2:0]    commit_index,
+  output logic [11:0]   commit_rows,
+  output logic          commit_chain,
+  output logic          retry,
+  output logic [2:0]    retry_index,
+  output logic          record,
+  output logic [63:0]   record_data
+);
+
+  import ecr_pkg::*;
+  import ecr_tracker_pkg::*;
+
+  // shards of the parent read
+  logic [11:0] range;
+
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      range[i] = (4'(i) >= first) & (4'(i) <= last);
+    end
+  end
+
+  // the slot's landing set
+  logic [15:0] mask;
+  logic [11:0] landed;
+  logic        set_match;
+  logic [4:0]  segments;
+
+  assign mask = set_mask[16*fields.set_index +: 16];
+  assign landed = set_landed[12*fields.set_index +: 12];
+  assign set_match = fields.has_set & (op.index == fields.set_index) & (op.attempt == fields.attempt);
+  assign segments = {1'b0, context_word.segment_count} + 5'd1;
+
+  // bitmap update
+  logic        open;
+  logic        active;
+  logic [11:0] arrival;
+  logic [15:0] error;
+  logic [11:0] waiting_before;
+
+  assign open = op_live & ~fields.record_sent;
+  assign active = open & ~fields.error_pending;
+  assign waiting_before = range & ~context_word.arrival[11:0] & ~context_word.error[11:0] & ~{12{fields.timed_out}};
+
+  always_comb begin
+    arrival = context_word.arrival[11:0];
+    error = context_word.error;
+    if (op_valid & active) begin
+      if (op.kind == 3'd0) begin
+        if (op.read_kind == KIND_ORIGINAL) begin
+          if (op.ok) begin
+            arrival[op.shard] = 1'b1;
+          end else if (waiting_before[op.shard]) begin
+            error[op.shard] = 1'b1;
+          end
+        end else if (set_match & (op.segment == 4'(context_word.segment + 4'(fields.segment)))
+                     & ~op.ok & ~landed[op.pos]) begin
+          error[op.shard] = 1'b1;
+        end
+      end else if ((op.kind == EVENT_CRC) & set_match & (op.count == fields.segment)) begin
+        error[op.shard] = 1'b1;
+      end
+    end
+  end
+
+  // erasures and rows from the updated bitmaps
+  logic        timed_out;
+  logic [11:0] waiting;
+  logic [11:0] erased_original;
+  logic [11:0] rows;
+  logic [15:0] erased;
+  logic [4:0]  erased_count;
+  logic        too_many;
+  logic        new_erasure;
+
+  assign timed_out = fields.timed_out
+                     | (op_valid & active & (op.kind == EVENT_TIMEOUT) & ~issuing & (waiting_before != 12'd0));
+  assign waiting = range & ~arrival & ~error[11:0] & ~{12{timed_out}};
+  assign erased_original = range & ~arrival & (error[11:0] | {12{timed_out}});
+  assign rows = erased_original | fields.committed;
+  assign erased = error | {4'd0, rows};
+
+  always_comb begin
+    erased_count = '0;
+    for (int i = 0; i < 16; i++) begin
+      erased_count = erased_count + {4'd0, erased[i]};
+    end
+  end
+
+  assign too_many = (erased_count > 5'd4);
+  assign new_erasure = fields.has_set & ((erased & ~mask) != 16'd0);
+
+  // decisions
+  slot_fields_t f;
+  logic         do_release;
+  logic         commit_now;
+  logic         chain;
+  logic         try_claim;
+  logic         do_claim;
+  logic         record_due;
+
+  always_comb begin
+    f = fields;
+    do_release = 1'b0;
+    commit_now = 1'b0;
+    chain = 1'b0;
+    try_claim = 1'b0;
+    do_claim = 1'b0;
+    retry = 1'b0;
+    rearm = 1'b0;
+    record_due = 1'b0;
+    f.timed_out = timed_out;
+
+    if (op_valid & open) begin
+      case (op.kind)
+        EVENT_COMMIT: begin
+          if (active & set_match & (op.count == fields.segment)) begin
+            if ((waiting == 12'd0) & ~issuing & (rows != 12'd0)) begin
+              commit_now = 1'b1;
+            end else begin
+              retry = 1'b1;
+            end
+          end
+        end
+        EVENT_DONE: begin
+          if (f.jobs != 3'd0) begin
+            f.jobs = f.jobs - 3'd1;
+          end
+        end
+        EVENT_TIMEOUT: begin
+          rearm = 1'b1;
+          if (active & ~issuing & (waiting_before == 12'd0) & fields.has_set & (landed != 12'hFFF)) begin
+            if (~fields.misses) begin
+              f.misses = 1'b1;
+              do_release = 1'b1;
+            end else begin
+              f.error_pending = 1'b1;
+              f.status = REC_SURVIVOR_DEADLINE;
+              do_release = 1'b1;
+            end
+          end
+        end
+        EVENT_ABANDON: begin
+          if (fields.jobs == 3'd0) begin
+            if (~f.error_pending) begin
+              f.error_pending = 1'b1;
+              f.status = REC_ABANDONED;
+            end
+            do_release = fields.has_set;
+          end
+        end
+        default: begin
+        end
+      endcase
+
+      // reassess after a new erasure or a late shard
+      if (active & ~f.error_pending) begin
+        if (too_many) begin
+          f.error_pending = 1'b1;
+          f.status = REC_TOO_MANY_ERASURES;
+          do_release = fields.has_set;
+        end else if (fields.has_set & ~commit_now & (new_erasure | (rows == 12'd0))) begin
+          do_release = 1'b1;
+        end
+      end
+
+      // commit: rows fixed for the whole parent read
+      if (commit_now & ~do_release) begin
+        chain = (5'(fields.segment) + 5'd1 < segments);
+        f.committed = fields.committed | rows;
+        f.jobs = f.jobs + 3'd1;
+        f.segment = fields.segment + 5'd1;
+        f.misses = 1'b0;
+        f.attempt = chain;
+        f.claims = {1'b0, chain};
+        f.has_set = chain;
+      end
+
+      if (do_release) begin
+        f.has_set = 1'b0;
+        f.quarantine = 1'b1;
+      end
+
+      // claim a landing set for the next segment set; a third claim in one segment set reuses an
+      // attempt value, so it waits for the scanner, which lets it through after the quiet time
+      try_claim = active & ~f.error_pending & ~f.has_set & (f.segment < segments) & (rows != 12'd0)
+                  & ~too_many;
+      if (try_claim) begin
+        if (alloc_set_valid & ((f.claims != 2'd2) | (op.kind == EVENT_WANT))) begin
+          do_claim = 1'b1;
+          f.has_set = 1'b1;
+          f.set_index = alloc_set_index;
+          f.attempt = ~f.attempt;
+          f.claims = (f.claims == 2'd2) ? 2'd2 : f.claims + 2'd1;
+          f.want = 1'b0;
+        end else begin
+          f.want = 1'b1;
+        end
+      end else if (~active | f.error_pending | f.has_set) begin
+        f.want = 1'b0;
+      end
+
+      // record
+      if (~fields.record_sent & (f.jobs == 3'd0) & ~issuing & ~f.has_set
+          & (f.error_pending
+             | (((range & ~(arrival | f.committed)) == 12'd0)
+                & ((f.committed == 12'd0) | (f.segment == segments))))) begin
+        record_due = 1'b1;
+      end
+      if (record_due) begin
+        f.record_wanted = ~record_space;
+        f.record_sent = record_space;
+        f.want = 1'b0;
+      end
+    end
+  end
+
+  assign claim = do_claim;
+  assign claim_index = alloc_set_index;
+  assign claim_segment = context_word.segment + 4'(f.segment);
+  assign claim_segment_last = context_word.segment + context_word.segment_count;
+  assign claim_count = f.segment;
+  assign claim_mask = erased;
+  assign release_set = op_valid & open & do_release;
+  assign release_index = fields.set_index;
+  assign commit = op_valid & open & commit_now & ~do_release;
+  assign commit_index = fields.set_index;
+  assign commit_rows = rows;
+  assign commit_chain = chain;
+  assign retry_index = fields.set_index;
+
+  // outputs of the operation
+  assign write = op_valid & op_live;
+  assign retire = op_valid & op_live & (op.kind == 3'd0);
+  assign stale = op_valid & ~op_live & (op.kind == 3'd0);
+  assign new_fields = f;
+
+  always_comb begin
+    new_context = context_word;
+    new_context.arrival = {4'd0, arrival};
+    new_context.error = error;
+  end
+
+  assign record = op_valid & open & record_due & record_space;
+  assign record_data = {4'd0, f.committed & arrival, 4'd0, f.committed, 13'd0,
+                        f.error_pending ? f.status : REC_OK, parent};
+
+endmodule

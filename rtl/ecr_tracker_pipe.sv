@@ -1,0 +1,445 @@
+// Decide pipeline. Cycle 0 registers a completion, or an internal event when no completion comes;
+// cycle 1 reads the slot's context bank and flops; cycle 2 applies the decide rules; cycle 3 writes
+// the context back and hands commands to the landing-set table and the record queue. Completions for
+// the same slot one or two cycles apart take the context from the decide or the write register.
+module ecr_tracker_pipe (
+  input  logic          clk,
+  input  logic          rst_sync_n,
+  input  logic          scan_en,
+  input  logic          test_mode,
+  input  logic          quiet_active,
+
+  input  logic          scpl_valid,
+  input  logic [63:0]   scpl_data,
+  output logic          cnt_stale_pulse,
+
+  // internal events
+  input  logic          set_event_valid,
+  input  logic [2:0]    set_event_kind,
+  input  logic [7:0]    set_event_slot,
+  input  logic [2:0]    set_event_index,
+  input  logic          set_event_attempt,
+  input  logic [4:0]    set_event_count,
+  input  logic [3:0]    set_event_shard,
+  output logic          set_event_accept,
+  input  logic          scan_event_valid,
+  input  logic [2:0]    scan_event_kind,
+  input  logic [7:0]    scan_event_slot,
+  output logic          scan_event_accept,
+  input  logic          issued_valid,
+  input  logic [7:0]    issued_slot,
+
+  // context write of a new slot, in the bank the write stage leaves free
+  output logic          write_bank_valid,
+  output logic          write_bank,
+  input  logic          alloc_valid,
+  input  logic [7:0]    alloc_slot,
+  input  logic [63:0]   alloc_context,
+
+  // slot flops
+  output logic [7:0]    slot_read,
+  input  ecr_tracker_pkg::slot_fields_t slot_fields,
+  input  logic [2:0]    slot_state,
+  input  logic [1:0]    slot_gen,
+  input  logic [3:0]    slot_first,
+  input  logic [3:0]    slot_last,
+  input  logic [15:0]   slot_parent,
+  input  logic          slot_issuing,
+  output logic          decide_write,
+  output logic [7:0]    decide_slot,
+  output ecr_tracker_pkg::slot_fields_t decide_fields,
+  output logic          decide_rearm,
+  output logic          retire_valid,
+  output logic [7:0]    retire_slot,
+
+  // landing-set table
+  input  logic          alloc_set_valid,
+  input  logic [2:0]    alloc_set_index,
+  input  logic [127:0]  view_mask,
+  input  logic [95:0]   view_landed,
+  output logic          claim_valid,
+  output logic [2:0]    claim_index,
+  output logic [7:0]    claim_slot,
+  output logic [1:0]    claim_gen,
+  output logic [3:0]    claim_segment,
+  output logic [3:0]    claim_segment_last,
+  output logic [4:0]    claim_count,
+  output logic          claim_attempt,
+  output logic [15:0]   claim_mask,
+  output logic [23:0]   claim_handle,
+  output logic [15:0]   claim_parent,
+  output logic          release_valid,
+  output logic [2:0]    release_index,
+  output logic          commit_valid,
+  output logic [2:0]    commit_index,
+  output logic [11:0]   commit_rows,
+  output logic          commit_chain,
+  output logic          retry_valid,
+  output logic [2:0]    retry_index,
+
+  // record queue
+  input  logic [3:0]    record_count,
+  output logic          record_valid,
+  output logic [63:0]   record_data,
+
+  // context banks under test
+  input  logic [1:0]    regfile_mbist_enable,
+  input  logic [1:0]    regfile_mbist_write,
+  input  logic [13:0]   regfile_mbist_address,
+  input  logic [127:0]  regfile_mbist_write_data,
+  output logic [127:0]  regfile_mbist_read_data
+);
+
+  import ecr_pkg::*;
+  import ecr_tracker_pkg::*;
+
+  // decide register contents
+  typedef struct packed {
+    logic         write;
+    logic [7:0]   slot;
+    context_t     context_word;
+    slot_fields_t fields;
+    logic         retire;
+    logic         claim;
+    logic [2:0]   claim_index;
+    logic [1:0]   claim_gen;
+    logic [3:0]   claim_segment;
+    logic [3:0]   claim_segment_last;
+    logic [4:0]   claim_count;
+    logic         claim_attempt;
+    logic [15:0]  claim_mask;
+    logic [15:0]  claim_parent;
+    logic         release_set;
+    logic [2:0]   release_index;
+    logic         commit;
+    logic [2:0]   commit_index;
+    logic [11:0]  commit_rows;
+    logic         commit_chain;
+    logic         retry;
+    logic [2:0]   retry_index;
+    logic         record;
+    logic [63:0]  record_data;
+  } decided_t;
+
+  // cycle 0: port register
+  logic       op0_valid_q;
+  operation_t op0_q;
+  logic       take_completion;
+  logic       take_set_event;
+  logic       take_scan_event;
+
+  assign take_completion = scpl_valid & ~quiet_active;
+  assign take_set_event = ~take_completion & set_event_valid;
+  assign take_scan_event = ~take_completion & ~set_event_valid & scan_event_valid;
+  assign set_event_accept = take_set_event;
+  assign scan_event_accept = take_scan_event;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      op0_valid_q <= 1'b0;
+    end else begin
+      op0_valid_q <= take_completion | take_set_event | take_scan_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_completion) begin
+      op0_q.kind <= 3'd0;
+      op0_q.slot <= scpl_data[TAG_SLOT_LSB +: 8];
+      op0_q.gen <= scpl_data[TAG_GEN_LSB +: 2];
+      op0_q.shard <= scpl_data[TAG_SHARD_LSB +: 4];
+      op0_q.segment <= scpl_data[TAG_SEGMENT_LSB +: 4];
+      op0_q.read_kind <= scpl_data[TAG_KIND_LSB +: 2];
+      op0_q.index <= {scpl_data[TAG_ENGINE_LSB +: 2], scpl_data[TAG_SET_BIT]};
+      op0_q.pos <= scpl_data[TAG_POS_LSB +: 4];
+      op0_q.attempt <= scpl_data[TAG_ATTEMPT_BIT];
+      op0_q.ok <= (scpl_data[33:32] == 2'd0);
+      op0_q.count <= '0;
+    end else if (take_set_event) begin
+      op0_q.kind <= set_event_kind;
+      op0_q.slot <= set_event_slot;
+      op0_q.gen <= '0;
+      op0_q.shard <= set_event_shard;
+      op0_q.segment <= '0;
+      op0_q.read_kind <= '0;
+      op0_q.index <= set_event_index;
+      op0_q.pos <= '0;
+      op0_q.attempt <= set_event_attempt;
+      op0_q.ok <= 1'b0;
+      op0_q.count <= set_event_count;
+    end else if (take_scan_event) begin
+      op0_q <= '0;
+      op0_q.kind <= scan_event_kind;
+      op0_q.slot <= scan_event_slot;
+    end
+  end
+
+  // A read issued for the slot of a deadline event in flight re-arms the slot, so the event is void.
+  function automatic logic voided(input operation_t op);
+    return issued_valid & (issued_slot == op.slot)
+           & ((op.kind == EVENT_TIMEOUT) | (op.kind == EVENT_ABANDON));
+  endfunction
+
+  // cycle 1: context and flop read
+  logic         op1_valid_q;
+  operation_t   op1_q;
+  logic         op1_live_q;
+  slot_fields_t op1_fields_q;
+  logic [1:0]   op1_gen_q;
+  logic [3:0]   op1_first_q;
+  logic [3:0]   op1_last_q;
+  logic [15:0]  op1_parent_q;
+  logic         op1_issuing_q;
+  logic         live;
+
+  assign slot_read = op0_q.slot;
+
+  // completions need a live slot of their generation, events an open slot
+  always_comb begin
+    if (op0_q.kind == 3'd0) begin
+      live = ((slot_state == SLOT_OPEN) | (slot_state == SLOT_DRAIN)) & (slot_gen == op0_q.gen)
+             & (op0_q.read_kind[1] == 1'b0);
+    end else begin
+      live = (slot_state == SLOT_OPEN);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      op1_valid_q <= 1'b0;
+    end else begin
+      op1_valid_q <= op0_valid_q & ~voided(op0_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    op1_q <= op0_q;
+    op1_live_q <= live;
+    op1_fields_q <= slot_fields;
+    op1_gen_q <= slot_gen;
+    op1_first_q <= slot_first;
+    op1_last_q <= slot_last;
+    op1_parent_q <= slot_parent;
+    op1_issuing_q <= slot_issuing;
+  end
+
+  // context banks
+  logic [1:0]  bank_wen;
+  logic [6:0]  bank_waddr [2];
+  logic [63:0] bank_wdata [2];
+  logic [63:0] bank_rdata [2];
+  decided_t    decided_q;
+  decided_t    written_q;
+  logic        written_valid_q;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (decided_q.write & (decided_q.slot[0] == 1'(b))) begin
+        bank_wen[b] = 1'b1;
+        bank_waddr[b] = decided_q.slot[7:1];
+        bank_wdata[b] = decided_q.context_word;
+      end else begin
+        bank_wen[b] = alloc_valid & (alloc_slot[0] == 1'(b));
+        bank_waddr[b] = alloc_slot[7:1];
+        bank_wdata[b] = alloc_context;
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    ecr_regfile_128x64 u_context (
+      .clk(clk),
+      .scan_en(scan_en),
+      .test_mode(test_mode),
+      .wen(bank_wen[b]),
+      .waddr(bank_waddr[b]),
+      .wdata(bank_wdata[b]),
+      .wmask({64{1'b1}}),
+      .ren(op0_valid_q & (op0_q.slot[0] == 1'(b))),
+      .raddr(op0_q.slot[7:1]),
+      .rdata(bank_rdata[b]),
+      .mbist_enable(regfile_mbist_enable[b]),
+      .mbist_write(regfile_mbist_write[b]),
+      .mbist_address(regfile_mbist_address[7*b +: 7]),
+      .mbist_write_data(regfile_mbist_write_data[64*b +: 64]),
+      .mbist_read_data(regfile_mbist_read_data[64*b +: 64])
+    );
+  end
+
+  // cycle 2: bypass and decide
+  logic         op2_valid;
+  context_t     op2_context;
+  slot_fields_t op2_fields;
+  logic [127:0] op2_mask;
+  logic [95:0]  op2_landed;
+  logic         hit_decided;
+  logic         hit_written;
+
+  assign op2_valid = op1_valid_q & ~voided(op1_q);
+  assign hit_decided = decided_q.write & (decided_q.slot == op1_q.slot);
+  assign hit_written = written_valid_q & written_q.write & (written_q.slot == op1_q.slot);
+
+  always_comb begin
+    if (hit_decided) begin
+      op2_context = decided_q.context_word;
+    end else if (hit_written) begin
+      op2_context = written_q.context_word;
+    end else begin
+      op2_context = bank_rdata[op1_q.slot[0]];
+    end
+    op2_fields = hit_decided ? decided_q.fields : op1_fields_q;
+
+    // a claim in the decide register is not in the set table yet
+    op2_mask = view_mask;
+    op2_landed = view_landed;
+    if (decided_q.claim) begin
+      op2_mask[16*decided_q.claim_index +: 16] = decided_q.claim_mask;
+      op2_landed[12*decided_q.claim_index +: 12] = '0;
+    end
+  end
+
+  // the write stage's bank in the next cycle
+  assign write_bank_valid = op1_valid_q;
+  assign write_bank = op1_q.slot[0];
+
+  logic         rule_write;
+  context_t     rule_context;
+  slot_fields_t rule_fields;
+  logic         rule_rearm;
+  logic         rule_retire;
+  logic         rule_stale;
+  logic         rule_claim;
+  logic [2:0]   rule_claim_index;
+  logic [3:0]   rule_claim_segment;
+  logic [3:0]   rule_claim_segment_last;
+  logic [4:0]   rule_claim_count;
+  logic [15:0]  rule_claim_mask;
+  logic         rule_release;
+  logic [2:0]   rule_release_index;
+  logic         rule_commit;
+  logic [2:0]   rule_commit_index;
+  logic [11:0]  rule_commit_rows;
+  logic         rule_commit_chain;
+  logic         rule_retry;
+  logic [2:0]   rule_retry_index;
+  logic         rule_record;
+  logic [63:0]  rule_record_data;
+  logic         record_space;
+
+  // Room for this record, the one in the decide register and a splitter record in the same cycle.
+  assign record_space = ({1'b0, record_count} + {4'd0, decided_q.record}) <= 5'd6;
+
+  ecr_tracker_decide u_decide (
+    .op_valid(op2_valid),
+    .op_live(op1_live_q),
+    .op(op1_q),
+    .context_word(op2_context),
+    .fields(op2_fields),
+    .first(op1_first_q),
+    .last(op1_last_q),
+    .parent(op1_parent_q),
+    .issuing(op1_issuing_q),
+    .set_mask(op2_mask),
+    .set_landed(op2_landed),
+    .alloc_set_valid(alloc_set_valid),
+    .alloc_set_index(alloc_set_index),
+    .record_space(record_space),
+    .write(rule_write),
+    .new_context(rule_context),
+    .new_fields(rule_fields),
+    .rearm(rule_rearm),
+    .retire(rule_retire),
+    .stale(rule_stale),
+    .claim(rule_claim),
+    .claim_index(rule_claim_index),
+    .claim_segment(rule_claim_segment),
+    .claim_segment_last(rule_claim_segment_last),
+    .claim_count(rule_claim_count),
+    .claim_mask(rule_claim_mask),
+    .release_set(rule_release),
+    .release_index(rule_release_index),
+    .commit(rule_commit),
+    .commit_index(rule_commit_index),
+    .commit_rows(rule_commit_rows),
+    .commit_chain(rule_commit_chain),
+    .retry(rule_retry),
+    .retry_index(rule_retry_index),
+    .record(rule_record),
+    .record_data(rule_record_data)
+  );
+
+  // slot flops take the decision at the end of cycle 2
+  assign decide_write = rule_write;
+  assign decide_slot = op1_q.slot;
+  assign decide_fields = rule_fields;
+  assign decide_rearm = rule_rearm;
+
+  decided_t decided;
+
+  always_comb begin
+    decided.write = rule_write;
+    decided.slot = op1_q.slot;
+    decided.context_word = rule_context;
+    decided.fields = rule_fields;
+    decided.retire = rule_retire;
+    decided.claim = rule_claim;
+    decided.claim_index = rule_claim_index;
+    decided.claim_gen = op1_gen_q;
+    decided.claim_segment = rule_claim_segment;
+    decided.claim_segment_last = rule_claim_segment_last;
+    decided.claim_count = rule_claim_count;
+    decided.claim_attempt = rule_fields.attempt;
+    decided.claim_mask = rule_claim_mask;
+    decided.claim_parent = op1_parent_q;
+    decided.release_set = rule_release;
+    decided.release_index = rule_release_index;
+    decided.commit = rule_commit;
+    decided.commit_index = rule_commit_index;
+    decided.commit_rows = rule_commit_rows;
+    decided.commit_chain = rule_commit_chain;
+    decided.retry = rule_retry;
+    decided.retry_index = rule_retry_index;
+    decided.record = rule_record;
+    decided.record_data = rule_record_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      decided_q <= '0;
+      written_q <= '0;
+      written_valid_q <= 1'b0;
+      cnt_stale_pulse <= 1'b0;
+    end else begin
+      decided_q <= decided;
+      written_q <= decided_q;
+      written_valid_q <= 1'b1;
+      cnt_stale_pulse <= rule_stale;
+    end
+  end
+
+  // cycle 3: commands
+  assign retire_valid = decided_q.retire;
+  assign retire_slot = decided_q.slot;
+  assign claim_valid = decided_q.claim;
+  assign claim_index = decided_q.claim_index;
+  assign claim_slot = decided_q.slot;
+  assign claim_gen = decided_q.claim_gen;
+  assign claim_segment = decided_q.claim_segment;
+  assign claim_segment_last = decided_q.claim_segment_last;
+  assign claim_count = decided_q.claim_count;
+  assign claim_attempt = decided_q.claim_attempt;
+  assign claim_mask = decided_q.claim_mask;
+  assign claim_handle = decided_q.context_word.handle;
+  assign claim_parent = decided_q.claim_parent;
+  assign release_valid = decided_q.release_set;
+  assign release_index = decided_q.release_index;
+  assign commit_valid = decided_q.commit;
+  assign commit_index = decided_q.commit_index;
+  assign commit_rows = decided_q.commit_rows;
+  assign commit_chain = decided_q.commit_chain;
+  assign retry_valid = decided_q.retry;
+  assign retry_index = decided_q.retry_index;
+  assign record_valid = decided_q.record;
+  assign record_data = decided_q.record_data;
+
+endmodule

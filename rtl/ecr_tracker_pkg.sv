@@ -1,0 +1,62 @@
+// Types and codes shared by the tracker's submodules
+package ecr_tracker_pkg;
+
+  // slot states
+  localparam logic [2:0] SLOT_FREE = 3'd0;
+  localparam logic [2:0] SLOT_OPEN = 3'd1;
+  localparam logic [2:0] SLOT_DRAIN = 3'd3;
+  localparam logic [2:0] SLOT_QUIET = 3'd4;
+
+  // internal events that enter the decide pipeline in cycles without a completion
+  localparam logic [2:0] EVENT_CRC = 3'd1;
+  localparam logic [2:0] EVENT_COMMIT = 3'd2;
+  localparam logic [2:0] EVENT_DONE = 3'd3;
+  localparam logic [2:0] EVENT_TIMEOUT = 3'd4;
+  localparam logic [2:0] EVENT_ABANDON = 3'd5;
+  localparam logic [2:0] EVENT_WANT = 3'd6;
+  localparam logic [2:0] EVENT_RECORD = 3'd7;
+
+  // protocol state of a slot, written by the decide stage
+  typedef struct packed {
+    logic        record_sent;
+    logic        quarantine;
+    logic [1:0]  claims;
+    logic        misses;
+    logic        timed_out;
+    logic [11:0] committed;
+    logic [4:0]  segment;
+    logic        attempt;
+    logic [2:0]  jobs;
+    logic        want;
+    logic        error_pending;
+    logic [2:0]  status;
+    logic        record_wanted;
+    logic        has_set;
+    logic [2:0]  set_index;
+  } slot_fields_t;
+
+  // an operation of the decide pipeline: a completion (kind 0) or an internal event
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [7:0]  slot;
+    logic [1:0]  gen;
+    logic [3:0]  shard;
+    logic [3:0]  segment;
+    logic [1:0]  read_kind;
+    logic [2:0]  index;
+    logic [3:0]  pos;
+    logic        attempt;
+    logic        ok;
+    logic [4:0]  count;
+  } operation_t;
+
+  // context word of a slot
+  typedef struct packed {
+    logic [3:0]  segment_count;
+    logic [3:0]  segment;
+    logic [23:0] handle;
+    logic [15:0] error;
+    logic [15:0] arrival;
+  } context_t;
+
+endpackage

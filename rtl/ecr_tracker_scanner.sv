@@ -1,0 +1,167 @@
+// Round-robin deadline scanner. It visits one slot a cycle, frees drained and quarantined slots
+// itself and hands deadline, abandon, retry and record events to the decide pipeline one at a time.
+module ecr_tracker_scanner (
+  input  logic        clk,
+  input  logic        rst_sync_n,
+  input  logic [14:0] now_tick,
+
+  input  logic [15:0] cfg_deadline,
+  input  logic [19:0] cfg_abandon,
+  input  logic [15:0] cfg_quiet,
+
+  output logic [7:0]  read_slot,
+  input  logic [2:0]  read_state,
+  input  logic [14:0] read_stamp,
+  input  logic        read_outstanding_zero,
+  input  ecr_tracker_pkg::slot_fields_t read_fields,
+
+  input  logic        set_free,
+
+  // slot state written by the scanner
+  output logic        write_valid,
+  output logic [7:0]  write_slot,
+  output logic [2:0]  write_state,
+  output logic        write_rearm,
+  output logic        free_push,
+
+  // a read issued for a slot re-arms its deadline, so an event already found for it is void
+  input  logic        issued_valid,
+  input  logic [7:0]  issued_slot,
+
+  output logic        event_valid,
+  output logic [2:0]  event_kind,
+  output logic [7:0]  event_slot,
+  input  logic        event_accept
+);
+
+  import ecr_tracker_pkg::*;
+
+  // thresholds in ticks of 64 cycles, rounded up
+  logic [14:0] deadline_ticks_q;
+  logic [14:0] abandon_ticks_q;
+  logic [14:0] quiet_ticks_q;
+
+  always_ff @(posedge clk) begin
+    deadline_ticks_q <= 15'(({4'd0, cfg_deadline} + 20'd63) >> 6);
+    abandon_ticks_q <= 15'(({1'b0, cfg_abandon} + 21'd63) >> 6);
+    quiet_ticks_q <= 15'(({4'd0, cfg_quiet} + 20'd63) >> 6);
+  end
+
+  // visit register
+  logic         advance;
+  logic [7:0]   index_q;
+  logic         visit_valid_q;
+  logic [7:0]   visit_slot_q;
+  logic [2:0]   visit_state_q;
+  logic [14:0]  visit_stamp_q;
+  logic         visit_zero_q;
+  slot_fields_t visit_fields_q;
+
+  assign advance = ~event_valid | event_accept;
+  assign read_slot = index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      index_q <= '0;
+      visit_valid_q <= 1'b0;
+    end else if (advance) begin
+      index_q <= index_q + 8'd1;
+      visit_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      visit_slot_q <= index_q;
+      visit_state_q <= read_state;
+      visit_stamp_q <= read_stamp;
+      visit_zero_q <= read_outstanding_zero;
+      visit_fields_q <= read_fields;
+    end
+  end
+
+  // decisions
+  logic [14:0] age;
+  logic        past_deadline;
+  logic        past_abandon;
+  logic        past_quiet;
+  logic        rearmed;
+  logic        found;
+  logic [2:0]  found_kind;
+
+  assign age = now_tick - visit_stamp_q;
+  assign past_deadline = (age >= deadline_ticks_q);
+  assign past_abandon = (age >= abandon_ticks_q);
+  assign past_quiet = (age >= quiet_ticks_q);
+  assign rearmed = issued_valid & (issued_slot == visit_slot_q);
+
+  always_comb begin
+    write_valid = 1'b0;
+    write_state = SLOT_FREE;
+    write_rearm = 1'b0;
+    found = 1'b0;
+    found_kind = EVENT_TIMEOUT;
+    if (visit_valid_q & advance) begin
+      case (visit_state_q)
+        SLOT_QUIET: begin
+          write_valid = past_quiet;
+        end
+        SLOT_DRAIN: begin
+          if (visit_zero_q) begin
+            write_valid = 1'b1;
+            write_state = visit_fields_q.quarantine ? SLOT_QUIET : SLOT_FREE;
+            write_rearm = visit_fields_q.quarantine;
+          end else if (past_abandon) begin
+            write_valid = 1'b1;
+            write_state = SLOT_QUIET;
+            write_rearm = 1'b1;
+          end
+        end
+        SLOT_OPEN: begin
+          if (~visit_zero_q & past_abandon & (visit_fields_q.jobs == 3'd0) & ~rearmed) begin
+            found = 1'b1;
+            found_kind = EVENT_ABANDON;
+          end else if (past_deadline & ~rearmed) begin
+            found = 1'b1;
+            found_kind = EVENT_TIMEOUT;
+          end else if (visit_fields_q.record_wanted) begin
+            found = 1'b1;
+            found_kind = EVENT_RECORD;
+          end else if (visit_fields_q.want & set_free & ((visit_fields_q.claims != 2'd2) | past_quiet)) begin
+            found = 1'b1;
+            found_kind = EVENT_WANT;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign write_slot = visit_slot_q;
+  assign free_push = write_valid & (write_state == SLOT_FREE);
+
+  // event register, void when its slot is re-armed while it waits
+  logic rearmed_event;
+
+  assign rearmed_event = issued_valid & (issued_slot == event_slot)
+                         & ((event_kind == EVENT_TIMEOUT) | (event_kind == EVENT_ABANDON));
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      event_valid <= 1'b0;
+    end else if (advance) begin
+      event_valid <= found;
+    end else if (rearmed_event) begin
+      event_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      event_kind <= found_kind;
+      event_slot <= visit_slot_q;
+    end
+  end
+
+endmodule

@@ -1,0 +1,694 @@
+// Landing-set table: eight entries, one per landing set (entry 2e+k is set k of engine e), so an
+// entry is a credit. An entry holds one segment set of one slot: it sends CLAIM, issues the parity
+// and survivor reads, counts the engine's landing reports, asks the decide pipeline for the commit,
+// looks the erasure mask up in the matrix cache and sends DECODE. Commands from the decide register
+// claim, release and commit entries, and each engine has one job register that holds its next op.
+module ecr_tracker_sets (
+  input  logic           clk,
+  input  logic           rst_sync_n,
+
+  // commands from the decide register
+  input  logic           claim_valid,
+  input  logic [2:0]     claim_index,
+  input  logic [7:0]     claim_slot,
+  input  logic [1:0]     claim_gen,
+  input  logic [3:0]     claim_segment,
+  input  logic [3:0]     claim_segment_last,
+  input  logic [4:0]     claim_count,
+  input  logic           claim_attempt,
+  input  logic [15:0]    claim_mask,
+  input  logic [23:0]    claim_handle,
+  input  logic [15:0]    claim_parent,
+  input  logic           release_valid,
+  input  logic [2:0]     release_index,
+  input  logic           commit_valid,
+  input  logic [2:0]     commit_index,
+  input  logic [11:0]    commit_rows,
+  input  logic           commit_chain,
+  input  logic           retry_valid,
+  input  logic [2:0]     retry_index,
+
+  // free entry for the decide stage, round-robin over the engines
+  output logic           alloc_valid,
+  output logic [2:0]     alloc_index,
+  output logic           any_free,
+
+  // entry view for the decide stage
+  output logic [127:0]   view_mask,
+  output logic [95:0]    view_landed,
+
+  // survivor reads
+  output logic [7:0]     read_valid,
+  output logic [1023:0]  read_data,
+  input  logic [7:0]     read_grant,
+
+  // events for the decide pipeline
+  output logic           event_valid,
+  output logic [2:0]     event_kind,
+  output logic [7:0]     event_slot,
+  output logic [2:0]     event_index,
+  output logic           event_attempt,
+  output logic [4:0]     event_count,
+  output logic [3:0]     event_shard,
+  input  logic           event_accept,
+
+  // engines
+  output logic [3:0]     job_valid,
+  input  logic [3:0]     job_ready,
+  output logic [7:0]     job_op,
+  output logic [3:0]     job_set,
+  output logic [15:0]    job_rows,
+  output logic [59:0]    job_owner,
+  output logic [1535:0]  job_coef,
+  output logic [143:0]   job_meta,
+  input  logic [3:0]     evt_land_valid,
+  input  logic [3:0]     evt_land_set,
+  input  logic [15:0]    evt_land_pos,
+  input  logic [3:0]     evt_land_crc_ok,
+
+  // matrix cache
+  output logic           mtx_req_valid,
+  input  logic           mtx_req_ready,
+  output logic [15:0]    mtx_req_mask,
+  output logic [7:0]     mtx_req_id,
+  input  logic           mtx_rsp_valid,
+  input  logic           mtx_rsp_hit,
+  input  logic [7:0]     mtx_rsp_id,
+  input  logic [383:0]   mtx_rsp_coef,
+
+  // merge
+  input  logic           done_valid,
+  input  logic [1:0]     done_engine,
+  input  logic           done_set
+);
+
+  import ecr_pkg::*;
+  import ecr_tracker_pkg::*;
+
+  typedef enum logic [2:0] {
+    ENTRY_FREE,
+    ENTRY_CLAIM,
+    ENTRY_ACTIVE,
+    ENTRY_COMMIT,
+    ENTRY_LOOKUP,
+    ENTRY_DECODE,
+    ENTRY_CLEAR
+  } entry_state_t;
+
+  typedef struct packed {
+    entry_state_t state;
+    logic [7:0]   slot;
+    logic [1:0]   gen;
+    logic [3:0]   segment;
+    logic [3:0]   segment_last;
+    logic [4:0]   count;
+    logic         attempt;
+    logic [15:0]  mask;
+    logic [23:0]  handle;
+    logic [15:0]  parent;
+    logic         claimed;
+    logic [15:0]  to_issue;
+    logic [3:0]   data_pos;
+    logic [3:0]   parity_pos;
+    logic [11:0]  landed;
+    logic         crc_pending;
+    logic [3:0]   crc_shard;
+    logic         commit_pending;
+    logic [5:0]   commit_wait;
+    logic         chain;
+    logic [3:0]   rows;
+    logic         requested;
+    logic         missed;
+  } entry_t;
+
+  entry_t     entry_q [8];
+  logic [3:0] pos_shard_q [8][12];
+
+  // survivors of a mask: every non-erased data shard and as many of the lowest non-erased
+  // parity shards as there are erased data shards
+  function automatic logic [15:0] survivors(input logic [15:0] mask);
+    logic [3:0] need;
+    logic [15:0] result;
+    need = '0;
+    for (int i = 0; i < 12; i++) begin
+      need = need + {3'd0, mask[i]};
+    end
+    result = {4'd0, ~mask[11:0]};
+    for (int p = 12; p < 16; p++) begin
+      if (~mask[p] & (need != 4'd0)) begin
+        result[p] = 1'b1;
+        need = need - 4'd1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] erased_data(input logic [15:0] mask);
+    logic [3:0] n;
+    n = '0;
+    for (int i = 0; i < 12; i++) begin
+      n = n + {3'd0, mask[i]};
+    end
+    return n;
+  endfunction
+
+  // shard of matrix row r: the r-th erased data shard in ascending order
+  function automatic logic [15:0] row_shards(input logic [15:0] mask);
+    logic [15:0] result;
+    logic [2:0]  r;
+    result = '0;
+    r = '0;
+    for (int i = 0; i < 12; i++) begin
+      if (mask[i] & (r < 3'd4)) begin
+        result[4*r[1:0] +: 4] = 4'(i);
+        r = r + 3'd1;
+      end
+    end
+    return result;
+  endfunction
+
+  // per-entry views of the erasure mask
+  logic [15:0] entry_rows [8];
+  logic [3:0]  entry_erased [8];
+  logic [15:0] entry_survivors [8];
+  logic [15:0] claim_survivors;
+  logic [3:0]  claim_erased;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      entry_rows[x] = row_shards(entry_q[x].mask);
+      entry_erased[x] = erased_data(entry_q[x].mask);
+      entry_survivors[x] = survivors(entry_q[x].mask);
+    end
+    claim_survivors = survivors(claim_mask);
+    claim_erased = erased_data(claim_mask);
+  end
+
+  // next read of an entry: parity first, then data in shard order
+  logic [7:0] cand_valid;
+  logic [3:0] cand_shard [8];
+  logic [3:0] cand_pos [8];
+  logic [7:0] cand_is_parity;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      cand_valid[x] = 1'b0;
+      cand_shard[x] = '0;
+      cand_is_parity[x] = 1'b0;
+      for (int i = 11; i >= 0; i--) begin
+        if (entry_q[x].to_issue[i]) begin
+          cand_valid[x] = 1'b1;
+          cand_shard[x] = 4'(i);
+        end
+      end
+      for (int i = 15; i >= 12; i--) begin
+        if (entry_q[x].to_issue[i]) begin
+          cand_valid[x] = 1'b1;
+          cand_shard[x] = 4'(i);
+          cand_is_parity[x] = 1'b1;
+        end
+      end
+      cand_pos[x] = cand_is_parity[x] ? entry_q[x].parity_pos : entry_q[x].data_pos;
+    end
+  end
+
+  // job registers, one per engine
+  logic [3:0]   job_valid_q;
+  logic [1:0]   job_op_q [4];
+  logic         job_set_q [4];
+  logic [3:0]   job_rows_q [4];
+  logic [14:0]  job_owner_q [4];
+  logic [383:0] job_coef_q [4];
+  logic [35:0]  job_meta_q [4];
+  logic [3:0]   reserved_q;
+  logic         reserved_set_q [4];
+  logic [3:0]   job_take;
+
+  assign job_take = job_valid_q & job_ready;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      job_valid[e] = job_valid_q[e];
+      job_op[2*e +: 2] = job_op_q[e];
+      job_set[e] = job_set_q[e];
+      job_rows[4*e +: 4] = job_rows_q[e];
+      job_owner[15*e +: 15] = job_owner_q[e];
+      job_coef[384*e +: 384] = job_coef_q[e];
+      job_meta[36*e +: 36] = job_meta_q[e];
+    end
+  end
+
+  // a CLAIM of entry x is taken by its engine in this cycle
+  logic [7:0] claim_taken;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      claim_taken[x] = job_take[x / 2] & (job_op_q[x / 2] == OP_CLAIM) & (job_set_q[x / 2] == x[0]);
+    end
+  end
+
+  // survivor read requests
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      read_valid[x] = (entry_q[x].state == ENTRY_ACTIVE) & cand_valid[x]
+                      & (entry_q[x].claimed | claim_taken[x]);
+      read_data[128*x +: 128] = {60'd0, 4'd0, entry_q[x].segment, cand_shard[x], entry_q[x].handle,
+                                 4'd0, entry_q[x].attempt, cand_pos[x], x[0], 2'(x / 2),
+                                 KIND_SURVIVOR, entry_q[x].segment, cand_shard[x],
+                                 entry_q[x].gen, entry_q[x].slot};
+    end
+  end
+
+  // free entry choice, skipping the one the decide register is claiming
+  logic [1:0] engine_pointer_q;
+
+  always_comb begin
+    alloc_valid = 1'b0;
+    alloc_index = '0;
+    any_free = 1'b0;
+    for (int x = 0; x < 8; x++) begin
+      if ((entry_q[x].state == ENTRY_FREE) & ~(claim_valid & (claim_index == 3'(x)))) begin
+        any_free = 1'b1;
+      end
+    end
+    for (int k = 1; k >= 0; k--) begin
+      for (int i = 3; i >= 0; i--) begin
+        if ((entry_q[2 * int'(2'(engine_pointer_q + 2'(i))) + k].state == ENTRY_FREE)
+            & ~(claim_valid & (claim_index == 3'(2 * int'(2'(engine_pointer_q + 2'(i))) + k)))) begin
+          alloc_valid = 1'b1;
+          alloc_index = 3'(2 * int'(2'(engine_pointer_q + 2'(i))) + k);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      engine_pointer_q <= '0;
+    end else if (claim_valid) begin
+      engine_pointer_q <= claim_index[2:1] + 2'd1;
+    end
+  end
+
+  // entry view
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      view_mask[16*x +: 16] = entry_q[x].mask;
+      view_landed[12*x +: 12] = entry_q[x].landed;
+    end
+  end
+
+  // matrix lookups: one request register, responses come back in request order
+  logic       request_pick_valid;
+  logic [2:0] request_pick;
+  logic [7:0] retry_tick_q;
+
+  always_comb begin
+    request_pick_valid = 1'b0;
+    request_pick = '0;
+    for (int x = 7; x >= 0; x--) begin
+      if ((entry_q[x].state == ENTRY_LOOKUP) & reserved_q[x / 2] & (reserved_set_q[x / 2] == x[0])
+          & ~entry_q[x].requested & ~entry_q[x].missed) begin
+        request_pick_valid = 1'b1;
+        request_pick = 3'(x);
+      end
+    end
+  end
+
+  logic request_load;
+
+  assign request_load = ~mtx_req_valid | mtx_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      mtx_req_valid <= 1'b0;
+      retry_tick_q <= '0;
+    end else begin
+      retry_tick_q <= retry_tick_q + 8'd1;
+      if (request_load) begin
+        mtx_req_valid <= request_pick_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load & request_pick_valid) begin
+      mtx_req_mask <= entry_q[request_pick].mask;
+      mtx_req_id <= {5'd0, request_pick};
+    end
+  end
+
+  // decode order per engine, for mapping done_* back to the slot
+  logic [7:0] done_fifo_q [4][8];
+  logic [2:0] done_read_q [4];
+  logic [2:0] done_write_q [4];
+
+  // done events waiting for the decide pipeline
+  logic [7:0] done_event_q [4];
+  logic [1:0] done_event_read_q;
+  logic [1:0] done_event_write_q;
+  logic [2:0] done_event_count_q;
+
+  // event choice: done first, then the entries
+  logic       entry_event_valid;
+  logic [2:0] entry_event_pick;
+
+  always_comb begin
+    entry_event_valid = 1'b0;
+    entry_event_pick = '0;
+    for (int x = 7; x >= 0; x--) begin
+      if (entry_q[x].crc_pending | (entry_q[x].commit_pending & (entry_q[x].commit_wait == 6'd0))) begin
+        entry_event_valid = 1'b1;
+        entry_event_pick = 3'(x);
+      end
+    end
+  end
+
+  always_comb begin
+    event_valid = (done_event_count_q != 3'd0) | entry_event_valid;
+    event_kind = EVENT_DONE;
+    event_slot = done_event_q[done_event_read_q];
+    event_index = entry_event_pick;
+    event_attempt = entry_q[entry_event_pick].attempt;
+    event_count = entry_q[entry_event_pick].count;
+    event_shard = entry_q[entry_event_pick].crc_shard;
+    if (done_event_count_q == 3'd0) begin
+      event_kind = entry_q[entry_event_pick].crc_pending ? EVENT_CRC : EVENT_COMMIT;
+      event_slot = entry_q[entry_event_pick].slot;
+    end
+  end
+
+  logic done_event_pop;
+  logic entry_event_taken;
+
+  assign done_event_pop = event_accept & (done_event_count_q != 3'd0);
+  assign entry_event_taken = event_accept & (done_event_count_q == 3'd0) & entry_event_valid;
+
+  // job register loads
+  logic [3:0] load_claim;
+  logic [3:0] load_clear;
+  logic [3:0] load_entry_set;
+  logic [3:0] new_claim;
+  logic [3:0] reserve;
+  logic       response_hit;
+  logic [2:0] response_index;
+  logic [3:0] load_decode;
+
+  assign response_index = mtx_rsp_id[2:0];
+  assign response_hit = mtx_rsp_valid & mtx_rsp_hit & (entry_q[response_index].state == ENTRY_LOOKUP);
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic       free_register;
+      logic [1:0] want_clear;
+      logic [1:0] want_claim;
+      logic [1:0] want_lookup;
+      free_register = (~job_valid_q[e] | job_take[e]) & ~reserved_q[e];
+      for (int k = 0; k < 2; k++) begin
+        want_clear[k] = (entry_q[2 * e + k].state == ENTRY_CLEAR);
+        want_claim[k] = (entry_q[2 * e + k].state == ENTRY_CLAIM);
+        want_lookup[k] = (entry_q[2 * e + k].state == ENTRY_LOOKUP) & ~entry_q[2 * e + k].missed;
+      end
+      load_claim[e] = 1'b0;
+      load_clear[e] = 1'b0;
+      load_entry_set[e] = 1'b0;
+      new_claim[e] = 1'b0;
+      reserve[e] = 1'b0;
+      load_decode[e] = response_hit & (response_index[2:1] == 2'(e));
+      if (free_register) begin
+        if (claim_valid & (claim_index[2:1] == 2'(e))) begin
+          load_claim[e] = 1'b1;
+          new_claim[e] = 1'b1;
+          load_entry_set[e] = claim_index[0];
+        end else if (want_clear != 2'b00) begin
+          load_clear[e] = 1'b1;
+          load_entry_set[e] = ~want_clear[0];
+        end else if (want_claim != 2'b00) begin
+          load_claim[e] = 1'b1;
+          load_entry_set[e] = ~want_claim[0];
+        end else if (want_lookup != 2'b00) begin
+          reserve[e] = 1'b1;
+          load_entry_set[e] = ~want_lookup[0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      job_valid_q <= '0;
+      reserved_q <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (load_decode[e]) begin
+          job_valid_q[e] <= 1'b1;
+          reserved_q[e] <= 1'b0;
+        end else if (load_claim[e] | load_clear[e]) begin
+          job_valid_q[e] <= 1'b1;
+        end else if (job_take[e]) begin
+          job_valid_q[e] <= 1'b0;
+        end
+        if (reserve[e]) begin
+          reserved_q[e] <= 1'b1;
+        end
+        if (mtx_rsp_valid & ~mtx_rsp_hit & (response_index[2:1] == 2'(e))) begin
+          reserved_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      int x;
+      x = 2 * e + int'(load_entry_set[e]);
+      if (reserve[e]) begin
+        reserved_set_q[e] <= load_entry_set[e];
+      end
+      if (load_decode[e]) begin
+        job_op_q[e] <= OP_DECODE;
+        job_set_q[e] <= response_index[0];
+        job_rows_q[e] <= entry_q[response_index].rows;
+        job_coef_q[e] <= mtx_rsp_coef;
+        job_meta_q[e] <= {entry_rows[response_index], entry_q[response_index].segment,
+                          entry_q[response_index].parent};
+      end else if (load_clear[e]) begin
+        job_op_q[e] <= OP_CLEAR;
+        job_set_q[e] <= load_entry_set[e];
+      end else if (new_claim[e]) begin
+        job_op_q[e] <= OP_CLAIM;
+        job_set_q[e] <= load_entry_set[e];
+        job_owner_q[e] <= {claim_attempt, claim_gen, claim_slot, claim_segment};
+      end else if (load_claim[e]) begin
+        job_op_q[e] <= OP_CLAIM;
+        job_set_q[e] <= load_entry_set[e];
+        job_owner_q[e] <= {entry_q[x].attempt, entry_q[x].gen, entry_q[x].slot, entry_q[x].segment};
+      end
+    end
+  end
+
+  // entries
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      for (int x = 0; x < 8; x++) begin
+        entry_q[x] <= '0;
+        entry_q[x].state <= ENTRY_FREE;
+      end
+    end else begin
+      for (int x = 0; x < 8; x++) begin
+        int e;
+        e = x / 2;
+
+        // survivor read issued
+        if (read_grant[x]) begin
+          entry_q[x].to_issue[cand_shard[x]] <= 1'b0;
+          if (cand_is_parity[x]) begin
+            entry_q[x].parity_pos <= entry_q[x].parity_pos + 4'd1;
+          end else begin
+            entry_q[x].data_pos <= entry_q[x].data_pos + 4'd1;
+          end
+        end
+        if (claim_taken[x] & (entry_q[x].state == ENTRY_ACTIVE)) begin
+          entry_q[x].claimed <= 1'b1;
+        end
+
+        // landing reports of this set
+        if (evt_land_valid[e] & (evt_land_set[e] == x[0]) & (entry_q[x].state == ENTRY_ACTIVE)
+            & entry_q[x].claimed) begin
+          if (evt_land_crc_ok[e]) begin
+            entry_q[x].landed[evt_land_pos[4*e +: 4]] <= 1'b1;
+          end else if (~entry_q[x].crc_pending) begin
+            entry_q[x].crc_pending <= 1'b1;
+            entry_q[x].crc_shard <= pos_shard_q[x][evt_land_pos[4*e +: 4]];
+          end
+        end
+
+        // every survivor landed with a good CRC: ask for the commit
+        if ((entry_q[x].state == ENTRY_ACTIVE) & (entry_q[x].landed == 12'hFFF)
+            & (entry_q[x].to_issue == 16'd0) & ~entry_q[x].crc_pending) begin
+          entry_q[x].state <= ENTRY_COMMIT;
+          entry_q[x].commit_pending <= 1'b1;
+          entry_q[x].commit_wait <= '0;
+        end
+        if ((entry_q[x].state == ENTRY_COMMIT) & (entry_q[x].commit_wait != 6'd0)) begin
+          entry_q[x].commit_wait <= entry_q[x].commit_wait - 6'd1;
+          if (entry_q[x].commit_wait == 6'd1) begin
+            entry_q[x].commit_pending <= 1'b1;
+          end
+        end
+        if (entry_event_taken & (entry_event_pick == 3'(x))) begin
+          if (entry_q[x].crc_pending) begin
+            entry_q[x].crc_pending <= 1'b0;
+          end else begin
+            entry_q[x].commit_pending <= 1'b0;
+            entry_q[x].commit_wait <= 6'd63;
+          end
+        end
+        if (retry_valid & (retry_index == 3'(x)) & (entry_q[x].state == ENTRY_COMMIT)) begin
+          entry_q[x].commit_pending <= 1'b0;
+          entry_q[x].commit_wait <= 6'd16;
+        end
+
+        // commit: rows fixed, the lookup follows
+        if (commit_valid & (commit_index == 3'(x)) & (entry_q[x].state == ENTRY_COMMIT)) begin
+          entry_q[x].state <= ENTRY_LOOKUP;
+          entry_q[x].commit_pending <= 1'b0;
+          entry_q[x].chain <= commit_chain;
+          entry_q[x].requested <= 1'b0;
+          entry_q[x].missed <= 1'b0;
+          for (int r = 0; r < 4; r++) begin
+            entry_q[x].rows[r] <= (4'(r) < entry_erased[x]) & commit_rows[entry_rows[x][4*r +: 4]];
+          end
+        end
+
+        // matrix lookup
+        if (reserve[e] & (load_entry_set[e] == x[0])) begin
+          entry_q[x].requested <= 1'b0;
+        end
+        if (request_load & request_pick_valid & (request_pick == 3'(x))) begin
+          entry_q[x].requested <= 1'b1;
+        end
+        if (mtx_rsp_valid & (response_index == 3'(x)) & (entry_q[x].state == ENTRY_LOOKUP)) begin
+          if (mtx_rsp_hit) begin
+            entry_q[x].state <= ENTRY_DECODE;
+          end else begin
+            entry_q[x].missed <= 1'b1;
+            entry_q[x].requested <= 1'b0;
+          end
+        end
+        if (entry_q[x].missed & (retry_tick_q == 8'd0)) begin
+          entry_q[x].missed <= 1'b0;
+        end
+
+        // DECODE taken: the credit returns, or the next segment set of the slot follows at once
+        if ((entry_q[x].state == ENTRY_DECODE) & job_take[e] & (job_op_q[e] == OP_DECODE)
+            & (job_set_q[e] == x[0])) begin
+          if (entry_q[x].chain & ~(release_valid & (release_index == 3'(x)))) begin
+            entry_q[x].state <= ENTRY_CLAIM;
+            entry_q[x].segment <= entry_q[x].segment + 4'd1;
+            entry_q[x].count <= entry_q[x].count + 5'd1;
+            entry_q[x].attempt <= 1'b1;
+            entry_q[x].claimed <= 1'b0;
+            entry_q[x].landed <= '0;
+            entry_q[x].to_issue <= entry_survivors[x];
+            entry_q[x].data_pos <= '0;
+            entry_q[x].parity_pos <= 4'd12 - entry_erased[x];
+          end else begin
+            entry_q[x].state <= ENTRY_FREE;
+          end
+        end
+
+        // CLAIM and CLEAR into the job register
+        if ((load_claim[e] & ~new_claim[e]) & (load_entry_set[e] == x[0]) & (entry_q[x].state == ENTRY_CLAIM)) begin
+          entry_q[x].state <= ENTRY_ACTIVE;
+        end
+        if (load_clear[e] & (load_entry_set[e] == x[0])) begin
+          entry_q[x].state <= ENTRY_FREE;
+        end
+
+        // release by the decide stage
+        if (release_valid & (release_index == 3'(x))) begin
+          case (entry_q[x].state)
+            ENTRY_CLAIM: begin
+              entry_q[x].state <= (load_claim[e] & (load_entry_set[e] == x[0])) ? ENTRY_CLEAR : ENTRY_FREE;
+            end
+            ENTRY_ACTIVE, ENTRY_COMMIT: begin
+              entry_q[x].state <= ENTRY_CLEAR;
+              entry_q[x].to_issue <= '0;
+              entry_q[x].crc_pending <= 1'b0;
+              entry_q[x].commit_pending <= 1'b0;
+            end
+            ENTRY_LOOKUP, ENTRY_DECODE: entry_q[x].chain <= 1'b0;
+            default: begin
+            end
+          endcase
+        end
+
+        // new claim
+        if (claim_valid & (claim_index == 3'(x))) begin
+          entry_q[x].state <= new_claim[e] ? ENTRY_ACTIVE : ENTRY_CLAIM;
+          entry_q[x].slot <= claim_slot;
+          entry_q[x].gen <= claim_gen;
+          entry_q[x].segment <= claim_segment;
+          entry_q[x].segment_last <= claim_segment_last;
+          entry_q[x].count <= claim_count;
+          entry_q[x].attempt <= claim_attempt;
+          entry_q[x].mask <= claim_mask;
+          entry_q[x].handle <= claim_handle;
+          entry_q[x].parent <= claim_parent;
+          entry_q[x].claimed <= 1'b0;
+          entry_q[x].to_issue <= claim_survivors;
+          entry_q[x].data_pos <= '0;
+          entry_q[x].parity_pos <= 4'd12 - claim_erased;
+          entry_q[x].landed <= '0;
+          entry_q[x].crc_pending <= 1'b0;
+          entry_q[x].commit_pending <= 1'b0;
+          entry_q[x].commit_wait <= '0;
+          entry_q[x].chain <= 1'b0;
+          entry_q[x].requested <= 1'b0;
+          entry_q[x].missed <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 8; x++) begin
+      if (read_grant[x]) begin
+        pos_shard_q[x][cand_pos[x]] <= cand_shard[x];
+      end
+    end
+  end
+
+  // done mapping
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      for (int e = 0; e < 4; e++) begin
+        done_read_q[e] <= '0;
+        done_write_q[e] <= '0;
+      end
+      done_event_read_q <= '0;
+      done_event_write_q <= '0;
+      done_event_count_q <= '0;
+    end else begin
+      for (int e = 0; e < 4; e++) begin
+        if (job_take[e] & (job_op_q[e] == OP_DECODE)) begin
+          done_fifo_q[e][done_write_q[e]] <= entry_q[2 * e + int'(job_set_q[e])].slot;
+          done_write_q[e] <= done_write_q[e] + 3'd1;
+        end
+        if (done_valid & (done_engine == 2'(e))) begin
+          done_read_q[e] <= done_read_q[e] + 3'd1;
+        end
+      end
+      if (done_valid) begin
+        done_event_q[done_event_write_q] <= done_fifo_q[done_engine][done_read_q[done_engine]];
+        done_event_write_q <= done_event_write_q + 2'd1;
+      end
+      if (done_event_pop) begin
+        done_event_read_q <= done_event_read_q + 2'd1;
+      end
+      done_event_count_q <= done_event_count_q + {2'd0, done_valid} - {2'd0, done_event_pop};
+    end
+  end
+
+endmodule

@@ -1,0 +1,271 @@
+// Directed tests of the stripe tracker, included in tb_tracker
+
+  // latency monitors
+  longint error_cycle;
+  longint parity_cycle;
+  int     outside_reads;
+  int     stale_pulses;
+
+  always @(posedge clk) begin
+    if (rst_sync_n) begin
+      if (scpl_valid && scpl_data[33:32] != 2'd0 && error_cycle < 0) error_cycle = cycle;
+      if (sreq_valid && sreq_data[19:18] == 2'd1 && sreq_data[13:10] >= 4'd12 && parity_cycle < 0) begin
+        parity_cycle = cycle;
+      end
+      if (sreq_valid && sreq_ready && sreq_data[19:18] == 2'd1 && sreq_data[13:10] >= 4'd4
+          && sreq_data[13:10] < 4'd12) begin
+        outside_reads++;
+      end
+      if (cnt_stale_pulse) stale_pulses++;
+    end
+  end
+
+  task automatic start(input string name, input int quiet);
+    $display("TEST %s", name);
+    defaults();
+    cfg_deadline = 16'd600;
+    cfg_abandon = 20'd4000;
+    reset_dut(quiet);
+    error_cycle = -1;
+    parity_cycle = -1;
+    outside_reads = 0;
+    stale_pulses = 0;
+  endtask
+
+  task automatic test_ordinary();
+    start("ordinary", 64);
+    send(0, 11, 0, 2, 1);
+    wait_records(1, 3000);
+    expect_record(1, 0, 12'h000, 12'h000);
+    if (survivor_reads != 0) fail("survivor reads in an ordinary read");
+    if (original_reads != 12) fail($sformatf("%0d original reads, expected 12", original_reads));
+    wait_idle(1000);
+  endtask
+
+  task automatic test_one_error();
+    start("one_error", 64);
+    orig_error[3] = 1;
+    send(0, 11, 2, 2, 2);
+    wait_records(1, 3000);
+    expect_record(2, 0, 12'h008, 12'h000);
+    if (parity_cycle - error_cycle > 5 || parity_cycle < 0) begin
+      fail($sformatf("error completion to parity request took %0d cycles", parity_cycle - error_cycle));
+    end else begin
+      $display("  error completion to parity request: %0d cycles", parity_cycle - error_cycle);
+    end
+    if (survivor_reads != 24 || parity_reads != 2) fail($sformatf("%0d survivor reads, %0d parity", survivor_reads, parity_reads));
+    if (decodes != 2) fail($sformatf("%0d decodes, expected 2", decodes));
+    wait_idle(1000);
+  endtask
+
+  task automatic test_timeout();
+    start("timeout", 64);
+    cfg_abandon = 20'd2500;
+    orig_lost[5] = 1;
+    send(0, 11, 0, 1, 3);
+    wait_records(1, 4000);
+    expect_record(3, 0, 12'h020, 12'h000);
+    // the lost original holds the slot until it is abandoned and quarantined
+    if (!slots_busy) fail("slot freed with a read outstanding");
+    wait_idle(6000);
+  endtask
+
+  task automatic test_late_before_commit();
+    start("late_before_commit", 64);
+    land_delay = 450;
+    orig_error[2] = 1;
+    orig_delay[5] = 1000;
+    send(0, 11, 0, 1, 4);
+    wait_records(1, 5000);
+    expect_record(4, 0, 12'h004, 12'h000);
+    if (decodes != 1) fail($sformatf("%0d decodes, expected 1", decodes));
+    wait_idle(2000);
+  endtask
+
+  task automatic test_late_drops_job();
+    start("late_drops_job", 64);
+    land_delay = 450;
+    orig_delay[5] = 1000;
+    send(0, 11, 0, 1, 5);
+    wait_records(1, 5000);
+    expect_record(5, 0, 12'h000, 12'h000);
+    if (decodes != 0) fail($sformatf("%0d decodes, expected none", decodes));
+    wait_idle(3000);
+    if (clears == 0) fail("dropped job not cleared");
+  endtask
+
+  task automatic test_late_after_commit();
+    start("late_after_commit", 64);
+    land_delay = 200;
+    decode_cycles = 300;
+    orig_delay[5] = 1250;
+    send(0, 11, 0, 2, 6);
+    wait_records(1, 5000);
+    expect_record(6, 0, 12'h020, 12'h020);
+    if (decodes != 2) fail($sformatf("%0d decodes, expected 2", decodes));
+    wait_idle(2000);
+  endtask
+
+  task automatic test_back_to_back();
+    int low;
+    start("back_to_back", 64);
+    send(0, 11, 0, 2, 10);
+    while (!scpl_valid) @(posedge clk);
+    // one descriptor a cycle while the completions of parent 10 arrive one a cycle
+    low = 0;
+    for (int i = 0; i < 8; i++) begin
+      parents[11 + i] = '{open: 1, first: 0, last: 11, segment: 0, segments: 2,
+                          decodes_out: 0, records: 0, record: '0};
+      @(negedge clk);
+      desc_valid = 1'b1;
+      desc_data = descriptor(0, 11, 0, 2, 11 + i);
+      if (!desc_ready) low++;
+      while (!desc_ready) @(negedge clk);
+      @(posedge clk);
+    end
+    @(negedge clk);
+    desc_valid = 1'b0;
+    if (low != 0) fail($sformatf("desc_ready low in %0d of 8 cycles", low));
+    wait_records(9, 4000);
+    for (int i = 10; i < 19; i++) expect_record(i, 0, 12'h000, 12'h000);
+    if (stale_pulses != 0) fail("completions dropped as stale");
+    wait_idle(1000);
+  endtask
+
+  task automatic test_five_erasures();
+    start("five_erasures", 64);
+    for (int s = 0; s < 5; s++) orig_error[s] = 1;
+    orig_delay[4] = 80;
+    send(0, 11, 0, 1, 20);
+    wait_records(1, 3000);
+    expect_record(20, 1, 12'h000, 12'h000);
+    if (decodes != 0) fail("decode after a fifth erasure");
+    wait_idle(3000);
+  endtask
+
+  task automatic test_short_read();
+    start("short_read", 64);
+    orig_error[2] = 1;
+    send(0, 3, 0, 2, 21);
+    wait_records(1, 3000);
+    expect_record(21, 0, 12'h004, 12'h000);
+    if (original_reads != 4) fail($sformatf("%0d original reads, expected 4", original_reads));
+    if (survivor_reads != 24) fail($sformatf("%0d survivor reads, expected 24", survivor_reads));
+    if (outside_reads != 16) fail($sformatf("%0d survivor reads of shards 4 to 11, expected 16", outside_reads));
+    wait_idle(1000);
+  endtask
+
+  task automatic test_malformed();
+    start("malformed", 64);
+    send(5, 3, 0, 1, 22);
+    send(0, 12, 0, 1, 23);
+    send(0, 11, 10, 8, 24);
+    wait_records(3, 200);
+    expect_record(22, 4, 12'h000, 12'h000);
+    expect_record(23, 4, 12'h000, 12'h000);
+    expect_record(24, 4, 12'h000, 12'h000);
+    if (original_reads != 0) fail("reads for a malformed descriptor");
+  endtask
+
+  task automatic test_crc_restart();
+    start("crc_restart", 64);
+    orig_error[3] = 1;
+    crc_bad_count[7] = 1;
+    send(0, 11, 0, 1, 25);
+    wait_records(1, 3000);
+    expect_record(25, 0, 12'h008, 12'h000);
+    if (decodes != 1) fail($sformatf("%0d decodes, expected 1", decodes));
+    if (clears == 0) fail("no CLEAR on the restart");
+    if (survivor_reads != 24) fail($sformatf("%0d survivor reads, expected 24", survivor_reads));
+    wait_idle(1000);
+  endtask
+
+  task automatic test_second_deadline();
+    start("second_deadline", 64);
+    cfg_abandon = 20'd3000;
+    orig_error[3] = 1;
+    surv_lost[12] = 1;
+    surv_lost_count[12] = 2;
+    send(0, 11, 0, 1, 26);
+    wait_records(1, 5000);
+    expect_record(26, 2, 12'h000, 12'h000);
+    if (decodes != 0) fail("decode after a second missed deadline");
+    wait_idle(8000);
+  endtask
+
+  task automatic test_matrix_miss();
+    start("matrix_miss", 64);
+    orig_error[9] = 1;
+    miss_count = 1;
+    send(0, 11, 0, 1, 27);
+    wait_records(1, 3000);
+    expect_record(27, 0, 12'h200, 12'h000);
+    if (lookups != 2) fail($sformatf("%0d lookups, expected 2", lookups));
+    wait_idle(1000);
+  endtask
+
+  task automatic test_quiet();
+    start("quiet_time", 300);
+    if (quiet_active) fail("quiet time still active");
+    // a completion during the quiet time is dropped
+    rst_sync_n = 1'b0;
+    repeat (2) @(posedge clk);
+    rst_sync_n = 1'b1;
+    @(posedge clk);
+    if (!quiet_active || desc_ready) fail("quiet time not active after reset");
+    repeat (50) @(posedge clk);
+    if (!quiet_active || desc_ready) fail("quiet time ended early");
+    while (quiet_active) @(posedge clk);
+    mbist_lock = 1'b1;
+    @(posedge clk);
+    if (desc_ready) fail("desc_ready high under mbist_lock");
+    mbist_lock = 1'b0;
+  endtask
+
+  initial begin
+    string only;
+    cycle = 0;
+    error_count = 0;
+    scpl_valid = 1'b0;
+    scpl_data = '0;
+    done_valid = 1'b0;
+    mtx_rsp_valid = 1'b0;
+    evt_land_valid = '0;
+    if (!$value$plusargs("test=%s", only)) only = "";
+    if (only == "" || only == "ordinary") test_ordinary();
+    if (only == "" || only == "one_error") test_one_error();
+    if (only == "" || only == "timeout") test_timeout();
+    if (only == "" || only == "late_before_commit") test_late_before_commit();
+    if (only == "" || only == "late_drops_job") test_late_drops_job();
+    if (only == "" || only == "late_after_commit") test_late_after_commit();
+    if (only == "" || only == "back_to_back") test_back_to_back();
+    if (only == "" || only == "five_erasures") test_five_erasures();
+    if (only == "" || only == "short_read") test_short_read();
+    if (only == "" || only == "malformed") test_malformed();
+    if (only == "" || only == "crc_restart") test_crc_restart();
+    if (only == "" || only == "second_deadline") test_second_deadline();
+    if (only == "" || only == "matrix_miss") test_matrix_miss();
+    if (only == "" || only == "quiet_time") test_quiet();
+    if (error_count == 0) begin
+      $display("PASS tracker unit tests");
+    end else begin
+      $error("FAIL tracker unit tests: %0d errors", error_count);
+    end
+    $finish;
+  end
+
+  // trace with +trace
+  bit trace;
+  initial trace = $test$plusargs("trace");
+
+  always @(posedge clk) begin
+    if (trace && rst_sync_n) begin
+      if (desc_valid) $display("%0d desc ready=%0d id=%0d", cycle, desc_ready, desc_data[55:40]);
+      if (sreq_valid && sreq_ready) $display("%0d sreq slot=%0d shard=%0d kind=%0d eng=%0d set=%0d pos=%0d att=%0d seg=%0d", cycle,
+        sreq_data[7:0], sreq_data[13:10], sreq_data[19:18], sreq_data[21:20], sreq_data[22], sreq_data[26:23], sreq_data[27], sreq_data[17:14]);
+      if (scpl_valid) $display("%0d scpl slot=%0d shard=%0d kind=%0d status=%0d", cycle, scpl_data[7:0], scpl_data[13:10], scpl_data[19:18], scpl_data[33:32]);
+      for (int e = 0; e < 4; e++) if (job_valid[e] && job_ready[e]) $display("%0d job e=%0d op=%0d set=%0d rows=%b owner=%h", cycle, e, job_op[2*e+:2], job_set[e], job_rows[4*e+:4], job_owner[15*e+:15]);
+      if (rec_valid && rec_ready) $display("%0d record %h", cycle, rec_data);
+      if (dut.u_pipe.op1_valid_q) $display("%0d   decide kind=%0d slot=%0d live=%0d", cycle, dut.u_pipe.op1_q.kind, dut.u_pipe.op1_q.slot, dut.u_pipe.op1_live_q);
+    end
+  end
