@@ -48,6 +48,21 @@ lint ecr_regfile_128x64 rtl/ecr_regfile_128x64.sv sim/macros/fakeregfile_128x64.
 lint fakeram_256x128 sim/macros/fakeram_256x128.sv
 lint fakeregfile_128x64 sim/macros/fakeregfile_128x64.sv
 
+# The whole top: every error fails, and so does a warning in one of the files above or the top.
+# Warnings in the other blocks stay in the log.
+{
+  ls rtl/*_pkg.sv
+  ls rtl/*.sv | grep -v "_pkg.sv$"
+  ls sim/cells/*.sv sim/macros/*.sv
+} > "$build/top_files.f"
+verilator --lint-only -Wall tests/unit/top/lint.vlt -f "$build/top_files.f" --top-module ecr_top \
+  > "$build/lint_ecr_top.log" 2>&1
+own_files="ecr_top|ecr_ingress|ecr_merge|ecr_matrix_cache|ecr_sram_256x128|ecr_regfile_128x64|fakeram_256x128|fakeregfile_128x64"
+grep -qE "^%Error: Exiting due to [0-9]+ warning|V e r i l a t i o n   R e p o r t" "$build/lint_ecr_top.log" \
+  && ! grep -E "^%Error|^%Warning.*($own_files)\.sv" "$build/lint_ecr_top.log" \
+  | grep -qv "^%Error: Exiting due to [0-9]* warning"
+note $? "lint ecr_top" "$build/lint_ecr_top.log"
+
 passes() {
   [ "$1" -eq 0 ] && grep -q "^PASS" "$2" && ! grep -q "FAIL" "$2"
 }
