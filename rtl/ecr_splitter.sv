@@ -8,7 +8,10 @@ module ecr_splitter (
 
   input  logic         desc_valid,
   output logic         desc_ready,
+  // bits [127:56] are reserved and ignored
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [127:0] desc_data,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic         accept_enable,
 
   // bank of the context write in the next cycle
@@ -35,7 +38,6 @@ module ecr_splitter (
   // original reads
   output logic         read_valid,
   output logic [127:0] read_data,
-  output logic [7:0]   read_slot,
   input  logic         read_grant,
   output logic         issue_done,
   output logic [7:0]   issue_done_slot,
@@ -69,7 +71,6 @@ module ecr_splitter (
   logic [3:0]  desc_segment;
   logic [3:0]  desc_segment_count;
   logic [15:0] desc_parent;
-  logic [4:0]  desc_segment_end;
   logic        desc_malformed;
 
   assign desc_handle = desc_data[23:0];
@@ -78,8 +79,8 @@ module ecr_splitter (
   assign desc_segment = desc_data[35:32];
   assign desc_segment_count = desc_data[39:36];
   assign desc_parent = desc_data[55:40];
-  assign desc_segment_end = {1'b0, desc_segment} + {1'b0, desc_segment_count};
-  assign desc_malformed = (desc_last < desc_first) | (desc_last > 4'd11) | desc_segment_end[4];
+  assign desc_malformed = (desc_last < desc_first) | (desc_last > 4'd11)
+                          | (({1'b0, desc_segment} + {1'b0, desc_segment_count}) > 5'd15);
 
   // bank choice
   logic       bank_ok;
@@ -104,7 +105,18 @@ module ecr_splitter (
   assign free_pop[1] = accept & ~desc_malformed & bank_pick;
 
   // descriptor stage
-  entry_t stage_q;
+  typedef struct packed {
+    logic        malformed;
+    logic [7:0]  slot;
+    logic [23:0] handle;
+    logic [3:0]  first;
+    logic [3:0]  last;
+    logic [3:0]  segment;
+    logic [3:0]  segment_count;
+    logic [15:0] parent;
+  } stage_t;
+
+  stage_t stage_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -118,7 +130,6 @@ module ecr_splitter (
     if (accept) begin
       stage_q.malformed <= desc_malformed;
       stage_q.slot <= bank_pick ? free_head1 : free_head0;
-      stage_q.gen <= '0;
       stage_q.handle <= desc_handle;
       stage_q.first <= desc_first;
       stage_q.last <= desc_last;
@@ -197,7 +208,6 @@ module ecr_splitter (
   assign tag = {4'd0, 8'd0, KIND_ORIGINAL, head.segment, shard, head.gen, head.slot};
   assign read_valid = head_valid & ~head.malformed;
   assign read_data = {60'd0, head.segment_count, head.segment, shard, head.handle, tag};
-  assign read_slot = head.slot;
   assign issue_done = head_valid & ~head.malformed & read_grant & last_read;
   assign issue_done_slot = head.slot;
 

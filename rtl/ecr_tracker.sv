@@ -110,7 +110,7 @@ module ecr_tracker (
       .clk(clk),
       .rst_sync_n(rst_sync_n),
       .push(scan_free_push & (scan_write_slot[0] == 1'(b))),
-      .push_slot(scan_write_slot),
+      .push_index(scan_write_slot[7:1]),
       .pop(free_pop[b]),
       .head_slot(free_head[b]),
       .empty(free_empty[b]),
@@ -130,7 +130,6 @@ module ecr_tracker (
   logic [63:0]   alloc_context;
   logic          read_valid;
   logic [127:0]  read_data;
-  logic [7:0]    read_slot;
   logic          read_grant;
   logic          issue_done;
   logic [7:0]    issue_done_slot;
@@ -167,7 +166,6 @@ module ecr_tracker (
     .alloc_context(alloc_context),
     .read_valid(read_valid),
     .read_data(read_data),
-    .read_slot(read_slot),
     .read_grant(read_grant),
     .issue_done(issue_done),
     .issue_done_slot(issue_done_slot),
@@ -221,7 +219,11 @@ module ecr_tracker (
   logic [2:0]   scan_state;
   logic [14:0]  scan_stamp;
   logic         scan_outstanding_zero;
-  slot_fields_t scan_fields;
+  logic         scan_quarantine;
+  logic [1:0]   scan_claims;
+  logic         scan_idle;
+  logic         scan_want;
+  logic         scan_record_wanted;
 
   ecr_tracker_slots u_slots (
     .clk(clk),
@@ -259,7 +261,11 @@ module ecr_tracker (
     .scan_state(scan_state),
     .scan_stamp(scan_stamp),
     .scan_outstanding_zero(scan_outstanding_zero),
-    .scan_fields(scan_fields),
+    .scan_quarantine(scan_quarantine),
+    .scan_claims(scan_claims),
+    .scan_idle(scan_idle),
+    .scan_want(scan_want),
+    .scan_record_wanted(scan_record_wanted),
     .slots_busy(slots_busy)
   );
 
@@ -281,7 +287,11 @@ module ecr_tracker (
     .read_state(scan_state),
     .read_stamp(scan_stamp),
     .read_outstanding_zero(scan_outstanding_zero),
-    .read_fields(scan_fields),
+    .read_quarantine(scan_quarantine),
+    .read_claims(scan_claims),
+    .read_idle(scan_idle),
+    .read_want(scan_want),
+    .read_record_wanted(scan_record_wanted),
     .set_free(set_any_free),
     .write_valid(scan_write),
     .write_slot(scan_write_slot),

@@ -4,7 +4,10 @@
 module ecr_tracker_decide (
   input  logic          op_valid,
   input  logic          op_live,
+  // slot and generation were checked in cycle 1
+  // verilator lint_off UNUSEDSIGNAL
   input  ecr_tracker_pkg::operation_t op,
+  // verilator lint_on UNUSEDSIGNAL
   input  ecr_tracker_pkg::context_t context_word,
   input  ecr_tracker_pkg::slot_fields_t fields,
   input  logic [3:0]    first,

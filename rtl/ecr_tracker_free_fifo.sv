@@ -5,7 +5,7 @@ module ecr_tracker_free_fifo #(
   input  logic       clk,
   input  logic       rst_sync_n,
   input  logic       push,
-  input  logic [7:0] push_slot,
+  input  logic [6:0] push_index,
   input  logic       pop,
   output logic [7:0] head_slot,
   output logic       empty,
@@ -27,7 +27,7 @@ module ecr_tracker_free_fifo #(
       count <= 8'd128;
     end else begin
       if (push) begin
-        entry_q[write_q] <= push_slot[7:1];
+        entry_q[write_q] <= push_index;
         write_q <= write_q + 7'd1;
       end
       if (pop) begin

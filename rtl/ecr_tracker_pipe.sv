@@ -175,9 +175,8 @@ module ecr_tracker_pipe (
   end
 
   // A read issued for the slot of a deadline event in flight re-arms the slot, so the event is void.
-  function automatic logic voided(input operation_t op);
-    return issued_valid & (issued_slot == op.slot)
-           & ((op.kind == EVENT_TIMEOUT) | (op.kind == EVENT_ABANDON));
+  function automatic logic voided(input logic [2:0] kind, input logic [7:0] slot);
+    return issued_valid & (issued_slot == slot) & ((kind == EVENT_TIMEOUT) | (kind == EVENT_ABANDON));
   endfunction
 
   // cycle 1: context and flop read
@@ -208,7 +207,7 @@ module ecr_tracker_pipe (
     if (!rst_sync_n) begin
       op1_valid_q <= 1'b0;
     end else begin
-      op1_valid_q <= op0_valid_q & ~voided(op0_q);
+      op1_valid_q <= op0_valid_q & ~voided(op0_q.kind, op0_q.slot);
     end
   end
 
@@ -229,8 +228,9 @@ module ecr_tracker_pipe (
   logic [63:0] bank_wdata [2];
   logic [63:0] bank_rdata [2];
   decided_t    decided_q;
-  decided_t    written_q;
-  logic        written_valid_q;
+  logic        written_write_q;
+  logic [7:0]  written_slot_q;
+  context_t    written_context_q;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -275,15 +275,15 @@ module ecr_tracker_pipe (
   logic         hit_decided;
   logic         hit_written;
 
-  assign op2_valid = op1_valid_q & ~voided(op1_q);
+  assign op2_valid = op1_valid_q & ~voided(op1_q.kind, op1_q.slot);
   assign hit_decided = decided_q.write & (decided_q.slot == op1_q.slot);
-  assign hit_written = written_valid_q & written_q.write & (written_q.slot == op1_q.slot);
+  assign hit_written = written_write_q & (written_slot_q == op1_q.slot);
 
   always_comb begin
     if (hit_decided) begin
       op2_context = decided_q.context_word;
     end else if (hit_written) begin
-      op2_context = written_q.context_word;
+      op2_context = written_context_q;
     end else begin
       op2_context = bank_rdata[op1_q.slot[0]];
     end
@@ -406,13 +406,15 @@ module ecr_tracker_pipe (
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       decided_q <= '0;
-      written_q <= '0;
-      written_valid_q <= 1'b0;
+      written_write_q <= 1'b0;
+      written_slot_q <= '0;
+      written_context_q <= '0;
       cnt_stale_pulse <= 1'b0;
     end else begin
       decided_q <= decided;
-      written_q <= decided_q;
-      written_valid_q <= 1'b1;
+      written_write_q <= decided_q.write;
+      written_slot_q <= decided_q.slot;
+      written_context_q <= decided_q.context_word;
       cnt_stale_pulse <= rule_stale;
     end
   end

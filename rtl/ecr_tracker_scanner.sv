@@ -13,7 +13,11 @@ module ecr_tracker_scanner (
   input  logic [2:0]  read_state,
   input  logic [14:0] read_stamp,
   input  logic        read_outstanding_zero,
-  input  ecr_tracker_pkg::slot_fields_t read_fields,
+  input  logic        read_quarantine,
+  input  logic [1:0]  read_claims,
+  input  logic        read_idle,
+  input  logic        read_want,
+  input  logic        read_record_wanted,
 
   input  logic        set_free,
 
@@ -55,7 +59,11 @@ module ecr_tracker_scanner (
   logic [2:0]   visit_state_q;
   logic [14:0]  visit_stamp_q;
   logic         visit_zero_q;
-  slot_fields_t visit_fields_q;
+  logic         visit_quarantine_q;
+  logic [1:0]   visit_claims_q;
+  logic         visit_idle_q;
+  logic         visit_want_q;
+  logic         visit_record_q;
 
   assign advance = ~event_valid | event_accept;
   assign read_slot = index_q;
@@ -76,7 +84,11 @@ module ecr_tracker_scanner (
       visit_state_q <= read_state;
       visit_stamp_q <= read_stamp;
       visit_zero_q <= read_outstanding_zero;
-      visit_fields_q <= read_fields;
+      visit_quarantine_q <= read_quarantine;
+      visit_claims_q <= read_claims;
+      visit_idle_q <= read_idle;
+      visit_want_q <= read_want;
+      visit_record_q <= read_record_wanted;
     end
   end
 
@@ -109,8 +121,8 @@ module ecr_tracker_scanner (
         SLOT_DRAIN: begin
           if (visit_zero_q) begin
             write_valid = 1'b1;
-            write_state = visit_fields_q.quarantine ? SLOT_QUIET : SLOT_FREE;
-            write_rearm = visit_fields_q.quarantine;
+            write_state = visit_quarantine_q ? SLOT_QUIET : SLOT_FREE;
+            write_rearm = visit_quarantine_q;
           end else if (past_abandon) begin
             write_valid = 1'b1;
             write_state = SLOT_QUIET;
@@ -118,16 +130,16 @@ module ecr_tracker_scanner (
           end
         end
         SLOT_OPEN: begin
-          if (~visit_zero_q & past_abandon & (visit_fields_q.jobs == 3'd0) & ~rearmed) begin
+          if (~visit_zero_q & past_abandon & visit_idle_q & ~rearmed) begin
             found = 1'b1;
             found_kind = EVENT_ABANDON;
           end else if (past_deadline & ~rearmed) begin
             found = 1'b1;
             found_kind = EVENT_TIMEOUT;
-          end else if (visit_fields_q.record_wanted) begin
+          end else if (visit_record_q) begin
             found = 1'b1;
             found_kind = EVENT_RECORD;
-          end else if (visit_fields_q.want & set_free & ((visit_fields_q.claims != 2'd2) | past_quiet)) begin
+          end else if (visit_want_q & set_free & ((visit_claims_q != 2'd2) | past_quiet)) begin
             found = 1'b1;
             found_kind = EVENT_WANT;
           end

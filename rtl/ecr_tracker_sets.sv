@@ -338,10 +338,13 @@ module ecr_tracker_sets (
     end
   end
 
-  // decode order per engine, for mapping done_* back to the slot
-  logic [7:0] done_fifo_q [4][8];
-  logic [2:0] done_read_q [4];
-  logic [2:0] done_write_q [4];
+  // decode order per landing set, for mapping done_* back to the slot
+  logic [7:0] done_fifo_q [8][4];
+  logic [1:0] done_read_q [8];
+  logic [1:0] done_write_q [8];
+  logic [2:0] done_index;
+
+  assign done_index = {done_engine, done_set};
 
   // done events waiting for the decide pipeline
   logic [7:0] done_event_q [4];
@@ -394,8 +397,11 @@ module ecr_tracker_sets (
   logic [2:0] response_index;
   logic [3:0] load_decode;
 
+  logic response_valid;
+
   assign response_index = mtx_rsp_id[2:0];
-  assign response_hit = mtx_rsp_valid & mtx_rsp_hit & (entry_q[response_index].state == ENTRY_LOOKUP);
+  assign response_valid = mtx_rsp_valid & (mtx_rsp_id[7:3] == 5'd0);
+  assign response_hit = response_valid & mtx_rsp_hit & (entry_q[response_index].state == ENTRY_LOOKUP);
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
@@ -451,7 +457,7 @@ module ecr_tracker_sets (
         if (reserve[e]) begin
           reserved_q[e] <= 1'b1;
         end
-        if (mtx_rsp_valid & ~mtx_rsp_hit & (response_index[2:1] == 2'(e))) begin
+        if (response_valid & ~mtx_rsp_hit & (response_index[2:1] == 2'(e))) begin
           reserved_q[e] <= 1'b0;
         end
       end
@@ -460,8 +466,8 @@ module ecr_tracker_sets (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      int x;
-      x = 2 * e + int'(load_entry_set[e]);
+      logic [2:0] x;
+      x = {2'(e), load_entry_set[e]};
       if (reserve[e]) begin
         reserved_set_q[e] <= load_entry_set[e];
       end
@@ -568,7 +574,7 @@ module ecr_tracker_sets (
         if (request_load & request_pick_valid & (request_pick == 3'(x))) begin
           entry_q[x].requested <= 1'b1;
         end
-        if (mtx_rsp_valid & (response_index == 3'(x)) & (entry_q[x].state == ENTRY_LOOKUP)) begin
+        if (response_valid & (response_index == 3'(x)) & (entry_q[x].state == ENTRY_LOOKUP)) begin
           if (mtx_rsp_hit) begin
             entry_q[x].state <= ENTRY_DECODE;
           end else begin
@@ -663,9 +669,9 @@ module ecr_tracker_sets (
   // done mapping
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      for (int e = 0; e < 4; e++) begin
-        done_read_q[e] <= '0;
-        done_write_q[e] <= '0;
+      for (int x = 0; x < 8; x++) begin
+        done_read_q[x] <= '0;
+        done_write_q[x] <= '0;
       end
       done_event_read_q <= '0;
       done_event_write_q <= '0;
@@ -673,15 +679,14 @@ module ecr_tracker_sets (
     end else begin
       for (int e = 0; e < 4; e++) begin
         if (job_take[e] & (job_op_q[e] == OP_DECODE)) begin
-          done_fifo_q[e][done_write_q[e]] <= entry_q[2 * e + int'(job_set_q[e])].slot;
-          done_write_q[e] <= done_write_q[e] + 3'd1;
-        end
-        if (done_valid & (done_engine == 2'(e))) begin
-          done_read_q[e] <= done_read_q[e] + 3'd1;
+          done_fifo_q[{2'(e), job_set_q[e]}][done_write_q[{2'(e), job_set_q[e]}]]
+            <= entry_q[{2'(e), job_set_q[e]}].slot;
+          done_write_q[{2'(e), job_set_q[e]}] <= done_write_q[{2'(e), job_set_q[e]}] + 2'd1;
         end
       end
       if (done_valid) begin
-        done_event_q[done_event_write_q] <= done_fifo_q[done_engine][done_read_q[done_engine]];
+        done_read_q[done_index] <= done_read_q[done_index] + 2'd1;
+        done_event_q[done_event_write_q] <= done_fifo_q[done_index][done_read_q[done_index]];
         done_event_write_q <= done_event_write_q + 2'd1;
       end
       if (done_event_pop) begin

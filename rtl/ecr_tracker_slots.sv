@@ -47,7 +47,11 @@ module ecr_tracker_slots (
   output logic [2:0]  scan_state,
   output logic [14:0] scan_stamp,
   output logic        scan_outstanding_zero,
-  output ecr_tracker_pkg::slot_fields_t scan_fields,
+  output logic        scan_quarantine,
+  output logic [1:0]  scan_claims,
+  output logic        scan_idle,
+  output logic        scan_want,
+  output logic        scan_record_wanted,
 
   output logic        slots_busy
 );
@@ -179,6 +183,10 @@ module ecr_tracker_slots (
   assign scan_state = state_q[scan_slot];
   assign scan_stamp = stamp_q[scan_slot];
   assign scan_outstanding_zero = (outstanding_q[scan_slot] == 8'd0);
-  assign scan_fields = fields_q[scan_slot];
+  assign scan_quarantine = fields_q[scan_slot].quarantine;
+  assign scan_claims = fields_q[scan_slot].claims;
+  assign scan_idle = (fields_q[scan_slot].jobs == 3'd0);
+  assign scan_want = fields_q[scan_slot].want;
+  assign scan_record_wanted = fields_q[scan_slot].record_wanted;
 
 endmodule
