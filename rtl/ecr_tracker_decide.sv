@@ -164,8 +164,9 @@ module ecr_tracker_decide (
           end
         end
         EVENT_TIMEOUT: begin
-          rearm = 1'b1;
+          rearm = active & ~issuing & (waiting_before != 12'd0);
           if (active & ~issuing & (waiting_before == 12'd0) & fields.has_set & (landed != 12'hFFF)) begin
+            rearm = 1'b1;
             if (~fields.misses) begin
               f.misses = 1'b1;
               do_release = 1'b1;

@@ -133,15 +133,15 @@ module ecr_tracker_scanner (
           if (~visit_zero_q & past_abandon & visit_idle_q & ~rearmed) begin
             found = 1'b1;
             found_kind = EVENT_ABANDON;
-          end else if (past_deadline & ~rearmed) begin
-            found = 1'b1;
-            found_kind = EVENT_TIMEOUT;
           end else if (visit_record_q) begin
             found = 1'b1;
             found_kind = EVENT_RECORD;
           end else if (visit_want_q & set_free & ((visit_claims_q != 2'd2) | past_quiet)) begin
             found = 1'b1;
             found_kind = EVENT_WANT;
+          end else if (past_deadline & ~rearmed) begin
+            found = 1'b1;
+            found_kind = EVENT_TIMEOUT;
           end
         end
         default: begin

@@ -117,6 +117,9 @@ module tb_tracker;
   bit  surv_error [16];
   int  surv_error_count [16];
   int  crc_bad_count [16];
+  int  crc_bad_skip [16];
+  int  slow_first_shard;
+  int  slow_first_extra;
   bit  surv_lost [16];
   int  surv_lost_count [16];
   int  beat_extra_delay;
@@ -147,12 +150,14 @@ module tb_tracker;
     int          engine;
     int          set;
     int          pos;
+    int          shard;
     logic [14:0] owner;
     bit          crc_ok;
   } landing_t;
 
   completion_t completion_queue [$];
   landing_t    landing_queue [$];
+  int          issued_shard [4][2][12];
   int          survivor_reads;
   int          original_reads;
   int          parity_reads;
@@ -201,9 +206,20 @@ module tb_tracker;
             l.engine = int'(tag[21:20]);
             l.set = int'(tag[22]);
             l.pos = int'(tag[26:23]);
+            l.shard = shard;
             l.owner = {tag[27], tag[9:8], tag[7:0], tag[17:14]};
-            l.crc_ok = !(crc_bad_count[shard] > 0);
-            if (crc_bad_count[shard] > 0) crc_bad_count[shard]--;
+            if (crc_bad_skip[shard] > 0) begin
+              l.crc_ok = 1'b1;
+              crc_bad_skip[shard]--;
+            end else begin
+              l.crc_ok = !(crc_bad_count[shard] > 0);
+              if (crc_bad_count[shard] > 0) crc_bad_count[shard]--;
+            end
+            if (shard == slow_first_shard) begin
+              l.due += slow_first_extra;
+              slow_first_shard = -1;
+            end
+            issued_shard[l.engine][l.set][l.pos] = shard;
             landing_queue.push_back(l);
           end
         end
@@ -305,6 +321,10 @@ module tb_tracker;
           landing_queue.delete(pick);
           if (owned[e][l.set] && owner[e][l.set] == l.owner) begin
             if (present[e][l.set][l.pos]) fail("second landing on a valid position");
+            if (issued_shard[e][l.set][l.pos] != l.shard) begin
+              fail($sformatf("shard %0d of an old read lands at position %0d of engine %0d set %0d",
+                             l.shard, l.pos, e, l.set));
+            end
             if (l.crc_ok) present[e][l.set][l.pos] = 1'b1;
             evt_land_valid[e] <= 1'b1;
             evt_land_set[e] <= 1'(l.set);
@@ -451,9 +471,12 @@ module tb_tracker;
       surv_error[i] = 0;
       surv_error_count[i] = 0;
       crc_bad_count[i] = 0;
+      crc_bad_skip[i] = 0;
       surv_lost[i] = 0;
       surv_lost_count[i] = 0;
     end
+    slow_first_shard = -1;
+    slow_first_extra = 0;
     surv_delay = 40;
     land_delay = 36;
     beat_extra_delay = 0;

@@ -32,9 +32,18 @@
     stale_pulses = 0;
   endtask
 
+  longint accept_cycle;
+
+  always @(posedge clk) begin
+    if (rst_sync_n && desc_valid && desc_ready) accept_cycle = cycle;
+  end
+
   task automatic test_ordinary();
     start("ordinary", 64);
     send(0, 11, 0, 2, 1);
+    while (!sreq_valid) @(posedge clk);
+    $display("  descriptor accepted to first sreq_valid: %0d cycles", cycle - accept_cycle);
+    if (cycle - accept_cycle > 3) fail("first original read later than 3 cycles");
     wait_records(1, 3000);
     expect_record(1, 0, 12'h000, 12'h000);
     if (survivor_reads != 0) fail("survivor reads in an ordinary read");
@@ -222,6 +231,139 @@
     mbist_lock = 1'b0;
   endtask
 
+  // Murphi message model, WAIT_ORIGINALS: an original still outstanding when the survivors have
+  // landed must hold the commit, or its later error leaves a shard that is never rebuilt
+  task automatic test_wait_originals();
+    start("wait_originals", 64);
+    orig_error[2] = 1;
+    orig_error[5] = 1;
+    orig_delay[5] = 300;
+    send(0, 11, 0, 2, 30);
+    wait_records(1, 4000);
+    expect_record(30, 0, 12'h024, 12'h000);
+    if (decodes != 2) fail($sformatf("%0d decodes, expected 2", decodes));
+    wait_idle(3000);
+  endtask
+
+  // Murphi message model, ATTEMPT_WAIT: the third claim of one segment set reuses the attempt
+  // value of the first, so it waits until the first attempt's reads are out of the transport
+  longint last_survivor_issue;
+  longint third_claim;
+  int     claims_seen;
+
+  always @(posedge clk) begin
+    if (rst_sync_n) begin
+      if (sreq_valid && sreq_ready && sreq_data[19:18] == 2'd1) last_survivor_issue = cycle;
+      for (int e = 0; e < 4; e++) begin
+        if (job_valid[e] && job_ready[e] && job_op[2*e +: 2] == OP_CLAIM) begin
+          claims_seen++;
+          if (claims_seen == 3) third_claim = cycle - last_survivor_issue;
+        end
+      end
+    end
+  end
+
+  task automatic test_attempt_wait();
+    start("attempt_wait", 600);
+    claims_seen = 0;
+    third_claim = -1;
+    orig_error[3] = 1;
+    slow_first_shard = 9;
+    slow_first_extra = 400;
+    crc_bad_count[7] = 1;
+    crc_bad_skip[8] = 1;
+    crc_bad_count[8] = 1;
+    send(0, 11, 0, 1, 31);
+    wait_records(1, 6000);
+    expect_record(31, 0, 12'h008, 12'h000);
+    if (claims_seen != 3) fail($sformatf("%0d claims, expected 3", claims_seen));
+    if (third_claim < 600 - 64) fail($sformatf("third claim %0d cycles after the last survivor read", third_claim));
+    wait_idle(3000);
+  endtask
+
+  // Murphi message model, BEAT_QUARANTINE: a slot whose landing set was dropped may still have
+  // beats in flight, so it is quarantined for the quiet time before reuse; a clean slot is not
+  task automatic test_beat_quarantine();
+    longint recorded;
+    start("beat_quarantine", 500);
+    send(0, 11, 0, 1, 32);
+    wait_records(1, 3000);
+    recorded = cycle;
+    wait_idle(1000);
+    if (cycle - recorded > 400) fail($sformatf("clean slot freed %0d cycles after its record", cycle - recorded));
+    land_delay = 450;
+    orig_delay[5] = 1000;
+    send(0, 11, 0, 1, 33);
+    wait_records(2, 5000);
+    recorded = cycle;
+    expect_record(33, 0, 12'h000, 12'h000);
+    wait_idle(3000);
+    if (cycle - recorded < 500 - 64) fail($sformatf("slot with a dropped set freed %0d cycles after its record", cycle - recorded));
+  endtask
+
+  // Murphi pipeline model, FREE_AFTER_WRITE: a slot is set up again only once the last update
+  // of its previous read has left the pipeline. We fill all but two slots so the freed slot is
+  // taken again at once.
+  task automatic test_free_after_write();
+    start("free_after_write", 64);
+    cfg_deadline = 16'hFFFF;
+    cfg_abandon = 20'hFFFFF;
+    orig_lost[11] = 1;
+    for (int i = 0; i < 254; i++) begin
+      send(11, 11, 0, 1, 1000 + i);
+    end
+    orig_error[4] = 1;
+    send(0, 10, 0, 1, 40);
+    wait_records(1, 3000);
+    send(0, 10, 0, 1, 41);
+    send(0, 10, 0, 1, 42);
+    send(0, 10, 0, 1, 43);
+    wait_records(4, 3000);
+    expect_record(40, 0, 12'h010, 12'h000);
+    expect_record(41, 0, 12'h010, 12'h000);
+    expect_record(42, 0, 12'h010, 12'h000);
+    expect_record(43, 0, 12'h010, 12'h000);
+  endtask
+
+  // The write register bypass: completions of two slots alternate, so each one finds its slot's
+  // previous update in the write register rather than the decide register.
+  logic [31:0] issued_tags [$];
+
+  always @(posedge clk) begin
+    if (rst_sync_n && sreq_valid && sreq_ready && sreq_data[19:18] == 2'd0) issued_tags.push_back(sreq_data[31:0]);
+  end
+
+  task automatic test_alternating();
+    start("alternating", 64);
+    issued_tags.delete();
+    for (int s = 0; s < 12; s++) orig_lost[s] = 1;
+    send(0, 11, 0, 1, 50);
+    send(0, 11, 0, 1, 51);
+    while (issued_tags.size() < 24) @(posedge clk);
+    repeat (5) @(posedge clk);
+    for (int i = 0; i < 12; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        completion_t c;
+        c.due = cycle;
+        c.data = {32'd0, issued_tags[12 * p + i]};
+        completion_queue.push_back(c);
+        @(posedge clk);
+      end
+    end
+    wait_records(2, 500);
+    expect_record(50, 0, 12'h000, 12'h000);
+    expect_record(51, 0, 12'h000, 12'h000);
+    wait_idle(1000);
+  endtask
+
+  // the context write of a new slot never meets the decide write in its bank
+  always @(posedge clk) begin
+    if (rst_sync_n && dut.alloc_valid && dut.u_pipe.decided_q.write
+        && dut.alloc_slot[0] == dut.u_pipe.decided_q.slot[0]) begin
+      fail("new slot's context write meets the decide write in one bank");
+    end
+  end
+
   initial begin
     string only;
     cycle = 0;
@@ -246,6 +388,11 @@
     if (only == "" || only == "second_deadline") test_second_deadline();
     if (only == "" || only == "matrix_miss") test_matrix_miss();
     if (only == "" || only == "quiet_time") test_quiet();
+    if (only == "" || only == "wait_originals") test_wait_originals();
+    if (only == "" || only == "attempt_wait") test_attempt_wait();
+    if (only == "" || only == "beat_quarantine") test_beat_quarantine();
+    if (only == "" || only == "free_after_write") test_free_after_write();
+    if (only == "" || only == "alternating") test_alternating();
     if (error_count == 0) begin
       $display("PASS tracker unit tests");
     end else begin
