@@ -464,31 +464,49 @@ module ecr_tracker_sets (
     end
   end
 
+  // The op fields are reset as well, so the job ports are never unknown after reset.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       logic [2:0] x;
       x = {2'(e), load_entry_set[e]};
-      if (reserve[e]) begin
-        reserved_set_q[e] <= load_entry_set[e];
-      end
-      if (load_decode[e]) begin
-        job_op_q[e] <= OP_DECODE;
-        job_set_q[e] <= response_index[0];
-        job_rows_q[e] <= entry_q[response_index].rows;
-        job_coef_q[e] <= mtx_rsp_coef;
-        job_meta_q[e] <= {entry_rows[response_index], entry_q[response_index].segment,
-                          entry_q[response_index].parent};
-      end else if (load_clear[e]) begin
+      if (!rst_sync_n) begin
         job_op_q[e] <= OP_CLEAR;
-        job_set_q[e] <= load_entry_set[e];
-      end else if (new_claim[e]) begin
-        job_op_q[e] <= OP_CLAIM;
-        job_set_q[e] <= load_entry_set[e];
-        job_owner_q[e] <= {claim_attempt, claim_gen, claim_slot, claim_segment};
-      end else if (load_claim[e]) begin
-        job_op_q[e] <= OP_CLAIM;
-        job_set_q[e] <= load_entry_set[e];
-        job_owner_q[e] <= {entry_q[x].attempt, entry_q[x].gen, entry_q[x].slot, entry_q[x].segment};
+        job_set_q[e] <= 1'b0;
+        job_rows_q[e] <= '0;
+        job_owner_q[e] <= '0;
+        job_meta_q[e] <= '0;
+        reserved_set_q[e] <= 1'b0;
+      end else begin
+        if (reserve[e]) begin
+          reserved_set_q[e] <= load_entry_set[e];
+        end
+        if (load_decode[e]) begin
+          job_op_q[e] <= OP_DECODE;
+          job_set_q[e] <= response_index[0];
+          job_rows_q[e] <= entry_q[response_index].rows;
+          job_meta_q[e] <= {entry_rows[response_index], entry_q[response_index].segment,
+                            entry_q[response_index].parent};
+        end else if (load_clear[e]) begin
+          job_op_q[e] <= OP_CLEAR;
+          job_set_q[e] <= load_entry_set[e];
+        end else if (new_claim[e]) begin
+          job_op_q[e] <= OP_CLAIM;
+          job_set_q[e] <= load_entry_set[e];
+          job_owner_q[e] <= {claim_attempt, claim_gen, claim_slot, claim_segment};
+        end else if (load_claim[e]) begin
+          job_op_q[e] <= OP_CLAIM;
+          job_set_q[e] <= load_entry_set[e];
+          job_owner_q[e] <= {entry_q[x].attempt, entry_q[x].gen, entry_q[x].slot, entry_q[x].segment};
+        end
+      end
+    end
+  end
+
+  // decode coefficients, straight from the matrix response
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (load_decode[e]) begin
+        job_coef_q[e] <= mtx_rsp_coef;
       end
     end
   end

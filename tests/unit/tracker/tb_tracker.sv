@@ -518,6 +518,11 @@ module tb_tracker;
     first_sreq_cycle = -1;
     repeat (4) @(posedge clk);
     rst_sync_n = 1'b1;
+    @(negedge clk);
+    if ($isunknown({desc_ready, sreq_valid, job_valid, job_op, job_set, job_rows, mtx_req_valid,
+                    rec_valid, slots_busy, cnt_stale_pulse, quiet_active})) begin
+      fail("control output unknown after reset");
+    end
     while (quiet_active) @(posedge clk);
   endtask
 
