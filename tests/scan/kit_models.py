@@ -2,7 +2,7 @@
 """Write run-time copies of the kit's Verilog cell models for the simulator.
 
 The kit ships RVT models only, so each file is copied once per threshold flavour with the cell
-suffix changed. The simulator refuses the unnamed UDP instances of the models, so each one is
+suffix changed. The empty models of the physical cells (taps, fillers, decaps) come along. The simulator refuses the unnamed UDP instances of the models, so each one is
 given a name. The UDP definitions are guarded by `ifdef in the originals and are kept as they are.
 """
 import glob
@@ -18,6 +18,7 @@ def main():
         sys.exit("usage: kit_models.py KIT_VERILOG_DIR OUT_DIR")
     source_dir, out_dir = sys.argv[1], os.path.abspath(sys.argv[2])
     sources = sorted(glob.glob(os.path.join(source_dir, "asap7sc7p5t_*.v")))
+    sources.append(os.path.join(source_dir, "empty.v"))
     if not sources:
         sys.exit(f"kit_models.py: no cell models in {source_dir}")
     os.makedirs(out_dir, exist_ok=True)

@@ -1,0 +1,116 @@
+#!/usr/bin/env bash
+# Scan shift check of a stitched netlist: trace every chain against the chain list, then shift a
+# pseudo-random stream through all of them at once in the simulator with the kit's cell models.
+#
+#   tests/scan/run.sh NETLIST... CHAINS
+#
+# For the top, give the top netlist and the engine netlist. Without arguments the newest chain list
+# under build/flow* is taken with the netlists beside it.
+set -u
+cd "$(dirname "$0")/../.."
+root=$PWD
+
+if [ $# -ge 2 ]; then
+  chains=$(realpath "${@: -1}")
+  netlists=()
+  for file in "${@:1:$#-1}"; do
+    netlists+=("$(realpath "$file")")
+  done
+elif [ $# -eq 0 ]; then
+  chains=$(find -L build/flow* -name 'chains*.txt' -printf '%T@ %p\n' 2>/dev/null | sort -rn | head -n 1 | cut -d' ' -f2)
+  if [ -z "$chains" ]; then
+    echo "no chain list under build/flow*"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  chains=$(realpath "$chains")
+  mapfile -t netlists < <(ls -t "$(dirname "$chains")"/*.v 2>/dev/null | head -n 1)
+  if grep -qs '^module ecr_top\b' "${netlists[@]}"; then
+    engine=$(find -L build/flow* -path '*ecr_engine*' -name '6_final.v' 2>/dev/null | head -n 1)
+    [ -n "$engine" ] && netlists+=("$(realpath "$engine")")
+  fi
+else
+  echo "usage: $0 NETLIST... CHAINS"
+  exit 2
+fi
+
+echo "chain list: $chains"
+for file in "${netlists[@]}"; do
+  echo "netlist: $file"
+done
+
+passed=0
+failed=0
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS  $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $1"
+  fi
+}
+
+for file in "$chains" "${netlists[@]}"; do
+  if [ ! -s "$file" ]; then
+    echo "missing or empty: $file"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+
+# level and the chains it must have
+if grep -qs '^module ecr_top\b' "${netlists[@]}"; then
+  top=ecr_top
+  ports=40
+  define=(-DSCAN_TOP)
+else
+  top=ecr_engine
+  ports=8
+  define=()
+fi
+out=$root/build/teststruct/scan/$top
+mkdir -p "$out"
+
+for port in $(seq 0 $((ports - 1))); do
+  if ! awk -v port="scan_out[$port]" '!/^#/ && $3 == port { found = 1 } END { exit !found }' "$chains"; then
+    record "chain on scan_out[$port] listed" 1
+  fi
+done
+
+# structure
+python3 tests/scan/scan_chains.py trace --top "$top" --chains "$chains" "${netlists[@]}" > "$out/trace.log" 2>&1
+trace_status=$?
+grep -E '^TRACE FAIL' "$out/trace.log"
+if grep -q 'scan flops on no listed chain' "$out/trace.log"; then
+  record "every scan flop on a listed chain" 1
+fi
+if [ $trace_status -ne 0 ] && ! grep -q '^TRACE' "$out/trace.log"; then
+  tail -n 5 "$out/trace.log"
+fi
+
+# shift simulation
+cells=$root/build/teststruct/kit
+python3 tests/scan/kit_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$cells" || exit 1
+python3 tests/scan/scan_chains.py bench --chains "$chains" --out "$out/chains.svh" || exit 1
+poppy sim -nospecify --timescale 1ns/1ps "${define[@]}" +incdir+"$out" tests/scan/tb_scan.sv \
+  "${netlists[@]}" -f "$cells/cells.f" "$root"/sim/macros/*.sv --top tb_scan --seed 1 > "$out/shift.log" 2>&1
+shift_status=$?
+grep -E '^SHIFT FAIL' "$out/shift.log"
+if [ $shift_status -ne 0 ] && ! grep -q '^SHIFT' "$out/shift.log"; then
+  grep -m 5 -E 'error|ERROR' "$out/shift.log"
+fi
+
+# a chain passes when its trace and its shift pass
+while read -r name scan_in scan_out length inversions _; do
+  [[ -z $name || $name == \#* ]] && continue
+  grep -q "^TRACE PASS $name " "$out/trace.log"
+  trace_ok=$?
+  grep -q "^SHIFT PASS $name " "$out/shift.log"
+  shift_ok=$?
+  polarity=$([ $((inversions % 2)) -eq 1 ] && echo inverted || echo true)
+  record "$name $scan_in -> $scan_out, $length flops, $polarity" $((trace_ok | shift_ok))
+done < "$chains"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
