@@ -92,7 +92,7 @@ fi
 # shift simulation
 cells=$root/build/teststruct/kit
 python3 tests/scan/kit_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$cells" || exit 1
-python3 tests/scan/scan_chains.py bench --chains "$chains" --out "$out/chains.svh" || exit 1
+python3 tests/scan/scan_chains.py bench --chains "$chains" --ports $ports --out "$out/chains.svh" || exit 1
 poppy sim -nospecify --timescale 1ns/1ps "${define[@]}" +incdir+"$out" tests/scan/tb_scan.sv \
   "${netlists[@]}" -f "$cells/cells.f" "$root"/sim/macros/*.sv --top tb_scan --seed 1 > "$out/shift.log" 2>&1
 shift_status=$?

@@ -3,7 +3,7 @@
 parameters of the shift testbench.
 
   scan_chains.py trace --top MODULE --chains CHAINS NETLIST...
-  scan_chains.py bench --top MODULE --chains CHAINS --out FILE.svh
+  scan_chains.py bench --chains CHAINS --ports N --out FILE.svh
 
 The chain list has one line per chain: NAME SCAN_IN SCAN_OUT LENGTH INVERSIONS FLOP..., flops in shift
 order from SCAN_IN, partition flops written as INSTANCE/FLOP.
@@ -406,7 +406,7 @@ def command_bench(arguments):
         if port in ports:
             sys.exit(f"{chain['name']}: port {port} used twice")
         ports[port] = chain
-    width = max(ports) + 1
+    width = max(max(ports) + 1, arguments.ports)
     used = [1 if port in ports else 0 for port in range(width)]
     length = [ports[port]["length"] if port in ports else 0 for port in range(width)]
     invert = [ports[port]["inversions"] % 2 if port in ports else 0 for port in range(width)]
@@ -431,6 +431,7 @@ def main():
     bench = sub.add_parser("bench")
     bench.add_argument("--chains", required=True)
     bench.add_argument("--out", required=True)
+    bench.add_argument("--ports", type=int, default=0, help="width of scan_in and scan_out")
     arguments = parser.parse_args()
     if arguments.command == "trace":
         return command_trace(arguments)
