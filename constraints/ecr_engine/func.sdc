@@ -1,0 +1,16 @@
+# Engine, functional mode
+
+set clock_name clk
+set clock_period 714
+set port_budget 180
+set constraints [file dirname [info script]]
+
+source $constraints/clocks.sdc
+
+# functional mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/environment.sdc
+source $constraints/lanes.sdc
+source $constraints/derates.sdc

@@ -1,0 +1,40 @@
+# Engine partition: sign-off configuration of the implementation
+include = "signoff/ecr_engine.limits.toml"
+design = "designs/ecr_engine.json"
+patience = 2
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecr_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecr_engine/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ecr_engine/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ecr_engine/mbist.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch at the end of each scan chain"
+
+[files]
+synth = "build/flow/ecr_engine/synth/ecr_engine.v"
+def = "build/flow/ecr_engine/final/ecr_engine.def"
+gds = "build/flow/ecr_engine/orfs/results/asap7/ecr_engine/base/6_final.gds"
