@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
 # MBIST through the TAP on the RTL and on the netlists, clean and with planted macro faults
 #
-#   tests/gate_mbist/run.sh [--mislabel] [--netlist FILE]...
+#   tests/gate_mbist/run.sh [--mislabel] [--top-netlist FILE] [--engine-netlist FILE]
 #
-# --netlist FILE gives the top netlist and the engine netlist by hand; by default the newest layout
-# or synthesis netlists under build/flow* are taken. --mislabel plants a fault in the clean run and
-# expects the wrong address in the others, so that every run must fail.
+# Netlists not given are the newest layout or synthesis netlists under build/flow*. --mislabel plants
+# a fault in the clean run and expects the wrong address in the others, so that every run must fail.
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -13,12 +12,14 @@ out=$root/build/teststruct/gate_mbist
 mkdir -p "$out"
 
 mislabel=0
-netlists=()
+top_netlist=
+engine_netlist=
 while [ $# -gt 0 ]; do
   case "$1" in
     --mislabel) mislabel=1; shift ;;
-    --netlist) netlists+=("$(realpath "$2")"); shift 2 ;;
-    *) echo "usage: $0 [--mislabel] [--netlist FILE]..."; exit 2 ;;
+    --top-netlist) top_netlist=$(realpath "$2"); shift 2 ;;
+    --engine-netlist) engine_netlist=$(realpath "$2"); shift 2 ;;
+    *) echo "usage: $0 [--mislabel] [--top-netlist FILE] [--engine-netlist FILE]"; exit 2 ;;
   esac
 done
 
@@ -133,15 +134,14 @@ run_view rtl "$out/rtl.f" "RTL"
 cells=$root/build/teststruct/kit
 python3 tests/scan/kit_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$cells" || exit 1
 
-if [ ${#netlists[@]} -eq 0 ]; then
+if [ -z "$top_netlist" ]; then
   top_netlist=$(newest $(find -L build/flow* -path '*ecr_top*' \( -name '6_final.v' -o -name 'ecr_top.v' \) 2>/dev/null))
+fi
+if [ -z "$engine_netlist" ]; then
   engine_netlist=$(newest $(find -L build/flow* -path '*ecr_engine*' -name '6_final.v' 2>/dev/null))
-  if [ -z "$engine_netlist" ]; then
-    engine_netlist=$(newest $(find -L build/flow* -path '*ecr_engine*' -name 'ecr_engine.v' 2>/dev/null))
-  fi
-else
-  top_netlist=${netlists[0]}
-  engine_netlist=${netlists[1]:-}
+fi
+if [ -z "$engine_netlist" ]; then
+  engine_netlist=$(newest $(find -L build/flow* -path '*ecr_engine*' -name 'ecr_engine.v' 2>/dev/null))
 fi
 
 if [ -n "$engine_netlist" ]; then

@@ -4,6 +4,7 @@ parameters of the shift testbench.
 
   scan_chains.py trace --top MODULE --chains CHAINS NETLIST...
   scan_chains.py bench --chains CHAINS --ports N --out FILE.svh
+  scan_chains.py extract --top MODULE --ports N [--prefix NAME] --out CHAINS NETLIST...
 
 The chain list has one line per chain: NAME SCAN_IN SCAN_OUT LENGTH INVERSIONS FLOP..., flops in shift
 order from SCAN_IN, partition flops written as INSTANCE/FLOP.
@@ -394,6 +395,25 @@ def scan_flops(design, module_name, prefix):
             yield from scan_flops(design, cell, f"{prefix}{name}/")
 
 
+def command_extract(arguments):
+    """Chain list as traced from the netlist, for a netlist that came without one."""
+    design = Design(arguments.netlist)
+    lines = []
+    failures = 0
+    for port in range(arguments.ports):
+        source, flops, inversions, problem = design.trace(arguments.top, f"scan_out[{port}]")
+        if problem:
+            failures += 1
+            print(f"scan_out[{port}]: {problem}", file=sys.stderr)
+            continue
+        name = f"{arguments.prefix}{port}"
+        lines.append(f"{name} {source} scan_out[{port}] {len(flops)} {inversions} " + " ".join(flops))
+    with open(arguments.out, "w") as handle:
+        handle.write(f"# traced from the netlist by scan_chains.py extract, not written by the layout run\n")
+        handle.write("\n".join(lines) + "\n")
+    return 1 if failures else 0
+
+
 def command_bench(arguments):
     chains = read_chains(arguments.chains)
     ports = {}
@@ -432,9 +452,17 @@ def main():
     bench.add_argument("--chains", required=True)
     bench.add_argument("--out", required=True)
     bench.add_argument("--ports", type=int, default=0, help="width of scan_in and scan_out")
+    extract = sub.add_parser("extract")
+    extract.add_argument("--top", required=True)
+    extract.add_argument("--ports", type=int, required=True)
+    extract.add_argument("--prefix", default="chain")
+    extract.add_argument("--out", required=True)
+    extract.add_argument("netlist", nargs="+")
     arguments = parser.parse_args()
     if arguments.command == "trace":
         return command_trace(arguments)
+    if arguments.command == "extract":
+        return command_extract(arguments)
     return command_bench(arguments)
 
 

@@ -1,11 +1,10 @@
 #!/usr/bin/env bash
 # Unknown-value check of the top's outputs after reset, on the RTL and on the netlists
 #
-#   tests/xcheck/run.sh [--swap FILE]... [--netlist FILE]...
+#   tests/xcheck/run.sh [--swap FILE]... [--top-netlist FILE] [--engine-netlist FILE]
 #
-# --swap FILE replaces the RTL file of the same name (used to show the check failing).
-# --netlist FILE gives the top netlist and the partition netlist by hand; by default the newest
-# layout or synthesis netlists under build/flow* are taken.
+# --swap FILE replaces the RTL file of the same name (used to show the check failing). Netlists not
+# given are the newest layout or synthesis netlists under build/flow*.
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -13,12 +12,14 @@ out=$root/build/teststruct/xcheck
 mkdir -p "$out"
 
 swaps=()
-netlists=()
+top_netlist=
+engine_netlist=
 while [ $# -gt 0 ]; do
   case "$1" in
     --swap) swaps+=("$(realpath "$2")"); shift 2 ;;
-    --netlist) netlists+=("$(realpath "$2")"); shift 2 ;;
-    *) echo "usage: $0 [--swap FILE]... [--netlist FILE]..."; exit 2 ;;
+    --top-netlist) top_netlist=$(realpath "$2"); shift 2 ;;
+    --engine-netlist) engine_netlist=$(realpath "$2"); shift 2 ;;
+    *) echo "usage: $0 [--swap FILE]... [--top-netlist FILE] [--engine-netlist FILE]"; exit 2 ;;
   esac
 done
 
@@ -92,15 +93,14 @@ done
 cells=$root/build/teststruct/kit
 python3 tests/scan/kit_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$cells" || exit 1
 
-if [ ${#netlists[@]} -eq 0 ]; then
+if [ -z "$top_netlist" ]; then
   top_netlist=$(newest $(find -L build/flow* -path '*ecr_top*' \( -name '6_final.v' -o -name 'ecr_top.v' \) 2>/dev/null))
+fi
+if [ -z "$engine_netlist" ]; then
   engine_netlist=$(newest $(find -L build/flow* -path '*ecr_engine*' -name '6_final.v' 2>/dev/null))
-  if [ -z "$engine_netlist" ]; then
-    engine_netlist=$(newest $(find -L build/flow* -path '*ecr_engine*' -name 'ecr_engine.v' 2>/dev/null))
-  fi
-else
-  top_netlist=${netlists[0]}
-  engine_netlist=${netlists[1]:-}
+fi
+if [ -z "$engine_netlist" ]; then
+  engine_netlist=$(newest $(find -L build/flow* -path '*ecr_engine*' -name 'ecr_engine.v' 2>/dev/null))
 fi
 
 if [ -n "$engine_netlist" ]; then
