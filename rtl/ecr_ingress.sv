@@ -1,7 +1,7 @@
 // Crossbar ingress. Survivor beats from sdat_* land in a two-entry input buffer straight from the
 // pins, move to a two-beat queue of the engine named in their tag, and leave that queue one 256-bit
-// word a cycle down the engine's lane. Each lane has two pipeline stages with registered ready (a
-// main and a skid entry each), so that every wire of the lane, ready included, runs from flop to flop.
+// word a cycle down the engine's lane. Each lane has two pipeline stages, and the first keeps a skid
+// entry, so that the wires between the queues and the lane stages run from flop to flop.
 // sdat_ready is a register as well; it looks two beats ahead, which keeps one beat a cycle flowing
 // while the head of the input buffer moves on every cycle.
 module ecr_ingress (
@@ -69,8 +69,6 @@ module ecr_ingress (
   logic                 queue_write_ptr [ENGINE_COUNT];
   logic                 queue_read_ptr [ENGINE_COUNT];
   logic [1:0]           queue_word [ENGINE_COUNT];
-  logic [1023:0]        queue_data [ENGINE_COUNT][2];
-  logic [INFO_BITS-1:0] queue_info [ENGINE_COUNT][2];
 
   logic [ENGINE_COUNT-1:0] queue_room;
   logic [ENGINE_COUNT-1:0] queue_push;
@@ -79,12 +77,10 @@ module ecr_ingress (
 
   // lane stages
   logic                 stage_valid [ENGINE_COUNT][STAGES];
-  logic                 skid_valid [ENGINE_COUNT][STAGES];
+  logic                 stage_ready [ENGINE_COUNT][STAGES];
   logic [LANE_BITS-1:0] stage_word [ENGINE_COUNT][STAGES];
-  logic [LANE_BITS-1:0] skid_word [ENGINE_COUNT][STAGES];
   logic                 stage_in_valid [ENGINE_COUNT][STAGES];
   logic [LANE_BITS-1:0] stage_in_word [ENGINE_COUNT][STAGES];
-  logic                 stage_out_ready [ENGINE_COUNT][STAGES];
 
   // arriving beat
   assign accept = sdat_valid & ready_q;
@@ -143,6 +139,8 @@ module ecr_ingress (
 
   // engine queues and lanes
   for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_engine
+    logic [1023:0]        queue_data [2];
+    logic [INFO_BITS-1:0] queue_info [2];
     logic [1023:0]        head_data;
     logic [INFO_BITS-1:0] head_info;
     logic [255:0]         word_data;
@@ -150,8 +148,8 @@ module ecr_ingress (
     assign queue_room[e] = (queue_count[e] != 2'd2) | queue_pop[e];
     assign queue_push[e] = head_move & (head_engine == e);
 
-    assign head_data = queue_data[e][queue_read_ptr[e]];
-    assign head_info = queue_info[e][queue_read_ptr[e]];
+    assign head_data = queue_data[queue_read_ptr[e]];
+    assign head_info = queue_info[queue_read_ptr[e]];
     assign word_data = head_data[256 * queue_word[e] +: 256];
 
     // first stage input: {owner, crc, word, pos, set, data}
@@ -164,7 +162,7 @@ module ecr_ingress (
                                   head_info[33],
                                   word_data};
 
-    assign word_sent[e] = stage_in_valid[e][0] & ~skid_valid[e][0];
+    assign word_sent[e] = stage_in_valid[e][0] & stage_ready[e][0];
     assign queue_pop[e] = word_sent[e] & (queue_word[e] == 2'd3);
 
     always_ff @(posedge clk) begin
@@ -189,55 +187,77 @@ module ecr_ingress (
 
     always_ff @(posedge clk) begin
       if (queue_push[e]) begin
-        queue_data[e][queue_write_ptr[e]] <= in_data[in_read_ptr];
-        queue_info[e][queue_write_ptr[e]] <= in_info[in_read_ptr];
+        queue_data[queue_write_ptr[e]] <= in_data[in_read_ptr];
+        queue_info[queue_write_ptr[e]] <= in_info[in_read_ptr];
       end
     end
 
-    // Lane stages. These registers are placed in the channels that the lane crosses. Each one has a
-    // skid entry and offers ready = skid empty, so no ready path spans a channel.
+    // Lane stages, placed in the channels that the lane crosses. The first has a skid entry and
+    // offers ready = skid empty, so the long run back to the queues carries no combinational ready.
+    // The last sits beside its engine and takes ing_ready straight.
     for (genvar s = 0; s < STAGES; s++) begin : g_stage
       logic take;
-      logic give;
 
       if (s > 0) begin : g_chain
         assign stage_in_valid[e][s] = stage_valid[e][s-1];
         assign stage_in_word[e][s] = stage_word[e][s-1];
-        assign stage_out_ready[e][s-1] = ~skid_valid[e][s];
       end
 
-      assign take = stage_in_valid[e][s] & ~skid_valid[e][s];
-      assign give = stage_valid[e][s] & stage_out_ready[e][s];
+      assign take = stage_in_valid[e][s] & stage_ready[e][s];
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          stage_valid[e][s] <= 1'b0;
-          skid_valid[e][s] <= 1'b0;
-        end else begin
-          if (!stage_valid[e][s] || give) begin
-            stage_valid[e][s] <= skid_valid[e][s] | take;
-            skid_valid[e][s] <= 1'b0;
-          end else if (take) begin
-            skid_valid[e][s] <= 1'b1;
+      if (s < STAGES - 1) begin : g_skid
+        logic                 skid_valid;
+        logic [LANE_BITS-1:0] skid_word;
+        logic                 give;
+
+        assign stage_ready[e][s] = ~skid_valid;
+        assign give = stage_valid[e][s] & stage_ready[e][s+1];
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            stage_valid[e][s] <= 1'b0;
+            skid_valid <= 1'b0;
+          end else begin
+            if (!stage_valid[e][s] || give) begin
+              stage_valid[e][s] <= skid_valid | take;
+              skid_valid <= 1'b0;
+            end else if (take) begin
+              skid_valid <= 1'b1;
+            end
           end
         end
-      end
 
-      always_ff @(posedge clk) begin
-        if (!stage_valid[e][s] || give) begin
-          if (skid_valid[e][s]) begin
-            stage_word[e][s] <= skid_word[e][s];
+        always_ff @(posedge clk) begin
+          if (!stage_valid[e][s] || give) begin
+            if (skid_valid) begin
+              stage_word[e][s] <= skid_word;
+            end else if (take) begin
+              stage_word[e][s] <= stage_in_word[e][s];
+            end
           end else if (take) begin
+            skid_word <= stage_in_word[e][s];
+          end
+        end
+      end else begin : g_last
+        assign stage_ready[e][s] = ~stage_valid[e][s] | ing_ready[e];
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            stage_valid[e][s] <= 1'b0;
+          end else if (stage_ready[e][s]) begin
+            stage_valid[e][s] <= stage_in_valid[e][s];
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (take) begin
             stage_word[e][s] <= stage_in_word[e][s];
           end
-        end else if (take) begin
-          skid_word[e][s] <= stage_in_word[e][s];
         end
       end
     end
 
     // engine pins
-    assign stage_out_ready[e][STAGES-1] = ing_ready[e];
     assign ing_valid[e] = stage_valid[e][STAGES-1];
     assign ing_data[256*e +: 256] = stage_word[e][STAGES-1][255:0];
     assign ing_set[e] = stage_word[e][STAGES-1][256];

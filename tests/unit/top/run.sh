@@ -107,7 +107,8 @@ mutant() {
 
 mutant beats_kept_in_quiet_time ecr_ingress.sv "s/assign keep = accept \& ~quiet_active \&/assign keep = accept \&/"
 mutant ready_one_beat_late ecr_ingress.sv "s/<= 3'd1;/<= 3'd2;/"
-mutant lane_skid_dropped ecr_ingress.sv "s/skid_valid\[e\]\[s\] <= 1'b1;/skid_valid[e][s] <= 1'b0;/"
+mutant lane_skid_dropped ecr_ingress.sv "s/skid_valid <= 1'b1;/skid_valid <= 1'b0;/"
+mutant last_stage_ignores_engine_ready ecr_ingress.sv "s/~stage_valid\[e\]\[s\] | ing_ready\[e\];/1'b1;/"
 mutant record_fields_unmasked ecr_merge.sv "s/record_data <= rec_data \& RECORD_FIELDS;/record_data <= rec_data;/"
 mutant fixed_priority ecr_merge.sv "s/last_grant <= grant;/last_grant <= last_grant;/"
 mutant chunks_in_wrong_order ecr_merge.sv "s/{egr_word\[3\*e\], egr_half\[e\]}/{egr_half[e], egr_word[3*e]}/"
