@@ -1,4 +1,5 @@
 // APB3 master; accesses queue up and run one at a time
+`timescale 1ns / 1ps
 module ecr_tb_apb (
   input  logic        pclk,
   output logic [11:0] paddr,
@@ -24,6 +25,7 @@ module ecr_tb_apb (
   bit result_ready [int];
   int issued = 0;
   int wait_limit = 4000;
+  bit active = 0;
 
   initial begin
     paddr = '0;
@@ -55,7 +57,7 @@ module ecr_tb_apb (
       bit ready_seen;
       while (requests.size() == 0) @(posedge pclk);
       r = requests.pop_front();
-      @(posedge pclk);
+      active = 1;
       #1;
       paddr = r.address;
       pwrite = r.write;
@@ -85,8 +87,13 @@ module ecr_tb_apb (
       psel = 0;
       penable = 0;
       pwrite = 0;
+      active = 0;
     end
   end
+
+  task automatic wait_idle();
+    while (active || requests.size() > 0) @(posedge pclk);
+  endtask
 
   task automatic wait_ticket(input int ticket, output logic [31:0] data, output bit error);
     while (!result_ready.exists(ticket)) @(posedge pclk);

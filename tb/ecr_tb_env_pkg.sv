@@ -1,4 +1,5 @@
 // Parent-read table, transport settings and checks shared by the bench modules
+`timescale 1ns / 1ps
 package ecr_tb_env_pkg;
   import ecr_tb_ref_pkg::*;
 
@@ -24,6 +25,10 @@ package ecr_tb_env_pkg;
     OUTCOME_MALFORMED,
     OUTCOME_ANY
   } outcome_e;
+
+  typedef class parent_read;
+  parent_read parents [int];
+  int handle_to_id [int];
 
   class parent_read;
     int id;
@@ -143,6 +148,13 @@ package ecr_tb_env_pkg;
       return p;
     endfunction
 
+    function bit originals_done();
+      for (int s = first_shard; s <= last_shard; s++) begin
+        if (!original_issued[s]) return 0;
+      end
+      return 1;
+    endfunction
+
     function bit in_range(int shard);
       return shard >= first_shard && shard <= last_shard;
     endfunction
@@ -161,9 +173,8 @@ package ecr_tb_env_pkg;
   endclass
 
   // run state
-  parent_read parents [int];
-  int handle_to_id [int];
   int live_ids [$];
+  int split_order [$];
   longint cycle = 0;
   int error_count = 0;
   int records_checked = 0;
@@ -182,11 +193,13 @@ package ecr_tb_env_pkg;
   int survivor_completion_order = 3;
   int transport_cutoff_cycle = -1;
   bit core_in_reset = 0;
+  int trace_id = -1;
 
-  // Margins for things that the bench cannot see exactly: the deadline
-  // counter and port registers, and the record leaving the tracker.
-  localparam int DEADLINE_MARGIN = 24;
+  // Deadlines take effect from 64 cycles before their nominal time, and the
+  // record leaves the tracker a few cycles before it is seen on rdat.
+  localparam int DEADLINE_MARGIN = 72;
   localparam int RECORD_MARGIN = 16;
+  localparam int QUIET_RESET_VALUE = 2048;
 
   function automatic void fail(string message);
     error_count++;
@@ -197,6 +210,10 @@ package ecr_tb_env_pkg;
   function automatic parent_read find_handle(int handle);
     if (!handle_to_id.exists(handle)) return null;
     return parents[handle_to_id[handle]];
+  endfunction
+
+  function automatic void trace(int id, string message);
+    if (id == trace_id || trace_id == 0) $display("TRACE cycle %0d parent %0d: %s", cycle, id, message);
   endfunction
 
   // Originals that may have passed the slot deadline
@@ -277,7 +294,8 @@ package ecr_tb_env_pkg;
         fail($sformatf("%s bitmaps name shard %0d outside the range %0d..%0d", name, s, p.first_shard, p.last_shard));
       end
       if (superseded[s] && !rebuilt[s]) fail($sformatf("%s shard %0d superseded but not rebuilt", name, s));
-      if (delivered[s] && status == 0 && !rebuilt[s]) fail($sformatf("%s shard %0d has rebuilt data but no rebuilt bit", name, s));
+      if (delivered[s] && !rebuilt[s]) fail($sformatf("%s shard %0d has rebuilt data but no rebuilt bit", name, s));
+      if (!delivered[s] && rebuilt[s]) fail($sformatf("%s shard %0d has a rebuilt bit but no data", name, s));
     end
     if (status != 0) return;
 

@@ -1,4 +1,5 @@
 // Reference code, stripe contents and CRC for the top-level testbench
+`timescale 1ns / 1ps
 package ecr_tb_ref_pkg;
 
   typedef logic [2047:0] segment_t;

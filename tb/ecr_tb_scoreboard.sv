@@ -1,4 +1,5 @@
 // Checks every beat and record on the reconstructed-data port
+`timescale 1ns / 1ps
 module ecr_tb_scoreboard (
   input  logic         clk,
   input  logic         rdat_valid,
@@ -49,12 +50,31 @@ module ecr_tb_scoreboard (
       return;
     end
     if (p.beats_seen[shard][segment][beat]) fail($sformatf("parent %0d shard %0d segment %0d beat %0d twice", id, shard, segment, beat));
+    if (p.beats_seen[shard][segment] != 4'((1 << beat) - 1)) begin
+      fail($sformatf("parent %0d shard %0d segment %0d beat %0d after beats %b", id, shard, segment, beat, p.beats_seen[shard][segment]));
+    end
+    // rows of one job leave in ascending shard order
+    for (int t = 0; t < 12; t++) begin
+      if (t > shard && p.beats_seen[t][segment] != 0) begin
+        fail($sformatf("parent %0d segment %0d shard %0d after shard %0d", id, segment, shard, t));
+      end
+      if (t < shard && beat == 0 && p.beats_seen[t][segment] != 0 && p.beats_seen[t][segment] != 4'hF) begin
+        fail($sformatf("parent %0d segment %0d shard %0d starts inside shard %0d", id, segment, shard, t));
+      end
+    end
     p.beats_seen[shard][segment][beat] = 1;
     p.last_data_cycle = cycle;
     expected = shard_segment(p.handle, shard, segment);
+    trace(id, $sformatf("rebuilt shard %0d segment %0d beat %0d", shard, segment, beat));
     if (data != expected[512 * beat +: 512]) begin
-      fail($sformatf("parent %0d shard %0d segment %0d beat %0d data %h, expected %h", id, shard, segment, beat,
-                     data[63:0], expected[512 * beat +: 64]));
+      int lane;
+      lane = 0;
+      for (int i = 7; i >= 0; i--) begin
+        if (data[64 * i +: 64] != expected[512 * beat + 64 * i +: 64]) lane = i;
+      end
+      fail($sformatf("parent %0d shard %0d segment %0d beat %0d bits %0d+: data %h, expected %h", id, shard, segment, beat,
+                     64 * lane, data[64 * lane +: 64], expected[512 * beat + 64 * lane +: 64]));
+      if (trace_id >= 0) $display("TRACE difference %h", data ^ expected[512 * beat +: 512]);
     end
     data_beats_checked++;
     beats_total++;
@@ -83,6 +103,7 @@ module ecr_tb_scoreboard (
     if (!p.accepted) fail($sformatf("record for parent %0d before its descriptor was taken", id));
     p.record_seen = 1;
     p.record_cycle = cycle;
+    trace(id, $sformatf("record status %0d rebuilt %h superseded %h", data[18:16], data[43:32], data[59:48]));
     check_record(p, data);
   endfunction
 

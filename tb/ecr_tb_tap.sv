@@ -1,4 +1,5 @@
 // IEEE 1149.1 TAP driver; inputs change on the falling edge, tdo is read on the rising edge
+`timescale 1ns / 1ps
 module ecr_tb_tap (
   input  logic tck,
   output logic tms,

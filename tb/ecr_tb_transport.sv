@@ -1,4 +1,5 @@
 // Storage transport model: answers shard reads on scpl and sdat
+`timescale 1ns / 1ps
 module ecr_tb_transport (
   input  logic          clk,
   input  logic          sreq_valid,
@@ -39,6 +40,10 @@ module ecr_tb_transport (
   int requests = 0;
   longint request_cycles [$];
   longint error_cycle [int];
+  int survivor_requests = 0;
+  int beats_sent = 0;
+  int beat_stall_cycles = 0;
+  int stall_run = 0;
   longint first_parity_cycle [int];
 
   logic          held_valid = 0;
@@ -100,8 +105,27 @@ module ecr_tb_transport (
     if (tag[27:20] != 0) fail($sformatf("parent %0d original read tag %h has survivor fields set", p.id, tag));
     if (int'(tag[17:14]) != p.first_segment) fail($sformatf("parent %0d original read tag %h segment", p.id, tag));
     if (p.original_issued[shard]) fail($sformatf("parent %0d shard %0d read twice", p.id, shard));
+
+    // parent reads in the order taken, shards ascending
+    if (!p.flushed) begin
+      while (split_order.size() > 0 && (parents[split_order[0]].flushed || parents[split_order[0]].originals_done())) begin
+        void'(split_order.pop_front());
+      end
+      if (split_order.size() == 0 || split_order[0] != p.id) begin
+        fail($sformatf("original read of parent %0d while parent %0d has reads to issue", p.id,
+                       split_order.size() > 0 ? split_order[0] : -1));
+      end else begin
+        for (int s = p.first_shard; s < shard; s++) begin
+          if (!p.original_issued[s]) begin
+            fail($sformatf("parent %0d shard %0d read before shard %0d", p.id, shard, s));
+            break;
+          end
+        end
+      end
+    end
     p.original_issued[shard] = 1;
     p.original_issue_cycle[shard] = cycle;
+    trace(p.id, $sformatf("original read shard %0d slot %0d gen %0d", shard, tag[7:0], tag[9:8]));
 
     c.data = '0;
     c.id = p.id;
@@ -158,6 +182,9 @@ module ecr_tb_transport (
     end
     if (!p.has_faults()) fail($sformatf("parent %0d survivor read of shard %0d with no erasure", p.id, shard));
     if (shard >= 12 && !first_parity_cycle.exists(p.id)) first_parity_cycle[p.id] = cycle;
+    survivor_requests++;
+    trace(p.id, $sformatf("survivor read shard %0d segment %0d engine %0d set %0d position %0d attempt %0d",
+                          shard, segment, tag[21:20], tag[22], tag[26:23], tag[27]));
     p.survivor_reads++;
     p.survivor_attempts[shard][segment]++;
     attempt = p.survivor_attempts[shard][segment];
@@ -257,7 +284,20 @@ module ecr_tb_transport (
     held_data <= sreq_data;
 
     if (sdat_valid && sdat_ready) begin
-      void'(beats.pop_front());
+      beat_t b;
+      b = beats.pop_front();
+      beats_sent++;
+      trace(b.id, $sformatf("beat %0d of shard %0d segment %0d taken", b.beat, b.tag[13:10], b.tag[17:14]));
+    end
+    if (sdat_valid && !sdat_ready && !core_in_reset) begin
+      beat_stall_cycles++;
+      stall_run++;
+      if (stall_run == 100) begin
+        $display("INFO cycle %0d: sdat held off for 100 cycles, parent %0d tag %h (engine %0d set %0d position %0d beat %0d)",
+                 cycle, beats[0].id, sdat_tag, sdat_tag[21:20], sdat_tag[22], sdat_tag[26:23], sdat_beat);
+      end
+    end else begin
+      stall_run = 0;
     end
 
     // drive the next cycle
@@ -271,6 +311,7 @@ module ecr_tb_transport (
       c = completions.pop_front();
       scpl_valid <= 1;
       scpl_data <= c.data;
+      trace(c.id, $sformatf("%s completion shard %0d status %0d", c.original ? "original" : "survivor", c.shard, c.data[33:32]));
       if (c.original && parents.exists(c.id)) begin
         parent_read p;
         p = parents[c.id];

@@ -174,7 +174,7 @@ module ecr_top_tb;
   int desc_offered_cycles = 0;
   bit desc_counting = 0;
   longint core_release_cycle = 0;
-  int quiet_floor = 2048;
+  longint quiet_end_cycle = QUIET_RESET_VALUE;
 
   always @(posedge clk) begin
     if (desc_valid && desc_ready) begin
@@ -185,10 +185,12 @@ module ecr_top_tb;
       end else begin
         p.accepted = 1;
         p.accept_cycle = cycle;
+        trace(p.id, "descriptor taken");
         live_ids.push_back(p.id);
+        if (p.outcome != OUTCOME_MALFORMED) split_order.push_back(p.id);
       end
       if (core_in_reset) fail("desc_ready high while rst_n is low");
-      if (cycle < core_release_cycle + longint'(quiet_floor - DEADLINE_MARGIN)) begin
+      if (cycle + 8 < quiet_end_cycle) begin
         fail($sformatf("descriptor taken %0d cycles after the core reset, inside the quiet time", cycle - core_release_cycle));
       end
     end
@@ -337,13 +339,14 @@ module ecr_top_tb;
     logic [31:0] status;
     logic [31:0] mask;
     apb_read(REG_STATUS, status);
-    if (!status[2]) return;
+    if (status[0] || !status[2]) return;
     apb_read(REG_MISS_MASK, mask);
     if (mask[31:16] != 0) fail($sformatf("MISS_MASK %h has bits above 15", mask));
     if ($countones(mask[15:0]) == 0 || $countones(mask[15:0]) > 4) begin
       fail($sformatf("matrix miss for mask %h", mask));
     end else begin
       load_mask(mask[15:0], 1);
+      $display("INFO cycle %0d: matrix miss for mask %h served in entry %0d", cycle, mask[15:0], entry_of(mask[15:0]));
     end
     apb_write(REG_MISS_CLEAR, 32'h1);
     misses_served++;
@@ -366,14 +369,19 @@ module ecr_top_tb;
       if (!parents[live_ids[i]].record_seen) parents[live_ids[i]].flushed = 1;
     end
     live_ids.delete();
+    split_order.delete();
     for (int i = 0; i < 256; i++) entry_loaded[i] = 0;
+    deadline_cycles = 1024;
+    abandon_cycles = 16384;
+    quiet_cycles = QUIET_RESET_VALUE;
     wait_cycles(length);
     #(period_ns * 0.6);
     rst_n = 1;
     @(posedge clk);
     core_in_reset = 0;
     core_release_cycle = cycle;
-    transport_cutoff_cycle = int'(cycle) + quiet_floor - 2 * DEADLINE_MARGIN;
+    quiet_end_cycle = cycle + QUIET_RESET_VALUE;
+    transport_cutoff_cycle = int'(cycle) + QUIET_RESET_VALUE - 64;
   endtask
 
   task automatic wait_core_ready();
@@ -392,16 +400,19 @@ module ecr_top_tb;
     end
   endtask
 
-  // Set deadlines and the quiet time. The bench keeps the quiet time that
-  // applies after a core reset at the smaller of reset value and setting.
+  // Deadlines and quarantine; a core reset puts them back to their reset values.
+  // A QUIET write during the quiet time moves the end of the window.
   task automatic configure(int deadline, int abandon, int quiet);
     apb_write(REG_DEADLINE, 32'(deadline));
     apb_write(REG_ABANDON, 32'(abandon));
     apb_write(REG_QUIET, 32'(quiet));
+    if (cycle < quiet_end_cycle) begin
+      quiet_end_cycle = core_release_cycle + quiet;
+      if (quiet_end_cycle < cycle) quiet_end_cycle = cycle;
+    end
     deadline_cycles = deadline;
     abandon_cycles = abandon;
     quiet_cycles = quiet;
-    quiet_floor = quiet < 2048 ? quiet : 2048;
   endtask
 
   // Run end
@@ -410,8 +421,9 @@ module ecr_top_tb;
     if (finished) return;
     finished = 1;
     final_checks();
-    $display("SUMMARY %s: %0d records, %0d rebuilt beats, %0d requests, %0d misses served, %0d cycles, %0d errors",
-             why, records_checked, data_beats_checked, u_transport.requests, misses_served, cycle, error_count);
+    $display("SUMMARY %s: %0d records, %0d rebuilt beats, %0d requests (%0d survivor), %0d beats, %0d beat stalls, %0d misses served, %0d cycles, %0d errors",
+             why, records_checked, data_beats_checked, u_transport.requests, u_transport.survivor_requests,
+             u_transport.beats_sent, u_transport.beat_stall_cycles, misses_served, cycle, error_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -463,6 +475,21 @@ module ecr_top_tb;
     return count;
   endfunction
 
+  task automatic wait_slots_free(int limit);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      apb_read(REG_STATUS, status);
+      if (!status[3]) break;
+      if (cycle - start > limit) begin
+        fail($sformatf("slots still in use %0d cycles after the last record", limit));
+        break;
+      end
+    end
+    $display("INFO slots free %0d cycles after the last record", cycle - start);
+  endtask
+
   // Ordinary reads of every shape, register defaults and malformed descriptors
   task automatic test_basic();
     logic [31:0] data;
@@ -480,6 +507,12 @@ module ecr_top_tb;
     apb_expect(REG_STALE_COUNT, 32'h0);
     apb_expect(REG_MISS_MASK, 32'h0);
     apb_expect(REG_MTX_INDEX, 32'h0);
+    apb_expect(12'h002, 32'hEC70_0100);
+    u_apb.write(REG_ID, 32'h0, error);
+    if (error) fail("write to ID gave PSLVERR");
+    apb_expect(REG_ID, 32'hEC70_0100);
+    apb_expect(REG_MTX_COEF0, 32'h0);
+    apb_expect(REG_MISS_CLEAR, 32'h0);
     u_apb.read(12'h040, data, error);
     if (!error || data != 0) fail($sformatf("unmapped read gave data %h, PSLVERR %0d", data, error));
     u_apb.write(12'h138, 32'h1234_5678, error);
@@ -507,7 +540,7 @@ module ecr_top_tb;
     end
     submit(new_parent(11, 11, 15, 1));
     wait_all_done(9000);
-    wait_cycles(32);
+    wait_slots_free(1024);
     apb_expect(REG_STATUS, 32'h0, 32'h0000_000F);
     apb_expect(REG_STALE_COUNT, 32'h0);
   endtask
@@ -518,7 +551,7 @@ module ecr_top_tb;
     parent_read solo;
     longint gap;
     watchdog_cycles = 20000;
-    start_run(300, 3000, 600);
+    start_run(1500, 6000, 600);
     load_mask(16'h0004);
     load_mask(16'h0042);
     load_mask(16'h0011 | 16'h1000);
@@ -567,6 +600,7 @@ module ecr_top_tb;
     p = faulty(4, 7, 10, 1, 16'h0020);
     for (int s = 12; s < 16; s++) p.survivor_fault[s] = SURVIVOR_LOST;
     p.outcome = OUTCOME_FAIL;
+    p.fail_statuses = 8'b0000_1100;
     submit(p);
     // a survivor read that completes with an error
     p = faulty(0, 11, 11, 1, 16'h0008);
@@ -595,7 +629,7 @@ module ecr_top_tb;
     for (int k = 0; k < 16; k++) begin
       p = faulty(0, 11, k % 16, 1, 16'h0004);
       p.original_fault[5] = ORIGINAL_LATE;
-      p.late_delay[5] = 280 + 25 * k;
+      p.late_delay[5] = 280 + 40 * k;
       submit(p);
     end
     for (int k = 0; k < 6; k++) begin
@@ -607,7 +641,7 @@ module ecr_top_tb;
     // after the record
     p = faulty(0, 11, 9, 1, 16'h0004);
     p.original_fault[5] = ORIGINAL_LATE;
-    p.late_delay[5] = 1400;
+    p.late_delay[5] = 2000;
     submit(p);
     // commit over several segment sets
     p = faulty(0, 11, 4, 3, 16'h0004);
@@ -641,47 +675,57 @@ module ecr_top_tb;
   // Slot reuse after dropped jobs, abandoned reads and old traffic after a core reset
   task automatic test_reuse();
     parent_read p;
+    parent_read dropped [4];
+    parent_read abandoned;
     logic [31:0] stale;
-    watchdog_cycles = 26000;
-    start_run(300, 1500, 600);
+    watchdog_cycles = 32000;
+    start_run(1000, 2000, 600);
     load_mask(16'h0020);
     load_mask(16'h0080);
     load_mask(16'h0004);
     firmware_enabled = 1;
 
-    // jobs dropped by their late shard, survivor beats long after the completions
+    // Jobs dropped by their late shard. Their survivor reads complete at once
+    // but the beats come 1500 cycles later, after the slot and set are free.
     for (int k = 0; k < 4; k++) begin
       p = new_parent(0, 11, k, 1);
       p.original_fault[5] = ORIGINAL_LATE;
-      p.late_delay[5] = 330 + 10 * k;
-      p.survivor_latency_override = 320;
+      p.late_delay[5] = 1450 + 10 * k;
+      p.survivor_latency_override = 1500;
       p.survivor_completion_lead = 4;
+      dropped[k] = p;
       submit(p);
     end
-    wait_cycles(2400);
-    for (int k = 0; k < 16; k++) begin
-      p = faulty(0, 11, k, 1, 16'h0004);
-      submit(p);
-      wait_cycles(12);
+    wait_all_done(4000);
+    for (int k = 0; k < 4; k++) begin
+      if (dropped[k].record_status == 0 && dropped[k].survivor_reads == 0) fail($sformatf("parent %0d issued no survivor reads", dropped[k].id));
     end
 
-    // abandoned read whose answer comes after the second deadline
-    p = faulty(0, 11, 6, 1, 16'h0000, 16'h0080);
-    p.lost_answer_delay[7] = 2400;
-    submit(p);
+    // cycle every slot, then decode on every landing set while the old beats land
+    for (int k = 0; k < 256; k++) submit(new_parent(k % 12, k % 12, k % 16, 1));
+    for (int k = 0; k < 16; k++) submit(faulty(0, 11, k, 1, 16'h0004));
     wait_all_done(6000);
-    wait_cycles(2400);
+
+    // abandoned read whose answer comes after the second deadline
+    abandoned = faulty(0, 11, 6, 1, 16'h0000, 16'h0080);
+    abandoned.lost_answer_delay[7] = 6000;
+    submit(abandoned);
+    wait_all_done(4000);
+    while (cycle < abandoned.original_issue_cycle[7] + 6050) @(posedge clk);
     for (int k = 0; k < 8; k++) submit(faulty(0, 11, k, 1, 16'h0080));
     wait_all_done(4000);
     apb_read(REG_STALE_COUNT, stale);
-    $display("INFO stale completions and beats dropped: %0d", stale);
-    if (stale == 0) fail("STALE_COUNT is 0 after stale beats and an abandoned read's answer");
+    $display("INFO stale completions dropped: %0d", stale);
+    if (stale == 0) fail("STALE_COUNT is 0 after the answer of an abandoned read");
 
     // old traffic after a core reset
     for (int k = 0; k < 6; k++) submit(faulty(0, 11, k, 2, 16'h0004));
     wait_cycles(150);
     core_reset_pulse(20);
     for (int k = 0; k < 6; k++) submit(faulty(0, 11, k, 2, 16'h0020));
+    wait_core_ready();
+    configure(1000, 2000, 2048);
+    load_mask(16'h0020);
     wait_all_done(8000);
   endtask
 
@@ -723,7 +767,7 @@ module ecr_top_tb;
     matrix_t coef;
     int waited;
     watchdog_cycles = 24000;
-    start_run(400, 20000, 600);
+    start_run(1500, 20000, 600);
 
     // miss, then the fill
     first = faulty(0, 11, 0, 1, 16'h0004);
@@ -782,7 +826,7 @@ module ecr_top_tb;
     parent_read p;
     parent_read blocked;
     int polls;
-    watchdog_cycles = 90000;
+    watchdog_cycles = 40000;
     start_run(2000, 16000, 600);
     load_mask(16'h0004);
 
@@ -819,14 +863,14 @@ module ecr_top_tb;
       tap_read_status(status);
       polls++;
     end while (!status[2] && polls < 4);
-    if (!status[2] || status[3] || status[0]) fail($sformatf("MBIST start with busy slots not refused: status %h", status));
+    if (status != 32'h4) fail($sformatf("MBIST start with busy slots not refused: status %h", status));
     wait_all_done(8000);
-    wait_cycles(50);
-    apb_expect(REG_STATUS, 32'h0, 32'h8);
+    wait_slots_free(1024);
 
     // the real run
     u_tap.shift_ir(IR_MBIST_START, captured);
     u_tap.shift_dr(32, 64'hFFFF_FFFF, out);
+    $display("INFO cycle %0d: MBIST start requested", cycle);
     blocked = new_parent(0, 11, 0, 1);
     submit(blocked);
     u_tap.shift_ir(IR_MBIST_STATUS, captured);
@@ -834,7 +878,7 @@ module ecr_top_tb;
     do begin
       tap_read_status(status);
       polls++;
-    end while (!status[0] && polls < 60);
+    end while (!status[0] && polls < 12);
     $display("INFO MBIST status %h after %0d polls", status, polls);
     if (!status[0]) fail("MBIST not done");
     if (!status[1]) fail($sformatf("MBIST failed: macro %0d address %0d", status[8:4], status[16:9]));
@@ -850,9 +894,14 @@ module ecr_top_tb;
     tap_read_status(status);
     if (!status[0] || !status[1]) fail($sformatf("MBIST status after a TAP reset %h", status));
 
-    // a core reset must follow, then traffic again
+    if (blocked.accepted) fail("descriptor taken after MBIST and the TAP reset");
+
+    // a core reset must follow, and clears the status
     core_reset_pulse(20);
     wait_core_ready();
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    tap_read_status(status);
+    if (status != 0) fail($sformatf("MBIST status after a core reset %h", status));
     load_mask(16'h0004);
     submit(faulty(0, 11, 3, 1, 16'h0004));
     wait_all_done(6000);
@@ -866,7 +915,8 @@ module ecr_top_tb;
     logic [3:0] captured;
     bit error;
     bit pready_seen;
-    watchdog_cycles = 20000;
+    bit first_error;
+    watchdog_cycles = 24000;
     start_run(300, 3000, 400);
     load_mask(16'h0004);
     load_mask(16'h0020);
@@ -882,19 +932,32 @@ module ecr_top_tb;
         u_apb.read(REG_ID, data, error);
         if (error || data != 32'hEC70_0100) fail($sformatf("ID read in core reset: %h error %0d", data, error));
         u_apb.read(REG_DEADLINE, data, error);
-        if (!error) fail("DEADLINE read in core reset gave no PSLVERR");
+        if (!error || data != 0) fail($sformatf("DEADLINE read in core reset gave %h error %0d", data, error));
+        u_apb.write(REG_DEADLINE, 32'd77, error);
+        if (!error) fail("DEADLINE write in core reset gave no PSLVERR");
         u_apb.read(REG_STATUS, data, error);
-        if (!error && !data[0]) fail($sformatf("STATUS in core reset %h", data));
+        if (error || data != 32'h1) fail($sformatf("STATUS in core reset %h error %0d, expected 1", data, error));
+      end
+      begin
+        // a write in the first pclk cycle after the core reset ends
+        @(posedge rst_n);
+        u_apb.write(REG_DEADLINE, 32'h155, first_error);
       end
     join
     for (int k = 0; k < 6; k++) submit(faulty(0, 11, k, 1, 16'h0020));
     u_apb.read(REG_STATUS, data, error);
+    if (error || !data[1]) fail($sformatf("STATUS after a core reset %h error %0d, expected quiet", data, error));
+    wait_core_ready();
+    apb_expect(REG_DEADLINE, first_error ? 32'h400 : 32'h155);
+    apb_expect(REG_QUIET, 32'h800);
+    configure(300, 3000, 2048);
     load_mask(16'h0004);
     load_mask(16'h0020);
-    if (error || !data[1]) fail($sformatf("STATUS after a core reset %h error %0d, expected quiet", data, error));
     wait_all_done(6000);
 
     // APB reset in mid-traffic
+    firmware_enabled = 0;
+    u_apb.wait_idle();
     for (int k = 0; k < 8; k++) submit(faulty(0, 11, k, 1, 16'h0004));
     wait_cycles(200);
     @(posedge pclk);
@@ -902,14 +965,14 @@ module ecr_top_tb;
     presetn = 0;
     u_apb.hold_transfer(REG_ID, 8, pready_seen);
     if (pready_seen) fail("APB completed a transfer while presetn was low");
+    if (prdata != 0 || pslverr) fail($sformatf("prdata %h pslverr %0d while presetn is low", prdata, pslverr));
     #1.3;
     presetn = 1;
     u_apb.read(REG_ID, data, error);
     if (error || data != 32'hEC70_0100) fail($sformatf("ID read right after the APB reset: %h error %0d", data, error));
-    apb_expect(REG_DEADLINE, 32'h0000_0400);
-    apb_write(REG_DEADLINE, 32'd300);
-    apb_write(REG_ABANDON, 32'd3000);
-    apb_write(REG_QUIET, 32'd400);
+    apb_expect(REG_DEADLINE, 32'd300);
+    apb_expect(REG_QUIET, 32'd2048);
+    firmware_enabled = 1;
     wait_all_done(5000);
 
     // TAP reset in mid-traffic
@@ -924,7 +987,9 @@ module ecr_top_tb;
     u_tap.drive(0, 0);
     #4;
     trst_n = 1;
-    @(posedge tck);
+    // The TAP leaves reset two or three tck cycles later, so the operation
+    // starts with Test-Logic-Reset steps that do not depend on that.
+    u_tap.reset_to_idle();
     u_tap.shift_dr(32, 64'h0, out);
     if (out[31:0] != 32'h1EC7_0001) fail($sformatf("IDCODE right after the TAP reset %h", out[31:0]));
     wait_all_done(5000);
@@ -945,7 +1010,7 @@ module ecr_top_tb;
     watchdog_cycles = 16000;
     survivor_beat_gap = 0;
     survivor_completion_order = 2;
-    start_run(600, 6000, 600);
+    start_run(1000, 8000, 600);
     load_mask(16'h000F);
     for (int k = 0; k < 80; k++) begin
       p = faulty(0, 11, (2 * k) % 16, 2, 16'h000F);
@@ -984,6 +1049,7 @@ module ecr_top_tb;
     check_reference();
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("trace=%d", trace_id)) trace_id = -1;
     $display("TEST %s period %0.3f ns", test_name, period_ns);
 
     // power-on reset of every domain
@@ -999,6 +1065,7 @@ module ecr_top_tb;
     @(posedge clk);
     core_in_reset = 0;
     core_release_cycle = cycle;
+    quiet_end_cycle = cycle + QUIET_RESET_VALUE;
 
     case (test_name)
       "basic": test_basic();

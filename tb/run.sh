@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Build the top-level testbench with Verilator and run every test
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/tb
+mkdir -p "$out"
+tests=(basic errors late multiseg reuse rate matrix mbist resets workload)
+if [ $# -gt 0 ]; then
+  tests=("$@")
+fi
+
+# design files, packages first
+{
+  echo rtl/ecr_pkg.sv
+  ls rtl/*_pkg.sv | grep -v '^rtl/ecr_pkg.sv$'
+  ls rtl/*.sv | grep -v '_pkg.sv$'
+  ls sim/macros/*.sv sim/cells/*.sv
+} > "$out/rtl.f"
+
+start=$(date +%s)
+if ! verilator --binary --timing -j 2 -Wno-fatal --top-module ecr_top_tb -Mdir "$out/obj" \
+    -f "$out/rtl.f" -f tb/bench.f > "$out/build.log" 2>&1; then
+  grep -E '%Error' "$out/build.log" | head -20
+  echo "build failed, see $out/build.log"
+  exit 1
+fi
+echo "build: $(( $(date +%s) - start )) s"
+
+failed=0
+total_start=$(date +%s.%N)
+for test in "${tests[@]}"; do
+  log="$out/$test.log"
+  run_start=$(date +%s.%N)
+  "$out/obj/Vecr_top_tb" "+test=$test" +period_ns=0.714 > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
+  # the simulator's own report lines start with "- "
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  grep '^FIGURE' "$log"
+  printf '%-10s %6.2f s  %s\n' "$test" "$seconds" "$last"
+  if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+    grep -m 5 '^ERROR' "$log"
+    failed=1
+  fi
+done
+echo "all runs: $(echo "$(date +%s.%N) - $total_start" | bc) s"
+exit $failed
