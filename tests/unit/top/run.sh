@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Unit tests of the ingress, merge and matrix cache in both simulators, lint of the top's own RTL,
-# and mutants that plant one known bug each and must make the testbench fail.
+# Unit tests of the ingress, merge, matrix cache and macro wrappers in both simulators, lint of the
+# top's own RTL, and mutants that plant one known bug each and must make the testbench fail.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -26,9 +26,10 @@ sim_run=$(printf 'include tools/tools.mk\nprint:\n\t@echo $(SIM_RUN)\n' | make -
 files() {
   local rtl=$1
   echo "$rtl/ecr_pkg.sv $rtl/ecr_ingress.sv $rtl/ecr_merge.sv $rtl/ecr_sram_256x128.sv"
-  echo "$rtl/ecr_matrix_cache.sv sim/macros/fakeram_256x128.sv"
+  echo "$rtl/ecr_regfile_128x64.sv $rtl/ecr_matrix_cache.sv"
+  echo "sim/macros/fakeram_256x128.sv sim/macros/fakeregfile_128x64.sv"
   echo "tests/unit/top/tb_ingress.sv tests/unit/top/tb_merge.sv tests/unit/top/tb_matrix_cache.sv"
-  echo "tests/unit/top/tb_unit_top.sv"
+  echo "tests/unit/top/tb_macro_wrappers.sv tests/unit/top/tb_unit_top.sv"
 }
 files rtl > "$build/files.f"
 
@@ -81,7 +82,7 @@ passes $? "$build/verilator.log"
 note $? "Verilator run, seed $seed" "$build/verilator.log"
 
 # each scoreboard must fail on a corrupted expectation
-for unit in ingress merge matrix; do
+for unit in ingress merge matrix wrappers; do
   $sim_run --timescale 1ns/1ps -f "$build/files.f" --top tb_unit_top --seed "$seed" +break_$unit \
     > "$build/break_$unit.log" 2>&1
   ! passes $? "$build/break_$unit.log"
