@@ -40,6 +40,10 @@ package ecr_tb_env_pkg;
     logic [127:0] descriptor;
     original_fault_e original_fault [16];
     int late_delay [16];
+    int late_after_trigger [16];
+    int trigger_shard;
+    bit triggered;
+    logic [31:0] original_tag [16];
     int lost_answer_delay [16];
     survivor_fault_e survivor_fault [16];
     int original_latency;
@@ -92,6 +96,8 @@ package ecr_tb_env_pkg;
       slot = 0;
       generation = 0;
       survivor_reads = 0;
+      trigger_shard = -1;
+      triggered = 0;
       last_issue_cycle = 0;
       last_data_cycle = 0;
       record_seen = 0;
@@ -100,6 +106,8 @@ package ecr_tb_env_pkg;
       for (int s = 0; s < 16; s++) begin
         original_fault[s] = ORIGINAL_OK;
         late_delay[s] = 0;
+        late_after_trigger[s] = -1;
+        original_tag[s] = 0;
         lost_answer_delay[s] = 0;
         survivor_fault[s] = SURVIVOR_OK;
         original_issued[s] = 0;
@@ -179,6 +187,11 @@ package ecr_tb_env_pkg;
   int error_count = 0;
   int records_checked = 0;
   int data_beats_checked = 0;
+  int status_count [8] = '{default: 0};
+  int rebuilt_count = 0;
+  int superseded_count = 0;
+  int late_rebuilt_count = 0;
+  int late_delivered_count = 0;
 
   // configuration mirrored from the registers
   int deadline_cycles = 1024;
@@ -260,6 +273,15 @@ package ecr_tb_env_pkg;
     if (fields != 0) fail($sformatf("%s record has nonzero reserved bits %h", name, fields));
     p.record_status = status;
     records_checked++;
+    status_count[status]++;
+    for (int s = 0; s < 12; s++) begin
+      if (rebuilt[s]) rebuilt_count++;
+      if (superseded[s]) superseded_count++;
+      if (p.original_fault[s] == ORIGINAL_LATE) begin
+        if (rebuilt[s]) late_rebuilt_count++;
+        else late_delivered_count++;
+      end
+    end
 
     delivered = 0;
     for (int s = 0; s < 12; s++) begin

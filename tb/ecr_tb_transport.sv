@@ -125,6 +125,7 @@ module ecr_tb_transport (
     end
     p.original_issued[shard] = 1;
     p.original_issue_cycle[shard] = cycle;
+    p.original_tag[shard] = tag;
     trace(p.id, $sformatf("original read shard %0d slot %0d gen %0d", shard, tag[7:0], tag[9:8]));
 
     c.data = '0;
@@ -143,9 +144,11 @@ module ecr_tb_transport (
         add_completion(c);
       end
       ORIGINAL_LATE: begin
-        c.due = cycle + p.late_delay[shard];
-        c.data = completion_word(tag, 2'd0);
-        add_completion(c);
+        if (p.late_after_trigger[shard] < 0) begin
+          c.due = cycle + p.late_delay[shard];
+          c.data = completion_word(tag, 2'd0);
+          add_completion(c);
+        end
       end
       default: begin
         if (p.lost_answer_delay[shard] > 0) begin
@@ -187,6 +190,22 @@ module ecr_tb_transport (
                           shard, segment, tag[21:20], tag[22], tag[26:23], tag[27]));
     p.survivor_reads++;
     p.survivor_attempts[shard][segment]++;
+
+    // a late shard timed from the first read of the trigger shard
+    if (shard == p.trigger_shard && !p.triggered) begin
+      p.triggered = 1;
+      for (int s = 0; s < 12; s++) begin
+        if (p.original_fault[s] == ORIGINAL_LATE && p.late_after_trigger[s] >= 0 && p.original_issued[s]) begin
+          completion_t late;
+          late.due = cycle + p.late_after_trigger[s];
+          late.data = completion_word(p.original_tag[s], 2'd0);
+          late.id = p.id;
+          late.shard = s;
+          late.original = 1;
+          add_completion(late);
+        end
+      end
+    end
     attempt = p.survivor_attempts[shard][segment];
     fault = p.survivor_fault[shard];
 

@@ -424,6 +424,9 @@ module ecr_top_tb;
     $display("SUMMARY %s: %0d records, %0d rebuilt beats, %0d requests (%0d survivor), %0d beats, %0d beat stalls, %0d misses served, %0d cycles, %0d errors",
              why, records_checked, data_beats_checked, u_transport.requests, u_transport.survivor_requests,
              u_transport.beats_sent, u_transport.beat_stall_cycles, misses_served, cycle, error_count);
+    $display("SUMMARY records by status 0..4: %0d %0d %0d %0d %0d, rebuilt shards %0d, superseded %0d, late shards rebuilt %0d and delivered by their read %0d",
+             status_count[0], status_count[1], status_count[2], status_count[3], status_count[4],
+             rebuilt_count, superseded_count, late_rebuilt_count, late_delivered_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -617,38 +620,94 @@ module ecr_top_tb;
     wait_all_done(14000);
   endtask
 
-  // Late shards racing each step of a decode
+  // Late shards racing each step of a decode. The late completion is timed
+  // from the first read of the parity shard that its own erasure needs, so
+  // the sweep covers the decision, the commit, the data and the record.
   task automatic test_late();
     parent_read p;
-    watchdog_cycles = 16000;
-    start_run(300, 3000, 600);
+    watchdog_cycles = 20000;
+    start_run(1000, 4000, 600);
     load_mask(16'h0004);
     load_mask(16'h0024);
     load_mask(16'h0020);
     firmware_enabled = 1;
-    for (int k = 0; k < 16; k++) begin
+    for (int k = 0; k < 20; k++) begin
       p = faulty(0, 11, k % 16, 1, 16'h0004);
       p.original_fault[5] = ORIGINAL_LATE;
-      p.late_delay[5] = 280 + 40 * k;
+      p.late_after_trigger[5] = 20 * k;
+      p.trigger_shard = 13;
       submit(p);
     end
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 8; k++) begin
       p = new_parent(0, 11, k, 1);
       p.original_fault[5] = ORIGINAL_LATE;
-      p.late_delay[5] = 300 + 45 * k;
+      p.late_after_trigger[5] = 40 * k;
+      p.trigger_shard = 12;
       submit(p);
     end
     // after the record
     p = faulty(0, 11, 9, 1, 16'h0004);
     p.original_fault[5] = ORIGINAL_LATE;
-    p.late_delay[5] = 2000;
+    p.late_after_trigger[5] = 1500;
+    p.trigger_shard = 13;
     submit(p);
     // commit over several segment sets
-    p = faulty(0, 11, 4, 3, 16'h0004);
-    p.original_fault[5] = ORIGINAL_LATE;
-    p.late_delay[5] = 470;
-    submit(p);
+    for (int k = 0; k < 3; k++) begin
+      p = faulty(0, 11, 4, 3, 16'h0004);
+      p.original_fault[5] = ORIGINAL_LATE;
+      p.late_after_trigger[5] = 150 + 100 * k;
+      p.trigger_shard = 13;
+      submit(p);
+    end
     wait_all_done(12000);
+  endtask
+
+  // Random faults under a tight deadline. The outcome of each parent read is
+  // free, but every rebuilt beat must be right and every read must end in one record.
+  task automatic test_stress();
+    parent_read p;
+    int pool [4] = '{2, 5, 9, 7};
+    watchdog_cycles = 26000;
+    start_run(300, 3000, 600);
+    load_mask(16'h0004);
+    load_mask(16'h0020);
+    load_mask(16'h0200);
+    load_mask(16'h0024);
+    firmware_enabled = 1;
+    for (int k = 0; k < 40; k++) begin
+      int first_shard;
+      int last_shard;
+      int first_segment;
+      first_shard = $urandom_range(0, 6);
+      last_shard = $urandom_range(first_shard + 3, 11);
+      first_segment = $urandom_range(0, 13);
+      p = new_parent(first_shard, last_shard, first_segment, $urandom_range(1, 3));
+      p.outcome = OUTCOME_ANY;
+      for (int i = 0; i < 3; i++) begin
+        int shard;
+        shard = pool[$urandom_range(0, 3)];
+        if (p.in_range(shard)) begin
+          case ($urandom_range(0, 3))
+            0: p.original_fault[shard] = ORIGINAL_ERROR;
+            1: p.original_fault[shard] = ORIGINAL_LOST;
+            2: begin
+              p.original_fault[shard] = ORIGINAL_LATE;
+              p.late_delay[shard] = $urandom_range(150, 900);
+            end
+            default: ;
+          endcase
+        end
+      end
+      case ($urandom_range(0, 5))
+        0: p.survivor_fault[12] = SURVIVOR_CRC_ONCE;
+        1: p.survivor_fault[pool[$urandom_range(0, 3)]] = SURVIVOR_LOST_ONCE;
+        2: p.survivor_fault[pool[$urandom_range(0, 3)]] = SURVIVOR_ERROR;
+        default: ;
+      endcase
+      submit(p);
+      wait_cycles($urandom_range(0, 60));
+    end
+    wait_all_done(20000);
   endtask
 
   // Multi-segment degraded reads whose beats come back to back
@@ -928,7 +987,9 @@ module ecr_top_tb;
     fork
       core_reset_pulse(200);
       begin
+        // offered through the reset and the quiet time
         wait_cycles(4);
+        for (int k = 0; k < 6; k++) submit(faulty(0, 11, k, 1, 16'h0020));
         u_apb.read(REG_ID, data, error);
         if (error || data != 32'hEC70_0100) fail($sformatf("ID read in core reset: %h error %0d", data, error));
         u_apb.read(REG_DEADLINE, data, error);
@@ -944,7 +1005,6 @@ module ecr_top_tb;
         u_apb.write(REG_DEADLINE, 32'h155, first_error);
       end
     join
-    for (int k = 0; k < 6; k++) submit(faulty(0, 11, k, 1, 16'h0020));
     u_apb.read(REG_STATUS, data, error);
     if (error || !data[1]) fail($sformatf("STATUS after a core reset %h error %0d, expected quiet", data, error));
     wait_core_ready();
@@ -1078,6 +1138,7 @@ module ecr_top_tb;
       "mbist": test_mbist();
       "resets": test_resets();
       "workload": test_workload();
+      "stress": test_stress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run("end");

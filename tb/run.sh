@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 out=build/tb
 mkdir -p "$out"
-tests=(basic errors late multiseg reuse rate matrix mbist resets workload)
+tests=(basic errors late multiseg reuse rate matrix mbist resets workload stress)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
