@@ -69,6 +69,7 @@ module ecr_merge (
 
   // arbiter and output register
   logic [SOURCES-1:0] request;
+  logic [SOURCES-1:0] winner;
   logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0] last_grant;
   logic               output_load;
@@ -78,6 +79,11 @@ module ecr_merge (
   logic               output_last;
   logic [1:0]         output_engine;
   logic               output_set;
+  logic [511:0]       next_data;
+  logic [31:0]        next_info;
+  logic               next_last;
+  logic [1:0]         next_engine;
+  logic               next_set;
 
   // meta snoop and queues
   for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_meta
@@ -216,8 +222,10 @@ module ecr_merge (
         found = 1'b1;
       end
     end
-    grant = (first[SOURCES-1:0] | first[2*SOURCES-1:SOURCES]) & {SOURCES{output_load}};
+    winner = first[SOURCES-1:0] | first[2*SOURCES-1:SOURCES];
   end
+
+  assign grant = winner & {SOURCES{output_load}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,20 +244,31 @@ module ecr_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant[RECORD_SOURCE]) begin
-      output_data <= {448'd0, record_data};
-      output_info <= {5'd0, 1'b1, 10'd0, record_data[15:0]};
-      output_last <= 1'b0;
-    end
+  // The source is chosen from registers alone, and rdat_ready only enables the load.
+  always_comb begin
+    next_data = {448'd0, record_data};
+    next_info = {5'd0, 1'b1, 10'd0, record_data[15:0]};
+    next_last = 1'b0;
+    next_engine = 2'd0;
+    next_set = 1'b0;
     for (int e = 0; e < ENGINE_COUNT; e++) begin
-      if (grant[e]) begin
-        output_data <= pack_data[e];
-        output_info <= {6'd0, pack_info[e]};
-        output_last <= pack_last[e];
-        output_engine <= 2'(e);
-        output_set <= pack_set[e];
+      if (winner[e]) begin
+        next_data = pack_data[e];
+        next_info = {6'd0, pack_info[e]};
+        next_last = pack_last[e];
+        next_engine = 2'(e);
+        next_set = pack_set[e];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      output_data <= next_data;
+      output_info <= next_info;
+      output_last <= next_last;
+      output_engine <= next_engine;
+      output_set <= next_set;
     end
   end
 
