@@ -101,8 +101,8 @@ module ecr_ingress (
   assign head_move = head_valid & queue_room[head_engine];
   assign count_after_move = in_count - {1'b0, head_move};
 
-  // The next cycle may bring one beat for every cycle that ready is high, and the head may not move
-  // again, so ready stays high only while the buffer holds at most one beat besides those two.
+  // A beat may arrive in this cycle (while ready is high) and another in the next, and the head may
+  // not move again in between, so ready stays high only while the buffer has room for both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -111,6 +111,7 @@ module ecr_ingress (
     end
   end
 
+  // low as soon as the core reset asserts
   assign sdat_ready = ready_q & rst_n;
 
   always_ff @(posedge clk) begin
