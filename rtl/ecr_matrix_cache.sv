@@ -2,8 +2,8 @@
 // lowest matching entry over two more, reads that entry's 384 coefficient bits from the three macros
 // and answers six cycles after the request, in request order. Firmware fills an entry over APB: a
 // coefficient write clears the entry's valid bit and loads a staging register, and the tag write
-// copies the staging register into the macros in a cycle that no lookup reads them, then sets the
-// tag and the valid bit.
+// copies the staging register into the macros in a cycle that no lookup reads them, setting the
+// tag and the valid bit with that write. A core reset clears every valid bit.
 module ecr_matrix_cache (
   input  logic          clk,
   input  logic          rst_n,
