@@ -5,9 +5,11 @@ cd "$(dirname "$0")/.."
 
 out=build/tb
 mkdir -p "$out"
-tests=(basic errors late multiseg reuse rate matrix mbist resets workload stress)
+# one entry per run, as the sign-off configuration lists them
+runs=("+test=basic" "+test=errors" "+test=late" "+test=multiseg" "+test=reuse" "+test=rate"
+      "+test=matrix" "+test=mbist" "+test=resets" "+test=workload" "+test=stress +seed=1")
 if [ $# -gt 0 ]; then
-  tests=("$@")
+  runs=("$@")
 fi
 
 # design files, packages first
@@ -18,8 +20,9 @@ fi
   ls sim/macros/*.sv sim/cells/*.sv
 } > "$out/rtl.f"
 
+# TB_NO_BUILD=1 reruns the last build
 start=$(date +%s)
-if ! verilator --binary --timing -j 2 -Wno-fatal --top-module ecr_top_tb -Mdir "$out/obj" \
+if [ "${TB_NO_BUILD:-0}" != 1 ] && ! verilator --binary --timing -j 2 -Wno-fatal --top-module ecr_top_tb -Mdir "$out/obj" \
     -f "$out/rtl.f" -f tb/bench.f > "$out/build.log" 2>&1; then
   grep -E '%Error' "$out/build.log" | head -20
   echo "build failed, see $out/build.log"
@@ -29,16 +32,17 @@ echo "build: $(( $(date +%s) - start )) s"
 
 failed=0
 total_start=$(date +%s.%N)
-for test in "${tests[@]}"; do
-  log="$out/$test.log"
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  log="$out/$name.log"
   run_start=$(date +%s.%N)
-  "$out/obj/Vecr_top_tb" "+test=$test" +period_ns=0.714 > "$log" 2>&1
+  "$out/obj/Vecr_top_tb" $run +period_ns=0.714 > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
   # the simulator's own report lines start with "- "
   last=$(grep -v '^- ' "$log" | tail -n 1)
   grep '^FIGURE' "$log"
-  printf '%-10s %6.2f s  %s\n' "$test" "$seconds" "$last"
+  printf '%-22s %6.2f s  %s\n' "$name" "$seconds" "$last"
   if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
     grep -m 5 '^ERROR' "$log"
     failed=1
