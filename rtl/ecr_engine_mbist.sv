@@ -67,7 +67,7 @@ module ecr_engine_mbist (
             running_q <= 1'b0;
           end else begin
             element_q <= element_q + 3'd1;
-            addr_q <= (element_q == 3'd2) ? 6'd63 : 6'd0;
+            addr_q <= (element_q == 3'd2 || element_q == 3'd3) ? 6'd63 : 6'd0;
           end
         end else if (descending) begin
           addr_q <= addr_q - 6'd1;
