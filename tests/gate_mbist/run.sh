@@ -2,15 +2,13 @@
 # MBIST through the TAP on the RTL and on the netlists, clean and with planted macro faults
 #
 #   tests/gate_mbist/run.sh [--mislabel] [--top-netlist FILE] [--engine-netlist FILE]
-#
-# Netlists not given are the newest layout or synthesis netlists under build/flow*. --mislabel plants
-# a fault in the clean run and expects the wrong address in the others, so that every run must fail.
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
 out=$root/build/teststruct/gate_mbist
 mkdir -p "$out"
 
+# --mislabel plants a fault in the clean run and expects the wrong address in the others
 mislabel=0
 top_netlist=
 engine_netlist=

@@ -1,7 +1,4 @@
-// MBIST of ecr_top through the TAP, with or without a fault planted in a macro model
-//
-// Plusargs: +expect_fail=0|1, +expect_macro=N, +expect_addr=N. The fault itself is planted by a
-// defparam in a separate file that run.sh writes for the design view under test.
+// MBIST of ecr_top through the TAP; faults are planted by a defparam file that run.sh writes
 `timescale 1ns/1ps
 module tb_gate_mbist;
 

@@ -1,11 +1,7 @@
 #!/usr/bin/env bash
-# Scan shift check of a stitched netlist: trace every chain against the chain list, then shift a
-# pseudo-random stream through all of them at once in the simulator with the kit's cell models.
+# Scan chain trace and shift simulation of a stitched netlist
 #
-#   tests/scan/run.sh NETLIST... CHAINS
-#
-# For the top, give the top netlist and the engine netlist. Without arguments the newest chain list
-# under build/flow* is taken with the netlists beside it.
+#   tests/scan/run.sh NETLIST... CHAINS   (top: the top netlist and the engine netlist)
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD

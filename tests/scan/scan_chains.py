@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of a stitched gate-level netlist: trace them against the chain list, and write the
-parameters of the shift testbench.
-
-  scan_chains.py trace --top MODULE --chains CHAINS NETLIST...
-  scan_chains.py bench --chains CHAINS --ports N --out FILE.svh
-  scan_chains.py extract --top MODULE --ports N [--prefix NAME] --out CHAINS NETLIST...
-
-The chain list has one line per chain: NAME SCAN_IN SCAN_OUT LENGTH INVERSIONS FLOP..., flops in shift
-order from SCAN_IN, partition flops written as INSTANCE/FLOP.
-"""
+"""Scan chains of a stitched netlist: trace against the chain list, extract, and bench parameters."""
 import argparse
 import re
 import sys

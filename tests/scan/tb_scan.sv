@@ -1,7 +1,4 @@
-// Scan shift through every listed chain of a stitched netlist, test_mode = scan_en = 1
-//
-// chains.svh (written by scan_chains.py bench) gives the ports, lengths and inversions. With SCAN_TOP
-// defined the design is ecr_top shifted on scan_clk, otherwise ecr_engine shifted on its clk.
+// Scan shift through every listed chain of a stitched ecr_top (SCAN_TOP) or ecr_engine netlist
 `timescale 1ns/1ps
 module tb_scan;
 

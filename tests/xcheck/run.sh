@@ -2,9 +2,6 @@
 # Unknown-value check of the top's outputs after reset, on the RTL and on the netlists
 #
 #   tests/xcheck/run.sh [--swap FILE]... [--top-netlist FILE] [--engine-netlist FILE]
-#
-# --swap FILE replaces the RTL file of the same name (used to show the check failing). Netlists not
-# given are the newest layout or synthesis netlists under build/flow*.
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
