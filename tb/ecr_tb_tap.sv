@@ -2,10 +2,65 @@
 `timescale 1ns / 1ps
 module ecr_tb_tap (
   input  logic tck,
+  input  logic trst_n,
   output logic tms,
   output logic tdi,
   input  logic tdo
 );
+
+  typedef enum int {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE,
+    SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_e;
+
+  tap_state_e state = TEST_LOGIC_RESET;
+
+  function automatic tap_state_e next_state(tap_state_e current, bit mode);
+    case (current)
+      TEST_LOGIC_RESET: return mode ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: return mode ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return mode ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: return mode ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return mode ? UPDATE_IR : SHIFT_IR;
+      default: return mode ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  endfunction
+
+  // The tdo flop takes its reset on a falling edge, so the checks wait for
+  // two of them in each reset.
+  int reset_falls = 0;
+  always @(negedge trst_n) reset_falls = 0;
+
+  always @(negedge tck) begin
+    if (!trst_n) reset_falls++;
+  end
+
+  // tdo is 0 outside the shift states and while the TAP is in reset
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      if (state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0 && reset_falls >= 2) begin
+        ecr_tb_env_pkg::fail($sformatf("tdo is %b in TAP state %s", tdo, state.name()));
+      end
+      state <= next_state(state, tms);
+    end
+  end
+
+  always @(posedge tck) begin
+    if (!trst_n && reset_falls >= 2 && tdo !== 1'b0) ecr_tb_env_pkg::fail("tdo is not 0 while trst_n is low");
+  end
 
   initial begin
     tms = 1;

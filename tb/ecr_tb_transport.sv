@@ -179,6 +179,10 @@ module ecr_tb_transport (
     if (!p.segment_in_range(segment)) fail($sformatf("parent %0d survivor read of segment %0d outside its range", p.id, segment));
     if (d[67:64] != 0) fail($sformatf("parent %0d survivor read with segment count %0d", p.id, d[67:64] + 1));
     if (int'(tag[13:10]) != shard || int'(tag[17:14]) != segment) fail($sformatf("parent %0d survivor tag %h disagrees with the request", p.id, tag));
+    // position p is the p-th lowest shard that is not erased, with at most four erased
+    if (int'(tag[26:23]) > 11 || int'(tag[26:23]) > shard || int'(tag[26:23]) < shard - 4) begin
+      fail($sformatf("parent %0d survivor read of shard %0d at position %0d", p.id, shard, tag[26:23]));
+    end
     if (shard < 12 && p.original_fault[shard] == ORIGINAL_ERROR && p.original_answered[shard]
         && cycle > p.original_answer_cycle[shard] + 12) begin
       fail($sformatf("parent %0d survivor read of shard %0d whose original read failed", p.id, shard));

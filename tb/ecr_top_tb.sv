@@ -156,6 +156,7 @@ module ecr_top_tb;
 
   ecr_tb_tap u_tap (
     .tck(tck),
+    .trst_n(trst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo)
@@ -572,6 +573,8 @@ module ecr_top_tb;
       $display("INFO error completion to first parity read: %0d cycles", gap - 1);
       if (gap > 8) fail($sformatf("first parity read %0d cycles after the error completion, limit 7", gap - 1));
     end
+    sreq_ready_percent = 85;
+    rdat_ready_percent = 60;
 
     // two: error and lost read, two segments
     submit(faulty(0, 11, 1, 2, 16'h0002, 16'h0040));
@@ -668,6 +671,7 @@ module ecr_top_tb;
     parent_read p;
     int pool [4] = '{2, 5, 9, 7};
     watchdog_cycles = 26000;
+    rdat_ready_percent = 70;
     start_run(300, 3000, 600);
     load_mask(16'h0004);
     load_mask(16'h0020);
@@ -706,6 +710,11 @@ module ecr_top_tb;
       endcase
       submit(p);
       wait_cycles($urandom_range(0, 60));
+      if (k == 20) begin
+        rdat_ready_percent = 0;
+        wait_cycles(400);
+        rdat_ready_percent = 70;
+      end
     end
     wait_all_done(20000);
   endtask
@@ -716,7 +725,7 @@ module ecr_top_tb;
     watchdog_cycles = 16000;
     survivor_beat_gap = 0;
     survivor_completion_order = 2;
-    start_run(400, 4000, 600);
+    start_run(2000, 8000, 600);
     load_mask(16'h0008);
     load_mask(16'h0010);
     load_mask(16'h0801);
@@ -728,6 +737,12 @@ module ecr_top_tb;
     submit(faulty(0, 5, 0, 3, 16'h0000, 16'h0002));
     submit(faulty(3, 9, 10, 6, 16'h0010));
     submit(new_parent(0, 11, 0, 16));
+
+    // rdat held off while every engine is busy, then taken at 40%
+    wait_cycles(500);
+    rdat_ready_percent = 0;
+    wait_cycles(600);
+    rdat_ready_percent = 40;
     wait_all_done(12000);
   endtask
 
@@ -1117,7 +1132,7 @@ module ecr_top_tb;
     presetn = 0;
     trst_n = 0;
     core_in_reset = 1;
-    #40;
+    #70;
     presetn = 1;
     trst_n = 1;
     @(posedge clk);
