@@ -2,7 +2,9 @@
 #
 # Environment: SYNTH_TOP, SYNTH_FILES (package first), SYNTH_SDC, SYNTH_LIBS (cells, then macros),
 # SYNTH_DONT_USE, SYNTH_TIE_HIGH and SYNTH_TIE_LOW (cell and pin), SYNTH_PARAMS (name=value ...), SYNTH_OUT (netlist), SYNTH_REPORTS (folder),
-# SYNTH_STAGES (folder for the equivalence checker), SYNTH_THREADS, SYNTH_EFFORT.
+# SYNTH_STAGES (folder for the equivalence checker), SYNTH_THREADS, SYNTH_EFFORT, and
+# SYNTH_BLACKBOXES (hardened partitions, whose Liberty comes with the macros'), and
+# SYNTH_MEMORY_MAX_BITS (the largest array built from registers).
 
 set top $::env(SYNTH_TOP)
 set reports $::env(SYNTH_REPORTS)
@@ -24,7 +26,13 @@ foreach param [split [string trim [expr {[info exists ::env(SYNTH_PARAMS)] ? $::
     lappend rtl_options -parameter $param
   }
 }
+foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : ""}] {
+  lappend rtl_options -blackbox $module
+}
 read_rtl {*}$rtl_options {*}$::env(SYNTH_FILES)
+
+# Arrays of registers are meant as such (the memories of the design are macros).
+set_memory_limit $::env(SYNTH_MEMORY_MAX_BITS)
 
 # Registers keep their names and are never joined or dropped for being constant or equal,
 # so that the sign-off comparison with the RTL can pair them one to one.
