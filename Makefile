@@ -26,7 +26,13 @@ ss_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
 MACROS_ecr_engine := fakeram7_64x256
 MACROS_ecr_top := fakeram_256x128 fakeregfile_128x64
 MACRO_LIBS := $(foreach macro,$(MACROS_$(LEVEL)),$(LIB_DIR)/$(macro).lib)
-SYNTH_LIBS := $(foreach vt,$(VT_TAGS),$(call ss_libs,$(vt))) $(MACRO_LIBS)
+
+# The top takes the engine as a hardened block, by its own views once they exist.
+BLACKBOXES_ecr_top := ecr_engine
+ENGINE_VIEWS := $(ROOT)/build/flow/ecr_engine/views
+PARTITION_LIBS_ecr_top := $(wildcard $(ENGINE_VIEWS)/ecr_engine_slow.lib)
+EXTRA_LEFS_ecr_top := $(ENGINE_VIEWS)/ecr_engine.lef
+SYNTH_LIBS := $(foreach vt,$(VT_TAGS),$(call ss_libs,$(vt))) $(MACRO_LIBS) $(PARTITION_LIBS_$(LEVEL))
 
 # Every flop that synthesis may use has a scan twin (DFFHQN to SDFH, DFFLQN to SDFL), so the
 # scan swap after the floorplan finds one for each. Latches and clock gates come from the RTL alone.
@@ -37,7 +43,7 @@ RTL_FILES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) rtl)
 FLOW_SDC := $(ROOT)/constraints/$(LEVEL)/flow.sdc
 CONSTRAINT_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
 
-.PHONY: synth floorplan place cts route finish views all bench model signoff check-floorplan equiv clean-level FORCE
+.PHONY: synth floorplan place cts route finish views bench model signoff check-floorplan placed-def report picture equiv layout-check FORCE
 
 # ---------------------------------------------------------------------------------------------
 # Content stamps: a stage reruns only when the content of its inputs has changed. Each stamp
@@ -63,11 +69,11 @@ $(eval $(call stamp_rule,synth,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl,
 $(SYNTH_NETLIST): $(STAMPS)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_TOP=$(LEVEL) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	SYNTH_TOP=$(LEVEL) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_BLACKBOXES="$(BLACKBOXES_$(LEVEL))" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
 	SYNTH_OUT=$@.tmp SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages \
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MEMORY_MAX_BITS=65536 \
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	mv $@.tmp $@
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
@@ -88,10 +94,12 @@ FLOW_COMMON := flow/common.mk flow/rc.tcl $(FLOW_CONFIG) $(CONSTRAINT_FILES)
 LEVEL_SCRIPTS = $(wildcard flow/$(LEVEL)/*.tcl flow/$(LEVEL)/*.py)
 
 # outline from the synthesized area
-$(BUILD)/floorplan.mk: $(SYNTH_NETLIST) flow/size_$(subst ecr_,,$(LEVEL)).py
+SIZE_ARGS_ecr_top := --engine-lef $(ENGINE_VIEWS)/ecr_engine.lef
+
+$(BUILD)/floorplan.mk: $(SYNTH_NETLIST) flow/size_$(subst ecr_,,$(LEVEL)).py $(EXTRA_LEFS_$(LEVEL))
 	$(PYTHON) flow/size_$(subst ecr_,,$(LEVEL)).py --cells $(SYNTH_DIR)/synth_cells.txt \
 	  --seq-libs $(foreach vt,$(VT_TAGS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
-	  --macro-lefs $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef) --out $@
+	  --macro-lefs $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef) $(SIZE_ARGS_$(LEVEL)) --out $@
 
 $(eval $(call stamp_rule,load,$(SYNTH_NETLIST) $(BUILD)/floorplan.mk $(FLOW_COMMON),$(DONT_USE_CELLS)))
 $(eval $(call stamp_rule,floorplan,$(RESULTS)/1_synth.odb $(BUILD)/floorplan.mk flow/scan_swap.tcl $(LEVEL_SCRIPTS) $(FLOW_COMMON),))
@@ -126,3 +134,105 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.odb
+
+# ---------------------------------------------------------------------------------------------
+# Hand-off views of a level: DEF, GDS, netlist, SPEF, SDC, abstract LEF and Liberty a corner
+
+VIEWS := $(BUILD)/views
+FINAL_DEF := $(BUILD)/final/$(LEVEL).def
+ff_libs = $(subst _SS_,_FF_,$(call ss_libs,$(1)))
+tt_libs = $(subst _SS_,_TT_,$(call ss_libs,$(1)))
+VIEW_LIBS_slow := $(SYNTH_LIBS)
+VIEW_LIBS_fast := $(foreach vt,$(VT_TAGS),$(call ff_libs,$(vt))) $(MACRO_LIBS)
+VIEW_LIBS_typical := $(foreach vt,$(VT_TAGS),$(call tt_libs,$(vt))) $(MACRO_LIBS)
+VIEW_SDC := $(ROOT)/constraints/$(LEVEL)/views.sdc
+
+$(FINAL_DEF): $(RESULTS)/6_final.odb
+	@mkdir -p $(dir $@)
+	STAGE_ODB=$< STAGE_DEF=$@ $(PNR_SCRIPT_RUN) flow/write_def.tcl > $(BUILD)/final/write_def.log 2>&1
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+define view_rule
+$(VIEWS)/$(LEVEL)_$(1).lib: $(RESULTS)/6_final.odb $(VIEW_SDC) flow/write_views.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$(1) VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef \
+	VIEW_SDC=$(VIEW_SDC) VIEW_DIR=$(VIEWS) DESIGN_NAME=$(LEVEL) \
+	$(PNR_SCRIPT_RUN) flow/write_views.tcl > $(VIEWS)/$(1).log 2>&1 || { tail -20 $(VIEWS)/$(1).log; exit 1; }
+endef
+$(foreach corner,slow fast typical,$(eval $(call view_rule,$(corner))))
+
+views: $(FINAL_DEF) $(RESULTS)/6_final.gds $(foreach corner,slow fast typical,$(VIEWS)/$(LEVEL)_$(corner).lib)
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(LEVEL).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(LEVEL).spef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds
+	cp $(FINAL_DEF) $(VIEWS)/$(LEVEL).def
+	cp constraints/$(LEVEL)/*.sdc $(VIEWS)/
+	cp $(BUILD)/chains.txt $(VIEWS)/$(LEVEL)_chains.txt
+
+# ---------------------------------------------------------------------------------------------
+# Checks of a level's layout
+
+PLACED_DEF := $(BUILD)/def/3_place.def
+LEFS := $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+        $(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef) $(EXTRA_LEFS_$(LEVEL))
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb
+	@mkdir -p $(dir $@)
+	STAGE_ODB=$< STAGE_DEF=$@ $(PNR_SCRIPT_RUN) flow/write_def.tcl > $(BUILD)/def/write_def.log 2>&1
+
+placed-def: $(PLACED_DEF)
+
+check-floorplan: $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
+	  --chains $(BUILD)/chains.txt --lef $(LEFS)
+
+# timing and size of a saved stage: make report STAGE=3_place
+STAGE ?= 3_place
+report:
+	@mkdir -p $(BUILD)/reports
+	STAGE_ODB=$(RESULTS)/$(STAGE).odb LEVEL_SDC=$(FLOW_SDC) STAGE_REPORT=$(BUILD)/reports/$(STAGE) \
+	CLOCK_TREE_BUILT=$(if $(filter 3_% 2_% 1_%,$(STAGE)),0,1) STAGE_SPEF=$(RESULTS)/$(STAGE).spef \
+	SLOW_LIB_FILES="$(VIEW_LIBS_slow)" FAST_LIB_FILES="$(VIEW_LIBS_fast)" \
+	$(PNR_SCRIPT_RUN) flow/report_stage.tcl > $(BUILD)/reports/$(STAGE).log 2>&1 || { tail -20 $(BUILD)/reports/$(STAGE).log; exit 1; }
+	@cat $(BUILD)/reports/$(STAGE)/summary.txt
+
+# picture of a stage: make picture STAGE=3_place
+picture:
+	@mkdir -p $(BUILD)/def
+	STAGE_ODB=$(RESULTS)/$(STAGE).odb STAGE_DEF=$(BUILD)/def/$(STAGE).def $(PNR_SCRIPT_RUN) flow/write_def.tcl > /dev/null 2>&1
+	PICTURE_LEFS="$(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef) $(EXTRA_LEFS_$(LEVEL))" \
+	PICTURE_DEF=$(BUILD)/def/$(STAGE).def PICTURE_RESOLUTION=0.25 PICTURE_PNG=runs/$(LEVEL)_$(STAGE).png \
+	$(VIEWER_RUN) flow/picture.tcl > $(BUILD)/def/picture.log 2>&1
+
+# equivalence of the last netlist of the flow with the RTL
+EQUIV_NETLIST ?= $(RESULTS)/6_final.v
+equiv:
+	EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_CLOCKS="'clk'" $(EQUIV_RUN) $(LEVEL) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages \
+	  $(BUILD)/equiv $(RTL_FILES)
+
+# ---------------------------------------------------------------------------------------------
+# Bench, model and sign-off
+
+bench:
+	bash tb/run.sh
+
+model:
+	bash model/murphi/run.sh
+
+signoff:
+	$(MAKE) views LEVEL=ecr_engine
+	$(MAKE) views LEVEL=ecr_top
+	signoff run signoff/ecr_engine.toml
+	signoff run signoff/ecr_top.toml
+
+# layout checks of the last stage for CI: make layout-check STAGE=5_route
+layout-check:
+	@mkdir -p $(BUILD)/reports
+	STAGE_ODB=$(RESULTS)/$(STAGE).odb LEVEL_SDC=$(FLOW_SDC) STAGE_REPORT=$(BUILD)/reports/$(STAGE) \
+	CLOCK_TREE_BUILT=$(if $(filter 3_% 2_% 1_%,$(STAGE)),0,1) \
+	SLOW_LIB_FILES="$(VIEW_LIBS_slow)" FAST_LIB_FILES="$(VIEW_LIBS_fast)" \
+	$(PNR_SCRIPT_RUN) flow/check_layout.tcl > $(BUILD)/reports/$(STAGE)_checks.log 2>&1 || { tail -20 $(BUILD)/reports/$(STAGE)_checks.log; exit 1; }
+	$(PYTHON) scripts/ci_gate.py $(LEVEL) $(BUILD)/reports/$(STAGE) \
+	  $(if $(filter 5_% 6_%,$(STAGE)),$(ORFS_WORK)/reports/asap7/$(LEVEL)/base/5_route_drc.rpt)

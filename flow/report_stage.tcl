@@ -1,6 +1,7 @@
 # Timing and size of a saved stage, at the slow corner with the level's SDC
 #
-# Environment: STAGE_ODB, LEVEL_SDC, STAGE_REPORT (folder), CLOCK_TREE_BUILT (0 or 1).
+# Environment: STAGE_ODB, LEVEL_SDC, STAGE_REPORT (folder), CLOCK_TREE_BUILT (0 or 1), and
+# STAGE_SPEF where the stage has been extracted.
 
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 define_corners slow fast
@@ -17,7 +18,12 @@ set_wire_rc -clock -layer M5
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# A routed stage is timed from its extracted parasitics, the others from placement.
+if {[info exists ::env(STAGE_SPEF)] && [file exists $::env(STAGE_SPEF)]} {
+  read_spef $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set out $::env(STAGE_REPORT)
 file mkdir $out
@@ -31,7 +37,7 @@ set area 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
     continue
   }
   set area [expr {$area + [$master getWidth] * [$master getHeight]}]

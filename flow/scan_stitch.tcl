@@ -180,9 +180,14 @@ foreach ordered $chains {
     set previous_clock $clock_net
   }
 
-  # the chain ends in a lockup latch, which drives the scan_out port alone
-  set last [lindex $ordered end]
-  set out_net [add_latch "scan_lockup_${port}_end" $previous $previous_clock [location_key $last]]
+  # The chain ends in a lockup latch next to its scan_out pin, which it drives alone. The latch
+  # opens on the falling edge, so the wire from the last flop gets the whole period and the
+  # half period after the falling edge is left for the short way out.
+  set pin_box [$scan_out getBBox]
+  set core [$block getCoreArea]
+  set latch_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set latch_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  set out_net [add_latch "scan_lockup_${port}_end" $previous $previous_clock [list $latch_x $latch_y]]
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect

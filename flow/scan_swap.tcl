@@ -8,10 +8,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Flops that hold the test set-up (SCAN_EXCLUDE, such as the TAP) stay out of the chains.
+set excluded [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : ""}]
+
 set swapped 0
+set kept 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> edge size vt]} {
+    continue
+  }
+  set plain_name [string map {"\\" ""} [$inst getName]]
+  if {[llength [lmap pattern $excluded {expr {[string match $pattern $plain_name] ? 1 : [continue]}}]]} {
+    incr kept
     continue
   }
   set scan_master [$db findMaster "SDF${edge}x${size}_ASAP7_75t_${vt}"]
@@ -44,4 +53,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan swap: $swapped flops replaced by scan flops"
+puts "scan swap: $swapped flops replaced by scan flops, $kept left out of scan"

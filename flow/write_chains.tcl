@@ -1,15 +1,16 @@
 # Chain list, traced in the database from each scan_out port back to its scan_in port
 #
-# Buffers that repair put on the chain are passed through; an inverter counts toward the
-# inversion parity, as does each scan flop (SDFH drives QN only). The list goes to
-# $LEVEL_BUILD/chains.txt, one chain a block: a head line, then the cells from scan_in on.
+# Buffers that repair put on the chain and the lockup latches are passed through. Each scan
+# flop (SDFH drives QN only) and each inverter counts as an inversion. The list goes to
+# $LEVEL_BUILD/chains.txt, a line a chain: name, scan_in, scan_out, length, inversions and the
+# flops in shift order from scan_in. CHAIN_PREFIX names the chains (engine_chain, top_chain).
 
 set block [ord::get_db_block]
 set out [open $::env(LEVEL_BUILD)/chains.txt w]
-puts $out "# chain scan_in scan_out flops latches inversions (parity 1: the data leaves inverted)"
+puts $out "# name scan_in scan_out length inversions flops"
 
 foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]] {
-  if {![regexp {^scan_out\[(\d+)\]$} $bterm -> port]} {
+  if {![regexp {^scan_out\[(\d+)\]$} $bterm -> port] || $port < $::env(SCAN_PORT_BASE)} {
     continue
   }
   set net [[$block findBTerm $bterm] getNet]
@@ -31,12 +32,11 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
-      set cells [linsert $cells 0 [$inst getName]]
+      set cells [linsert $cells 0 [string map {"\\" ""} [$inst getName]]]
       incr flops
       incr inversions
       set next [$inst findITerm SI]
     } elseif {[string match DLL* $master] || [string match DHL* $master]} {
-      set cells [linsert $cells 0 [$inst getName]]
       incr latches
       set next [$inst findITerm D]
     } elseif {[regexp {^(BUF|HB)} $master]} {
@@ -56,10 +56,8 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
     puts "chain $port: broken before its scan_in port"
     set start none
   }
-  puts $out "chain $port $start $bterm $flops $latches [expr {$inversions % 2}]"
-  foreach cell $cells {
-    puts $out "  $cell"
-  }
+  set index [expr {$port - $::env(SCAN_PORT_BASE)}]
+  puts $out "$::env(CHAIN_PREFIX)$index $start $bterm $flops $inversions [join $cells]"
   puts "chain $port: $flops flops, $latches latches from $start"
 }
 close $out

@@ -112,8 +112,8 @@ def read_chains(path):
     chains = []
     for line in open(path):
         fields = line.split()
-        if fields and fields[0] == "chain":
-            chains.append({"port": fields[1], "start": fields[2], "flops": int(fields[4]), "latches": int(fields[5])})
+        if fields and not fields[0].startswith("#"):
+            chains.append({"name": fields[0], "start": fields[1], "port": fields[2], "flops": int(fields[3])})
     return chains
 
 
@@ -254,8 +254,10 @@ def main():
         check.hold(spread <= CHAIN_BALANCE, f"chains of {min(lengths)} to {max(lengths)} flops, {spread:.2%} apart (1% at most)")
         broken = [chain["port"] for chain in chains if not chain["start"].startswith("scan_in")]
         check.hold(not broken, "every chain reaches its scan_in port" + (f" (not: {broken})" if broken else ""))
-        unlatched = [chain["port"] for chain in chains if chain["latches"] < 1]
-        check.hold(not unlatched, "every chain ends in a lockup latch")
+        ends = {name for name, master, *_ in layout["components"] if master.startswith("DLL") and name.endswith("_end")}
+        unlatched = [chain["port"] for chain in chains
+                     if f"scan_lockup_{chain['port'][len('scan_out['):-1]}_end" not in ends]
+        check.hold(not unlatched, "every chain ends in a lockup latch" + (f" (not: {unlatched})" if unlatched else ""))
 
     print(f"{check.failures} failed" if check.failures else "floorplan check passed")
     return 1 if check.failures else 0

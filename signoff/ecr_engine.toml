@@ -38,3 +38,20 @@ reason = "the lockup latch at the end of each scan chain"
 synth = "build/flow/ecr_engine/synth/ecr_engine.v"
 def = "build/flow/ecr_engine/final/ecr_engine.def"
 gds = "build/flow/ecr_engine/orfs/results/asap7/ecr_engine/base/6_final.gds"
+
+# Port budgets of the engine, derived from the top's lane registers in the channels
+[[timing.port]]
+name = "*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.18]
+output_ns = [0.0, 0.18]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0

@@ -7,8 +7,9 @@ set constraints [file dirname [info script]]
 
 source $constraints/clocks.sdc
 
-# MBIST runs with test mode off
+# test_mode is static: off outside test
 set_case_analysis 0 [get_ports test_mode]
+# scan_en is low: the flops take their functional data
 set_case_analysis 0 [get_ports scan_en]
 
 source $constraints/environment.sdc

@@ -7,8 +7,9 @@ set constraints [file dirname [info script]]
 
 source $constraints/clocks.sdc
 
-# shift mode
+# test_mode is static: on throughout test
 set_case_analysis 1 [get_ports test_mode]
+# scan_en is high: the flops shift through their scan inputs
 set_case_analysis 1 [get_ports scan_en]
 
 source $constraints/environment.sdc

@@ -25,6 +25,8 @@ export POST_PDN_TCL = $(ECR_FLOW)/ecr_engine/keepout.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 8
+export SCAN_PORT_BASE = 0
+export CHAIN_PREFIX = engine_chain
 
 # routing: M1 to M6, the pins on M5
 export MIN_ROUTING_LAYER = M2

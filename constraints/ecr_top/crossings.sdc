@@ -1,0 +1,11 @@
+# Clock-domain crossings
+#
+# The APB registers reach the core, and the TAP reaches the MBIST controller, through two-flop
+# synchronizers with a handshake for every multi-bit value, so no path between these clocks is
+# a same-cycle path. Each is bounded by one core period, with the clock latencies left out, so
+# that the handshake's data settles before its request is seen. Hold does not apply across.
+
+foreach {from to} $crossing_pairs {
+  set_max_delay 714 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}

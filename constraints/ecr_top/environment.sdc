@@ -1,0 +1,4 @@
+# Drivers and loads at the pins
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5.0 [all_outputs]

@@ -1,0 +1,37 @@
+# Power grid of the top
+#
+# Rows get M1 and M2 rails, joined by M5 and M6 straps in the column and the channels. M7 straps
+# run north to south over the whole die and join the engines' M6 strap pins. The mesh on M8 and
+# M9 feeds them from the bumps, which stand at a 50 um pitch for each rail: the M9 straps of the
+# two rails lie 25 um apart, so that every bump lands on a strap of its own rail.
+
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# standard cell grid
+define_pdn_grid -name {core} -voltage_domains {CORE}
+add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.3}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.544} -pitch {10.8} -offset {2.0}
+add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {23.4} -pitch {50.0} -offset {24.2}
+add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {23.4} -pitch {50.0} -offset {24.2}
+add_pdn_connect -grid {core} -layers {M1 M2}
+add_pdn_connect -grid {core} -layers {M2 M5}
+add_pdn_connect -grid {core} -layers {M5 M6}
+add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {core} -layers {M7 M8}
+add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# engines: their M6 strap pins join the M7 straps that cross them
+define_pdn_grid -name {engines} -voltage_domains {CORE} -macro -cells {ecr_engine} -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid {engines} -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# matrix macros and context banks: their M4 rails join the M5 straps
+define_pdn_grid -name {memories} -voltage_domains {CORE} -macro -cells {fakeram_256x128 fakeregfile_128x64} \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid {memories} -layers {M4 M5}
