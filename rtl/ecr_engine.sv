@@ -56,6 +56,14 @@ module ecr_engine #(
     $error("ecr_engine: BYTE_COLUMNS must be 16 or 32");
   end
 
+  // The synchronized reset is registered once more here, so its wide fan-out inside the engine
+  // has a whole cycle.
+  logic rst_q_n;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_n;
+  end
+
   // scan chains are stitched after placement
   assign scan_out = 8'd0;
 
@@ -76,12 +84,14 @@ module ecr_engine #(
   logic [3:0]   word_pos;
   logic [2:0]   word_index;
   logic [31:0]  word_crc;
+  logic [1:0]   word_bank;
+  logic [5:0]   word_addr;
 
   ecr_engine_ingress #(
     .QUEUE_SLOTS(QUEUE_SLOTS)
   ) u_ingress (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_q_n),
     .ing_valid(ing_valid),
     .ing_ready(ing_ready),
     .ing_data(ing_data),
@@ -100,12 +110,14 @@ module ecr_engine #(
     .word_set(word_set),
     .word_pos(word_pos),
     .word_index(word_index),
-    .word_crc(word_crc)
+    .word_crc(word_crc),
+    .word_bank(word_bank),
+    .word_addr(word_addr)
   );
 
   ecr_engine_crc u_crc (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_q_n),
     .word_valid(word_valid),
     .word_data(word_data),
     .word_set(word_set),
@@ -130,9 +142,8 @@ module ecr_engine #(
 
   // landing buffer
   logic         rd_attempt;
-  logic         rd_set;
-  logic [3:0]   rd_pos;
-  logic [2:0]   rd_word;
+  logic [1:0]   rd_bank;
+  logic [5:0]   rd_addr;
   logic         rd_fire;
   logic [255:0] rd_data;
 
@@ -140,21 +151,19 @@ module ecr_engine #(
     .QUEUE_SLOTS(QUEUE_SLOTS)
   ) u_landing (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_q_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .enq_valid(word_valid),
-    .enq_set(word_set),
-    .enq_pos(word_pos),
-    .enq_word(word_index),
+    .enq_bank(word_bank),
+    .enq_addr(word_addr),
     .enq_data(word_data),
     .queue_used(queue_used),
     .clear_valid(clear_valid),
     .clear_set(op_set),
     .rd_attempt(rd_attempt),
-    .rd_set(rd_set),
-    .rd_pos(rd_pos),
-    .rd_word(rd_word),
+    .rd_bank(rd_bank),
+    .rd_addr(rd_addr),
     .rd_fire(rd_fire),
     .rd_data(rd_data),
     .mbist_sel(test_sel),
@@ -183,7 +192,7 @@ module ecr_engine #(
     .BYTE_COLUMNS(BYTE_COLUMNS)
   ) u_jobs (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_q_n),
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_op(job_op),
@@ -196,9 +205,8 @@ module ecr_engine #(
     .op_set(op_set),
     .op_owner(op_owner),
     .rd_attempt(rd_attempt),
-    .rd_set(rd_set),
-    .rd_pos(rd_pos),
-    .rd_word(rd_word),
+    .rd_bank(rd_bank),
+    .rd_addr(rd_addr),
     .rd_fire(rd_fire),
     .outset_free(outset_free),
     .start_valid(start_valid),
@@ -237,7 +245,7 @@ module ecr_engine #(
   ) u_mac (
     .clk(clk),
     .gated_clk(mac_clk),
-    .rst_n(rst_n),
+    .rst_n(rst_q_n),
     .in_valid(mac_valid),
     .in_coef(mac_coef),
     .in_first(mac_first),
@@ -265,7 +273,7 @@ module ecr_engine #(
 
   ecr_engine_outbuf u_outbuf (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_q_n),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .start_valid(start_valid),
@@ -296,7 +304,7 @@ module ecr_engine #(
 
   ecr_engine_egress u_egress (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_q_n),
     .outset_ready(outset_ready),
     .outset_set(outset_set),
     .outset_rows(outset_rows),
@@ -319,7 +327,7 @@ module ecr_engine #(
   // MBIST collar
   ecr_engine_mbist u_mbist (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(rst_q_n),
     .mbist_start(mbist_start),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),

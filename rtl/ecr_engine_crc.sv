@@ -103,13 +103,21 @@ module ecr_engine_crc (
     end
   end
 
-  // stage 2: word contribution
+  // stage 2: word contribution, and the running CRC entry as a one-hot select
   logic        s2_valid_q;
   logic        s2_set_q;
   logic [3:0]  s2_pos_q;
   logic [2:0]  s2_word_q;
   logic [31:0] s2_crc_q;
   logic [31:0] s2_sum_q;
+  logic [23:0] s2_entry_q;
+  logic [23:0] s1_entry;
+
+  always_comb begin
+    for (int e = 0; e < 24; e++) begin
+      s1_entry[e] = (e >= 12) == s1_set_q && 4'(e % 12) == s1_pos_q;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,6 +134,7 @@ module ecr_engine_crc (
       s2_word_q <= s1_word_q;
       s2_crc_q <= s1_crc_q;
       s2_sum_q <= s1_partial_q[0] ^ s1_partial_q[1] ^ s1_partial_q[2] ^ s1_partial_q[3];
+      s2_entry_q <= s1_entry;
     end
   end
 
@@ -133,25 +142,35 @@ module ecr_engine_crc (
   logic [31:0] running_q [24];
   logic [31:0] old_state;
   logic [31:0] new_state;
-  logic [4:0]  entry;
+  logic [31:0] first_state;
+  logic [31:0] next_state;
   logic        s3_valid_q;
   logic        s3_set_q;
   logic [3:0]  s3_pos_q;
   logic [31:0] s3_crc_q;
   logic [31:0] s3_final_q;
 
-  assign entry = {1'b0, s2_pos_q} + (s2_set_q ? 5'd12 : 5'd0);
-  assign old_state = (s2_word_q == 3'd0) ? 32'hFFFF_FFFF : running_q[entry];
+  localparam logic [31:0] INIT_STEP = crc_shift(32'hFFFF_FFFF, 256'd0);
 
+  // Word 0 starts from the initial value, whose step is a constant, so the entry read and the
+  // state matrix stay off that path.
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      new_state[i] = ^(old_state & STATE_MASK[i]) ^ s2_sum_q[i];
+    old_state = '0;
+    for (int e = 0; e < 24; e++) begin
+      old_state = old_state | (s2_entry_q[e] ? running_q[e] : 32'd0);
     end
+    for (int i = 0; i < 32; i++) begin
+      next_state[i] = ^(old_state & STATE_MASK[i]);
+    end
+    first_state = INIT_STEP ^ s2_sum_q;
+    new_state = (s2_word_q == 3'd0) ? first_state : (next_state ^ s2_sum_q);
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid_q) begin
-      running_q[entry] <= new_state;
+    for (int e = 0; e < 24; e++) begin
+      if (s2_valid_q && s2_entry_q[e]) begin
+        running_q[e] <= new_state;
+      end
     end
   end
 

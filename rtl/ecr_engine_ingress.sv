@@ -28,8 +28,17 @@ module ecr_engine_ingress #(
   output logic         word_set,
   output logic [3:0]   word_pos,
   output logic [2:0]   word_index,
-  output logic [31:0]  word_crc
+  output logic [31:0]  word_crc,
+  output logic [1:0]   word_bank,
+  output logic [5:0]   word_addr
 );
+
+  // bank map of the landing buffer: bank (s mod 3 + w) mod 3, address 32k + 8(s div 3) + w
+  function automatic logic [1:0] bank_of(logic [3:0] pos, logic [2:0] word);
+    logic [2:0] sum;
+    sum = 3'(pos % 4'd3) + 3'(word % 3'd3);
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
 
   logic         port_valid_q;
   logic [255:0] port_data_q;
@@ -38,6 +47,8 @@ module ecr_engine_ingress #(
   logic [2:0]   port_word_q;
   logic [31:0]  port_crc_q;
   logic [14:0]  port_owner_q;
+  logic [1:0]   port_bank_q;
+  logic [5:0]   port_addr_q;
   logic         ready_q;
   logic [14:0]  owner_q [2];
   logic [1:0]   owner_valid_q;
@@ -65,6 +76,8 @@ module ecr_engine_ingress #(
       port_word_q <= ing_word;
       port_crc_q <= ing_crc;
       port_owner_q <= ing_owner;
+      port_bank_q <= bank_of(ing_pos, ing_word);
+      port_addr_q <= {ing_set, 2'(ing_pos / 4'd3), ing_word};
     end
   end
 
@@ -107,5 +120,7 @@ module ecr_engine_ingress #(
   assign word_pos = port_pos_q;
   assign word_index = port_word_q;
   assign word_crc = port_crc_q;
+  assign word_bank = port_bank_q;
+  assign word_addr = port_addr_q;
 
 endmodule

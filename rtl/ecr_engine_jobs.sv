@@ -24,9 +24,8 @@ module ecr_engine_jobs #(
   output logic [14:0]  op_owner,
 
   output logic         rd_attempt,
-  output logic         rd_set,
-  output logic [3:0]   rd_pos,
-  output logic [2:0]   rd_word,
+  output logic [1:0]   rd_bank,
+  output logic [5:0]   rd_addr,
   input  logic         rd_fire,
 
   input  logic [1:0]   outset_free,
@@ -50,6 +49,13 @@ module ecr_engine_jobs #(
 
   localparam bit SPACED = (BYTE_COLUMNS == 16);
 
+  // bank map of the landing buffer: bank (s mod 3 + w) mod 3, address 32k + 8(s div 3) + w
+  function automatic logic [1:0] bank_of(logic [3:0] pos, logic [2:0] word);
+    logic [2:0] sum;
+    sum = 3'(pos % 4'd3) + 3'(word % 3'd3);
+    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
+  endfunction
+
   // pending register
   logic         pend_valid_q;
   logic [1:0]   pend_op_q;
@@ -71,6 +77,10 @@ module ecr_engine_jobs #(
   logic [383:0] act_coef_q;
   logic [3:0]   pos_q;
   logic [2:0]   word_q;
+  logic [1:0]   bank_q;
+  logic [1:0]   group_q;
+  logic [3:0]   next_pos;
+  logic [2:0]   next_word;
   logic         attempt_q;
   logic         alloc_q;
   logic         last_read;
@@ -78,6 +88,8 @@ module ecr_engine_jobs #(
   logic         act_next;
 
   assign last_read = (pos_q == 4'd11) & (word_q == 3'd7);
+  assign next_pos = (pos_q == 4'd11) ? 4'd0 : pos_q + 4'd1;
+  assign next_word = (pos_q == 4'd11) ? word_q + 3'd1 : word_q;
   assign act_done = ~act_valid_q | (rd_fire & last_read);
   assign take = pend_decode & act_done & outset_free[alloc_q];
   assign act_next = take | (act_valid_q & ~(rd_fire & last_read));
@@ -117,6 +129,8 @@ module ecr_engine_jobs #(
       alloc_q <= 1'b0;
       pos_q <= '0;
       word_q <= '0;
+      bank_q <= '0;
+      group_q <= '0;
     end else begin
       act_valid_q <= act_next;
       if (SPACED) begin
@@ -127,13 +141,13 @@ module ecr_engine_jobs #(
       if (take) begin
         alloc_q <= ~alloc_q;
       end
+      // The next read's bank and address group are registered, so the landing buffer's retire
+      // choice starts from flops.
       if (rd_fire) begin
-        if (pos_q == 4'd11) begin
-          pos_q <= '0;
-          word_q <= word_q + 3'd1;
-        end else begin
-          pos_q <= pos_q + 4'd1;
-        end
+        pos_q <= next_pos;
+        word_q <= next_word;
+        bank_q <= bank_of(next_pos, next_word);
+        group_q <= 2'(next_pos / 4'd3);
       end
     end
   end
@@ -147,9 +161,8 @@ module ecr_engine_jobs #(
   end
 
   assign rd_attempt = attempt_q;
-  assign rd_set = act_set_q;
-  assign rd_pos = pos_q;
-  assign rd_word = word_q;
+  assign rd_bank = bank_q;
+  assign rd_addr = {act_set_q, group_q, word_q};
 
   assign start_valid = take;
   assign start_outset = alloc_q;

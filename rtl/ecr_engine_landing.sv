@@ -1,5 +1,5 @@
 // Landing buffer: two sets of 12 survivors x 8 words over three single-port banks, with a valid
-// bit per word. Ingress words wait in a small slot queue; each cycle the decode read takes its
+// bit per word. Word (s, w, k) is kept in bank (s mod 3 + w) mod 3 at address 32k + 8(s div 3) + w. Ingress words wait in a small slot queue; each cycle the decode read takes its
 // bank first and up to two queued words retire into the other banks. A word is written only
 // when its valid bit is clear, and each slot keeps that fact in a flag (free) updated from the
 // reads and writes of every cycle, so the retire choice needs no wide valid-bit lookup. Bank
@@ -13,9 +13,8 @@ module ecr_engine_landing #(
   input  logic         test_mode,
 
   input  logic         enq_valid,
-  input  logic         enq_set,
-  input  logic [3:0]   enq_pos,
-  input  logic [2:0]   enq_word,
+  input  logic [1:0]   enq_bank,
+  input  logic [5:0]   enq_addr,
   input  logic [255:0] enq_data,
   output logic [$clog2(QUEUE_SLOTS+1)-1:0] queue_used,
 
@@ -23,9 +22,8 @@ module ecr_engine_landing #(
   input  logic         clear_set,
 
   input  logic         rd_attempt,
-  input  logic         rd_set,
-  input  logic [3:0]   rd_pos,
-  input  logic [2:0]   rd_word,
+  input  logic [1:0]   rd_bank,
+  input  logic [5:0]   rd_addr,
   output logic         rd_fire,
   output logic [255:0] rd_data,
 
@@ -36,19 +34,6 @@ module ecr_engine_landing #(
   input  logic [255:0] mbist_wdata,
   output logic [2:0][255:0] mbist_rdata
 );
-
-  // bank map: word (s, w, k) goes to bank (s mod 3 + w) mod 3, address 32k + 8(s div 3) + w
-  function automatic logic [1:0] bank_of(logic [3:0] pos, logic [2:0] word);
-    logic [2:0] sum;
-    sum = 3'(pos % 4'd3) + 3'(word % 3'd3);
-    return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
-  endfunction
-
-  function automatic logic [5:0] addr_of(logic set, logic [3:0] pos, logic [2:0] word);
-    logic [1:0] group;
-    group = 2'(pos / 4'd3);
-    return {set, group, word};
-  endfunction
 
   // valid bits, one per bank word
   logic [2:0][63:0] word_valid_q;
@@ -61,11 +46,6 @@ module ecr_engine_landing #(
   logic [255:0] slot_data_q [QUEUE_SLOTS];
 
   // decode read
-  logic [1:0] rd_bank;
-  logic [5:0] rd_addr;
-
-  assign rd_bank = bank_of(rd_pos, rd_word);
-  assign rd_addr = addr_of(rd_set, rd_pos, rd_word);
   assign rd_fire = rd_attempt & word_valid_q[rd_bank][rd_addr];
 
   // retire choice: the oldest-indexed eligible slot for each bank the read attempt leaves open
@@ -159,11 +139,6 @@ module ecr_engine_landing #(
 
   // slot allocation for the incoming word
   logic [QUEUE_SLOTS-1:0] alloc;
-  logic [1:0] enq_bank;
-  logic [5:0] enq_addr;
-
-  assign enq_bank = bank_of(enq_pos, enq_word);
-  assign enq_addr = addr_of(enq_set, enq_pos, enq_word);
 
   always_comb begin
     logic found;
