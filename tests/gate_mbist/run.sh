@@ -103,7 +103,7 @@ run_case() {
   local status=$?
   grep '^MBIST status' "$log"
   if [ $status -ne 0 ] || ! grep -q '^MBIST PASS' "$log"; then
-    grep -m 5 -E 'ERROR|error' "$log"
+    grep -m 5 -E '^ERROR|: error' "$log"
     return 1
   fi
   return 0

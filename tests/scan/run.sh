@@ -77,7 +77,7 @@ done
 # structure
 python3 tests/scan/scan_chains.py trace --top "$top" --chains "$chains" "${netlists[@]}" > "$out/trace.log" 2>&1
 trace_status=$?
-grep -E '^TRACE FAIL' "$out/trace.log"
+grep -E '^TRACE FAIL|same parity' "$out/trace.log"
 if grep -q 'scan flops on no listed chain' "$out/trace.log"; then
   record "every scan flop on a listed chain" 1
 fi
@@ -94,7 +94,7 @@ poppy sim -nospecify --timescale 1ns/1ps "${define[@]}" +incdir+"$out" tests/sca
 shift_status=$?
 grep -E '^SHIFT FAIL' "$out/shift.log"
 if [ $shift_status -ne 0 ] && ! grep -q '^SHIFT' "$out/shift.log"; then
-  grep -m 5 -E 'error|ERROR' "$out/shift.log"
+  grep -m 5 -E '^ERROR|: error' "$out/shift.log"
 fi
 
 # a chain passes when its trace and its shift pass

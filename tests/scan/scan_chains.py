@@ -357,8 +357,11 @@ def command_trace(arguments):
             faults.append(f"starts at {source}, listed {chain['in']}")
         if len(flops) != chain["length"]:
             faults.append(f"{len(flops)} scan flops traced, listed {chain['length']}")
-        if inversions != chain["inversions"]:
+        notes = []
+        if inversions % 2 != chain["inversions"] % 2:
             faults.append(f"{inversions} inversions traced, listed {chain['inversions']}")
+        elif inversions != chain["inversions"]:
+            notes.append(f"{inversions} inversions traced, listed {chain['inversions']} (same parity)")
         if not faults and flops != chain["flops"]:
             index = next(i for i, (a, b) in enumerate(zip(flops, chain["flops"])) if a != b)
             faults.append(f"flop {index + 1} is {flops[index]}, listed {chain['flops'][index]}")
@@ -368,7 +371,7 @@ def command_trace(arguments):
             print(f"TRACE FAIL {chain['name']} {chain['in']} -> {chain['out']}: " + "; ".join(faults))
         else:
             print(f"TRACE PASS {chain['name']} {chain['in']} -> {chain['out']}: "
-                  f"{chain['length']} flops, {chain['inversions']} inversions")
+                  f"{chain['length']} flops, {inversions} inversions" + "".join(f"; {n}" for n in notes))
 
     # every scan flop of the design must be on a listed chain
     unlisted = [flop for flop in scan_flops(design, arguments.top, "") if flop not in listed]

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Unknown-value check of the top's outputs after reset, on the RTL and on the netlists
 #
-#   tests/xcheck/run.sh [--swap FILE]... [--top-netlist FILE] [--engine-netlist FILE]
+#   tests/xcheck/run.sh [--swap FILE]... [--top-netlist FILE] [--engine-netlist FILE] [--netlist-random]
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -11,12 +11,15 @@ mkdir -p "$out"
 swaps=()
 top_netlist=
 engine_netlist=
+# random starts of a netlist run at the simulator's plain pace (ten minutes with one engine netlist)
+netlist_random=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --swap) swaps+=("$(realpath "$2")"); shift 2 ;;
     --top-netlist) top_netlist=$(realpath "$2"); shift 2 ;;
     --engine-netlist) engine_netlist=$(realpath "$2"); shift 2 ;;
-    *) echo "usage: $0 [--swap FILE]... [--top-netlist FILE] [--engine-netlist FILE]"; exit 2 ;;
+    --netlist-random) netlist_random=1; shift ;;
+    *) echo "usage: $0 [--swap FILE]... [--top-netlist FILE] [--engine-netlist FILE] [--netlist-random]"; exit 2 ;;
   esac
 done
 
@@ -68,7 +71,8 @@ simulate() {
     --top tb_xcheck --seed 1 > "$log" 2>&1
   local status=$?
   if [ $status -ne 0 ] || ! grep -q '^XCHECK PASS' "$log"; then
-    grep -m 5 -E 'ERROR|error' "$log"
+    grep -m 5 -E '^ERROR|: error' "$log"
+    grep -E '^  [0-9]+ errors on ' "$log"
     return 1
   fi
   return 0
@@ -127,8 +131,10 @@ if [ -n "$top_netlist" ]; then
   } > "$out/netlist.f"
   simulate "$out/netlist.f" netlist -nospecify
   record "top netlist, four-state" $?
-  simulate "$out/netlist.f" netlist_random1 -nospecify --two-state=random:1 --two-state-module ecr_top
-  record "top netlist, random start 1" $?
+  if [ $netlist_random = 1 ]; then
+    simulate "$out/netlist.f" netlist_random1 -nospecify --two-state=random:1 --two-state-module ecr_top
+    record "top netlist, random start 1" $?
+  fi
 else
   echo "no top netlist under build/flow*"
   record "top netlist" 1

@@ -106,10 +106,22 @@ module tb_xcheck;
   bit checking = 1'b0;
   int checks = 0;
   int errors = 0;
+  int errors_of [string];
 
+  // the first three errors of each output are printed, the rest only counted
   task automatic fail(input string what);
+    string key;
+    key = what.substr(0, what.len() - 1);
+    for (int i = 0; i < what.len(); i++) begin
+      if (what[i] == " ") begin
+        key = what.substr(0, i - 1);
+        break;
+      end
+    end
     errors++;
-    if (errors <= 20) begin
+    if (!errors_of.exists(key)) errors_of[key] = 0;
+    errors_of[key]++;
+    if (errors_of[key] <= 3) begin
       $error("%0t: %s", $realtime, what);
     end
   endtask
@@ -205,6 +217,9 @@ module tb_xcheck;
 
     repeat (200) @(posedge clk);
     checking = 1'b0;
+    foreach (errors_of[key]) begin
+      $display("  %0d errors on %s", errors_of[key], key);
+    end
     $display("XCHECK %s: %0d checks, %0d errors", errors == 0 ? "PASS" : "FAIL", checks, errors);
     if (errors != 0) begin
       $error("unknown or wrong outputs after reset");
