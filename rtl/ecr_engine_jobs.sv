@@ -67,7 +67,18 @@ module ecr_engine_jobs #(
   logic         pend_leave;
   logic         take;
 
-  assign job_ready = ~pend_valid_q;
+  // Jobs are refused until the cycle after reset, so none is lost to the reset register.
+  logic out_of_reset_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_of_reset_q <= 1'b0;
+    end else begin
+      out_of_reset_q <= 1'b1;
+    end
+  end
+
+  assign job_ready = out_of_reset_q & ~pend_valid_q;
   assign pend_decode = pend_valid_q & (pend_op_q == OP_DECODE);
 
   // active job and sequencer

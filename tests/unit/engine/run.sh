@@ -16,7 +16,7 @@ check() {
   local log="$2"
   shift 2
   if "$@" > "$log" 2>&1 && grep -q "^PASS" "$log"; then
-    grep -E "^(latency|stream|mbist|PASS)" "$log" | sed "s/^/  /"
+    grep -E "^(latency|stream|early|mbist|PASS)" "$log" | sed "s/^/  /"
     echo "pass: $name"
     passes=$((passes + 1))
   else
@@ -52,9 +52,11 @@ else
   fails=$((fails + 1))
 fi
 
-# Verilator; the loop limits keep the bench's inlined tasks from unrolling into huge C++.
+# Verilator; the loop limits keep the bench's inlined tasks from unrolling into huge C++, and
+# the C++ is built without optimization because the run is short.
+rm -rf "$out/obj_tb"
 verilator --binary --timing -j 2 --unroll-count 4 --unroll-stmts 64 --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style -f "$files" tests/unit/engine/tb_engine.sv \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -Wno-fatal -Wno-lint -Wno-style -f "$files" tests/unit/engine/tb_engine.sv \
   --top-module tb_engine -Mdir "$out/obj_tb" > "$out/verilator_build.log" 2>&1 \
   || { tail -20 "$out/verilator_build.log"; echo "FAIL: Verilator build"; fails=$((fails + 1)); }
 if [ -x "$out/obj_tb/Vtb_engine" ]; then

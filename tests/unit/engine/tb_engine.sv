@@ -279,6 +279,14 @@ module tb_engine;
   int  max_queue = 0;
   bit  measuring = 1'b0;
 
+  int  read_waits = 0;
+
+  always @(negedge clk) begin
+    if (dut.rd_attempt && !dut.rd_fire) begin
+      read_waits++;
+    end
+  end
+
   always @(negedge clk) begin
     if (measuring) begin
       if (ing_valid && ing_ready && dut.rd_fire) begin
@@ -597,6 +605,23 @@ module tb_engine;
     wait_cycles(4);
     land_and_decode(1'b1);
     $display("CLEAR: owner dropped, valid bits cleared, set 1 landed and decoded again");
+
+    // A DECODE sent ahead of its survivors stalls on the valid bits and yields the banks.
+    begin
+      int waits_before;
+      waits_before = read_waits;
+      queue_set(1'b0, owner_of[0]);
+      queue_decode(1'b0);
+      wait_events(12);
+      event_log.delete();
+      wait_egress_drained();
+      $display("early DECODE: decoded while its survivors were landing, %0d reads found their word missing",
+               read_waits - waits_before);
+      if (read_waits == waits_before) begin
+        $error("the early DECODE never waited for a word");
+        errors++;
+      end
+    end
 
     // two sets back to back, then the streaming figures
     stream();
