@@ -184,8 +184,11 @@ module ecr_engine_jobs #(
   logic [31:0] coef_now;
 
   always_comb begin
+    coef_now = '0;
     for (int r = 0; r < 4; r++) begin
-      coef_now[8*r +: 8] = act_coef_q[8*(12*r + int'(pos_q)) +: 8];
+      for (int p = 0; p < 12; p++) begin
+        coef_now[8*r +: 8] = coef_now[8*r +: 8] | ((pos_q == 4'(p)) ? act_coef_q[8*(12*r + p) +: 8] : 8'd0);
+      end
     end
   end
 

@@ -46,21 +46,26 @@ module ecr_engine_landing #(
   logic [255:0] slot_data_q [QUEUE_SLOTS];
 
   // decode read
-  assign rd_fire = rd_attempt & word_valid_q[rd_bank][rd_addr];
+  logic rd_word_valid;
+
+  always_comb begin
+    rd_word_valid = 1'b0;
+    for (int b = 0; b < 3; b++) begin
+      rd_word_valid = rd_word_valid | (rd_bank == 2'(b) & word_valid_q[b][rd_addr]);
+    end
+  end
+
+  assign rd_fire = rd_attempt & rd_word_valid;
 
   // retire choice: the oldest-indexed eligible slot for each bank the read attempt leaves open
-  logic [2:0] bank_open;
   logic [QUEUE_SLOTS-1:0] eligible;
   logic [2:0][QUEUE_SLOTS-1:0] pick;
   logic [2:0] bank_write;
   logic [QUEUE_SLOTS-1:0] retire;
 
   always_comb begin
-    for (int b = 0; b < 3; b++) begin
-      bank_open[b] = ~(rd_attempt & rd_bank == 2'(b));
-    end
     for (int e = 0; e < QUEUE_SLOTS; e++) begin
-      eligible[e] = slot_busy_q[e] & slot_free_q[e] & bank_open[slot_bank_q[e]];
+      eligible[e] = slot_busy_q[e] & slot_free_q[e] & ~(rd_attempt & slot_bank_q[e] == rd_bank);
     end
     for (int b = 0; b < 3; b++) begin
       logic taken;
@@ -139,6 +144,14 @@ module ecr_engine_landing #(
 
   // slot allocation for the incoming word
   logic [QUEUE_SLOTS-1:0] alloc;
+  logic enq_word_valid;
+
+  always_comb begin
+    enq_word_valid = 1'b0;
+    for (int b = 0; b < 3; b++) begin
+      enq_word_valid = enq_word_valid | (enq_bank == 2'(b) & word_valid_q[b][enq_addr]);
+    end
+  end
 
   always_comb begin
     logic found;
@@ -159,8 +172,10 @@ module ecr_engine_landing #(
     if (read_hit && read_bank == bank && read_addr == addr) begin
       free = 1'b1;
     end
-    if (writes[bank] && writes_addr[bank] == addr) begin
-      free = 1'b0;
+    for (int b = 0; b < 3; b++) begin
+      if (writes[b] && bank == 2'(b) && writes_addr[b] == addr) begin
+        free = 1'b0;
+      end
     end
     return free;
   endfunction
@@ -173,7 +188,7 @@ module ecr_engine_landing #(
       for (int e = 0; e < QUEUE_SLOTS; e++) begin
         if (alloc[e]) begin
           slot_busy_q[e] <= 1'b1;
-          slot_free_q[e] <= target_free(~word_valid_q[enq_bank][enq_addr], enq_bank, enq_addr,
+          slot_free_q[e] <= target_free(~enq_word_valid, enq_bank, enq_addr,
                                         rd_fire, rd_bank, rd_addr, bank_write, write_addr);
         end else if (retire[e] || (clear_valid && slot_addr_q[e][5] == clear_set)) begin
           slot_busy_q[e] <= 1'b0;
@@ -243,7 +258,7 @@ module ecr_engine_landing #(
 
   always_ff @(posedge clk) begin
     if (read_valid_q) begin
-      rd_data <= bank_rdata[read_bank_q];
+      rd_data <= (read_bank_q == 2'd0) ? bank_rdata[0] : (read_bank_q == 2'd1) ? bank_rdata[1] : bank_rdata[2];
     end
   end
 

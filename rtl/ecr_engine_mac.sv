@@ -125,7 +125,7 @@ module ecr_engine_mac #(
     for (int r = 0; r < 4; r++) begin
       for (int c = 0; c < BYTE_COLUMNS; c++) begin
         int j;
-        j = int'(stage_part_q) * BYTE_COLUMNS + c;
+        j = (PARTS > 1 ? int'(stage_part_q) : 0) * BYTE_COLUMNS + c;
         acc_next[r][j] = (stage_first_q ? 8'd0 : acc_q[r][j])
                          ^ multiply(in_data[8*j +: 8], powers_q[c / 8][r]);
       end
