@@ -13,6 +13,7 @@ module ecr_splitter (
   input  logic [127:0] desc_data,
   // verilator lint_on UNUSEDSIGNAL
   input  logic         accept_enable,
+  output logic         taking,
 
   // bank of the context write in the next cycle
   input  logic         write_bank_valid,
@@ -101,6 +102,9 @@ module ecr_splitter (
 
   assign desc_ready = accept_enable & bank_ok & ({1'b0, queue_count} + {4'd0, stage_valid_q} < 5'(DEPTH));
   assign accept = desc_valid & desc_ready;
+
+  // A descriptor in the cycle of its accept or in the stage register holds a slot already.
+  assign taking = accept | stage_valid_q;
   assign free_pop[0] = accept & ~desc_malformed & ~bank_pick;
   assign free_pop[1] = accept & ~desc_malformed & bank_pick;
 

@@ -119,6 +119,8 @@ module ecr_tracker (
   end
 
   // splitter
+  logic          splitter_taking;
+  logic          slots_held;
   logic          write_bank_valid;
   logic          write_bank;
   logic          alloc_valid;
@@ -149,6 +151,7 @@ module ecr_tracker (
     .desc_ready(desc_ready),
     .desc_data(desc_data),
     .accept_enable(~quiet_active & ~mbist_lock),
+    .taking(splitter_taking),
     .write_bank_valid(write_bank_valid),
     .write_bank(write_bank),
     .free_empty(free_empty),
@@ -266,8 +269,11 @@ module ecr_tracker (
     .scan_idle(scan_idle),
     .scan_want(scan_want),
     .scan_record_wanted(scan_record_wanted),
-    .slots_busy(slots_busy)
+    .slots_busy(slots_held)
   );
+
+  // An MBIST start checks slots_busy, so it also covers a descriptor taken in this cycle.
+  assign slots_busy = slots_held | splitter_taking;
 
   // deadline scanner
   logic       set_any_free;

@@ -247,11 +247,28 @@ module ecr_tracker_sets (
     end
   end
 
+  // An engine lands one word a cycle, so a survivor read (eight words) goes to one engine at most
+  // every eight cycles. Reads then come back spread out, and beats of one set do not hold the
+  // shared data port against the other engines.
+  logic [2:0] pace_q [4];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (!rst_sync_n) begin
+        pace_q[e] <= '0;
+      end else if (read_grant[2 * e] | read_grant[2 * e + 1]) begin
+        pace_q[e] <= 3'd7;
+      end else if (pace_q[e] != 3'd0) begin
+        pace_q[e] <= pace_q[e] - 3'd1;
+      end
+    end
+  end
+
   // survivor read requests
   always_comb begin
     for (int x = 0; x < 8; x++) begin
       read_valid[x] = (entry_q[x].state == ENTRY_ACTIVE) & cand_valid[x]
-                      & (entry_q[x].claimed | claim_taken[x]);
+                      & (entry_q[x].claimed | claim_taken[x]) & (pace_q[x / 2] == 3'd0);
       read_data[128*x +: 128] = {60'd0, 4'd0, entry_q[x].segment, cand_shard[x], entry_q[x].handle,
                                  4'd0, entry_q[x].attempt, cand_pos[x], x[0], 2'(x / 2),
                                  KIND_SURVIVOR, entry_q[x].segment, cand_shard[x],
@@ -259,24 +276,34 @@ module ecr_tracker_sets (
     end
   end
 
-  // free entry choice, skipping the one the decide register is claiming
+  // Free entry choice, skipping the one the decide register is claiming. Engines whose job
+  // register is empty and whose read pacing ends within two cycles go first, so the parity read
+  // of a new claim can leave at once.
   logic [1:0] engine_pointer_q;
+  logic [3:0] engine_quick_q;
+  logic [7:0] entry_free;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      engine_quick_q[e] <= ~job_valid_q[e] & ~reserved_q[e] & (pace_q[e] <= 3'd3);
+    end
+  end
 
   always_comb begin
-    alloc_valid = 1'b0;
-    alloc_index = '0;
-    any_free = 1'b0;
     for (int x = 0; x < 8; x++) begin
-      if ((entry_q[x].state == ENTRY_FREE) & ~(claim_valid & (claim_index == 3'(x)))) begin
-        any_free = 1'b1;
-      end
+      entry_free[x] = (entry_q[x].state == ENTRY_FREE) & ~(claim_valid & (claim_index == 3'(x)));
     end
-    for (int k = 1; k >= 0; k--) begin
-      for (int i = 3; i >= 0; i--) begin
-        if ((entry_q[2 * int'(2'(engine_pointer_q + 2'(i))) + k].state == ENTRY_FREE)
-            & ~(claim_valid & (claim_index == 3'(2 * int'(2'(engine_pointer_q + 2'(i))) + k)))) begin
-          alloc_valid = 1'b1;
-          alloc_index = 3'(2 * int'(2'(engine_pointer_q + 2'(i))) + k);
+    any_free = (entry_free != 8'd0);
+    alloc_valid = any_free;
+    alloc_index = '0;
+    for (int quick = 0; quick < 2; quick++) begin
+      for (int k = 1; k >= 0; k--) begin
+        for (int i = 3; i >= 0; i--) begin
+          logic [1:0] e;
+          e = engine_pointer_q + 2'(i);
+          if (entry_free[{e, 1'(k)}] & ((quick == 0) | engine_quick_q[e])) begin
+            alloc_index = {e, 1'(k)};
+          end
         end
       end
     end
@@ -346,6 +373,16 @@ module ecr_tracker_sets (
 
   assign done_index = {done_engine, done_set};
 
+  // A CLEAR wipes the valid bits of its set, so it waits until every DECODE sent to that set has
+  // ended; otherwise it would remove words that a running decode has still to read.
+  logic [7:0] decode_busy;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      decode_busy[x] = (done_write_q[x] != done_read_q[x]);
+    end
+  end
+
   // done events waiting for the decide pipeline
   logic [7:0] done_event_q [4];
   logic [1:0] done_event_read_q;
@@ -411,7 +448,7 @@ module ecr_tracker_sets (
       logic [1:0] want_lookup;
       free_register = (~job_valid_q[e] | job_take[e]) & ~reserved_q[e];
       for (int k = 0; k < 2; k++) begin
-        want_clear[k] = (entry_q[2 * e + k].state == ENTRY_CLEAR);
+        want_clear[k] = (entry_q[2 * e + k].state == ENTRY_CLEAR) & ~decode_busy[2 * e + k];
         want_claim[k] = (entry_q[2 * e + k].state == ENTRY_CLAIM);
         want_lookup[k] = (entry_q[2 * e + k].state == ENTRY_LOOKUP) & ~entry_q[2 * e + k].missed;
       end

@@ -282,6 +282,11 @@ module tb_tracker;
             end
             OP_CLEAR: begin
               clears++;
+              foreach (decode_queue[i]) begin
+                if (decode_queue[i].engine == e && decode_queue[i].set == k) begin
+                  fail($sformatf("CLEAR of engine %0d set %0d while its DECODE runs", e, k));
+                end
+              end
               owned[e][k] = 1'b0;
               for (int p = 0; p < 12; p++) present[e][k][p] = 1'b0;
             end

@@ -364,6 +364,38 @@
     end
   end
 
+  // Survivor reads go to one engine at most every eight cycles.
+  longint last_engine_read [4];
+
+  always @(posedge clk) begin
+    if (!rst_sync_n) begin
+      for (int e = 0; e < 4; e++) last_engine_read[e] = -100;
+    end else if (sreq_valid && sreq_ready && sreq_data[19:18] == 2'd1) begin
+      int e;
+      e = int'(sreq_data[21:20]);
+      if (cycle - last_engine_read[e] < 8) begin
+        fail($sformatf("survivor reads to engine %0d %0d cycles apart", e, cycle - last_engine_read[e]));
+      end
+      last_engine_read[e] = cycle;
+    end
+  end
+
+  // A restart of the next segment set on a landing set whose DECODE still runs: the CLEAR must
+  // wait for that decode, or it wipes words that the decode has still to read.
+  task automatic test_clear_after_decode();
+    start("clear_after_decode", 64);
+    decode_cycles = 400;
+    orig_error[3] = 1;
+    crc_bad_skip[7] = 1;
+    crc_bad_count[7] = 1;
+    send(0, 11, 0, 2, 34);
+    wait_records(1, 4000);
+    expect_record(34, 0, 12'h008, 12'h000);
+    if (decodes != 2) fail($sformatf("%0d decodes, expected 2", decodes));
+    wait_idle(3000);
+    if (clears == 0) fail("no CLEAR on the restart");
+  endtask
+
   initial begin
     string only;
     cycle = 0;
@@ -393,6 +425,7 @@
     if (only == "" || only == "beat_quarantine") test_beat_quarantine();
     if (only == "" || only == "free_after_write") test_free_after_write();
     if (only == "" || only == "alternating") test_alternating();
+    if (only == "" || only == "clear_after_decode") test_clear_after_decode();
     if (error_count == 0) begin
       $display("PASS tracker unit tests");
     end else begin
