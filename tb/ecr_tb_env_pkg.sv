@@ -54,25 +54,25 @@ package ecr_tb_env_pkg;
     logic [7:0] fail_statuses;
 
     bit accepted;
-    longint accept_cycle;
+    int accept_cycle;
     bit flushed;
     bit slot_known;
     int slot;
     int generation;
     bit original_issued [16];
-    longint original_issue_cycle [16];
+    int original_issue_cycle [16];
     bit original_answered [16];
-    longint original_answer_cycle [16];
+    int original_answer_cycle [16];
     bit original_answer_ok [16];
     bit original_answer_in_time [16];
     bit may_be_late [16];
     int survivor_attempts [16][16];
     bit [3:0] beats_seen [16][16];
     int survivor_reads;
-    longint last_issue_cycle;
-    longint last_data_cycle;
+    int last_issue_cycle;
+    int last_data_cycle;
     bit record_seen;
-    longint record_cycle;
+    int record_cycle;
     logic [2:0] record_status;
 
     function new(int id_value, int handle_value);
@@ -133,7 +133,7 @@ package ecr_tb_env_pkg;
       int handle;
       id = next_id;
       next_id++;
-      handle = (id * 40503 + 24'h1357) & 24'hFF_FFFF;
+      handle = (id * 40503 + 32'h1357) & 32'h00FF_FFFF;
       p = new(id, handle);
       p.first_shard = first_shard;
       p.last_shard = last_shard;
@@ -183,7 +183,7 @@ package ecr_tb_env_pkg;
   // run state
   int live_ids [$];
   int split_order [$];
-  longint cycle = 0;
+  int cycle = 0;
   int error_count = 0;
   int records_checked = 0;
   int data_beats_checked = 0;
@@ -193,10 +193,8 @@ package ecr_tb_env_pkg;
   int late_rebuilt_count = 0;
   int late_delivered_count = 0;
 
-  // configuration mirrored from the registers
+  // DEADLINE as set
   int deadline_cycles = 1024;
-  int abandon_cycles = 16384;
-  int quiet_cycles = 2048;
 
   // transport settings
   int sreq_ready_percent = 100;
@@ -235,7 +233,7 @@ package ecr_tb_env_pkg;
       parent_read p;
       p = parents[live_ids[i]];
       if (p.slot_known && !p.flushed && !p.record_seen
-          && cycle - p.last_issue_cycle >= longint'(deadline_cycles - DEADLINE_MARGIN)) begin
+          && cycle - p.last_issue_cycle >= int'(deadline_cycles - DEADLINE_MARGIN)) begin
         for (int s = 0; s < 12; s++) begin
           if (p.original_issued[s] && !p.original_answered[s]) p.may_be_late[s] = 1;
         end

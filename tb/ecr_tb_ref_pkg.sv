@@ -9,7 +9,6 @@ package ecr_tb_ref_pkg;
 
     static byte unsigned gf_exp [0:511];
     static byte unsigned gf_log [0:255];
-    static bit gf_ready = 0;
 
     static segment_t stripe_cache [longint];
 
@@ -22,12 +21,11 @@ package ecr_tb_ref_pkg;
         gf_exp[i + 255] = byte'(value);
         gf_log[value] = byte'(i);
         value = value << 1;
-        if (value & 256) value = value ^ 'h11D;
+        if (value >= 256) value = value ^ 'h11D;
       end
       gf_exp[510] = gf_exp[0];
       gf_exp[511] = gf_exp[1];
       gf_log[0] = 0;
-      gf_ready = 1;
     endfunction
 
     static function byte unsigned gf_mul(byte unsigned a, byte unsigned b);
@@ -68,7 +66,7 @@ package ecr_tb_ref_pkg;
     endfunction
 
     static function longint stripe_key(int handle, int shard, int segment);
-      return (longint'(handle) << 8) | longint'(shard << 4) | longint'(segment);
+      return (longint'(handle) << 8) | longint'((shard << 4) | segment);
     endfunction
 
     // Every shard of one segment of a stripe, parity encoded from the data

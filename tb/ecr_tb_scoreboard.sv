@@ -11,8 +11,7 @@ module ecr_tb_scoreboard (
   import ecr_tb_env_pkg::*;
 
   // segments whose rebuilt beats are all out, for the throughput figure
-  longint segment_done_cycles [$];
-  int beats_total = 0;
+  int segment_done_cycles [$];
 
   logic         held_valid = 0;
   logic [511:0] held_data = '0;
@@ -77,7 +76,6 @@ module ecr_tb_scoreboard (
       if (trace_id >= 0) $display("TRACE difference %h", data ^ expected[512 * beat +: 512]);
     end
     data_beats_checked++;
-    beats_total++;
     if (beat == 3) segment_done_cycles.push_back(cycle);
   endfunction
 

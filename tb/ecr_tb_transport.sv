@@ -18,7 +18,7 @@ module ecr_tb_transport (
   import ecr_tb_env_pkg::*;
 
   typedef struct {
-    longint due;
+    int due;
     logic [63:0] data;
     int id;
     int shard;
@@ -26,7 +26,7 @@ module ecr_tb_transport (
   } completion_t;
 
   typedef struct {
-    longint due;
+    int due;
     logic [31:0] tag;
     bit beat;
     logic [1023:0] data;
@@ -38,13 +38,13 @@ module ecr_tb_transport (
   beat_t beats [$];
 
   int requests = 0;
-  longint request_cycles [$];
-  longint error_cycle [int];
+  int request_cycles [$];
+  int error_cycle [int];
   int survivor_requests = 0;
   int beats_sent = 0;
   int beat_stall_cycles = 0;
   int stall_run = 0;
-  longint first_parity_cycle [int];
+  int first_parity_cycle [int];
 
   logic          held_valid = 0;
   logic [127:0]  held_data = '0;
@@ -85,7 +85,7 @@ module ecr_tb_transport (
   function automatic bit stale_expired(int id);
     if (!parents.exists(id)) return 0;
     if (!parents[id].flushed) return 0;
-    return transport_cutoff_cycle >= 0 && cycle >= longint'(transport_cutoff_cycle);
+    return transport_cutoff_cycle >= 0 && cycle >= int'(transport_cutoff_cycle);
   endfunction
 
   task automatic original_request(parent_read p, logic [127:0] d);
@@ -170,7 +170,7 @@ module ecr_tb_transport (
     logic [31:0] crc;
     completion_t c;
     beat_t b;
-    longint first_beat;
+    int first_beat;
     int order;
     int latency;
     tag = d[31:0];

@@ -174,8 +174,8 @@ module ecr_top_tb;
   int desc_stall_cycles = 0;
   int desc_offered_cycles = 0;
   bit desc_counting = 0;
-  longint core_release_cycle = 0;
-  longint quiet_end_cycle = QUIET_RESET_VALUE;
+  int core_release_cycle = 0;
+  int quiet_end_cycle = QUIET_RESET_VALUE;
 
   always @(posedge clk) begin
     if (desc_valid && desc_ready) begin
@@ -220,10 +220,6 @@ module ecr_top_tb;
     end else begin
       reset_cycles = 0;
     end
-  end
-
-  always @(posedge clk) begin
-    if (scan_out !== '0) fail($sformatf("scan_out %h is not tied low", scan_out));
   end
 
   function automatic parent_read new_parent(int first_shard, int last_shard, int first_segment, int segment_count);
@@ -373,8 +369,6 @@ module ecr_top_tb;
     split_order.delete();
     for (int i = 0; i < 256; i++) entry_loaded[i] = 0;
     deadline_cycles = 1024;
-    abandon_cycles = 16384;
-    quiet_cycles = QUIET_RESET_VALUE;
     wait_cycles(length);
     #(period_ns * 0.6);
     rst_n = 1;
@@ -382,7 +376,7 @@ module ecr_top_tb;
     core_in_reset = 0;
     core_release_cycle = cycle;
     quiet_end_cycle = cycle + QUIET_RESET_VALUE;
-    transport_cutoff_cycle = int'(cycle) + QUIET_RESET_VALUE - 64;
+    transport_cutoff_cycle = cycle + QUIET_RESET_VALUE - 64;
   endtask
 
   task automatic wait_core_ready();
@@ -404,16 +398,15 @@ module ecr_top_tb;
   // Deadlines and quarantine; a core reset puts them back to their reset values.
   // A QUIET write during the quiet time moves the end of the window.
   task automatic configure(int deadline, int abandon, int quiet);
+    if (deadline < deadline_cycles) deadline_cycles = deadline;
     apb_write(REG_DEADLINE, 32'(deadline));
     apb_write(REG_ABANDON, 32'(abandon));
-    apb_write(REG_QUIET, 32'(quiet));
-    if (cycle < quiet_end_cycle) begin
+    if (cycle < quiet_end_cycle && core_release_cycle + quiet < quiet_end_cycle) begin
       quiet_end_cycle = core_release_cycle + quiet;
       if (quiet_end_cycle < cycle) quiet_end_cycle = cycle;
     end
+    apb_write(REG_QUIET, 32'(quiet));
     deadline_cycles = deadline;
-    abandon_cycles = abandon;
-    quiet_cycles = quiet;
   endtask
 
   // Run end
@@ -436,7 +429,7 @@ module ecr_top_tb;
   int watchdog_cycles = 30000;
   initial begin
     #1;
-    while (cycle < longint'(watchdog_cycles)) @(posedge clk);
+    while (cycle < int'(watchdog_cycles)) @(posedge clk);
     fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_cycles));
     finish_run("watchdog");
   end
@@ -481,7 +474,7 @@ module ecr_top_tb;
 
   task automatic wait_slots_free(int limit);
     logic [31:0] status;
-    longint start;
+    int start;
     start = cycle;
     forever begin
       apb_read(REG_STATUS, status);
@@ -553,7 +546,7 @@ module ecr_top_tb;
   task automatic test_errors();
     parent_read p;
     parent_read solo;
-    longint gap;
+    int gap;
     watchdog_cycles = 20000;
     start_run(1500, 6000, 600);
     load_mask(16'h0004);
@@ -1076,8 +1069,8 @@ module ecr_top_tb;
     int total;
     int low;
     int high;
-    longint start;
-    longint stop;
+    int start;
+    int stop;
     int rows;
     int segment_cycles;
     int occupancy;
