@@ -1,9 +1,10 @@
 // Landing buffer: two sets of 12 survivors x 8 words over three single-port banks, with a valid
-// bit per word. Word (s, w, k) is kept in bank (s mod 3 + w) mod 3 at address 32k + 8(s div 3) + w. Ingress words wait in a small slot queue; each cycle the decode read takes its
-// bank first and up to two queued words retire into the other banks. A word is written only
-// when its valid bit is clear, and each slot keeps that fact in a flag (free) updated from the
-// reads and writes of every cycle, so the retire choice needs no wide valid-bit lookup. Bank
-// commands are registered ahead of the macros and the read word is registered behind them.
+// bit per word. Word (s, w, k) is kept in bank (s mod 3 + w) mod 3 at address 32k + 8(s div 3) + w.
+// Ingress words wait in a small slot queue; each cycle the decode read takes its bank first and up
+// to two queued words retire into the other banks. A word is written only when its valid bit is
+// clear, and each slot keeps that fact in a flag (free) updated from the reads and writes of every
+// cycle, so the retire choice needs no wide valid-bit lookup. Bank commands are registered ahead
+// of the macros and the read word is registered behind them.
 module ecr_engine_landing #(
   parameter int QUEUE_SLOTS = 6
 ) (
@@ -57,7 +58,7 @@ module ecr_engine_landing #(
 
   assign rd_fire = rd_attempt & rd_word_valid;
 
-  // retire choice: the oldest-indexed eligible slot for each bank the read attempt leaves open
+  // retire choice: the lowest eligible slot for each bank that the read attempt leaves open
   logic [QUEUE_SLOTS-1:0] eligible;
   logic [2:0][QUEUE_SLOTS-1:0] pick;
   logic [2:0] bank_write;
@@ -258,7 +259,9 @@ module ecr_engine_landing #(
 
   always_ff @(posedge clk) begin
     if (read_valid_q) begin
-      rd_data <= (read_bank_q == 2'd0) ? bank_rdata[0] : (read_bank_q == 2'd1) ? bank_rdata[1] : bank_rdata[2];
+      rd_data <= (read_bank_q == 2'd0) ? bank_rdata[0]
+                 : (read_bank_q == 2'd1) ? bank_rdata[1]
+                 : bank_rdata[2];
     end
   end
 
