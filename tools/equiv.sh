@@ -33,6 +33,9 @@ import sys
 path = sys.argv[1]
 text = open(path).read()
 text = re.sub(r"\boutput\s+(\[[^\]]*\]\s*)?scan_out\s*;", "wire \\1scan_out;", text)
+head_end = text.index(");")
+head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", text[:head_end])
+text = head + text[head_end:]
 open(path, "w").write(text)
 PYTHON
 
@@ -45,7 +48,7 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [$EQUIV_CLOCKS]
 control_rule: off
