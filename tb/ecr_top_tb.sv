@@ -886,11 +886,21 @@ module ecr_top_tb;
     status = out[31:0];
   endtask
 
+  // Poll until done or refused; done rises within 8,192 cycles of a start
+  task automatic tap_poll_status(output logic [31:0] status, output int polls);
+    polls = 0;
+    do begin
+      tap_read_status(status);
+      polls++;
+    end while (!status[0] && !status[2] && polls < 12);
+  endtask
+
   task automatic test_mbist();
     logic [3:0] captured;
     logic [63:0] out;
     logic [31:0] status;
     parent_read p;
+    parent_read raced;
     parent_read blocked;
     int polls;
     watchdog_cycles = 40000;
@@ -934,23 +944,37 @@ module ecr_top_tb;
     wait_all_done(8000);
     wait_slots_free(1024);
 
-    // the real run
+    // A start with a descriptor offered as the request arrives: either the
+    // descriptor is taken and the start refused, or the descriptor waits.
     u_tap.shift_ir(IR_MBIST_START, captured);
     u_tap.shift_dr(32, 64'hFFFF_FFFF, out);
     $display("INFO cycle %0d: MBIST start requested", cycle);
-    blocked = new_parent(0, 11, 0, 1);
-    submit(blocked);
+    raced = new_parent(0, 11, 0, 1);
+    submit(raced);
     u_tap.shift_ir(IR_MBIST_STATUS, captured);
-    polls = 0;
-    do begin
-      tap_read_status(status);
-      polls++;
-    end while (!status[0] && polls < 12);
+    tap_poll_status(status, polls);
+    if (status[2]) begin
+      $display("INFO start refused, descriptor taken at cycle %0d", raced.accept_cycle);
+      if (!raced.accepted) fail($sformatf("MBIST start refused with no slot in use: status %h", status));
+      wait_all_done(4000);
+      wait_slots_free(1024);
+      u_tap.shift_ir(IR_MBIST_START, captured);
+      u_tap.shift_dr(32, 64'hFFFF_FFFF, out);
+      u_tap.shift_ir(IR_MBIST_STATUS, captured);
+      tap_poll_status(status, polls);
+    end else if (raced.accepted) begin
+      fail("descriptor taken and the MBIST start accepted");
+    end
     $display("INFO MBIST status %h after %0d polls", status, polls);
-    if (!status[0]) fail("MBIST not done");
+    if (!status[0]) fail($sformatf("MBIST not done: status %h", status));
     if (!status[1]) fail($sformatf("MBIST failed: macro %0d address %0d", status[8:4], status[16:9]));
     if (status[2] || status[3] || status[31:17] != 0) fail($sformatf("MBIST status %h", status));
-    if (blocked.accepted) fail("descriptor taken after an MBIST start");
+
+    // no descriptor is taken after an accepted start
+    blocked = new_parent(0, 11, 1, 1);
+    submit(blocked);
+    wait_cycles(300);
+    if (blocked.accepted) fail("descriptor taken after an MBIST run");
 
     // status survives a TAP reset
     trst_n = 0;
