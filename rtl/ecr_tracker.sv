@@ -223,7 +223,7 @@ module ecr_tracker (
   logic [14:0]  scan_stamp;
   logic         scan_outstanding_zero;
   logic         scan_quarantine;
-  logic [1:0]   scan_claims;
+  logic         scan_want_quiet;
   logic         scan_idle;
   logic         scan_want;
   logic         scan_record_wanted;
@@ -265,7 +265,7 @@ module ecr_tracker (
     .scan_stamp(scan_stamp),
     .scan_outstanding_zero(scan_outstanding_zero),
     .scan_quarantine(scan_quarantine),
-    .scan_claims(scan_claims),
+    .scan_want_quiet(scan_want_quiet),
     .scan_idle(scan_idle),
     .scan_want(scan_want),
     .scan_record_wanted(scan_record_wanted),
@@ -294,7 +294,7 @@ module ecr_tracker (
     .read_stamp(scan_stamp),
     .read_outstanding_zero(scan_outstanding_zero),
     .read_quarantine(scan_quarantine),
-    .read_claims(scan_claims),
+    .read_want_quiet(scan_want_quiet),
     .read_idle(scan_idle),
     .read_want(scan_want),
     .read_record_wanted(scan_record_wanted),

@@ -133,6 +133,11 @@ module ecr_tracker_decide (
   logic         chain;
   logic         try_claim;
   logic         do_claim;
+  logic [1:0]   claim_engine;
+  logic         after_quiet;
+  logic         prefer;
+  logic         prefer_used;
+  logic         other_used;
   logic         record_due;
 
   always_comb begin
@@ -142,6 +147,11 @@ module ecr_tracker_decide (
     chain = 1'b0;
     try_claim = 1'b0;
     do_claim = 1'b0;
+    claim_engine = alloc_set_index[2:1];
+    after_quiet = 1'b0;
+    prefer = 1'b0;
+    prefer_used = 1'b0;
+    other_used = 1'b0;
     retry = 1'b0;
     rearm = 1'b0;
     record_due = 1'b0;
@@ -209,7 +219,7 @@ module ecr_tracker_decide (
         f.segment = fields.segment + 5'd1;
         f.misses = 1'b0;
         f.attempt = chain;
-        f.claims = {1'b0, chain};
+        f.used = chain ? (8'd1 << {1'b1, fields.set_index[2:1]}) : 8'd0;
         f.has_set = chain;
       end
 
@@ -218,20 +228,29 @@ module ecr_tracker_decide (
         f.quarantine = 1'b1;
       end
 
-      // claim a landing set for the next segment set; a third claim in one segment set reuses an
-      // attempt value, so it waits for the scanner, which lets it through after the quiet time
+      // Claim a landing set for the next segment set. Reads of an earlier claim of this segment
+      // set on the same engine may still be in flight, so the new owner takes an attempt value that
+      // the slot has not used on that engine in this segment set. With both used, the claim waits
+      // for the scanner, which lets it through once the quiet time has passed since the last read.
       try_claim = active & ~f.error_pending & ~f.has_set & (f.segment < segments) & (rows != 12'd0)
                   & ~too_many;
+      claim_engine = alloc_set_index[2:1];
+      after_quiet = (op.kind == EVENT_WANT) & fields.want_quiet;
+      prefer = ~f.attempt;
+      prefer_used = f.used[{prefer, claim_engine}];
+      other_used = f.used[{~prefer, claim_engine}];
       if (try_claim) begin
-        if (alloc_set_valid & ((f.claims != 2'd2) | (op.kind == EVENT_WANT))) begin
+        if (alloc_set_valid & (after_quiet | ~prefer_used | ~other_used)) begin
           do_claim = 1'b1;
           f.has_set = 1'b1;
           f.set_index = alloc_set_index;
-          f.attempt = ~f.attempt;
-          f.claims = (f.claims == 2'd2) ? 2'd2 : f.claims + 2'd1;
+          f.attempt = (after_quiet | ~prefer_used) ? prefer : ~prefer;
+          f.used = (after_quiet ? 8'd0 : f.used) | (8'd1 << {f.attempt, claim_engine});
           f.want = 1'b0;
+          f.want_quiet = 1'b0;
         end else begin
           f.want = 1'b1;
+          f.want_quiet = alloc_set_valid;
         end
       end else if (~active | f.error_pending | f.has_set) begin
         f.want = 1'b0;

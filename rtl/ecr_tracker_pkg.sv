@@ -20,7 +20,8 @@ package ecr_tracker_pkg;
   typedef struct packed {
     logic        record_sent;
     logic        quarantine;
-    logic [1:0]  claims;
+    logic [7:0]  used;
+    logic        want_quiet;
     logic        misses;
     logic        timed_out;
     logic [11:0] committed;

@@ -14,7 +14,7 @@ module ecr_tracker_scanner (
   input  logic [14:0] read_stamp,
   input  logic        read_outstanding_zero,
   input  logic        read_quarantine,
-  input  logic [1:0]  read_claims,
+  input  logic        read_want_quiet,
   input  logic        read_idle,
   input  logic        read_want,
   input  logic        read_record_wanted,
@@ -60,7 +60,7 @@ module ecr_tracker_scanner (
   logic [14:0]  visit_stamp_q;
   logic         visit_zero_q;
   logic         visit_quarantine_q;
-  logic [1:0]   visit_claims_q;
+  logic         visit_want_quiet_q;
   logic         visit_idle_q;
   logic         visit_want_q;
   logic         visit_record_q;
@@ -85,7 +85,7 @@ module ecr_tracker_scanner (
       visit_stamp_q <= read_stamp;
       visit_zero_q <= read_outstanding_zero;
       visit_quarantine_q <= read_quarantine;
-      visit_claims_q <= read_claims;
+      visit_want_quiet_q <= read_want_quiet;
       visit_idle_q <= read_idle;
       visit_want_q <= read_want;
       visit_record_q <= read_record_wanted;
@@ -136,7 +136,7 @@ module ecr_tracker_scanner (
           end else if (visit_record_q) begin
             found = 1'b1;
             found_kind = EVENT_RECORD;
-          end else if (visit_want_q & set_free & ((visit_claims_q != 2'd2) | past_quiet)) begin
+          end else if (visit_want_q & set_free & (~visit_want_quiet_q | past_quiet)) begin
             found = 1'b1;
             found_kind = EVENT_WANT;
           end else if (past_deadline & ~rearmed) begin

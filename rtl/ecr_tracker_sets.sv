@@ -277,14 +277,16 @@ module ecr_tracker_sets (
   end
 
   // Free entry choice, skipping the one the decide register is claiming. Engines whose job
-  // register is empty and whose read pacing ends within two cycles go first, so the parity read
-  // of a new claim can leave at once.
+  // register is empty and whose read pacing ends within three cycles go first, so the parity read
+  // of a new claim can leave at once, then engines with an empty job register, then any.
   logic [1:0] engine_pointer_q;
   logic [3:0] engine_quick_q;
+  logic [3:0] engine_open_q;
   logic [7:0] entry_free;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
+      engine_open_q[e] <= ~job_valid_q[e] & ~reserved_q[e];
       engine_quick_q[e] <= ~job_valid_q[e] & ~reserved_q[e] & (pace_q[e] <= 3'd3);
     end
   end
@@ -296,12 +298,13 @@ module ecr_tracker_sets (
     any_free = (entry_free != 8'd0);
     alloc_valid = any_free;
     alloc_index = '0;
-    for (int quick = 0; quick < 2; quick++) begin
+    for (int tier = 0; tier < 3; tier++) begin
       for (int k = 1; k >= 0; k--) begin
         for (int i = 3; i >= 0; i--) begin
           logic [1:0] e;
           e = engine_pointer_q + 2'(i);
-          if (entry_free[{e, 1'(k)}] & ((quick == 0) | engine_quick_q[e])) begin
+          if (entry_free[{e, 1'(k)}] & ((tier == 0) | ((tier == 1) & engine_open_q[e])
+                                        | ((tier == 2) & engine_quick_q[e]))) begin
             alloc_index = {e, 1'(k)};
           end
         end

@@ -48,7 +48,7 @@ module ecr_tracker_slots (
   output logic [14:0] scan_stamp,
   output logic        scan_outstanding_zero,
   output logic        scan_quarantine,
-  output logic [1:0]  scan_claims,
+  output logic        scan_want_quiet,
   output logic        scan_idle,
   output logic        scan_want,
   output logic        scan_record_wanted,
@@ -184,7 +184,7 @@ module ecr_tracker_slots (
   assign scan_stamp = stamp_q[scan_slot];
   assign scan_outstanding_zero = (outstanding_q[scan_slot] == 8'd0);
   assign scan_quarantine = fields_q[scan_slot].quarantine;
-  assign scan_claims = fields_q[scan_slot].claims;
+  assign scan_want_quiet = fields_q[scan_slot].want_quiet;
   assign scan_idle = (fields_q[scan_slot].jobs == 3'd0);
   assign scan_want = fields_q[scan_slot].want;
   assign scan_record_wanted = fields_q[scan_slot].record_wanted;

@@ -125,7 +125,7 @@ module tb_tracker;
   int  beat_extra_delay;
   int  decode_cycles;
   int  miss_count;
-  bit  hold_job_ready;
+  logic [3:0] hold_job_ready;
   int  error_count;
   longint cycle;
 
@@ -157,6 +157,7 @@ module tb_tracker;
 
   completion_t completion_queue [$];
   landing_t    landing_queue [$];
+  longint      owner_issue [logic [17:0]];
   int          issued_shard [4][2][12];
   int          survivor_reads;
   int          original_reads;
@@ -220,6 +221,7 @@ module tb_tracker;
               slow_first_shard = -1;
             end
             issued_shard[l.engine][l.set][l.pos] = shard;
+            owner_issue[{tag[21:20], tag[22], l.owner}] = cycle;
             landing_queue.push_back(l);
           end
         end
@@ -265,7 +267,7 @@ module tb_tracker;
   job_t   decode_log [$];
   longint engine_free_at [4];
 
-  assign job_ready = hold_job_ready ? 4'b0000 : 4'b1111;
+  assign job_ready = ~hold_job_ready;
 
   always @(posedge clk) begin
     evt_land_valid <= '0;
@@ -277,6 +279,11 @@ module tb_tracker;
           case (job_op[2*e +: 2])
             OP_CLAIM: begin
               claims++;
+              if (owner_issue.exists({e[1:0], k[0], job_owner[15*e +: 15]})
+                  && cycle - owner_issue[{e[1:0], k[0], job_owner[15*e +: 15]}] < longint'(cfg_quiet)) begin
+                fail($sformatf("owner %h claimed again on engine %0d set %0d %0d cycles after its last read",
+                               job_owner[15*e +: 15], e, k, cycle - owner_issue[{e[1:0], k[0], job_owner[15*e +: 15]}]));
+              end
               owner[e][k] = job_owner[15*e +: 15];
               owned[e][k] = 1'b1;
             end
@@ -487,7 +494,7 @@ module tb_tracker;
     beat_extra_delay = 0;
     decode_cycles = 30;
     miss_count = 0;
-    hold_job_ready = 0;
+    hold_job_ready = 4'b0000;
   endtask
 
   task automatic reset_dut(input int quiet);
@@ -502,6 +509,7 @@ module tb_tracker;
     decode_queue.delete();
     decode_log.delete();
     lookup_queue.delete();
+    owner_issue.delete();
     parents.delete();
     rebuilt_count.delete();
     for (int e = 0; e < 4; e++) begin

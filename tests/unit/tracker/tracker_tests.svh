@@ -277,8 +277,38 @@
     wait_records(1, 6000);
     expect_record(31, 0, 12'h008, 12'h000);
     if (claims_seen != 3) fail($sformatf("%0d claims, expected 3", claims_seen));
-    if (third_claim < 600 - 64) fail($sformatf("third claim %0d cycles after the last survivor read", third_claim));
     wait_idle(3000);
+  endtask
+
+  // The same with engines 1 to 3 refusing jobs. Three parent reads first leave a CLAIM stuck in
+  // the job register of each of them, so every later claim goes to engine 0, and the third claim
+  // of parent 35 would reuse the owner of its first there: it waits for the quiet time.
+  task automatic test_attempt_wait_one_engine();
+    start("attempt_wait_one_engine", 600);
+    cfg_deadline = 16'd3000;
+    cfg_abandon = 20'd60000;
+    hold_job_ready = 4'b1110;
+    orig_error[10] = 1;
+    send(0, 10, 0, 1, 36);
+    send(0, 10, 0, 1, 37);
+    send(0, 10, 0, 1, 38);
+    send(0, 10, 0, 1, 39);
+    repeat (200) @(posedge clk);
+    orig_error[10] = 0;
+    claims_seen = 0;
+    third_claim = -1;
+    orig_error[3] = 1;
+    slow_first_shard = 9;
+    slow_first_extra = 400;
+    crc_bad_count[7] = 1;
+    crc_bad_skip[8] = 1;
+    crc_bad_count[8] = 1;
+    send(0, 11, 0, 1, 35);
+    for (int waited = 0; parents[35].records == 0 && waited < 12000; waited++) @(posedge clk);
+    expect_record(35, 0, 12'h008, 12'h000);
+    if (claims_seen != 3) fail($sformatf("%0d claims on engine 0, expected 3", claims_seen));
+    if (third_claim < 600 - 64) fail($sformatf("third claim %0d cycles after the last survivor read", third_claim));
+    hold_job_ready = 4'b0000;
   endtask
 
   // Murphi message model, BEAT_QUARANTINE: a slot whose landing set was dropped may still have
@@ -422,6 +452,7 @@
     if (only == "" || only == "quiet_time") test_quiet();
     if (only == "" || only == "wait_originals") test_wait_originals();
     if (only == "" || only == "attempt_wait") test_attempt_wait();
+    if (only == "" || only == "attempt_wait_one_engine") test_attempt_wait_one_engine();
     if (only == "" || only == "beat_quarantine") test_beat_quarantine();
     if (only == "" || only == "free_after_write") test_free_after_write();
     if (only == "" || only == "alternating") test_alternating();
