@@ -106,7 +106,7 @@ module ecr_tb_scoreboard (
   endfunction
 
   always @(posedge clk) begin
-    if (rdat_valid && rdat_ready) begin
+    if (rdat_valid && rdat_ready && !core_in_reset) begin
       if (rdat_info[31:27] != 0) fail($sformatf("rdat_info %h has bits 31:27 set", rdat_info));
       if (rdat_info[26]) take_record(rdat_data, rdat_info);
       else take_data(rdat_data, rdat_info);

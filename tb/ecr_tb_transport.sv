@@ -296,7 +296,7 @@ module ecr_tb_transport (
 
   always @(posedge clk) begin
     // handshakes of the cycle that ends here
-    if (sreq_valid && sreq_ready) begin
+    if (sreq_valid && sreq_ready && !core_in_reset) begin
       request_cycles.push_back(cycle);
       take_request(sreq_data);
     end

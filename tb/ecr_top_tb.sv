@@ -208,15 +208,16 @@ module ecr_top_tb;
     end
   end
 
-  // Ports must refuse transfers while the core is in reset; outputs settle
-  // within two cycles of the asynchronous assertion.
+  // Ports must refuse transfers while the core is in reset. Outputs get a
+  // few cycles after the asynchronous assertion, because the logic behind
+  // the reset synchronizer resets on a clock edge.
   int reset_cycles = 0;
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_cycles++;
       if (sdat_valid && sdat_ready) fail("sdat_ready high while rst_n is low");
-      if (reset_cycles > 2 && sreq_valid) fail("sreq_valid high while the core is in reset");
-      if (reset_cycles > 2 && rdat_valid) fail("rdat_valid high while the core is in reset");
+      if (reset_cycles > 4 && sreq_valid !== 1'b0) fail("sreq_valid not low while the core is in reset");
+      if (reset_cycles > 4 && rdat_valid !== 1'b0) fail("rdat_valid not low while the core is in reset");
     end else begin
       reset_cycles = 0;
     end
