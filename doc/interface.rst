@@ -374,7 +374,7 @@ end. ``BYTE_COLUMNS`` is 32 (16 is also supported).
    * - ``job_op``
      - in
      - 2
-     - 0 DECODE, 1 CLAIM, 2 CLEAR, 3 ignored
+     - 0 DECODE, 1 CLAIM, 2 CLEAR, 3 COEF
    * - ``job_set``
      - in
      - 1
@@ -389,8 +389,8 @@ end. ``BYTE_COLUMNS`` is 32 (16 is also supported).
      - CLAIM: the new owner of the set
    * - ``job_coef``
      - in
-     - 384
-     - DECODE: coefficient of row ``r`` and position ``p`` at ``[8(12r+p)+7 : 8(12r+p)]``
+     - 48
+     - COEF: the next eighth of the decode coefficients
    * - ``egr_valid``, ``egr_ready``
      - out, in
      - 1, 1
@@ -433,8 +433,14 @@ end. ``BYTE_COLUMNS`` is 32 (16 is also supported).
      - first failure: 0 to 2 landing banks, 3 output buffer
 
 Jobs are taken in order. CLAIM sets the owner of a landing set and leaves its word valid bits alone. CLEAR
-clears the 96 valid bits of the set and invalidates its owner. An ingress word whose set and owner do not
-match the set's current owner is accepted and discarded, without an event.
+clears the 96 valid bits of the set and invalidates its owner. A CLEAR of a set that a decode is still
+reading waits until that decode has read its last word, and the jobs behind it wait as well. An ingress
+word whose set and owner do not match the set's current owner is accepted and discarded, without an event.
+
+The coefficients of a DECODE arrive ahead of it as exactly eight COEF jobs. Each COEF loads the next 48
+bits of a 384-bit staging register, so the first COEF after a DECODE or reset fills bits ``[47:0]`` and the
+eighth fills ``[383:336]``. The DECODE ignores ``job_coef`` and takes the staged 384 bits, in which the
+coefficient of row ``r`` and position ``p`` is at ``[8(12r+p)+7 : 8(12r+p)]``.
 
 A word (position ``s``, word ``w``, set ``k``) lands in bank ``(s mod 3 + w) mod 3`` at address
 ``32k + 8(s div 3) + w``. A write needs the word's valid bit at 0 and sets it, and waits in the write queue
@@ -444,8 +450,14 @@ initial value 0xFFFFFFFF, final XOR 0xFFFFFFFF) of the segment's 256 bytes with 
 result on ``evt_land_*``. Byte ``i`` of word ``w`` is ``ing_data[8i+7:8i]`` and is byte ``32w + i`` of the
 segment.
 
-A DECODE waits in a one-entry pending register while another decode runs, and ``job_ready`` is low only
-while that register is full. A decode starts only when an output set is free. It reads the set's 96 words
+CLAIM, CLEAR and DECODE pass through a one-entry pending register. CLAIM takes effect in the cycle after it
+is taken, as does a CLEAR that need not wait, and a DECODE waits in that register while another decode runs.
+``job_ready`` is low while a DECODE or a waiting CLEAR is pending, which includes the cycle after every
+DECODE, and it does not depend on the job offered in the same cycle. A COEF does not use the pending
+register, so once ``job_ready`` is high it stays high through a run of COEF jobs, and eight COEF jobs and
+their DECODE can be taken in nine consecutive cycles.
+
+A decode starts only when an output set is free. It reads the set's 96 words
 word-major, stalling on words whose valid bit is 0, and clears each valid bit as it reads. Row ``r`` of
 word ``w`` is the XOR over ``p`` of ``coef[r][p] * survivor[p][w]``, byte by byte in GF(2^8) with the
 polynomial 0x11D. A finished set leaves row-major: for each row of ``job_rows`` in ascending order, words 0

@@ -1,6 +1,6 @@
 // Decode engine: lands survivor words with their CRC check, decodes a landing set into up to four
-// rebuilt segments and sends them out on the egress lane. Jobs (CLAIM, CLEAR, DECODE) are taken in
-// order; the MAC array and its coefficients run on a clock gated by the decode activity.
+// rebuilt segments and sends them out on the egress lane. Jobs (COEF, CLAIM, CLEAR, DECODE) are taken
+// in order; the MAC array and its coefficients run on a clock gated by the decode activity.
 module ecr_engine #(
   parameter int BYTE_COLUMNS = 32
 ) (
@@ -26,7 +26,7 @@ module ecr_engine #(
   input  logic         job_set,
   input  logic [3:0]   job_rows,
   input  logic [14:0]  job_owner,
-  input  logic [383:0] job_coef,
+  input  logic [47:0]  job_coef,
 
   output logic         egr_valid,
   input  logic         egr_ready,

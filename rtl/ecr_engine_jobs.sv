@@ -1,9 +1,9 @@
-// Job register and decode read sequencer. Every job enters one pending register; CLAIM and CLEAR
-// take effect from there, and a DECODE moves into the active register when the sequencer has no
-// job left to read and the next output set is free. The sequencer walks the set word-major and
-// attempts one read a cycle (every other cycle at 16 byte columns); after an attempt that found
-// its word missing it skips one cycle, so that the queued write can use the bank. A DECODE waiting
-// behind the active job takes over in the cycle of the last read, so back-to-back sets leave no gap.
+// Job port and decode read sequencer. COEF ops fill the coefficient staging register an eighth at a
+// time, and CLAIM, CLEAR and DECODE pass through one pending register. A DECODE moves from there into
+// the active register, with the staged coefficients, once the job ahead of it has made its last read
+// and an output set is free. The sequencer walks the set word-major, one read attempt a cycle (every
+// other cycle at 16 byte columns), and skips a cycle after a miss so that the queued write can use
+// the bank.
 module ecr_engine_jobs #(
   parameter int BYTE_COLUMNS = 32
 ) (
@@ -16,7 +16,7 @@ module ecr_engine_jobs #(
   input  logic         job_set,
   input  logic [3:0]   job_rows,
   input  logic [14:0]  job_owner,
-  input  logic [383:0] job_coef,
+  input  logic [47:0]  job_coef,
 
   output logic         claim_valid,
   output logic         clear_valid,
@@ -47,6 +47,8 @@ module ecr_engine_jobs #(
   import ecr_pkg::OP_CLAIM;
   import ecr_pkg::OP_CLEAR;
 
+  localparam logic [1:0] OP_COEF = 2'd3;
+
   localparam bit SPACED = (BYTE_COLUMNS == 16);
 
   // bank map of the landing buffer: bank (s mod 3 + w) mod 3, address 32k + 8(s div 3) + w
@@ -56,15 +58,46 @@ module ecr_engine_jobs #(
     return (sum >= 3'd3) ? 2'(sum - 3'd3) : sum[1:0];
   endfunction
 
+  logic job_take;
+  logic coef_take;
+  logic op_take;
+
+  assign job_take = job_valid & job_ready;
+  assign coef_take = job_take & (job_op == OP_COEF);
+  assign op_take = job_take & (job_op != OP_COEF);
+
+  // coefficient staging, one eighth per COEF, restarted by every DECODE
+  logic [383:0] stage_coef_q;
+  logic [2:0]   stage_part_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_part_q <= '0;
+    end else if (coef_take) begin
+      stage_part_q <= stage_part_q + 3'd1;
+    end else if (op_take && job_op == OP_DECODE) begin
+      stage_part_q <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (coef_take && stage_part_q == 3'(i)) begin
+        stage_coef_q[48*i +: 48] <= job_coef;
+      end
+    end
+  end
+
   // pending register
   logic         pend_valid_q;
   logic [1:0]   pend_op_q;
   logic         pend_set_q;
   logic [3:0]   pend_rows_q;
   logic [14:0]  pend_owner_q;
-  logic [383:0] pend_coef_q;
   logic         pend_decode;
+  logic         pend_hold;
   logic         pend_leave;
+  logic         clear_hold;
   logic         take;
 
   // Jobs are refused until the cycle after reset, so none is lost to the reset register.
@@ -78,8 +111,12 @@ module ecr_engine_jobs #(
     end
   end
 
-  assign job_ready = out_of_reset_q & ~pend_valid_q;
+  // A CLEAR would wipe valid bits that the active decode has yet to read, so it stays pending, with
+  // the port closed behind it, until that decode has read its last word. A DECODE keeps the port
+  // closed while it waits, so the staging register holds its coefficients until it starts.
   assign pend_decode = pend_valid_q & (pend_op_q == OP_DECODE);
+  assign pend_hold = pend_decode | (pend_valid_q & (pend_op_q == OP_CLEAR) & clear_hold);
+  assign job_ready = out_of_reset_q & ~pend_hold;
 
   // active job and sequencer
   logic         act_valid_q;
@@ -104,12 +141,13 @@ module ecr_engine_jobs #(
   assign act_done = ~act_valid_q | (rd_fire & last_read);
   assign take = pend_decode & act_done & outset_free[alloc_q];
   assign act_next = take | (act_valid_q & ~(rd_fire & last_read));
-  assign pend_leave = take | (pend_valid_q & pend_op_q != OP_DECODE);
+  assign clear_hold = act_valid_q & (act_set_q == pend_set_q);
+  assign pend_leave = take | claim_valid | clear_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pend_valid_q <= 1'b0;
-    end else if (job_valid && job_ready) begin
+    end else if (op_take) begin
       pend_valid_q <= 1'b1;
     end else if (pend_leave) begin
       pend_valid_q <= 1'b0;
@@ -117,18 +155,17 @@ module ecr_engine_jobs #(
   end
 
   always_ff @(posedge clk) begin
-    if (job_valid && job_ready) begin
+    if (op_take) begin
       pend_op_q <= job_op;
       pend_set_q <= job_set;
       pend_rows_q <= job_rows;
       pend_owner_q <= job_owner;
-      pend_coef_q <= job_coef;
     end
   end
 
   // owner operations
   assign claim_valid = pend_valid_q & (pend_op_q == OP_CLAIM);
-  assign clear_valid = pend_valid_q & (pend_op_q == OP_CLEAR);
+  assign clear_valid = pend_valid_q & (pend_op_q == OP_CLEAR) & ~clear_hold;
   assign op_set = pend_set_q;
   assign op_owner = pend_owner_q;
 
@@ -167,7 +204,7 @@ module ecr_engine_jobs #(
     if (take) begin
       act_set_q <= pend_set_q;
       act_outset_q <= alloc_q;
-      act_coef_q <= pend_coef_q;
+      act_coef_q <= stage_coef_q;
     end
   end
 

@@ -16,7 +16,7 @@ check() {
   local log="$2"
   shift 2
   if "$@" > "$log" 2>&1 && grep -q "^PASS" "$log"; then
-    grep -E "^(latency|stream|early|mbist|PASS)" "$log" | sed "s/^/  /"
+    grep -E "^(latency|stream|early|CLEAR|job port|mbist|PASS)" "$log" | sed "s/^/  /"
     echo "pass: $name"
     passes=$((passes + 1))
   else

@@ -6,6 +6,11 @@ module tb_engine;
   localparam int STREAM_SETS = 6;
   localparam int TIMEOUT_CYCLES = 20000;
 
+  localparam logic [1:0] OP_DECODE = 2'd0;
+  localparam logic [1:0] OP_CLAIM = 2'd1;
+  localparam logic [1:0] OP_CLEAR = 2'd2;
+  localparam logic [1:0] OP_COEF = 2'd3;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   always #0.357 clk = ~clk;
@@ -25,7 +30,7 @@ module tb_engine;
   logic         job_set = 1'b0;
   logic [3:0]   job_rows = '0;
   logic [14:0]  job_owner = '0;
-  logic [383:0] job_coef = '0;
+  logic [47:0]  job_coef = '0;
   logic         egr_valid;
   logic         egr_ready = 1'b1;
   logic [127:0] egr_data;
@@ -138,7 +143,7 @@ module tb_engine;
     logic         set;
     logic [3:0]   rows;
     logic [14:0]  owner;
-    logic [383:0] coef;
+    logic [47:0]  coef;
   } job_item_t;
 
   typedef struct {
@@ -173,6 +178,11 @@ module tb_engine;
   int           word7_cycle = 0;
   bit           credit[2];
   int           event_cycle = 0;
+  int           coef_taken = 0;
+  int           coef_bursts = 0;
+  int           burst_start_cycle = 0;
+  int           clear_accept_cycle[$];
+  int           clear_apply_cycle[$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -214,11 +224,30 @@ module tb_engine;
         job_owner = job_queue[0].owner;
         job_coef = job_queue[0].coef;
         if (job_ready) begin
-          if (job_queue[0].op == 2'd0) begin
+          if (job_queue[0].op == OP_COEF) begin
+            if (coef_taken == 0) begin
+              burst_start_cycle = cycle;
+            end
+            coef_taken++;
+          end else if (job_queue[0].op == OP_DECODE) begin
+            if (coef_taken != 8) begin
+              $error("DECODE taken after %0d COEF ops", coef_taken);
+              errors++;
+            end else if (cycle - burst_start_cycle != 8) begin
+              $error("eight COEF ops and their DECODE took %0d cycles", cycle - burst_start_cycle + 1);
+              errors++;
+            end
+            coef_taken = 0;
+            coef_bursts++;
             decode_accept_cycle.push_back(cycle);
             credit[job_queue[0].set] = 1'b1;
+          end else if (job_queue[0].op == OP_CLEAR) begin
+            clear_accept_cycle.push_back(cycle);
           end
           void'(job_queue.pop_front());
+        end else if (job_queue[0].op == OP_COEF && coef_taken > 0) begin
+          $error("a COEF was refused after %0d of its burst had been taken", coef_taken);
+          errors++;
         end
       end else begin
         job_valid = 1'b0;
@@ -271,6 +300,17 @@ module tb_engine;
     end
   end
 
+  // A CLEAR must never reach a set whose decode is still reading.
+  always @(negedge clk) begin
+    if (dut.clear_valid) begin
+      clear_apply_cycle.push_back(cycle);
+      if (dut.u_jobs.act_valid_q && dut.u_jobs.act_set_q == dut.op_set) begin
+        $error("CLEAR of set %0d applied while its decode was reading", dut.op_set);
+        errors++;
+      end
+    end
+  end
+
   // throughput probes
   int  both_cycles = 0;
   int  read_cycles = 0;
@@ -317,9 +357,16 @@ module tb_engine;
     repeat (count) @(negedge clk);
   endtask
 
-  task automatic send_job(logic [1:0] op, logic set, logic [3:0] rows, logic [14:0] owner,
-                          logic [383:0] coef);
-    job_queue.push_back('{op: op, set: set, rows: rows, owner: owner, coef: coef});
+  task automatic send_job(logic [1:0] op, logic set, logic [3:0] rows, logic [14:0] owner);
+    job_queue.push_back('{op: op, set: set, rows: rows, owner: owner, coef: '0});
+  endtask
+
+  // a DECODE goes as eight COEF ops, bits [47:0] first, and the DECODE itself
+  task automatic send_decode(logic set, logic [3:0] rows, logic [383:0] coef);
+    for (int i = 0; i < 8; i++) begin
+      job_queue.push_back('{op: OP_COEF, set: 1'b0, rows: 4'd0, owner: 15'd0, coef: coef[48*i +: 48]});
+    end
+    job_queue.push_back('{op: OP_DECODE, set: set, rows: rows, owner: 15'd0, coef: '0});
   endtask
 
   // queue the eight words of one survivor segment
@@ -420,7 +467,7 @@ module tb_engine;
       end
     end
     decode_jobs++;
-    send_job(2'd0, set, rows, 15'd0, coef);
+    send_decode(set, rows, coef);
   endtask
 
   task automatic wait_events(int count);
@@ -558,8 +605,8 @@ module tb_engine;
     // owners
     owner_of[0] = 15'h1234;
     owner_of[1] = 15'h0ABC;
-    send_job(2'd1, 1'b0, 4'd0, owner_of[0], '0);
-    send_job(2'd1, 1'b1, 4'd0, owner_of[1], '0);
+    send_job(OP_CLAIM, 1'b0, 4'd0, owner_of[0]);
+    send_job(OP_CLAIM, 1'b1, 4'd0, owner_of[1]);
     wait_cycles(4);
 
     // A segment of a foreign owner is taken and dropped: no event, and its words must not block
@@ -592,7 +639,7 @@ module tb_engine;
     event_log.delete();
 
     // CLEAR drops the owner and the landed words; words after it are dropped until a CLAIM
-    send_job(2'd2, 1'b1, 4'd0, 15'd0, '0);
+    send_job(OP_CLEAR, 1'b1, 4'd0, 15'd0);
     wait_cycles(4);
     queue_segment(1'b1, 4'd6, owner_of[1], 1'b0, 1'b0);
     wait_cycles(30);
@@ -601,7 +648,7 @@ module tb_engine;
       errors++;
     end
     owner_of[1] = 15'h7001;
-    send_job(2'd1, 1'b1, 4'd0, owner_of[1], '0);
+    send_job(OP_CLAIM, 1'b1, 4'd0, owner_of[1]);
     wait_cycles(4);
     land_and_decode(1'b1);
     $display("CLEAR: owner dropped, valid bits cleared, set 1 landed and decoded again");
@@ -621,6 +668,54 @@ module tb_engine;
         $error("the early DECODE never waited for a word");
         errors++;
       end
+    end
+
+    // CLEAR right behind a DECODE: a CLEAR of the other set takes effect at once, one of the same
+    // set waits for the decode's last read, and the next owner's words then decode correctly
+    begin
+      int accept_other;
+      int accept_same;
+      int apply_other;
+      int apply_same;
+      logic [14:0] next_owner;
+      clear_accept_cycle.delete();
+      clear_apply_cycle.delete();
+      queue_set(1'b0, owner_of[0]);
+      wait_events(12);
+      event_log.delete();
+      queue_decode(1'b0);
+      send_job(OP_CLEAR, 1'b1, 4'd0, 15'd0);
+      send_job(OP_CLAIM, 1'b1, 4'd0, owner_of[1]);
+      send_job(OP_CLAIM, 1'b0, 4'd0, owner_of[0] ^ 15'h4000);
+      send_job(OP_CLEAR, 1'b0, 4'd0, 15'd0);
+      next_owner = owner_of[0] ^ 15'h0101;
+      send_job(OP_CLAIM, 1'b0, 4'd0, next_owner);
+      while (job_queue.size() > 0) begin
+        wait_cycles(1);
+      end
+      wait_cycles(2);
+      if (clear_accept_cycle.size() != 2 || clear_apply_cycle.size() != 2) begin
+        $error("CLEAR behind DECODE: %0d CLEARs taken, %0d applied", clear_accept_cycle.size(),
+               clear_apply_cycle.size());
+        errors++;
+      end else begin
+        accept_other = clear_accept_cycle[0];
+        accept_same = clear_accept_cycle[1];
+        apply_other = clear_apply_cycle[0];
+        apply_same = clear_apply_cycle[1];
+        $display("CLEAR behind DECODE: other set applied %0d cycle after it was taken, same set held %0d cycles",
+                 apply_other - accept_other, apply_same - accept_same);
+        if (apply_other - accept_other != 1) begin
+          $error("the CLEAR of the other set waited %0d cycles", apply_other - accept_other);
+          errors++;
+        end
+        if (apply_same - accept_same < 48) begin
+          $error("the CLEAR of the decoding set was held only %0d cycles", apply_same - accept_same);
+          errors++;
+        end
+      end
+      owner_of[0] = next_owner;
+      land_and_decode(1'b0);
     end
 
     // two sets back to back, then the streaming figures
@@ -665,6 +760,8 @@ module tb_engine;
     wait_cycles(2);
 
     $display("checked %0d egress beats of %0d decodes", beats_checked, decode_jobs);
+    $display("job port: %0d DECODEs, each taken with its eight COEF ops in nine consecutive cycles",
+             coef_bursts);
     if (errors == 0) begin
       $display("PASS tb_engine BYTE_COLUMNS=%0d", BYTE_COLUMNS);
     end else begin

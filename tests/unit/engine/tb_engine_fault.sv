@@ -48,7 +48,7 @@ module tb_engine_fault;
     .job_set(1'b0),
     .job_rows(4'd0),
     .job_owner(15'd0),
-    .job_coef(384'd0),
+    .job_coef(48'd0),
     .egr_valid(egr_valid),
     .egr_ready(1'b1),
     .egr_data(egr_data),
