@@ -38,6 +38,7 @@ package ecr_pkg;
   localparam logic [1:0] OP_DECODE = 2'd0;
   localparam logic [1:0] OP_CLAIM = 2'd1;
   localparam logic [1:0] OP_CLEAR = 2'd2;
+  localparam logic [1:0] OP_COEF = 2'd3;
 
   // completion record status
   localparam logic [2:0] REC_OK = 3'd0;
