@@ -121,6 +121,10 @@ module ecr_tracker (
   // splitter
   logic          splitter_taking;
   logic          slots_held;
+  logic [255:0]  slot_want;
+  logic          want_event_valid;
+  logic [7:0]    want_event_slot;
+  logic          want_event_accept;
   logic          write_bank_valid;
   logic          write_bank;
   logic          alloc_valid;
@@ -209,6 +213,8 @@ module ecr_tracker (
   logic [3:0]   slot_last;
   logic [15:0]  slot_parent;
   logic         slot_issuing;
+  logic [14:0]  slot_stamp;
+  logic [14:0]  quiet_ticks;
   logic         decide_write;
   logic [7:0]   decide_slot;
   slot_fields_t decide_fields;
@@ -260,6 +266,7 @@ module ecr_tracker (
     .read_last(slot_last),
     .read_parent(slot_parent),
     .read_issuing(slot_issuing),
+    .read_stamp(slot_stamp),
     .scan_slot(scan_slot),
     .scan_state(scan_state),
     .scan_stamp(scan_stamp),
@@ -269,6 +276,7 @@ module ecr_tracker (
     .scan_idle(scan_idle),
     .scan_want(scan_want),
     .scan_record_wanted(scan_record_wanted),
+    .want(slot_want),
     .slots_busy(slots_held)
   );
 
@@ -289,6 +297,7 @@ module ecr_tracker (
     .cfg_deadline(cfg_deadline),
     .cfg_abandon(cfg_abandon),
     .cfg_quiet(cfg_quiet),
+    .quiet_ticks(quiet_ticks),
     .read_slot(scan_slot),
     .read_state(scan_state),
     .read_stamp(scan_stamp),
@@ -310,6 +319,17 @@ module ecr_tracker (
     .event_kind(scan_event_kind),
     .event_slot(scan_event_slot),
     .event_accept(scan_event_accept)
+  );
+
+  // slots waiting for a landing set
+  ecr_tracker_wants u_wants (
+    .clk(clk),
+    .rst_sync_n(rst_sync_n),
+    .want(slot_want),
+    .set_free(set_any_free),
+    .event_valid(want_event_valid),
+    .event_slot(want_event_slot),
+    .event_accept(want_event_accept)
   );
 
   // landing-set table
@@ -430,6 +450,9 @@ module ecr_tracker (
     .scan_event_kind(scan_event_kind),
     .scan_event_slot(scan_event_slot),
     .scan_event_accept(scan_event_accept),
+    .want_event_valid(want_event_valid),
+    .want_event_slot(want_event_slot),
+    .want_event_accept(want_event_accept),
     .issued_valid(issued_valid),
     .issued_slot(issued_slot),
     .write_bank_valid(write_bank_valid),
@@ -445,6 +468,9 @@ module ecr_tracker (
     .slot_last(slot_last),
     .slot_parent(slot_parent),
     .slot_issuing(slot_issuing),
+    .slot_stamp(slot_stamp),
+    .now_tick(now_tick),
+    .quiet_ticks(quiet_ticks),
     .decide_write(decide_write),
     .decide_slot(decide_slot),
     .decide_fields(decide_fields),

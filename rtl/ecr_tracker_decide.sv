@@ -14,6 +14,7 @@ module ecr_tracker_decide (
   input  logic [3:0]    last,
   input  logic [15:0]   parent,
   input  logic          issuing,
+  input  logic          quiet_passed,
   input  logic [127:0]  set_mask,
   input  logic [95:0]   set_landed,
   input  logic          alloc_set_valid,
@@ -231,11 +232,11 @@ module ecr_tracker_decide (
       // Claim a landing set for the next segment set. Reads of an earlier claim of this segment
       // set on the same engine may still be in flight, so the new owner takes an attempt value that
       // the slot has not used on that engine in this segment set. With both used, the claim waits
-      // for the scanner, which lets it through once the quiet time has passed since the last read.
+      // until the quiet time has passed since the slot's last read; the scanner retries it then.
       try_claim = active & ~f.error_pending & ~f.has_set & (f.segment < segments) & (rows != 12'd0)
                   & ~too_many;
       claim_engine = alloc_set_index[2:1];
-      after_quiet = (op.kind == EVENT_WANT) & fields.want_quiet;
+      after_quiet = quiet_passed;
       prefer = ~f.attempt;
       prefer_used = f.used[{prefer, claim_engine}];
       other_used = f.used[{~prefer, claim_engine}];
@@ -252,8 +253,9 @@ module ecr_tracker_decide (
           f.want = 1'b1;
           f.want_quiet = alloc_set_valid;
         end
-      end else if (~active | f.error_pending | f.has_set) begin
+      end else begin
         f.want = 1'b0;
+        f.want_quiet = 1'b0;
       end
 
       // record

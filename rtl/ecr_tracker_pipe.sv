@@ -26,6 +26,9 @@ module ecr_tracker_pipe (
   input  logic [2:0]    scan_event_kind,
   input  logic [7:0]    scan_event_slot,
   output logic          scan_event_accept,
+  input  logic          want_event_valid,
+  input  logic [7:0]    want_event_slot,
+  output logic          want_event_accept,
   input  logic          issued_valid,
   input  logic [7:0]    issued_slot,
 
@@ -45,6 +48,9 @@ module ecr_tracker_pipe (
   input  logic [3:0]    slot_last,
   input  logic [15:0]   slot_parent,
   input  logic          slot_issuing,
+  input  logic [14:0]   slot_stamp,
+  input  logic [14:0]   now_tick,
+  input  logic [14:0]   quiet_ticks,
   output logic          decide_write,
   output logic [7:0]    decide_slot,
   output ecr_tracker_pkg::slot_fields_t decide_fields,
@@ -127,18 +133,21 @@ module ecr_tracker_pipe (
   logic       take_completion;
   logic       take_set_event;
   logic       take_scan_event;
+  logic       take_want_event;
 
   assign take_completion = scpl_valid & ~quiet_active;
   assign take_set_event = ~take_completion & set_event_valid;
   assign take_scan_event = ~take_completion & ~set_event_valid & scan_event_valid;
+  assign take_want_event = ~take_completion & ~set_event_valid & ~scan_event_valid & want_event_valid;
   assign set_event_accept = take_set_event;
+  assign want_event_accept = take_want_event;
   assign scan_event_accept = take_scan_event;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       op0_valid_q <= 1'b0;
     end else begin
-      op0_valid_q <= take_completion | take_set_event | take_scan_event;
+      op0_valid_q <= take_completion | take_set_event | take_scan_event | take_want_event;
     end
   end
 
@@ -171,6 +180,10 @@ module ecr_tracker_pipe (
       op0_q <= '0;
       op0_q.kind <= scan_event_kind;
       op0_q.slot <= scan_event_slot;
+    end else if (take_want_event) begin
+      op0_q <= '0;
+      op0_q.kind <= EVENT_WANT;
+      op0_q.slot <= want_event_slot;
     end
   end
 
@@ -189,6 +202,7 @@ module ecr_tracker_pipe (
   logic [3:0]   op1_last_q;
   logic [15:0]  op1_parent_q;
   logic         op1_issuing_q;
+  logic [14:0]  op1_stamp_q;
   logic         live;
 
   assign slot_read = op0_q.slot;
@@ -220,6 +234,7 @@ module ecr_tracker_pipe (
     op1_last_q <= slot_last;
     op1_parent_q <= slot_parent;
     op1_issuing_q <= slot_issuing;
+    op1_stamp_q <= slot_stamp;
   end
 
   // context banks
@@ -339,6 +354,7 @@ module ecr_tracker_pipe (
     .last(op1_last_q),
     .parent(op1_parent_q),
     .issuing(op1_issuing_q),
+    .quiet_passed((now_tick - op1_stamp_q) >= quiet_ticks),
     .set_mask(op2_mask),
     .set_landed(op2_landed),
     .alloc_set_valid(alloc_set_valid),

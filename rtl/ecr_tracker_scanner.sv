@@ -8,6 +8,7 @@ module ecr_tracker_scanner (
   input  logic [15:0] cfg_deadline,
   input  logic [19:0] cfg_abandon,
   input  logic [15:0] cfg_quiet,
+  output logic [14:0] quiet_ticks,
 
   output logic [7:0]  read_slot,
   input  logic [2:0]  read_state,
@@ -102,6 +103,7 @@ module ecr_tracker_scanner (
   logic [2:0]  found_kind;
 
   assign age = now_tick - visit_stamp_q;
+  assign quiet_ticks = quiet_ticks_q;
   assign past_deadline = (age >= deadline_ticks_q);
   assign past_abandon = (age >= abandon_ticks_q);
   assign past_quiet = (age >= quiet_ticks_q);

@@ -41,6 +41,7 @@ module ecr_tracker_slots (
   output logic [3:0]  read_last,
   output logic [15:0] read_parent,
   output logic        read_issuing,
+  output logic [14:0] read_stamp,
 
   // read port of the scanner
   input  logic [7:0]  scan_slot,
@@ -53,6 +54,7 @@ module ecr_tracker_slots (
   output logic        scan_want,
   output logic        scan_record_wanted,
 
+  output logic [255:0] want,
   output logic        slots_busy
 );
 
@@ -179,6 +181,13 @@ module ecr_tracker_slots (
   assign read_last = last_q[read_slot];
   assign read_parent = parent_q[read_slot];
   assign read_issuing = issuing_q[read_slot];
+  assign read_stamp = stamp_q[read_slot];
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      want[i] = fields_q[i].want & ~fields_q[i].want_quiet;
+    end
+  end
 
   assign scan_state = state_q[scan_slot];
   assign scan_stamp = stamp_q[scan_slot];

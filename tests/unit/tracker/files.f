@@ -5,6 +5,7 @@ rtl/ecr_tracker_records.sv
 rtl/ecr_tracker_arbiter.sv
 rtl/ecr_tracker_slots.sv
 rtl/ecr_tracker_scanner.sv
+rtl/ecr_tracker_wants.sv
 rtl/ecr_tracker_sets.sv
 rtl/ecr_tracker_decide.sv
 rtl/ecr_tracker_pipe.sv
