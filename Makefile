@@ -31,6 +31,8 @@ MACRO_LIBS := $(foreach macro,$(MACROS_$(LEVEL)),$(LIB_DIR)/$(macro).lib)
 BLACKBOXES_ecr_top := ecr_engine
 ENGINE_VIEWS := $(ROOT)/build/flow/ecr_engine/views
 PARTITION_LIBS_ecr_top := $(wildcard $(ENGINE_VIEWS)/ecr_engine_slow.lib)
+PARTITION_FAST_LIBS_ecr_top := $(ENGINE_VIEWS)/ecr_engine_fast.lib
+PARTITION_TYPICAL_LIBS_ecr_top := $(ENGINE_VIEWS)/ecr_engine_typical.lib
 EXTRA_LEFS_ecr_top := $(ENGINE_VIEWS)/ecr_engine.lef
 SYNTH_LIBS := $(foreach vt,$(VT_TAGS),$(call ss_libs,$(vt))) $(MACRO_LIBS) $(PARTITION_LIBS_$(LEVEL))
 
@@ -143,8 +145,8 @@ FINAL_DEF := $(BUILD)/final/$(LEVEL).def
 ff_libs = $(subst _SS_,_FF_,$(call ss_libs,$(1)))
 tt_libs = $(subst _SS_,_TT_,$(call ss_libs,$(1)))
 VIEW_LIBS_slow := $(SYNTH_LIBS)
-VIEW_LIBS_fast := $(foreach vt,$(VT_TAGS),$(call ff_libs,$(vt))) $(MACRO_LIBS)
-VIEW_LIBS_typical := $(foreach vt,$(VT_TAGS),$(call tt_libs,$(vt))) $(MACRO_LIBS)
+VIEW_LIBS_fast := $(foreach vt,$(VT_TAGS),$(call ff_libs,$(vt))) $(MACRO_LIBS) $(PARTITION_FAST_LIBS_$(LEVEL))
+VIEW_LIBS_typical := $(foreach vt,$(VT_TAGS),$(call tt_libs,$(vt))) $(MACRO_LIBS) $(PARTITION_TYPICAL_LIBS_$(LEVEL))
 VIEW_SDC := $(ROOT)/constraints/$(LEVEL)/views.sdc
 
 $(FINAL_DEF): $(RESULTS)/6_final.odb

@@ -58,7 +58,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 5.0,
+      "period_ns": null,
       "target_ns": 5.0
     }
   ],
@@ -109,6 +109,7 @@
   "spec": "doc/interface.rst",
   "model": null,
   "macros": [
+    "ecr_engine",
     "fakeram_256x128",
     "fakeregfile_128x64",
     "fakeram7_64x256"

@@ -1,15 +1,15 @@
 #!/usr/bin/env python3
 """Outline of the top: a west column for the top's own logic and the four engines in a row.
 
-The engines stand 12 um apart, with a 12 um channel east of the last one for the merge and a
-12 um channel along the north edge for the spine. A 6 um channel lies under them. The column
-is 110 um wide unless its cells need more at 60% utilization, in which case it grows.
+The engines stand 11.5 um apart (12 um at most once snapped to the grid), with a channel as wide
+east of the last one for the merge and along the north edge for the spine. A 6 um channel lies
+under them. The column is 110 um wide unless its cells need more at 60% utilization, in which case it grows.
 """
 import argparse
 import math
 import re
 
-CHANNEL = 12.0
+CHANNEL = 11.5
 SOUTH_CHANNEL = 6.0
 COLUMN = 110.0
 COLUMN_UTILIZATION = 0.60
@@ -21,7 +21,7 @@ ROW_HEIGHT = 0.270
 def lef_size(path, macro):
     current = None
     for line in open(path):
-        found = re.match(r"\s*MACRO\s+(\S+)", line)
+        found = re.match(r"^MACRO\s+(\S+)", line)
         if found:
             current = found.group(1)
         found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
@@ -42,7 +42,7 @@ def main():
     macros = {}
     for path in args.macro_lefs:
         for line in open(path):
-            found = re.match(r"\s*MACRO\s+(\S+)", line)
+            found = re.match(r"^MACRO\s+(\S+)", line)
             if found:
                 macros[found.group(1)] = lef_size(path, found.group(1))
 

@@ -23,6 +23,15 @@ sdc = ["constraints/ecr_engine/mbist.sdc"]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.sv"]
 
+# the top's memories, for the bench that tests the engine where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

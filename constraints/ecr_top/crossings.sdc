@@ -9,3 +9,10 @@ foreach {from to} $crossing_pairs {
   set_max_delay 714 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
   set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
+
+# The APB read data and response come straight from core-side registers, which the handshake
+# holds stable while the APB side reads them. These paths end at the APB pins, so their bound
+# is one core period inside the block on top of the pins' own 2.5 ns.
+if {[info exists apb_clock] && [llength [get_clocks -quiet clk]]} {
+  set_max_delay 3214 -ignore_clock_latency -from [get_clocks clk] -to [get_ports {prdata* pready pslverr}]
+}

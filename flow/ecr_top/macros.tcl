@@ -48,3 +48,20 @@ foreach master {fakeram_256x128 fakeregfile_128x64} {
 if {$x - $gap > $column} {
   utl::error FLW 131 "the column's macros reach [format %.1f [expr {$x - $gap}]] um, past the column"
 }
+
+# The merge's registers stay in the east channel, beside the rdat pins that they drive.
+set die [$block getDieArea]
+set last_engine [lindex $engines end 1]
+set merge_left [expr {[[$last_engine getBBox] xMax]}]
+set merge [odb::dbRegion_create $block merge_channel]
+odb::dbBox_create $merge $merge_left [$die yMin] [$die xMax] [$die yMax]
+$merge setRegionType INCLUSIVE
+set group [odb::dbGroup_create $merge merge_channel]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match {u_merge.*} [string map {"\\" ""} [$inst getName]]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "merge channel: $members registers"
