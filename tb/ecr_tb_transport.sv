@@ -41,6 +41,7 @@ module ecr_tb_transport (
   int request_cycles [$];
   int error_cycle [int];
   int survivor_requests = 0;
+  int engine_reads [4] = '{default: 0};
   int beats_sent = 0;
   int beat_stall_cycles = 0;
   int stall_run = 0;
@@ -190,6 +191,7 @@ module ecr_tb_transport (
     if (!p.has_faults()) fail($sformatf("parent %0d survivor read of shard %0d with no erasure", p.id, shard));
     if (shard >= 12 && !first_parity_cycle.exists(p.id)) first_parity_cycle[p.id] = cycle;
     survivor_requests++;
+    engine_reads[tag[21:20]]++;
     trace(p.id, $sformatf("survivor read shard %0d segment %0d engine %0d set %0d position %0d attempt %0d",
                           shard, segment, tag[21:20], tag[22], tag[26:23], tag[27]));
     p.survivor_reads++;

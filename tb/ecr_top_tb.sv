@@ -1133,6 +1133,11 @@ module ecr_top_tb;
       if (u_transport.request_cycles[i] >= start && u_transport.request_cycles[i] < stop) busy++;
     end
     occupancy = int'(100.0 * real'(busy) / real'(stop - start) + 0.5);
+    $display("INFO survivor reads by engine: %0d %0d %0d %0d", u_transport.engine_reads[0], u_transport.engine_reads[1],
+             u_transport.engine_reads[2], u_transport.engine_reads[3]);
+    for (int e = 0; e < 4; e++) begin
+      if (u_transport.engine_reads[e] * 5 < u_transport.survivor_requests) fail($sformatf("engine %0d took only %0d survivor reads", e, u_transport.engine_reads[e]));
+    end
     $display("FIGURE segment_cycles %0d", segment_cycles);
     $display("FIGURE byte_columns 32");
     $display("FIGURE request_occupancy_pct %0d", occupancy);
