@@ -231,8 +231,8 @@
     mbist_lock = 1'b0;
   endtask
 
-  // Murphi message model, WAIT_ORIGINALS: an original still outstanding when the survivors have
-  // landed must hold the commit, or its later error leaves a shard that is never rebuilt
+  // Protocol model, commit before originals: an original still outstanding when the survivors
+  // have landed must hold the commit, or its later error leaves a shard that is never rebuilt
   task automatic test_wait_originals();
     start("wait_originals", 64);
     orig_error[2] = 1;
@@ -245,8 +245,8 @@
     wait_idle(3000);
   endtask
 
-  // Murphi message model, ATTEMPT_WAIT: the third claim of one segment set reuses the attempt
-  // value of the first, so it waits until the first attempt's reads are out of the transport
+  // Protocol model, attempt value reused: restarts of one segment set take attempt values the slot
+  // has not used on the engine of the new claim
   longint last_survivor_issue;
   longint third_claim;
   int     claims_seen;
@@ -311,8 +311,8 @@
     hold_job_ready = 4'b0000;
   endtask
 
-  // Murphi message model, BEAT_QUARANTINE: a slot whose landing set was dropped may still have
-  // beats in flight, so it is quarantined for the quiet time before reuse; a clean slot is not
+  // Protocol model, slot reuse with survivor beats in flight: a slot whose landing set was dropped
+  // may still have beats in flight, so it is quarantined for the quiet time; a clean slot is not
   task automatic test_beat_quarantine();
     longint recorded;
     start("beat_quarantine", 500);
@@ -331,8 +331,8 @@
     if (cycle - recorded < 500 - 64) fail($sformatf("slot with a dropped set freed %0d cycles after its record", cycle - recorded));
   endtask
 
-  // Murphi pipeline model, FREE_AFTER_WRITE: a slot is set up again only once the last update
-  // of its previous read has left the pipeline. We fill all but two slots so the freed slot is
+  // Pipeline model, new slot while its last update is in the pipeline: a slot is set up again only
+  // once the last update of its previous read has left the pipeline. We fill all but two slots so the freed slot is
   // taken again at once.
   task automatic test_free_after_write();
     start("free_after_write", 64);
