@@ -100,7 +100,7 @@ var
   beat_net: array [slot_t] of array [shard_t] of array [entry_t] of survivor_msg_t;
   quiet: boolean;
 
--- helpers
+-- common functions
 
 function erased(s: slot_t; sh: shard_t): boolean;
 begin
