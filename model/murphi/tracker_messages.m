@@ -2,8 +2,10 @@
 --
 -- Two slots, two engines with one landing set each, a stripe of 2 data and
 -- 2 parity shards (so up to two erasures) and parent reads of both data
--- shards over two segment sets. The FIX_ constants select the rules that the
--- first runs showed to be needed; run.sh also checks each one switched off.
+-- shards over two segment sets. At this size the check runs past five
+-- minutes, so run.sh cuts it down to two configurations by editing these
+-- constants. The FIX_ constants select the rules that the first runs showed
+-- to be needed, and run.sh also checks each one switched off.
 
 const
   SLOTS: 2;
