@@ -2,11 +2,11 @@
 
 Shards 0..11 are data and 12..15 parity. Parity shard 12 + j is, byte by byte,
 
-    parity[j] = XOR over i of C[j][i] * data[i],  C[j][i] = 1 / (j XOR (4 + i))
+    parity[j] = XOR over i of C[j][i] * data[i],  C[j][i] = 1 / ((12 + j) XOR i)
 
 for j = 0..3 and i = 0..11, with the inverse and product in GF(2^8), polynomial 0x11D.
-This is the classic Cauchy matrix with x_j = j and y_i = 4 + i (the "original" Cauchy
-construction of the Jerasure library for k = 12, m = 4, w = 8). The x and y values are
+This is a Cauchy matrix with x_j = 12 + j and y_i = i, so each parity row is indexed by its
+own shard number. The x and y values are
 16 distinct field elements, so every square submatrix of C is nonsingular and the
 generator [I; C] is MDS: any 12 of the 16 shards give back the data.
 
@@ -28,7 +28,7 @@ ENTRY_BITS = 384
 
 
 def cauchy_coefficient(j, i):
-    return gf.inv(j ^ (PARITY_SHARDS + i))
+    return gf.inv((DATA_SHARDS + j) ^ i)
 
 
 CAUCHY = [[cauchy_coefficient(j, i) for i in range(DATA_SHARDS)] for j in range(PARITY_SHARDS)]

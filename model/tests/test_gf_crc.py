@@ -29,9 +29,9 @@ def test_singular_matrix_is_rejected():
 
 
 def test_cauchy_construction():
-    assert rs.CAUCHY[0][0] == gf.inv(0 ^ 4)
-    assert rs.CAUCHY[3][11] == gf.inv(3 ^ 15)
-    assert rs.CAUCHY[2][5] == gf.inv(2 ^ 9)
+    assert rs.CAUCHY[0][0] == gf.inv(12 ^ 0)
+    assert rs.CAUCHY[3][11] == gf.inv(15 ^ 11)
+    assert rs.CAUCHY[2][5] == gf.inv(14 ^ 5)
 
 
 def test_crc32c_check_value():

@@ -88,8 +88,8 @@ def test_parity_only_mask_has_no_rows():
 
 def test_single_erasure_matrix_for_shard_0():
     row = rs.decode_matrix(1)[0]
-    assert row[11] == 4
-    assert row[:11] == [rs.gf.mul(4, rs.CAUCHY[0][i]) for i in range(1, 12)]
+    assert row[11] == 12
+    assert row[:11] == [rs.gf.mul(12, rs.CAUCHY[0][i]) for i in range(1, 12)]
 
 
 def test_sample_file_matches_the_model():
