@@ -4,6 +4,7 @@
 # equiv.sh LEVEL NETLIST STAGES_DIR WORK_DIR RTL_FILES...
 # The checker refuses links and inputs in its working folder, so the inputs are copied one
 # folder below a real working folder. Scan is held off and the scan outputs are left out.
+# Hardened partitions (EQUIV_BLACKBOXES) are compared at their pins.
 set -euo pipefail
 
 level=$1
@@ -20,6 +21,9 @@ cp -r "$stages" "$work/in/stages"
 libs=()
 for lib in $EQUIV_LIBS; do
   libs+=(--lib "$lib")
+done
+for box in ${EQUIV_BLACKBOXES:-}; do
+  libs+=(--blackbox "$box")
 done
 
 gatesyn ref --top "$level" "${libs[@]}" --remove-port scan_out -o "$work/in/ref.v" \
