@@ -209,9 +209,11 @@ picture:
 	$(VIEWER_RUN) flow/picture.tcl > $(BUILD)/def/picture.log 2>&1
 
 # equivalence of the last netlist of the flow with the RTL
+EQUIV_CLOCKS_ecr_engine := 'clk'
+EQUIV_CLOCKS_ecr_top := 'clk', 'pclk', 'tck', 'scan_clk'
 EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 equiv:
-	EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_CLOCKS="'clk'" $(EQUIV_RUN) $(LEVEL) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages \
+	EQUIV_LIBS="$(SYNTH_LIBS)" EQUIV_CLOCKS="$(EQUIV_CLOCKS_$(LEVEL))" EQUIV_BLACKBOXES="$(BLACKBOXES_$(LEVEL))" $(EQUIV_RUN) $(LEVEL) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages \
 	  $(BUILD)/equiv $(RTL_FILES)
 
 # ---------------------------------------------------------------------------------------------

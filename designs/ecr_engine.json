@@ -36,6 +36,7 @@
       "rtl/ecr_clock_ctrl.sv",
       "rtl/ecr_clock_mux.sv",
       "rtl/ecr_ingress.sv",
+      "rtl/ecr_job_bus.sv",
       "rtl/ecr_matrix_cache.sv",
       "rtl/ecr_mbist_ctrl.sv",
       "rtl/ecr_merge.sv",
@@ -54,6 +55,7 @@
       "rtl/ecr_tracker_scanner.sv",
       "rtl/ecr_tracker_sets.sv",
       "rtl/ecr_tracker_slots.sv",
+      "rtl/ecr_tracker_wants.sv",
       "rtl/ecr_top.sv",
       "tb/ecr_tb_ref_pkg.sv",
       "tb/ecr_tb_env_pkg.sv",

@@ -18,6 +18,7 @@
     "rtl/ecr_engine_mbist.sv",
     "rtl/ecr_engine_outbuf.sv",
     "rtl/ecr_ingress.sv",
+    "rtl/ecr_job_bus.sv",
     "rtl/ecr_matrix_cache.sv",
     "rtl/ecr_mbist_ctrl.sv",
     "rtl/ecr_merge.sv",
@@ -37,6 +38,7 @@
     "rtl/ecr_tracker_scanner.sv",
     "rtl/ecr_tracker_sets.sv",
     "rtl/ecr_tracker_slots.sv",
+    "rtl/ecr_tracker_wants.sv",
     "rtl/ecr_top.sv"
   ],
   "inc": [],

@@ -60,4 +60,21 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
   puts $out "$::env(CHAIN_PREFIX)$index $start $bterm $flops $inversions [join $cells]"
   puts "chain $port: $flops flops, $latches latches from $start"
 }
+
+# At the top, the engines' own chains follow, on the top's scan pins 8e to 8e+7 of u_engine<e>.
+if {[info exists ::env(PARTITION_CHAINS)] && $::env(PARTITION_CHAINS) ne ""} {
+  set source [open $::env(PARTITION_CHAINS)]
+  set lines [split [read $source] "\n"]
+  close $source
+  for {set engine 0} {$engine < 4} {incr engine} {
+    foreach line $lines {
+      if {![regexp {^engine_chain(\d+) scan_in\[\d+\] scan_out\[\d+\] (\d+) (\d+) ?(.*)$} $line -> chain length inversions flops]} {
+        continue
+      }
+      set port [expr {8 * $engine + $chain}]
+      set flops [lmap flop $flops {string cat "u_engine$engine/" $flop}]
+      puts $out "engine${engine}_chain$chain scan_in\[$port\] scan_out\[$port\] $length $inversions [join $flops]"
+    }
+  }
+}
 close $out

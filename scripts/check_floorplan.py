@@ -246,7 +246,8 @@ def main():
     check.hold(flow.get("MAX_ROUTING_LAYER") == top_layer and flow.get("MIN_ROUTING_LAYER") == "M2",
                f"routing layers M2 to {top_layer} (set {flow.get('MIN_ROUTING_LAYER')} to {flow.get('MAX_ROUTING_LAYER')})")
 
-    chains = read_chains(args.chains)
+    own_prefix = "engine_chain" if args.level == "ecr_engine" else "top_chain"
+    chains = [chain for chain in read_chains(args.chains) if chain["name"].startswith(own_prefix)]
     check.hold(len(chains) == CHAIN_COUNT, f"{len(chains)} scan chains ({CHAIN_COUNT} expected)")
     lengths = [chain["flops"] for chain in chains]
     if lengths:

@@ -35,6 +35,7 @@ export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 export SCAN_PORT_BASE = 32
 export CHAIN_PREFIX = top_chain
+export PARTITION_CHAINS = $(ENGINE_VIEWS)/ecr_engine_chains.txt
 
 # routing: M1 to M7 for signals, M8 and M9 for power
 export MIN_ROUTING_LAYER = M2
