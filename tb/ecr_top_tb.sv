@@ -445,15 +445,15 @@ module ecr_top_tb;
     matrix_t coef;
     logic [15:0] mask;
     segment_t rebuilt;
+    bit ok;
     text = '0;
     for (int i = 0; i < 9; i++) text[8 * i +: 8] = 8'h31 + 8'(i);
     if (crc32c(text, 9) != 32'hE306_9283) fail($sformatf("reference CRC-32C of 123456789 is %h", crc32c(text, 9)));
     if (gf_mul(8'h02, 8'h80) != 8'h1D) fail("reference field multiply");
     if (gf_mul(8'h53, gf_inv(8'h53)) != 8'h01) fail("reference field inverse");
     // worked example of the integration notes: data shard 5 erased
-    if (!decode_matrix(16'h0020, coef) || coef[95:0] != 96'h0903_8DF6_452C_7BAC_528F_93C8 || coef[383:96] != 0) begin
-      fail($sformatf("reference matrix for mask 0020 is %h", coef[95:0]));
-    end
+    ok = decode_matrix(16'h0020, coef);
+    if (!ok || coef != 384'h0903_8DF6_452C_7BAC_528F_93C8) fail($sformatf("reference matrix for mask 0020 is %h", coef));
     mask = 16'b0001_0010_1000_0100;
     if (!decode_matrix(mask, coef)) fail("reference decode matrix");
     rebuilt = apply_matrix(77, 3, mask, coef, 1);
