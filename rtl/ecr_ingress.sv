@@ -1,9 +1,9 @@
-// Crossbar ingress. Survivor beats from sdat_* land in a two-entry input buffer straight from the
-// pins, move to a two-beat queue of the engine named in their tag, and leave that queue one 256-bit
-// word a cycle down the engine's lane. Each lane has two pipeline stages, and the first keeps a skid
-// entry, so that the wires between the queues and the lane stages run from flop to flop.
-// sdat_ready is a register as well; it looks two beats ahead, which keeps one beat a cycle flowing
-// while the head of the input buffer moves on every cycle.
+// Crossbar ingress. Survivor beats from sdat_* are registered at the port and written from there
+// into a two-beat queue of the engine named in their tag, which sends them one 256-bit word a cycle
+// down the engine's lane. Each lane has two pipeline stages, and the first keeps a skid entry, so
+// that the wires between the queues and the lane stages run from flop to flop.
+// sdat_ready is a register. It drops only when the beat that will sit in the port register next
+// cycle could find its queue full, so a beat never has to wait there while another arrives.
 module ecr_ingress (
   input  logic           clk,
   input  logic           rst_n,
@@ -43,26 +43,22 @@ module ecr_ingress (
   // lane word: {owner, crc, word, pos, set, data}
   localparam int LANE_BITS = 15 + 32 + 3 + 4 + 1 + 256;
 
-  // beat fields kept in the buffers: {owner, pos, set, crc, beat}
+  // beat fields kept in the queues: {owner, pos, set, crc, beat}
   localparam int INFO_BITS = 15 + 4 + 1 + 32 + 1;
 
-  // input buffer
+  // port register
   logic                 ready_q;
-  logic [1:0]           in_count;
-  logic                 in_write_ptr;
-  logic                 in_read_ptr;
-  logic [1023:0]        in_data [2];
-  logic [INFO_BITS-1:0] in_info [2];
-  logic [1:0]           in_engine [2];
+  logic                 port_valid;
+  logic [1:0]           port_engine;
+  logic [1023:0]        port_data;
+  logic [INFO_BITS-1:0] port_info;
 
   logic                 accept;
   logic                 keep;
-  logic [INFO_BITS-1:0] arriving_info;
   logic [1:0]           arriving_engine;
-  logic                 head_valid;
-  logic [1:0]           head_engine;
-  logic                 head_move;
-  logic [1:0]           count_after_move;
+  logic                 port_write;
+  logic                 port_stuck;
+  logic                 arriving_stuck;
 
   // engine queues
   logic [1:0]           queue_count [ENGINE_COUNT];
@@ -71,6 +67,7 @@ module ecr_ingress (
   logic [1:0]           queue_word [ENGINE_COUNT];
 
   logic [ENGINE_COUNT-1:0] queue_room;
+  logic [ENGINE_COUNT-1:0] queue_full_next;
   logic [ENGINE_COUNT-1:0] queue_push;
   logic [ENGINE_COUNT-1:0] queue_pop;
   logic [ENGINE_COUNT-1:0] word_sent;
@@ -86,57 +83,53 @@ module ecr_ingress (
   assign accept = sdat_valid & ready_q;
   assign keep = accept & ~quiet_active & (sdat_tag[TAG_KIND_LSB +: 2] == KIND_SURVIVOR);
   assign arriving_engine = sdat_tag[TAG_ENGINE_LSB +: 2];
-  assign arriving_info = {sdat_tag[TAG_ATTEMPT_BIT],
-                          sdat_tag[TAG_GEN_LSB +: 2],
-                          sdat_tag[TAG_SLOT_LSB +: 8],
-                          sdat_tag[TAG_SEGMENT_LSB +: 4],
-                          sdat_tag[TAG_POS_LSB +: 4],
-                          sdat_tag[TAG_SET_BIT],
-                          sdat_crc,
-                          sdat_beat};
 
-  // head of the input buffer
-  assign head_valid = (in_count != 2'd0);
-  assign head_engine = in_engine[in_read_ptr];
-  assign head_move = head_valid & queue_room[head_engine];
-  assign count_after_move = in_count - {1'b0, head_move};
+  // The port register is loaded only while ready is high, and ready high means that its previous
+  // beat is written into its queue in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else if (ready_q) begin
+      port_valid <= keep;
+    end else if (port_write) begin
+      port_valid <= 1'b0;
+    end
+  end
 
-  // A beat may arrive in this cycle (while ready is high) and another in the next, and the head may
-  // not move again in between, so ready stays high only while the buffer has room for both.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      port_data <= sdat_data;
+      port_engine <= arriving_engine;
+      port_info <= {sdat_tag[TAG_ATTEMPT_BIT],
+                    sdat_tag[TAG_GEN_LSB +: 2],
+                    sdat_tag[TAG_SLOT_LSB +: 8],
+                    sdat_tag[TAG_SEGMENT_LSB +: 4],
+                    sdat_tag[TAG_POS_LSB +: 4],
+                    sdat_tag[TAG_SET_BIT],
+                    sdat_crc,
+                    sdat_beat};
+    end
+  end
+
+  assign port_write = port_valid & queue_room[port_engine];
+
+  // Ready for the next cycle. We assume that no queue drains next cycle, so the beat that will
+  // sit in the port register (the one arriving now, or one still waiting) must find room after
+  // this cycle's writes and drains. Only the arriving beat's engine field is taken from the pins,
+  // through one selection of the four precomputed queue states, to keep the path from the pins short.
+  assign arriving_stuck = keep & queue_full_next[arriving_engine];
+  assign port_stuck = port_valid & ~port_write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ({1'b0, count_after_move} + {2'd0, ready_q}) <= 3'd1;
+      ready_q <= ready_q ? ~arriving_stuck : ~port_stuck;
     end
   end
 
   // low as soon as the core reset asserts
   assign sdat_ready = ready_q & rst_n;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_count <= 2'd0;
-      in_write_ptr <= 1'b0;
-      in_read_ptr <= 1'b0;
-    end else begin
-      in_count <= count_after_move + {1'b0, keep};
-      if (keep) begin
-        in_write_ptr <= ~in_write_ptr;
-      end
-      if (head_move) begin
-        in_read_ptr <= ~in_read_ptr;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      in_data[in_write_ptr] <= sdat_data;
-      in_info[in_write_ptr] <= arriving_info;
-      in_engine[in_write_ptr] <= arriving_engine;
-    end
-  end
 
   // engine queues and lanes
   for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_engine
@@ -147,7 +140,8 @@ module ecr_ingress (
     logic [255:0]         word_data;
 
     assign queue_room[e] = (queue_count[e] != 2'd2) | queue_pop[e];
-    assign queue_push[e] = head_move & (head_engine == e);
+    assign queue_push[e] = port_write & (port_engine == e);
+    assign queue_full_next[e] = (queue_count[e] + {1'b0, queue_push[e]} - {1'b0, queue_pop[e]}) == 2'd2;
 
     assign head_data = queue_data[queue_read_ptr[e]];
     assign head_info = queue_info[queue_read_ptr[e]];
@@ -188,8 +182,8 @@ module ecr_ingress (
 
     always_ff @(posedge clk) begin
       if (queue_push[e]) begin
-        queue_data[queue_write_ptr[e]] <= in_data[in_read_ptr];
-        queue_info[queue_write_ptr[e]] <= in_info[in_read_ptr];
+        queue_data[queue_write_ptr[e]] <= port_data;
+        queue_info[queue_write_ptr[e]] <= port_info;
       end
     end
 

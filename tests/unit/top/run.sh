@@ -107,7 +107,8 @@ mutant() {
 }
 
 mutant beats_kept_in_quiet_time ecr_ingress.sv "s/assign keep = accept \& ~quiet_active \&/assign keep = accept \&/"
-mutant ready_one_beat_late ecr_ingress.sv "s/<= 3'd1;/<= 3'd2;/"
+mutant ready_ignores_arriving_beat ecr_ingress.sv "s/assign arriving_stuck = keep \& queue_full_next\[arriving_engine\];/assign arriving_stuck = 1'b0;/"
+mutant ready_ignores_drain ecr_ingress.sv "s/ - {1'b0, queue_pop\[e\]}) == 2'd2;/) == 2'd2;/"
 mutant lane_skid_dropped ecr_ingress.sv "s/skid_valid <= 1'b1;/skid_valid <= 1'b0;/"
 mutant last_stage_ignores_engine_ready ecr_ingress.sv "s/~stage_valid\[e\]\[s\] | ing_ready\[e\];/1'b1;/"
 mutant record_fields_unmasked ecr_merge.sv "s/record_data <= rec_data \& RECORD_FIELDS;/record_data <= rec_data;/"
