@@ -38,10 +38,6 @@ module ecr_top_tb;
   always #2.5 pclk = ~pclk;
   always #10 tck = ~tck;
 
-  // The scan clock runs at its shift rate while test_mode and scan_en stay 0,
-  // where the clock multiplexers keep it away from every flop.
-  always #2.5 scan_clk = ~scan_clk;
-
   // ports
   logic          rst_n = 0;
   logic          presetn = 0;
