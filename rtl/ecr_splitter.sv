@@ -30,8 +30,6 @@ module ecr_splitter (
   // slot set-up
   output logic         alloc_valid,
   output logic [7:0]   alloc_slot,
-  output logic [3:0]   alloc_first,
-  output logic [3:0]   alloc_last,
   output logic [15:0]  alloc_parent,
   input  logic [1:0]   alloc_gen,
   output logic [63:0]  alloc_context,
@@ -40,8 +38,10 @@ module ecr_splitter (
   output logic         read_valid,
   output logic [127:0] read_data,
   input  logic         read_grant,
-  output logic         issue_done,
-  output logic [7:0]   issue_done_slot,
+
+  // a slot still has original reads to issue
+  input  logic [7:0]   lookup_slot,
+  output logic         lookup_issuing,
 
   // malformed descriptors
   output logic         record_valid,
@@ -146,10 +146,18 @@ module ecr_splitter (
   // slot set-up and context write, one cycle after the accept
   assign alloc_valid = stage_valid_q & ~stage_q.malformed;
   assign alloc_slot = stage_q.slot;
-  assign alloc_first = stage_q.first;
-  assign alloc_last = stage_q.last;
   assign alloc_parent = stage_q.parent;
-  assign alloc_context = {stage_q.segment_count, stage_q.segment, stage_q.handle, 16'd0, 16'd0};
+
+  // shards outside the range start as arrived
+  logic [11:0] outside;
+
+  always_comb begin
+    for (int i = 0; i < 12; i++) begin
+      outside[i] = (4'(i) < stage_q.first) | (4'(i) > stage_q.last);
+    end
+  end
+
+  assign alloc_context = {stage_q.segment_count, stage_q.segment, stage_q.handle, 16'd0, 4'd0, outside};
 
   // parent read queue
   entry_t     queue_q [DEPTH];
@@ -212,8 +220,17 @@ module ecr_splitter (
   assign tag = {4'd0, 8'd0, KIND_ORIGINAL, head.segment, shard, head.gen, head.slot};
   assign read_valid = head_valid & ~head.malformed;
   assign read_data = {60'd0, head.segment_count, head.segment, shard, head.handle, tag};
-  assign issue_done = head_valid & ~head.malformed & read_grant & last_read;
-  assign issue_done_slot = head.slot;
+
+  // slots with an entry in the queue
+  always_comb begin
+    lookup_issuing = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if ((3'(i - int'(read_ptr_q)) < queue_count[2:0] | (queue_count == 4'd8)) & ~queue_q[i].malformed
+          & (queue_q[i].slot == lookup_slot)) begin
+        lookup_issuing = 1'b1;
+      end
+    end
+  end
 
   // malformed descriptor record
   assign record_valid = head_valid & head.malformed;

@@ -1,7 +1,8 @@
 // Stripe tracker: splitter, 256 slots, the decide pipeline and the landing-set table. Slots come
 // from two free lists, one per context bank; the splitter issues original reads, the decide
 // pipeline takes every completion and the internal events, and the set table runs the parity and
-// survivor reads, matrix lookups and engine jobs of each segment set.
+// survivor reads, matrix lookups and engine jobs of each segment set. Protocol fields of degraded
+// reads are held in a 16-entry table beside the slot flops.
 module ecr_tracker (
   input  logic          clk,
   input  logic          rst_sync_n,
@@ -69,6 +70,7 @@ module ecr_tracker (
   output logic [127:0]  regfile_mbist_read_data
 );
 
+  import ecr_pkg::*;
   import ecr_tracker_pkg::*;
 
   // time base and quiet time
@@ -121,7 +123,6 @@ module ecr_tracker (
   // splitter
   logic          splitter_taking;
   logic          slots_held;
-  logic [255:0]  slot_want;
   logic          want_event_valid;
   logic [7:0]    want_event_slot;
   logic          want_event_accept;
@@ -129,16 +130,14 @@ module ecr_tracker (
   logic          write_bank;
   logic          alloc_valid;
   logic [7:0]    alloc_slot;
-  logic [3:0]    alloc_first;
-  logic [3:0]    alloc_last;
   logic [15:0]   alloc_parent;
   logic [1:0]    alloc_gen;
   logic [63:0]   alloc_context;
   logic          read_valid;
   logic [127:0]  read_data;
   logic          read_grant;
-  logic          issue_done;
-  logic [7:0]    issue_done_slot;
+  logic [7:0]    slot_read;
+  logic          slot_issuing;
   logic          split_record_valid;
   logic [63:0]   split_record_data;
   logic          split_record_grant;
@@ -166,16 +165,14 @@ module ecr_tracker (
     .free_count1(free_count[1]),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
-    .alloc_first(alloc_first),
-    .alloc_last(alloc_last),
     .alloc_parent(alloc_parent),
     .alloc_gen(alloc_gen),
     .alloc_context(alloc_context),
     .read_valid(read_valid),
     .read_data(read_data),
     .read_grant(read_grant),
-    .issue_done(issue_done),
-    .issue_done_slot(issue_done_slot),
+    .lookup_slot(slot_read),
+    .lookup_issuing(slot_issuing),
     .record_valid(split_record_valid),
     .record_data(split_record_data),
     .record_grant(split_record_grant)
@@ -187,6 +184,7 @@ module ecr_tracker (
   logic [7:0]    set_read_grant;
   logic          issued_valid;
   logic [7:0]    issued_slot;
+  logic          issued_survivor;
 
   ecr_tracker_arbiter u_arbiter (
     .clk(clk),
@@ -204,23 +202,29 @@ module ecr_tracker (
     .issued_slot(issued_slot)
   );
 
-  // slot flops
-  logic [7:0]   slot_read;
+  assign issued_survivor = (sreq_data[TAG_KIND_LSB +: 2] == KIND_SURVIVOR);
+
+  // slot flops and degraded table
   slot_fields_t slot_fields;
+  logic         slot_entry_hit;
+  logic [3:0]   slot_entry;
   logic [2:0]   slot_state;
   logic [1:0]   slot_gen;
-  logic [3:0]   slot_first;
-  logic [3:0]   slot_last;
   logic [15:0]  slot_parent;
-  logic         slot_issuing;
-  logic [14:0]  slot_stamp;
-  logic [14:0]  quiet_ticks;
+  logic         entry_free;
+  logic [3:0]   entry_free_index;
   logic         decide_write;
   logic [7:0]   decide_slot;
   slot_fields_t decide_fields;
   logic         decide_rearm;
+  logic         decide_recheck;
+  logic         decide_entry_write;
+  logic         decide_entry_hit;
+  logic [3:0]   decide_entry;
   logic         retire_valid;
   logic [7:0]   retire_slot;
+  logic         retire_survivor;
+  logic [3:0]   retire_entry;
   logic         scan_write;
   logic [2:0]   scan_write_state;
   logic         scan_rearm;
@@ -232,7 +236,9 @@ module ecr_tracker (
   logic         scan_want_quiet;
   logic         scan_idle;
   logic         scan_want;
-  logic         scan_record_wanted;
+  logic         scan_recheck;
+  logic [15:0]  entry_want;
+  logic [127:0] entry_slot;
 
   ecr_tracker_slots u_slots (
     .clk(clk),
@@ -240,33 +246,36 @@ module ecr_tracker (
     .now_tick(now_tick),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
-    .alloc_first(alloc_first),
-    .alloc_last(alloc_last),
     .alloc_parent(alloc_parent),
     .alloc_gen(alloc_gen),
-    .issue_done(issue_done),
-    .issue_done_slot(issue_done_slot),
     .issued_valid(issued_valid),
     .issued_slot(issued_slot),
+    .issued_survivor(issued_survivor),
     .decide_write(decide_write),
     .decide_slot(decide_slot),
     .decide_fields(decide_fields),
     .decide_rearm(decide_rearm),
+    .decide_recheck(decide_recheck),
+    .decide_entry_write(decide_entry_write),
+    .decide_entry_hit(decide_entry_hit),
+    .decide_entry(decide_entry),
     .retire_valid(retire_valid),
     .retire_slot(retire_slot),
+    .retire_survivor(retire_survivor),
+    .retire_entry(retire_entry),
     .scan_write(scan_write),
     .scan_write_slot(scan_write_slot),
     .scan_write_state(scan_write_state),
     .scan_rearm(scan_rearm),
     .read_slot(slot_read),
     .read_fields(slot_fields),
+    .read_entry_hit(slot_entry_hit),
+    .read_entry(slot_entry),
     .read_state(slot_state),
     .read_gen(slot_gen),
-    .read_first(slot_first),
-    .read_last(slot_last),
     .read_parent(slot_parent),
-    .read_issuing(slot_issuing),
-    .read_stamp(slot_stamp),
+    .entry_free(entry_free),
+    .entry_free_index(entry_free_index),
     .scan_slot(scan_slot),
     .scan_state(scan_state),
     .scan_stamp(scan_stamp),
@@ -275,8 +284,9 @@ module ecr_tracker (
     .scan_want_quiet(scan_want_quiet),
     .scan_idle(scan_idle),
     .scan_want(scan_want),
-    .scan_record_wanted(scan_record_wanted),
-    .want(slot_want),
+    .scan_recheck(scan_recheck),
+    .entry_want(entry_want),
+    .entry_slot(entry_slot),
     .slots_busy(slots_held)
   );
 
@@ -288,6 +298,7 @@ module ecr_tracker (
   logic       scan_event_valid;
   logic [2:0] scan_event_kind;
   logic [7:0] scan_event_slot;
+  logic       scan_event_quiet;
   logic       scan_event_accept;
 
   ecr_tracker_scanner u_scanner (
@@ -297,7 +308,6 @@ module ecr_tracker (
     .cfg_deadline(cfg_deadline),
     .cfg_abandon(cfg_abandon),
     .cfg_quiet(cfg_quiet),
-    .quiet_ticks(quiet_ticks),
     .read_slot(scan_slot),
     .read_state(scan_state),
     .read_stamp(scan_stamp),
@@ -306,7 +316,7 @@ module ecr_tracker (
     .read_want_quiet(scan_want_quiet),
     .read_idle(scan_idle),
     .read_want(scan_want),
-    .read_record_wanted(scan_record_wanted),
+    .read_recheck(scan_recheck),
     .set_free(set_any_free),
     .write_valid(scan_write),
     .write_slot(scan_write_slot),
@@ -318,6 +328,7 @@ module ecr_tracker (
     .event_valid(scan_event_valid),
     .event_kind(scan_event_kind),
     .event_slot(scan_event_slot),
+    .event_quiet(scan_event_quiet),
     .event_accept(scan_event_accept)
   );
 
@@ -325,7 +336,8 @@ module ecr_tracker (
   ecr_tracker_wants u_wants (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
-    .want(slot_want),
+    .want(entry_want),
+    .want_slot(entry_slot),
     .set_free(set_any_free),
     .event_valid(want_event_valid),
     .event_slot(want_event_slot),
@@ -449,6 +461,7 @@ module ecr_tracker (
     .scan_event_valid(scan_event_valid),
     .scan_event_kind(scan_event_kind),
     .scan_event_slot(scan_event_slot),
+    .scan_event_quiet(scan_event_quiet),
     .scan_event_accept(scan_event_accept),
     .want_event_valid(want_event_valid),
     .want_event_slot(want_event_slot),
@@ -462,21 +475,26 @@ module ecr_tracker (
     .alloc_context(alloc_context),
     .slot_read(slot_read),
     .slot_fields(slot_fields),
+    .slot_entry_hit(slot_entry_hit),
+    .slot_entry(slot_entry),
     .slot_state(slot_state),
     .slot_gen(slot_gen),
-    .slot_first(slot_first),
-    .slot_last(slot_last),
     .slot_parent(slot_parent),
     .slot_issuing(slot_issuing),
-    .slot_stamp(slot_stamp),
-    .now_tick(now_tick),
-    .quiet_ticks(quiet_ticks),
+    .entry_free(entry_free),
+    .entry_free_index(entry_free_index),
     .decide_write(decide_write),
     .decide_slot(decide_slot),
     .decide_fields(decide_fields),
     .decide_rearm(decide_rearm),
+    .decide_recheck(decide_recheck),
+    .decide_entry_write(decide_entry_write),
+    .decide_entry_hit(decide_entry_hit),
+    .decide_entry(decide_entry),
     .retire_valid(retire_valid),
     .retire_slot(retire_slot),
+    .retire_survivor(retire_survivor),
+    .retire_entry(retire_entry),
     .alloc_set_valid(alloc_set_valid),
     .alloc_set_index(alloc_set_index),
     .view_mask(view_mask),

@@ -1,6 +1,8 @@
 // Decide rules of cycle 2. From the slot's context and flops, with the completion or event applied
 // to the bitmaps, we count the erasures, find the rows that still need a rebuild, and decide whether
 // the slot claims, restarts, drops or commits a landing set, and whether its record can leave.
+// Protocol fields live in the degraded table. When a slot without an entry needs one and the table
+// is full, only the bitmaps and the deadline take effect, and the slot asks to be decided again.
 module ecr_tracker_decide (
   input  logic          op_valid,
   input  logic          op_live,
@@ -10,11 +12,10 @@ module ecr_tracker_decide (
   // verilator lint_on UNUSEDSIGNAL
   input  ecr_tracker_pkg::context_t context_word,
   input  ecr_tracker_pkg::slot_fields_t fields,
-  input  logic [3:0]    first,
-  input  logic [3:0]    last,
+  input  logic          has_entry,
+  input  logic          entry_free,
   input  logic [15:0]   parent,
   input  logic          issuing,
-  input  logic          quiet_passed,
   input  logic [127:0]  set_mask,
   input  logic [95:0]   set_landed,
   input  logic          alloc_set_valid,
@@ -22,6 +23,8 @@ module ecr_tracker_decide (
   input  logic          record_space,
 
   output logic          write,
+  output logic          entry_write,
+  output logic          recheck,
   output ecr_tracker_pkg::context_t new_context,
   output ecr_tracker_pkg::slot_fields_t new_fields,
   output logic          rearm,
@@ -48,15 +51,6 @@ module ecr_tracker_decide (
   import ecr_pkg::*;
   import ecr_tracker_pkg::*;
 
-  // shards of the parent read
-  logic [11:0] range;
-
-  always_comb begin
-    for (int i = 0; i < 12; i++) begin
-      range[i] = (4'(i) >= first) & (4'(i) <= last);
-    end
-  end
-
   // the slot's landing set
   logic [15:0] mask;
   logic [11:0] landed;
@@ -77,10 +71,10 @@ module ecr_tracker_decide (
 
   assign open = op_live & ~fields.record_sent;
   assign active = open & ~fields.error_pending;
-  assign waiting_before = range & ~context_word.arrival[11:0] & ~context_word.error[11:0] & ~{12{fields.timed_out}};
+  assign waiting_before = ~context_word.arrival & ~context_word.error[11:0] & ~{12{fields.timed_out}};
 
   always_comb begin
-    arrival = context_word.arrival[11:0];
+    arrival = context_word.arrival;
     error = context_word.error;
     if (op_valid & active) begin
       if (op.kind == 3'd0) begin
@@ -112,8 +106,8 @@ module ecr_tracker_decide (
 
   assign timed_out = fields.timed_out
                      | (op_valid & active & (op.kind == EVENT_TIMEOUT) & ~issuing & (waiting_before != 12'd0));
-  assign waiting = range & ~arrival & ~error[11:0] & ~{12{timed_out}};
-  assign erased_original = range & ~arrival & (error[11:0] | {12{timed_out}});
+  assign waiting = ~arrival & ~error[11:0] & ~{12{timed_out}};
+  assign erased_original = ~arrival & (error[11:0] | {12{timed_out}});
   assign rows = erased_original | fields.committed;
   assign erased = error | {4'd0, rows};
 
@@ -236,7 +230,7 @@ module ecr_tracker_decide (
       try_claim = active & ~f.error_pending & ~f.has_set & (f.segment < segments) & (rows != 12'd0)
                   & ~too_many;
       claim_engine = alloc_set_index[2:1];
-      after_quiet = quiet_passed;
+      after_quiet = op.quiet_passed;
       prefer = ~f.attempt;
       prefer_used = f.used[{prefer, claim_engine}];
       other_used = f.used[{~prefer, claim_engine}];
@@ -261,7 +255,7 @@ module ecr_tracker_decide (
       // record
       if (~fields.record_sent & (f.jobs == 3'd0) & ~issuing & ~f.has_set
           & (f.error_pending
-             | (((range & ~(arrival | f.committed)) == 12'd0)
+             | (((~(arrival | f.committed)) == 12'd0)
                 & ((f.committed == 12'd0) | (f.segment == segments))))) begin
         record_due = 1'b1;
       end
@@ -273,7 +267,22 @@ module ecr_tracker_decide (
     end
   end
 
-  assign claim = do_claim;
+  // degraded table entry
+  slot_fields_t table_part;
+  logic         need_entry;
+  logic         blocked;
+
+  always_comb begin
+    table_part = f;
+    table_part.record_sent = 1'b0;
+    table_part.record_wanted = 1'b0;
+    table_part.timed_out = 1'b0;
+  end
+
+  assign need_entry = (table_part != '0);
+  assign blocked = ~has_entry & need_entry & ~entry_free;
+
+  assign claim = do_claim & ~blocked;
   assign claim_index = alloc_set_index;
   assign claim_segment = context_word.segment + 4'(f.segment);
   assign claim_segment_last = context_word.segment + context_word.segment_count;
@@ -289,17 +298,27 @@ module ecr_tracker_decide (
 
   // outputs of the operation
   assign write = op_valid & op_live;
+  assign entry_write = write & ~blocked & (has_entry | need_entry);
+  assign recheck = write & (blocked | (record_due & ~record_space));
   assign retire = op_valid & op_live & (op.kind == 3'd0);
   assign stale = op_valid & ~op_live & (op.kind == 3'd0);
-  assign new_fields = f;
+  // A blocked slot keeps its old fields, which the next operation of the slot takes from the bypass.
+  always_comb begin
+    new_fields = f;
+    if (blocked) begin
+      new_fields = fields;
+      new_fields.timed_out = f.timed_out;
+    end
+  end
 
   always_comb begin
     new_context = context_word;
-    new_context.arrival = {4'd0, arrival};
+    new_context.arrival = arrival;
     new_context.error = error;
+    new_context.timed_out = f.timed_out;
   end
 
-  assign record = op_valid & open & record_due & record_space;
+  assign record = op_valid & open & record_due & record_space & ~blocked;
   assign record_data = {4'd0, f.committed & arrival, 4'd0, f.committed, 13'd0,
                         f.error_pending ? f.status : REC_OK, parent};
 

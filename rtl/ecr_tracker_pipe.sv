@@ -25,6 +25,7 @@ module ecr_tracker_pipe (
   input  logic          scan_event_valid,
   input  logic [2:0]    scan_event_kind,
   input  logic [7:0]    scan_event_slot,
+  input  logic          scan_event_quiet,
   output logic          scan_event_accept,
   input  logic          want_event_valid,
   input  logic [7:0]    want_event_slot,
@@ -39,24 +40,29 @@ module ecr_tracker_pipe (
   input  logic [7:0]    alloc_slot,
   input  logic [63:0]   alloc_context,
 
-  // slot flops
+  // slot flops and the degraded table
   output logic [7:0]    slot_read,
   input  ecr_tracker_pkg::slot_fields_t slot_fields,
+  input  logic          slot_entry_hit,
+  input  logic [3:0]    slot_entry,
   input  logic [2:0]    slot_state,
   input  logic [1:0]    slot_gen,
-  input  logic [3:0]    slot_first,
-  input  logic [3:0]    slot_last,
   input  logic [15:0]   slot_parent,
   input  logic          slot_issuing,
-  input  logic [14:0]   slot_stamp,
-  input  logic [14:0]   now_tick,
-  input  logic [14:0]   quiet_ticks,
+  input  logic          entry_free,
+  input  logic [3:0]    entry_free_index,
   output logic          decide_write,
   output logic [7:0]    decide_slot,
   output ecr_tracker_pkg::slot_fields_t decide_fields,
   output logic          decide_rearm,
+  output logic          decide_recheck,
+  output logic          decide_entry_write,
+  output logic          decide_entry_hit,
+  output logic [3:0]    decide_entry,
   output logic          retire_valid,
   output logic [7:0]    retire_slot,
+  output logic          retire_survivor,
+  output logic [3:0]    retire_entry,
 
   // landing-set table
   input  logic          alloc_set_valid,
@@ -105,7 +111,10 @@ module ecr_tracker_pipe (
     logic [7:0]   slot;
     context_t     context_word;
     slot_fields_t fields;
+    logic         entry_hit;
+    logic [3:0]   entry;
     logic         retire;
+    logic         retire_survivor;
     logic         claim;
     logic [2:0]   claim_index;
     logic [1:0]   claim_gen;
@@ -163,6 +172,7 @@ module ecr_tracker_pipe (
       op0_q.pos <= scpl_data[TAG_POS_LSB +: 4];
       op0_q.attempt <= scpl_data[TAG_ATTEMPT_BIT];
       op0_q.ok <= (scpl_data[33:32] == 2'd0);
+      op0_q.quiet_passed <= 1'b0;
       op0_q.count <= '0;
     end else if (take_set_event) begin
       op0_q.kind <= set_event_kind;
@@ -175,11 +185,13 @@ module ecr_tracker_pipe (
       op0_q.pos <= '0;
       op0_q.attempt <= set_event_attempt;
       op0_q.ok <= 1'b0;
+      op0_q.quiet_passed <= 1'b0;
       op0_q.count <= set_event_count;
     end else if (take_scan_event) begin
       op0_q <= '0;
       op0_q.kind <= scan_event_kind;
       op0_q.slot <= scan_event_slot;
+      op0_q.quiet_passed <= scan_event_quiet;
     end else if (take_want_event) begin
       op0_q <= '0;
       op0_q.kind <= EVENT_WANT;
@@ -197,12 +209,11 @@ module ecr_tracker_pipe (
   operation_t   op1_q;
   logic         op1_live_q;
   slot_fields_t op1_fields_q;
+  logic         op1_entry_hit_q;
+  logic [3:0]   op1_entry_q;
   logic [1:0]   op1_gen_q;
-  logic [3:0]   op1_first_q;
-  logic [3:0]   op1_last_q;
   logic [15:0]  op1_parent_q;
   logic         op1_issuing_q;
-  logic [14:0]  op1_stamp_q;
   logic         live;
 
   assign slot_read = op0_q.slot;
@@ -229,12 +240,11 @@ module ecr_tracker_pipe (
     op1_q <= op0_q;
     op1_live_q <= live;
     op1_fields_q <= slot_fields;
+    op1_entry_hit_q <= slot_entry_hit;
+    op1_entry_q <= slot_entry;
     op1_gen_q <= slot_gen;
-    op1_first_q <= slot_first;
-    op1_last_q <= slot_last;
     op1_parent_q <= slot_parent;
     op1_issuing_q <= slot_issuing;
-    op1_stamp_q <= slot_stamp;
   end
 
   // context banks
@@ -285,6 +295,8 @@ module ecr_tracker_pipe (
   logic         op2_valid;
   context_t     op2_context;
   slot_fields_t op2_fields;
+  logic         op2_entry_hit;
+  logic [3:0]   op2_entry;
   logic [127:0] op2_mask;
   logic [95:0]  op2_landed;
   logic         hit_decided;
@@ -302,7 +314,16 @@ module ecr_tracker_pipe (
     end else begin
       op2_context = bank_rdata[op1_q.slot[0]];
     end
-    op2_fields = hit_decided ? decided_q.fields : op1_fields_q;
+    if (hit_decided) begin
+      op2_fields = decided_q.fields;
+      op2_entry_hit = decided_q.entry_hit;
+      op2_entry = decided_q.entry;
+    end else begin
+      op2_fields = op1_fields_q;
+      op2_entry_hit = op1_entry_hit_q;
+      op2_entry = op1_entry_q;
+    end
+    op2_fields.timed_out = op2_context.timed_out;
 
     // a claim in the decide register is not in the set table yet
     op2_mask = view_mask;
@@ -318,6 +339,8 @@ module ecr_tracker_pipe (
   assign write_bank = op1_q.slot[0];
 
   logic         rule_write;
+  logic         rule_entry_write;
+  logic         rule_recheck;
   context_t     rule_context;
   slot_fields_t rule_fields;
   logic         rule_rearm;
@@ -350,17 +373,18 @@ module ecr_tracker_pipe (
     .op(op1_q),
     .context_word(op2_context),
     .fields(op2_fields),
-    .first(op1_first_q),
-    .last(op1_last_q),
+    .has_entry(op2_entry_hit),
+    .entry_free(entry_free),
     .parent(op1_parent_q),
     .issuing(op1_issuing_q),
-    .quiet_passed((now_tick - op1_stamp_q) >= quiet_ticks),
     .set_mask(op2_mask),
     .set_landed(op2_landed),
     .alloc_set_valid(alloc_set_valid),
     .alloc_set_index(alloc_set_index),
     .record_space(record_space),
     .write(rule_write),
+    .entry_write(rule_entry_write),
+    .recheck(rule_recheck),
     .new_context(rule_context),
     .new_fields(rule_fields),
     .rearm(rule_rearm),
@@ -389,6 +413,10 @@ module ecr_tracker_pipe (
   assign decide_slot = op1_q.slot;
   assign decide_fields = rule_fields;
   assign decide_rearm = rule_rearm;
+  assign decide_recheck = rule_recheck;
+  assign decide_entry_write = rule_entry_write;
+  assign decide_entry_hit = op2_entry_hit;
+  assign decide_entry = op2_entry_hit ? op2_entry : entry_free_index;
 
   decided_t decided;
 
@@ -397,7 +425,10 @@ module ecr_tracker_pipe (
     decided.slot = op1_q.slot;
     decided.context_word = rule_context;
     decided.fields = rule_fields;
+    decided.entry_hit = op2_entry_hit | rule_entry_write;
+    decided.entry = decide_entry;
     decided.retire = rule_retire;
+    decided.retire_survivor = (op1_q.read_kind == KIND_SURVIVOR);
     decided.claim = rule_claim;
     decided.claim_index = rule_claim_index;
     decided.claim_gen = op1_gen_q;
@@ -438,6 +469,8 @@ module ecr_tracker_pipe (
   // cycle 3: commands
   assign retire_valid = decided_q.retire;
   assign retire_slot = decided_q.slot;
+  assign retire_survivor = decided_q.retire_survivor;
+  assign retire_entry = decided_q.entry;
   assign claim_valid = decided_q.claim;
   assign claim_index = decided_q.claim_index;
   assign claim_slot = decided_q.slot;

@@ -16,7 +16,8 @@ package ecr_tracker_pkg;
   localparam logic [2:0] EVENT_WANT = 3'd6;
   localparam logic [2:0] EVENT_RECORD = 3'd7;
 
-  // protocol state of a slot, written by the decide stage
+  // protocol state of a slot, written by the decide stage. Slots without an entry in the degraded
+  // table read all fields as 0, except record_sent, which follows the slot state.
   typedef struct packed {
     logic        record_sent;
     logic        quarantine;
@@ -48,16 +49,20 @@ package ecr_tracker_pkg;
     logic [3:0]  pos;
     logic        attempt;
     logic        ok;
+    logic        quiet_passed;
     logic [4:0]  count;
   } operation_t;
 
-  // context word of a slot
+  // Context word of a slot. Shards outside the parent's range start as arrived, so the range needs
+  // no flops of its own.
   typedef struct packed {
     logic [3:0]  segment_count;
     logic [3:0]  segment;
     logic [23:0] handle;
     logic [15:0] error;
-    logic [15:0] arrival;
+    logic [2:0]  spare;
+    logic        timed_out;
+    logic [11:0] arrival;
   } context_t;
 
 endpackage

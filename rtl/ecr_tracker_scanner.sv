@@ -8,7 +8,6 @@ module ecr_tracker_scanner (
   input  logic [15:0] cfg_deadline,
   input  logic [19:0] cfg_abandon,
   input  logic [15:0] cfg_quiet,
-  output logic [14:0] quiet_ticks,
 
   output logic [7:0]  read_slot,
   input  logic [2:0]  read_state,
@@ -18,7 +17,7 @@ module ecr_tracker_scanner (
   input  logic        read_want_quiet,
   input  logic        read_idle,
   input  logic        read_want,
-  input  logic        read_record_wanted,
+  input  logic        read_recheck,
 
   input  logic        set_free,
 
@@ -36,6 +35,7 @@ module ecr_tracker_scanner (
   output logic        event_valid,
   output logic [2:0]  event_kind,
   output logic [7:0]  event_slot,
+  output logic        event_quiet,
   input  logic        event_accept
 );
 
@@ -64,7 +64,7 @@ module ecr_tracker_scanner (
   logic         visit_want_quiet_q;
   logic         visit_idle_q;
   logic         visit_want_q;
-  logic         visit_record_q;
+  logic         visit_recheck_q;
 
   assign advance = ~event_valid | event_accept;
   assign read_slot = index_q;
@@ -89,7 +89,7 @@ module ecr_tracker_scanner (
       visit_want_quiet_q <= read_want_quiet;
       visit_idle_q <= read_idle;
       visit_want_q <= read_want;
-      visit_record_q <= read_record_wanted;
+      visit_recheck_q <= read_recheck;
     end
   end
 
@@ -103,7 +103,6 @@ module ecr_tracker_scanner (
   logic [2:0]  found_kind;
 
   assign age = now_tick - visit_stamp_q;
-  assign quiet_ticks = quiet_ticks_q;
   assign past_deadline = (age >= deadline_ticks_q);
   assign past_abandon = (age >= abandon_ticks_q);
   assign past_quiet = (age >= quiet_ticks_q);
@@ -135,7 +134,7 @@ module ecr_tracker_scanner (
           if (~visit_zero_q & past_abandon & visit_idle_q & ~rearmed) begin
             found = 1'b1;
             found_kind = EVENT_ABANDON;
-          end else if (visit_record_q) begin
+          end else if (visit_recheck_q) begin
             found = 1'b1;
             found_kind = EVENT_RECORD;
           end else if (visit_want_q & set_free & (~visit_want_quiet_q | past_quiet)) begin
@@ -175,6 +174,7 @@ module ecr_tracker_scanner (
     if (advance) begin
       event_kind <= found_kind;
       event_slot <= visit_slot_q;
+      event_quiet <= past_quiet;
     end
   end
 

@@ -1,4 +1,8 @@
-// Per-slot state of the tracker in flops, with one write port per client and two read ports
+// Slot state of the tracker. Every slot keeps its state, generation, deadline stamp, parent id and a
+// count of its original reads in flops. The protocol fields are needed only by degraded reads, so
+// they sit in a table of 16 entries, found by slot number, that the decide stage fills at a slot's
+// first erasure and that is freed when the slot leaves the drain state. With the table full a slot
+// that needs an entry keeps its bitmaps and deadline, and is decided again once an entry is free.
 module ecr_tracker_slots (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -7,24 +11,27 @@ module ecr_tracker_slots (
   // slot set-up by the splitter
   input  logic        alloc_valid,
   input  logic [7:0]  alloc_slot,
-  input  logic [3:0]  alloc_first,
-  input  logic [3:0]  alloc_last,
   input  logic [15:0] alloc_parent,
   output logic [1:0]  alloc_gen,
-  input  logic        issue_done,
-  input  logic [7:0]  issue_done_slot,
 
   // reads entering the request register
   input  logic        issued_valid,
   input  logic [7:0]  issued_slot,
+  input  logic        issued_survivor,
 
   // decide stage
   input  logic        decide_write,
   input  logic [7:0]  decide_slot,
   input  ecr_tracker_pkg::slot_fields_t decide_fields,
   input  logic        decide_rearm,
+  input  logic        decide_recheck,
+  input  logic        decide_entry_write,
+  input  logic        decide_entry_hit,
+  input  logic [3:0]  decide_entry,
   input  logic        retire_valid,
   input  logic [7:0]  retire_slot,
+  input  logic        retire_survivor,
+  input  logic [3:0]  retire_entry,
 
   // scanner
   input  logic        scan_write,
@@ -35,13 +42,15 @@ module ecr_tracker_slots (
   // read port of the decide pipeline
   input  logic [7:0]  read_slot,
   output ecr_tracker_pkg::slot_fields_t read_fields,
+  output logic        read_entry_hit,
+  output logic [3:0]  read_entry,
   output logic [2:0]  read_state,
   output logic [1:0]  read_gen,
-  output logic [3:0]  read_first,
-  output logic [3:0]  read_last,
   output logic [15:0] read_parent,
-  output logic        read_issuing,
-  output logic [14:0] read_stamp,
+
+  // free entry for the decide stage
+  output logic        entry_free,
+  output logic [3:0]  entry_free_index,
 
   // read port of the scanner
   input  logic [7:0]  scan_slot,
@@ -52,35 +61,44 @@ module ecr_tracker_slots (
   output logic        scan_want_quiet,
   output logic        scan_idle,
   output logic        scan_want,
-  output logic        scan_record_wanted,
+  output logic        scan_recheck,
 
-  output logic [255:0] want,
+  // entries waiting for a landing set
+  output logic [15:0] entry_want,
+  output logic [127:0] entry_slot,
+
   output logic        slots_busy
 );
 
   import ecr_tracker_pkg::*;
 
+  // per-slot flops
   logic [2:0]    state_q [256];
   logic [1:0]    gen_q [256];
-  logic [7:0]    outstanding_q [256];
+  logic [3:0]    outstanding_q [256];
   logic [14:0]   stamp_q [256];
-  slot_fields_t  fields_q [256];
-  logic [3:0]    first_q [256];
-  logic [3:0]    last_q [256];
   logic [15:0]   parent_q [256];
-  logic          issuing_q [256];
+  logic [255:0]  recheck_q;
   logic [8:0]    busy_count_q;
 
-  // outstanding reads, one increment and one decrement port
-  logic [7:0] increment_value;
-  logic [7:0] decrement_value;
+  // degraded table
+  logic [15:0]   entry_valid_q;
+  logic [7:0]    entry_tag_q [16];
+  slot_fields_t  entry_fields_q [16];
+  logic [7:0]    entry_reads_q [16];
 
-  assign increment_value = outstanding_q[issued_slot] + 8'd1;
-  assign decrement_value = outstanding_q[retire_slot] - 8'd1;
+  // original reads in flight, one increment and one decrement port
+  logic       count_original_issue;
+  logic       count_original_retire;
+  logic [3:0] increment_value;
+  logic [3:0] decrement_value;
+  logic       same_slot;
 
-  logic same_slot;
-
-  assign same_slot = issued_valid & retire_valid & (issued_slot == retire_slot);
+  assign count_original_issue = issued_valid & ~issued_survivor;
+  assign count_original_retire = retire_valid & ~retire_survivor;
+  assign increment_value = outstanding_q[issued_slot] + 4'd1;
+  assign decrement_value = outstanding_q[retire_slot] - 4'd1;
+  assign same_slot = count_original_issue & count_original_retire & (issued_slot == retire_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -88,10 +106,10 @@ module ecr_tracker_slots (
         outstanding_q[i] <= '0;
       end
     end else begin
-      if (issued_valid & ~same_slot) begin
+      if (count_original_issue & ~same_slot) begin
         outstanding_q[issued_slot] <= increment_value;
       end
-      if (retire_valid & ~same_slot) begin
+      if (count_original_retire & ~same_slot) begin
         outstanding_q[retire_slot] <= decrement_value;
       end
     end
@@ -103,12 +121,11 @@ module ecr_tracker_slots (
       for (int i = 0; i < 256; i++) begin
         state_q[i] <= SLOT_FREE;
         gen_q[i] <= '0;
-        fields_q[i] <= '0;
-        issuing_q[i] <= 1'b0;
       end
+      recheck_q <= '0;
     end else begin
       if (decide_write) begin
-        fields_q[decide_slot] <= decide_fields;
+        recheck_q[decide_slot] <= decide_recheck;
         if (decide_fields.record_sent) begin
           state_q[decide_slot] <= SLOT_DRAIN;
         end
@@ -116,14 +133,10 @@ module ecr_tracker_slots (
       if (scan_write) begin
         state_q[scan_write_slot] <= scan_write_state;
       end
-      if (issue_done) begin
-        issuing_q[issue_done_slot] <= 1'b0;
-      end
       if (alloc_valid) begin
         state_q[alloc_slot] <= SLOT_OPEN;
         gen_q[alloc_slot] <= alloc_gen;
-        fields_q[alloc_slot] <= '0;
-        issuing_q[alloc_slot] <= 1'b1;
+        recheck_q[alloc_slot] <= 1'b0;
       end
     end
   end
@@ -150,16 +163,102 @@ module ecr_tracker_slots (
     end
   end
 
-  // fields that only the splitter writes
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
-      first_q[alloc_slot] <= alloc_first;
-      last_q[alloc_slot] <= alloc_last;
       parent_q[alloc_slot] <= alloc_parent;
     end
   end
 
   assign alloc_gen = gen_q[alloc_slot] + 2'd1;
+
+  // table lookups by slot number
+  function automatic logic [15:0] match(input logic [7:0] slot);
+    logic [15:0] result;
+    for (int x = 0; x < 16; x++) begin
+      result[x] = entry_valid_q[x] & (entry_tag_q[x] == slot);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] encode(input logic [15:0] onehot);
+    logic [3:0] result;
+    result = '0;
+    for (int x = 0; x < 16; x++) begin
+      if (onehot[x]) begin
+        result = result | 4'(x);
+      end
+    end
+    return result;
+  endfunction
+
+  logic [15:0] read_match;
+  logic [15:0] scan_match;
+  logic [15:0] issued_match;
+  logic [15:0] release_match;
+
+  assign read_match = match(read_slot);
+  assign scan_match = match(scan_slot);
+  assign issued_match = match(issued_slot);
+  assign release_match = match(scan_write_slot);
+
+  // free entry, lowest first
+  always_comb begin
+    entry_free = 1'b0;
+    entry_free_index = '0;
+    for (int x = 15; x >= 0; x--) begin
+      if (~entry_valid_q[x]) begin
+        entry_free = 1'b1;
+        entry_free_index = 4'(x);
+      end
+    end
+  end
+
+  // Entry writes check the tag, so a late write for a slot that has just left its entry is lost
+  // rather than landing in an entry that another slot may take next.
+  logic decide_entry_ok;
+
+  assign decide_entry_ok = decide_entry_hit ? (entry_valid_q[decide_entry] & (entry_tag_q[decide_entry] == decide_slot))
+                                            : ~entry_valid_q[decide_entry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      entry_valid_q <= '0;
+    end else begin
+      for (int x = 0; x < 16; x++) begin
+        if (scan_write & release_match[x]) begin
+          entry_valid_q[x] <= 1'b0;
+        end else if (decide_entry_write & decide_entry_ok & ~decide_entry_hit & (decide_entry == 4'(x))) begin
+          entry_valid_q[x] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide_entry_write & decide_entry_ok) begin
+      entry_tag_q[decide_entry] <= decide_slot;
+      entry_fields_q[decide_entry] <= decide_fields;
+    end
+  end
+
+  // survivor reads in flight per entry
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 16; x++) begin
+      logic up;
+      logic down;
+      up = issued_valid & issued_survivor & issued_match[x];
+      down = retire_valid & retire_survivor & (retire_entry == 4'(x));
+      if (!rst_sync_n) begin
+        entry_reads_q[x] <= '0;
+      end else if (decide_entry_write & decide_entry_ok & ~decide_entry_hit & (decide_entry == 4'(x))) begin
+        entry_reads_q[x] <= '0;
+      end else if (up & ~down) begin
+        entry_reads_q[x] <= entry_reads_q[x] + 8'd1;
+      end else if (down & ~up) begin
+        entry_reads_q[x] <= entry_reads_q[x] - 8'd1;
+      end
+    end
+  end
 
   // slots in use, free ones are counted back by the scanner
   always_ff @(posedge clk) begin
@@ -173,29 +272,54 @@ module ecr_tracker_slots (
 
   assign slots_busy = (busy_count_q != 9'd0);
 
-  // read ports
-  assign read_fields = fields_q[read_slot];
-  assign read_state = state_q[read_slot];
-  assign read_gen = gen_q[read_slot];
-  assign read_first = first_q[read_slot];
-  assign read_last = last_q[read_slot];
-  assign read_parent = parent_q[read_slot];
-  assign read_issuing = issuing_q[read_slot];
-  assign read_stamp = stamp_q[read_slot];
+  // decide read port
+  slot_fields_t read_entry_fields;
+  slot_fields_t scan_entry_fields;
+  logic [7:0]   scan_entry_reads;
 
   always_comb begin
-    for (int i = 0; i < 256; i++) begin
-      want[i] = fields_q[i].want & ~fields_q[i].want_quiet;
+    read_entry_fields = '0;
+    scan_entry_fields = '0;
+    scan_entry_reads = '0;
+    for (int x = 0; x < 16; x++) begin
+      if (read_match[x]) begin
+        read_entry_fields = read_entry_fields | entry_fields_q[x];
+      end
+      if (scan_match[x]) begin
+        scan_entry_fields = scan_entry_fields | entry_fields_q[x];
+        scan_entry_reads = scan_entry_reads | entry_reads_q[x];
+      end
     end
   end
 
+  assign read_entry_hit = (read_match != 16'd0);
+  assign read_entry = encode(read_match);
+  assign read_state = state_q[read_slot];
+  assign read_gen = gen_q[read_slot];
+  assign read_parent = parent_q[read_slot];
+
+  always_comb begin
+    read_fields = read_entry_fields;
+    read_fields.record_sent = (read_state == SLOT_DRAIN);
+    read_fields.record_wanted = 1'b0;
+    read_fields.timed_out = 1'b0;
+  end
+
+  // scanner read port
   assign scan_state = state_q[scan_slot];
   assign scan_stamp = stamp_q[scan_slot];
-  assign scan_outstanding_zero = (outstanding_q[scan_slot] == 8'd0);
-  assign scan_quarantine = fields_q[scan_slot].quarantine;
-  assign scan_want_quiet = fields_q[scan_slot].want_quiet;
-  assign scan_idle = (fields_q[scan_slot].jobs == 3'd0);
-  assign scan_want = fields_q[scan_slot].want;
-  assign scan_record_wanted = fields_q[scan_slot].record_wanted;
+  assign scan_outstanding_zero = (outstanding_q[scan_slot] == 4'd0) & (scan_entry_reads == 8'd0);
+  assign scan_quarantine = scan_entry_fields.quarantine;
+  assign scan_want_quiet = scan_entry_fields.want_quiet;
+  assign scan_idle = (scan_entry_fields.jobs == 3'd0);
+  assign scan_want = scan_entry_fields.want;
+  assign scan_recheck = recheck_q[scan_slot];
+
+  always_comb begin
+    for (int x = 0; x < 16; x++) begin
+      entry_want[x] = entry_valid_q[x] & entry_fields_q[x].want & ~entry_fields_q[x].want_quiet;
+      entry_slot[8*x +: 8] = entry_tag_q[x];
+    end
+  end
 
 endmodule
