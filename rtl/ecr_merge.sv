@@ -1,16 +1,17 @@
 // Egress merge at the east end. Each engine's 128-bit egress beats are packed four at a time into a
 // 512-bit rdat beat, and one output register takes a packed beat or a completion record in
 // round-robin order. The parent id, segment and row shards of each beat come from job_meta, which
-// is snooped on every DECODE handshake into a queue per engine, because an engine can accept the
-// next DECODE for a landing set while the previous result of that set is still leaving.
+// the shared job bus carries with each DECODE beat. We snoop it on every DECODE handshake into a
+// queue per engine, because an engine can accept the next DECODE for a landing set while the
+// previous result of that set is still leaving.
 module ecr_merge (
   input  logic          clk,
   input  logic          rst_n,
 
   input  logic [3:0]    job_valid,
   input  logic [3:0]    job_ready,
-  input  logic [7:0]    job_op,
-  input  logic [143:0]  job_meta,
+  input  logic [1:0]    job_op,
+  input  logic [35:0]   job_meta,
 
   input  logic [3:0]    egr_valid,
   output logic [3:0]    egr_ready,
@@ -47,7 +48,7 @@ module ecr_merge (
 
   // meta snoop
   logic [ENGINE_COUNT-1:0] snoop_valid;
-  logic [35:0]             snoop_meta [ENGINE_COUNT];
+  logic [35:0]             snoop_meta;
 
   // meta queues
   logic [2:0]  meta_count [ENGINE_COUNT];
@@ -85,7 +86,12 @@ module ecr_merge (
   logic [1:0]         next_engine;
   logic               next_set;
 
-  // meta snoop and queues
+  // One beat a cycle on the bus, so one snoop register serves every engine.
+  always_ff @(posedge clk) begin
+    snoop_meta <= job_meta;
+  end
+
+  // meta queues
   for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_meta
     logic pop;
 
@@ -93,12 +99,8 @@ module ecr_merge (
       if (!rst_n) begin
         snoop_valid[e] <= 1'b0;
       end else begin
-        snoop_valid[e] <= job_valid[e] & job_ready[e] & (job_op[2*e +: 2] == OP_DECODE);
+        snoop_valid[e] <= job_valid[e] & job_ready[e] & (job_op == OP_DECODE);
       end
-    end
-
-    always_ff @(posedge clk) begin
-      snoop_meta[e] <= job_meta[36*e +: 36];
     end
 
     assign pop = grant[e] & pack_last[e];
@@ -121,7 +123,7 @@ module ecr_merge (
 
     always_ff @(posedge clk) begin
       if (snoop_valid[e]) begin
-        meta_entry[e][meta_write_ptr[e]] <= snoop_meta[e];
+        meta_entry[e][meta_write_ptr[e]] <= snoop_meta;
       end
     end
   end

@@ -2,7 +2,8 @@
 // engines, the crossbar ingress spreads survivor beats over their lanes, and the merge packs their
 // output with the completion records onto rdat. Completions enter and shard requests leave through
 // one port register each, which the tracker's budget from an error completion to its parity read
-// counts. Survivor beats and rdat beats are registered inside the ingress and the merge.
+// counts. Survivor beats and rdat beats are registered inside the ingress and the merge. The
+// engines share one registered job bus, which carries coefficients an eighth a beat.
 module ecr_top (
   input  logic          clk,
   input  logic          rst_n,
@@ -85,15 +86,25 @@ module ecr_top (
   logic [127:0]  ing_crc;
   logic [59:0]   ing_owner;
 
-  // jobs and events
+  // tracker jobs, one register per engine
+  logic [3:0]    tracker_job_valid;
+  logic [3:0]    tracker_job_ready;
+  logic [7:0]    tracker_job_op;
+  logic [3:0]    tracker_job_set;
+  logic [15:0]   tracker_job_rows;
+  logic [59:0]   tracker_job_owner;
+  logic [1535:0] tracker_job_coef;
+  logic [143:0]  tracker_job_meta;
+
+  // shared job bus and events
   logic [3:0]    job_valid;
   logic [3:0]    job_ready;
-  logic [7:0]    job_op;
-  logic [3:0]    job_set;
-  logic [15:0]   job_rows;
-  logic [59:0]   job_owner;
-  logic [1535:0] job_coef;
-  logic [143:0]  job_meta;
+  logic [1:0]    job_op;
+  logic          job_set;
+  logic [3:0]    job_rows;
+  logic [14:0]   job_owner;
+  logic [47:0]   job_coef;
+  logic [35:0]   job_meta;
   logic [3:0]    evt_land_valid;
   logic [3:0]    evt_land_set;
   logic [15:0]   evt_land_pos;
@@ -258,14 +269,14 @@ module ecr_top (
     .sreq_data(tracker_sreq_data),
     .scpl_valid(scpl_valid_q),
     .scpl_data(scpl_data_q),
-    .job_valid(job_valid),
-    .job_ready(job_ready),
-    .job_op(job_op),
-    .job_set(job_set),
-    .job_rows(job_rows),
-    .job_owner(job_owner),
-    .job_coef(job_coef),
-    .job_meta(job_meta),
+    .job_valid(tracker_job_valid),
+    .job_ready(tracker_job_ready),
+    .job_op(tracker_job_op),
+    .job_set(tracker_job_set),
+    .job_rows(tracker_job_rows),
+    .job_owner(tracker_job_owner),
+    .job_coef(tracker_job_coef),
+    .job_meta(tracker_job_meta),
     .evt_land_valid(evt_land_valid),
     .evt_land_set(evt_land_set),
     .evt_land_pos(evt_land_pos),
@@ -296,6 +307,28 @@ module ecr_top (
     .regfile_mbist_address(regfile_mbist_address),
     .regfile_mbist_write_data(regfile_mbist_write_data),
     .regfile_mbist_read_data(regfile_mbist_read_data)
+  );
+
+  // shared job bus to the engines
+  ecr_job_bus u_job_bus (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(tracker_job_valid),
+    .in_ready(tracker_job_ready),
+    .in_op(tracker_job_op),
+    .in_set(tracker_job_set),
+    .in_rows(tracker_job_rows),
+    .in_owner(tracker_job_owner),
+    .in_coef(tracker_job_coef),
+    .in_meta(tracker_job_meta),
+    .job_valid(job_valid),
+    .job_ready(job_ready),
+    .job_op(job_op),
+    .job_set(job_set),
+    .job_rows(job_rows),
+    .job_owner(job_owner),
+    .job_coef(job_coef),
+    .job_meta(job_meta)
   );
 
   // decode-matrix cache
@@ -367,11 +400,11 @@ module ecr_top (
     .ing_owner(ing_owner[14:0]),
     .job_valid(job_valid[0]),
     .job_ready(job_ready[0]),
-    .job_op(job_op[1:0]),
-    .job_set(job_set[0]),
-    .job_rows(job_rows[3:0]),
-    .job_owner(job_owner[14:0]),
-    .job_coef(job_coef[383:0]),
+    .job_op(job_op),
+    .job_set(job_set),
+    .job_rows(job_rows),
+    .job_owner(job_owner),
+    .job_coef(job_coef),
     .egr_valid(egr_valid[0]),
     .egr_ready(egr_ready[0]),
     .egr_data(egr_data[127:0]),
@@ -408,11 +441,11 @@ module ecr_top (
     .ing_owner(ing_owner[29:15]),
     .job_valid(job_valid[1]),
     .job_ready(job_ready[1]),
-    .job_op(job_op[3:2]),
-    .job_set(job_set[1]),
-    .job_rows(job_rows[7:4]),
-    .job_owner(job_owner[29:15]),
-    .job_coef(job_coef[767:384]),
+    .job_op(job_op),
+    .job_set(job_set),
+    .job_rows(job_rows),
+    .job_owner(job_owner),
+    .job_coef(job_coef),
     .egr_valid(egr_valid[1]),
     .egr_ready(egr_ready[1]),
     .egr_data(egr_data[255:128]),
@@ -449,11 +482,11 @@ module ecr_top (
     .ing_owner(ing_owner[44:30]),
     .job_valid(job_valid[2]),
     .job_ready(job_ready[2]),
-    .job_op(job_op[5:4]),
-    .job_set(job_set[2]),
-    .job_rows(job_rows[11:8]),
-    .job_owner(job_owner[44:30]),
-    .job_coef(job_coef[1151:768]),
+    .job_op(job_op),
+    .job_set(job_set),
+    .job_rows(job_rows),
+    .job_owner(job_owner),
+    .job_coef(job_coef),
     .egr_valid(egr_valid[2]),
     .egr_ready(egr_ready[2]),
     .egr_data(egr_data[383:256]),
@@ -490,11 +523,11 @@ module ecr_top (
     .ing_owner(ing_owner[59:45]),
     .job_valid(job_valid[3]),
     .job_ready(job_ready[3]),
-    .job_op(job_op[7:6]),
-    .job_set(job_set[3]),
-    .job_rows(job_rows[15:12]),
-    .job_owner(job_owner[59:45]),
-    .job_coef(job_coef[1535:1152]),
+    .job_op(job_op),
+    .job_set(job_set),
+    .job_rows(job_rows),
+    .job_owner(job_owner),
+    .job_coef(job_coef),
     .egr_valid(egr_valid[3]),
     .egr_ready(egr_ready[3]),
     .egr_data(egr_data[511:384]),

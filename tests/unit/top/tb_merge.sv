@@ -22,8 +22,8 @@ module tb_merge (
   logic          rst_n = 1'b0;
   logic [3:0]    job_valid = '0;
   logic [3:0]    job_ready = '0;
-  logic [7:0]    job_op = '0;
-  logic [143:0]  job_meta = '0;
+  logic [1:0]    job_op = '0;
+  logic [35:0]   job_meta = '0;
   logic [3:0]    egr_valid = '0;
   logic [3:0]    egr_ready;
   logic [511:0]  egr_data = '0;
@@ -57,6 +57,7 @@ module tb_merge (
   bit [3:0] egr_taken = '0;
   bit record_taken = 1'b0;
   bit done_expected = 1'b0;
+  bit bus_busy = 1'b0;
   logic [2:0] done_expected_id;
   int served_last = 4;
   int jobs_per_engine = 40;
@@ -177,7 +178,28 @@ module tb_merge (
     end
   end
 
-  // DECODE handshakes, with CLAIM, CLEAR and refused handshakes in between, at most four jobs ahead
+  // One engine a cycle on the shared job bus. Each engine's thread takes the bus at a falling edge
+  // and holds it for the cycle it drives.
+  task automatic bus_cycle(input int engine, input logic ready, input logic [1:0] op,
+                           input logic [35:0] meta);
+    while (bus_busy) begin
+      @(negedge clk);
+    end
+    bus_busy = 1'b1;
+    job_valid[engine] = 1'b1;
+    job_ready[engine] = ready;
+    job_op = op;
+    job_meta = meta;
+    @(negedge clk);
+    job_valid[engine] = 1'b0;
+    job_ready[engine] = 1'b0;
+    job_op = 2'($urandom());
+    job_meta = 36'($urandom());
+    bus_busy = 1'b0;
+  endtask
+
+  // DECODE handshakes, with COEF, CLAIM, CLEAR and refused handshakes in between, at most four
+  // jobs ahead
   task automatic issue_jobs(input int engine);
     for (int j = 0; j < jobs_per_engine; j++) begin
       job_t job;
@@ -189,19 +211,12 @@ module tb_merge (
         @(negedge clk);
       end
       repeat ($urandom_range(0, 3)) begin
-        job_valid[engine] = 1'b1;
-        job_ready[engine] = 1'($urandom());
-        job_op[2*engine +: 2] = job_ready[engine] ? 2'($urandom_range(1, 3)) : 2'd0;
-        job_meta[36*engine +: 36] = 36'($urandom());
-        @(negedge clk);
+        logic ready;
+
+        ready = 1'($urandom());
+        bus_cycle(engine, ready, ready ? 2'($urandom_range(1, 3)) : 2'd0, 36'($urandom()));
       end
-      job_valid[engine] = 1'b1;
-      job_ready[engine] = 1'b1;
-      job_op[2*engine +: 2] = 2'd0;
-      job_meta[36*engine +: 36] = job.meta;
-      @(negedge clk);
-      job_valid[engine] = 1'b0;
-      job_ready[engine] = 1'b0;
+      bus_cycle(engine, 1'b1, 2'd0, job.meta);
       issued_jobs[engine].push_back(job);
       jobs_issued[engine]++;
     end
