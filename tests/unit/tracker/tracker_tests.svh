@@ -426,6 +426,43 @@
     if (clears == 0) fail("no CLEAR on the restart");
   endtask
 
+
+  // More degraded reads than the table has entries: the reads that find it full keep their bitmaps
+  // and deadlines and are decided again when an entry frees. The last two also lose an original,
+  // so their timeout must still take effect.
+  bit table_filled;
+  bit slot_blocked;
+
+  always @(posedge clk) begin
+    if (rst_sync_n) begin
+      if (dut.u_slots.entry_valid_q == 16'hFFFF) table_filled = 1'b1;
+      if (dut.u_slots.recheck_q != '0 && dut.u_slots.entry_valid_q == 16'hFFFF) slot_blocked = 1'b1;
+    end
+  end
+
+  task automatic test_table_full();
+    start("table_full", 64);
+    cfg_abandon = 20'd40000;
+    table_filled = 1'b0;
+    slot_blocked = 1'b0;
+    land_delay = 500;
+    orig_error[3] = 1;
+    for (int i = 0; i < 22; i++) begin
+      if (i == 20) begin
+        while (original_reads < 240) @(posedge clk);
+        orig_lost[6] = 1;
+      end
+      send(0, 11, 0, 1, 60 + i);
+    end
+    wait_records(22, 30000);
+    for (int i = 0; i < 20; i++) expect_record(60 + i, 0, 12'h008, 12'h000);
+    expect_record(80, 0, 12'h048, 12'h000);
+    expect_record(81, 0, 12'h048, 12'h000);
+    if (!table_filled) fail("degraded table never full");
+    if (!slot_blocked) fail("no slot waited for a table entry");
+    if (decodes != 22) fail($sformatf("%0d decodes, expected 22", decodes));
+  endtask
+
   initial begin
     string only;
     cycle = 0;
@@ -457,6 +494,7 @@
     if (only == "" || only == "free_after_write") test_free_after_write();
     if (only == "" || only == "alternating") test_alternating();
     if (only == "" || only == "clear_after_decode") test_clear_after_decode();
+    if (only == "" || only == "table_full") test_table_full();
     if (error_count == 0) begin
       $display("PASS tracker unit tests");
     end else begin
