@@ -45,7 +45,7 @@ RTL_FILES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) rtl)
 FLOW_SDC := $(ROOT)/constraints/$(LEVEL)/flow.sdc
 CONSTRAINT_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
 
-.PHONY: synth floorplan place cts route finish views bench model signoff check-floorplan placed-def report picture equiv layout-check FORCE
+.PHONY: synth floorplan place cts route finish views bench model signoff check-floorplan placed-def report picture netlist equiv layout-check FORCE
 
 # ---------------------------------------------------------------------------------------------
 # Content stamps: a stage reruns only when the content of its inputs has changed. Each stamp
@@ -92,7 +92,8 @@ FLOW_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
         WORK_HOME=$(ORFS_WORK) $(PNR_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
-FLOW_COMMON := flow/common.mk flow/rc.tcl $(FLOW_CONFIG) $(CONSTRAINT_FILES)
+FLOW_COMMON := flow/common.mk flow/rc.tcl $(FLOW_CONFIG) $(CONSTRAINT_FILES) $(EXTRA_LEFS_$(LEVEL)) \
+               $(PARTITION_LIBS_$(LEVEL)) $(wildcard $(PARTITION_FAST_LIBS_$(LEVEL)))
 LEVEL_SCRIPTS = $(wildcard flow/$(LEVEL)/*.tcl flow/$(LEVEL)/*.py)
 
 # outline from the synthesized area
@@ -207,6 +208,12 @@ picture:
 	PICTURE_LEFS="$(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef) $(EXTRA_LEFS_$(LEVEL))" \
 	PICTURE_DEF=$(BUILD)/def/$(STAGE).def PICTURE_RESOLUTION=0.25 PICTURE_PNG=runs/$(LEVEL)_$(STAGE).png \
 	$(VIEWER_RUN) flow/picture.tcl > $(BUILD)/def/picture.log 2>&1
+
+# netlist of a saved stage: make netlist STAGE=5_route
+netlist:
+	@mkdir -p $(BUILD)/netlist
+	STAGE_ODB=$(RESULTS)/$(STAGE).odb STAGE_NETLIST=$(BUILD)/netlist/$(STAGE).v \
+	$(PNR_SCRIPT_RUN) flow/write_netlist.tcl > $(BUILD)/netlist/$(STAGE).log 2>&1
 
 # equivalence of the last netlist of the flow with the RTL
 EQUIV_CLOCKS_ecr_engine := 'clk'

@@ -2,7 +2,7 @@
 #
 # The ingress lane enters at the west end and the egress lane leaves at the east end. Jobs,
 # events, MBIST, scan, clock and reset lie between them. Pins of a group keep their bit order
-# and share the edge evenly.
+# and stand three M5 tracks apart.
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -21,8 +21,9 @@ proc bit_order {a b} {
   return [expr {($bit_a eq "" ? 0 : $bit_a) - ($bit_b eq "" ? 0 : $bit_b)}]
 }
 
+# west end, middle and east end; pins three M5 tracks apart unless the edge is too short
 set groups {ing_ job_ {evt_ mbist_} {scan_in scan_en test_mode clk rst_n scan_out} egr_}
-set ordered {}
+set names_of {}
 foreach group $groups {
   set names {}
   foreach bterm [$block getBTerms] {
@@ -37,8 +38,11 @@ foreach group $groups {
       }
     }
   }
-  lappend ordered {*}[lsort -command bit_order $names]
+  lappend names_of [lsort -command bit_order $names]
 }
+set west [lindex $names_of 0]
+set middle [concat {*}[lrange $names_of 1 end-1]]
+set east [lindex $names_of end]
 
 set signal_count 0
 foreach bterm [$block getBTerms] {
@@ -46,15 +50,21 @@ foreach bterm [$block getBTerms] {
     incr signal_count
   }
 }
-if {[llength $ordered] != $signal_count} {
-  utl::error FLW 120 "pin groups hold [llength $ordered] of $signal_count pins"
+set total [expr {[llength $west] + [llength $middle] + [llength $east]}]
+if {$total != $signal_count} {
+  utl::error FLW 120 "pin groups hold $total of $signal_count pins"
 }
 
-set pitch [expr {($right - $left - 2 * $margin) / [llength $ordered]}]
-set index 0
-foreach name $ordered {
-  set x [expr {$left + $margin + ($index + 0.5) * $pitch}]
-  place_pin -pin_name $name -layer M5 -location [list $x $top] -force_to_die_boundary
-  incr index
+set pitch [expr {min(0.144, ($right - $left - 2 * $margin) / $total)}]
+proc place_row {names from pitch top} {
+  set index 0
+  foreach name $names {
+    place_pin -pin_name $name -layer M5 -location [list [expr {$from + ($index + 0.5) * $pitch}] $top] \
+      -force_to_die_boundary
+    incr index
+  }
 }
-puts "pins: [llength $ordered] on the north edge, [format %.3f $pitch] um apart"
+place_row $west [expr {$left + $margin}] $pitch $top
+place_row $middle [expr {($left + $right - [llength $middle] * $pitch) / 2}] $pitch $top
+place_row $east [expr {$right - $margin - [llength $east] * $pitch}] $pitch $top
+puts "pins: [llength $west] west, [llength $middle] middle, [llength $east] east on the north edge, [format %.3f $pitch] um apart"

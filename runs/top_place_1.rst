@@ -1,0 +1,42 @@
+Top, first placement
+====================
+
+The top was synthesized with the four engines as black boxes (their Liberty from the engine's
+layout) and placed with the engines as hardened blocks, at the SS corner with ideal clocks, 5%
+derates and 21 ps of setup uncertainty, from the layout's SDC.
+
+Figures
+-------
+
+================================ =================================================
+Synthesized cells                215,904 (55,144 flops), against 36,000 planned
+Column width                     245 um (110 um planned), die 738 x 235 um
+Placed cells                     264,653, 39,635 um2
+Setup WNS / TNS                  -1,391 ps / -9,188 ns
+Scan chains                      8 of about 6,900 flops (the TAP and the clock controller left out)
+================================ =================================================
+
+Worst paths
+-----------
+
+::
+
+    Startpoint: rdat_ready (input port clocked by clk)
+    Endpoint: u_merge.output_info[27]$_SDFFE_PP0P_
+                                -1367.2   slack (VIOLATED)
+    Startpoint: u_engine2 (rising edge-triggered flip-flop clocked by scan_clk)
+    Endpoint: u_tracker.u_arbiter.sreq_data[54]$_DFFE_PP_
+                                -1240.9   slack (VIOLATED)
+
+Both are paths across the die with no register on the way. rdat_ready enters on the east edge
+and reaches the merge's output registers, which the placer had pulled toward the column. The
+engines' event and job pins reach the tracker's arbiter in one cycle from as far as 500 um.
+A region now holds the merge's registers in the east channel. The event and job lanes need a
+register in each channel that they cross, which is a change to the RTL.
+
+The top's flops by block were: u_tracker.u_slots 23,049, u_ingress.g_engine 9,864,
+u_matrix_cache.tag 4,096, u_tracker.u_sets 3,606, u_ingress.stage_word 2,488, u_merge 3,535.
+At that size the top is past the sign-off command's capacity of about 110,000 cells for one
+level, and the synthesized size check (1.5 times 72,000) fails.
+
+Not checked: the clock tree, routing, and any sign-off mode but the layout's.
