@@ -116,6 +116,7 @@ mutant last_stage_ignores_engine_ready ecr_ingress.sv "s/~stage_valid\[e\]\[s\] 
 mutant refused_beat_counted ecr_job_bus.sv "s/assign taken = sent_q \& ready_q;/assign taken = sent_q;/"
 mutant bus_fixed_priority ecr_job_bus.sv "s/last_grant_q <= grant;/last_grant_q <= last_grant_q;/"
 mutant refused_claim_not_resent ecr_job_bus.sv "s/copy_valid_q\[e\] <= 1'b1;/copy_valid_q[e] <= 1'b0;/"
+mutant grant_one_cycle_late ecr_job_bus.sv "s/assign eligible = source_valid \& ready_q \& ~bus_valid_q \& ~finished;/logic [3:0] seen_q;\n  always_ff @(posedge clk) seen_q <= source_valid;\n  assign eligible = source_valid \& ready_q \& ~bus_valid_q \& ~finished \& seen_q;/"
 mutant coef_eighths_reversed ecr_job_bus.sv "s/48\*part\[e\]\[2:0\]/48*(3'd7 - part[e][2:0])/"
 mutant record_fields_unmasked ecr_merge.sv "s/record_data <= rec_data \& RECORD_FIELDS;/record_data <= rec_data;/"
 mutant fixed_priority ecr_merge.sv "s/last_grant <= grant;/last_grant <= last_grant;/"
