@@ -1,10 +1,16 @@
 #!/usr/bin/env bash
 # Scan chain trace and shift simulation of a stitched netlist
 #
-#   tests/scan/run.sh NETLIST... CHAINS   (top: the top netlist and the engine netlist)
+#   tests/scan/run.sh [--simulator poppy|verilator] NETLIST... CHAINS   (top: top and engine netlists)
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
+
+simulator=
+if [ "${1:-}" = --simulator ]; then
+  simulator=$2
+  shift 2
+fi
 
 if [ $# -ge 2 ]; then
   chains=$(realpath "${@: -1}")
@@ -26,7 +32,7 @@ elif [ $# -eq 0 ]; then
     [ -n "$engine" ] && netlists+=("$(realpath "$engine")")
   fi
 else
-  echo "usage: $0 NETLIST... CHAINS"
+  echo "usage: $0 [--simulator poppy|verilator] NETLIST... CHAINS"
   exit 2
 fi
 
@@ -85,16 +91,32 @@ if [ $trace_status -ne 0 ] && ! grep -q '^TRACE' "$out/trace.log"; then
   tail -n 5 "$out/trace.log"
 fi
 
-# shift simulation
-cells=$root/build/teststruct/kit
-python3 tests/scan/kit_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$cells" || exit 1
+# Shift simulation. Poppy runs four-state from X, so an unknown on a chain shows. It needs about
+# 1.3 s a shift cycle at the top (five hours), where Verilator, two-state from random values, takes
+# minutes, so the top defaults to Verilator.
+if [ -z "$simulator" ]; then
+  simulator=$([ $top = ecr_top ] && echo verilator || echo poppy)
+fi
+echo "simulator: $simulator"
 python3 tests/scan/scan_chains.py bench --chains "$chains" --ports $ports --out "$out/chains.svh" || exit 1
-poppy sim -nospecify --timescale 1ns/1ps "${define[@]}" +incdir+"$out" tests/scan/tb_scan.sv \
-  "${netlists[@]}" -f "$cells/cells.f" "$root"/sim/macros/*.sv --top tb_scan --seed 1 > "$out/shift.log" 2>&1
-shift_status=$?
+if [ "$simulator" = verilator ]; then
+  cells=$root/build/teststruct/kit_vl
+  python3 tests/scan/kit_models.py --verilator "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$cells" || exit 1
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN "${define[@]}" \
+    --top-module tb_scan -Mdir "$out/obj" +incdir+"$out" tests/scan/tb_scan.sv "${netlists[@]}" \
+    -f "$cells/cells.f" "$root"/sim/macros/*.sv > "$out/build.log" 2>&1 \
+    && "$out/obj/Vtb_scan" +verilator+rand+reset+2 +verilator+seed+1 > "$out/shift.log" 2>&1
+  shift_status=$?
+else
+  cells=$root/build/teststruct/kit
+  python3 tests/scan/kit_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$cells" || exit 1
+  poppy sim -nospecify --timescale 1ns/1ps "${define[@]}" +incdir+"$out" tests/scan/tb_scan.sv \
+    "${netlists[@]}" -f "$cells/cells.f" "$root"/sim/macros/*.sv --top tb_scan --seed 1 > "$out/shift.log" 2>&1
+  shift_status=$?
+fi
 grep -E '^SHIFT FAIL' "$out/shift.log"
 if [ $shift_status -ne 0 ] && ! grep -q '^SHIFT' "$out/shift.log"; then
-  grep -m 5 -E '^ERROR|: error' "$out/shift.log"
+  grep -m 5 -E '^ERROR|: error|%Error' "$out/shift.log" "$out/build.log" 2>/dev/null
 fi
 
 # a chain passes when its trace and its shift pass

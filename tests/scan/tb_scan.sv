@@ -155,6 +155,7 @@ module tb_scan;
   initial begin
     int seed;
     int failed;
+    string polarity;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     for (int port = 0; port < PORTS; port++) begin
@@ -185,9 +186,9 @@ module tb_scan;
     for (int port = 0; port < PORTS; port++) begin
       if (!USED[port]) continue;
       if (mismatches[port] == 0 && unknowns[port] == 0) begin
+        polarity = INVERT[port] ? "inverted" : "true";
         $display("SHIFT PASS %s scan_in[%0d] -> scan_out[%0d]: length %0d, %s, %0d bits compared",
-                 NAME[port], port, port, LENGTH[port], INVERT[port] ? "inverted" : "true",
-                 CYCLES + 1 - LENGTH[port]);
+                 NAME[port], port, port, LENGTH[port], polarity, CYCLES + 1 - LENGTH[port]);
       end else begin
         failed++;
         $display("SHIFT FAIL %s scan_in[%0d] -> scan_out[%0d]: %0d wrong and %0d unknown of %0d bits, first at shift %0d",
