@@ -198,7 +198,14 @@ foreach ordered $chains {
       odb::dbNet_destroy $old_net
     }
   }
-  $scan_out connect $out_net
+  # a buffer of its own drives the pin, as at every other port
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$port"]
+  [$buffer findITerm A] connect $out_net
+  set port_net [odb::dbNet_create $block "scan_out_buffer_${port}_y"]
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation $latch_x $latch_y
+  $buffer setPlacementStatus PLACED
+  $scan_out connect $port_net
   puts "scan chain $port: [llength $ordered] flops, [expr {$latches + 1}] lockup latches"
   incr chain
 }
