@@ -1,8 +1,11 @@
 // Landing-set table: eight entries, one per landing set (entry 2e+k is set k of engine e), so an
 // entry is a credit. An entry holds one segment set of one slot: it sends CLAIM, issues the parity
-// and survivor reads, counts the engine's landing reports, asks the decide pipeline for the commit,
-// looks the erasure mask up in the matrix cache and sends DECODE. Commands from the decide register
-// claim, release and commit entries, and each engine has one job register that holds its next op.
+// and survivor reads, counts the engine's landing reports, asks the decide pipeline for the commit
+// and sends DECODE. Commands from the decide register claim, release and commit entries, and each
+// engine has one job register that holds its next op. The erasure mask is fixed at the claim, so
+// the matrix lookup runs while the survivors land: each engine's coefficient register is taken by
+// one of its two sets as soon as the set is claimed and the register is free, and is given back
+// when that set's DECODE is taken or the set is dropped.
 module ecr_tracker_sets (
   input  logic           clk,
   input  logic           rst_sync_n,
@@ -117,8 +120,6 @@ module ecr_tracker_sets (
     logic [5:0]   commit_wait;
     logic         chain;
     logic [3:0]   rows;
-    logic         requested;
-    logic         missed;
   } entry_t;
 
   entry_t     entry_q [8];
@@ -220,8 +221,7 @@ module ecr_tracker_sets (
   logic [14:0]  job_owner_q [4];
   logic [383:0] job_coef_q [4];
   logic [35:0]  job_meta_q [4];
-  logic [3:0]   reserved_q;
-  logic         reserved_set_q [4];
+  logic [7:0]   job_slot_q [4];
   logic [3:0]   job_take;
 
   assign job_take = job_valid_q & job_ready;
@@ -276,6 +276,9 @@ module ecr_tracker_sets (
     end
   end
 
+  // A set whose last DECODE waits in the job register is offered again already, as its next CLAIM
+  // can only follow that DECODE through the register.
+  //
   // Free entry choice, skipping the one the decide register is claiming. Engines whose job
   // register is empty and whose read pacing ends within three cycles go first, so the parity read
   // of a new claim can leave at once, then engines with an empty job register, then any.
@@ -286,14 +289,15 @@ module ecr_tracker_sets (
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
-      engine_open_q[e] <= ~job_valid_q[e] & ~reserved_q[e];
-      engine_quick_q[e] <= ~job_valid_q[e] & ~reserved_q[e] & (pace_q[e] <= 3'd3);
+      engine_open_q[e] <= ~job_valid_q[e];
+      engine_quick_q[e] <= ~job_valid_q[e] & (pace_q[e] <= 3'd3);
     end
   end
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      entry_free[x] = (entry_q[x].state == ENTRY_FREE) & ~(claim_valid & (claim_index == 3'(x)));
+      entry_free[x] = ((entry_q[x].state == ENTRY_FREE) | ((entry_q[x].state == ENTRY_DECODE) & ~entry_q[x].chain))
+                      & ~(claim_valid & (claim_index == 3'(x)));
     end
     any_free = (entry_free != 8'd0);
     alloc_valid = any_free;
@@ -328,19 +332,66 @@ module ecr_tracker_sets (
     end
   end
 
+  // coefficient register owner per engine
+  logic [3:0] coef_owned_q;
+  logic       coef_set_q [4];
+  logic [1:0] coef_tag_q [4];
+  logic [3:0] coef_ready_q;
+  logic [3:0] coef_requested_q;
+  logic [3:0] coef_missed_q;
+  logic [7:0] mask_fixed;
+  logic [3:0] coef_take;
+  logic       coef_take_set [4];
+  logic [3:0] coef_drop;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      mask_fixed[x] = (entry_q[x].state == ENTRY_CLAIM) | (entry_q[x].state == ENTRY_ACTIVE)
+                      | (entry_q[x].state == ENTRY_COMMIT) | (entry_q[x].state == ENTRY_LOOKUP);
+    end
+  end
+
+  // The set claimed first takes a free register first.
+  logic newest_set_q [4];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (!rst_sync_n) begin
+        newest_set_q[e] <= 1'b0;
+      end else if (claim_valid & (claim_index[2:1] == 2'(e))) begin
+        newest_set_q[e] <= claim_index[0];
+      end else if (job_take[e] & (job_op_q[e] == OP_DECODE)) begin
+        newest_set_q[e] <= job_set_q[e];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic owner_live;
+      owner_live = mask_fixed[{2'(e), coef_set_q[e]}] | (entry_q[{2'(e), coef_set_q[e]}].state == ENTRY_DECODE);
+      coef_drop[e] = coef_owned_q[e] & (~owner_live | (job_take[e] & (job_op_q[e] == OP_DECODE)));
+      coef_take[e] = ~coef_owned_q[e] & (mask_fixed[2 * e] | mask_fixed[2 * e + 1]);
+      if (mask_fixed[2 * e] & mask_fixed[2 * e + 1]) begin
+        coef_take_set[e] = ~newest_set_q[e];
+      end else begin
+        coef_take_set[e] = mask_fixed[2 * e + 1];
+      end
+    end
+  end
+
   // matrix lookups: one request register, responses come back in request order
   logic       request_pick_valid;
-  logic [2:0] request_pick;
+  logic [1:0] request_pick;
   logic [7:0] retry_tick_q;
 
   always_comb begin
     request_pick_valid = 1'b0;
     request_pick = '0;
-    for (int x = 7; x >= 0; x--) begin
-      if ((entry_q[x].state == ENTRY_LOOKUP) & reserved_q[x / 2] & (reserved_set_q[x / 2] == x[0])
-          & ~entry_q[x].requested & ~entry_q[x].missed) begin
+    for (int e = 3; e >= 0; e--) begin
+      if (coef_owned_q[e] & ~coef_drop[e] & ~coef_ready_q[e] & ~coef_requested_q[e] & ~coef_missed_q[e]) begin
         request_pick_valid = 1'b1;
-        request_pick = 3'(x);
+        request_pick = 2'(e);
       end
     end
   end
@@ -363,8 +414,61 @@ module ecr_tracker_sets (
 
   always_ff @(posedge clk) begin
     if (request_load & request_pick_valid) begin
-      mtx_req_mask <= entry_q[request_pick].mask;
-      mtx_req_id <= {5'd0, request_pick};
+      mtx_req_mask <= entry_q[{request_pick, coef_set_q[request_pick]}].mask;
+      mtx_req_id <= {3'd0, coef_tag_q[request_pick], request_pick, coef_set_q[request_pick]};
+    end
+  end
+
+  // A response counts only for the current owner, so one for an earlier owner of the register
+  // is dropped.
+  logic [1:0] response_engine;
+  logic       response_current;
+
+  assign response_engine = mtx_rsp_id[2:1];
+  assign response_current = mtx_rsp_valid & (mtx_rsp_id[7:5] == 3'd0) & coef_owned_q[response_engine]
+                            & ~coef_drop[response_engine] & coef_requested_q[response_engine]
+                            & (mtx_rsp_id[0] == coef_set_q[response_engine])
+                            & (mtx_rsp_id[4:3] == coef_tag_q[response_engine]);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (!rst_sync_n) begin
+        coef_owned_q[e] <= 1'b0;
+        coef_set_q[e] <= 1'b0;
+        coef_tag_q[e] <= '0;
+        coef_ready_q[e] <= 1'b0;
+        coef_requested_q[e] <= 1'b0;
+        coef_missed_q[e] <= 1'b0;
+      end else if (coef_drop[e]) begin
+        coef_owned_q[e] <= 1'b0;
+        coef_ready_q[e] <= 1'b0;
+        coef_requested_q[e] <= 1'b0;
+        coef_missed_q[e] <= 1'b0;
+      end else if (coef_take[e]) begin
+        coef_owned_q[e] <= 1'b1;
+        coef_set_q[e] <= coef_take_set[e];
+        coef_tag_q[e] <= coef_tag_q[e] + 2'd1;
+      end else begin
+        if (request_load & request_pick_valid & (request_pick == 2'(e))) begin
+          coef_requested_q[e] <= 1'b1;
+        end
+        if (response_current & (response_engine == 2'(e))) begin
+          coef_requested_q[e] <= 1'b0;
+          coef_ready_q[e] <= mtx_rsp_hit;
+          coef_missed_q[e] <= ~mtx_rsp_hit;
+        end
+        if (coef_missed_q[e] & (retry_tick_q == 8'd0)) begin
+          coef_missed_q[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (response_current & mtx_rsp_hit & (response_engine == 2'(e))) begin
+        job_coef_q[e] <= mtx_rsp_coef;
+      end
     end
   end
 
@@ -382,7 +486,8 @@ module ecr_tracker_sets (
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      decode_busy[x] = (done_write_q[x] != done_read_q[x]);
+      decode_busy[x] = (done_write_q[x] != done_read_q[x])
+                       | (job_valid_q[x / 2] & (job_op_q[x / 2] == OP_DECODE) & (job_set_q[x / 2] == x[0]));
     end
   end
 
@@ -432,49 +537,40 @@ module ecr_tracker_sets (
   logic [3:0] load_clear;
   logic [3:0] load_entry_set;
   logic [3:0] new_claim;
-  logic [3:0] reserve;
-  logic       response_hit;
-  logic [2:0] response_index;
   logic [3:0] load_decode;
-
-  logic response_valid;
-
-  assign response_index = mtx_rsp_id[2:0];
-  assign response_valid = mtx_rsp_valid & (mtx_rsp_id[7:3] == 5'd0);
-  assign response_hit = response_valid & mtx_rsp_hit & (entry_q[response_index].state == ENTRY_LOOKUP);
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       logic       free_register;
       logic [1:0] want_clear;
       logic [1:0] want_claim;
-      logic [1:0] want_lookup;
-      free_register = (~job_valid_q[e] | job_take[e]) & ~reserved_q[e];
+      logic       want_decode;
+      free_register = ~job_valid_q[e] | job_take[e];
       for (int k = 0; k < 2; k++) begin
         want_clear[k] = (entry_q[2 * e + k].state == ENTRY_CLEAR) & ~decode_busy[2 * e + k];
         want_claim[k] = (entry_q[2 * e + k].state == ENTRY_CLAIM);
-        want_lookup[k] = (entry_q[2 * e + k].state == ENTRY_LOOKUP) & ~entry_q[2 * e + k].missed;
       end
+      want_decode = coef_owned_q[e] & coef_ready_q[e] & ~coef_drop[e]
+                    & (entry_q[{2'(e), coef_set_q[e]}].state == ENTRY_LOOKUP);
       load_claim[e] = 1'b0;
       load_clear[e] = 1'b0;
       load_entry_set[e] = 1'b0;
       new_claim[e] = 1'b0;
-      reserve[e] = 1'b0;
-      load_decode[e] = response_hit & (response_index[2:1] == 2'(e));
+      load_decode[e] = 1'b0;
       if (free_register) begin
         if (claim_valid & (claim_index[2:1] == 2'(e))) begin
           load_claim[e] = 1'b1;
           new_claim[e] = 1'b1;
           load_entry_set[e] = claim_index[0];
+        end else if (want_decode) begin
+          load_decode[e] = 1'b1;
+          load_entry_set[e] = coef_set_q[e];
         end else if (want_clear != 2'b00) begin
           load_clear[e] = 1'b1;
           load_entry_set[e] = ~want_clear[0];
         end else if (want_claim != 2'b00) begin
           load_claim[e] = 1'b1;
           load_entry_set[e] = ~want_claim[0];
-        end else if (want_lookup != 2'b00) begin
-          reserve[e] = 1'b1;
-          load_entry_set[e] = ~want_lookup[0];
         end
       end
     end
@@ -483,22 +579,12 @@ module ecr_tracker_sets (
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       job_valid_q <= '0;
-      reserved_q <= '0;
     end else begin
       for (int e = 0; e < 4; e++) begin
-        if (load_decode[e]) begin
-          job_valid_q[e] <= 1'b1;
-          reserved_q[e] <= 1'b0;
-        end else if (load_claim[e] | load_clear[e]) begin
+        if (load_decode[e] | load_claim[e] | load_clear[e]) begin
           job_valid_q[e] <= 1'b1;
         end else if (job_take[e]) begin
           job_valid_q[e] <= 1'b0;
-        end
-        if (reserve[e]) begin
-          reserved_q[e] <= 1'b1;
-        end
-        if (response_valid & ~mtx_rsp_hit & (response_index[2:1] == 2'(e))) begin
-          reserved_q[e] <= 1'b0;
         end
       end
     end
@@ -515,17 +601,13 @@ module ecr_tracker_sets (
         job_rows_q[e] <= '0;
         job_owner_q[e] <= '0;
         job_meta_q[e] <= '0;
-        reserved_set_q[e] <= 1'b0;
       end else begin
-        if (reserve[e]) begin
-          reserved_set_q[e] <= load_entry_set[e];
-        end
         if (load_decode[e]) begin
           job_op_q[e] <= OP_DECODE;
-          job_set_q[e] <= response_index[0];
-          job_rows_q[e] <= entry_q[response_index].rows;
-          job_meta_q[e] <= {entry_rows[response_index], entry_q[response_index].segment,
-                            entry_q[response_index].parent};
+          job_set_q[e] <= load_entry_set[e];
+          job_rows_q[e] <= entry_q[x].rows;
+          job_meta_q[e] <= {entry_rows[x], entry_q[x].segment, entry_q[x].parent};
+          job_slot_q[e] <= entry_q[x].slot;
         end else if (load_clear[e]) begin
           job_op_q[e] <= OP_CLEAR;
           job_set_q[e] <= load_entry_set[e];
@@ -538,15 +620,6 @@ module ecr_tracker_sets (
           job_set_q[e] <= load_entry_set[e];
           job_owner_q[e] <= {entry_q[x].attempt, entry_q[x].gen, entry_q[x].slot, entry_q[x].segment};
         end
-      end
-    end
-  end
-
-  // decode coefficients, straight from the matrix response
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
-      if (load_decode[e]) begin
-        job_coef_q[e] <= mtx_rsp_coef;
       end
     end
   end
@@ -613,35 +686,18 @@ module ecr_tracker_sets (
           entry_q[x].commit_wait <= 6'd16;
         end
 
-        // commit: rows fixed, the lookup follows
+        // commit: rows fixed, DECODE follows once the coefficients are in
         if (commit_valid & (commit_index == 3'(x)) & (entry_q[x].state == ENTRY_COMMIT)) begin
           entry_q[x].state <= ENTRY_LOOKUP;
           entry_q[x].commit_pending <= 1'b0;
           entry_q[x].chain <= commit_chain;
-          entry_q[x].requested <= 1'b0;
-          entry_q[x].missed <= 1'b0;
           for (int r = 0; r < 4; r++) begin
             entry_q[x].rows[r] <= (4'(r) < entry_erased[x]) & commit_rows[entry_rows[x][4*r +: 4]];
           end
         end
 
-        // matrix lookup
-        if (reserve[e] & (load_entry_set[e] == x[0])) begin
-          entry_q[x].requested <= 1'b0;
-        end
-        if (request_load & request_pick_valid & (request_pick == 3'(x))) begin
-          entry_q[x].requested <= 1'b1;
-        end
-        if (response_valid & (response_index == 3'(x)) & (entry_q[x].state == ENTRY_LOOKUP)) begin
-          if (mtx_rsp_hit) begin
-            entry_q[x].state <= ENTRY_DECODE;
-          end else begin
-            entry_q[x].missed <= 1'b1;
-            entry_q[x].requested <= 1'b0;
-          end
-        end
-        if (entry_q[x].missed & (retry_tick_q == 8'd0)) begin
-          entry_q[x].missed <= 1'b0;
+        if (load_decode[e] & (load_entry_set[e] == x[0])) begin
+          entry_q[x].state <= ENTRY_DECODE;
         end
 
         // DECODE taken: the credit returns, or the next segment set of the slot follows at once
@@ -709,8 +765,6 @@ module ecr_tracker_sets (
           entry_q[x].commit_pending <= 1'b0;
           entry_q[x].commit_wait <= '0;
           entry_q[x].chain <= 1'b0;
-          entry_q[x].requested <= 1'b0;
-          entry_q[x].missed <= 1'b0;
         end
       end
     end
@@ -738,7 +792,7 @@ module ecr_tracker_sets (
       for (int e = 0; e < 4; e++) begin
         if (job_take[e] & (job_op_q[e] == OP_DECODE)) begin
           done_fifo_q[{2'(e), job_set_q[e]}][done_write_q[{2'(e), job_set_q[e]}]]
-            <= entry_q[{2'(e), job_set_q[e]}].slot;
+            <= job_slot_q[e];
           done_write_q[{2'(e), job_set_q[e]}] <= done_write_q[{2'(e), job_set_q[e]}] + 2'd1;
         end
       end

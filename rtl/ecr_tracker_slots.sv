@@ -213,6 +213,17 @@ module ecr_tracker_slots (
     end
   end
 
+  // An entry is given back as soon as its record has left and none of its survivor reads is in
+  // flight, unless the slot goes into quarantine, which the scanner reads from the entry.
+  logic [15:0] entry_done;
+
+  always_comb begin
+    for (int x = 0; x < 16; x++) begin
+      entry_done[x] = entry_valid_q[x] & entry_fields_q[x].record_sent & ~entry_fields_q[x].quarantine
+                      & (entry_reads_q[x] == 8'd0);
+    end
+  end
+
   // Entry writes check the tag, so a late write for a slot that has just left its entry is lost
   // rather than landing in an entry that another slot may take next.
   logic decide_entry_ok;
@@ -225,7 +236,7 @@ module ecr_tracker_slots (
       entry_valid_q <= '0;
     end else begin
       for (int x = 0; x < 16; x++) begin
-        if (scan_write & release_match[x]) begin
+        if ((scan_write & release_match[x]) | entry_done[x]) begin
           entry_valid_q[x] <= 1'b0;
         end else if (decide_entry_write & decide_entry_ok & ~decide_entry_hit & (decide_entry == 4'(x))) begin
           entry_valid_q[x] <= 1'b1;
@@ -247,7 +258,8 @@ module ecr_tracker_slots (
       logic up;
       logic down;
       up = issued_valid & issued_survivor & issued_match[x];
-      down = retire_valid & retire_survivor & (retire_entry == 4'(x));
+      down = retire_valid & retire_survivor & (retire_entry == 4'(x)) & entry_valid_q[x]
+             & (entry_tag_q[x] == retire_slot);
       if (!rst_sync_n) begin
         entry_reads_q[x] <= '0;
       end else if (decide_entry_write & decide_entry_ok & ~decide_entry_hit & (decide_entry == 4'(x))) begin
