@@ -8,3 +8,7 @@ engine_flow_2,ecr_engine,final,13.5,0.0,7.8,,0,8996.3,60961,extracted
 engine_flow_3,ecr_engine,place,13.3,0.0,,,,8670.0,58286,pins packed at the ends of the north edge
 engine_flow_3,ecr_engine,final,21.1,0.0,5.4,,0,8952.4,60468,extracted; floorplan check passed
 top_place_1,ecr_top,place,-1391.2,-9188384.7,4.6,,,39634.7,264653,engines as hardened blocks; column 245 um; ideal clocks
+top_place_2,ecr_top,place,-1717.3,-5136805.5,5.7,,,31781.6,218967,test_mode held off in the layout SDC; merge registers in the east channel; rdat_ready fans out to the 512-bit output register
+engine_flow_4,ecr_engine,place,14.0,0.0,,,,8670.6,58294,scan_out pins driven by buffers; ideal clocks
+engine_flow_4,ecr_engine,cts,17.1,0.0,3.9,,,8898.5,59470,after the tree and repair
+engine_flow_4,ecr_engine,final,22.3,0.0,1.1,,0,8993.6,60430,extracted; equivalent to the RTL; floorplan check passed

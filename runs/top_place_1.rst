@@ -39,4 +39,21 @@ u_matrix_cache.tag 4,096, u_tracker.u_sets 3,606, u_ingress.stage_word 2,488, u_
 At that size the top is past the sign-off command's capacity of about 110,000 cells for one
 level, and the synthesized size check (1.5 times 72,000) fails.
 
-Not checked: the clock tree, routing, and any sign-off mode but the layout's.
+A second placement held test_mode off in the layout's SDC, so that scan_clk no longer reached
+the core beside clk, and kept the merge's registers in the east channel. The worst path then
+ran from rdat_ready into the enable of the 512-bit output register of the merge, about a
+thousand loads along the east channel, at -1,717 ps (WNS -1,391 ps before, on other paths).
+rdat_ready needs a registered ready (a skid stage) in the merge, which is a change to the RTL.
+The asynchronous APB reset also missed its 1.43 ns bound by 1.24 ns through the reset gate that
+fans out to every APB register.
+
+================ ============ ============== ============
+Placement        Setup WNS    Setup TNS      Cells
+================ ============ ============== ============
+top_place_1      -1,391 ps    -9,188 ns      264,653
+top_place_2      -1,717 ps    -5,137 ns      218,967
+================ ============ ============== ============
+
+Not checked: the clock tree, routing, and any sign-off mode but the layout's. The early sign-off
+of the first placement ran for 29 minutes without finishing its timing audits and was stopped
+to free memory.
