@@ -104,15 +104,28 @@ module ecr_tracker (
   logic [1:0] free_pop;
   logic       scan_free_push;
   logic [7:0] scan_write_slot;
+  logic [255:0] free_map;
+  logic         alloc_valid;
+  logic [7:0]   alloc_slot;
 
   for (genvar b = 0; b < 2; b++) begin : g_free
+    logic [127:0] bank_map;
+
+    always_comb begin
+      for (int i = 0; i < 128; i++) begin
+        bank_map[i] = free_map[2 * i + b];
+      end
+    end
+
     ecr_tracker_free_fifo #(
       .BANK(1'(b))
     ) u_free (
       .clk(clk),
       .rst_sync_n(rst_sync_n),
+      .free_map(bank_map),
+      .taken_valid(alloc_valid & (alloc_slot[0] == 1'(b))),
+      .taken_index(alloc_slot[7:1]),
       .push(scan_free_push & (scan_write_slot[0] == 1'(b))),
-      .push_index(scan_write_slot[7:1]),
       .pop(free_pop[b]),
       .head_slot(free_head[b]),
       .empty(free_empty[b]),
@@ -128,8 +141,6 @@ module ecr_tracker (
   logic          want_event_accept;
   logic          write_bank_valid;
   logic          write_bank;
-  logic          alloc_valid;
-  logic [7:0]    alloc_slot;
   logic [15:0]   alloc_parent;
   logic [1:0]    alloc_gen;
   logic [63:0]   alloc_context;
@@ -219,6 +230,7 @@ module ecr_tracker (
   logic         decide_rearm;
   logic         decide_recheck;
   logic         decide_entry_write;
+  logic         decide_entry_alloc;
   logic         decide_entry_hit;
   logic [3:0]   decide_entry;
   logic         retire_valid;
@@ -257,6 +269,7 @@ module ecr_tracker (
     .decide_rearm(decide_rearm),
     .decide_recheck(decide_recheck),
     .decide_entry_write(decide_entry_write),
+    .decide_entry_alloc(decide_entry_alloc),
     .decide_entry_hit(decide_entry_hit),
     .decide_entry(decide_entry),
     .retire_valid(retire_valid),
@@ -287,6 +300,7 @@ module ecr_tracker (
     .scan_recheck(scan_recheck),
     .entry_want(entry_want),
     .entry_slot(entry_slot),
+    .free_map(free_map),
     .slots_busy(slots_held)
   );
 
@@ -489,6 +503,7 @@ module ecr_tracker (
     .decide_rearm(decide_rearm),
     .decide_recheck(decide_recheck),
     .decide_entry_write(decide_entry_write),
+    .decide_entry_alloc(decide_entry_alloc),
     .decide_entry_hit(decide_entry_hit),
     .decide_entry(decide_entry),
     .retire_valid(retire_valid),

@@ -24,6 +24,7 @@ module ecr_tracker_decide (
 
   output logic          write,
   output logic          entry_write,
+  output logic          entry_alloc,
   output logic          recheck,
   output ecr_tracker_pkg::context_t new_context,
   output ecr_tracker_pkg::slot_fields_t new_fields,
@@ -298,7 +299,8 @@ module ecr_tracker_decide (
 
   // outputs of the operation
   assign write = op_valid & op_live;
-  assign entry_write = write & ~blocked & (has_entry | need_entry);
+  assign entry_write = write & (has_entry | entry_free);
+  assign entry_alloc = write & ~has_entry & need_entry & entry_free;
   assign recheck = write & (blocked | (record_due & ~record_space));
   assign retire = op_valid & op_live & (op.kind == 3'd0);
   assign stale = op_valid & ~op_live & (op.kind == 3'd0);

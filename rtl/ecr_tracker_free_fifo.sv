@@ -1,43 +1,87 @@
-// Free slots of one context bank, oldest freed first
+// Free slots of one context bank, found in the slot state. Two registers hold the next two free
+// slots, lowest number first, and the search refills them from the state map in one cycle. A slot
+// taken in the last cycle still reads as free in the map, so the search skips it.
 module ecr_tracker_free_fifo #(
   parameter logic BANK = 1'b0
 ) (
-  input  logic       clk,
-  input  logic       rst_sync_n,
-  input  logic       push,
-  input  logic [6:0] push_index,
-  input  logic       pop,
-  output logic [7:0] head_slot,
-  output logic       empty,
-  output logic [7:0] count
+  input  logic         clk,
+  input  logic         rst_sync_n,
+  input  logic [127:0] free_map,
+  input  logic         taken_valid,
+  input  logic [6:0]   taken_index,
+  input  logic         push,
+  input  logic         pop,
+  output logic [7:0]   head_slot,
+  output logic         empty,
+  output logic [7:0]   count
 );
 
-  logic [6:0] entry_q [128];
-  logic [6:0] read_q;
-  logic [6:0] write_q;
+  logic       head_valid_q;
+  logic [6:0] head_q;
+  logic       next_valid_q;
+  logic [6:0] next_q;
 
-  // After reset every slot of the bank is free, in slot order.
+  // lowest free slot that is not held or taken
+  logic [127:0] open;
+  logic         found;
+  logic [6:0]   found_index;
+
+  always_comb begin
+    open = free_map;
+    if (head_valid_q) begin
+      open[head_q] = 1'b0;
+    end
+    if (next_valid_q) begin
+      open[next_q] = 1'b0;
+    end
+    if (taken_valid) begin
+      open[taken_index] = 1'b0;
+    end
+    found = 1'b0;
+    found_index = '0;
+    for (int i = 127; i >= 0; i--) begin
+      if (open[i]) begin
+        found = 1'b1;
+        found_index = 7'(i);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      for (int i = 0; i < 128; i++) begin
-        entry_q[i] <= 7'(i);
-      end
-      read_q <= '0;
-      write_q <= '0;
+      head_valid_q <= 1'b0;
+      next_valid_q <= 1'b0;
       count <= 8'd128;
     end else begin
-      if (push) begin
-        entry_q[write_q] <= push_index;
-        write_q <= write_q + 7'd1;
-      end
-      if (pop) begin
-        read_q <= read_q + 7'd1;
+      if (pop | ~head_valid_q) begin
+        if (next_valid_q) begin
+          head_valid_q <= 1'b1;
+          next_valid_q <= found;
+        end else begin
+          head_valid_q <= found;
+          next_valid_q <= 1'b0;
+        end
+      end else if (~next_valid_q) begin
+        next_valid_q <= found;
       end
       count <= count + {7'd0, push} - {7'd0, pop};
     end
   end
 
-  assign head_slot = {entry_q[read_q], BANK};
-  assign empty = (count == 8'd0);
+  always_ff @(posedge clk) begin
+    if (pop | ~head_valid_q) begin
+      if (next_valid_q) begin
+        head_q <= next_q;
+        next_q <= found_index;
+      end else begin
+        head_q <= found_index;
+      end
+    end else if (~next_valid_q) begin
+      next_q <= found_index;
+    end
+  end
+
+  assign head_slot = {head_q, BANK};
+  assign empty = ~head_valid_q;
 
 endmodule

@@ -57,6 +57,7 @@ module ecr_tracker_pipe (
   output logic          decide_rearm,
   output logic          decide_recheck,
   output logic          decide_entry_write,
+  output logic          decide_entry_alloc,
   output logic          decide_entry_hit,
   output logic [3:0]    decide_entry,
   output logic          retire_valid,
@@ -340,6 +341,7 @@ module ecr_tracker_pipe (
 
   logic         rule_write;
   logic         rule_entry_write;
+  logic         rule_entry_alloc;
   logic         rule_recheck;
   context_t     rule_context;
   slot_fields_t rule_fields;
@@ -384,6 +386,7 @@ module ecr_tracker_pipe (
     .record_space(record_space),
     .write(rule_write),
     .entry_write(rule_entry_write),
+    .entry_alloc(rule_entry_alloc),
     .recheck(rule_recheck),
     .new_context(rule_context),
     .new_fields(rule_fields),
@@ -415,6 +418,7 @@ module ecr_tracker_pipe (
   assign decide_rearm = rule_rearm;
   assign decide_recheck = rule_recheck;
   assign decide_entry_write = rule_entry_write;
+  assign decide_entry_alloc = rule_entry_alloc;
   assign decide_entry_hit = op2_entry_hit;
   assign decide_entry = op2_entry_hit ? op2_entry : entry_free_index;
 
@@ -425,7 +429,7 @@ module ecr_tracker_pipe (
     decided.slot = op1_q.slot;
     decided.context_word = rule_context;
     decided.fields = rule_fields;
-    decided.entry_hit = op2_entry_hit | rule_entry_write;
+    decided.entry_hit = op2_entry_hit | rule_entry_alloc;
     decided.entry = decide_entry;
     decided.retire = rule_retire;
     decided.retire_survivor = (op1_q.read_kind == KIND_SURVIVOR);

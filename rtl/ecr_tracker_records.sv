@@ -15,7 +15,14 @@ module ecr_tracker_records (
   output logic [3:0]  count
 );
 
-  logic [63:0] entry_q [8];
+  logic [42:0] entry_q [8];
+
+  // Only parent, status, rebuilt and superseded bits can be set in a record, so only those are kept.
+  // verilator lint_off UNUSEDSIGNAL
+  function automatic logic [42:0] pack(input logic [63:0] record);
+    return {record[59:48], record[43:32], record[18:0]};
+  endfunction
+  // verilator lint_on UNUSEDSIGNAL
   logic [2:0]  read_q;
   logic [2:0]  write_q;
   logic        pop;
@@ -30,10 +37,10 @@ module ecr_tracker_records (
       count <= '0;
     end else begin
       if (decide_write) begin
-        entry_q[write_q] <= decide_record;
+        entry_q[write_q] <= pack(decide_record);
       end
       if (splitter_write) begin
-        entry_q[decide_write ? write_q + 3'd1 : write_q] <= splitter_record;
+        entry_q[decide_write ? write_q + 3'd1 : write_q] <= pack(splitter_record);
       end
       write_q <= write_q + {2'd0, decide_write} + {2'd0, splitter_write};
       if (pop) begin
@@ -44,6 +51,6 @@ module ecr_tracker_records (
   end
 
   assign rec_valid = (count != 4'd0);
-  assign rec_data = entry_q[read_q];
+  assign rec_data = {4'd0, entry_q[read_q][42:31], 4'd0, entry_q[read_q][30:19], 13'd0, entry_q[read_q][18:0]};
 
 endmodule

@@ -26,6 +26,7 @@ module ecr_tracker_slots (
   input  logic        decide_rearm,
   input  logic        decide_recheck,
   input  logic        decide_entry_write,
+  input  logic        decide_entry_alloc,
   input  logic        decide_entry_hit,
   input  logic [3:0]  decide_entry,
   input  logic        retire_valid,
@@ -67,6 +68,7 @@ module ecr_tracker_slots (
   output logic [15:0] entry_want,
   output logic [127:0] entry_slot,
 
+  output logic [255:0] free_map,
   output logic        slots_busy
 );
 
@@ -225,7 +227,8 @@ module ecr_tracker_slots (
   end
 
   // Entry writes check the tag, so a late write for a slot that has just left its entry is lost
-  // rather than landing in an entry that another slot may take next.
+  // rather than landing in an entry that another slot may take next. A slot without an entry
+  // writes its fields into the free entry as well, which only counts once the entry is allocated.
   logic decide_entry_ok;
 
   assign decide_entry_ok = decide_entry_hit ? (entry_valid_q[decide_entry] & (entry_tag_q[decide_entry] == decide_slot))
@@ -238,7 +241,7 @@ module ecr_tracker_slots (
       for (int x = 0; x < 16; x++) begin
         if ((scan_write & release_match[x]) | entry_done[x]) begin
           entry_valid_q[x] <= 1'b0;
-        end else if (decide_entry_write & decide_entry_ok & ~decide_entry_hit & (decide_entry == 4'(x))) begin
+        end else if (decide_entry_alloc & decide_entry_ok & (decide_entry == 4'(x))) begin
           entry_valid_q[x] <= 1'b1;
         end
       end
@@ -262,7 +265,7 @@ module ecr_tracker_slots (
              & (entry_tag_q[x] == retire_slot);
       if (!rst_sync_n) begin
         entry_reads_q[x] <= '0;
-      end else if (decide_entry_write & decide_entry_ok & ~decide_entry_hit & (decide_entry == 4'(x))) begin
+      end else if (decide_entry_alloc & decide_entry_ok & (decide_entry == 4'(x))) begin
         entry_reads_q[x] <= '0;
       end else if (up & ~down) begin
         entry_reads_q[x] <= entry_reads_q[x] + 8'd1;
@@ -283,6 +286,12 @@ module ecr_tracker_slots (
   end
 
   assign slots_busy = (busy_count_q != 9'd0);
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      free_map[i] = (state_q[i] == SLOT_FREE);
+    end
+  end
 
   // decide read port
   slot_fields_t read_entry_fields;
