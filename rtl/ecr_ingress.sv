@@ -1,7 +1,7 @@
 // Crossbar ingress. Survivor beats from sdat_* are registered at the port and written from there
 // into a two-beat queue of the engine named in their tag, which sends them one 256-bit word a cycle
-// down the engine's lane. Each lane has two pipeline stages, and the first keeps a skid entry, so
-// that the wires between the queues and the lane stages run from flop to flop.
+// down the engine's lane. Each lane leaves through a two-entry stage in the column, and the top
+// adds one more in every channel on the way to the engine.
 // sdat_ready is a register. It drops only when the beat that will sit in the port register next
 // cycle could find its queue full, so a beat never has to wait there while another arrives.
 module ecr_ingress (
@@ -38,7 +38,6 @@ module ecr_ingress (
   import ecr_pkg::KIND_SURVIVOR;
 
   localparam int ENGINE_COUNT = 4;
-  localparam int STAGES = 2;
 
   // lane word: {owner, crc, word, pos, set, data}
   localparam int LANE_BITS = 15 + 32 + 3 + 4 + 1 + 256;
@@ -72,12 +71,11 @@ module ecr_ingress (
   logic [ENGINE_COUNT-1:0] queue_pop;
   logic [ENGINE_COUNT-1:0] word_sent;
 
-  // lane stages
-  logic                 stage_valid [ENGINE_COUNT][STAGES];
-  logic                 stage_ready [ENGINE_COUNT][STAGES];
-  logic [LANE_BITS-1:0] stage_word [ENGINE_COUNT][STAGES];
-  logic                 stage_in_valid [ENGINE_COUNT][STAGES];
-  logic [LANE_BITS-1:0] stage_in_word [ENGINE_COUNT][STAGES];
+  // column stage of each lane
+  logic [ENGINE_COUNT-1:0] lane_in_valid;
+  logic [ENGINE_COUNT-1:0] lane_in_ready;
+  logic [LANE_BITS-1:0]    lane_in_word [ENGINE_COUNT];
+  logic [LANE_BITS-1:0]    lane_word [ENGINE_COUNT];
 
   // arriving beat
   assign accept = sdat_valid & ready_q;
@@ -147,17 +145,17 @@ module ecr_ingress (
     assign head_info = queue_info[queue_read_ptr[e]];
     assign word_data = head_data[256 * queue_word[e] +: 256];
 
-    // first stage input: {owner, crc, word, pos, set, data}
-    assign stage_in_valid[e][0] = (queue_count[e] != 2'd0);
-    assign stage_in_word[e][0] = {head_info[INFO_BITS-1 -: 15],
-                                  head_info[32:1],
-                                  head_info[0],
-                                  queue_word[e],
-                                  head_info[37:34],
-                                  head_info[33],
-                                  word_data};
+    // lane word: {owner, crc, word, pos, set, data}
+    assign lane_in_valid[e] = (queue_count[e] != 2'd0);
+    assign lane_in_word[e] = {head_info[INFO_BITS-1 -: 15],
+                              head_info[32:1],
+                              head_info[0],
+                              queue_word[e],
+                              head_info[37:34],
+                              head_info[33],
+                              word_data};
 
-    assign word_sent[e] = stage_in_valid[e][0] & stage_ready[e][0];
+    assign word_sent[e] = lane_in_valid[e] & lane_in_ready[e];
     assign queue_pop[e] = word_sent[e] & (queue_word[e] == 2'd3);
 
     always_ff @(posedge clk) begin
@@ -187,79 +185,29 @@ module ecr_ingress (
       end
     end
 
-    // Lane stages, placed in the channels that the lane crosses. The first has a skid entry and
-    // offers ready = skid empty, so the long run back to the queues carries no combinational ready.
-    // The last sits beside its engine and takes ing_ready straight.
-    for (genvar s = 0; s < STAGES; s++) begin : g_stage
-      logic take;
+    // The lane leaves the column through a two-entry stage, so the wires to the first channel
+    // stage start at a flop and the queue sees a registered ready.
+    ecr_channel_stage #(
+      .WIDTH(LANE_BITS),
+      .HANDSHAKE(1'b1)
+    ) u_column_stage (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(lane_in_valid[e]),
+      .in_ready(lane_in_ready[e]),
+      .in_data(lane_in_word[e]),
+      .out_valid(ing_valid[e]),
+      .out_ready(ing_ready[e]),
+      .out_data(lane_word[e])
+    );
 
-      if (s > 0) begin : g_chain
-        assign stage_in_valid[e][s] = stage_valid[e][s-1];
-        assign stage_in_word[e][s] = stage_word[e][s-1];
-      end
-
-      assign take = stage_in_valid[e][s] & stage_ready[e][s];
-
-      if (s < STAGES - 1) begin : g_skid
-        logic                 skid_valid;
-        logic [LANE_BITS-1:0] skid_word;
-        logic                 give;
-
-        assign stage_ready[e][s] = ~skid_valid;
-        assign give = stage_valid[e][s] & stage_ready[e][s+1];
-
-        always_ff @(posedge clk) begin
-          if (!rst_n) begin
-            stage_valid[e][s] <= 1'b0;
-            skid_valid <= 1'b0;
-          end else begin
-            if (!stage_valid[e][s] || give) begin
-              stage_valid[e][s] <= skid_valid | take;
-              skid_valid <= 1'b0;
-            end else if (take) begin
-              skid_valid <= 1'b1;
-            end
-          end
-        end
-
-        always_ff @(posedge clk) begin
-          if (!stage_valid[e][s] || give) begin
-            if (skid_valid) begin
-              stage_word[e][s] <= skid_word;
-            end else if (take) begin
-              stage_word[e][s] <= stage_in_word[e][s];
-            end
-          end else if (take) begin
-            skid_word <= stage_in_word[e][s];
-          end
-        end
-      end else begin : g_last
-        assign stage_ready[e][s] = ~stage_valid[e][s] | ing_ready[e];
-
-        always_ff @(posedge clk) begin
-          if (!rst_n) begin
-            stage_valid[e][s] <= 1'b0;
-          end else if (stage_ready[e][s]) begin
-            stage_valid[e][s] <= stage_in_valid[e][s];
-          end
-        end
-
-        always_ff @(posedge clk) begin
-          if (take) begin
-            stage_word[e][s] <= stage_in_word[e][s];
-          end
-        end
-      end
-    end
-
-    // engine pins
-    assign ing_valid[e] = stage_valid[e][STAGES-1];
-    assign ing_data[256*e +: 256] = stage_word[e][STAGES-1][255:0];
-    assign ing_set[e] = stage_word[e][STAGES-1][256];
-    assign ing_pos[4*e +: 4] = stage_word[e][STAGES-1][260:257];
-    assign ing_word[3*e +: 3] = stage_word[e][STAGES-1][263:261];
-    assign ing_crc[32*e +: 32] = stage_word[e][STAGES-1][295:264];
-    assign ing_owner[15*e +: 15] = stage_word[e][STAGES-1][310:296];
+    // lane fields
+    assign ing_data[256*e +: 256] = lane_word[e][255:0];
+    assign ing_set[e] = lane_word[e][256];
+    assign ing_pos[4*e +: 4] = lane_word[e][260:257];
+    assign ing_word[3*e +: 3] = lane_word[e][263:261];
+    assign ing_crc[32*e +: 32] = lane_word[e][295:264];
+    assign ing_owner[15*e +: 15] = lane_word[e][310:296];
   end
 
 endmodule

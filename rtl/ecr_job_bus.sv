@@ -1,12 +1,20 @@
 // Shared job bus from the tracker to the four engines. The tracker keeps one op per engine on its
-// job registers, and we serve them round-robin, one beat a cycle, through a register stage that
-// drives the common bus wires across the die. A DECODE goes out as eight COEF beats with its
-// coefficients, an eighth each, and then the DECODE beat with its meta for the merge. A DECODE is
-// acknowledged to the tracker once its last beat is seen taken, so the tracker's registers hold the
-// coefficients while they go out. A CLAIM or CLEAR is acknowledged as soon as it is granted, as the
-// tracker sends a survivor read only after its CLAIM, and we keep a copy to send again if the
-// engine refuses it.
-module ecr_job_bus (
+// job registers, and we serve them round-robin, one beat a cycle, into a bus register whose common
+// wires the top carries east through a register stage in every channel. A DECODE goes out as eight
+// COEF beats with its coefficients, an eighth each, and then the DECODE beat, which carries the
+// job's meta for the merge on the coefficient wires that the engine ignores.
+//
+// The engines are several cycles away, so a beat is granted only when it is sure to be taken on
+// arrival. An engine's job_ready falls only in the cycle after it takes a DECODE or a CLEAR, so we
+// need its ready from the return stages, and after a DECODE or CLEAR beat we hold the engine out
+// until the first ready sample taken after that beat arrived has come back. Every granted beat is
+// then taken, and the tracker's op is acknowledged when its last beat is granted.
+module ecr_job_bus #(
+  // register stages between the bus register and u_engine0's pins, and back from its job_ready
+  // to our input; each engine further east adds one each way
+  parameter int OUT_STAGES = 1,
+  parameter int BACK_STAGES = 1
+) (
   input  logic           clk,
   input  logic           rst_n,
 
@@ -20,55 +28,46 @@ module ecr_job_bus (
   input  logic [1535:0]  in_coef,
   input  logic [143:0]   in_meta,
 
-  // shared bus
+  // shared bus, and each engine's job_ready after the return stages
   output logic [3:0]     job_valid,
   input  logic [3:0]     job_ready,
   output logic [1:0]     job_op,
   output logic           job_set,
   output logic [3:0]     job_rows,
   output logic [14:0]    job_owner,
-  output logic [47:0]    job_coef,
-  output logic [35:0]    job_meta
+  output logic [47:0]    job_coef
 );
 
   import ecr_pkg::OP_DECODE;
+  import ecr_pkg::OP_CLEAR;
   import ecr_pkg::OP_COEF;
 
   localparam int ENGINE_COUNT = 4;
   localparam logic [3:0] DECODE_BEAT = 4'd8;
 
+  // Cycles from a grant to the engine's pins, plus cycles from its job_ready to ready_q. The
+  // engine stays out of the round robin for that long after a DECODE or CLEAR beat.
+  function automatic logic [3:0] hold_cycles(input int engine);
+    return 4'(2 + OUT_STAGES + BACK_STAGES + 2 * engine);
+  endfunction
+
   // bus register
   logic [ENGINE_COUNT-1:0] bus_valid_q;
   logic [1:0]              bus_op_q;
-  logic                    bus_decode_q;
   logic                    bus_set_q;
   logic [3:0]              bus_rows_q;
   logic [14:0]             bus_owner_q;
   logic [47:0]             bus_coef_q;
-  logic [35:0]             bus_meta_q;
-  logic                    bus_final_q;
 
-  // outcome of the previous bus cycle
-  logic [ENGINE_COUNT-1:0] sent_q;
+  // engine state as seen from here
   logic [ENGINE_COUNT-1:0] ready_q;
-  logic                    final_q;
-  logic                    decode_q;
-  logic [ENGINE_COUNT-1:0] taken;
-  logic [ENGINE_COUNT-1:0] finished;
+  logic [3:0]              hold_q [ENGINE_COUNT];
+  logic [ENGINE_COUNT-1:0] held;
 
-  // granted CLAIM or CLEAR, already acknowledged
-  logic [ENGINE_COUNT-1:0] copy_valid_q;
-  logic [1:0]              copy_op_q [ENGINE_COUNT];
-  logic [ENGINE_COUNT-1:0] copy_set_q;
-  logic [14:0]             copy_owner_q [ENGINE_COUNT];
-  logic [ENGINE_COUNT-1:0] copy_load;
-
-  // beats of each tracker op seen taken
+  // COEF beats of each tracker DECODE granted so far
   logic [3:0] part_q [ENGINE_COUNT];
-  logic [3:0] part [ENGINE_COUNT];
 
   // arbiter
-  logic [ENGINE_COUNT-1:0] source_valid;
   logic [ENGINE_COUNT-1:0] source_decode;
   logic [ENGINE_COUNT-1:0] eligible;
   logic [ENGINE_COUNT-1:0] grant;
@@ -81,77 +80,47 @@ module ecr_job_bus (
   logic [3:0]  next_rows;
   logic [14:0] next_owner;
   logic [47:0] next_coef;
-  logic [35:0] next_meta;
   logic        next_coef_beat;
-  logic        next_decode_beat;
+  logic        next_closing;
 
-  // Engine ready is registered here before any use, because it comes back across the die. So we
-  // learn one cycle late whether a beat was taken, and an engine gets a new beat only when none of
-  // its beats is on the bus. A refused beat is sent again later, which keeps each engine's beats in
-  // order and lets an engine that holds its port low stay out of the way of the others.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sent_q <= '0;
       ready_q <= '0;
-      final_q <= 1'b0;
-      decode_q <= 1'b0;
     end else begin
-      sent_q <= bus_valid_q;
       ready_q <= job_ready;
-      final_q <= bus_final_q;
-      decode_q <= bus_decode_q;
     end
   end
 
-  assign taken = sent_q & ready_q;
-  assign finished = taken & {ENGINE_COUNT{final_q}};
+  for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_engine
+    logic closing;
 
-  // the engine's next op: the copy first, then the tracker's register
-  assign source_valid = copy_valid_q | in_valid;
-  for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_source
-    assign source_decode[e] = ~copy_valid_q[e] & (in_op[2*e +: 2] == OP_DECODE);
-  end
+    assign source_decode[e] = (in_op[2*e +: 2] == OP_DECODE);
+    assign closing = grant[e] & next_closing;
+    assign held[e] = (hold_q[e] != 4'd0);
 
-  assign copy_load = grant & ~copy_valid_q & ~source_decode;
-  assign in_ready = (finished & {ENGINE_COUNT{decode_q}}) | copy_load;
-
-  for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_copy
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        copy_valid_q[e] <= 1'b0;
-      end else if (copy_load[e]) begin
-        copy_valid_q[e] <= 1'b1;
-      end else if (finished[e]) begin
-        copy_valid_q[e] <= 1'b0;
+        hold_q[e] <= '0;
+      end else if (closing) begin
+        hold_q[e] <= hold_cycles(e);
+      end else if (held[e]) begin
+        hold_q[e] <= hold_q[e] - 4'd1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (copy_load[e]) begin
-        copy_op_q[e] <= in_op[2*e +: 2];
-        copy_set_q[e] <= in_set[e];
-        copy_owner_q[e] <= in_owner[15*e +: 15];
-      end
-    end
-  end
-
-  for (genvar e = 0; e < ENGINE_COUNT; e++) begin : g_part
-    assign part[e] = part_q[e] + {3'd0, taken[e]};
-
-    always_ff @(posedge clk) begin
       if (!rst_n) begin
         part_q[e] <= '0;
-      end else if (finished[e]) begin
-        part_q[e] <= '0;
-      end else if (taken[e]) begin
+      end else if (grant[e] && next_coef_beat) begin
         part_q[e] <= part_q[e] + 4'd1;
+      end else if (grant[e]) begin
+        part_q[e] <= '0;
       end
     end
   end
 
-  // The engine's last known ready keeps a busy engine out of the round robin. An engine whose op
-  // has just been seen taken waits a cycle, while the tracker's register or the copy moves on.
-  assign eligible = source_valid & ready_q & ~bus_valid_q & ~finished;
+  assign eligible = in_valid & ready_q & ~held;
+  assign in_ready = grant & {ENGINE_COUNT{~next_coef_beat}};
 
   // round robin, starting after the last engine served
   always_comb begin
@@ -186,31 +155,25 @@ module ecr_job_bus (
     end
   end
 
-  // beat of the granted engine: COEF eighths first for a DECODE
+  // beat of the granted engine: COEF eighths first for a DECODE, then the DECODE with its meta
   always_comb begin
     next_op = OP_DECODE;
     next_set = 1'b0;
     next_rows = '0;
     next_owner = '0;
     next_coef = '0;
-    next_meta = '0;
     next_coef_beat = 1'b0;
-    next_decode_beat = 1'b0;
+    next_closing = 1'b0;
     for (int e = 0; e < ENGINE_COUNT; e++) begin
       if (grant[e]) begin
-        next_coef_beat = source_decode[e] & (part[e] != DECODE_BEAT);
-        next_decode_beat = source_decode[e] & (part[e] == DECODE_BEAT);
+        next_coef_beat = source_decode[e] & (part_q[e] != DECODE_BEAT);
         next_op = next_coef_beat ? OP_COEF : in_op[2*e +: 2];
+        next_closing = ~next_coef_beat & (source_decode[e] | (in_op[2*e +: 2] == OP_CLEAR));
         next_set = in_set[e];
         next_rows = in_rows[4*e +: 4];
         next_owner = in_owner[15*e +: 15];
-        next_coef = in_coef[384*e + 48*part[e][2:0] +: 48];
-        next_meta = in_meta[36*e +: 36];
-        if (copy_valid_q[e]) begin
-          next_op = copy_op_q[e];
-          next_set = copy_set_q[e];
-          next_owner = copy_owner_q[e];
-        end
+        next_coef = next_coef_beat ? in_coef[384*e + 48*part_q[e][2:0] +: 48]
+                                   : {12'd0, in_meta[36*e +: 36]};
       end
     end
   end
@@ -231,24 +194,13 @@ module ecr_job_bus (
       bus_set_q <= 1'b0;
       bus_rows_q <= '0;
       bus_owner_q <= '0;
-      bus_final_q <= 1'b0;
-      bus_decode_q <= 1'b0;
+      bus_coef_q <= '0;
     end else if (issue) begin
       bus_op_q <= next_op;
       bus_set_q <= next_set;
       bus_rows_q <= next_rows;
       bus_owner_q <= next_owner;
-      bus_final_q <= ~next_coef_beat;
-      bus_decode_q <= next_decode_beat;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue && next_coef_beat) begin
       bus_coef_q <= next_coef;
-    end
-    if (issue && next_decode_beat) begin
-      bus_meta_q <= next_meta;
     end
   end
 
@@ -258,6 +210,5 @@ module ecr_job_bus (
   assign job_rows = bus_rows_q;
   assign job_owner = bus_owner_q;
   assign job_coef = bus_coef_q;
-  assign job_meta = bus_meta_q;
 
 endmodule

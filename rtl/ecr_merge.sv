@@ -1,15 +1,14 @@
 // Egress merge at the east end. Each engine's 128-bit egress beats are packed four at a time into a
-// 512-bit rdat beat, and one output register takes a packed beat or a completion record in
-// round-robin order. The parent id, segment and row shards of each beat come from job_meta, which
-// the shared job bus carries with each DECODE beat. We snoop it on every DECODE handshake into a
-// queue per engine, because an engine can accept the next DECODE for a landing set while the
-// previous result of that set is still leaving.
+// 512-bit rdat beat, and a two-entry output queue takes a packed beat or a completion record in
+// round-robin order. The parent id, segment and row shards of each beat come from the job meta,
+// which the shared job bus carries with each DECODE beat. Every beat on that bus is taken by its
+// engine, so we snoop the meta of every DECODE beat into a queue per engine, because an engine can
+// accept the next DECODE for a landing set while the previous result of that set is still leaving.
 module ecr_merge (
   input  logic          clk,
   input  logic          rst_n,
 
   input  logic [3:0]    job_valid,
-  input  logic [3:0]    job_ready,
   input  logic [1:0]    job_op,
   input  logic [35:0]   job_meta,
 
@@ -68,18 +67,25 @@ module ecr_merge (
   logic        record_valid;
   logic [63:0] record_data;
 
-  // arbiter and output register
+  // arbiter and output queue
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] winner;
   logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0] last_grant;
   logic               output_load;
+  logic               output_push;
+  logic               output_pop;
+  logic               output_write_ptr;
+  logic               output_read_ptr;
   logic               output_valid;
-  logic [511:0]       output_data;
-  logic [31:0]        output_info;
-  logic               output_last;
-  logic [1:0]         output_engine;
-  logic               output_set;
+  logic               output_full;
+  logic [1:0]         output_count;
+  logic [1:0]         output_count_next;
+  logic [511:0]       output_data [2];
+  logic [31:0]        output_info [2];
+  logic               output_last [2];
+  logic [1:0]         output_engine [2];
+  logic               output_set [2];
   logic [511:0]       next_data;
   logic [31:0]        next_info;
   logic               next_last;
@@ -88,7 +94,9 @@ module ecr_merge (
 
   // One beat a cycle on the bus, so one snoop register serves every engine.
   always_ff @(posedge clk) begin
-    snoop_meta <= job_meta;
+    if (job_valid != '0) begin
+      snoop_meta <= job_meta;
+    end
   end
 
   // meta queues
@@ -99,7 +107,7 @@ module ecr_merge (
       if (!rst_n) begin
         snoop_valid[e] <= 1'b0;
       end else begin
-        snoop_valid[e] <= job_valid[e] & job_ready[e] & (job_op == OP_DECODE);
+        snoop_valid[e] <= job_valid[e] & (job_op == OP_DECODE);
       end
     end
 
@@ -196,14 +204,14 @@ module ecr_merge (
   end
 
   always_ff @(posedge clk) begin
-    if (rec_valid && !record_valid) begin
+    if (!record_valid) begin
       record_data <= rec_data & RECORD_FIELDS;
     end
   end
 
   // round robin, starting after the last source served
   assign request = {record_valid, pack_full};
-  assign output_load = ~output_valid | rdat_ready;
+  assign output_load = ~output_full;
 
   always_comb begin
     logic [2*SOURCES-1:0] doubled;
@@ -237,16 +245,7 @@ module ecr_merge (
     end
   end
 
-  // output register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      output_valid <= 1'b0;
-    end else if (output_load) begin
-      output_valid <= (request != '0);
-    end
-  end
-
-  // The source is chosen from registers alone, and rdat_ready only enables the load.
+  // The source is chosen from registers alone.
   always_comb begin
     next_data = {448'd0, record_data};
     next_info = {5'd0, 1'b1, 10'd0, record_data[15:0]};
@@ -264,32 +263,53 @@ module ecr_merge (
     end
   end
 
+  // Output queue. rdat_ready from the pin reaches only the read pointer, the count and the done
+  // register, and the arbiter loads whenever the queue has room, which is a flop.
+  assign output_push = output_load & (request != '0);
+  assign output_pop = output_valid & rdat_ready;
+  assign output_count = {output_full, output_valid & ~output_full};
+  assign output_count_next = output_count + {1'b0, output_push} - {1'b0, output_pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_write_ptr <= 1'b0;
+      output_read_ptr <= 1'b0;
+      output_valid <= 1'b0;
+      output_full <= 1'b0;
+    end else begin
+      output_write_ptr <= output_write_ptr ^ output_push;
+      output_read_ptr <= output_read_ptr ^ output_pop;
+      output_valid <= (output_count_next != 2'd0);
+      output_full <= (output_count_next == 2'd2);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (output_load) begin
-      output_data <= next_data;
-      output_info <= next_info;
-      output_last <= next_last;
-      output_engine <= next_engine;
-      output_set <= next_set;
+      output_data[output_write_ptr] <= next_data;
+      output_info[output_write_ptr] <= next_info;
+      output_last[output_write_ptr] <= next_last;
+      output_engine[output_write_ptr] <= next_engine;
+      output_set[output_write_ptr] <= next_set;
     end
   end
 
   assign rdat_valid = output_valid;
-  assign rdat_data = output_data;
-  assign rdat_info = output_info;
+  assign rdat_data = output_data[output_read_ptr];
+  assign rdat_info = output_info[output_read_ptr];
 
   // job done once its last beat is taken at the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
     end else begin
-      done_valid <= output_valid & rdat_ready & output_last;
+      done_valid <= output_pop & output_last[output_read_ptr];
     end
   end
 
   always_ff @(posedge clk) begin
-    done_engine <= output_engine;
-    done_set <= output_set;
+    done_engine <= output_engine[output_read_ptr];
+    done_set <= output_set[output_read_ptr];
   end
 
 endmodule

@@ -2,8 +2,29 @@
 // engines, the crossbar ingress spreads survivor beats over their lanes, and the merge packs their
 // output with the completion records onto rdat. Completions enter and shard requests leave through
 // one port register each, which the tracker's budget from an error completion to its parity read
-// counts. Survivor beats and rdat beats are registered inside the ingress and the merge. The
-// engines share one registered job bus, which carries coefficients an eighth a beat.
+// counts. Every wire between the column, the engines and the merge passes a register stage in each
+// channel that it crosses.
+//
+// Channel k is the gap west of u_engine<k>, and channel 4 lies east of u_engine3 beside the rdat
+// pins. A stage named *_c<k> belongs to channel k and stands at its north end, where the spine
+// crosses it. A stage named *_col stays in the column beside the block that it feeds.
+//
+// | channel | stages |
+// |---|---|
+// | column | u_evt_stage_e0_col .. u_evt_stage_e3_col, u_rec_stage_col, u_done_stage_col |
+// | 0 | u_job_stage_c0, u_rec_stage_c0, u_done_stage_c0, u_ing_stage_e<0..3>_c0, u_evt_stage_e<0..3>_c0 |
+// | 1 | u_job_stage_c1, u_rec_stage_c1, u_done_stage_c1, u_ing_stage_e<1..3>_c1, u_evt_stage_e<1..3>_c1, u_egr_stage_e0_c1 |
+// | 2 | u_job_stage_c2, u_rec_stage_c2, u_done_stage_c2, u_ing_stage_e<2..3>_c2, u_evt_stage_e<2..3>_c2, u_egr_stage_e<0..1>_c2 |
+// | 3 | u_job_stage_c3, u_rec_stage_c3, u_done_stage_c3, u_ing_stage_e3_c3, u_evt_stage_e3_c3, u_egr_stage_e<0..2>_c3 |
+// | 4 | u_egr_stage_e<0..3>_c4, and the merge (u_merge) |
+// | north | none |
+//
+// The job stages carry the shared job bus and the MBIST start pulses, the evt stages carry each
+// engine's events, job_ready and MBIST results, and the ing, egr and rec stages are two-entry
+// stages with a registered ready. Cycles added for engine e: e+1 for job beats after the bus
+// register, e+1 for job_ready (which the job bus registers again), e+2 for events and MBIST
+// results, e+1 for ingress words and 4-e for egress beats. Records reach the merge 5 cycles later
+// and done reaches the tracker 5 cycles later.
 module ecr_top (
   input  logic          clk,
   input  logic          rst_n,
@@ -76,15 +97,63 @@ module ecr_top (
   logic         sreq_take;
   logic         sreq_give;
 
-  // ingress lanes
-  logic [3:0]    ing_valid;
-  logic [3:0]    ing_ready;
-  logic [1023:0] ing_data;
-  logic [3:0]    ing_set;
-  logic [15:0]   ing_pos;
-  logic [11:0]   ing_word;
-  logic [127:0]  ing_crc;
-  logic [59:0]   ing_owner;
+  // lane and stage words
+  typedef struct packed {
+    logic [14:0]  owner;
+    logic [31:0]  crc;
+    logic [2:0]   word;
+    logic [3:0]   pos;
+    logic         set;
+    logic [255:0] data;
+  } ing_word_t;
+
+  typedef struct packed {
+    logic         last;
+    logic         half;
+    logic [2:0]   word;
+    logic [1:0]   row;
+    logic         set;
+    logic [127:0] data;
+  } egr_word_t;
+
+  typedef struct packed {
+    logic [3:0]   mbist_start;
+    logic [3:0]   valid;
+    logic [1:0]   op;
+    logic         set;
+    logic [3:0]   rows;
+    logic [14:0]  owner;
+    logic [47:0]  coef;
+  } job_word_t;
+
+  typedef struct packed {
+    logic         job_ready;
+    logic         mbist_done;
+    logic         mbist_fail;
+    logic [1:0]   mbist_fail_macro;
+    logic [5:0]   mbist_fail_addr;
+    logic         evt_set;
+    logic [3:0]   evt_pos;
+    logic         evt_crc_ok;
+  } evt_word_t;
+
+  localparam int ING_BITS = $bits(ing_word_t);
+  localparam int EGR_BITS = $bits(egr_word_t);
+  localparam int JOB_BITS = $bits(job_word_t);
+  localparam int EVT_BITS = $bits(evt_word_t);
+
+  // ingress lanes: [e][0] leaves the column, [e][k+1] leaves channel k, [e][e+1] at the engine
+  logic [3:0]    lane_valid;
+  logic [3:0]    lane_ready;
+  logic [1023:0] lane_data;
+  logic [3:0]    lane_set;
+  logic [15:0]   lane_pos;
+  logic [11:0]   lane_word;
+  logic [127:0]  lane_crc;
+  logic [59:0]   lane_owner;
+  logic          ing_hop_valid [4][5];
+  logic          ing_hop_ready [4][5];
+  ing_word_t     ing_hop [4][5];
 
   // tracker jobs, one register per engine
   logic [3:0]    tracker_job_valid;
@@ -96,21 +165,31 @@ module ecr_top (
   logic [1535:0] tracker_job_coef;
   logic [143:0]  tracker_job_meta;
 
-  // shared job bus and events
-  logic [3:0]    job_valid;
-  logic [3:0]    job_ready;
-  logic [1:0]    job_op;
-  logic          job_set;
-  logic [3:0]    job_rows;
-  logic [14:0]   job_owner;
-  logic [47:0]   job_coef;
-  logic [35:0]   job_meta;
+  // shared job bus: job_hop[k] leaves channel k
+  logic [3:0]    bus_valid;
+  logic [1:0]    bus_op;
+  logic          bus_set;
+  logic [3:0]    bus_rows;
+  logic [14:0]   bus_owner;
+  logic [47:0]   bus_coef;
+  job_word_t     job_bus_word;
+  job_word_t     job_hop [4];
+
+  // events, job_ready and MBIST results: [e][e+1] at the engine, [e][k] leaves channel k
+  logic          evt_hop_valid [4][5];
+  evt_word_t     evt_hop [4][5];
+  logic [3:0]    evt_col_valid;
+  evt_word_t     evt_col [4];
+  logic [3:0]    engine_job_ready;
   logic [3:0]    evt_land_valid;
   logic [3:0]    evt_land_set;
   logic [15:0]   evt_land_pos;
   logic [3:0]    evt_land_crc_ok;
 
-  // egress lanes
+  // egress lanes: [e][e] at the engine, [e][k] leaves channel k, [e][4] into the merge
+  logic          egr_hop_valid [4][5];
+  logic          egr_hop_ready [4][5];
+  egr_word_t     egr_hop [4][5];
   logic [3:0]    egr_valid;
   logic [3:0]    egr_ready;
   logic [511:0]  egr_data;
@@ -120,13 +199,24 @@ module ecr_top (
   logic [3:0]    egr_half;
   logic [3:0]    egr_last;
 
-  // merge to tracker
+  // merge and tracker: rec_hop[k] and done_hop[k] leave channel k, done_hop[4] the merge
   logic        done_valid;
   logic [1:0]  done_engine;
   logic        done_set;
   logic        rec_valid;
   logic        rec_ready;
   logic [63:0] rec_data;
+  logic        rec_col_valid;
+  logic        rec_col_ready;
+  logic [63:0] rec_col;
+  logic        rec_hop_valid [4];
+  logic        rec_hop_ready [4];
+  logic [63:0] rec_hop [4];
+  logic        merge_rec_ready;
+  logic        done_hop_valid [5];
+  logic [2:0]  done_hop [5];
+  logic        tracker_done_valid;
+  logic [2:0]  done_col;
 
   // matrix cache
   logic         mtx_req_valid;
@@ -289,9 +379,9 @@ module ecr_top (
     .mtx_rsp_hit(mtx_rsp_hit),
     .mtx_rsp_id(mtx_rsp_id),
     .mtx_rsp_coef(mtx_rsp_coef),
-    .done_valid(done_valid),
-    .done_engine(done_engine),
-    .done_set(done_set),
+    .done_valid(tracker_done_valid),
+    .done_engine(done_col[2:1]),
+    .done_set(done_col[0]),
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),
     .rec_data(rec_data),
@@ -310,7 +400,10 @@ module ecr_top (
   );
 
   // shared job bus to the engines
-  ecr_job_bus u_job_bus (
+  ecr_job_bus #(
+    .OUT_STAGES(1),
+    .BACK_STAGES(1)
+  ) u_job_bus (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .in_valid(tracker_job_valid),
@@ -321,15 +414,22 @@ module ecr_top (
     .in_owner(tracker_job_owner),
     .in_coef(tracker_job_coef),
     .in_meta(tracker_job_meta),
-    .job_valid(job_valid),
-    .job_ready(job_ready),
-    .job_op(job_op),
-    .job_set(job_set),
-    .job_rows(job_rows),
-    .job_owner(job_owner),
-    .job_coef(job_coef),
-    .job_meta(job_meta)
+    .job_valid(bus_valid),
+    .job_ready(engine_job_ready),
+    .job_op(bus_op),
+    .job_set(bus_set),
+    .job_rows(bus_rows),
+    .job_owner(bus_owner),
+    .job_coef(bus_coef)
   );
+
+  assign job_bus_word.mbist_start = engine_mbist_start;
+  assign job_bus_word.valid = bus_valid;
+  assign job_bus_word.op = bus_op;
+  assign job_bus_word.set = bus_set;
+  assign job_bus_word.rows = bus_rows;
+  assign job_bus_word.owner = bus_owner;
+  assign job_bus_word.coef = bus_coef;
 
   // decode-matrix cache
   ecr_matrix_cache u_matrix_cache (
@@ -372,14 +472,734 @@ module ecr_top (
     .sdat_tag(sdat_tag),
     .sdat_beat(sdat_beat),
     .sdat_crc(sdat_crc),
-    .ing_valid(ing_valid),
-    .ing_ready(ing_ready),
-    .ing_data(ing_data),
-    .ing_set(ing_set),
-    .ing_pos(ing_pos),
-    .ing_word(ing_word),
-    .ing_crc(ing_crc),
-    .ing_owner(ing_owner)
+    .ing_valid(lane_valid),
+    .ing_ready(lane_ready),
+    .ing_data(lane_data),
+    .ing_set(lane_set),
+    .ing_pos(lane_pos),
+    .ing_word(lane_word),
+    .ing_crc(lane_crc),
+    .ing_owner(lane_owner)
+  );
+
+  for (genvar e = 0; e < 4; e++) begin : g_lane
+    assign ing_hop_valid[e][0] = lane_valid[e];
+    assign lane_ready[e] = ing_hop_ready[e][0];
+    assign ing_hop[e][0].owner = lane_owner[15*e +: 15];
+    assign ing_hop[e][0].crc = lane_crc[32*e +: 32];
+    assign ing_hop[e][0].word = lane_word[3*e +: 3];
+    assign ing_hop[e][0].pos = lane_pos[4*e +: 4];
+    assign ing_hop[e][0].set = lane_set[e];
+    assign ing_hop[e][0].data = lane_data[256*e +: 256];
+  end
+
+  // Job bus and MBIST start, east through channels 0 to 3. The bus valid bits travel as data, so
+  // the job stages use no valid of their own.
+  ecr_channel_stage #(
+    .WIDTH(JOB_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_job_stage_c0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(1'b0),
+    .in_ready(),
+    .in_data(job_bus_word),
+    .out_valid(),
+    .out_ready(1'b1),
+    .out_data(job_hop[0])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(JOB_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_job_stage_c1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(1'b0),
+    .in_ready(),
+    .in_data(job_hop[0]),
+    .out_valid(),
+    .out_ready(1'b1),
+    .out_data(job_hop[1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(JOB_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_job_stage_c2 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(1'b0),
+    .in_ready(),
+    .in_data(job_hop[1]),
+    .out_valid(),
+    .out_ready(1'b1),
+    .out_data(job_hop[2])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(JOB_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_job_stage_c3 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(1'b0),
+    .in_ready(),
+    .in_data(job_hop[2]),
+    .out_valid(),
+    .out_ready(1'b1),
+    .out_data(job_hop[3])
+  );
+
+  // ingress lanes, one stage in every channel up to the engine
+  ecr_channel_stage #(
+    .WIDTH(ING_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_ing_stage_e0_c0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(ing_hop_valid[0][0]),
+    .in_ready(ing_hop_ready[0][0]),
+    .in_data(ing_hop[0][0]),
+    .out_valid(ing_hop_valid[0][1]),
+    .out_ready(ing_hop_ready[0][1]),
+    .out_data(ing_hop[0][1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(ING_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_ing_stage_e1_c0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(ing_hop_valid[1][0]),
+    .in_ready(ing_hop_ready[1][0]),
+    .in_data(ing_hop[1][0]),
+    .out_valid(ing_hop_valid[1][1]),
+    .out_ready(ing_hop_ready[1][1]),
+    .out_data(ing_hop[1][1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(ING_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_ing_stage_e1_c1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(ing_hop_valid[1][1]),
+    .in_ready(ing_hop_ready[1][1]),
+    .in_data(ing_hop[1][1]),
+    .out_valid(ing_hop_valid[1][2]),
+    .out_ready(ing_hop_ready[1][2]),
+    .out_data(ing_hop[1][2])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(ING_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_ing_stage_e2_c0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(ing_hop_valid[2][0]),
+    .in_ready(ing_hop_ready[2][0]),
+    .in_data(ing_hop[2][0]),
+    .out_valid(ing_hop_valid[2][1]),
+    .out_ready(ing_hop_ready[2][1]),
+    .out_data(ing_hop[2][1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(ING_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_ing_stage_e2_c1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(ing_hop_valid[2][1]),
+    .in_ready(ing_hop_ready[2][1]),
+    .in_data(ing_hop[2][1]),
+    .out_valid(ing_hop_valid[2][2]),
+    .out_ready(ing_hop_ready[2][2]),
+    .out_data(ing_hop[2][2])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(ING_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_ing_stage_e2_c2 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(ing_hop_valid[2][2]),
+    .in_ready(ing_hop_ready[2][2]),
+    .in_data(ing_hop[2][2]),
+    .out_valid(ing_hop_valid[2][3]),
+    .out_ready(ing_hop_ready[2][3]),
+    .out_data(ing_hop[2][3])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(ING_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_ing_stage_e3_c0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(ing_hop_valid[3][0]),
+    .in_ready(ing_hop_ready[3][0]),
+    .in_data(ing_hop[3][0]),
+    .out_valid(ing_hop_valid[3][1]),
+    .out_ready(ing_hop_ready[3][1]),
+    .out_data(ing_hop[3][1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(ING_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_ing_stage_e3_c1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(ing_hop_valid[3][1]),
+    .in_ready(ing_hop_ready[3][1]),
+    .in_data(ing_hop[3][1]),
+    .out_valid(ing_hop_valid[3][2]),
+    .out_ready(ing_hop_ready[3][2]),
+    .out_data(ing_hop[3][2])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(ING_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_ing_stage_e3_c2 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(ing_hop_valid[3][2]),
+    .in_ready(ing_hop_ready[3][2]),
+    .in_data(ing_hop[3][2]),
+    .out_valid(ing_hop_valid[3][3]),
+    .out_ready(ing_hop_ready[3][3]),
+    .out_data(ing_hop[3][3])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(ING_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_ing_stage_e3_c3 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(ing_hop_valid[3][3]),
+    .in_ready(ing_hop_ready[3][3]),
+    .in_data(ing_hop[3][3]),
+    .out_valid(ing_hop_valid[3][4]),
+    .out_ready(ing_hop_ready[3][4]),
+    .out_data(ing_hop[3][4])
+  );
+
+  // Events, job_ready and MBIST results, west from each engine to the column. The MBIST controller
+  // looks at the engines' done only after its own march of the top macros, thousands of cycles
+  // after the start, so a done left in these stages by an earlier run has long been replaced.
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e0_c0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[0][1]),
+    .in_ready(),
+    .in_data(evt_hop[0][1]),
+    .out_valid(evt_hop_valid[0][0]),
+    .out_ready(1'b1),
+    .out_data(evt_hop[0][0])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e0_col (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[0][0]),
+    .in_ready(),
+    .in_data(evt_hop[0][0]),
+    .out_valid(evt_col_valid[0]),
+    .out_ready(1'b1),
+    .out_data(evt_col[0])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e1_c1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[1][2]),
+    .in_ready(),
+    .in_data(evt_hop[1][2]),
+    .out_valid(evt_hop_valid[1][1]),
+    .out_ready(1'b1),
+    .out_data(evt_hop[1][1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e1_c0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[1][1]),
+    .in_ready(),
+    .in_data(evt_hop[1][1]),
+    .out_valid(evt_hop_valid[1][0]),
+    .out_ready(1'b1),
+    .out_data(evt_hop[1][0])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e1_col (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[1][0]),
+    .in_ready(),
+    .in_data(evt_hop[1][0]),
+    .out_valid(evt_col_valid[1]),
+    .out_ready(1'b1),
+    .out_data(evt_col[1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e2_c2 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[2][3]),
+    .in_ready(),
+    .in_data(evt_hop[2][3]),
+    .out_valid(evt_hop_valid[2][2]),
+    .out_ready(1'b1),
+    .out_data(evt_hop[2][2])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e2_c1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[2][2]),
+    .in_ready(),
+    .in_data(evt_hop[2][2]),
+    .out_valid(evt_hop_valid[2][1]),
+    .out_ready(1'b1),
+    .out_data(evt_hop[2][1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e2_c0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[2][1]),
+    .in_ready(),
+    .in_data(evt_hop[2][1]),
+    .out_valid(evt_hop_valid[2][0]),
+    .out_ready(1'b1),
+    .out_data(evt_hop[2][0])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e2_col (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[2][0]),
+    .in_ready(),
+    .in_data(evt_hop[2][0]),
+    .out_valid(evt_col_valid[2]),
+    .out_ready(1'b1),
+    .out_data(evt_col[2])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e3_c3 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[3][4]),
+    .in_ready(),
+    .in_data(evt_hop[3][4]),
+    .out_valid(evt_hop_valid[3][3]),
+    .out_ready(1'b1),
+    .out_data(evt_hop[3][3])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e3_c2 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[3][3]),
+    .in_ready(),
+    .in_data(evt_hop[3][3]),
+    .out_valid(evt_hop_valid[3][2]),
+    .out_ready(1'b1),
+    .out_data(evt_hop[3][2])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e3_c1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[3][2]),
+    .in_ready(),
+    .in_data(evt_hop[3][2]),
+    .out_valid(evt_hop_valid[3][1]),
+    .out_ready(1'b1),
+    .out_data(evt_hop[3][1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e3_c0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[3][1]),
+    .in_ready(),
+    .in_data(evt_hop[3][1]),
+    .out_valid(evt_hop_valid[3][0]),
+    .out_ready(1'b1),
+    .out_data(evt_hop[3][0])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EVT_BITS),
+    .HANDSHAKE(1'b0)
+  ) u_evt_stage_e3_col (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(evt_hop_valid[3][0]),
+    .in_ready(),
+    .in_data(evt_hop[3][0]),
+    .out_valid(evt_col_valid[3]),
+    .out_ready(1'b1),
+    .out_data(evt_col[3])
+  );
+
+  for (genvar e = 0; e < 4; e++) begin : g_event
+    assign evt_land_valid[e] = evt_col_valid[e];
+    assign evt_land_set[e] = evt_col[e].evt_set;
+    assign evt_land_pos[4*e +: 4] = evt_col[e].evt_pos;
+    assign evt_land_crc_ok[e] = evt_col[e].evt_crc_ok;
+    assign engine_job_ready[e] = evt_hop[e][0].job_ready;
+    assign engine_mbist_done[e] = evt_col[e].mbist_done;
+    assign engine_mbist_fail[e] = evt_col[e].mbist_fail;
+    assign engine_mbist_fail_macro[2*e +: 2] = evt_col[e].mbist_fail_macro;
+    assign engine_mbist_fail_addr[6*e +: 6] = evt_col[e].mbist_fail_addr;
+  end
+
+  // egress lanes, one stage in every channel from the engine to the merge
+  ecr_channel_stage #(
+    .WIDTH(EGR_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_egr_stage_e0_c1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(egr_hop_valid[0][0]),
+    .in_ready(egr_hop_ready[0][0]),
+    .in_data(egr_hop[0][0]),
+    .out_valid(egr_hop_valid[0][1]),
+    .out_ready(egr_hop_ready[0][1]),
+    .out_data(egr_hop[0][1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EGR_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_egr_stage_e0_c2 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(egr_hop_valid[0][1]),
+    .in_ready(egr_hop_ready[0][1]),
+    .in_data(egr_hop[0][1]),
+    .out_valid(egr_hop_valid[0][2]),
+    .out_ready(egr_hop_ready[0][2]),
+    .out_data(egr_hop[0][2])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EGR_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_egr_stage_e0_c3 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(egr_hop_valid[0][2]),
+    .in_ready(egr_hop_ready[0][2]),
+    .in_data(egr_hop[0][2]),
+    .out_valid(egr_hop_valid[0][3]),
+    .out_ready(egr_hop_ready[0][3]),
+    .out_data(egr_hop[0][3])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EGR_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_egr_stage_e0_c4 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(egr_hop_valid[0][3]),
+    .in_ready(egr_hop_ready[0][3]),
+    .in_data(egr_hop[0][3]),
+    .out_valid(egr_hop_valid[0][4]),
+    .out_ready(egr_hop_ready[0][4]),
+    .out_data(egr_hop[0][4])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EGR_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_egr_stage_e1_c2 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(egr_hop_valid[1][1]),
+    .in_ready(egr_hop_ready[1][1]),
+    .in_data(egr_hop[1][1]),
+    .out_valid(egr_hop_valid[1][2]),
+    .out_ready(egr_hop_ready[1][2]),
+    .out_data(egr_hop[1][2])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EGR_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_egr_stage_e1_c3 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(egr_hop_valid[1][2]),
+    .in_ready(egr_hop_ready[1][2]),
+    .in_data(egr_hop[1][2]),
+    .out_valid(egr_hop_valid[1][3]),
+    .out_ready(egr_hop_ready[1][3]),
+    .out_data(egr_hop[1][3])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EGR_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_egr_stage_e1_c4 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(egr_hop_valid[1][3]),
+    .in_ready(egr_hop_ready[1][3]),
+    .in_data(egr_hop[1][3]),
+    .out_valid(egr_hop_valid[1][4]),
+    .out_ready(egr_hop_ready[1][4]),
+    .out_data(egr_hop[1][4])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EGR_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_egr_stage_e2_c3 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(egr_hop_valid[2][2]),
+    .in_ready(egr_hop_ready[2][2]),
+    .in_data(egr_hop[2][2]),
+    .out_valid(egr_hop_valid[2][3]),
+    .out_ready(egr_hop_ready[2][3]),
+    .out_data(egr_hop[2][3])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EGR_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_egr_stage_e2_c4 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(egr_hop_valid[2][3]),
+    .in_ready(egr_hop_ready[2][3]),
+    .in_data(egr_hop[2][3]),
+    .out_valid(egr_hop_valid[2][4]),
+    .out_ready(egr_hop_ready[2][4]),
+    .out_data(egr_hop[2][4])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(EGR_BITS),
+    .HANDSHAKE(1'b1)
+  ) u_egr_stage_e3_c4 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(egr_hop_valid[3][3]),
+    .in_ready(egr_hop_ready[3][3]),
+    .in_data(egr_hop[3][3]),
+    .out_valid(egr_hop_valid[3][4]),
+    .out_ready(egr_hop_ready[3][4]),
+    .out_data(egr_hop[3][4])
+  );
+
+  for (genvar e = 0; e < 4; e++) begin : g_egress
+    assign egr_valid[e] = egr_hop_valid[e][4];
+    assign egr_hop_ready[e][4] = egr_ready[e];
+    assign egr_data[128*e +: 128] = egr_hop[e][4].data;
+    assign egr_set[e] = egr_hop[e][4].set;
+    assign egr_row[2*e +: 2] = egr_hop[e][4].row;
+    assign egr_word[3*e +: 3] = egr_hop[e][4].word;
+    assign egr_half[e] = egr_hop[e][4].half;
+    assign egr_last[e] = egr_hop[e][4].last;
+  end
+
+  // completion records, from the column east to the merge
+  ecr_channel_stage #(
+    .WIDTH(64),
+    .HANDSHAKE(1'b1)
+  ) u_rec_stage_col (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(rec_valid),
+    .in_ready(rec_ready),
+    .in_data(rec_data),
+    .out_valid(rec_col_valid),
+    .out_ready(rec_col_ready),
+    .out_data(rec_col)
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(64),
+    .HANDSHAKE(1'b1)
+  ) u_rec_stage_c0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(rec_col_valid),
+    .in_ready(rec_col_ready),
+    .in_data(rec_col),
+    .out_valid(rec_hop_valid[0]),
+    .out_ready(rec_hop_ready[0]),
+    .out_data(rec_hop[0])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(64),
+    .HANDSHAKE(1'b1)
+  ) u_rec_stage_c1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(rec_hop_valid[0]),
+    .in_ready(rec_hop_ready[0]),
+    .in_data(rec_hop[0]),
+    .out_valid(rec_hop_valid[1]),
+    .out_ready(rec_hop_ready[1]),
+    .out_data(rec_hop[1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(64),
+    .HANDSHAKE(1'b1)
+  ) u_rec_stage_c2 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(rec_hop_valid[1]),
+    .in_ready(rec_hop_ready[1]),
+    .in_data(rec_hop[1]),
+    .out_valid(rec_hop_valid[2]),
+    .out_ready(rec_hop_ready[2]),
+    .out_data(rec_hop[2])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(64),
+    .HANDSHAKE(1'b1)
+  ) u_rec_stage_c3 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(rec_hop_valid[2]),
+    .in_ready(rec_hop_ready[2]),
+    .in_data(rec_hop[2]),
+    .out_valid(rec_hop_valid[3]),
+    .out_ready(rec_hop_ready[3]),
+    .out_data(rec_hop[3])
+  );
+
+  assign rec_hop_ready[3] = merge_rec_ready;
+
+  // job done, from the merge west to the column
+  assign done_hop_valid[4] = done_valid;
+  assign done_hop[4] = {done_engine, done_set};
+
+  ecr_channel_stage #(
+    .WIDTH(3),
+    .HANDSHAKE(1'b0)
+  ) u_done_stage_c3 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(done_hop_valid[4]),
+    .in_ready(),
+    .in_data(done_hop[4]),
+    .out_valid(done_hop_valid[3]),
+    .out_ready(1'b1),
+    .out_data(done_hop[3])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(3),
+    .HANDSHAKE(1'b0)
+  ) u_done_stage_c2 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(done_hop_valid[3]),
+    .in_ready(),
+    .in_data(done_hop[3]),
+    .out_valid(done_hop_valid[2]),
+    .out_ready(1'b1),
+    .out_data(done_hop[2])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(3),
+    .HANDSHAKE(1'b0)
+  ) u_done_stage_c1 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(done_hop_valid[2]),
+    .in_ready(),
+    .in_data(done_hop[2]),
+    .out_valid(done_hop_valid[1]),
+    .out_ready(1'b1),
+    .out_data(done_hop[1])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(3),
+    .HANDSHAKE(1'b0)
+  ) u_done_stage_c0 (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(done_hop_valid[1]),
+    .in_ready(),
+    .in_data(done_hop[1]),
+    .out_valid(done_hop_valid[0]),
+    .out_ready(1'b1),
+    .out_data(done_hop[0])
+  );
+
+  ecr_channel_stage #(
+    .WIDTH(3),
+    .HANDSHAKE(1'b0)
+  ) u_done_stage_col (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .in_valid(done_hop_valid[0]),
+    .in_ready(),
+    .in_data(done_hop[0]),
+    .out_valid(tracker_done_valid),
+    .out_ready(1'b1),
+    .out_data(done_col)
   );
 
   // engines, west to east
@@ -390,38 +1210,38 @@ module ecr_top (
     .test_mode(test_mode),
     .scan_in(scan_in[7:0]),
     .scan_out(scan_out[7:0]),
-    .ing_valid(ing_valid[0]),
-    .ing_ready(ing_ready[0]),
-    .ing_data(ing_data[255:0]),
-    .ing_set(ing_set[0]),
-    .ing_pos(ing_pos[3:0]),
-    .ing_word(ing_word[2:0]),
-    .ing_crc(ing_crc[31:0]),
-    .ing_owner(ing_owner[14:0]),
-    .job_valid(job_valid[0]),
-    .job_ready(job_ready[0]),
-    .job_op(job_op),
-    .job_set(job_set),
-    .job_rows(job_rows),
-    .job_owner(job_owner),
-    .job_coef(job_coef),
-    .egr_valid(egr_valid[0]),
-    .egr_ready(egr_ready[0]),
-    .egr_data(egr_data[127:0]),
-    .egr_set(egr_set[0]),
-    .egr_row(egr_row[1:0]),
-    .egr_word(egr_word[2:0]),
-    .egr_half(egr_half[0]),
-    .egr_last(egr_last[0]),
-    .evt_land_valid(evt_land_valid[0]),
-    .evt_land_set(evt_land_set[0]),
-    .evt_land_pos(evt_land_pos[3:0]),
-    .evt_land_crc_ok(evt_land_crc_ok[0]),
-    .mbist_start(engine_mbist_start[0]),
-    .mbist_done(engine_mbist_done[0]),
-    .mbist_fail(engine_mbist_fail[0]),
-    .mbist_fail_macro(engine_mbist_fail_macro[1:0]),
-    .mbist_fail_addr(engine_mbist_fail_addr[5:0])
+    .ing_valid(ing_hop_valid[0][1]),
+    .ing_ready(ing_hop_ready[0][1]),
+    .ing_data(ing_hop[0][1].data),
+    .ing_set(ing_hop[0][1].set),
+    .ing_pos(ing_hop[0][1].pos),
+    .ing_word(ing_hop[0][1].word),
+    .ing_crc(ing_hop[0][1].crc),
+    .ing_owner(ing_hop[0][1].owner),
+    .job_valid(job_hop[0].valid[0]),
+    .job_ready(evt_hop[0][1].job_ready),
+    .job_op(job_hop[0].op),
+    .job_set(job_hop[0].set),
+    .job_rows(job_hop[0].rows),
+    .job_owner(job_hop[0].owner),
+    .job_coef(job_hop[0].coef),
+    .egr_valid(egr_hop_valid[0][0]),
+    .egr_ready(egr_hop_ready[0][0]),
+    .egr_data(egr_hop[0][0].data),
+    .egr_set(egr_hop[0][0].set),
+    .egr_row(egr_hop[0][0].row),
+    .egr_word(egr_hop[0][0].word),
+    .egr_half(egr_hop[0][0].half),
+    .egr_last(egr_hop[0][0].last),
+    .evt_land_valid(evt_hop_valid[0][1]),
+    .evt_land_set(evt_hop[0][1].evt_set),
+    .evt_land_pos(evt_hop[0][1].evt_pos),
+    .evt_land_crc_ok(evt_hop[0][1].evt_crc_ok),
+    .mbist_start(job_hop[0].mbist_start[0]),
+    .mbist_done(evt_hop[0][1].mbist_done),
+    .mbist_fail(evt_hop[0][1].mbist_fail),
+    .mbist_fail_macro(evt_hop[0][1].mbist_fail_macro),
+    .mbist_fail_addr(evt_hop[0][1].mbist_fail_addr)
   );
 
   ecr_engine u_engine1 (
@@ -431,38 +1251,38 @@ module ecr_top (
     .test_mode(test_mode),
     .scan_in(scan_in[15:8]),
     .scan_out(scan_out[15:8]),
-    .ing_valid(ing_valid[1]),
-    .ing_ready(ing_ready[1]),
-    .ing_data(ing_data[511:256]),
-    .ing_set(ing_set[1]),
-    .ing_pos(ing_pos[7:4]),
-    .ing_word(ing_word[5:3]),
-    .ing_crc(ing_crc[63:32]),
-    .ing_owner(ing_owner[29:15]),
-    .job_valid(job_valid[1]),
-    .job_ready(job_ready[1]),
-    .job_op(job_op),
-    .job_set(job_set),
-    .job_rows(job_rows),
-    .job_owner(job_owner),
-    .job_coef(job_coef),
-    .egr_valid(egr_valid[1]),
-    .egr_ready(egr_ready[1]),
-    .egr_data(egr_data[255:128]),
-    .egr_set(egr_set[1]),
-    .egr_row(egr_row[3:2]),
-    .egr_word(egr_word[5:3]),
-    .egr_half(egr_half[1]),
-    .egr_last(egr_last[1]),
-    .evt_land_valid(evt_land_valid[1]),
-    .evt_land_set(evt_land_set[1]),
-    .evt_land_pos(evt_land_pos[7:4]),
-    .evt_land_crc_ok(evt_land_crc_ok[1]),
-    .mbist_start(engine_mbist_start[1]),
-    .mbist_done(engine_mbist_done[1]),
-    .mbist_fail(engine_mbist_fail[1]),
-    .mbist_fail_macro(engine_mbist_fail_macro[3:2]),
-    .mbist_fail_addr(engine_mbist_fail_addr[11:6])
+    .ing_valid(ing_hop_valid[1][2]),
+    .ing_ready(ing_hop_ready[1][2]),
+    .ing_data(ing_hop[1][2].data),
+    .ing_set(ing_hop[1][2].set),
+    .ing_pos(ing_hop[1][2].pos),
+    .ing_word(ing_hop[1][2].word),
+    .ing_crc(ing_hop[1][2].crc),
+    .ing_owner(ing_hop[1][2].owner),
+    .job_valid(job_hop[1].valid[1]),
+    .job_ready(evt_hop[1][2].job_ready),
+    .job_op(job_hop[1].op),
+    .job_set(job_hop[1].set),
+    .job_rows(job_hop[1].rows),
+    .job_owner(job_hop[1].owner),
+    .job_coef(job_hop[1].coef),
+    .egr_valid(egr_hop_valid[1][1]),
+    .egr_ready(egr_hop_ready[1][1]),
+    .egr_data(egr_hop[1][1].data),
+    .egr_set(egr_hop[1][1].set),
+    .egr_row(egr_hop[1][1].row),
+    .egr_word(egr_hop[1][1].word),
+    .egr_half(egr_hop[1][1].half),
+    .egr_last(egr_hop[1][1].last),
+    .evt_land_valid(evt_hop_valid[1][2]),
+    .evt_land_set(evt_hop[1][2].evt_set),
+    .evt_land_pos(evt_hop[1][2].evt_pos),
+    .evt_land_crc_ok(evt_hop[1][2].evt_crc_ok),
+    .mbist_start(job_hop[1].mbist_start[1]),
+    .mbist_done(evt_hop[1][2].mbist_done),
+    .mbist_fail(evt_hop[1][2].mbist_fail),
+    .mbist_fail_macro(evt_hop[1][2].mbist_fail_macro),
+    .mbist_fail_addr(evt_hop[1][2].mbist_fail_addr)
   );
 
   ecr_engine u_engine2 (
@@ -472,38 +1292,38 @@ module ecr_top (
     .test_mode(test_mode),
     .scan_in(scan_in[23:16]),
     .scan_out(scan_out[23:16]),
-    .ing_valid(ing_valid[2]),
-    .ing_ready(ing_ready[2]),
-    .ing_data(ing_data[767:512]),
-    .ing_set(ing_set[2]),
-    .ing_pos(ing_pos[11:8]),
-    .ing_word(ing_word[8:6]),
-    .ing_crc(ing_crc[95:64]),
-    .ing_owner(ing_owner[44:30]),
-    .job_valid(job_valid[2]),
-    .job_ready(job_ready[2]),
-    .job_op(job_op),
-    .job_set(job_set),
-    .job_rows(job_rows),
-    .job_owner(job_owner),
-    .job_coef(job_coef),
-    .egr_valid(egr_valid[2]),
-    .egr_ready(egr_ready[2]),
-    .egr_data(egr_data[383:256]),
-    .egr_set(egr_set[2]),
-    .egr_row(egr_row[5:4]),
-    .egr_word(egr_word[8:6]),
-    .egr_half(egr_half[2]),
-    .egr_last(egr_last[2]),
-    .evt_land_valid(evt_land_valid[2]),
-    .evt_land_set(evt_land_set[2]),
-    .evt_land_pos(evt_land_pos[11:8]),
-    .evt_land_crc_ok(evt_land_crc_ok[2]),
-    .mbist_start(engine_mbist_start[2]),
-    .mbist_done(engine_mbist_done[2]),
-    .mbist_fail(engine_mbist_fail[2]),
-    .mbist_fail_macro(engine_mbist_fail_macro[5:4]),
-    .mbist_fail_addr(engine_mbist_fail_addr[17:12])
+    .ing_valid(ing_hop_valid[2][3]),
+    .ing_ready(ing_hop_ready[2][3]),
+    .ing_data(ing_hop[2][3].data),
+    .ing_set(ing_hop[2][3].set),
+    .ing_pos(ing_hop[2][3].pos),
+    .ing_word(ing_hop[2][3].word),
+    .ing_crc(ing_hop[2][3].crc),
+    .ing_owner(ing_hop[2][3].owner),
+    .job_valid(job_hop[2].valid[2]),
+    .job_ready(evt_hop[2][3].job_ready),
+    .job_op(job_hop[2].op),
+    .job_set(job_hop[2].set),
+    .job_rows(job_hop[2].rows),
+    .job_owner(job_hop[2].owner),
+    .job_coef(job_hop[2].coef),
+    .egr_valid(egr_hop_valid[2][2]),
+    .egr_ready(egr_hop_ready[2][2]),
+    .egr_data(egr_hop[2][2].data),
+    .egr_set(egr_hop[2][2].set),
+    .egr_row(egr_hop[2][2].row),
+    .egr_word(egr_hop[2][2].word),
+    .egr_half(egr_hop[2][2].half),
+    .egr_last(egr_hop[2][2].last),
+    .evt_land_valid(evt_hop_valid[2][3]),
+    .evt_land_set(evt_hop[2][3].evt_set),
+    .evt_land_pos(evt_hop[2][3].evt_pos),
+    .evt_land_crc_ok(evt_hop[2][3].evt_crc_ok),
+    .mbist_start(job_hop[2].mbist_start[2]),
+    .mbist_done(evt_hop[2][3].mbist_done),
+    .mbist_fail(evt_hop[2][3].mbist_fail),
+    .mbist_fail_macro(evt_hop[2][3].mbist_fail_macro),
+    .mbist_fail_addr(evt_hop[2][3].mbist_fail_addr)
   );
 
   ecr_engine u_engine3 (
@@ -513,39 +1333,49 @@ module ecr_top (
     .test_mode(test_mode),
     .scan_in(scan_in[31:24]),
     .scan_out(scan_out[31:24]),
-    .ing_valid(ing_valid[3]),
-    .ing_ready(ing_ready[3]),
-    .ing_data(ing_data[1023:768]),
-    .ing_set(ing_set[3]),
-    .ing_pos(ing_pos[15:12]),
-    .ing_word(ing_word[11:9]),
-    .ing_crc(ing_crc[127:96]),
-    .ing_owner(ing_owner[59:45]),
-    .job_valid(job_valid[3]),
-    .job_ready(job_ready[3]),
-    .job_op(job_op),
-    .job_set(job_set),
-    .job_rows(job_rows),
-    .job_owner(job_owner),
-    .job_coef(job_coef),
-    .egr_valid(egr_valid[3]),
-    .egr_ready(egr_ready[3]),
-    .egr_data(egr_data[511:384]),
-    .egr_set(egr_set[3]),
-    .egr_row(egr_row[7:6]),
-    .egr_word(egr_word[11:9]),
-    .egr_half(egr_half[3]),
-    .egr_last(egr_last[3]),
-    .evt_land_valid(evt_land_valid[3]),
-    .evt_land_set(evt_land_set[3]),
-    .evt_land_pos(evt_land_pos[15:12]),
-    .evt_land_crc_ok(evt_land_crc_ok[3]),
-    .mbist_start(engine_mbist_start[3]),
-    .mbist_done(engine_mbist_done[3]),
-    .mbist_fail(engine_mbist_fail[3]),
-    .mbist_fail_macro(engine_mbist_fail_macro[7:6]),
-    .mbist_fail_addr(engine_mbist_fail_addr[23:18])
+    .ing_valid(ing_hop_valid[3][4]),
+    .ing_ready(ing_hop_ready[3][4]),
+    .ing_data(ing_hop[3][4].data),
+    .ing_set(ing_hop[3][4].set),
+    .ing_pos(ing_hop[3][4].pos),
+    .ing_word(ing_hop[3][4].word),
+    .ing_crc(ing_hop[3][4].crc),
+    .ing_owner(ing_hop[3][4].owner),
+    .job_valid(job_hop[3].valid[3]),
+    .job_ready(evt_hop[3][4].job_ready),
+    .job_op(job_hop[3].op),
+    .job_set(job_hop[3].set),
+    .job_rows(job_hop[3].rows),
+    .job_owner(job_hop[3].owner),
+    .job_coef(job_hop[3].coef),
+    .egr_valid(egr_hop_valid[3][3]),
+    .egr_ready(egr_hop_ready[3][3]),
+    .egr_data(egr_hop[3][3].data),
+    .egr_set(egr_hop[3][3].set),
+    .egr_row(egr_hop[3][3].row),
+    .egr_word(egr_hop[3][3].word),
+    .egr_half(egr_hop[3][3].half),
+    .egr_last(egr_hop[3][3].last),
+    .evt_land_valid(evt_hop_valid[3][4]),
+    .evt_land_set(evt_hop[3][4].evt_set),
+    .evt_land_pos(evt_hop[3][4].evt_pos),
+    .evt_land_crc_ok(evt_hop[3][4].evt_crc_ok),
+    .mbist_start(job_hop[3].mbist_start[3]),
+    .mbist_done(evt_hop[3][4].mbist_done),
+    .mbist_fail(evt_hop[3][4].mbist_fail),
+    .mbist_fail_macro(evt_hop[3][4].mbist_fail_macro),
+    .mbist_fail_addr(evt_hop[3][4].mbist_fail_addr)
   );
+
+  // The job bus grants a beat only when its engine will take it on arrival.
+  for (genvar e = 0; e < 4; e++) begin : g_job_check
+    always_ff @(posedge core_clk) begin
+      if (core_rst_n && job_hop[e].valid[e]) begin
+        assert (evt_hop[e][e+1].job_ready)
+          else $error("ecr_top: u_engine%0d refused a job beat", e);
+      end
+    end
+  end
 
   // MBIST controller and TAP
   ecr_mbist_ctrl u_mbist_ctrl (
@@ -627,10 +1457,9 @@ module ecr_top (
   ecr_merge u_merge (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .job_valid(job_valid),
-    .job_ready(job_ready),
-    .job_op(job_op),
-    .job_meta(job_meta),
+    .job_valid(job_hop[3].valid),
+    .job_op(job_hop[3].op),
+    .job_meta(job_hop[3].coef[35:0]),
     .egr_valid(egr_valid),
     .egr_ready(egr_ready),
     .egr_data(egr_data),
@@ -639,9 +1468,9 @@ module ecr_top (
     .egr_word(egr_word),
     .egr_half(egr_half),
     .egr_last(egr_last),
-    .rec_valid(rec_valid),
-    .rec_ready(rec_ready),
-    .rec_data(rec_data),
+    .rec_valid(rec_hop_valid[3]),
+    .rec_ready(merge_rec_ready),
+    .rec_data(rec_hop[3]),
     .rdat_valid(rdat_valid),
     .rdat_ready(rdat_ready),
     .rdat_data(rdat_data),

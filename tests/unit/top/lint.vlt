@@ -3,3 +3,5 @@
 lint_off -rule UNUSEDPARAM -file "*/ecr_pkg.sv"
 // the top's own scan chains are stitched after placement, so their inputs stay unused in the RTL
 lint_off -rule UNUSEDSIGNAL -file "*/ecr_top.sv" -match "*scan_in*"
+// register-only channel stages have no ready, and the job stages carry their valid bits as data
+lint_off -rule PINCONNECTEMPTY -file "*/ecr_top.sv"

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Unit tests of the ingress, job bus, merge, matrix cache and macro wrappers in both simulators, lint of the
-# top's own RTL, and mutants that plant one known bug each and must make the testbench fail.
+# Unit tests of the channel stage, ingress, job bus, merge, matrix cache and macro wrappers in both
+# simulators, lint of the top's own RTL, and mutants that plant one known bug each and must make the
+# testbench fail.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -25,11 +26,12 @@ sim_run=$(printf 'include tools/tools.mk\nprint:\n\t@echo $(SIM_RUN)\n' | make -
 
 files() {
   local rtl=$1
-  echo "$rtl/ecr_pkg.sv $rtl/ecr_ingress.sv $rtl/ecr_job_bus.sv $rtl/ecr_merge.sv $rtl/ecr_sram_256x128.sv"
+  echo "$rtl/ecr_pkg.sv $rtl/ecr_channel_stage.sv $rtl/ecr_ingress.sv $rtl/ecr_job_bus.sv $rtl/ecr_merge.sv"
+  echo "$rtl/ecr_sram_256x128.sv"
   echo "$rtl/ecr_regfile_128x64.sv $rtl/ecr_matrix_cache.sv"
   echo "sim/macros/fakeram_256x128.sv sim/macros/fakeregfile_128x64.sv"
   echo "tests/unit/top/tb_ingress.sv tests/unit/top/tb_job_bus.sv tests/unit/top/tb_merge.sv"
-  echo "tests/unit/top/tb_matrix_cache.sv"
+  echo "tests/unit/top/tb_matrix_cache.sv tests/unit/top/tb_channel_stage.sv"
   echo "tests/unit/top/tb_macro_wrappers.sv tests/unit/top/tb_unit_top.sv"
 }
 files rtl > "$build/files.f"
@@ -42,7 +44,8 @@ lint() {
     > "$build/lint_$top.log" 2>&1
   note $? "lint $top" "$build/lint_$top.log"
 }
-lint ecr_ingress rtl/ecr_ingress.sv
+lint ecr_channel_stage rtl/ecr_channel_stage.sv
+lint ecr_ingress rtl/ecr_ingress.sv rtl/ecr_channel_stage.sv
 lint ecr_job_bus rtl/ecr_job_bus.sv
 lint ecr_merge rtl/ecr_merge.sv
 lint ecr_matrix_cache rtl/ecr_matrix_cache.sv rtl/ecr_sram_256x128.sv sim/macros/fakeram_256x128.sv
@@ -60,7 +63,7 @@ lint fakeregfile_128x64 sim/macros/fakeregfile_128x64.sv
 } > "$build/top_files.f"
 verilator --lint-only -Wall tests/unit/top/lint.vlt -f "$build/top_files.f" --top-module ecr_top \
   > "$build/lint_ecr_top.log" 2>&1
-own_files="ecr_top|ecr_ingress|ecr_job_bus|ecr_merge|ecr_matrix_cache|ecr_sram_256x128|ecr_regfile_128x64|fakeram_256x128|fakeregfile_128x64"
+own_files="ecr_top|ecr_channel_stage|ecr_ingress|ecr_job_bus|ecr_merge|ecr_matrix_cache|ecr_sram_256x128|ecr_regfile_128x64|fakeram_256x128|fakeregfile_128x64"
 grep -qE "^%Error: Exiting due to [0-9]+ warning|V e r i l a t i o n   R e p o r t" "$build/lint_ecr_top.log" \
   && ! grep -E "^%Error|^%Warning.*($own_files)\.sv" "$build/lint_ecr_top.log" \
   | grep -qv "^%Error: Exiting due to [0-9]* warning"
@@ -84,7 +87,7 @@ passes $? "$build/verilator.log"
 note $? "Verilator run, seed $seed" "$build/verilator.log"
 
 # each scoreboard must fail on a corrupted expectation
-for unit in ingress job_bus merge matrix wrappers; do
+for unit in stage ingress job_bus merge matrix wrappers; do
   $sim_run --timescale 1ns/1ps -f "$build/files.f" --top tb_unit_top --seed "$seed" +break_$unit \
     > "$build/break_$unit.log" 2>&1
   ! passes $? "$build/break_$unit.log"
@@ -111,15 +114,20 @@ mutant() {
 mutant beats_kept_in_quiet_time ecr_ingress.sv "s/assign keep = accept \& ~quiet_active \&/assign keep = accept \&/"
 mutant ready_ignores_arriving_beat ecr_ingress.sv "s/assign arriving_stuck = keep \& queue_full_next\[arriving_engine\];/assign arriving_stuck = 1'b0;/"
 mutant ready_ignores_drain ecr_ingress.sv "s/ - {1'b0, queue_pop\[e\]}) == 2'd2;/) == 2'd2;/"
-mutant lane_skid_dropped ecr_ingress.sv "s/skid_valid <= 1'b1;/skid_valid <= 1'b0;/"
-mutant last_stage_ignores_engine_ready ecr_ingress.sv "s/~stage_valid\[e\]\[s\] | ing_ready\[e\];/1'b1;/"
-mutant refused_beat_counted ecr_job_bus.sv "s/assign taken = sent_q \& ready_q;/assign taken = sent_q;/"
+mutant lane_ignores_stage_ready ecr_ingress.sv "s/assign word_sent\[e\] = lane_in_valid\[e\] \& lane_in_ready\[e\];/assign word_sent[e] = lane_in_valid[e];/"
+mutant stage_overwrites_full_entry ecr_channel_stage.sv "s/      if (!full_q) begin/      if (1'b1) begin/"
+mutant stage_ready_ignores_full ecr_channel_stage.sv "s/assign in_ready = ~full_q;/assign in_ready = 1'b1;/"
+mutant stage_pops_without_ready ecr_channel_stage.sv "s/assign pop = valid_q \& out_ready;/assign pop = valid_q;/"
 mutant bus_fixed_priority ecr_job_bus.sv "s/last_grant_q <= grant;/last_grant_q <= last_grant_q;/"
-mutant refused_claim_not_resent ecr_job_bus.sv "s/copy_valid_q\[e\] <= 1'b1;/copy_valid_q[e] <= 1'b0;/"
-mutant grant_one_cycle_late ecr_job_bus.sv "s/assign eligible = source_valid \& ready_q \& ~bus_valid_q \& ~finished;/logic [3:0] seen_q;\n  always_ff @(posedge clk) seen_q <= source_valid;\n  assign eligible = source_valid \& ready_q \& ~bus_valid_q \& ~finished \& seen_q;/"
-mutant coef_eighths_reversed ecr_job_bus.sv "s/48\*part\[e\]\[2:0\]/48*(3'd7 - part[e][2:0])/"
+mutant hold_one_cycle_short ecr_job_bus.sv "s/return 4'(2 + OUT_STAGES + BACK_STAGES + 2 \* engine);/return 4'(1 + OUT_STAGES + BACK_STAGES + 2 * engine);/"
+mutant no_hold_after_clear ecr_job_bus.sv "s/(source_decode\[e\] | (in_op\[2\*e +: 2\] == OP_CLEAR))/source_decode[e]/"
+mutant grant_one_cycle_late ecr_job_bus.sv "s/assign eligible = in_valid \& ready_q \& ~held;/logic [3:0] seen_q;\n  always_ff @(posedge clk) seen_q <= in_valid;\n  assign eligible = in_valid \& ready_q \& ~held \& seen_q;/"
+mutant coef_eighths_reversed ecr_job_bus.sv "s/48\*part_q\[e\]\[2:0\]/48*(3'd7 - part_q[e][2:0])/"
+mutant meta_left_off_decode ecr_job_bus.sv "s/: {12'd0, in_meta\[36\*e +: 36\]};/: '0;/"
 mutant record_fields_unmasked ecr_merge.sv "s/record_data <= rec_data \& RECORD_FIELDS;/record_data <= rec_data;/"
 mutant fixed_priority ecr_merge.sv "s/last_grant <= grant;/last_grant <= last_grant;/"
+mutant output_pops_without_ready ecr_merge.sv "s/assign output_pop = output_valid \& rdat_ready;/assign output_pop = output_valid;/"
+mutant output_overwrites_full_entry ecr_merge.sv "s/assign output_load = ~output_full;/assign output_load = 1'b1;/"
 mutant chunks_in_wrong_order ecr_merge.sv "s/{egr_word\[3\*e\], egr_half\[e\]}/{egr_half[e], egr_word[3*e]}/"
 mutant commit_takes_lookup_port ecr_matrix_cache.sv "s/assign commit_now = commit_pending \& ~lookup_read;/assign commit_now = commit_pending;/"
 mutant coefficient_write_keeps_valid ecr_matrix_cache.sv "s/entry_valid\[i\] <= 1'b0;/entry_valid[i] <= entry_valid[i];/"

@@ -150,11 +150,11 @@ module tb_ingress (
     repeat (3) @(negedge clk);
     check(sdat_ready == 1'b1, "sdat_ready low after reset");
 
-    // latency of an isolated beat: accepted in cycle t, word 0 at the engine in cycle t + 4
+    // latency of an isolated beat: accepted in cycle t, word 0 leaves the column in cycle t + 3
     send(2, 1, 1'b0);
     start = cycle - 1;
     drain();
-    check(first_word_cycle[2] == start + 7, $sformatf("latency to word 0 is %0d cycles, not 4",
+    check(first_word_cycle[2] == start + 6, $sformatf("latency to word 0 is %0d cycles, not 3",
           first_word_cycle[2] - 3 - start));
 
     // beats rotating over the engines at full rate

@@ -1,4 +1,4 @@
-// Unit testbench of the shared job bus
+// Unit testbench of the shared job bus, with the channel stages modelled as delays
 
 module tb_job_bus (
   output bit finished,
@@ -45,25 +45,50 @@ module tb_job_bus (
   logic [3:0]     job_rows;
   logic [14:0]    job_owner;
   logic [47:0]    job_coef;
-  logic [35:0]    job_meta;
 
-  // engine behaviour: 0 always ready, 1 random refusals, 2 busy after DECODE and CLEAR
+  localparam int OUT_STAGES = 1;
+  localparam int BACK_STAGES = 1;
+  localparam int DEPTH = 8;
+
+  // the bus as each engine sees it, and each engine's ready on its way back
+  typedef struct packed {
+    logic [3:0]  valid;
+    logic [1:0]  op;
+    logic        set;
+    logic [3:0]  rows;
+    logic [14:0] owner;
+    logic [47:0] coef;
+  } bus_t;
+
+  bus_t     bus_line [DEPTH];
+  logic [3:0] engine_ready = '0;
+  logic [3:0] ready_line [DEPTH];
+
+  // Engine behaviour after a DECODE or CLEAR: 0 stays ready, 1 busy for a few cycles at random,
+  // 2 busy for a decode's length. The engine in long_busy stays busy for 150 cycles after its next
+  // DECODE or CLEAR. An engine drops ready only after such an op, as the engine's port does.
   int engine_mode = 0;
-  bit [3:0] engine_off = '0;
+  int long_busy = -1;
   int busy_left [4];
+  int closing_by_engine [4];
 
   int cycle = 0;
   int beats_taken = 0;
   int beats_by_engine [4];
   int ops_done [4];
   int period_max = 0;
+  int full_load_pct = 0;
   int served_last = 3;
   bit break_model = 1'b0;
+  bit first_cycle_ack = 1'b0;
   bit [3:0] in_taken = '0;
 
   beat_t expected [4][$];
 
-  ecr_job_bus dut (.*);
+  ecr_job_bus #(
+    .OUT_STAGES(OUT_STAGES),
+    .BACK_STAGES(BACK_STAGES)
+  ) dut (.*);
 
   always #0.357 clk = ~clk;
 
@@ -88,7 +113,7 @@ module tb_job_bus (
       end
     end
     beat.op = job.op;
-    beat.coef = '0;
+    beat.coef = (job.op == OP_DECODE) ? {12'd0, job.meta} : '0;
     expected[engine].push_back(beat);
   endfunction
 
@@ -106,13 +131,33 @@ module tb_job_bus (
       end
     end
 
+    // delay lines of the channel stages
+    bus_line[0] <= {job_valid, job_op, job_set, job_rows, job_owner, job_coef};
+    ready_line[0] <= engine_ready;
+    for (int i = 1; i < DEPTH; i++) begin
+      bus_line[i] <= bus_line[i-1];
+      ready_line[i] <= ready_line[i-1];
+    end
     for (int e = 0; e < 4; e++) begin
-      if (job_valid[e] && job_ready[e]) begin
+      job_ready[e] <= (BACK_STAGES + e == 1) ? engine_ready[e] : ready_line[BACK_STAGES + e - 2][e];
+    end
+
+    // engine side: each engine sees the bus OUT_STAGES + e cycles late
+    for (int e = 0; e < 4; e++) begin
+      bus_t seen;
+      bit closing;
+
+      seen = bus_line[OUT_STAGES + e - 1];
+      closing = 1'b0;
+      if (seen.valid[e]) begin
         beat_t want;
         bit ok;
 
         beats_taken++;
         beats_by_engine[e]++;
+        if (!engine_ready[e]) begin
+          fail($sformatf("engine %0d: beat arrived while not ready at cycle %0d", e, cycle));
+        end
         if (expected[e].size() == 0) begin
           fail($sformatf("engine %0d: beat out of nothing at cycle %0d", e, cycle));
         end else begin
@@ -120,22 +165,39 @@ module tb_job_bus (
           if (break_model && want.op == OP_COEF) begin
             want.coef[7] = ~want.coef[7];
           end
-          ok = (job_op == want.op);
+          ok = (seen.op == want.op);
           case (want.op)
-            OP_COEF: ok &= (job_coef == want.coef);
-            OP_DECODE: ok &= (job_set == want.set) && (job_rows == want.rows) && (job_meta == want.meta);
-            OP_CLAIM: ok &= (job_set == want.set) && (job_owner == want.owner);
-            default: ok &= (job_set == want.set);
+            OP_COEF: ok &= (seen.coef == want.coef);
+            OP_DECODE: ok &= (seen.set == want.set) && (seen.rows == want.rows) && (seen.coef == want.coef);
+            OP_CLAIM: ok &= (seen.set == want.set) && (seen.owner == want.owner);
+            default: ok &= (seen.set == want.set);
           endcase
           if (!ok) begin
             fail($sformatf("engine %0d: beat op %0d coef %h at cycle %0d, expected op %0d coef %h", e,
-                           job_op, job_coef, cycle, want.op, want.coef));
-          end
-          if (engine_mode == 2 && (job_op == OP_DECODE || job_op == OP_CLEAR)) begin
-            busy_left[e] = (job_op == OP_DECODE) ? $urandom_range(2, 40) : $urandom_range(0, 20);
+                           seen.op, seen.coef, cycle, want.op, want.coef));
           end
         end
+        closing = (seen.op == OP_DECODE) || (seen.op == OP_CLEAR);
       end
+
+      // ready for the next cycle
+      if (busy_left[e] > 0) begin
+        busy_left[e]--;
+      end
+      if (closing) begin
+        closing_by_engine[e]++;
+        if (long_busy == e) begin
+          busy_left[e] = 150;
+          long_busy = -1;
+        end else begin
+          case (engine_mode)
+            1: busy_left[e] = $urandom_range(0, 6);
+            2: busy_left[e] = (seen.op == OP_DECODE) ? $urandom_range(2, 40) : $urandom_range(0, 20);
+            default: busy_left[e] = 0;
+          endcase
+        end
+      end
+      engine_ready[e] <= rst_n && (busy_left[e] == 0);
     end
 
     // round robin: the first eligible engine after the one served last
@@ -155,19 +217,6 @@ module tb_job_bus (
       served_last = want;
     end
 
-    for (int e = 0; e < 4; e++) begin
-      logic ready;
-
-      case (engine_mode)
-        1: ready = ($urandom_range(0, 2) != 0);
-        2: ready = (busy_left[e] == 0);
-        default: ready = 1'b1;
-      endcase
-      if (busy_left[e] > 0) begin
-        busy_left[e]--;
-      end
-      job_ready[e] <= ready & ~engine_off[e] & rst_n;
-    end
   end
 
   // the tracker's register of one engine: an op stays until it is acknowledged
@@ -223,6 +272,33 @@ module tb_job_bus (
     end
   endtask
 
+  // one op alone, noting whether it was acknowledged in its first cycle
+  task automatic single(input int engine, input logic [1:0] op, input logic set);
+    op_t job;
+
+    job.op = op;
+    job.set = set;
+    job.owner = 15'($urandom());
+    job.rows = '0;
+    job.coef = '0;
+    job.meta = '0;
+    expect_op(engine, job);
+    in_valid[engine] = 1'b1;
+    in_op[2*engine +: 2] = op;
+    in_set[engine] = set;
+    in_owner[15*engine +: 15] = job.owner;
+    @(negedge clk);
+    first_cycle_ack = in_taken[engine];
+    while (!in_taken[engine]) begin
+      @(negedge clk);
+    end
+    in_valid[engine] = 1'b0;
+  endtask
+
+  function automatic int hold(input int engine);
+    return 2 + OUT_STAGES + BACK_STAGES + 2 * engine;
+  endfunction
+
   task automatic settle();
     repeat (30) @(negedge clk);
     for (int e = 0; e < 4; e++) begin
@@ -241,12 +317,15 @@ module tb_job_bus (
 
   initial begin
     int start;
+    int settle_start;
     int beats_start;
+    int closing_start;
     int others_start;
 
     break_model = $test$plusargs("break_job_bus");
     for (int e = 0; e < 4; e++) begin
       busy_left[e] = 0;
+      closing_by_engine[e] = 0;
       beats_by_engine[e] = 0;
       ops_done[e] = 0;
     end
@@ -255,7 +334,8 @@ module tb_job_bus (
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
 
-    // all engines ready and busy: one beat a cycle, round robin
+    // All engines ready and busy: nearly a beat a cycle, round robin. The cycles left empty are
+    // those in which every engine with an op waits out its hold after a DECODE or CLEAR.
     start = cycle;
     beats_start = beats_taken;
     fork
@@ -264,47 +344,35 @@ module tb_job_bus (
       tracker(2, 30, 0, 1'b0);
       tracker(3, 30, 0, 1'b0);
     join
-    check((beats_taken - beats_start) * 100 >= 90 * (cycle - start),
-          $sformatf("full load: %0d beats in %0d cycles", beats_taken - beats_start, cycle - start));
+    full_load_pct = (beats_taken - beats_start) * 100 / (cycle - start);
+    check(full_load_pct >= 85, $sformatf("full load: %0d beats in %0d cycles", beats_taken - beats_start,
+                                         cycle - start));
     settle();
 
-    // one engine alone: a DECODE takes at most two cycles a beat
+    // One engine alone gets a beat a cycle, apart from its hold after each DECODE or CLEAR.
     start = cycle;
     beats_start = beats_by_engine[2];
+    closing_start = closing_by_engine[2];
     tracker(2, 20, 0, 1'b0);
-    check((beats_by_engine[2] - beats_start) * 2 + 4 * 20 >= cycle - start,
-          $sformatf("one engine: %0d beats in %0d cycles", beats_by_engine[2] - beats_start,
-                    cycle - start));
+    settle_start = cycle;
     settle();
+    check(beats_by_engine[2] - beats_start + (closing_by_engine[2] - closing_start) * (hold(2) + 1)
+          + 2 * 20 >= settle_start - start,
+          $sformatf("one engine: %0d beats and %0d holds in %0d cycles", beats_by_engine[2] - beats_start,
+                    closing_by_engine[2] - closing_start, settle_start - start));
 
     // A CLAIM to an idle, ready engine is acknowledged in its first cycle, as the tracker times its
     // survivor reads from that handshake.
-    begin
-      op_t job;
-
-      job.op = OP_CLAIM;
-      job.set = 1'b1;
-      job.owner = 15'h5A5A;
-      job.rows = '0;
-      job.coef = '0;
-      job.meta = '0;
-      expect_op(3, job);
-      in_valid[3] = 1'b1;
-      in_op[7:6] = OP_CLAIM;
-      in_set[3] = job.set;
-      in_owner[59:45] = job.owner;
-      @(negedge clk);
-      check(in_taken[3], "an idle CLAIM was not acknowledged in its first cycle");
-      while (!in_taken[3]) begin
-        @(negedge clk);
-      end
-      in_valid[3] = 1'b0;
-    end
+    single(3, OP_CLAIM, 1'b1);
+    check(first_cycle_ack, "an idle CLAIM was not acknowledged in its first cycle");
     settle();
 
-    // Engine 1 holds its port low. The others keep the bus busy, and engine 1's ops follow in
-    // order once it is ready again.
-    engine_off[1] = 1'b1;
+    // After a CLEAR, engine 1 stays busy for 150 cycles. The others keep the bus busy, and engine
+    // 1's ops follow in order once it is ready again. Three engines alone fill about 85% of the
+    // cycles, as each waits out its hold after every DECODE and CLEAR.
+    long_busy = 1;
+    single(1, OP_CLEAR, 1'b0);
+    repeat (hold(1)) @(negedge clk);
     start = cycle;
     others_start = beats_taken - beats_by_engine[1];
     beats_start = beats_by_engine[1];
@@ -314,12 +382,11 @@ module tb_job_bus (
       tracker(2, 20, 0, 1'b0);
       tracker(3, 20, 0, 1'b0);
       begin
-        repeat (150) @(negedge clk);
-        check(beats_by_engine[1] == beats_start, "engine 1 took a beat while not ready");
-        check((beats_taken - beats_by_engine[1] - others_start) >= 140,
-              $sformatf("a not-ready engine let only %0d beats through in 150 cycles",
+        repeat (120) @(negedge clk);
+        check(beats_by_engine[1] == beats_start, "engine 1 took a beat while busy");
+        check((beats_taken - beats_by_engine[1] - others_start) >= 90,
+              $sformatf("a busy engine let only %0d beats through in 120 cycles",
                         beats_taken - beats_by_engine[1] - others_start));
-        engine_off[1] = 1'b0;
       end
     join
     settle();
@@ -335,7 +402,7 @@ module tb_job_bus (
     join
     settle();
 
-    // random refusals
+    // random busy times
     engine_mode = 1;
     fork
       tracker(0, 30, 3, 1'b0);
@@ -346,8 +413,8 @@ module tb_job_bus (
     engine_mode = 0;
     settle();
 
-    $display("job bus: %0d beats, %0d %0d %0d %0d ops, longest workload period %0d cycles, %0d errors",
-             beats_taken, ops_done[0], ops_done[1], ops_done[2], ops_done[3], period_max, errors);
+    $display("job bus: %0d beats, %0d %0d %0d %0d ops, %0d%% busy at full load, longest workload period %0d cycles, %0d errors",
+             beats_taken, ops_done[0], ops_done[1], ops_done[2], ops_done[3], full_load_pct, period_max, errors);
     finished = 1'b1;
   end
 

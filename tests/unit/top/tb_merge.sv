@@ -21,7 +21,6 @@ module tb_merge (
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
   logic [3:0]    job_valid = '0;
-  logic [3:0]    job_ready = '0;
   logic [1:0]    job_op = '0;
   logic [35:0]   job_meta = '0;
   logic [3:0]    egr_valid = '0;
@@ -180,26 +179,22 @@ module tb_merge (
 
   // One engine a cycle on the shared job bus. Each engine's thread takes the bus at a falling edge
   // and holds it for the cycle it drives.
-  task automatic bus_cycle(input int engine, input logic ready, input logic [1:0] op,
-                           input logic [35:0] meta);
+  task automatic bus_cycle(input int engine, input logic [1:0] op, input logic [35:0] meta);
     while (bus_busy) begin
       @(negedge clk);
     end
     bus_busy = 1'b1;
     job_valid[engine] = 1'b1;
-    job_ready[engine] = ready;
     job_op = op;
     job_meta = meta;
     @(negedge clk);
     job_valid[engine] = 1'b0;
-    job_ready[engine] = 1'b0;
     job_op = 2'($urandom());
     job_meta = 36'($urandom());
     bus_busy = 1'b0;
   endtask
 
-  // DECODE handshakes, with COEF, CLAIM, CLEAR and refused handshakes in between, at most four
-  // jobs ahead
+  // DECODE beats, with COEF, CLAIM and CLEAR beats in between, at most four jobs ahead
   task automatic issue_jobs(input int engine);
     for (int j = 0; j < jobs_per_engine; j++) begin
       job_t job;
@@ -211,12 +206,9 @@ module tb_merge (
         @(negedge clk);
       end
       repeat ($urandom_range(0, 3)) begin
-        logic ready;
-
-        ready = 1'($urandom());
-        bus_cycle(engine, ready, ready ? 2'($urandom_range(1, 3)) : 2'd0, 36'($urandom()));
+        bus_cycle(engine, 2'($urandom_range(1, 3)), 36'($urandom()));
       end
-      bus_cycle(engine, 1'b1, 2'd0, job.meta);
+      bus_cycle(engine, 2'd0, job.meta);
       issued_jobs[engine].push_back(job);
       jobs_issued[engine]++;
     end
