@@ -1,7 +1,7 @@
 // Parent read splitter. A descriptor takes a slot from the context bank that the decide write stage
 // leaves free in the next cycle, writes the slot's context there and queues the parent read. The head
 // of the queue offers one original read a cycle to the request arbiter, or a malformed descriptor's
-// record to the record queue.
+// record to the record queue. A slot is still issuing while its parent read is in the queue.
 module ecr_splitter (
   input  logic         clk,
   input  logic         rst_sync_n,
@@ -225,8 +225,9 @@ module ecr_splitter (
   always_comb begin
     lookup_issuing = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      if ((3'(i - int'(read_ptr_q)) < queue_count[2:0] | (queue_count == 4'd8)) & ~queue_q[i].malformed
-          & (queue_q[i].slot == lookup_slot)) begin
+      logic [2:0] age;
+      age = 3'(i) - read_ptr_q;
+      if (({1'b0, age} < queue_count) & ~queue_q[i].malformed & (queue_q[i].slot == lookup_slot)) begin
         lookup_issuing = 1'b1;
       end
     end

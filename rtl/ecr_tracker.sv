@@ -1,5 +1,5 @@
 // Stripe tracker: splitter, 256 slots, the decide pipeline and the landing-set table. Slots come
-// from two free lists, one per context bank; the splitter issues original reads, the decide
+// from the free slots of two context banks; the splitter issues original reads, the decide
 // pipeline takes every completion and the internal events, and the set table runs the parity and
 // survivor reads, matrix lookups and engine jobs of each segment set. Protocol fields of degraded
 // reads are held in a 16-entry table beside the slot flops.

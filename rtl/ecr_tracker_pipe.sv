@@ -1,7 +1,8 @@
 // Decide pipeline. Cycle 0 registers a completion, or an internal event when no completion comes;
-// cycle 1 reads the slot's context bank and flops; cycle 2 applies the decide rules; cycle 3 writes
-// the context back and hands commands to the landing-set table and the record queue. Completions for
-// the same slot one or two cycles apart take the context from the decide or the write register.
+// cycle 1 reads the slot's context bank, flops and degraded-table entry; cycle 2 applies the decide
+// rules; cycle 3 writes the context back and hands commands to the landing-set table and the record
+// queue. Completions for the same slot one or two cycles apart take the context from the decide or
+// the write register, and the fields and table entry from the decide register.
 module ecr_tracker_pipe (
   input  logic          clk,
   input  logic          rst_sync_n,

@@ -165,7 +165,9 @@ module tb_tracker;
   longint      first_survivor_cycle;
   longint      first_sreq_cycle;
 
-  assign sreq_ready = 1'b1;
+  bit sreq_hold;
+
+  assign sreq_ready = ~sreq_hold;
 
   always @(posedge clk) begin
     if (rst_sync_n && sreq_valid && sreq_ready) begin
@@ -495,6 +497,7 @@ module tb_tracker;
     decode_cycles = 30;
     miss_count = 0;
     hold_job_ready = 4'b0000;
+    sreq_hold = 1'b0;
   endtask
 
   task automatic reset_dut(input int quiet);

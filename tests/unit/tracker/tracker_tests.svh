@@ -463,6 +463,21 @@
     if (decodes != 22) fail($sformatf("%0d decodes, expected 22", decodes));
   endtask
 
+  // A parent read whose original reads are held back on sreq past the deadline: shards that are not
+  // issued yet never time out, so the read completes without a rebuild.
+  task automatic test_held_issue();
+    start("held_issue", 64);
+    send(0, 11, 0, 1, 90);
+    while (original_reads < 2) @(posedge clk);
+    sreq_hold = 1'b1;
+    repeat (1500) @(posedge clk);
+    sreq_hold = 1'b0;
+    wait_records(1, 3000);
+    expect_record(90, 0, 12'h000, 12'h000);
+    if (survivor_reads != 0) fail($sformatf("%0d survivor reads for a read that was only held back", survivor_reads));
+    wait_idle(1000);
+  endtask
+
   initial begin
     string only;
     cycle = 0;
@@ -495,6 +510,7 @@
     if (only == "" || only == "alternating") test_alternating();
     if (only == "" || only == "clear_after_decode") test_clear_after_decode();
     if (only == "" || only == "table_full") test_table_full();
+    if (only == "" || only == "held_issue") test_held_issue();
     if (error_count == 0) begin
       $display("PASS tracker unit tests");
     end else begin
