@@ -219,7 +219,7 @@ module ecr_tracker (
   slot_fields_t slot_fields;
   logic         slot_entry_hit;
   logic [3:0]   slot_entry;
-  logic [2:0]   slot_state;
+  logic [1:0]   slot_state;
   logic [1:0]   slot_gen;
   logic [15:0]  slot_parent;
   logic         entry_free;
@@ -238,10 +238,10 @@ module ecr_tracker (
   logic         retire_survivor;
   logic [3:0]   retire_entry;
   logic         scan_write;
-  logic [2:0]   scan_write_state;
+  logic [1:0]   scan_write_state;
   logic         scan_rearm;
   logic [7:0]   scan_slot;
-  logic [2:0]   scan_state;
+  logic [1:0]   scan_state;
   logic [14:0]  scan_stamp;
   logic         scan_outstanding_zero;
   logic         scan_quarantine;

@@ -46,7 +46,7 @@ module ecr_tracker_pipe (
   input  ecr_tracker_pkg::slot_fields_t slot_fields,
   input  logic          slot_entry_hit,
   input  logic [3:0]    slot_entry,
-  input  logic [2:0]    slot_state,
+  input  logic [1:0]    slot_state,
   input  logic [1:0]    slot_gen,
   input  logic [15:0]   slot_parent,
   input  logic          slot_issuing,

@@ -2,10 +2,10 @@
 package ecr_tracker_pkg;
 
   // slot states
-  localparam logic [2:0] SLOT_FREE = 3'd0;
-  localparam logic [2:0] SLOT_OPEN = 3'd1;
-  localparam logic [2:0] SLOT_DRAIN = 3'd3;
-  localparam logic [2:0] SLOT_QUIET = 3'd4;
+  localparam logic [1:0] SLOT_FREE = 2'd0;
+  localparam logic [1:0] SLOT_OPEN = 2'd1;
+  localparam logic [1:0] SLOT_QUIET = 2'd2;
+  localparam logic [1:0] SLOT_DRAIN = 2'd3;
 
   // internal events that enter the decide pipeline in cycles without a completion
   localparam logic [2:0] EVENT_CRC = 3'd1;

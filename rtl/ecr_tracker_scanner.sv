@@ -10,7 +10,7 @@ module ecr_tracker_scanner (
   input  logic [15:0] cfg_quiet,
 
   output logic [7:0]  read_slot,
-  input  logic [2:0]  read_state,
+  input  logic [1:0]  read_state,
   input  logic [14:0] read_stamp,
   input  logic        read_outstanding_zero,
   input  logic        read_quarantine,
@@ -24,7 +24,7 @@ module ecr_tracker_scanner (
   // slot state written by the scanner
   output logic        write_valid,
   output logic [7:0]  write_slot,
-  output logic [2:0]  write_state,
+  output logic [1:0]  write_state,
   output logic        write_rearm,
   output logic        free_push,
 
@@ -57,7 +57,7 @@ module ecr_tracker_scanner (
   logic [7:0]   index_q;
   logic         visit_valid_q;
   logic [7:0]   visit_slot_q;
-  logic [2:0]   visit_state_q;
+  logic [1:0]   visit_state_q;
   logic [14:0]  visit_stamp_q;
   logic         visit_zero_q;
   logic         visit_quarantine_q;

@@ -37,7 +37,7 @@ module ecr_tracker_slots (
   // scanner
   input  logic        scan_write,
   input  logic [7:0]  scan_write_slot,
-  input  logic [2:0]  scan_write_state,
+  input  logic [1:0]  scan_write_state,
   input  logic        scan_rearm,
 
   // read port of the decide pipeline
@@ -45,7 +45,7 @@ module ecr_tracker_slots (
   output ecr_tracker_pkg::slot_fields_t read_fields,
   output logic        read_entry_hit,
   output logic [3:0]  read_entry,
-  output logic [2:0]  read_state,
+  output logic [1:0]  read_state,
   output logic [1:0]  read_gen,
   output logic [15:0] read_parent,
 
@@ -55,7 +55,7 @@ module ecr_tracker_slots (
 
   // read port of the scanner
   input  logic [7:0]  scan_slot,
-  output logic [2:0]  scan_state,
+  output logic [1:0]  scan_state,
   output logic [14:0] scan_stamp,
   output logic        scan_outstanding_zero,
   output logic        scan_quarantine,
@@ -75,7 +75,7 @@ module ecr_tracker_slots (
   import ecr_tracker_pkg::*;
 
   // per-slot flops
-  logic [2:0]    state_q [256];
+  logic [1:0]    state_q [256];
   logic [1:0]    gen_q [256];
   logic [3:0]    outstanding_q [256];
   logic [14:0]   stamp_q [256];
