@@ -113,6 +113,10 @@ module ecr_tracker_pipe (
     logic [7:0]   slot;
     context_t     context_word;
     slot_fields_t fields;
+    logic         rearm;
+    logic         recheck;
+    logic         entry_write;
+    logic         entry_alloc;
     logic         entry_hit;
     logic [3:0]   entry;
     logic         retire;
@@ -255,9 +259,12 @@ module ecr_tracker_pipe (
   logic [63:0] bank_wdata [2];
   logic [63:0] bank_rdata [2];
   decided_t    decided_q;
-  logic        written_write_q;
-  logic [7:0]  written_slot_q;
-  context_t    written_context_q;
+  logic         written_write_q;
+  logic [7:0]   written_slot_q;
+  context_t     written_context_q;
+  slot_fields_t written_fields_q;
+  logic         written_entry_hit_q;
+  logic [3:0]   written_entry_q;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -320,6 +327,10 @@ module ecr_tracker_pipe (
       op2_fields = decided_q.fields;
       op2_entry_hit = decided_q.entry_hit;
       op2_entry = decided_q.entry;
+    end else if (hit_written) begin
+      op2_fields = written_fields_q;
+      op2_entry_hit = written_entry_hit_q;
+      op2_entry = written_entry_q;
     end else begin
       op2_fields = op1_fields_q;
       op2_entry_hit = op1_entry_hit_q;
@@ -412,16 +423,17 @@ module ecr_tracker_pipe (
     .record_data(rule_record_data)
   );
 
-  // slot flops take the decision at the end of cycle 2
-  assign decide_write = rule_write;
-  assign decide_slot = op1_q.slot;
-  assign decide_fields = rule_fields;
-  assign decide_rearm = rule_rearm;
-  assign decide_recheck = rule_recheck;
-  assign decide_entry_write = rule_entry_write;
-  assign decide_entry_alloc = rule_entry_alloc;
-  assign decide_entry_hit = op2_entry_hit;
-  assign decide_entry = op2_entry_hit ? op2_entry : entry_free_index;
+  // The slot flops and the table take the decision from the decide register in cycle 3, so
+  // an operation two cycles behind takes its fields from the write register.
+  assign decide_write = decided_q.write;
+  assign decide_slot = decided_q.slot;
+  assign decide_fields = decided_q.fields;
+  assign decide_rearm = decided_q.rearm;
+  assign decide_recheck = decided_q.recheck;
+  assign decide_entry_write = decided_q.entry_write;
+  assign decide_entry_alloc = decided_q.entry_alloc;
+  assign decide_entry_hit = decided_q.entry_hit & ~decided_q.entry_alloc;
+  assign decide_entry = decided_q.entry;
 
   decided_t decided;
 
@@ -430,8 +442,12 @@ module ecr_tracker_pipe (
     decided.slot = op1_q.slot;
     decided.context_word = rule_context;
     decided.fields = rule_fields;
+    decided.rearm = rule_rearm;
+    decided.recheck = rule_recheck;
+    decided.entry_write = rule_entry_write;
+    decided.entry_alloc = rule_entry_alloc;
     decided.entry_hit = op2_entry_hit | rule_entry_alloc;
-    decided.entry = decide_entry;
+    decided.entry = op2_entry_hit ? op2_entry : entry_free_index;
     decided.retire = rule_retire;
     decided.retire_survivor = (op1_q.read_kind == KIND_SURVIVOR);
     decided.claim = rule_claim;
@@ -461,12 +477,18 @@ module ecr_tracker_pipe (
       written_write_q <= 1'b0;
       written_slot_q <= '0;
       written_context_q <= '0;
+      written_fields_q <= '0;
+      written_entry_hit_q <= 1'b0;
+      written_entry_q <= '0;
       cnt_stale_pulse <= 1'b0;
     end else begin
       decided_q <= decided;
       written_write_q <= decided_q.write;
       written_slot_q <= decided_q.slot;
       written_context_q <= decided_q.context_word;
+      written_fields_q <= decided_q.fields;
+      written_entry_hit_q <= decided_q.entry_hit;
+      written_entry_q <= decided_q.entry;
       cnt_stale_pulse <= rule_stale;
     end
   end

@@ -203,12 +203,12 @@ module ecr_tracker_slots (
   assign issued_match = match(issued_slot);
   assign release_match = match(scan_write_slot);
 
-  // free entry, lowest first
+  // free entry, lowest first, other than one being taken in this cycle
   always_comb begin
     entry_free = 1'b0;
     entry_free_index = '0;
     for (int x = 15; x >= 0; x--) begin
-      if (~entry_valid_q[x]) begin
+      if (~entry_valid_q[x] & ~(decide_entry_alloc & (decide_entry == 4'(x)))) begin
         entry_free = 1'b1;
         entry_free_index = 4'(x);
       end
