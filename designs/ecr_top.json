@@ -5,6 +5,7 @@
     "rtl/ecr_tracker_pkg.sv",
     "rtl/ecr_apb_core_side.sv",
     "rtl/ecr_apb_regs.sv",
+    "rtl/ecr_channel_stage.sv",
     "rtl/ecr_clock_ctrl.sv",
     "rtl/ecr_clock_gate.sv",
     "rtl/ecr_clock_mux.sv",
