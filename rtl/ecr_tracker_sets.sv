@@ -123,7 +123,6 @@ module ecr_tracker_sets (
   } entry_t;
 
   entry_t     entry_q [8];
-  logic [3:0] pos_shard_q [8][12];
 
   // survivors of a mask: every non-erased data shard and as many of the lowest non-erased
   // parity shards as there are erased data shards
@@ -183,6 +182,26 @@ module ecr_tracker_sets (
     end
     claim_survivors = survivors(claim_mask);
     claim_erased = erased_data(claim_mask);
+  end
+
+  // Shard of a landing report. Survivor position p holds the p-th survivor of the mask in shard
+  // order, as the reads of an entry take positions that way.
+  logic [3:0] landed_shard [4];
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic [15:0] members;
+      logic [3:0]  seen;
+      members = entry_survivors[{2'(e), evt_land_set[e]}];
+      seen = '0;
+      landed_shard[e] = '0;
+      for (int i = 0; i < 16; i++) begin
+        if (members[i] & (seen == evt_land_pos[4*e +: 4])) begin
+          landed_shard[e] = 4'(i);
+        end
+        seen = seen + {3'd0, members[i]};
+      end
+    end
   end
 
   // next read of an entry: parity first, then data in shard order
@@ -656,7 +675,7 @@ module ecr_tracker_sets (
             entry_q[x].landed[evt_land_pos[4*e +: 4]] <= 1'b1;
           end else if (~entry_q[x].crc_pending) begin
             entry_q[x].crc_pending <= 1'b1;
-            entry_q[x].crc_shard <= pos_shard_q[x][evt_land_pos[4*e +: 4]];
+            entry_q[x].crc_shard <= landed_shard[e];
           end
         end
 
@@ -766,14 +785,6 @@ module ecr_tracker_sets (
           entry_q[x].commit_wait <= '0;
           entry_q[x].chain <= 1'b0;
         end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int x = 0; x < 8; x++) begin
-      if (read_grant[x]) begin
-        pos_shard_q[x][cand_pos[x]] <= cand_shard[x];
       end
     end
   end

@@ -176,8 +176,15 @@
     if (original_reads != 0) fail("reads for a malformed descriptor");
   endtask
 
+  int shard_reads [16];
+
+  always @(posedge clk) begin
+    if (rst_sync_n && sreq_valid && sreq_ready && sreq_data[19:18] == 2'd1) shard_reads[sreq_data[13:10]]++;
+  end
+
   task automatic test_crc_restart();
     start("crc_restart", 64);
+    for (int i = 0; i < 16; i++) shard_reads[i] = 0;
     orig_error[3] = 1;
     crc_bad_count[7] = 1;
     send(0, 11, 0, 1, 25);
@@ -186,6 +193,7 @@
     if (decodes != 1) fail($sformatf("%0d decodes, expected 1", decodes));
     if (clears == 0) fail("no CLEAR on the restart");
     if (survivor_reads != 24) fail($sformatf("%0d survivor reads, expected 24", survivor_reads));
+    if (shard_reads[7] != 1) fail($sformatf("shard 7 read %0d times after its CRC failure, expected once", shard_reads[7]));
     wait_idle(1000);
   endtask
 
