@@ -91,11 +91,10 @@ if [ $trace_status -ne 0 ] && ! grep -q '^TRACE' "$out/trace.log"; then
   tail -n 5 "$out/trace.log"
 fi
 
-# Shift simulation. Poppy runs four-state from X, so an unknown on a chain shows. It needs about
-# 1.3 s a shift cycle at the top (five hours), where Verilator, two-state from random values, takes
-# minutes, so the top defaults to Verilator.
+# Shift simulation. Poppy runs four-state from X, so an unknown on a chain shows, but it needs about
+# 1.3 s a shift cycle at the top. Verilator runs two-state from random values.
 if [ -z "$simulator" ]; then
-  simulator=$([ $top = ecr_top ] && echo verilator || echo poppy)
+  simulator=poppy
 fi
 echo "simulator: $simulator"
 python3 tests/scan/scan_chains.py bench --chains "$chains" --ports $ports --out "$out/chains.svh" || exit 1
