@@ -27,6 +27,11 @@ elif [ $# -eq 0 ]; then
   fi
   chains=$(realpath "$chains")
   mapfile -t netlists < <(ls -t "$(dirname "$chains")"/*.v 2>/dev/null | head -n 1)
+  if [ ${#netlists[@]} -eq 0 ]; then
+    echo "no netlist beside $chains"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
   if grep -qs '^module ecr_top\b' "${netlists[@]}"; then
     engine=$(find -L build/flow* -path '*ecr_engine*' -name '6_final.v' 2>/dev/null | head -n 1)
     [ -n "$engine" ] && netlists+=("$(realpath "$engine")")
