@@ -12,3 +12,4 @@ top_place_2,ecr_top,place,-1717.3,-5136805.5,5.7,,,31781.6,218967,test_mode held
 engine_flow_4,ecr_engine,place,14.0,0.0,,,,8670.6,58294,scan_out pins driven by buffers; ideal clocks
 engine_flow_4,ecr_engine,cts,17.1,0.0,3.9,,,8898.5,59470,after the tree and repair
 engine_flow_4,ecr_engine,final,22.3,0.0,1.1,,0,8993.6,60430,extracted; equivalent to the RTL; floorplan check passed
+top_cts_1,ecr_top,cts,-1219.7,-2248862.3,-5.1,,,32107.2,213379,after the tree and repair; worst paths from presetn through the reset gate

@@ -54,6 +54,12 @@ top_place_1      -1,391 ps    -9,188 ns      264,653
 top_place_2      -1,717 ps    -5,137 ns      218,967
 ================ ============ ============== ============
 
-Not checked: the clock tree, routing, and any sign-off mode but the layout's. The early sign-off
+After the tree and the repair that follows it (top_cts_1), the rdat_ready paths were mended
+by the repair's rebuilt logic, and the worst paths ran from presetn, at -1,220 ps (TNS -2,249 ns,
+hold -5.1 ps). presetn asserts at once through the AND gate of its synchronizer, which fans out
+to every register of the APB domain, against the 1.43 ns bound that the constraints give it.
+A reset tree of its own, or a bound that follows from the reset's minimum pulse, is needed.
+
+Not checked: routing, and any sign-off mode but the layout's. The early sign-off
 of the first placement ran for 29 minutes without finishing its timing audits and was stopped
 to free memory.
