@@ -220,6 +220,9 @@ module ecr_tracker_pipe (
   logic [1:0]   op1_gen_q;
   logic [15:0]  op1_parent_q;
   logic         op1_issuing_q;
+  decided_t     decided_q;
+  logic         op1_after_decided_q;
+  logic         op1_after_written_q;
   logic         live;
 
   assign slot_read = op0_q.slot;
@@ -251,6 +254,8 @@ module ecr_tracker_pipe (
     op1_gen_q <= slot_gen;
     op1_parent_q <= slot_parent;
     op1_issuing_q <= slot_issuing;
+    op1_after_decided_q <= (op0_q.slot == op1_q.slot);
+    op1_after_written_q <= (op0_q.slot == decided_q.slot);
   end
 
   // context banks
@@ -258,9 +263,7 @@ module ecr_tracker_pipe (
   logic [6:0]  bank_waddr [2];
   logic [63:0] bank_wdata [2];
   logic [63:0] bank_rdata [2];
-  decided_t    decided_q;
   logic         written_write_q;
-  logic [7:0]   written_slot_q;
   context_t     written_context_q;
   slot_fields_t written_fields_q;
   logic         written_entry_hit_q;
@@ -312,8 +315,9 @@ module ecr_tracker_pipe (
   logic         hit_written;
 
   assign op2_valid = op1_valid_q & ~voided(op1_q.kind, op1_q.slot);
-  assign hit_decided = decided_q.write & (decided_q.slot == op1_q.slot);
-  assign hit_written = written_write_q & (written_slot_q == op1_q.slot);
+  // slot compares of the bypass, made a cycle early
+  assign hit_decided = decided_q.write & op1_after_decided_q;
+  assign hit_written = written_write_q & op1_after_written_q;
 
   always_comb begin
     if (hit_decided) begin
@@ -475,7 +479,6 @@ module ecr_tracker_pipe (
     if (!rst_sync_n) begin
       decided_q <= '0;
       written_write_q <= 1'b0;
-      written_slot_q <= '0;
       written_context_q <= '0;
       written_fields_q <= '0;
       written_entry_hit_q <= 1'b0;
@@ -484,7 +487,6 @@ module ecr_tracker_pipe (
     end else begin
       decided_q <= decided;
       written_write_q <= decided_q.write;
-      written_slot_q <= decided_q.slot;
       written_context_q <= decided_q.context_word;
       written_fields_q <= decided_q.fields;
       written_entry_hit_q <= decided_q.entry_hit;

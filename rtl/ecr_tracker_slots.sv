@@ -1,8 +1,10 @@
 // Slot state of the tracker. Every slot keeps its state, generation, deadline stamp, parent id and a
-// count of its original reads in flops. The protocol fields are needed only by degraded reads, so
-// they sit in a table of 16 entries, found by slot number, that the decide stage fills at a slot's
-// first erasure and that is freed when the slot leaves the drain state. With the table full a slot
-// that needs an entry keeps its bitmaps and deadline, and is decided again once an entry is free.
+// count of its original reads in flops. The protocol fields and the survivor read count are needed
+// only by degraded reads, so they sit in a table of 16 entries, found by slot number, that the
+// decide stage fills at a slot's first erasure. An entry is freed once the record has left with no
+// survivor read in flight, or when the scanner moves the slot out of drain. With the table full, a
+// slot that needs an entry keeps its bitmaps and deadline stamp but takes no other decision (no
+// claim, no record), and the scanner has it decided again on each visit until an entry is free.
 module ecr_tracker_slots (
   input  logic        clk,
   input  logic        rst_sync_n,
