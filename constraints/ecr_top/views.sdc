@@ -1,0 +1,25 @@
+# Top, for its timing views: the functional constraints with no driving cell
+
+set mode_clocks {clk 714 pclk 5000 tck 20000}
+set apb_clock pclk
+set crossing_pairs {clk pclk pclk clk clk tck tck clk}
+set constraints [file dirname [info script]]
+
+source $constraints/clocks.sdc
+
+# test_mode is static: off outside test
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is low: the flops take their functional data
+set_case_analysis 0 [get_ports scan_en]
+
+source $constraints/environment_views.sdc
+source /opt/signoff/sdc.tcl
+source $constraints/initiator.sdc
+source $constraints/transport.sdc
+source $constraints/dma.sdc
+source $constraints/apb.sdc
+source $constraints/tap.sdc
+source $constraints/test_ports.sdc
+source $constraints/resets.sdc
+source $constraints/crossings.sdc
+source $constraints/derates.sdc
