@@ -251,6 +251,7 @@ module ecr_tracker (
   logic         scan_recheck;
   logic [15:0]  entry_want;
   logic [127:0] entry_slot;
+  logic [255:0] slot_recheck;
 
   ecr_tracker_slots u_slots (
     .clk(clk),
@@ -298,6 +299,7 @@ module ecr_tracker (
     .scan_idle(scan_idle),
     .scan_want(scan_want),
     .scan_recheck(scan_recheck),
+    .recheck(slot_recheck),
     .entry_want(entry_want),
     .entry_slot(entry_slot),
     .free_map(free_map),
@@ -353,6 +355,8 @@ module ecr_tracker (
     .want(entry_want),
     .want_slot(entry_slot),
     .set_free(set_any_free),
+    .recheck(slot_recheck),
+    .entry_free(entry_free),
     .event_valid(want_event_valid),
     .event_slot(want_event_slot),
     .event_accept(want_event_accept)

@@ -65,6 +65,7 @@ module ecr_tracker_slots (
   output logic        scan_idle,
   output logic        scan_want,
   output logic        scan_recheck,
+  output logic [255:0] recheck,
 
   // entries waiting for a landing set
   output logic [15:0] entry_want,
@@ -337,6 +338,7 @@ module ecr_tracker_slots (
   assign scan_idle = (scan_entry_fields.jobs == 3'd0);
   assign scan_want = scan_entry_fields.want;
   assign scan_recheck = recheck_q[scan_slot];
+  assign recheck = recheck_q;
 
   always_comb begin
     for (int x = 0; x < 16; x++) begin
