@@ -221,8 +221,11 @@ module ecr_tracker_pipe (
   logic [15:0]  op1_parent_q;
   logic         op1_issuing_q;
   decided_t     decided_q;
-  logic         op1_after_decided_q;
-  logic         op1_after_written_q;
+  logic         decide_writes;
+  logic         context_from_decided_q;
+  logic         context_from_written_q;
+  logic         fields_from_decided_q;
+  logic         fields_from_written_q;
   logic         live;
 
   assign slot_read = op0_q.slot;
@@ -245,6 +248,10 @@ module ecr_tracker_pipe (
     end
   end
 
+  // Bypass selects for cycle 2, two copies to share the load. The operation now in the decide
+  // stage writes when it is valid and live.
+  assign decide_writes = op1_valid_q & ~voided(op1_q.kind, op1_q.slot) & op1_live_q;
+
   always_ff @(posedge clk) begin
     op1_q <= op0_q;
     op1_live_q <= live;
@@ -254,8 +261,10 @@ module ecr_tracker_pipe (
     op1_gen_q <= slot_gen;
     op1_parent_q <= slot_parent;
     op1_issuing_q <= slot_issuing;
-    op1_after_decided_q <= (op0_q.slot == op1_q.slot);
-    op1_after_written_q <= (op0_q.slot == decided_q.slot);
+    context_from_decided_q <= decide_writes & (op0_q.slot == op1_q.slot);
+    context_from_written_q <= decided_q.write & (op0_q.slot == decided_q.slot);
+    fields_from_decided_q <= decide_writes & (op0_q.slot == op1_q.slot);
+    fields_from_written_q <= decided_q.write & (op0_q.slot == decided_q.slot);
   end
 
   // context banks
@@ -263,7 +272,6 @@ module ecr_tracker_pipe (
   logic [6:0]  bank_waddr [2];
   logic [63:0] bank_wdata [2];
   logic [63:0] bank_rdata [2];
-  logic         written_write_q;
   context_t     written_context_q;
   slot_fields_t written_fields_q;
   logic         written_entry_hit_q;
@@ -311,27 +319,22 @@ module ecr_tracker_pipe (
   logic [3:0]   op2_entry;
   logic [127:0] op2_mask;
   logic [95:0]  op2_landed;
-  logic         hit_decided;
-  logic         hit_written;
 
   assign op2_valid = op1_valid_q & ~voided(op1_q.kind, op1_q.slot);
-  // slot compares of the bypass, made a cycle early
-  assign hit_decided = decided_q.write & op1_after_decided_q;
-  assign hit_written = written_write_q & op1_after_written_q;
 
   always_comb begin
-    if (hit_decided) begin
+    if (context_from_decided_q) begin
       op2_context = decided_q.context_word;
-    end else if (hit_written) begin
+    end else if (context_from_written_q) begin
       op2_context = written_context_q;
     end else begin
       op2_context = bank_rdata[op1_q.slot[0]];
     end
-    if (hit_decided) begin
+    if (fields_from_decided_q) begin
       op2_fields = decided_q.fields;
       op2_entry_hit = decided_q.entry_hit;
       op2_entry = decided_q.entry;
-    end else if (hit_written) begin
+    end else if (fields_from_written_q) begin
       op2_fields = written_fields_q;
       op2_entry_hit = written_entry_hit_q;
       op2_entry = written_entry_q;
@@ -478,7 +481,6 @@ module ecr_tracker_pipe (
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       decided_q <= '0;
-      written_write_q <= 1'b0;
       written_context_q <= '0;
       written_fields_q <= '0;
       written_entry_hit_q <= 1'b0;
@@ -486,7 +488,6 @@ module ecr_tracker_pipe (
       cnt_stale_pulse <= 1'b0;
     end else begin
       decided_q <= decided;
-      written_write_q <= decided_q.write;
       written_context_q <= decided_q.context_word;
       written_fields_q <= decided_q.fields;
       written_entry_hit_q <= decided_q.entry_hit;
