@@ -60,6 +60,12 @@ hold -5.1 ps). presetn asserts at once through the AND gate of its synchronizer,
 to every register of the APB domain, against the 1.43 ns bound that the constraints give it.
 A reset tree of its own, or a bound that follows from the reset's minimum pulse, is needed.
 
-Not checked: routing, and any sign-off mode but the layout's. The early sign-off
+With the RTL of 08:45 (channel stages added, 186,335 synthesized cells and 49,542 flops), the
+top after its tree (top_cts_2) stood at -1,228 ps, again from presetn. Next came the merge: its
+output read pointer selects the rdat_data word through a multiplexer in front of the pins
+(-933 ps), and the pack-full flags drive the enables of the 512-bit pack registers (-840 ps).
+Global routing of that build began with an overflow on 389,228 gcell edges.
+
+Not checked: detailed routing, and any sign-off mode but the layout's. The early sign-off
 of the first placement ran for 29 minutes without finishing its timing audits and was stopped
 to free memory.
