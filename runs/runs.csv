@@ -14,3 +14,5 @@ engine_flow_4,ecr_engine,cts,17.1,0.0,3.9,,,8898.5,59470,after the tree and repa
 engine_flow_4,ecr_engine,final,22.3,0.0,1.1,,0,8993.6,60430,extracted; equivalent to the RTL; floorplan check passed
 top_cts_1,ecr_top,cts,-1219.7,-2248862.3,-5.1,,,32107.2,213379,after the tree and repair; worst paths from presetn through the reset gate
 top_cts_2,ecr_top,cts,-1227.9,-1804737.9,-9.6,,,36905.1,237595,RTL of 08:45 (186,335 synthesized cells); presetn fan-out; merge output mux and pack enables at -933 and -840 ps
+top_synth_cg_1,ecr_top,synth,-1212,,,,,,168923,clock gating on; engines black boxes; estimate
+top_synth_cg_2,ecr_top,synth,-1199,,,,,,131496,tracker table and channel stages; size check fails at 131140
