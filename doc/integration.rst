@@ -65,10 +65,12 @@ of that read.
 
 * After an abandoned read, its slot is held for ``QUIET`` cycles, less up to 64. Firmware must set
   ``QUIET`` to at least ``L + 64``.
-* After a core reset the quiet time is always 2,048 cycles (1.46 us), the reset value of ``QUIET``. Beats
+* After a core reset the quiet time starts at 2,048 cycles (1.46 us), the reset value of ``QUIET``. A
+  write of ``QUIET`` during the window changes its length at once (Handloom-ECR interface, section Ordering
+  rules), so firmware that writes ``QUIET`` early, as its first duty below says, sets the window too. Beats
   held by the transport during the reset are taken and discarded in that window, at one a cycle. No
   completion of a read issued before the reset may arrive after the window ends, so either ``L`` is at most
-  2,048 cycles, or the chip holds ``rst_n`` for at least ``L`` cycles.
+  the window, or the chip holds ``rst_n`` for at least ``L`` cycles.
 
 A completion or beat that breaks these bounds can be taken for a new read of the same slot and
 generation, and the rebuilt data of that read is then wrong without any error being reported.
@@ -83,8 +85,10 @@ below 0.75 requests a cycle. Parent reads of one segment fill the request port e
 slows the block. The initiator should combine reads of degraded stripes into reads of two or more
 segments where it can.
 
-The rate also depends on the transport's read latency, as derived in Handloom-ECR specification, section
-Read latency.
+The rate also depends on the transport. At 96 cycles a segment the four engines take one survivor beat on
+``sdat`` in every cycle, so the transport must keep a beat offered in every cycle (Handloom-ECR
+specification, section Shard-data port), and its read latency must stay within the bound derived in
+section Read latency of the same document.
 
 Port timing
 ===========
@@ -141,8 +145,9 @@ The spine
 
 The top's data spine runs east from the top column along the 12 um north channel and over the north third
 of each engine, on M6, which the engines leave free there apart from two or three thin power strap pairs.
-It carries a 313-wire ingress lane to each engine and a 138-wire egress lane back from each engine to the
-merge at the east end, with pipeline registers in the channels. The engines route on M1 to M6, so the chip
+It carries a 313-wire ingress lane to each engine, a 138-wire egress lane back from each engine to the
+merge at the east end, a job bus shared by the four engines, and the events, records and done reports,
+with a register stage in every channel. The engines route on M1 to M6, so the chip
 may route over them only on M7 and above in the top's own outline. The track budget is derived in
 Handloom-ECR specification, section Spine.
 

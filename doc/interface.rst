@@ -452,10 +452,10 @@ segment.
 
 CLAIM, CLEAR and DECODE pass through a one-entry pending register. CLAIM takes effect in the cycle after it
 is taken, as does a CLEAR that need not wait, and a DECODE waits in that register while another decode runs.
-``job_ready`` is low while a DECODE or a waiting CLEAR is pending, which includes the cycle after every
-DECODE, and it does not depend on the job offered in the same cycle. A COEF does not use the pending
-register, so once ``job_ready`` is high it stays high through a run of COEF jobs, and eight COEF jobs and
-their DECODE can be taken in nine consecutive cycles.
+``job_ready`` is low in the first cycle after reset and while a DECODE or a waiting CLEAR is pending, which
+includes the cycle after every DECODE, and it does not depend on the job offered in the same cycle. A COEF
+does not use the pending register, so once ``job_ready`` is high it stays high through a run of COEF jobs,
+and eight COEF jobs and their DECODE can be taken in nine consecutive cycles.
 
 A decode starts only when an output set is free. It reads the set's 96 words
 word-major, stalling on words whose valid bit is 0, and clears each valid bit as it reads. Row ``r`` of
@@ -549,6 +549,10 @@ reset changes none of them.
 ``STALE_COUNT`` counts the completions that the tracker drops because they match no live read. It does
 not count what is dropped during the quiet time, nor beats that an engine discards for a wrong owner.
 
+A slot counts as in use (``STATUS`` bit 3) until the tracker's deadline scanner has freed it. The scanner
+visits each slot once every 256 cycles or more, so the bit can stay set for a few hundred cycles after
+the last record.
+
 Matrix cache
 ------------
 
@@ -627,8 +631,8 @@ of completions delays it further. A testbench keeps traffic out of that window w
 
 When ``DEADLINE`` passes and an original read of the slot is still outstanding, every such shard becomes
 an erasure. When it passes with the survivors of the current segment set not all landed, the set is
-cleared, claimed again with the attempt bit inverted, and its 12 survivors are read again. A second such
-miss in the same segment set ends the parent read with status 2.
+cleared, claimed again (with the attempt rule of section Ordering rules), and its 12 survivors are read
+again. A second such miss in the same segment set ends the parent read with status 2.
 
 When ``ABANDON`` passes with reads still outstanding and no decode of the slot running, those reads are
 abandoned. If the parent read has not sent its record, it ends at once with status 3 (or with the error
@@ -641,10 +645,12 @@ Ordering rules
 These rules give the outcome wherever two requests or events meet on one slot, landing set, engine,
 matrix-cache entry or port. Where a rule says the order is free, a testbench must accept every order. The
 terms are the following. A *late shard* is a data shard whose original read passed ``DEADLINE`` and then
-completes with status OK. The *decision* is the cycle in which the 12th survivor completion of the
-current segment set is counted. The *commit* is the DECODE job of the parent read's first segment set
-being taken by the engine (``job_valid`` and ``job_ready`` high). The *record* is the record beat taken
-on ``rdat``.
+completes with status OK. The *commit* is the tracker's decision to decode the parent read's first segment
+set, taken once all 12 survivors of that set have landed with good CRC and every original read of the
+parent read has completed or passed ``DEADLINE``. It is not seen at the ports. It falls after the last
+survivor beat of that set is taken on ``sdat`` and after the last of those original completions, and
+before the first rebuilt data beat of the parent read leaves on ``rdat``. The *record* is the record beat
+taken on ``rdat``.
 
 .. list-table::
    :header-rows: 1
@@ -656,38 +662,40 @@ on ``rdat``.
      - Every completion is taken and applied in arrival order, with the same result as if they were far
        apart. Completions never hold back ``desc_ready``.
    * - Original reads of one parent read, survivor reads and other parent reads on ``sreq``
-     - Survivor and parity reads go before original reads, round-robin over landing sets. Original reads
-       of one parent read leave in ascending shard order, and parent reads in the order they were taken.
-       The order of the reads within one segment set is free. With a landing set free and no other
-       survivor read waiting, the first parity read after an error completion is on ``sreq`` (valid high)
-       within 7 cycles of the completion.
-   * - Late shard before the decision
-     - The shard counts as delivered by its own read, and its row is taken out of the decode. If no erased
-       shard of the range is left, the landing set is cleared, no data of the read appears on ``rdat``,
-       and the record has status 0 with the shard's rebuilt and superseded bits at 0. The survivor reads
-       already issued still complete and are absorbed.
-   * - Late shard between the decision and the commit
-     - As before the decision.
+     - Survivor and parity reads go before original reads, round-robin over landing sets. While
+       ``sreq_ready`` is high, survivor reads for one engine (tag bits ``[21:20]``) leave at least 8 cycles
+       apart. Original reads of one parent read leave in ascending shard order, and parent reads in the
+       order they were taken. The order of the reads within one segment set is free. With a landing set free and no other survivor read
+       waiting, the first parity read after an error completion is on ``sreq`` (valid high) within 7
+       cycles of the completion.
+   * - Late shard before the commit
+     - The shard counts as delivered by its own read, and its row is taken out of the decode. The set's
+       erasure mask and survivors stay as they were claimed. If no erased shard of the range is left, the
+       landing set is cleared, no data of the read appears on ``rdat``, and the record has status 0 with
+       the shard's rebuilt and superseded bits at 0. The survivor reads already issued still complete and
+       are absorbed.
    * - Late shard after the commit
      - The shard is rebuilt in every segment of the range. Its completion is absorbed, and the record has
        its rebuilt and superseded bits at 1.
    * - Late shard after the record
      - The completion is absorbed and nothing is sent. If the read had been abandoned, the completion is
        dropped as stale.
-   * - Late shard within a few cycles of the commit
+   * - Late shard between the last survivor beat of the first segment set and the first rebuilt beat
      - Either the outcome before the commit or the one after it, never a mix. The shard is delivered once
        either way.
    * - A late original read that completes with ERROR
      - Nothing changes. The shard is already an erasure.
-   * - Decode of the first segment set and an original read of the same parent read still outstanding
-     - The commit waits until every original read of the parent read has completed or passed ``DEADLINE``.
-   * - CRC failure of a survivor segment after the decision (before the commit of that set)
-     - The shard is an erasure for the rest of the parent read. The set is cleared, claimed again with the
-       attempt bit inverted and the new mask, and the 12 survivors of the new mask are read again. If this
-       is the fifth erasure, the next row applies. A set is never committed with a bad CRC.
-   * - ERROR completion of a survivor read
-     - Before its segment has landed with good CRC it is an erasure, as for a CRC failure. After that it is
-       ignored.
+   * - Commit of the first segment set and an original read of the same parent read still outstanding
+     - The commit waits until every original read of the parent read has completed or passed
+       ``DEADLINE``, even when all 12 survivors have landed. Later segment sets commit no further shard.
+   * - A new erasure among the survivors of a segment set before its commit (an original read that fails
+       or passes ``DEADLINE`` while its shard is read as a survivor, a CRC failure, or a survivor ERROR
+       completion before its segment has landed)
+     - The shard is an erasure for the rest of the parent read. The set is cleared, a set is claimed again
+       with the new mask (attempt rule below), and the 12 survivors of the new mask are read again. If
+       this is the fifth erasure, the next row applies. A set is never committed with a bad CRC.
+   * - ERROR completion of a survivor read after its segment has landed with good CRC
+     - Ignored.
    * - Fifth erasure in the stripe
      - No further reads or decodes are started for the parent read, and its uncommitted set is cleared.
        Decodes already committed finish, and their data beats are sent. The record, status 1, follows
@@ -706,19 +714,37 @@ on ``rdat``.
      - The engine discards the beat, because its owner (attempt, generation, slot, segment) differs from the
        new owner, and reports nothing. The old read's completion is absorbed by its own slot. The new set
        is not affected.
-   * - Claim of a set for the same segment again (after a deadline miss or a new erasure)
-     - The new claim waits until no survivor read of the slot with the new attempt value is still
-       outstanding. The value of the attempt bit in the first claim is free.
+   * - Claim of a set for the same segment set again (after a deadline miss or a new erasure)
+     - The new claim takes an attempt value that the slot has not yet used on that engine for this segment
+       set. When both values have been used there, the claim waits until ``QUIET`` cycles have passed
+       since the slot's last read was issued, with the same tolerance as a deadline, and both values are
+       then free again. The value of the attempt bit in the first claim is free.
+   * - More degraded parent reads than the 16 entries of the tracker's table
+     - A parent read that needs an entry while all 16 are taken keeps its erasures and its deadline, but
+       claims no set and sends no record until an entry is free. It is then decided again and goes on as
+       usual. Nothing is lost, and its record comes later.
    * - Reuse of a slot
-     - A slot is reused only when no completion or beat of its reads can still arrive: all have arrived,
-       or its reads were abandoned and the quarantine has passed. Its generation then advances by 1, modulo 4.
+     - A slot is reused only when its record has left and every read that it issued has completed. A
+       slot whose reads were abandoned, or which cleared a landing set without decoding it, is first held
+       for ``QUIET`` cycles (less up to 64), because beats of its survivor reads may still arrive. Its
+       generation then advances by 1, modulo 4.
+   * - Last completion of a slot against a descriptor that would take the same slot
+     - The slot is freed only after that completion has been fully applied, so the new parent read starts
+       from a clean context and sees nothing of the old one.
    * - Traffic of reads issued before a core reset
-     - During the reset completions are ignored and ``sdat_ready`` is low. For ``QUIET`` cycles after it
-       (2,048, the reset value) every completion is dropped, every beat is taken and discarded, and
-       ``desc_ready`` is low. After that the transport must send nothing for those reads.
+     - During the reset completions are ignored and ``sdat_ready`` is low. During the quiet time after it
+       every completion is dropped, every beat is taken and discarded, and ``desc_ready`` is low. After
+       that the transport must send nothing for those reads.
+   * - ``QUIET`` written during the quiet time after a core reset
+     - The quiet time starts with ``QUIET`` at its reset value, 2,048. A write takes effect in the core
+       at once, and the quiet time ends when it has lasted the new value, counted from the end of the
+       reset, or in the cycle after the write if it has already lasted that long. A longer value extends
+       the window. A write after the window has ended does not open it again. Quarantines use the new value
+       from the write on.
    * - Data beats and the record of one parent read
-     - The record comes after every data beat of its parent read. The order of the segments of one parent
-       read is free. Beats of different parent reads and engines interleave freely.
+     - The record comes after every data beat of its parent read, also when it is an error record, which
+       waits for every decode already started. The order of the segments of one parent read is free.
+       Beats of different parent reads and engines interleave freely.
    * - Two parent reads of the same stripe
      - They are independent, each in its own slot, and the order of their records is free.
    * - ``rdat_ready`` held low

@@ -41,14 +41,26 @@ tracker claims a landing set on one engine and reads the survivors of the first 
 it. A segment set is one segment of the 12 survivors: every data shard that is not erased (also those
 outside the parent's range, because a decode always needs 12 survivors) and as many parity shards as there
 are erased shards, lowest numbers first. Survivor reads are issued one segment set at a time, only against
-a free landing set, so a survivor beat always has a place to land. Their data returns on ``sdat_*`` as two
-1024-bit beats per segment, and the engine checks the CRC-32C carried with the second beat.
+a free landing set, so a survivor beat always has a place to land. The set is claimed with a CLAIM job,
+and its survivor reads leave only after the job bus has granted that CLAIM, at most one read to each
+engine every 8 cycles, because an engine lands one 32-byte word a cycle and a read brings eight. Their
+data returns on ``sdat_*`` as two 1024-bit beats per segment, and the engine checks the CRC-32C carried
+with the second beat.
 
-The tracker counts survivor completions and decides to decode once 12 of the set have completed. It then
-looks up the decode rows for the stripe's erasure mask in the matrix cache. The decode starts when the engine has reported all 12 segments landed with good CRC and no original read of the
-parent read is still waiting for its completion or deadline. That start is the commit point. From then on
-every data shard of the parent read that was still missing is delivered by reconstruction, for every
-segment of the range, even if the shard's own read completes later.
+The erasure mask of a segment set, and with it the survivor positions and the matrix entry, is fixed when
+its set is claimed, and the tracker looks up the decode rows in the matrix cache while the survivors land.
+The engine reports each survivor segment once it has landed, with its CRC result. When all 12 have landed
+with good CRC and every original read of the parent read has resolved (completed OK, completed with an
+error, or passed its deadline), the tracker commits the set, and the DECODE follows over the job bus once
+the coefficients are at hand. The commit of the first segment set is the commit point of the parent read.
+From then on every data shard of the parent read that was still missing is delivered by reconstruction,
+for every segment of the range, even if the shard's own read completes later. Later segment sets commit
+no further shard.
+
+The protocol fields of a degraded read (committed shards, segment set, attempt, record state) sit in a
+table of 16 entries, taken at the first erasure. When the table is full, a read that needs an entry keeps
+its bitmaps and deadline but claims no set and sends no record, and it is decided again as soon as an
+entry is free.
 
 Decode
 ------
@@ -82,6 +94,46 @@ A slot is reused only when every read that it issued has finished. A read that i
 the slot's second, longer deadline passes is abandoned, and the slot then waits out a quarantine (the
 quiet time, below) before it is used again.
 
+Protocol rules
+--------------
+
+The tracker keeps these rules, which the protocol models (section Protocol models) either showed to be
+needed or fixed as choices.
+
+* A new erasure among the chosen survivors before the commit releases the set with CLEAR. Such an
+  erasure is an error or timeout of an original read whose shard is also read as a survivor, a survivor
+  read that completes with an error before its segment has landed, or a CRC failure. The segment set is
+  then claimed again with the new mask and all 12 survivor reads are issued again, because the survivor
+  positions move. The first survivor deadline miss in a segment set does the same, and the second ends
+  the parent read with status 2.
+* A survivor error completion after its segment has landed with good CRC is ignored. A shard whose
+  survivor read failed stays erased for the rest of the parent read.
+* The attempt bit tells the claims of one segment set apart. A new claim takes an attempt value that
+  the slot has not yet used on that engine for this segment set. When both values have been used there,
+  the claim waits until ``QUIET`` cycles have passed since the slot's last read, and both values are then
+  free again. With one bit and no such wait, a third claim could take the value of the first while reads
+  of the first are still in flight.
+* A slot that gave up a landing set without decoding it (a dropped job, a new claim of the same segment
+  set, an error record) is quarantined for ``QUIET`` cycles after its last completion, as a slot with an
+  abandoned read is. A completion may come before the beats of its read, so without the quarantine a
+  beat could outlive its slot and, once the 2-bit generation has wrapped, match a new owner.
+* A slot returns to the free list only when the deadline scanner finds it drained, with its record sent
+  and no read outstanding. By then its last update has left the decide pipeline's write stage, so the
+  context write of a new parent read never meets the write-back of an old one.
+* CLAIM takes effect at its handshake with the engine. The survivor reads of a set leave only after the
+  job bus has granted the set's CLAIM, and the bus grants a beat only when the engine will take it on
+  arrival, at most 5 cycles later, so the new owner is in place before any beat of those reads arrives.
+* A CLEAR wipes the valid bits of its set, so the tracker sends it only when every DECODE sent to that
+  set has finished (its done report has come back from the merge). The engine also holds a CLEAR of a set
+  that its running decode is still reading, and the jobs behind it wait as well.
+* An error record waits until every DECODE already sent for its parent read has finished, so it still
+  follows all data beats. An abandon with no record sent gives status 3, unless an error was already
+  decided.
+* A late completion of a committed shard sets the shard's superseded bit if it arrives before the record,
+  and is absorbed after it.
+* Timeout, abandon, CRC, commit and done events enter the decide pipeline in cycles without a completion,
+  and take the same bypasses as completions.
+
 Units
 =====
 
@@ -98,16 +150,22 @@ Units
    * - top
      - stripe tracker
      - 256 slots with context in two 128x64 two-port macros (bank = slot bit 0, 64 bits a slot: arrival
-       bitmap, error bitmap, stripe handle and segment range), slot state, generation, outstanding-read
-       count and deadline counters in flops, and the decide pipeline
+       bitmap, error bitmap, stripe handle and segment range), slot state, generation, deadline stamp,
+       parent id and original-read count in flops, a 16-entry table of protocol fields for degraded reads,
+       an 8-entry landing-set table (one entry per landing set), the decide pipeline and the deadline
+       scanner
+   * - top
+     - job bus
+     - one job beat a cycle to the four engines over shared wires, round-robin, a DECODE as eight 48-bit
+       COEF beats followed by the DECODE beat
    * - top
      - matrix cache
      - 256 entries of 4 rows x 12 coefficients (384 bits) across three 256x128 macros, 16-bit
        erasure-mask tags and valid bits in flops, filled by firmware over APB
    * - top
      - crossbar
-     - ingress demultiplexer with a two-beat queue per engine, 256-bit lanes registered in every channel
-       they cross, and the egress merge at the east end
+     - ingress demultiplexer with a two-beat queue per engine, 256-bit lanes with a register stage in the
+       column and in every channel they cross, and the egress merge at the east end
    * - top
      - APB registers, TAP, MBIST controller
      - APB3 slave on ``pclk``, IEEE 1149.1 TAP on ``tck``, March C- controller for all 21 macros
@@ -179,6 +237,18 @@ specification's limit is that this product must not exceed 3,072. The testbench'
 four engines decoding four-erasure stripes at full ingress, prints ``FIGURE segment_cycles N`` (mean cycles
 per segment of one engine in steady state) and ``FIGURE byte_columns N``.
 
+The current result misses this limit. The workload run (bench run test=workload: 80 parent reads of two
+segments with data shards 0 to 3 in error, read latency 64 cycles) prints::
+
+    FIGURE segment_cycles 110
+    FIGURE byte_columns 32
+    FIGURE request_occupancy_pct 44
+
+so the product is 3,520 against 3,072. The run record Workload throughput probe varied the survivor
+read latency from 16 to 64 cycles and measured 107 to 112 cycles a segment, so at these latencies the
+rate is set by the shard-data port (section Shard-data port), not by the read latency. The same
+probe at 16 byte columns gave 203 cycles a segment, a product of 3,248.
+
 Landing happens at the same time as decoding. A word (position ``s``, word ``w``, set ``k``) is written to
 bank ``(s mod 3 + w) mod 3`` at address ``32k + 8(s div 3) + w``, so the write stream of one shard and the
 word-major read stream both step through the three banks. They still meet on 25 to 40 of every 96 cycles.
@@ -190,50 +260,101 @@ Request port
 ------------
 
 The request port carries one read a cycle. A four-erasure segment set needs 12 survivor reads (4 parity and
-8 data), so four engines at 96 cycles a segment need 48 reads per 96 cycles, or 0.5 a cycle. On top of that
-each parent read issues up to 12 original reads, one per data shard, whatever its length. With every
-stripe losing four shards, the port load for parent reads of ``n`` segments is ``0.5 + 0.5 / n`` reads a
-cycle, which is 0.75 for two segments and less for longer reads. At one segment a read the port is exactly full.
-This is a limit of the block: with parent reads of one segment and four erasures on every stripe, the
+8 data), so four engines at 96 cycles a segment need 48 reads per 96 cycles, or 0.5 a cycle. Survivor
+reads to one engine leave at most one every 8 cycles, which is exactly the rate of one decode every 96
+cycles. On top of that each parent read issues up to 12 original reads, one per data shard, whatever its
+length. With every stripe losing four shards, the port load for parent reads of ``n`` segments is
+``0.5 + 0.5 / n`` reads a cycle, which is 0.75 for two segments and less for longer reads. At one segment
+a read the port is exactly full. This is a limit of the block: with parent reads of one segment and four erasures on every stripe, the
 request port, not the engines, sets the rate, and any retry pushes the block below 96 cycles a segment.
 The workload run therefore uses parent reads of two or more segments, and prints the port occupancy as
 ``FIGURE request_occupancy_pct N`` (percent of cycles with a request accepted).
 
+Shard-data port
+---------------
+
+Four engines at 96 cycles a segment land four 32-byte words a cycle between them, which is one 1024-bit
+``sdat`` beat in every cycle. The port therefore has no slack: every cycle without a beat, and every cycle
+in which a beat waits because its engine's two-beat queue is full, is lost to the rate. In the workload
+run the port carried a beat in 87% of the cycles (a beat waited for a full queue in 8% of them, and none
+was offered in 5%), and the decode rate follows the port at 86 to 88% (run record Workload throughput
+probe). Reaching 96 cycles a segment needs the port at its full beat rate, for example through deeper
+ingress queues, which cost flops at a top that is already over its size limit. This is open.
+
 Read latency
 ------------
 
-Each engine has two landing sets. The credit of a set returns when its decode starts, and the valid bits
-hold back any early write into words that have not yet been read. While set A decodes for 96 cycles, set B
-must be fully landed, and set B's reads were issued when its previous decode started 96 cycles earlier.
-The rate of 96 cycles a segment therefore holds for a read latency (request to first beat) of up to 96
-cycles. Beyond that the engines wait for data and the rate falls in proportion. The workload run uses a
-read latency of 64 cycles.
+Each engine has two landing sets, which take turns. A set is claimed again when its decode starts, because
+the engine takes the next CLAIM only once the DECODE has left its pending register, and the valid bits
+hold back any early write into words that have not yet been read. While set A decodes for 96 cycles and
+then set B for 96 more, set A must be claimed, read, landed and committed, and its next DECODE must be
+waiting at the engine when B's decode ends, 192 cycles after A's started. The loop of one set of
+``u_engine<e>``, from the start of its decode, counts as follows. The counts come from the register stages
+of the RTL and leave out any wait for the shared job bus or for a pipeline cycle free of completions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - step
+     - cycles
+   * - the engine's ``job_ready`` back to the job bus, the CLAIM granted, and the first survivor read
+       through the arbiter and the request port
+     - about 5 + e
+   * - the other 11 survivor reads, one every 8 cycles
+     - 88
+   * - read latency of the last read (request to first beat)
+     - L
+   * - its two beats through the port register and the engine's queue (8 words at one a cycle), the
+       column stage and e + 1 channel stages
+     - about 11 + e
+   * - CRC and landing event in the engine, and e + 2 stages back to the tracker
+     - about 7 + e
+   * - landing count, commit request, decide pipeline and the DECODE into the job register
+     - about 7
+   * - eight COEF beats and the DECODE beat on the bus, and e + 1 stages to the engine
+     - about 10 + e
+   * - total
+     - about 128 + 4e + L
+
+The loop fits in 192 cycles for a read latency of up to about 64 - 4e cycles, that is 64 for
+``u_engine0`` and 52 for ``u_engine3``, less any wait on the shared bus, which serves a DECODE's nine beats
+round-robin with the other engines. Beyond that bound the engine waits for data, and each further cycle of
+latency costs half a cycle a segment. The workload run's read latency of 64 cycles is at or above the
+bound for every engine, so even with the shard-data port at its full rate the loop would cost up to about
+6 cycles a segment there. Meeting 96 cycles a segment at 64 cycles of latency also needs a shorter loop or
+a third landing set, and is open.
 
 Decide pipeline
 ---------------
 
 The tracker's completion path is four cycles long. A completion for the same slot one or two cycles behind
-is served from a bypass, so the bitmap update, the survivor count against 12 and the decode-or-wait
-decision close in one cycle for back-to-back completions on one stripe.
+is served from a bypass, so the bitmap update, the erasure count and the decision close in one cycle for
+back-to-back completions on one stripe. Internal events (timeouts, CRC failures, commit requests, done
+reports) enter cycle 0 in cycles without a completion.
 
 =====  ======================================================================
 cycle  stage
 =====  ======================================================================
-0      completion into the port register
-1      context bank read (bank = slot bit 0)
-2      bypass, bitmap update, survivor count against 12, decision
-3      context write back, parity read into the request arbiter
+0      completion or internal event registered
+1      context bank read (bank = slot bit 0), slot flops and degraded-table entry
+2      bypass, bitmap update, erasure count, decision
+3      context write back, commands to the landing-set table and the record queue
 =====  ======================================================================
 
 The path from the register file's output through the bypass to the decide register has about 0.40 ns, after
 the macro's derated clock to output of 0.24 ns, 21 ps of setup uncertainty and the flop's setup (estimate,
-from the typical-only macro model). An error completion puts its first parity read into the arbiter in
-cycle 3, and ``sreq_valid`` rises in cycle 5, behind the arbiter register and the port register. The
-requirement is at most 7 cycles without contention, which leaves two cycles of margin.
+from the typical-only macro model).
 
-Each completion writes its bank in cycle 3 and cannot wait. A new slot is therefore taken from the bank that
-the completion write stage leaves free (known three cycles ahead), bitmaps are cleared by the generation
-change rather than by a write, and timeout and CRC updates use bank cycles that completions leave free.
+An error completion reaches cycle 0 one cycle after the pins, behind the completion port register. Its
+claim leaves the decide register in cycle 3 and loads the engine's job register, and the parity read may
+enter the arbiter only once the job bus has granted the CLAIM. With the arbiter register and the request
+port register behind it, ``sreq_valid`` rises 7 cycles after the completion, which is the requirement's
+limit. The errors run measures exactly 7 cycles, so this path has no margin left.
+
+Each completion writes its bank in cycle 3 and cannot wait. A descriptor therefore takes its slot from the
+bank that the write stage leaves free in the next cycle and writes the slot's context there, with the
+shards outside its range marked as arrived. Internal events use the cycles that completions leave free.
 
 Port budgets
 ------------
@@ -403,11 +524,12 @@ Quiet time
 The transport cannot refuse completions, and it still holds the completions and beats of reads that were
 issued before a core reset. For ``QUIET`` cycles after the core reset ends the block therefore drops every
 completion, keeps ``sdat_ready`` high and discards every beat, and holds ``desc_ready`` low. ``QUIET`` is
-itself reset by the core reset, so this window is always its reset value, 2,048 cycles (1.46 us). The same
-rule protects a slot whose read was abandoned: it stays unused for ``QUIET`` cycles, with the value that
-firmware has set. After the window the
-block behaves as after power-on, and the transport must not return anything for a read issued before the
-reset. During the reset itself ``sdat_ready`` is low, so the transport keeps its beats until the window
+itself reset by the core reset, so the window starts with its reset value, 2,048 cycles (1.46 us).
+Firmware may write ``QUIET`` during the window, and the new value applies to it at once (Handloom-ECR
+interface, section Ordering rules). The same rule protects a slot whose read was abandoned, or which gave
+up a landing set: it stays unused for ``QUIET`` cycles, with the value that firmware has set. After the
+window the block behaves as after power-on, and the transport must not return anything for a read issued
+before the reset. During the reset itself ``sdat_ready`` is low, so the transport keeps its beats until the window
 opens, and completions that arrive during the reset are lost, which is harmless because their slots are
 gone.
 
@@ -462,6 +584,9 @@ Every macro input needs about five hold buffers, about 5,300 buffers an engine (
 east edges, pins facing the centre, with room at the pin edges for the hold buffers. All engine pins are on
 the north edge, with the ingress pins at the west end and the egress pins at the east end.
 
+The first synthesis of the engine gave 55,050 cells (10,019 flops), and its layout uses an outline of
+108.4 x 216.8 um.
+
 Top column
 ----------
 
@@ -480,6 +605,11 @@ total                                               15,135
 column at 60%                                       25,200
 column (die height 235 um)                          about 110 x 235 um
 ==================================================  ===========
+
+The synthesized top is far larger than this estimate. With clock gating the current RTL synthesizes to
+about 131,000 cells, against the 108,000 that the size check allows (1.5 times the limit of 72,000, which is twice the
+36,000 planned), and the first placement of an earlier version needed a column of 245 um. The column and
+die sizes are therefore open (Handloom-ECR design review, DR-10).
 
 Die
 ---
@@ -501,13 +631,19 @@ about 790 tracks in the band. The north channel offers 250 M4 tracks and 187 M6 
 The ingress lane to an engine is its ``ing_*`` port, 313 wires. It leaves the spine at its engine's west
 end. The egress lane, the ``egr_*`` port with 138 wires, joins it at the engine's east end. The lane to
 ``u_engine3`` runs in the north channel on M4 and M6 (313 of 328 tracks), and all others run in the band.
-The worst band section is over ``u_engine0``, which carries the lanes to ``u_engine1`` and ``u_engine2``
-and the control wires of three engines.
 
-The test and MBIST wires of each engine (``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` and the
-``mbist_*`` pins, 29 wires an engine) are slow, so they run in the south channel and up the channel west of
-their engine, and stay out of the band. The at-speed control of an engine without its coefficients is the
-job handshake, opcode, set, rows and owner (24 wires), the landing events (7) and its reset (1).
+The job ports of the four engines share one bus. Its common wires are ``job_op``, ``job_set``,
+``job_rows``, ``job_owner`` and a 48-bit ``job_coef`` (70 wires), and beside them run a ``job_valid`` for
+each engine and the four MBIST start pulses, 78 wires in all. A DECODE's 384 coefficient bits cross as
+eight COEF beats of 48 bits ahead of the DECODE beat, which carries the job's data for the merge on the
+coefficient wires that the engine ignores. The bus serves one beat a cycle, round-robin over the engines,
+and grants a beat only when its engine will take it on arrival: after a DECODE or CLEAR beat it holds that
+engine out for 4 + 2e cycles, until the first ``job_ready`` sampled after the beat arrived has come back.
+Each engine sends west its landing events, its ``job_ready`` and its MBIST result (18 wires). The
+completion records (66 wires) run east from the column to the merge, and the merge's done report (4 wires)
+runs back. Each engine's reset is one more wire. The scan wires of each engine (``scan_in``,
+``scan_out``, ``scan_en`` and ``test_mode``, 18 wires) are slow, so they run in the south channel and up
+the channel west of their engine, and stay out of the band.
 
 .. list-table::
    :header-rows: 1
@@ -515,27 +651,83 @@ job handshake, opcode, set, rows and owner (24 wires), the landing events (7) an
    * - band section over
      - wires
      - of 1,050 tracks
-   * - ``u_engine0``: 2 ingress lanes, control of 3 engines
-     - 626 + 96 = 722
-     - 69%
-   * - ``u_engine1``: 1 ingress lane, 1 egress lane, control of 2 engines
-     - 313 + 138 + 64 = 515
-     - 49%
-   * - ``u_engine2``: 2 egress lanes, control of 1 engine
-     - 276 + 32 = 308
-     - 29%
-   * - ``u_engine3``: 3 egress lanes
-     - 414
-     - 39%
+   * - ``u_engine0``: 2 ingress lanes, job bus, events of 3 engines, records and done, 3 resets
+     - 626 + 78 + 54 + 70 + 3 = 831
+     - 79%
+   * - ``u_engine1``: 1 ingress lane, 1 egress lane, job bus, events of 2 engines, records and done,
+       2 resets
+     - 313 + 138 + 78 + 36 + 70 + 2 = 637
+     - 61%
+   * - ``u_engine2``: 2 egress lanes, job bus, events of 1 engine, records and done, 1 reset
+     - 276 + 78 + 18 + 70 + 1 = 443
+     - 42%
+   * - ``u_engine3``: 3 egress lanes, records and done
+     - 414 + 70 = 484
+     - 46%
 
-These counts leave out the 384 coefficient bits of each engine's job port. Carried in parallel they would
-add 1,152 wires over ``u_engine0`` (1,874 in all), which does not fit. The plan of record does not yet say
-how the coefficients cross the band. One way that keeps both the engine and the tracker ports as they are
-is a single 48-bit coefficient bus along the spine, shared by the four engines, that loads a 384-bit
-register in the channel beside each engine's job pins in 8 cycles. That adds 51 wires (773 over
-``u_engine0``, 74%) and delays each decode job by 8 cycles, which takes the read latency up to which 96
-cycles a segment hold from 96 to about 88 cycles. This is an open item of the floorplan, and it needs a
-review like any other change of the architecture.
+The section over ``u_engine0`` is above the 75% rule. The earlier count of this band had no coefficient
+bus and left out the records, the done report and the MBIST wires, which the RTL now carries through the
+spine's register stages. Taking the MBIST start and result wires (34 over ``u_engine0``) back to the south
+channel would leave 797 wires (76%), so the records also need another path, or the section is accepted
+once the global route of the top shows it without overflow. This is open (Handloom-ECR design review,
+DR-11).
+
+Channel register stages
+-----------------------
+
+Every wire between the column, the engines and the merge passes a register stage at the north end of each
+channel that it crosses, where the spine crosses the channel, so no wire runs further than about one
+engine width in a cycle. Channel ``k`` is the gap west of ``u_engine<k>``, and channel 4 lies east of
+``u_engine3`` beside the ``rdat`` pins. The ingress, egress and record lanes use two-entry stages with a
+registered ready, so a lane keeps one beat a cycle with every hop from flop to flop. The job bus, the
+events and the done report use plain registers. The column holds one more stage on each ingress lane, on
+the events, the records and the done report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - channel
+     - stages
+   * - column
+     - ingress lanes of all engines, events of all engines, records, done
+   * - 0
+     - job bus, records, done, ingress lanes of ``u_engine0`` to ``u_engine3``, their events
+   * - 1
+     - job bus, records, done, ingress lanes and events of ``u_engine1`` to ``u_engine3``, egress lane of
+       ``u_engine0``
+   * - 2
+     - job bus, records, done, ingress lanes and events of ``u_engine2`` and ``u_engine3``, egress lanes
+       of ``u_engine0`` and ``u_engine1``
+   * - 3
+     - job bus, records, done, ingress lane and events of ``u_engine3``, egress lanes of ``u_engine0`` to
+       ``u_engine2``
+   * - 4
+     - egress lanes of all engines, and the merge
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - path
+     - cycles added for ``u_engine<e>``
+   * - job beats, from the bus register to the engine
+     - e + 1
+   * - ``job_ready``, from the engine to the job bus, which registers it once more
+     - e + 1
+   * - landing events and MBIST results, from the engine to the tracker
+     - e + 2
+   * - ingress words, from the ingress's own column stage to the engine
+     - e + 1
+   * - egress beats, from the engine to the merge
+     - 4 - e
+   * - records, from the tracker to the merge
+     - 5
+   * - done reports, from the merge to the tracker
+     - 5
+
+None of these stages lies on the path from an error completion to its parity read, which stays in the
+column, but they lengthen the loop of a landing set (section Read latency).
 
 Pins
 ----
@@ -575,25 +767,28 @@ straps, and the engines' own grid of M6 and lower layers takes it to the cells. 
 Protocol models
 ===============
 
-The tracker's completion protocol is model-checked in Murphi (``make model``), at the smallest size at which
-requests collide: two slots, two engines with one landing set each, a stripe of 2 data and 2 parity shards,
-and parent reads of both data shards over two segment sets. A message that a state does not expect is an
-error. The model checks that every data shard is delivered exactly once, that a decode reads only the
-survivors of its own set, that a landing set has one owner, and that the protocol cannot deadlock. A
-second model, of the decide pipeline cycle by cycle with its bypasses, is planned.
+The tracker's protocol is checked in two Murphi models (``make model``), and each passing run is paired
+with a run that switches one fix off and must fail. The message model holds slots, engines with one
+landing set each and the transport as messages in flight that arrive in any order, a survivor completion
+before or after its beats. It covers original errors and timeouts, claims, landing with CRC failures,
+survivor deadline misses, the commit, late shards before and after it, dropped jobs, the abandon deadline
+with its quarantine, slot reuse across the 2-bit generation, and a core reset with traffic in flight. It
+checks that every parent read ends in one record, that every data shard is delivered exactly once, that a
+landing set takes data only of its owner and a decode reads exactly its survivors, and that every slot can
+drain. The pipeline model follows the decide pipeline cycle by cycle with its bypasses, internal events,
+stale completions and new-slot writes, and compares every decision and bank entry with a serial reference.
 
-The first runs of the message model showed three rules of the tracker to be needed, and the model keeps a
-switch for each so that its failure without the rule can be shown again.
-
-* The decode of a parent read's first segment set waits until no original read of the parent read is still
-  waiting for its completion or deadline. Otherwise a later timeout would need a row in a set that has
-  already been decoded.
-* A slot is reused only when no completion and no beat of its reads can still arrive, either because all
-  have arrived or because a quarantine of ``QUIET`` cycles has passed. A completion may come before the
-  beats of its read, so counting completions alone lets a beat outlive its slot.
-* A landing set is claimed again for the same segment only when no survivor read of that slot with the
-  attempt value of the new claim is still in flight. The attempt bit is one bit, so it would otherwise
-  alias after two claims.
+Both are cut to fit: a stripe of 2 data and 2 parity shards with parent reads of both data shards, two
+configurations of one slot with two engines and two segment sets, and of two slots with one engine and one
+segment set, and three slots on two banks for the pipeline. Engine jobs are atomic, and the valid-bit
+hand-over in the landing buffer is left to the engine's unit tests. The matrix cache, the merge, the
+request port, record status values and the superseded bitmap are not modelled. Deadlines fire whenever
+something is outstanding, and every wait of ``QUIET`` is modelled as a wait until no message of that kind
+is in flight, so the models assume that ``QUIET`` bounds the transport lifetime (Handloom-ECR integration
+notes, section Transport lifetime). The first runs found four faults in the protocol as first planned,
+which the rules of section Protocol rules now close: the commit before every original read had resolved,
+the one-bit attempt, slot reuse with survivor beats still in flight, and a new slot written while its old
+update was still in the pipeline.
 
 Estimates
 =========
