@@ -58,6 +58,14 @@ not known before it.
 
 In the RTL the scan outputs are tied to 0. They are connected when the chains are stitched.
 
+Open item: the value of ``scan_out`` in functional mode. On a stitched netlist each ``scan_out`` bit shows
+the last flop of its chain through the lockup latch and the output buffer. Those flops are data registers
+without a reset, so after reset ``scan_out`` is unknown. The routed engine gives unknown values on all
+eight of its outputs, both in the RTL top and in the synthesized top netlist, and the reset check of the
+netlists fails on them. Whether ``scan_out`` must be known outside test mode, and if so whether each chain
+ends on a flop with a reset or ``scan_out`` is gated with ``test_mode``, is not yet decided. Until then no
+functional-mode value of ``scan_out`` is specified, and the chip must not use it.
+
 Lockup latches
 --------------
 
