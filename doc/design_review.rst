@@ -191,7 +191,7 @@ records.
        latency up to which 96 cycles a segment hold follows from the loop of a set, about 64 - 4e cycles
        for ``u_engine<e>`` (Handloom-ECR specification, section Read latency).
      - bench run test=workload at a read latency of 64 cycles
-     - fails: 110 cycles a segment against 96. The rate stays at 107 to 112 from 16 to 64 cycles of
+     - fails with 110 cycles a segment against 96. The rate stays at 107 to 112 from 16 to 64 cycles of
        latency, so the shard-data port (DR-2) limits it first. Open
    * - R2-5
      - MBIST started in test mode runs on a core clock that the clock controller stops after two pulses,

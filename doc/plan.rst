@@ -237,7 +237,7 @@ specification's limit is that this product must not exceed 3,072. The testbench'
 four engines decoding four-erasure stripes at full ingress, prints ``FIGURE segment_cycles N`` (mean cycles
 per segment of one engine in steady state) and ``FIGURE byte_columns N``.
 
-The current result misses this limit. The workload run (bench run test=workload: 80 parent reads of two
+The current result misses this limit. The workload run (bench run test=workload, 80 parent reads of two
 segments with data shards 0 to 3 in error, read latency 64 cycles) prints::
 
     FIGURE segment_cycles 110
