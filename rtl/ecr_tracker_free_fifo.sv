@@ -37,15 +37,13 @@ module ecr_tracker_free_fifo #(
     if (taken_valid) begin
       open[taken_index] = 1'b0;
     end
-    found = 1'b0;
-    found_index = '0;
-    for (int i = 127; i >= 0; i--) begin
-      if (open[i]) begin
-        found = 1'b1;
-        found_index = 7'(i);
-      end
-    end
   end
+
+  logic [8:0] lowest;
+
+  assign lowest = ecr_tracker_pkg::lowest_set({128'd0, open});
+  assign found = lowest[8];
+  assign found_index = lowest[6:0];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

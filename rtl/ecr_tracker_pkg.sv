@@ -65,4 +65,38 @@ package ecr_tracker_pkg;
     logic [11:0] arrival;
   } context_t;
 
+  // Lowest set bit of a vector of up to 256 bits, as a tree of 2:1 choices, so the depth grows with
+  // the logarithm of the width. Returns {found, index}.
+  function automatic logic [8:0] lowest_set(input logic [255:0] bits);
+    logic       found [9][256];
+    logic [7:0] index [9][256];
+    for (int i = 0; i < 256; i++) begin
+      found[0][i] = bits[i];
+      index[0][i] = '0;
+    end
+    for (int k = 1; k < 9; k++) begin
+      for (int i = 0; i < (256 >> k); i++) begin
+        found[k][i] = found[k-1][2*i] | found[k-1][2*i+1];
+        index[k][i] = found[k-1][2*i] ? index[k-1][2*i] : (index[k-1][2*i+1] | (8'd1 << (k-1)));
+      end
+      for (int i = (256 >> k); i < 256; i++) begin
+        found[k][i] = 1'b0;
+        index[k][i] = '0;
+      end
+    end
+    return {found[8][0], index[8][0]};
+  endfunction
+
+  // First set bit at or after a pointer, wrapping, in a vector of 16 bits. Returns {found, index}.
+  function automatic logic [4:0] next_set_16(input logic [15:0] bits, input logic [3:0] pointer);
+    logic [31:0] doubled;
+    logic [8:0]  pick;
+    for (int j = 0; j < 16; j++) begin
+      doubled[j] = bits[j] & (4'(j) >= pointer);
+      doubled[16 + j] = bits[j];
+    end
+    pick = lowest_set({224'd0, doubled});
+    return {pick[8], pick[3:0]};
+  endfunction
+
 endpackage

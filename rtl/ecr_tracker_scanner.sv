@@ -108,26 +108,30 @@ module ecr_tracker_scanner (
   assign past_quiet = (age >= quiet_ticks_q);
   assign rearmed = issued_valid & (issued_slot == visit_slot_q);
 
+  logic        write_found;
+  logic [1:0]  write_found_state;
+  logic        write_found_rearm;
+
   always_comb begin
-    write_valid = 1'b0;
-    write_state = SLOT_FREE;
-    write_rearm = 1'b0;
+    write_found = 1'b0;
+    write_found_state = SLOT_FREE;
+    write_found_rearm = 1'b0;
     found = 1'b0;
     found_kind = EVENT_TIMEOUT;
     if (visit_valid_q & advance) begin
       case (visit_state_q)
         SLOT_QUIET: begin
-          write_valid = past_quiet;
+          write_found = past_quiet;
         end
         SLOT_DRAIN: begin
           if (visit_zero_q) begin
-            write_valid = 1'b1;
-            write_state = visit_quarantine_q ? SLOT_QUIET : SLOT_FREE;
-            write_rearm = visit_quarantine_q;
+            write_found = 1'b1;
+            write_found_state = visit_quarantine_q ? SLOT_QUIET : SLOT_FREE;
+            write_found_rearm = visit_quarantine_q;
           end else if (past_abandon) begin
-            write_valid = 1'b1;
-            write_state = SLOT_QUIET;
-            write_rearm = 1'b1;
+            write_found = 1'b1;
+            write_found_state = SLOT_QUIET;
+            write_found_rearm = 1'b1;
           end
         end
         SLOT_OPEN: begin
@@ -151,7 +155,19 @@ module ecr_tracker_scanner (
     end
   end
 
-  assign write_slot = visit_slot_q;
+  // Slot state writes leave from a register. A slot is visited once in 256 cycles and nothing else
+  // writes a drained or quarantined slot, so a write one cycle later finds the slot as it was seen.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= write_found;
+    end
+    write_slot <= visit_slot_q;
+    write_state <= write_found_state;
+    write_rearm <= write_found_rearm;
+  end
+
   assign free_push = write_valid & (write_state == SLOT_FREE);
 
   // event register, void when its slot is re-armed while it waits

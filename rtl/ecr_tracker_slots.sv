@@ -92,30 +92,26 @@ module ecr_tracker_slots (
   slot_fields_t  entry_fields_q [16];
   logic [7:0]    entry_reads_q [16];
 
-  // original reads in flight, one increment and one decrement port
+  // original reads in flight, one increment and one decrement port; every counter steps itself,
+  // so neither port reads a counter through the 256-way multiplexer
   logic       count_original_issue;
   logic       count_original_retire;
-  logic [3:0] increment_value;
-  logic [3:0] decrement_value;
-  logic       same_slot;
 
   assign count_original_issue = issued_valid & ~issued_survivor;
   assign count_original_retire = retire_valid & ~retire_survivor;
-  assign increment_value = outstanding_q[issued_slot] + 4'd1;
-  assign decrement_value = outstanding_q[retire_slot] - 4'd1;
-  assign same_slot = count_original_issue & count_original_retire & (issued_slot == retire_slot);
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      for (int i = 0; i < 256; i++) begin
+    for (int i = 0; i < 256; i++) begin
+      logic up;
+      logic down;
+      up = count_original_issue & (issued_slot == 8'(i));
+      down = count_original_retire & (retire_slot == 8'(i));
+      if (!rst_sync_n) begin
         outstanding_q[i] <= '0;
-      end
-    end else begin
-      if (count_original_issue & ~same_slot) begin
-        outstanding_q[issued_slot] <= increment_value;
-      end
-      if (count_original_retire & ~same_slot) begin
-        outstanding_q[retire_slot] <= decrement_value;
+      end else if (up & ~down) begin
+        outstanding_q[i] <= outstanding_q[i] + 4'd1;
+      end else if (down & ~up) begin
+        outstanding_q[i] <= outstanding_q[i] - 4'd1;
       end
     end
   end

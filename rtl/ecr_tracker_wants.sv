@@ -15,60 +15,59 @@ module ecr_tracker_wants (
   input  logic         event_accept
 );
 
+  import ecr_tracker_pkg::next_set_16;
+  import ecr_tracker_pkg::lowest_set;
+
+  // The choices are registered and used a cycle later. A group that has emptied meanwhile shows
+  // no member and gives no event.
+
   // next waiting entry after the last one served
   logic [3:0] entry_pointer_q;
-  logic [3:0] entry_pick;
-  logic       entry_pick_valid;
+  logic [4:0] entry_next;
+  logic       entry_pick_valid_q;
+  logic [3:0] entry_pick_q;
+  logic [7:0] entry_pick_slot_q;
 
-  always_comb begin
-    entry_pick = '0;
-    entry_pick_valid = 1'b0;
-    for (int i = 15; i >= 0; i--) begin
-      if (want[4'(entry_pointer_q + 4'(i))]) begin
-        entry_pick = 4'(entry_pointer_q + 4'(i));
-        entry_pick_valid = 1'b1;
-      end
+  assign entry_next = next_set_16(want, entry_pointer_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      entry_pick_valid_q <= 1'b0;
+    end else begin
+      entry_pick_valid_q <= entry_next[4];
     end
+    entry_pick_q <= entry_next[3:0];
+    entry_pick_slot_q <= want_slot[8*entry_next[3:0] +: 8];
   end
 
   // groups of slots waiting for an entry, then the lowest slot in the next group
   logic [15:0] group_q;
   logic [3:0]  group_pointer_q;
-  logic [3:0]  group_pick;
-  logic        group_pick_valid;
+  logic [4:0]  group_next;
+  logic        group_pick_valid_q;
+  logic [3:0]  group_pick_q;
   logic [15:0] members;
-  logic [3:0]  member_pick;
+  logic [8:0]  member_lowest;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       group_q <= '0;
+      group_pick_valid_q <= 1'b0;
     end else begin
       for (int g = 0; g < 16; g++) begin
         group_q[g] <= (recheck[16*g +: 16] != 16'd0);
       end
+      group_pick_valid_q <= group_next[4];
     end
+    group_pick_q <= group_next[3:0];
   end
 
-  always_comb begin
-    group_pick = '0;
-    group_pick_valid = 1'b0;
-    for (int i = 15; i >= 0; i--) begin
-      if (group_q[4'(group_pointer_q + 4'(i))]) begin
-        group_pick = 4'(group_pointer_q + 4'(i));
-        group_pick_valid = 1'b1;
-      end
-    end
-    members = recheck[16*group_pick +: 16];
-    member_pick = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (members[i]) begin
-        member_pick = 4'(i);
-      end
-    end
-  end
+  assign group_next = next_set_16(group_q, group_pointer_q);
+  assign members = recheck[16*group_pick_q +: 16];
+  assign member_lowest = lowest_set({240'd0, members});
 
-  // The decide stage clears a flag four cycles after it takes the event, so the next event waits
-  // that long and never repeats a slot that is being served.
+  // The decide stage clears a flag four cycles after it takes the event, and the choices are a
+  // cycle old, so the next event waits five cycles and never repeats a slot that is being served.
   logic [2:0] holdoff_q;
 
   always_ff @(posedge clk) begin
@@ -81,16 +80,16 @@ module ecr_tracker_wants (
     end else begin
       if (event_valid & event_accept) begin
         event_valid <= 1'b0;
-        holdoff_q <= 3'd4;
+        holdoff_q <= 3'd5;
       end else if (~event_valid & (holdoff_q == 3'd0)) begin
-        if (set_free & entry_pick_valid) begin
+        if (set_free & entry_pick_valid_q) begin
           event_valid <= 1'b1;
-          event_slot <= want_slot[8*entry_pick +: 8];
-          entry_pointer_q <= entry_pick + 4'd1;
-        end else if (entry_free & group_pick_valid & (members != 16'd0)) begin
+          event_slot <= entry_pick_slot_q;
+          entry_pointer_q <= entry_pick_q + 4'd1;
+        end else if (entry_free & group_pick_valid_q & member_lowest[8]) begin
           event_valid <= 1'b1;
-          event_slot <= {group_pick, member_pick};
-          group_pointer_q <= group_pick + 4'd1;
+          event_slot <= {group_pick_q, member_lowest[3:0]};
+          group_pointer_q <= group_pick_q + 4'd1;
         end
       end
       if (holdoff_q != 3'd0) begin
