@@ -16,3 +16,4 @@ top_cts_1,ecr_top,cts,-1219.7,-2248862.3,-5.1,,,32107.2,213379,after the tree an
 top_cts_2,ecr_top,cts,-1227.9,-1804737.9,-9.6,,,36905.1,237595,RTL of 08:45 (186,335 synthesized cells); presetn fan-out; merge output mux and pack enables at -933 and -840 ps
 top_synth_cg_1,ecr_top,synth,-1212,,,,,,168923,clock gating on; engines black boxes; estimate
 top_synth_cg_2,ecr_top,synth,-1199,,,,,,131496,tracker table and channel stages; size check fails at 131140
+top_route_1,ecr_top,global route,,,,2005982,,,,global route stopped with congestion (GRT-0116): 2.0 million tracks short on 558,606 gcell edges

@@ -64,7 +64,10 @@ With the RTL of 08:45 (channel stages added, 186,335 synthesized cells and 49,54
 top after its tree (top_cts_2) stood at -1,228 ps, again from presetn. Next came the merge: its
 output read pointer selects the rdat_data word through a multiplexer in front of the pins
 (-933 ps), and the pack-full flags drive the enables of the 512-bit pack registers (-840 ps).
-Global routing of that build began with an overflow on 389,228 gcell edges.
+Global routing of that build stopped with congestion (GRT-0116) after its extra iterations, with
+2.0 million tracks short on 558,606 gcell edges. At 237,595 placed cells and 36,905 um2 in a
+742 x 234 um die, the column at 81% placed density and 1,150 transport pins above it, the top
+does not route on M2 to M7 as planned.
 
 Not checked: detailed routing, and any sign-off mode but the layout's. The early sign-off
 of the first placement ran for 29 minutes without finishing its timing audits and was stopped
