@@ -66,7 +66,7 @@ output read pointer selects the rdat_data word through a multiplexer in front of
 (-933 ps), and the pack-full flags drive the enables of the 512-bit pack registers (-840 ps).
 Global routing of that build stopped with congestion (GRT-0116) after its extra iterations, with
 2.0 million tracks short on 558,606 gcell edges. At 237,595 placed cells and 36,905 um2 in a
-742 x 234 um die, the column at 81% placed density and 1,150 transport pins above it, the top
+742 x 234 um die, with its rows 81% full after the tree and 1,150 transport pins above the column, the top
 does not route on M2 to M7 as planned.
 
 Not checked: detailed routing, and any sign-off mode but the layout's. The early sign-off
