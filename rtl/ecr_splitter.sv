@@ -90,12 +90,19 @@ module ecr_splitter (
   logic       stage_valid_q;
   logic       accept;
 
+  // The fuller bank is preferred; the comparison is a cycle old, which only shifts the balance.
+  logic fuller_bank_q;
+
+  always_ff @(posedge clk) begin
+    fuller_bank_q <= ~ecr_tracker_pkg::at_least({24'd0, free_count0}, {24'd0, free_count1});
+  end
+
   always_comb begin
     if (write_bank_valid) begin
       bank_pick = ~write_bank;
       bank_ok = ~free_empty[~write_bank];
     end else begin
-      bank_pick = (free_count1 > free_count0);
+      bank_pick = fuller_bank_q;
       bank_ok = ~(free_empty[0] & free_empty[1]);
     end
   end

@@ -78,18 +78,24 @@ module ecr_tracker (
   logic [15:0] quiet_count_q;
   logic [14:0] now_tick;
 
+  logic [15:0] quiet_limit_q;
+
+  always_ff @(posedge clk) begin
+    quiet_limit_q <= cfg_quiet;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       now_q <= '0;
       quiet_count_q <= '0;
       quiet_active <= 1'b1;
     end else begin
-      now_q <= now_q + 21'd1;
+      now_q <= 21'(add_fast({11'd0, now_q}, 32'd0, 1'b1));
       if (quiet_active) begin
-        if (quiet_count_q >= cfg_quiet) begin
+        if (at_least({16'd0, quiet_count_q}, {16'd0, quiet_limit_q})) begin
           quiet_active <= 1'b0;
         end else begin
-          quiet_count_q <= quiet_count_q + 16'd1;
+          quiet_count_q <= 16'(add_fast({16'd0, quiet_count_q}, 32'd0, 1'b1));
         end
       end
     end
@@ -191,6 +197,7 @@ module ecr_tracker (
 
   // request arbiter
   logic [7:0]    set_read_valid;
+  logic [7:0]    set_read_fast;
   logic [1023:0] set_read_data;
   logic [7:0]    set_read_grant;
   logic          issued_valid;
@@ -201,6 +208,8 @@ module ecr_tracker (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
     .set_valid(set_read_valid),
+    .set_fast(set_read_fast),
+    .job_ready(job_ready),
     .set_data(set_read_data),
     .set_grant(set_read_grant),
     .read_valid(read_valid),
@@ -241,6 +250,7 @@ module ecr_tracker (
   logic [1:0]   scan_write_state;
   logic         scan_rearm;
   logic [7:0]   scan_slot;
+  logic [255:0] scan_select;
   logic [1:0]   scan_state;
   logic [14:0]  scan_stamp;
   logic         scan_outstanding_zero;
@@ -291,6 +301,7 @@ module ecr_tracker (
     .entry_free(entry_free),
     .entry_free_index(entry_free_index),
     .scan_slot(scan_slot),
+    .scan_select(scan_select),
     .scan_state(scan_state),
     .scan_stamp(scan_stamp),
     .scan_outstanding_zero(scan_outstanding_zero),
@@ -325,6 +336,7 @@ module ecr_tracker (
     .cfg_abandon(cfg_abandon),
     .cfg_quiet(cfg_quiet),
     .read_slot(scan_slot),
+    .read_select(scan_select),
     .read_state(scan_state),
     .read_stamp(scan_stamp),
     .read_outstanding_zero(scan_outstanding_zero),
@@ -423,6 +435,7 @@ module ecr_tracker (
     .view_mask(view_mask),
     .view_landed(view_landed),
     .read_valid(set_read_valid),
+    .read_fast(set_read_fast),
     .read_data(set_read_data),
     .read_grant(set_read_grant),
     .event_valid(set_event_valid),

@@ -1,10 +1,14 @@
 // Shard request arbiter: survivor and parity reads of the landing sets first, round-robin over the
-// sets, then the splitter's original reads, into the sreq output register
+// sets, then the splitter's original reads, into the sreq output register. The first read of a new
+// claim may go in the cycle its engine takes the CLAIM; job_ready then only selects among requests
+// that are already chosen, so it drives no more than the last multiplexer in front of the register.
 module ecr_tracker_arbiter (
   input  logic          clk,
   input  logic          rst_sync_n,
 
   input  logic [7:0]    set_valid,
+  input  logic [7:0]    set_fast,
+  input  logic [3:0]    job_ready,
   input  logic [1023:0] set_data,
   output logic [7:0]    set_grant,
 
@@ -40,12 +44,44 @@ module ecr_tracker_arbiter (
     end
   end
 
+  // Fast requests, at most one per engine as its job register holds one op. Their data is chosen
+  // before job_ready is known.
+  logic [3:0]   fast_offer;
+  logic [127:0] fast_data [4];
+  logic [3:0]   fast_take;
+  logic         fast_any;
+  logic [127:0] slow_data;
+
   always_comb begin
-    set_grant = '0;
-    set_grant[pick] = load & pick_valid;
+    for (int e = 0; e < 4; e++) begin
+      fast_offer[e] = set_fast[2 * e] | set_fast[2 * e + 1];
+      fast_data[e] = set_fast[2 * e + 1] ? set_data[128 * (2 * e + 1) +: 128] : set_data[128 * (2 * e) +: 128];
+    end
+    slow_data = pick_valid ? set_data[128*pick +: 128] : read_data;
   end
 
-  assign read_grant = load & ~pick_valid & read_valid;
+  // lowest engine first
+  always_comb begin
+    fast_take = '0;
+    for (int e = 3; e >= 0; e--) begin
+      if (fast_offer[e] & job_ready[e]) begin
+        fast_take = 4'd1 << e;
+      end
+    end
+  end
+
+  assign fast_any = (fast_take != 4'd0);
+
+  always_comb begin
+    set_grant = '0;
+    set_grant[pick] = load & pick_valid & ~fast_any;
+    for (int e = 0; e < 4; e++) begin
+      set_grant[2 * e] = set_grant[2 * e] | (load & fast_take[e] & set_fast[2 * e]);
+      set_grant[2 * e + 1] = set_grant[2 * e + 1] | (load & fast_take[e] & set_fast[2 * e + 1]);
+    end
+  end
+
+  assign read_grant = load & ~fast_any & ~pick_valid & read_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -54,18 +90,20 @@ module ecr_tracker_arbiter (
       issued_valid <= 1'b0;
     end else begin
       if (load) begin
-        sreq_valid <= pick_valid | read_valid;
+        sreq_valid <= fast_any | pick_valid | read_valid;
       end
-      if (load & pick_valid) begin
+      if (load & pick_valid & ~fast_any) begin
         pointer_q <= pick + 3'd1;
       end
-      issued_valid <= load & (pick_valid | read_valid);
+      issued_valid <= load & (fast_any | pick_valid | read_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load & (pick_valid | read_valid)) begin
-      sreq_data <= pick_valid ? set_data[128*pick +: 128] : read_data;
+    if (load & (fast_any | pick_valid | read_valid)) begin
+      sreq_data <= ({128{fast_take[0]}} & fast_data[0]) | ({128{fast_take[1]}} & fast_data[1])
+                   | ({128{fast_take[2]}} & fast_data[2]) | ({128{fast_take[3]}} & fast_data[3])
+                   | ({128{~fast_any}} & slow_data);
     end
   end
 

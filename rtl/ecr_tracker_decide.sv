@@ -10,14 +10,18 @@ module ecr_tracker_decide (
   // verilator lint_off UNUSEDSIGNAL
   input  ecr_tracker_pkg::operation_t op,
   // verilator lint_on UNUSEDSIGNAL
+  // op.shard and op.pos, decoded in cycle 1
+  input  logic [15:0]   shard_select,
+  input  logic [11:0]   pos_select,
   input  ecr_tracker_pkg::context_t context_word,
   input  ecr_tracker_pkg::slot_fields_t fields,
   input  logic          has_entry,
   input  logic          entry_free,
   input  logic [15:0]   parent,
   input  logic          issuing,
-  input  logic [127:0]  set_mask,
-  input  logic [95:0]   set_landed,
+  // erasure mask and landed positions of the slot's landing set
+  input  logic [15:0]   mask,
+  input  logic [11:0]   landed,
   input  logic          alloc_set_valid,
   input  logic [2:0]    alloc_set_index,
   input  logic          record_space,
@@ -53,13 +57,9 @@ module ecr_tracker_decide (
   import ecr_tracker_pkg::*;
 
   // the slot's landing set
-  logic [15:0] mask;
-  logic [11:0] landed;
   logic        set_match;
   logic [4:0]  segments;
 
-  assign mask = set_mask[16*fields.set_index +: 16];
-  assign landed = set_landed[12*fields.set_index +: 12];
   assign set_match = fields.has_set & (op.index == fields.set_index) & (op.attempt == fields.attempt);
   assign segments = {1'b0, context_word.segment_count} + 5'd1;
 
@@ -74,25 +74,27 @@ module ecr_tracker_decide (
   assign active = open & ~fields.error_pending;
   assign waiting_before = ~context_word.arrival & ~context_word.error[11:0] & ~{12{fields.timed_out}};
 
+  logic        mark_arrival;
+  logic        mark_error;
+
   always_comb begin
-    arrival = context_word.arrival;
-    error = context_word.error;
+    mark_arrival = 1'b0;
+    mark_error = 1'b0;
     if (op_valid & active) begin
       if (op.kind == 3'd0) begin
         if (op.read_kind == KIND_ORIGINAL) begin
-          if (op.ok) begin
-            arrival[op.shard] = 1'b1;
-          end else if (waiting_before[op.shard]) begin
-            error[op.shard] = 1'b1;
-          end
-        end else if (set_match & (op.segment == 4'(context_word.segment + 4'(fields.segment)))
-                     & ~op.ok & ~landed[op.pos]) begin
-          error[op.shard] = 1'b1;
+          mark_arrival = op.ok;
+          mark_error = ~op.ok & ((waiting_before & shard_select[11:0]) != 12'd0);
+        end else begin
+          mark_error = set_match & (op.segment == 4'(context_word.segment + 4'(fields.segment)))
+                       & ~op.ok & ((landed & pos_select) == 12'd0);
         end
-      end else if ((op.kind == EVENT_CRC) & set_match & (op.count == fields.segment)) begin
-        error[op.shard] = 1'b1;
+      end else begin
+        mark_error = (op.kind == EVENT_CRC) & set_match & (op.count == fields.segment);
       end
     end
+    arrival = context_word.arrival | ({12{mark_arrival}} & shard_select[11:0]);
+    error = context_word.error | ({16{mark_error}} & shard_select);
   end
 
   // erasures and rows from the updated bitmaps
@@ -135,6 +137,7 @@ module ecr_tracker_decide (
   logic         prefer_used;
   logic         other_used;
   logic         record_due;
+  logic         has_set_kept;
 
   always_comb begin
     f = fields;
@@ -151,6 +154,7 @@ module ecr_tracker_decide (
     retry = 1'b0;
     rearm = 1'b0;
     record_due = 1'b0;
+    has_set_kept = fields.has_set;
     f.timed_out = timed_out;
 
     if (op_valid & open) begin
@@ -223,6 +227,7 @@ module ecr_tracker_decide (
         f.has_set = 1'b0;
         f.quarantine = 1'b1;
       end
+      has_set_kept = f.has_set;
 
       // Claim a landing set for the next segment set. Reads of an earlier claim of this segment
       // set on the same engine may still be in flight, so the new owner takes an attempt value that
@@ -253,8 +258,9 @@ module ecr_tracker_decide (
         f.want_quiet = 1'b0;
       end
 
-      // record
-      if (~fields.record_sent & (f.jobs == 3'd0) & ~issuing & ~f.has_set
+      // Record. A slot that tries to claim always has a row left to rebuild, so its record is not
+      // due whatever the claim gives, and the test can use the set as it was before the claim.
+      if (~fields.record_sent & (f.jobs == 3'd0) & ~issuing & ~has_set_kept
           & (f.error_pending
              | (((~(arrival | f.committed)) == 12'd0)
                 & ((f.committed == 12'd0) | (f.segment == segments))))) begin
@@ -268,19 +274,13 @@ module ecr_tracker_decide (
     end
   end
 
-  // degraded table entry
-  slot_fields_t table_part;
+  // Degraded table entry. A slot without an entry has all its protocol fields at 0 and leaves them
+  // so unless it is abandoned, finds too many erasures or has a row to rebuild (then it claims or
+  // waits for a set), so that alone tells whether it needs an entry, without waiting for the fields.
   logic         need_entry;
   logic         blocked;
 
-  always_comb begin
-    table_part = f;
-    table_part.record_sent = 1'b0;
-    table_part.record_wanted = 1'b0;
-    table_part.timed_out = 1'b0;
-  end
-
-  assign need_entry = (table_part != '0);
+  assign need_entry = op_valid & open & ((op.kind == EVENT_ABANDON) | too_many | (rows != 12'd0));
   assign blocked = ~has_entry & need_entry & ~entry_free;
 
   assign claim = do_claim & ~blocked;
@@ -304,11 +304,11 @@ module ecr_tracker_decide (
   assign recheck = write & (blocked | (record_due & ~record_space));
   assign retire = op_valid & op_live & (op.kind == 3'd0);
   assign stale = op_valid & ~op_live & (op.kind == 3'd0);
-  // A blocked slot keeps its old fields, which the next operation of the slot takes from the bypass.
+  // A blocked slot keeps its fields at 0, which the next operation of the slot takes from the bypass.
   always_comb begin
     new_fields = f;
     if (blocked) begin
-      new_fields = fields;
+      new_fields = '0;
       new_fields.timed_out = f.timed_out;
     end
   end

@@ -62,7 +62,11 @@ module ecr_tracker_free_fifo #(
       end else if (~next_valid_q) begin
         next_valid_q <= found;
       end
-      count <= count + {7'd0, push} - {7'd0, pop};
+      if (push & ~pop) begin
+        count <= 8'(ecr_tracker_pkg::add_fast({24'd0, count}, 32'd0, 1'b1));
+      end else if (pop & ~push) begin
+        count <= 8'(ecr_tracker_pkg::add_fast({24'd0, count}, 32'hFFFF_FFFF, 1'b0));
+      end
     end
   end
 

@@ -1,8 +1,8 @@
-// Decide pipeline. Cycle 0 registers a completion, or an internal event when no completion comes;
-// cycle 1 reads the slot's context bank, flops and degraded-table entry; cycle 2 applies the decide
-// rules; cycle 3 writes the context back and hands commands to the landing-set table and the record
-// queue. Completions for the same slot one or two cycles apart take the context from the decide or
-// the write register, and the fields and table entry from the decide register.
+// Decide pipeline. Cycle 0 registers a completion, or an internal event when no completion comes,
+// and reads the slot's context bank; cycle 1 registers the context and reads the slot's flops and
+// degraded-table entry; cycle 2 applies the decide rules; cycle 3 writes the context back and hands
+// commands to the landing-set table and the record queue. Operations on the same slot one or two
+// cycles apart take the context, fields and table entry from the decide or the write register.
 module ecr_tracker_pipe (
   input  logic          clk,
   input  logic          rst_sync_n,
@@ -158,11 +158,28 @@ module ecr_tracker_pipe (
   assign want_event_accept = take_want_event;
   assign scan_event_accept = take_scan_event;
 
+  logic       next_valid;
+  logic [7:0] next_slot;
+
+  assign next_valid = take_completion | take_set_event | take_scan_event | take_want_event;
+
+  always_comb begin
+    if (take_completion) begin
+      next_slot = scpl_data[TAG_SLOT_LSB +: 8];
+    end else if (take_set_event) begin
+      next_slot = set_event_slot;
+    end else if (take_scan_event) begin
+      next_slot = scan_event_slot;
+    end else begin
+      next_slot = want_event_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       op0_valid_q <= 1'b0;
     end else begin
-      op0_valid_q <= take_completion | take_set_event | take_scan_event | take_want_event;
+      op0_valid_q <= next_valid;
     end
   end
 
@@ -219,13 +236,13 @@ module ecr_tracker_pipe (
   logic [3:0]   op1_entry_q;
   logic [1:0]   op1_gen_q;
   logic [15:0]  op1_parent_q;
+  logic [15:0]  op1_shard_select_q;
+  logic [11:0]  op1_pos_select_q;
   logic         op1_issuing_q;
   decided_t     decided_q;
   logic         decide_writes;
-  logic         context_from_decided_q;
-  logic         context_from_written_q;
-  logic         fields_from_decided_q;
-  logic         fields_from_written_q;
+  logic         from_decided;
+  logic         from_written;
   logic         live;
 
   assign slot_read = op0_q.slot;
@@ -248,9 +265,11 @@ module ecr_tracker_pipe (
     end
   end
 
-  // Bypass selects for cycle 2, two copies to share the load. The operation now in the decide
-  // stage writes when it is valid and live.
+  // Bypass selects for cycle 2, one-hot. The operation now in the decide stage writes when it is
+  // valid and live.
   assign decide_writes = op1_valid_q & ~voided(op1_q.kind, op1_q.slot) & op1_live_q;
+  assign from_decided = decide_writes & (op0_q.slot == op1_q.slot);
+  assign from_written = ~from_decided & decided_q.write & (op0_q.slot == decided_q.slot);
 
   always_ff @(posedge clk) begin
     op1_q <= op0_q;
@@ -260,11 +279,9 @@ module ecr_tracker_pipe (
     op1_entry_q <= slot_entry;
     op1_gen_q <= slot_gen;
     op1_parent_q <= slot_parent;
+    op1_shard_select_q <= 16'd1 << op0_q.shard;
+    op1_pos_select_q <= 12'(16'd1 << op0_q.pos);
     op1_issuing_q <= slot_issuing;
-    context_from_decided_q <= decide_writes & (op0_q.slot == op1_q.slot);
-    context_from_written_q <= decided_q.write & (op0_q.slot == decided_q.slot);
-    fields_from_decided_q <= decide_writes & (op0_q.slot == op1_q.slot);
-    fields_from_written_q <= decided_q.write & (op0_q.slot == decided_q.slot);
   end
 
   // context banks
@@ -273,6 +290,9 @@ module ecr_tracker_pipe (
   logic [63:0] bank_wdata [2];
   logic [63:0] bank_rdata [2];
   context_t     written_context_q;
+  logic         written_write_q;
+  logic [7:0]   written_slot_q;
+  context_t     op1_context_q;
   slot_fields_t written_fields_q;
   logic         written_entry_hit_q;
   logic [3:0]   written_entry_q;
@@ -300,8 +320,8 @@ module ecr_tracker_pipe (
       .waddr(bank_waddr[b]),
       .wdata(bank_wdata[b]),
       .wmask({64{1'b1}}),
-      .ren(op0_valid_q & (op0_q.slot[0] == 1'(b))),
-      .raddr(op0_q.slot[7:1]),
+      .ren(next_valid & (next_slot[0] == 1'(b))),
+      .raddr(next_slot[7:1]),
       .rdata(bank_rdata[b]),
       .mbist_enable(regfile_mbist_enable[b]),
       .mbist_write(regfile_mbist_write[b]),
@@ -317,42 +337,86 @@ module ecr_tracker_pipe (
   slot_fields_t op2_fields;
   logic         op2_entry_hit;
   logic [3:0]   op2_entry;
-  logic [127:0] op2_mask;
-  logic [95:0]  op2_landed;
+  logic [15:0]  op2_mask;
+  logic [11:0]  op2_landed;
 
   assign op2_valid = op1_valid_q & ~voided(op1_q.kind, op1_q.slot);
 
-  always_comb begin
-    if (context_from_decided_q) begin
-      op2_context = decided_q.context_word;
-    end else if (context_from_written_q) begin
-      op2_context = written_context_q;
+  // The bank is read in cycle 0, as the operation enters the port register, so its data is
+  // registered before the decide stage. The write of the operation three ahead lands in the
+  // same cycle and is taken from the write register here.
+  always_ff @(posedge clk) begin
+    if (written_write_q & (written_slot_q == op0_q.slot)) begin
+      op1_context_q <= written_context_q;
     end else begin
-      op2_context = bank_rdata[op1_q.slot[0]];
-    end
-    if (fields_from_decided_q) begin
-      op2_fields = decided_q.fields;
-      op2_entry_hit = decided_q.entry_hit;
-      op2_entry = decided_q.entry;
-    end else if (fields_from_written_q) begin
-      op2_fields = written_fields_q;
-      op2_entry_hit = written_entry_hit_q;
-      op2_entry = written_entry_q;
-    end else begin
-      op2_fields = op1_fields_q;
-      op2_entry_hit = op1_entry_hit_q;
-      op2_entry = op1_entry_q;
-    end
-    op2_fields.timed_out = op2_context.timed_out;
-
-    // a claim in the decide register is not in the set table yet
-    op2_mask = view_mask;
-    op2_landed = view_landed;
-    if (decided_q.claim) begin
-      op2_mask[16*decided_q.claim_index +: 16] = decided_q.claim_mask;
-      op2_landed[12*decided_q.claim_index +: 12] = '0;
+      op1_context_q <= bank_rdata[op0_q.slot[0]];
     end
   end
+
+  // Bypass of cycle 2. The one-hot selects are registered in copies of one per eight bits, so no
+  // select drives more than a few multiplexers.
+  localparam int BYPASS_WIDTH = $bits(context_t) + $bits(slot_fields_t) + 5 + 28;
+  localparam int BYPASS_COPIES = (BYPASS_WIDTH + 7) / 8;
+
+  logic [BYPASS_COPIES-1:0] select_decided_q;
+  logic [BYPASS_COPIES-1:0] select_written_q;
+  logic [BYPASS_COPIES-1:0] select_read_q;
+  logic [BYPASS_WIDTH-1:0]  bypass_decided;
+  logic [BYPASS_WIDTH-1:0]  bypass_written;
+  logic [BYPASS_WIDTH-1:0]  bypass_read;
+  logic [BYPASS_WIDTH-1:0]  bypass;
+  logic [27:0]              view_decided;
+  logic [27:0]              view_written;
+  logic [27:0]              view_read;
+  slot_fields_t             op2_fields_raw;
+
+  always_ff @(posedge clk) begin
+    select_decided_q <= {BYPASS_COPIES{from_decided}};
+    select_written_q <= {BYPASS_COPIES{from_written}};
+    select_read_q <= {BYPASS_COPIES{~from_decided & ~from_written}};
+  end
+
+  assign bypass_decided = {decided_q.context_word, decided_q.fields, decided_q.entry_hit, decided_q.entry,
+                           view_decided};
+  assign bypass_written = {written_context_q, written_fields_q, written_entry_hit_q, written_entry_q,
+                           view_written};
+  assign bypass_read = {op1_context_q, op1_fields_q, op1_entry_hit_q, op1_entry_q, view_read};
+
+  always_comb begin
+    for (int i = 0; i < BYPASS_WIDTH; i++) begin
+      bypass[i] = (select_decided_q[i / 8] & bypass_decided[i]) | (select_written_q[i / 8] & bypass_written[i])
+                  | (select_read_q[i / 8] & bypass_read[i]);
+    end
+  end
+
+  always_comb begin
+    {op2_context, op2_fields_raw, op2_entry_hit, op2_entry, op2_mask, op2_landed} = bypass;
+    op2_fields = op2_fields_raw;
+    op2_fields.timed_out = op2_context.timed_out;
+  end
+
+  // View of the slot's landing set, chosen for each bypass source before the bypass, so the
+  // set index does not come through it. A claim in the decide register is not in the set table yet.
+  function automatic logic [27:0] set_view(input logic [2:0] index, input logic [127:0] masks,
+                                           input logic [95:0] landed_sets, input logic claim,
+                                           input logic [2:0] claim_set, input logic [15:0] claim_set_mask);
+    logic [15:0] mask;
+    logic [11:0] landed;
+    mask = masks[16*index +: 16];
+    landed = landed_sets[12*index +: 12];
+    if (claim & (claim_set == index)) begin
+      mask = claim_set_mask;
+      landed = '0;
+    end
+    return {mask, landed};
+  endfunction
+
+  assign view_decided = set_view(decided_q.fields.set_index, view_mask, view_landed, decided_q.claim,
+                         decided_q.claim_index, decided_q.claim_mask);
+  assign view_written = set_view(written_fields_q.set_index, view_mask, view_landed, decided_q.claim,
+                         decided_q.claim_index, decided_q.claim_mask);
+  assign view_read = set_view(op1_fields_q.set_index, view_mask, view_landed, decided_q.claim,
+                         decided_q.claim_index, decided_q.claim_mask);
 
   // the write stage's bank in the next cycle
   assign write_bank_valid = op1_valid_q;
@@ -392,14 +456,16 @@ module ecr_tracker_pipe (
     .op_valid(op2_valid),
     .op_live(op1_live_q),
     .op(op1_q),
+    .shard_select(op1_shard_select_q),
+    .pos_select(op1_pos_select_q),
     .context_word(op2_context),
     .fields(op2_fields),
     .has_entry(op2_entry_hit),
     .entry_free(entry_free),
     .parent(op1_parent_q),
     .issuing(op1_issuing_q),
-    .set_mask(op2_mask),
-    .set_landed(op2_landed),
+    .mask(op2_mask),
+    .landed(op2_landed),
     .alloc_set_valid(alloc_set_valid),
     .alloc_set_index(alloc_set_index),
     .record_space(record_space),
@@ -482,6 +548,8 @@ module ecr_tracker_pipe (
     if (!rst_sync_n) begin
       decided_q <= '0;
       written_context_q <= '0;
+      written_write_q <= 1'b0;
+      written_slot_q <= '0;
       written_fields_q <= '0;
       written_entry_hit_q <= 1'b0;
       written_entry_q <= '0;
@@ -489,6 +557,8 @@ module ecr_tracker_pipe (
     end else begin
       decided_q <= decided;
       written_context_q <= decided_q.context_word;
+      written_write_q <= decided_q.write;
+      written_slot_q <= decided_q.slot;
       written_fields_q <= decided_q.fields;
       written_entry_hit_q <= decided_q.entry_hit;
       written_entry_q <= decided_q.entry;

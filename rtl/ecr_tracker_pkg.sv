@@ -99,4 +99,31 @@ package ecr_tracker_pkg;
     return {pick[8], pick[3:0]};
   endfunction
 
+  // Sum and carry out of a + b + carry_in with a parallel-prefix carry, so the depth grows with the
+  // logarithm of the width. Narrower operands are zero-extended, and the carry out of a narrower
+  // subtraction a + ~b + 1 comes through the upper ones of ~b, so it tells a >= b.
+  function automatic logic [32:0] add_fast(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
+    logic [31:0] sum_bits;
+    sum_bits = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = sum_bits;
+    generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int d = 1; d < 32; d = d * 2) begin
+      for (int i = 31; i >= d; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-d]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-d];
+      end
+    end
+    return {generate_bits[31], sum_bits ^ {generate_bits[30:0], carry_in}};
+  endfunction
+
+  // a >= b for unsigned values of up to 32 bits
+  function automatic logic at_least(input logic [31:0] a, input logic [31:0] b);
+    logic [32:0] result;
+    result = add_fast(a, ~b, 1'b1);
+    return result[32];
+  endfunction
+
 endpackage

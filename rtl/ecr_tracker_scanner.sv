@@ -10,6 +10,7 @@ module ecr_tracker_scanner (
   input  logic [15:0] cfg_quiet,
 
   output logic [7:0]  read_slot,
+  output logic [255:0] read_select,
   input  logic [1:0]  read_state,
   input  logic [14:0] read_stamp,
   input  logic        read_outstanding_zero,
@@ -69,12 +70,15 @@ module ecr_tracker_scanner (
   assign advance = ~event_valid | event_accept;
   assign read_slot = index_q;
 
+  // The slot is also kept as a one-hot vector, which selects the slot's flops without a decoder.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       index_q <= '0;
+      read_select <= 256'd1;
       visit_valid_q <= 1'b0;
     end else if (advance) begin
-      index_q <= index_q + 8'd1;
+      index_q <= 8'(add_fast({24'd0, index_q}, 32'd0, 1'b1));
+      read_select <= {read_select[254:0], read_select[255]};
       visit_valid_q <= 1'b1;
     end
   end
@@ -102,10 +106,10 @@ module ecr_tracker_scanner (
   logic        found;
   logic [2:0]  found_kind;
 
-  assign age = now_tick - visit_stamp_q;
-  assign past_deadline = (age >= deadline_ticks_q);
-  assign past_abandon = (age >= abandon_ticks_q);
-  assign past_quiet = (age >= quiet_ticks_q);
+  assign age = 15'(add_fast({17'd0, now_tick}, {17'h1FFFF, ~visit_stamp_q}, 1'b1));
+  assign past_deadline = at_least({17'd0, age}, {17'd0, deadline_ticks_q});
+  assign past_abandon = at_least({17'd0, age}, {17'd0, abandon_ticks_q});
+  assign past_quiet = at_least({17'd0, age}, {17'd0, quiet_ticks_q});
   assign rearmed = issued_valid & (issued_slot == visit_slot_q);
 
   logic        write_found;

@@ -42,6 +42,7 @@ module ecr_tracker_sets (
 
   // survivor reads
   output logic [7:0]     read_valid,
+  output logic [7:0]     read_fast,
   output logic [1023:0]  read_data,
   input  logic [7:0]     read_grant,
 
@@ -120,6 +121,9 @@ module ecr_tracker_sets (
     logic [5:0]   commit_wait;
     logic         chain;
     logic [3:0]   rows;
+    logic [15:0]  members;
+    logic [15:0]  row_shards;
+    logic [3:0]   erased;
   } entry_t;
 
   entry_t     entry_q [8];
@@ -167,22 +171,38 @@ module ecr_tracker_sets (
     return result;
   endfunction
 
-  // per-entry views of the erasure mask
+  // Views of the erasure mask. They are worked out once from the claim's mask and kept in the
+  // entry, which holds the mask for all its segment sets.
   logic [15:0] entry_rows [8];
   logic [3:0]  entry_erased [8];
   logic [15:0] entry_survivors [8];
   logic [15:0] claim_survivors;
   logic [3:0]  claim_erased;
+  logic [15:0] claim_row_shards;
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      entry_rows[x] = row_shards(entry_q[x].mask);
-      entry_erased[x] = erased_data(entry_q[x].mask);
-      entry_survivors[x] = survivors(entry_q[x].mask);
+      entry_rows[x] = entry_q[x].row_shards;
+      entry_erased[x] = entry_q[x].erased;
+      entry_survivors[x] = entry_q[x].members;
     end
     claim_survivors = survivors(claim_mask);
     claim_erased = erased_data(claim_mask);
+    claim_row_shards = row_shards(claim_mask);
   end
+
+  // The first read of a claim is its lowest parity survivor. A claim has at least one erased data
+  // shard and at most four erasures, so there always is one.
+  function automatic logic [3:0] first_parity(input logic [15:0] mask);
+    logic [3:0] result;
+    result = 4'd15;
+    for (int p = 14; p >= 12; p--) begin
+      if (~mask[p]) begin
+        result = 4'(p);
+      end
+    end
+    return result;
+  endfunction
 
   // Shard of a landing report. Survivor position p holds the p-th survivor of the mask in shard
   // order, as the reads of an entry take positions that way.
@@ -204,30 +224,45 @@ module ecr_tracker_sets (
     end
   end
 
-  // next read of an entry: parity first, then data in shard order
+  // Next read of an entry, parity first, then data in shard order. It is registered, so after a
+  // grant it shows the granted read for one more cycle, while the engine's pacing holds the entry
+  // back anyway. A claim and the next segment set of a chain load the first read directly.
+  function automatic logic [5:0] next_read(input logic [15:0] to_issue);
+    logic [5:0] result;
+    result = '0;
+    for (int i = 11; i >= 0; i--) begin
+      if (to_issue[i]) begin
+        result = {1'b1, 1'b0, 4'(i)};
+      end
+    end
+    for (int i = 15; i >= 12; i--) begin
+      if (to_issue[i]) begin
+        result = {1'b1, 1'b1, 4'(i)};
+      end
+    end
+    return result;
+  endfunction
+
   logic [7:0] cand_valid;
   logic [3:0] cand_shard [8];
   logic [3:0] cand_pos [8];
   logic [7:0] cand_is_parity;
+  logic [7:0] chain_reload;
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 8; x++) begin
+      if (claim_valid & (claim_index == 3'(x))) begin
+        {cand_valid[x], cand_is_parity[x], cand_shard[x]} <= {2'b11, first_parity(claim_mask)};
+      end else if (chain_reload[x]) begin
+        {cand_valid[x], cand_is_parity[x], cand_shard[x]} <= {2'b11, first_parity(entry_q[x].mask)};
+      end else begin
+        {cand_valid[x], cand_is_parity[x], cand_shard[x]} <= next_read(entry_q[x].to_issue);
+      end
+    end
+  end
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      cand_valid[x] = 1'b0;
-      cand_shard[x] = '0;
-      cand_is_parity[x] = 1'b0;
-      for (int i = 11; i >= 0; i--) begin
-        if (entry_q[x].to_issue[i]) begin
-          cand_valid[x] = 1'b1;
-          cand_shard[x] = 4'(i);
-        end
-      end
-      for (int i = 15; i >= 12; i--) begin
-        if (entry_q[x].to_issue[i]) begin
-          cand_valid[x] = 1'b1;
-          cand_shard[x] = 4'(i);
-          cand_is_parity[x] = 1'b1;
-        end
-      end
       cand_pos[x] = cand_is_parity[x] ? entry_q[x].parity_pos : entry_q[x].data_pos;
     end
   end
@@ -283,11 +318,17 @@ module ecr_tracker_sets (
     end
   end
 
-  // survivor read requests
+  // Survivor read requests. A set whose CLAIM waits in the job register offers its first read as
+  // a fast request, which the arbiter takes in the cycle the engine takes the CLAIM.
+  logic [7:0] claim_waiting;
+
   always_comb begin
     for (int x = 0; x < 8; x++) begin
-      read_valid[x] = (entry_q[x].state == ENTRY_ACTIVE) & cand_valid[x]
-                      & (entry_q[x].claimed | claim_taken[x]) & (pace_q[x / 2] == 3'd0);
+      logic offer;
+      claim_waiting[x] = job_valid_q[x / 2] & (job_op_q[x / 2] == OP_CLAIM) & (job_set_q[x / 2] == x[0]);
+      offer = (entry_q[x].state == ENTRY_ACTIVE) & cand_valid[x] & (pace_q[x / 2] == 3'd0);
+      read_valid[x] = offer & entry_q[x].claimed;
+      read_fast[x] = offer & ~entry_q[x].claimed & claim_waiting[x];
       read_data[128*x +: 128] = {60'd0, 4'd0, entry_q[x].segment, cand_shard[x], entry_q[x].handle,
                                  4'd0, entry_q[x].attempt, cand_pos[x], x[0], 2'(x / 2),
                                  KIND_SURVIVOR, entry_q[x].segment, cand_shard[x],
@@ -298,9 +339,11 @@ module ecr_tracker_sets (
   // A set whose last DECODE waits in the job register is offered again already, as its next CLAIM
   // can only follow that DECODE through the register.
   //
-  // Free entry choice, skipping the one the decide register is claiming. Engines whose job
-  // register is empty and whose read pacing ends within three cycles go first, so the parity read
-  // of a new claim can leave at once, then engines with an empty job register, then any.
+  // Free entry choice. Engines whose job register is empty and whose read pacing ends within three
+  // cycles go first, so the parity read of a new claim can leave at once, then engines with an
+  // empty job register, then any. The choice is registered with a second one, which the decide
+  // stage takes when the claim now in the decide register has the first; a set freed meanwhile
+  // is offered a cycle later.
   logic [1:0] engine_pointer_q;
   logic [3:0] engine_quick_q;
   logic [3:0] engine_open_q;
@@ -313,25 +356,55 @@ module ecr_tracker_sets (
     end
   end
 
+  function automatic logic [3:0] choose(input logic [7:0] free, input logic [1:0] pointer,
+                                        input logic [3:0] open, input logic [3:0] quick);
+    logic [3:0] result;
+    result = {(free != 8'd0), 3'd0};
+    for (int tier = 0; tier < 3; tier++) begin
+      for (int k = 1; k >= 0; k--) begin
+        for (int i = 3; i >= 0; i--) begin
+          logic [1:0] e;
+          e = pointer + 2'(i);
+          if (free[{e, 1'(k)}] & ((tier == 0) | ((tier == 1) & open[e]) | ((tier == 2) & quick[e]))) begin
+            result[2:0] = {e, 1'(k)};
+          end
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  logic [3:0] first_choice;
+  logic [3:0] second_choice;
+  logic [3:0] first_choice_q;
+  logic [3:0] second_choice_q;
+
   always_comb begin
     for (int x = 0; x < 8; x++) begin
       entry_free[x] = ((entry_q[x].state == ENTRY_FREE) | ((entry_q[x].state == ENTRY_DECODE) & ~entry_q[x].chain))
                       & ~(claim_valid & (claim_index == 3'(x)));
     end
     any_free = (entry_free != 8'd0);
-    alloc_valid = any_free;
-    alloc_index = '0;
-    for (int tier = 0; tier < 3; tier++) begin
-      for (int k = 1; k >= 0; k--) begin
-        for (int i = 3; i >= 0; i--) begin
-          logic [1:0] e;
-          e = engine_pointer_q + 2'(i);
-          if (entry_free[{e, 1'(k)}] & ((tier == 0) | ((tier == 1) & engine_open_q[e])
-                                        | ((tier == 2) & engine_quick_q[e]))) begin
-            alloc_index = {e, 1'(k)};
-          end
-        end
-      end
+    first_choice = choose(entry_free, engine_pointer_q, engine_open_q, engine_quick_q);
+    second_choice = choose(entry_free & ~(8'd1 << first_choice[2:0]), engine_pointer_q, engine_open_q,
+                           engine_quick_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      first_choice_q <= '0;
+      second_choice_q <= '0;
+    end else begin
+      first_choice_q <= first_choice;
+      second_choice_q <= second_choice;
+    end
+  end
+
+  always_comb begin
+    if (claim_valid & (claim_index == first_choice_q[2:0])) begin
+      {alloc_valid, alloc_index} = second_choice_q;
+    end else begin
+      {alloc_valid, alloc_index} = first_choice_q;
     end
   end
 
@@ -531,25 +604,39 @@ module ecr_tracker_sets (
     end
   end
 
-  always_comb begin
-    event_valid = (done_event_count_q != 3'd0) | entry_event_valid;
-    event_kind = EVENT_DONE;
-    event_slot = done_event_q[done_event_read_q];
-    event_index = entry_event_pick;
-    event_attempt = entry_q[entry_event_pick].attempt;
-    event_count = entry_q[entry_event_pick].count;
-    event_shard = entry_q[entry_event_pick].crc_shard;
-    if (done_event_count_q == 3'd0) begin
-      event_kind = entry_q[entry_event_pick].crc_pending ? EVENT_CRC : EVENT_COMMIT;
-      event_slot = entry_q[entry_event_pick].slot;
-    end
-  end
-
+  // The event leaves from a register, which the decide pipeline reads in cycle 0 for the context
+  // bank's address. Its source is consumed as it is loaded. An event that waits there while its
+  // set changes is one the decide rules already drop by the set, attempt and count it carries.
+  logic event_load;
   logic done_event_pop;
   logic entry_event_taken;
 
-  assign done_event_pop = event_accept & (done_event_count_q != 3'd0);
-  assign entry_event_taken = event_accept & (done_event_count_q == 3'd0) & entry_event_valid;
+  assign event_load = ~event_valid | event_accept;
+  assign done_event_pop = event_load & (done_event_count_q != 3'd0);
+  assign entry_event_taken = event_load & (done_event_count_q == 3'd0) & entry_event_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      event_valid <= 1'b0;
+    end else if (event_load) begin
+      event_valid <= (done_event_count_q != 3'd0) | entry_event_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_load) begin
+      event_kind <= EVENT_DONE;
+      event_slot <= done_event_q[done_event_read_q];
+      event_index <= entry_event_pick;
+      event_attempt <= entry_q[entry_event_pick].attempt;
+      event_count <= entry_q[entry_event_pick].count;
+      event_shard <= entry_q[entry_event_pick].crc_shard;
+      if (done_event_count_q == 3'd0) begin
+        event_kind <= entry_q[entry_event_pick].crc_pending ? EVENT_CRC : EVENT_COMMIT;
+        event_slot <= entry_q[entry_event_pick].slot;
+      end
+    end
+  end
 
   // job register loads
   logic [3:0] load_claim;
@@ -722,7 +809,7 @@ module ecr_tracker_sets (
         // DECODE taken: the credit returns, or the next segment set of the slot follows at once
         if ((entry_q[x].state == ENTRY_DECODE) & job_take[e] & (job_op_q[e] == OP_DECODE)
             & (job_set_q[e] == x[0])) begin
-          if (entry_q[x].chain & ~(release_valid & (release_index == 3'(x)))) begin
+          if (chain_reload[x]) begin
             entry_q[x].state <= ENTRY_CLAIM;
             entry_q[x].segment <= entry_q[x].segment + 4'd1;
             entry_q[x].count <= entry_q[x].count + 5'd1;
@@ -784,8 +871,19 @@ module ecr_tracker_sets (
           entry_q[x].commit_pending <= 1'b0;
           entry_q[x].commit_wait <= '0;
           entry_q[x].chain <= 1'b0;
+          entry_q[x].members <= claim_survivors;
+          entry_q[x].row_shards <= claim_row_shards;
+          entry_q[x].erased <= claim_erased;
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      chain_reload[x] = (entry_q[x].state == ENTRY_DECODE) & job_take[x / 2] & (job_op_q[x / 2] == OP_DECODE)
+                        & (job_set_q[x / 2] == x[0]) & entry_q[x].chain
+                        & ~(release_valid & (release_index == 3'(x)));
     end
   end
 

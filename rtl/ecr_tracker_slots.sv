@@ -57,6 +57,7 @@ module ecr_tracker_slots (
 
   // read port of the scanner
   input  logic [7:0]  scan_slot,
+  input  logic [255:0] scan_select,
   output logic [1:0]  scan_state,
   output logic [14:0] scan_stamp,
   output logic        scan_outstanding_zero,
@@ -279,8 +280,11 @@ module ecr_tracker_slots (
     if (!rst_sync_n) begin
       busy_count_q <= '0;
     end else begin
-      busy_count_q <= busy_count_q + {8'd0, alloc_valid}
-                      - {8'd0, scan_write & (scan_write_state == SLOT_FREE)};
+      if (alloc_valid & ~(scan_write & (scan_write_state == SLOT_FREE))) begin
+        busy_count_q <= 9'(add_fast({23'd0, busy_count_q}, 32'd0, 1'b1));
+      end else if (~alloc_valid & scan_write & (scan_write_state == SLOT_FREE)) begin
+        busy_count_q <= 9'(add_fast({23'd0, busy_count_q}, 32'hFFFF_FFFF, 1'b0));
+      end
     end
   end
 
@@ -325,15 +329,33 @@ module ecr_tracker_slots (
     read_fields.timed_out = 1'b0;
   end
 
-  // scanner read port
-  assign scan_state = state_q[scan_slot];
-  assign scan_stamp = stamp_q[scan_slot];
-  assign scan_outstanding_zero = (outstanding_q[scan_slot] == 4'd0) & (scan_entry_reads == 8'd0);
+  // scanner read port, by the one-hot slot
+  logic [1:0]  scan_state_or;
+  logic [14:0] scan_stamp_or;
+  logic        scan_busy_or;
+  logic        scan_recheck_or;
+
+  always_comb begin
+    scan_state_or = '0;
+    scan_stamp_or = '0;
+    scan_busy_or = 1'b0;
+    scan_recheck_or = 1'b0;
+    for (int i = 0; i < 256; i++) begin
+      scan_state_or = scan_state_or | ({2{scan_select[i]}} & state_q[i]);
+      scan_stamp_or = scan_stamp_or | ({15{scan_select[i]}} & stamp_q[i]);
+      scan_busy_or = scan_busy_or | (scan_select[i] & (outstanding_q[i] != 4'd0));
+      scan_recheck_or = scan_recheck_or | (scan_select[i] & recheck_q[i]);
+    end
+  end
+
+  assign scan_state = scan_state_or;
+  assign scan_stamp = scan_stamp_or;
+  assign scan_outstanding_zero = ~scan_busy_or & (scan_entry_reads == 8'd0);
   assign scan_quarantine = scan_entry_fields.quarantine;
   assign scan_want_quiet = scan_entry_fields.want_quiet;
   assign scan_idle = (scan_entry_fields.jobs == 3'd0);
   assign scan_want = scan_entry_fields.want;
-  assign scan_recheck = recheck_q[scan_slot];
+  assign scan_recheck = scan_recheck_or;
   assign recheck = recheck_q;
 
   always_comb begin

@@ -16,6 +16,16 @@ module ecr_tracker_wants (
 );
 
   import ecr_tracker_pkg::next_set_16;
+
+  // Free sets and table entries are seen a cycle late. An event for a resource taken meanwhile
+  // leaves the slot waiting as before, and it is served again later.
+  logic set_free_q;
+  logic entry_free_q;
+
+  always_ff @(posedge clk) begin
+    set_free_q <= set_free;
+    entry_free_q <= entry_free;
+  end
   import ecr_tracker_pkg::lowest_set;
 
   // The choices are registered and used a cycle later. A group that has emptied meanwhile shows
@@ -82,11 +92,11 @@ module ecr_tracker_wants (
         event_valid <= 1'b0;
         holdoff_q <= 3'd5;
       end else if (~event_valid & (holdoff_q == 3'd0)) begin
-        if (set_free & entry_pick_valid_q) begin
+        if (set_free_q & entry_pick_valid_q) begin
           event_valid <= 1'b1;
           event_slot <= entry_pick_slot_q;
           entry_pointer_q <= entry_pick_q + 4'd1;
-        end else if (entry_free & group_pick_valid_q & member_lowest[8]) begin
+        end else if (entry_free_q & group_pick_valid_q & member_lowest[8]) begin
           event_valid <= 1'b1;
           event_slot <= {group_pick_q, member_lowest[3:0]};
           group_pointer_q <= group_pick_q + 4'd1;
