@@ -26,3 +26,11 @@ stitch now puts a buffer of its own between each end latch and its pin (engine_f
 through the landing and output macros rest on their typical-only views and are estimates.
 
 Not run here: the function, logic, layout and deck groups.
+
+Second run
+----------
+
+On engine_flow_4, with the buffered scan outputs, the timing, placement, macros and grid checks
+all passed (11 checks): setup slack +35.6 ps and hold slack +8.9 ps over the four modes and two
+corners, 25 of 25 electrical items, and every supply pin on a connected grid. Die and core are
+23,328 um2 with 8,994 um2 of cells.

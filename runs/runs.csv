@@ -17,3 +17,5 @@ top_cts_2,ecr_top,cts,-1227.9,-1804737.9,-9.6,,,36905.1,237595,RTL of 08:45 (186
 top_synth_cg_1,ecr_top,synth,-1212,,,,,,168923,clock gating on; engines black boxes; estimate
 top_synth_cg_2,ecr_top,synth,-1199,,,,,,131496,tracker table and channel stages; size check fails at 131140
 top_route_1,ecr_top,global route,,,,2005982,,,,global route stopped with congestion (GRT-0116): 2.0 million tracks short on 558,606 gcell edges
+engine_signoff_1,ecr_engine,sign-off timing,34.4,,9.6,,,,,engine_flow_3; all modes and corners; electrical failed on unbuffered scan_out pins
+engine_signoff_2,ecr_engine,sign-off timing,35.6,,8.9,,,8993.6,,engine_flow_4; timing placement macros grid all pass
