@@ -3,8 +3,9 @@
 # Environment: SYNTH_TOP, SYNTH_FILES (package first), SYNTH_SDC, SYNTH_LIBS (cells, then macros),
 # SYNTH_DONT_USE, SYNTH_TIE_HIGH and SYNTH_TIE_LOW (cell and pin), SYNTH_PARAMS (name=value ...), SYNTH_OUT (netlist), SYNTH_REPORTS (folder),
 # SYNTH_STAGES (folder for the equivalence checker), SYNTH_THREADS, SYNTH_EFFORT, and
-# SYNTH_BLACKBOXES (hardened partitions, whose Liberty comes with the macros'), and
-# SYNTH_MEMORY_MAX_BITS (the largest array built from registers).
+# SYNTH_BLACKBOXES (hardened partitions, whose Liberty comes with the macros'),
+# SYNTH_MEMORY_MAX_BITS (the largest array built from registers), and SYNTH_CLOCK_GATE with
+# SYNTH_CLOCK_GATE_MIN_BITS (the gate cell for inferred clock gating, none to leave it off).
 
 set top $::env(SYNTH_TOP)
 set reports $::env(SYNTH_REPORTS)
@@ -17,6 +18,12 @@ foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
 set_dont_use $::env(SYNTH_DONT_USE)
+
+# A clock gate named here must not be barred, so the level's gate cell is freed again.
+set clock_gate [expr {[info exists ::env(SYNTH_CLOCK_GATE)] ? $::env(SYNTH_CLOCK_GATE) : ""}]
+if {$clock_gate ne ""} {
+  unset_dont_use $clock_gate
+}
 set_tie_cells -high $::env(SYNTH_TIE_HIGH) -low $::env(SYNTH_TIE_LOW)
 
 # sources
@@ -47,6 +54,11 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
+}
+
+# inferred clock gates in place of the enable multiplexers
+if {$clock_gate ne ""} {
+  set_clock_gating -cells $clock_gate -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
 }
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
