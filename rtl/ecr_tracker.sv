@@ -235,6 +235,7 @@ module ecr_tracker (
   logic [3:0]   entry_free_index;
   logic         decide_write;
   logic [7:0]   decide_slot;
+  logic [255:0] decide_select;
   slot_fields_t decide_fields;
   logic         decide_rearm;
   logic         decide_recheck;
@@ -276,6 +277,7 @@ module ecr_tracker (
     .issued_survivor(issued_survivor),
     .decide_write(decide_write),
     .decide_slot(decide_slot),
+    .decide_select(decide_select),
     .decide_fields(decide_fields),
     .decide_rearm(decide_rearm),
     .decide_recheck(decide_recheck),
@@ -516,6 +518,7 @@ module ecr_tracker (
     .entry_free_index(entry_free_index),
     .decide_write(decide_write),
     .decide_slot(decide_slot),
+    .decide_select(decide_select),
     .decide_fields(decide_fields),
     .decide_rearm(decide_rearm),
     .decide_recheck(decide_recheck),

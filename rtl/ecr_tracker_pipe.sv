@@ -54,6 +54,7 @@ module ecr_tracker_pipe (
   input  logic [3:0]    entry_free_index,
   output logic          decide_write,
   output logic [7:0]    decide_slot,
+  output logic [255:0]  decide_select,
   output ecr_tracker_pkg::slot_fields_t decide_fields,
   output logic          decide_rearm,
   output logic          decide_recheck,
@@ -111,6 +112,7 @@ module ecr_tracker_pipe (
   typedef struct packed {
     logic         write;
     logic [7:0]   slot;
+    logic [255:0] select;
     context_t     context_word;
     slot_fields_t fields;
     logic         rearm;
@@ -395,28 +397,26 @@ module ecr_tracker_pipe (
     op2_fields.timed_out = op2_context.timed_out;
   end
 
-  // View of the slot's landing set, chosen for each bypass source before the bypass, so the
-  // set index does not come through it. A claim in the decide register is not in the set table yet.
-  function automatic logic [27:0] set_view(input logic [2:0] index, input logic [127:0] masks,
-                                           input logic [95:0] landed_sets, input logic claim,
-                                           input logic [2:0] claim_set, input logic [15:0] claim_set_mask);
-    logic [15:0] mask;
-    logic [11:0] landed;
-    mask = masks[16*index +: 16];
-    landed = landed_sets[12*index +: 12];
-    if (claim & (claim_set == index)) begin
-      mask = claim_set_mask;
-      landed = '0;
-    end
-    return {mask, landed};
-  endfunction
+  // View of the slot's landing set, chosen for each bypass source before the bypass. A set that a
+  // slot holds is claimed by no other slot, so only the decide register's own claim, which is not
+  // in the set table yet, needs to be laid over the table. The mask of the slot flops' set is
+  // taken in cycle 1, as a held set keeps its mask.
+  logic [15:0] op1_mask_q;
 
-  assign view_decided = set_view(decided_q.fields.set_index, view_mask, view_landed, decided_q.claim,
-                         decided_q.claim_index, decided_q.claim_mask);
-  assign view_written = set_view(written_fields_q.set_index, view_mask, view_landed, decided_q.claim,
-                         decided_q.claim_index, decided_q.claim_mask);
-  assign view_read = set_view(op1_fields_q.set_index, view_mask, view_landed, decided_q.claim,
-                         decided_q.claim_index, decided_q.claim_mask);
+  always_ff @(posedge clk) begin
+    op1_mask_q <= view_mask[16*slot_fields.set_index +: 16];
+  end
+
+  always_comb begin
+    if (decided_q.claim) begin
+      view_decided = {decided_q.claim_mask, 12'd0};
+    end else begin
+      view_decided = {view_mask[16*decided_q.fields.set_index +: 16],
+                      view_landed[12*decided_q.fields.set_index +: 12]};
+    end
+    view_written = {view_mask[16*written_fields_q.set_index +: 16], view_landed[12*written_fields_q.set_index +: 12]};
+    view_read = {op1_mask_q, view_landed[12*op1_fields_q.set_index +: 12]};
+  end
 
   // the write stage's bank in the next cycle
   assign write_bank_valid = op1_valid_q;
@@ -500,6 +500,7 @@ module ecr_tracker_pipe (
   // an operation two cycles behind takes its fields from the write register.
   assign decide_write = decided_q.write;
   assign decide_slot = decided_q.slot;
+  assign decide_select = decided_q.select;
   assign decide_fields = decided_q.fields;
   assign decide_rearm = decided_q.rearm;
   assign decide_recheck = decided_q.recheck;
@@ -513,6 +514,7 @@ module ecr_tracker_pipe (
   always_comb begin
     decided.write = rule_write;
     decided.slot = op1_q.slot;
+    decided.select = 256'd1 << op1_q.slot;
     decided.context_word = rule_context;
     decided.fields = rule_fields;
     decided.rearm = rule_rearm;

@@ -376,6 +376,8 @@ module ecr_tracker_sets (
 
   logic [3:0] first_choice;
   logic [3:0] second_choice;
+  logic [2:0] highest_free;
+  logic [2:0] lowest_free;
   logic [3:0] first_choice_q;
   logic [3:0] second_choice_q;
 
@@ -386,8 +388,19 @@ module ecr_tracker_sets (
     end
     any_free = (entry_free != 8'd0);
     first_choice = choose(entry_free, engine_pointer_q, engine_open_q, engine_quick_q);
-    second_choice = choose(entry_free & ~(8'd1 << first_choice[2:0]), engine_pointer_q, engine_open_q,
-                           engine_quick_q);
+    // The second choice is the highest free entry, or the lowest when that is the first.
+    highest_free = '0;
+    lowest_free = '0;
+    for (int x = 0; x < 8; x++) begin
+      if (entry_free[x]) begin
+        highest_free = 3'(x);
+      end
+      if (entry_free[7 - x]) begin
+        lowest_free = 3'(7 - x);
+      end
+    end
+    second_choice[2:0] = (highest_free != first_choice[2:0]) ? highest_free : lowest_free;
+    second_choice[3] = first_choice[3] & (second_choice[2:0] != first_choice[2:0]);
   end
 
   always_ff @(posedge clk) begin
@@ -426,6 +439,7 @@ module ecr_tracker_sets (
 
   // coefficient register owner per engine
   logic [3:0] coef_owned_q;
+  logic [15:0] coef_mask_q [4];
   logic       coef_set_q [4];
   logic [1:0] coef_tag_q [4];
   logic [3:0] coef_ready_q;
@@ -506,7 +520,7 @@ module ecr_tracker_sets (
 
   always_ff @(posedge clk) begin
     if (request_load & request_pick_valid) begin
-      mtx_req_mask <= entry_q[{request_pick, coef_set_q[request_pick]}].mask;
+      mtx_req_mask <= coef_mask_q[request_pick];
       mtx_req_id <= {3'd0, coef_tag_q[request_pick], request_pick, coef_set_q[request_pick]};
     end
   end
@@ -539,6 +553,7 @@ module ecr_tracker_sets (
       end else if (coef_take[e]) begin
         coef_owned_q[e] <= 1'b1;
         coef_set_q[e] <= coef_take_set[e];
+        coef_mask_q[e] <= entry_q[{2'(e), coef_take_set[e]}].mask;
         coef_tag_q[e] <= coef_tag_q[e] + 2'd1;
       end else begin
         if (request_load & request_pick_valid & (request_pick == 2'(e))) begin

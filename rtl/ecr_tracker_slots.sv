@@ -24,6 +24,7 @@ module ecr_tracker_slots (
   // decide stage
   input  logic        decide_write,
   input  logic [7:0]  decide_slot,
+  input  logic [255:0] decide_select,
   input  ecr_tracker_pkg::slot_fields_t decide_fields,
   input  logic        decide_rearm,
   input  logic        decide_recheck,
@@ -106,7 +107,7 @@ module ecr_tracker_slots (
       logic up;
       logic down;
       up = count_original_issue & (issued_slot == 8'(i));
-      down = count_original_retire & (retire_slot == 8'(i));
+      down = count_original_retire & decide_select[i];
       if (!rst_sync_n) begin
         outstanding_q[i] <= '0;
       end else if (up & ~down) begin
@@ -126,10 +127,12 @@ module ecr_tracker_slots (
       end
       recheck_q <= '0;
     end else begin
-      if (decide_write) begin
-        recheck_q[decide_slot] <= decide_recheck;
-        if (decide_fields.record_sent) begin
-          state_q[decide_slot] <= SLOT_DRAIN;
+      for (int i = 0; i < 256; i++) begin
+        if (decide_write & decide_select[i]) begin
+          recheck_q[i] <= decide_recheck;
+          if (decide_fields.record_sent) begin
+            state_q[i] <= SLOT_DRAIN;
+          end
         end
       end
       if (scan_write) begin
@@ -156,8 +159,10 @@ module ecr_tracker_slots (
       if (issued_valid) begin
         stamp_q[issued_slot] <= now_tick;
       end
-      if (decide_write & decide_rearm) begin
-        stamp_q[decide_slot] <= now_tick;
+      for (int i = 0; i < 256; i++) begin
+        if (decide_write & decide_rearm & decide_select[i]) begin
+          stamp_q[i] <= now_tick;
+        end
       end
       if (scan_write & scan_rearm) begin
         stamp_q[scan_write_slot] <= now_tick;
