@@ -3,9 +3,9 @@
 
 The kit ships RVT models only, so each file is copied once per threshold flavour with the cell
 suffix changed. The empty models of the physical cells (taps, fillers, decaps) come along.
-Poppy refuses the unnamed UDP instances of the models, so each one is given a name. Verilator
-takes no UDP at all, so with --verilator the sequential file is replaced by asap7_seq_cells.v and
-the UDP definitions are dropped.
+The event-driven simulator refuses the unnamed UDP instances of the models, so each one is given
+a name. Verilator takes no UDP at all, so with --verilator the sequential file is replaced by
+asap7_seq_cells.v and the UDP definitions are dropped.
 """
 import argparse
 import glob

@@ -1,14 +1,18 @@
 #!/usr/bin/env bash
 # Scan chain trace and shift simulation of a stitched netlist
 #
-#   tests/scan/run.sh [--simulator poppy|verilator] NETLIST... CHAINS   (top: top and engine netlists)
+#   tests/scan/run.sh [--simulator event|verilator] NETLIST... CHAINS   (top: top and engine netlists)
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
 
 simulator=
 if [ "${1:-}" = --simulator ]; then
-  simulator=$2
+  simulator=${2:-}
+  case "$simulator" in
+    event|verilator) ;;
+    *) echo "usage: $0 [--simulator event|verilator] NETLIST... CHAINS"; exit 2 ;;
+  esac
   shift 2
 fi
 
@@ -37,7 +41,7 @@ elif [ $# -eq 0 ]; then
     [ -n "$engine" ] && netlists+=("$(realpath "$engine")")
   fi
 else
-  echo "usage: $0 [--simulator poppy|verilator] NETLIST... CHAINS"
+  echo "usage: $0 [--simulator event|verilator] NETLIST... CHAINS"
   exit 2
 fi
 
@@ -96,10 +100,10 @@ if [ $trace_status -ne 0 ] && ! grep -q '^TRACE' "$out/trace.log"; then
   tail -n 5 "$out/trace.log"
 fi
 
-# Shift simulation. Poppy runs four-state from X, so an unknown on a chain shows, but it needs about
-# 1.3 s a shift cycle at the top. Verilator runs two-state from random values.
+# Shift simulation. The event-driven simulator runs four-state from X, so an unknown on a chain shows,
+# but it needs about 1.3 s a shift cycle at the top. Verilator runs two-state from random values.
 if [ -z "$simulator" ]; then
-  simulator=poppy
+  simulator=event
 fi
 echo "simulator: $simulator"
 python3 tests/scan/scan_chains.py bench --chains "$chains" --ports $ports --out "$out/chains.svh" || exit 1
@@ -114,7 +118,7 @@ if [ "$simulator" = verilator ]; then
 else
   cells=$root/build/teststruct/kit
   python3 tests/scan/kit_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$cells" || exit 1
-  poppy sim -nospecify --timescale 1ns/1ps "${define[@]}" +incdir+"$out" tests/scan/tb_scan.sv \
+  tools/simulate.sh --no-specify --timescale 1ns/1ps "${define[@]}" +incdir+"$out" tests/scan/tb_scan.sv \
     "${netlists[@]}" -f "$cells/cells.f" "$root"/sim/macros/*.sv --top tb_scan --seed 1 > "$out/shift.log" 2>&1
   shift_status=$?
 fi
