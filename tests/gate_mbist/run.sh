@@ -94,10 +94,10 @@ run_case() {
   } > "$plant"
 
   if [ "$tag" != rtl ]; then
-    options+=(-nospecify)
+    options+=(--no-specify)
   fi
   local log=$out/${tag}_$name.log
-  poppy sim --timescale 1ns/1ps "${options[@]}" -f "$list" tests/gate_mbist/tap_driver.sv \
+  tools/simulate.sh --timescale 1ns/1ps "${options[@]}" -f "$list" tests/gate_mbist/tap_driver.sv \
     tests/gate_mbist/tb_gate_mbist.sv "$plant" --top tb_gate_mbist --top fault_plant --seed 1 \
     +expect_fail=$expect_fail +expect_macro=$macro +expect_addr=$expect_addr > "$log" 2>&1
   local status=$?

@@ -67,7 +67,7 @@ simulate() {
   local list=$1 name=$2
   shift 2
   local log=$out/$name.log
-  poppy sim --timescale 1ns/1ps "$@" -f "$list" tests/gate_mbist/tap_driver.sv tests/xcheck/tb_xcheck.sv \
+  tools/simulate.sh --timescale 1ns/1ps "$@" -f "$list" tests/gate_mbist/tap_driver.sv tests/xcheck/tb_xcheck.sv \
     --top tb_xcheck --seed 1 > "$log" 2>&1
   local status=$?
   if [ $status -ne 0 ] || ! grep -q '^XCHECK PASS' "$log"; then
@@ -86,7 +86,7 @@ simulate() {
 simulate "$out/rtl.f" rtl
 record "RTL, four-state" $?
 for seed in 1 2 3; do
-  simulate "$out/rtl.f" "rtl_random$seed" --two-state=random:$seed --two-state-module ecr_top
+  simulate "$out/rtl.f" "rtl_random$seed" --random-start $seed ecr_top
   record "RTL, random start $seed" $?
 done
 
@@ -112,7 +112,7 @@ if [ -n "$engine_netlist" ]; then
     realpath "$engine_netlist"
     cat "$cells/cells.f"
   } > "$out/mixed.f"
-  simulate "$out/mixed.f" engine_netlist -nospecify
+  simulate "$out/mixed.f" engine_netlist --no-specify
   record "RTL top with the engine netlist, four-state" $?
 else
   echo "no engine netlist under build/flow*"
@@ -129,10 +129,10 @@ if [ -n "$top_netlist" ]; then
     ls "$root"/sim/macros/*.sv
     cat "$cells/cells.f"
   } > "$out/netlist.f"
-  simulate "$out/netlist.f" netlist -nospecify
+  simulate "$out/netlist.f" netlist --no-specify
   record "top netlist, four-state" $?
   if [ $netlist_random = 1 ]; then
-    simulate "$out/netlist.f" netlist_random1 -nospecify --two-state=random:1 --two-state-module ecr_top
+    simulate "$out/netlist.f" netlist_random1 --no-specify --random-start 1 ecr_top
     record "top netlist, random start 1" $?
   fi
 else

@@ -28,18 +28,18 @@ check() {
 
 for columns in 32 16; do
   check "simulator, BYTE_COLUMNS=$columns" "$out/sim_$columns.log" \
-    poppy sim --timescale 1ns/1ps -f "$files" tests/unit/engine/tb_engine.sv --top tb_engine \
+    tools/simulate.sh --timescale 1ns/1ps -f "$files" tests/unit/engine/tb_engine.sv --top tb_engine \
       -G BYTE_COLUMNS=$columns --seed "$seed"
 done
 
 # MBIST with a planted macro fault. The fault is a parameter of a macro model deep in the engine,
 # set by a defparam that Verilator does not take, so this run is in the simulator only.
 check "simulator, MBIST planted fault" "$out/sim_fault.log" \
-  poppy sim --timescale 1ns/1ps -f "$files" tests/unit/engine/tb_engine_fault.sv \
+  tools/simulate.sh --timescale 1ns/1ps -f "$files" tests/unit/engine/tb_engine_fault.sv \
     --top tb_engine_fault --seed "$seed"
 
 # The bench must fail when one expected bit is flipped.
-if poppy sim --timescale 1ns/1ps -f "$files" tests/unit/engine/tb_engine.sv --top tb_engine \
+if tools/simulate.sh --timescale 1ns/1ps -f "$files" tests/unit/engine/tb_engine.sv --top tb_engine \
      --seed "$seed" +break_expect > "$out/sim_broken.log" 2>&1; then
   echo "FAIL: the bench passed with a corrupted expected word"
   fails=$((fails + 1))

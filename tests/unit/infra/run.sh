@@ -20,7 +20,7 @@ note() {
 }
 
 # the simulator
-poppy sim --timescale 1ps/1ps -f tests/unit/infra/files.f --top tb_infra --seed 1 > "$build/sim.log" 2>&1
+tools/simulate.sh --timescale 1ps/1ps -f tests/unit/infra/files.f --top tb_infra --seed 1 > "$build/sim.log" 2>&1
 grep -q "^4 passed, 0 failed" "$build/sim.log"
 note $? "simulator run" "$build/sim.log"
 
@@ -44,7 +44,7 @@ mutant() {
     return
   fi
   sed "s|^rtl/|$folder/rtl/|" tests/unit/infra/files.f > "$folder/files.f"
-  poppy sim --timescale 1ps/1ps -f "$folder/files.f" --top tb_infra --seed 1 > "$folder/sim.log" 2>&1
+  tools/simulate.sh --timescale 1ps/1ps -f "$folder/files.f" --top tb_infra --seed 1 > "$folder/sim.log" 2>&1
   local result=$?
   if [ "$result" -ne 0 ] && ! grep -q "^4 passed, 0 failed" "$folder/sim.log"; then
     note 0 "mutant $name caught" "$folder/sim.log"

@@ -21,9 +21,6 @@ note() {
   fi
 }
 
-# the simulator's command comes from the tool settings
-sim_run=$(printf 'include tools/tools.mk\nprint:\n\t@echo $(SIM_RUN)\n' | make --no-print-directory -s -f - print)
-
 files() {
   local rtl=$1
   echo "$rtl/ecr_pkg.sv $rtl/ecr_channel_stage.sv $rtl/ecr_ingress.sv $rtl/ecr_job_bus.sv $rtl/ecr_merge.sv"
@@ -74,7 +71,7 @@ passes() {
 }
 
 # the simulator
-$sim_run --timescale 1ns/1ps -f "$build/files.f" --top tb_unit_top --seed "$seed" > "$build/sim.log" 2>&1
+tools/simulate.sh --timescale 1ns/1ps -f "$build/files.f" --top tb_unit_top --seed "$seed" > "$build/sim.log" 2>&1
 passes $? "$build/sim.log"
 note $? "simulator run, seed $seed" "$build/sim.log"
 
@@ -88,7 +85,7 @@ note $? "Verilator run, seed $seed" "$build/verilator.log"
 
 # each scoreboard must fail on a corrupted expectation
 for unit in stage ingress job_bus merge matrix wrappers; do
-  $sim_run --timescale 1ns/1ps -f "$build/files.f" --top tb_unit_top --seed "$seed" +break_$unit \
+  tools/simulate.sh --timescale 1ns/1ps -f "$build/files.f" --top tb_unit_top --seed "$seed" +break_$unit \
     > "$build/break_$unit.log" 2>&1
   ! passes $? "$build/break_$unit.log"
   note $? "corrupted $unit expectation caught" "$build/break_$unit.log"
@@ -106,7 +103,7 @@ mutant() {
     return
   fi
   files "$folder/rtl" > "$folder/files.f"
-  $sim_run --timescale 1ns/1ps -f "$folder/files.f" --top tb_unit_top --seed "$seed" > "$folder/sim.log" 2>&1
+  tools/simulate.sh --timescale 1ns/1ps -f "$folder/files.f" --top tb_unit_top --seed "$seed" > "$folder/sim.log" 2>&1
   ! passes $? "$folder/sim.log"
   note $? "mutant $name caught" "$folder/sim.log"
 }
