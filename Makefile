@@ -37,8 +37,15 @@ EXTRA_LEFS_ecr_top := $(ENGINE_VIEWS)/ecr_engine.lef
 SYNTH_LIBS := $(foreach vt,$(VT_TAGS),$(call ss_libs,$(vt))) $(MACRO_LIBS) $(PARTITION_LIBS_$(LEVEL))
 
 # Every flop that synthesis may use has a scan twin (DFFHQN to SDFH, DFFLQN to SDFL), so the
-# scan swap after the floorplan finds one for each. Latches and clock gates come from the RTL alone.
+# scan swap after the floorplan finds one for each. Latches come from the RTL alone, and so do the
+# clock gates but for those that clock gating infers (below).
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*
+
+# Clock gating by level. The top's registers with an enable take a clock gate of at least four
+# bits in place of a multiplexer each, which saves about 55,000 cells there. The engine is
+# built without, as signed off.
+SYNTH_CLOCK_GATE_ecr_top := ICGx1_ASAP7_75t_R
+SYNTH_CLOCK_GATE_MIN_BITS_ecr_top := 4
 
 DESIGN_JSON := designs/$(LEVEL).json
 RTL_FILES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) rtl)
@@ -63,7 +70,7 @@ endef
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(LEVEL).v
-SYNTH_SETTINGS := $(SYNTH_LIBS) | $(SYNTH_DONT_USE) | $(SYNTH_EFFORT)
+SYNTH_SETTINGS := $(SYNTH_LIBS) | $(SYNTH_DONT_USE) | $(SYNTH_EFFORT) | $(SYNTH_CLOCK_GATE_$(LEVEL)) $(SYNTH_CLOCK_GATE_MIN_BITS_$(LEVEL))
 SYNTH_EFFORT ?= high
 
 $(eval $(call stamp_rule,synth,$(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl,$(SYNTH_SETTINGS)))
@@ -76,6 +83,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.inputs
 	SYNTH_TIE_HIGH="TIEHIx1_ASAP7_75t_L H" SYNTH_TIE_LOW="TIELOx1_ASAP7_75t_L L" \
 	SYNTH_OUT=$@.tmp SYNTH_REPORTS=$(SYNTH_DIR) SYNTH_STAGES=$(SYNTH_DIR)/stages \
 	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MEMORY_MAX_BITS=65536 \
+	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE_$(LEVEL))" SYNTH_CLOCK_GATE_MIN_BITS="$(SYNTH_CLOCK_GATE_MIN_BITS_$(LEVEL))" \
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	mv $@.tmp $@
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
@@ -201,12 +209,13 @@ report:
 	$(PNR_SCRIPT_RUN) flow/report_stage.tcl > $(BUILD)/reports/$(STAGE).log 2>&1 || { tail -20 $(BUILD)/reports/$(STAGE).log; exit 1; }
 	@cat $(BUILD)/reports/$(STAGE)/summary.txt
 
-# picture of a stage: make picture STAGE=3_place
+# picture of a stage: make picture STAGE=3_place [HEATMAP="Estimated Congestion (RUDY)" PICTURE_PNG=...]
+PICTURE_PNG ?= runs/$(LEVEL)_$(STAGE).png
 picture:
 	@mkdir -p $(BUILD)/def
 	STAGE_ODB=$(RESULTS)/$(STAGE).odb STAGE_DEF=$(BUILD)/def/$(STAGE).def $(PNR_SCRIPT_RUN) flow/write_def.tcl > /dev/null 2>&1
 	PICTURE_LEFS="$(foreach macro,$(MACROS_$(LEVEL)),$(PLATFORM_DIR)/lef/$(macro).lef) $(EXTRA_LEFS_$(LEVEL))" \
-	PICTURE_DEF=$(BUILD)/def/$(STAGE).def PICTURE_RESOLUTION=0.25 PICTURE_PNG=runs/$(LEVEL)_$(STAGE).png \
+	PICTURE_DEF=$(BUILD)/def/$(STAGE).def PICTURE_RESOLUTION=0.25 PICTURE_PNG=$(PICTURE_PNG) PICTURE_HEATMAP="$(HEATMAP)" \
 	$(VIEWER_RUN) flow/picture.tcl > $(BUILD)/def/picture.log 2>&1
 
 # netlist of a saved stage: make netlist STAGE=5_route

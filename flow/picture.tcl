@@ -12,4 +12,8 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+# optional heat map, such as "Estimated Congestion (RUDY)" or "Placement Density"
+if {[info exists ::env(PICTURE_HEATMAP)] && $::env(PICTURE_HEATMAP) ne ""} {
+  gui::set_display_controls "Heat Maps/$::env(PICTURE_HEATMAP)" visible true
+}
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)

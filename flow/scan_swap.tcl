@@ -3,6 +3,8 @@
 # ASAP7's DFFHQNxN and DFFLQNxN have the scan twins SDFHxN and SDFLxN of the same Vt, with the
 # extra pins SE and SI. The masters differ in pins, so each flop is made anew at its place.
 # SE goes to the scan_en port. SI stays open until the chains are stitched after placement.
+# Every clock gate gets its test enable (SE) on scan_en as well, so that the registers behind
+# it shift. Synthesis ties the SE pins of the gates that it infers low.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -54,3 +56,46 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flops replaced by scan flops, $kept left out of scan"
+
+# clock gates
+set joined 0
+set already 0
+set gates_kept 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set freed_nets {}
+foreach inst $gates {
+  set plain_name [string map {"\\" ""} [$inst getName]]
+  if {[llength [lmap pattern $excluded {expr {[string match $pattern $plain_name] ? 1 : [continue]}}]]} {
+    incr gates_kept
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set old_net [$test_enable getNet]
+  if {$old_net ne "NULL" && [$old_net getName] eq [$scan_enable getName]} {
+    incr already
+    continue
+  }
+  if {$old_net ne "NULL"} {
+    $test_enable disconnect
+    dict set freed_nets [$old_net getName] $old_net
+  }
+  $test_enable connect $scan_enable
+  incr joined
+}
+
+# tie cells left without a load go too
+set ties 0
+dict for {name net} $freed_nets {
+  set rest [$net getITerms]
+  if {[llength $rest] == 1 && [llength [$net getBTerms]] == 0 && [[lindex $rest 0] isOutputSignal]} {
+    odb::dbInst_destroy [[lindex $rest 0] getInst]
+    odb::dbNet_destroy $net
+    incr ties
+  }
+}
+puts "scan swap: $joined clock gates joined to scan_en ($ties tie cells removed), $already already on it, $gates_kept left out of scan"
