@@ -26,3 +26,6 @@ VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_splash -exit
 
 # Simulation of the testbench and of the scan shift
 SIM_RUN = $(SIM_EXE) sim
+
+# The message that gives synthesis's own estimate of the layout's period, shown after each run
+SYNTH_ESTIMATE_MESSAGE = FLOW-040
