@@ -86,7 +86,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.inputs
 	SYNTH_CLOCK_GATE="$(SYNTH_CLOCK_GATE_$(LEVEL))" SYNTH_CLOCK_GATE_MIN_BITS="$(SYNTH_CLOCK_GATE_MIN_BITS_$(LEVEL))" \
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	mv $@.tmp $@
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log || true
+	@grep -h "$(SYNTH_ESTIMATE_MESSAGE)" $(SYNTH_DIR)/synth.log || true
 
 synth: $(SYNTH_NETLIST)
 
