@@ -30,6 +30,7 @@ module ecr_splitter (
   // slot set-up
   output logic         alloc_valid,
   output logic [7:0]   alloc_slot,
+  output logic [255:0] alloc_select,
   output logic [15:0]  alloc_parent,
   input  logic [1:0]   alloc_gen,
   output logic [63:0]  alloc_context,
@@ -134,6 +135,13 @@ module ecr_splitter (
       stage_valid_q <= 1'b0;
     end else begin
       stage_valid_q <= accept;
+    end
+  end
+
+  // the slot is also kept one-hot, which writes the slot's flops without a decoder
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      alloc_select <= 256'd1 << (bank_pick ? free_head1 : free_head0);
     end
   end
 

@@ -110,9 +110,11 @@ module ecr_tracker (
   logic [1:0] free_pop;
   logic       scan_free_push;
   logic [7:0] scan_write_slot;
+  logic [255:0] scan_write_select;
   logic [255:0] free_map;
   logic         alloc_valid;
   logic [7:0]   alloc_slot;
+  logic [255:0] alloc_select;
 
   for (genvar b = 0; b < 2; b++) begin : g_free
     logic [127:0] bank_map;
@@ -182,6 +184,7 @@ module ecr_tracker (
     .free_count1(free_count[1]),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
+    .alloc_select(alloc_select),
     .alloc_parent(alloc_parent),
     .alloc_gen(alloc_gen),
     .alloc_context(alloc_context),
@@ -270,6 +273,7 @@ module ecr_tracker (
     .now_tick(now_tick),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
+    .alloc_select(alloc_select),
     .alloc_parent(alloc_parent),
     .alloc_gen(alloc_gen),
     .issued_valid(issued_valid),
@@ -291,6 +295,7 @@ module ecr_tracker (
     .retire_entry(retire_entry),
     .scan_write(scan_write),
     .scan_write_slot(scan_write_slot),
+    .scan_write_select(scan_write_select),
     .scan_write_state(scan_write_state),
     .scan_rearm(scan_rearm),
     .read_slot(slot_read),
@@ -350,6 +355,7 @@ module ecr_tracker (
     .set_free(set_any_free),
     .write_valid(scan_write),
     .write_slot(scan_write_slot),
+    .write_select(scan_write_select),
     .write_state(scan_write_state),
     .write_rearm(scan_rearm),
     .free_push(scan_free_push),

@@ -27,22 +27,39 @@ module ecr_tracker_arbiter (
 
   logic       load;
   logic [2:0] pointer_q;
+  logic [2:0] next_pick;
+  logic       next_pick_valid;
   logic [2:0] pick;
+  logic [7:0] pick_select_q;
   logic       pick_valid;
 
   assign load = ~sreq_valid | sreq_ready;
 
-  // rotating priority from the set after the last winner
+  // Rotating priority from the set after the last winner. The choice is registered and used in
+  // the next cycle if that set still requests; a set granted meanwhile has its engine paced and
+  // requests no more.
   always_comb begin
-    pick = '0;
-    pick_valid = 1'b0;
+    next_pick = '0;
+    next_pick_valid = 1'b0;
     for (int i = 7; i >= 0; i--) begin
       if (set_valid[3'(pointer_q + 3'(i))]) begin
-        pick = 3'(pointer_q + 3'(i));
-        pick_valid = 1'b1;
+        next_pick = 3'(pointer_q + 3'(i));
+        next_pick_valid = 1'b1;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      pick_select_q <= '0;
+      pick <= '0;
+    end else begin
+      pick_select_q <= {7'd0, next_pick_valid} << next_pick;
+      pick <= next_pick;
+    end
+  end
+
+  assign pick_valid = ((pick_select_q & set_valid) != 8'd0);
 
   // Fast requests, at most one per engine as its job register holds one op. Their data is chosen
   // before job_ready is known.
@@ -57,7 +74,11 @@ module ecr_tracker_arbiter (
       fast_offer[e] = set_fast[2 * e] | set_fast[2 * e + 1];
       fast_data[e] = set_fast[2 * e + 1] ? set_data[128 * (2 * e + 1) +: 128] : set_data[128 * (2 * e) +: 128];
     end
-    slow_data = pick_valid ? set_data[128*pick +: 128] : read_data;
+    slow_data = '0;
+    for (int x = 0; x < 8; x++) begin
+      slow_data = slow_data | ({128{pick_select_q[x]}} & set_data[128*x +: 128]);
+    end
+    slow_data = pick_valid ? slow_data : read_data;
   end
 
   // lowest engine first

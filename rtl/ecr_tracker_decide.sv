@@ -124,155 +124,196 @@ module ecr_tracker_decide (
   assign too_many = (erased_count > 5'd4);
   assign new_erasure = fields.has_set & ((erased & ~mask) != 16'd0);
 
-  // decisions
+  // Claim values. Reads of an earlier claim of this segment set on the same engine may still be in
+  // flight, so the new owner takes an attempt value that the slot has not used on that engine in
+  // this segment set. With both used, the claim waits until the quiet time has passed since the
+  // slot's last read; the scanner retries it then.
+  logic [1:0]   claim_engine;
+  logic         after_quiet;
+  logic         prefer;
+  logic         prefer_used;
+  logic         other_used;
+  logic         claim_ok;
+  logic         claim_attempt;
+  logic [7:0]   claim_used;
+
+  assign claim_engine = alloc_set_index[2:1];
+  assign after_quiet = op.quiet_passed;
+  assign prefer = ~fields.attempt;
+  assign prefer_used = fields.used[{prefer, claim_engine}];
+  assign other_used = fields.used[{~prefer, claim_engine}];
+  assign claim_ok = alloc_set_valid & (after_quiet | ~prefer_used | ~other_used);
+  assign claim_attempt = (after_quiet | ~prefer_used) ? prefer : ~prefer;
+  assign claim_used = (after_quiet ? 8'd0 : fields.used) | (8'd1 << {claim_attempt, claim_engine});
+
+  // Decisions. They are worked out for each value of the two late inputs, too many erasures and a
+  // new erasure among the set's survivors, while these are still being found, and the case that
+  // holds is chosen at the end.
+  typedef struct packed {
+    slot_fields_t f;
+    logic         do_release;
+    logic         commit_now;
+    logic         chain;
+    logic         try_claim;
+    logic         do_claim;
+    logic         retry;
+    logic         rearm;
+    logic         record_due;
+  } decision_t;
+
+  decision_t    cases [4];
+  decision_t    chosen;
   slot_fields_t f;
   logic         do_release;
   logic         commit_now;
   logic         chain;
   logic         try_claim;
   logic         do_claim;
-  logic [1:0]   claim_engine;
-  logic         after_quiet;
-  logic         prefer;
-  logic         prefer_used;
-  logic         other_used;
   logic         record_due;
-  logic         has_set_kept;
 
-  always_comb begin
-    f = fields;
-    do_release = 1'b0;
-    commit_now = 1'b0;
-    chain = 1'b0;
-    try_claim = 1'b0;
-    do_claim = 1'b0;
-    claim_engine = alloc_set_index[2:1];
-    after_quiet = 1'b0;
-    prefer = 1'b0;
-    prefer_used = 1'b0;
-    other_used = 1'b0;
-    retry = 1'b0;
-    rearm = 1'b0;
-    record_due = 1'b0;
-    has_set_kept = fields.has_set;
-    f.timed_out = timed_out;
+  for (genvar c = 0; c < 4; c++) begin : g_case
+    localparam logic many = 1'(c % 2);
+    localparam logic erasure = 1'(c / 2);
+    slot_fields_t f;
+    logic         do_release;
+    logic         commit_now;
+    logic         chain;
+    logic         try_claim;
+    logic         do_claim;
+    logic         retry;
+    logic         rearm;
+    logic         record_due;
+    logic         has_set_kept;
 
-    if (op_valid & open) begin
-      case (op.kind)
-        EVENT_COMMIT: begin
-          if (active & set_match & (op.count == fields.segment)) begin
-            if ((waiting == 12'd0) & ~issuing & (rows != 12'd0)) begin
-              commit_now = 1'b1;
-            end else begin
-              retry = 1'b1;
+    always_comb begin
+      f = fields;
+      do_release = 1'b0;
+      commit_now = 1'b0;
+      chain = 1'b0;
+      try_claim = 1'b0;
+      do_claim = 1'b0;
+      retry = 1'b0;
+      rearm = 1'b0;
+      record_due = 1'b0;
+      has_set_kept = fields.has_set;
+      f.timed_out = timed_out;
+
+      if (op_valid & open) begin
+        case (op.kind)
+          EVENT_COMMIT: begin
+            if (active & set_match & (op.count == fields.segment)) begin
+              if ((waiting == 12'd0) & ~issuing & (rows != 12'd0)) begin
+                commit_now = 1'b1;
+              end else begin
+                retry = 1'b1;
+              end
             end
           end
-        end
-        EVENT_DONE: begin
-          if (f.jobs != 3'd0) begin
-            f.jobs = f.jobs - 3'd1;
-          end
-        end
-        EVENT_TIMEOUT: begin
-          rearm = active & ~issuing & (waiting_before != 12'd0);
-          if (active & ~issuing & (waiting_before == 12'd0) & fields.has_set & (landed != 12'hFFF)) begin
-            rearm = 1'b1;
-            if (~fields.misses) begin
-              f.misses = 1'b1;
-              do_release = 1'b1;
-            end else begin
-              f.error_pending = 1'b1;
-              f.status = REC_SURVIVOR_DEADLINE;
-              do_release = 1'b1;
+          EVENT_DONE: begin
+            if (f.jobs != 3'd0) begin
+              f.jobs = f.jobs - 3'd1;
             end
           end
-        end
-        EVENT_ABANDON: begin
-          if (fields.jobs == 3'd0) begin
-            if (~f.error_pending) begin
-              f.error_pending = 1'b1;
-              f.status = REC_ABANDONED;
+          EVENT_TIMEOUT: begin
+            rearm = active & ~issuing & (waiting_before != 12'd0);
+            if (active & ~issuing & (waiting_before == 12'd0) & fields.has_set & (landed != 12'hFFF)) begin
+              rearm = 1'b1;
+              if (~fields.misses) begin
+                f.misses = 1'b1;
+                do_release = 1'b1;
+              end else begin
+                f.error_pending = 1'b1;
+                f.status = REC_SURVIVOR_DEADLINE;
+                do_release = 1'b1;
+              end
             end
+          end
+          EVENT_ABANDON: begin
+            if (fields.jobs == 3'd0) begin
+              if (~f.error_pending) begin
+                f.error_pending = 1'b1;
+                f.status = REC_ABANDONED;
+              end
+              do_release = fields.has_set;
+            end
+          end
+          default: begin
+          end
+        endcase
+
+        // reassess after a new erasure or a late shard
+        if (active & ~f.error_pending) begin
+          if (many) begin
+            f.error_pending = 1'b1;
+            f.status = REC_TOO_MANY_ERASURES;
             do_release = fields.has_set;
+          end else if (fields.has_set & ~commit_now & (erasure | (rows == 12'd0))) begin
+            do_release = 1'b1;
           end
         end
-        default: begin
+
+        // commit: rows fixed for the whole parent read
+        if (commit_now & ~do_release) begin
+          chain = (5'(fields.segment) + 5'd1 < segments);
+          f.committed = fields.committed | rows;
+          f.jobs = f.jobs + 3'd1;
+          f.segment = fields.segment + 5'd1;
+          f.misses = 1'b0;
+          f.attempt = chain;
+          f.used = chain ? (8'd1 << {1'b1, fields.set_index[2:1]}) : 8'd0;
+          f.has_set = chain;
         end
-      endcase
 
-      // reassess after a new erasure or a late shard
-      if (active & ~f.error_pending) begin
-        if (too_many) begin
-          f.error_pending = 1'b1;
-          f.status = REC_TOO_MANY_ERASURES;
-          do_release = fields.has_set;
-        end else if (fields.has_set & ~commit_now & (new_erasure | (rows == 12'd0))) begin
-          do_release = 1'b1;
+        if (do_release) begin
+          f.has_set = 1'b0;
+          f.quarantine = 1'b1;
         end
-      end
+        has_set_kept = f.has_set;
 
-      // commit: rows fixed for the whole parent read
-      if (commit_now & ~do_release) begin
-        chain = (5'(fields.segment) + 5'd1 < segments);
-        f.committed = fields.committed | rows;
-        f.jobs = f.jobs + 3'd1;
-        f.segment = fields.segment + 5'd1;
-        f.misses = 1'b0;
-        f.attempt = chain;
-        f.used = chain ? (8'd1 << {1'b1, fields.set_index[2:1]}) : 8'd0;
-        f.has_set = chain;
-      end
-
-      if (do_release) begin
-        f.has_set = 1'b0;
-        f.quarantine = 1'b1;
-      end
-      has_set_kept = f.has_set;
-
-      // Claim a landing set for the next segment set. Reads of an earlier claim of this segment
-      // set on the same engine may still be in flight, so the new owner takes an attempt value that
-      // the slot has not used on that engine in this segment set. With both used, the claim waits
-      // until the quiet time has passed since the slot's last read; the scanner retries it then.
-      try_claim = active & ~f.error_pending & ~f.has_set & (f.segment < segments) & (rows != 12'd0)
-                  & ~too_many;
-      claim_engine = alloc_set_index[2:1];
-      after_quiet = op.quiet_passed;
-      prefer = ~f.attempt;
-      prefer_used = f.used[{prefer, claim_engine}];
-      other_used = f.used[{~prefer, claim_engine}];
-      if (try_claim) begin
-        if (alloc_set_valid & (after_quiet | ~prefer_used | ~other_used)) begin
-          do_claim = 1'b1;
+        // Claim a landing set for the next segment set, with the claim's values found beforehand.
+        // A commit never comes with a claim (it keeps the set or ends the last segment set).
+        try_claim = active & ~f.error_pending & ~has_set_kept & ~(commit_now & ~do_release)
+                    & (5'(fields.segment) < segments) & (rows != 12'd0) & ~many;
+        do_claim = try_claim & claim_ok;
+        if (do_claim) begin
           f.has_set = 1'b1;
           f.set_index = alloc_set_index;
-          f.attempt = (after_quiet | ~prefer_used) ? prefer : ~prefer;
-          f.used = (after_quiet ? 8'd0 : f.used) | (8'd1 << {f.attempt, claim_engine});
-          f.want = 1'b0;
-          f.want_quiet = 1'b0;
-        end else begin
-          f.want = 1'b1;
-          f.want_quiet = alloc_set_valid;
+          f.attempt = claim_attempt;
+          f.used = claim_used;
         end
-      end else begin
-        f.want = 1'b0;
-        f.want_quiet = 1'b0;
-      end
+        f.want = try_claim & ~claim_ok;
+        f.want_quiet = try_claim & ~claim_ok & alloc_set_valid;
 
-      // Record. A slot that tries to claim always has a row left to rebuild, so its record is not
-      // due whatever the claim gives, and the test can use the set as it was before the claim.
-      if (~fields.record_sent & (f.jobs == 3'd0) & ~issuing & ~has_set_kept
-          & (f.error_pending
-             | (((~(arrival | f.committed)) == 12'd0)
-                & ((f.committed == 12'd0) | (f.segment == segments))))) begin
-        record_due = 1'b1;
-      end
-      if (record_due) begin
-        f.record_wanted = ~record_space;
-        f.record_sent = record_space;
-        f.want = 1'b0;
+        // Record. A slot that tries to claim always has a row left to rebuild, so its record is not
+        // due whatever the claim gives, and the test can use the set as it was before the claim.
+        if (~fields.record_sent & (f.jobs == 3'd0) & ~issuing & ~has_set_kept
+            & (f.error_pending
+               | (((~(arrival | f.committed)) == 12'd0)
+                  & ((f.committed == 12'd0) | (f.segment == segments))))) begin
+          record_due = 1'b1;
+        end
+        if (record_due) begin
+          f.record_wanted = ~record_space;
+          f.record_sent = record_space;
+          f.want = 1'b0;
+        end
       end
     end
+
+    assign cases[c] = '{f: f, do_release: do_release, commit_now: commit_now, chain: chain, try_claim: try_claim,
+                        do_claim: do_claim, retry: retry, rearm: rearm, record_due: record_due};
   end
+
+  assign chosen = cases[{new_erasure, too_many}];
+  assign f = chosen.f;
+  assign do_release = chosen.do_release;
+  assign commit_now = chosen.commit_now;
+  assign chain = chosen.chain;
+  assign try_claim = chosen.try_claim;
+  assign do_claim = chosen.do_claim;
+  assign retry = chosen.retry;
+  assign rearm = chosen.rearm;
+  assign record_due = chosen.record_due;
 
   // Degraded table entry. A slot without an entry has all its protocol fields at 0 and leaves them
   // so unless it is abandoned, finds too many erasures or has a row to rebuild (then it claims or

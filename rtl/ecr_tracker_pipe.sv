@@ -113,6 +113,7 @@ module ecr_tracker_pipe (
     logic         write;
     logic [7:0]   slot;
     logic [255:0] select;
+    logic [7:0]   set_select;
     context_t     context_word;
     slot_fields_t fields;
     logic         rearm;
@@ -357,7 +358,7 @@ module ecr_tracker_pipe (
 
   // Bypass of cycle 2. The one-hot selects are registered in copies of one per eight bits, so no
   // select drives more than a few multiplexers.
-  localparam int BYPASS_WIDTH = $bits(context_t) + $bits(slot_fields_t) + 5 + 28;
+  localparam int BYPASS_WIDTH = $bits(context_t) + $bits(slot_fields_t) + 5;
   localparam int BYPASS_COPIES = (BYPASS_WIDTH + 7) / 8;
 
   logic [BYPASS_COPIES-1:0] select_decided_q;
@@ -367,9 +368,6 @@ module ecr_tracker_pipe (
   logic [BYPASS_WIDTH-1:0]  bypass_written;
   logic [BYPASS_WIDTH-1:0]  bypass_read;
   logic [BYPASS_WIDTH-1:0]  bypass;
-  logic [27:0]              view_decided;
-  logic [27:0]              view_written;
-  logic [27:0]              view_read;
   slot_fields_t             op2_fields_raw;
 
   always_ff @(posedge clk) begin
@@ -378,11 +376,9 @@ module ecr_tracker_pipe (
     select_read_q <= {BYPASS_COPIES{~from_decided & ~from_written}};
   end
 
-  assign bypass_decided = {decided_q.context_word, decided_q.fields, decided_q.entry_hit, decided_q.entry,
-                           view_decided};
-  assign bypass_written = {written_context_q, written_fields_q, written_entry_hit_q, written_entry_q,
-                           view_written};
-  assign bypass_read = {op1_context_q, op1_fields_q, op1_entry_hit_q, op1_entry_q, view_read};
+  assign bypass_decided = {decided_q.context_word, decided_q.fields, decided_q.entry_hit, decided_q.entry};
+  assign bypass_written = {written_context_q, written_fields_q, written_entry_hit_q, written_entry_q};
+  assign bypass_read = {op1_context_q, op1_fields_q, op1_entry_hit_q, op1_entry_q};
 
   always_comb begin
     for (int i = 0; i < BYPASS_WIDTH; i++) begin
@@ -392,30 +388,45 @@ module ecr_tracker_pipe (
   end
 
   always_comb begin
-    {op2_context, op2_fields_raw, op2_entry_hit, op2_entry, op2_mask, op2_landed} = bypass;
+    {op2_context, op2_fields_raw, op2_entry_hit, op2_entry} = bypass;
     op2_fields = op2_fields_raw;
     op2_fields.timed_out = op2_context.timed_out;
   end
 
-  // View of the slot's landing set, chosen for each bypass source before the bypass. A set that a
-  // slot holds is claimed by no other slot, so only the decide register's own claim, which is not
-  // in the set table yet, needs to be laid over the table. The mask of the slot flops' set is
-  // taken in cycle 1, as a held set keeps its mask.
-  logic [15:0] op1_mask_q;
+  // View of the slot's landing set. Each bypass source keeps its set index one-hot, and the
+  // source selects and set bits are combined first, so the table is read by one AND-OR level. A
+  // set that a slot holds is claimed by no other slot, so only the decide register's own claim,
+  // which is not in the set table yet, is laid over the table.
+  // The set is chosen in cycle 1 from the source that the bypass will take, in two copies for the
+  // mask and the landed positions. The operation now deciding keeps its set unless it claims one.
+  logic [7:0] set_select_q [2];
+  logic       claim_view_q;
+  logic       rule_claim;
+  logic [7:0] set_select_next;
+
+  always_comb begin
+    if (from_decided) begin
+      set_select_next = (8'd1 << op2_fields.set_index) & {8{~rule_claim}};
+    end else if (from_written) begin
+      set_select_next = decided_q.set_select;
+    end else begin
+      set_select_next = 8'd1 << slot_fields.set_index;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    op1_mask_q <= view_mask[16*slot_fields.set_index +: 16];
+    set_select_q[0] <= set_select_next;
+    set_select_q[1] <= set_select_next;
+    claim_view_q <= rule_claim & from_decided;
   end
 
   always_comb begin
-    if (decided_q.claim) begin
-      view_decided = {decided_q.claim_mask, 12'd0};
-    end else begin
-      view_decided = {view_mask[16*decided_q.fields.set_index +: 16],
-                      view_landed[12*decided_q.fields.set_index +: 12]};
+    op2_mask = {16{claim_view_q}} & decided_q.claim_mask;
+    op2_landed = '0;
+    for (int x = 0; x < 8; x++) begin
+      op2_mask = op2_mask | ({16{set_select_q[0][x]}} & view_mask[16*x +: 16]);
+      op2_landed = op2_landed | ({12{set_select_q[1][x]}} & view_landed[12*x +: 12]);
     end
-    view_written = {view_mask[16*written_fields_q.set_index +: 16], view_landed[12*written_fields_q.set_index +: 12]};
-    view_read = {op1_mask_q, view_landed[12*op1_fields_q.set_index +: 12]};
   end
 
   // the write stage's bank in the next cycle
@@ -426,12 +437,11 @@ module ecr_tracker_pipe (
   logic         rule_entry_write;
   logic         rule_entry_alloc;
   logic         rule_recheck;
-  context_t     rule_context;
   slot_fields_t rule_fields;
+  context_t     rule_context;
   logic         rule_rearm;
   logic         rule_retire;
   logic         rule_stale;
-  logic         rule_claim;
   logic [2:0]   rule_claim_index;
   logic [3:0]   rule_claim_segment;
   logic [3:0]   rule_claim_segment_last;
@@ -515,6 +525,7 @@ module ecr_tracker_pipe (
     decided.write = rule_write;
     decided.slot = op1_q.slot;
     decided.select = 256'd1 << op1_q.slot;
+    decided.set_select = 8'd1 << rule_fields.set_index;
     decided.context_word = rule_context;
     decided.fields = rule_fields;
     decided.rearm = rule_rearm;

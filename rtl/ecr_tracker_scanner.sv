@@ -25,6 +25,7 @@ module ecr_tracker_scanner (
   // slot state written by the scanner
   output logic        write_valid,
   output logic [7:0]  write_slot,
+  output logic [255:0] write_select,
   output logic [1:0]  write_state,
   output logic        write_rearm,
   output logic        free_push,
@@ -83,8 +84,11 @@ module ecr_tracker_scanner (
     end
   end
 
+  logic [255:0] visit_select_q;
+
   always_ff @(posedge clk) begin
     if (advance) begin
+      visit_select_q <= read_select;
       visit_slot_q <= index_q;
       visit_state_q <= read_state;
       visit_stamp_q <= read_stamp;
@@ -168,6 +172,7 @@ module ecr_tracker_scanner (
       write_valid <= write_found;
     end
     write_slot <= visit_slot_q;
+    write_select <= visit_select_q;
     write_state <= write_found_state;
     write_rearm <= write_found_rearm;
   end

@@ -128,25 +128,9 @@ module ecr_tracker_sets (
 
   entry_t     entry_q [8];
 
-  // survivors of a mask: every non-erased data shard and as many of the lowest non-erased
-  // parity shards as there are erased data shards
-  function automatic logic [15:0] survivors(input logic [15:0] mask);
-    logic [3:0] need;
-    logic [15:0] result;
-    need = '0;
-    for (int i = 0; i < 12; i++) begin
-      need = need + {3'd0, mask[i]};
-    end
-    result = {4'd0, ~mask[11:0]};
-    for (int p = 12; p < 16; p++) begin
-      if (~mask[p] & (need != 4'd0)) begin
-        result[p] = 1'b1;
-        need = need - 4'd1;
-      end
-    end
-    return result;
-  endfunction
-
+  // Survivors of a mask: every non-erased data shard and as many of the lowest non-erased parity
+  // shards as there are erased data shards. Counts are taken per position rather than carried
+  // along the shards, which keeps the claim's path short.
   function automatic logic [3:0] erased_data(input logic [15:0] mask);
     logic [3:0] n;
     n = '0;
@@ -156,16 +140,36 @@ module ecr_tracker_sets (
     return n;
   endfunction
 
+  function automatic logic [15:0] survivors(input logic [15:0] mask);
+    logic [3:0]  need;
+    logic [2:0]  below;
+    logic [15:0] result;
+    need = erased_data(mask);
+    result = {4'd0, ~mask[11:0]};
+    for (int p = 12; p < 16; p++) begin
+      below = '0;
+      for (int q = 12; q < p; q++) begin
+        below = below + {2'd0, ~mask[q]};
+      end
+      result[p] = ~mask[p] & ({1'b0, below} < need);
+    end
+    return result;
+  endfunction
+
   // shard of matrix row r: the r-th erased data shard in ascending order
   function automatic logic [15:0] row_shards(input logic [15:0] mask);
     logic [15:0] result;
-    logic [2:0]  r;
+    logic [3:0]  rank;
     result = '0;
-    r = '0;
     for (int i = 0; i < 12; i++) begin
-      if (mask[i] & (r < 3'd4)) begin
-        result[4*r[1:0] +: 4] = 4'(i);
-        r = r + 3'd1;
+      rank = '0;
+      for (int j = 0; j < i; j++) begin
+        rank = rank + {3'd0, mask[j]};
+      end
+      for (int r = 0; r < 4; r++) begin
+        if (mask[i] & (rank == 4'(r))) begin
+          result[4*r +: 4] = result[4*r +: 4] | 4'(i);
+        end
       end
     end
     return result;
@@ -341,9 +345,9 @@ module ecr_tracker_sets (
   //
   // Free entry choice. Engines whose job register is empty and whose read pacing ends within three
   // cycles go first, so the parity read of a new claim can leave at once, then engines with an
-  // empty job register, then any. The choice is registered with a second one, which the decide
-  // stage takes when the claim now in the decide register has the first; a set freed meanwhile
-  // is offered a cycle later.
+  // empty job register, then any. The choice is registered. It skips the set offered in this
+  // cycle, which the decide stage may be claiming now, and the claim in the decide register; a
+  // set freed meanwhile is offered a cycle later.
   logic [1:0] engine_pointer_q;
   logic [3:0] engine_quick_q;
   logic [3:0] engine_open_q;
@@ -374,12 +378,7 @@ module ecr_tracker_sets (
     return result;
   endfunction
 
-  logic [3:0] first_choice;
-  logic [3:0] second_choice;
-  logic [2:0] highest_free;
-  logic [2:0] lowest_free;
-  logic [3:0] first_choice_q;
-  logic [3:0] second_choice_q;
+  logic [3:0] choice_q;
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
@@ -387,39 +386,18 @@ module ecr_tracker_sets (
                       & ~(claim_valid & (claim_index == 3'(x)));
     end
     any_free = (entry_free != 8'd0);
-    first_choice = choose(entry_free, engine_pointer_q, engine_open_q, engine_quick_q);
-    // The second choice is the highest free entry, or the lowest when that is the first.
-    highest_free = '0;
-    lowest_free = '0;
-    for (int x = 0; x < 8; x++) begin
-      if (entry_free[x]) begin
-        highest_free = 3'(x);
-      end
-      if (entry_free[7 - x]) begin
-        lowest_free = 3'(7 - x);
-      end
-    end
-    second_choice[2:0] = (highest_free != first_choice[2:0]) ? highest_free : lowest_free;
-    second_choice[3] = first_choice[3] & (second_choice[2:0] != first_choice[2:0]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      first_choice_q <= '0;
-      second_choice_q <= '0;
+      choice_q <= '0;
     end else begin
-      first_choice_q <= first_choice;
-      second_choice_q <= second_choice;
+      choice_q <= choose(entry_free & ~({7'd0, choice_q[3]} << choice_q[2:0]), engine_pointer_q,
+                         engine_open_q, engine_quick_q);
     end
   end
 
-  always_comb begin
-    if (claim_valid & (claim_index == first_choice_q[2:0])) begin
-      {alloc_valid, alloc_index} = second_choice_q;
-    end else begin
-      {alloc_valid, alloc_index} = first_choice_q;
-    end
-  end
+  assign {alloc_valid, alloc_index} = choice_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

@@ -13,6 +13,7 @@ module ecr_tracker_slots (
   // slot set-up by the splitter
   input  logic        alloc_valid,
   input  logic [7:0]  alloc_slot,
+  input  logic [255:0] alloc_select,
   input  logic [15:0] alloc_parent,
   output logic [1:0]  alloc_gen,
 
@@ -40,6 +41,7 @@ module ecr_tracker_slots (
   // scanner
   input  logic        scan_write,
   input  logic [7:0]  scan_write_slot,
+  input  logic [255:0] scan_write_select,
   input  logic [1:0]  scan_write_state,
   input  logic        scan_rearm,
 
@@ -135,13 +137,15 @@ module ecr_tracker_slots (
           end
         end
       end
-      if (scan_write) begin
-        state_q[scan_write_slot] <= scan_write_state;
-      end
-      if (alloc_valid) begin
-        state_q[alloc_slot] <= SLOT_OPEN;
-        gen_q[alloc_slot] <= alloc_gen;
-        recheck_q[alloc_slot] <= 1'b0;
+      for (int i = 0; i < 256; i++) begin
+        if (scan_write & scan_write_select[i]) begin
+          state_q[i] <= scan_write_state;
+        end
+        if (alloc_valid & alloc_select[i]) begin
+          state_q[i] <= SLOT_OPEN;
+          gen_q[i] <= alloc_gen;
+          recheck_q[i] <= 1'b0;
+        end
       end
     end
   end
@@ -153,8 +157,10 @@ module ecr_tracker_slots (
         stamp_q[i] <= '0;
       end
     end else begin
-      if (alloc_valid) begin
-        stamp_q[alloc_slot] <= now_tick;
+      for (int i = 0; i < 256; i++) begin
+        if (alloc_valid & alloc_select[i]) begin
+          stamp_q[i] <= now_tick;
+        end
       end
       if (issued_valid) begin
         stamp_q[issued_slot] <= now_tick;
@@ -164,19 +170,30 @@ module ecr_tracker_slots (
           stamp_q[i] <= now_tick;
         end
       end
-      if (scan_write & scan_rearm) begin
-        stamp_q[scan_write_slot] <= now_tick;
+      for (int i = 0; i < 256; i++) begin
+        if (scan_write & scan_rearm & scan_write_select[i]) begin
+          stamp_q[i] <= now_tick;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      parent_q[alloc_slot] <= alloc_parent;
+    for (int i = 0; i < 256; i++) begin
+      if (alloc_valid & alloc_select[i]) begin
+        parent_q[i] <= alloc_parent;
+      end
     end
   end
 
-  assign alloc_gen = gen_q[alloc_slot] + 2'd1;
+  always_comb begin
+    logic [1:0] gen_or;
+    gen_or = '0;
+    for (int i = 0; i < 256; i++) begin
+      gen_or = gen_or | ({2{alloc_select[i]}} & gen_q[i]);
+    end
+    alloc_gen = gen_or + 2'd1;
+  end
 
   // table lookups by slot number
   function automatic logic [15:0] match(input logic [7:0] slot);
