@@ -392,6 +392,7 @@ module ecr_tracker (
   logic [4:0]   claim_count;
   logic         claim_attempt;
   logic [15:0]  claim_mask;
+  logic [3:0]   claim_erased;
   logic [23:0]  claim_handle;
   logic [15:0]  claim_parent;
   logic         release_valid;
@@ -427,6 +428,7 @@ module ecr_tracker (
     .claim_count(claim_count),
     .claim_attempt(claim_attempt),
     .claim_mask(claim_mask),
+    .claim_erased(claim_erased),
     .claim_handle(claim_handle),
     .claim_parent(claim_parent),
     .release_valid(release_valid),
@@ -549,6 +551,7 @@ module ecr_tracker (
     .claim_count(claim_count),
     .claim_attempt(claim_attempt),
     .claim_mask(claim_mask),
+    .claim_erased(claim_erased),
     .claim_handle(claim_handle),
     .claim_parent(claim_parent),
     .release_valid(release_valid),

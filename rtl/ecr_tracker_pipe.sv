@@ -81,6 +81,7 @@ module ecr_tracker_pipe (
   output logic [4:0]    claim_count,
   output logic          claim_attempt,
   output logic [15:0]   claim_mask,
+  output logic [3:0]    claim_erased,
   output logic [23:0]   claim_handle,
   output logic [15:0]   claim_parent,
   output logic          release_valid,
@@ -132,6 +133,7 @@ module ecr_tracker_pipe (
     logic [4:0]   claim_count;
     logic         claim_attempt;
     logic [15:0]  claim_mask;
+    logic [3:0]   claim_erased;
     logic [15:0]  claim_parent;
     logic         release_set;
     logic [2:0]   release_index;
@@ -153,7 +155,19 @@ module ecr_tracker_pipe (
   logic       take_scan_event;
   logic       take_want_event;
 
-  assign take_completion = scpl_valid & ~quiet_active;
+  // Completions are taken a cycle after the quiet time ends, from a flag of the pipeline's own,
+  // which keeps the port's select off the quiet flag's wide fan-out. No read is out then.
+  logic completions_open_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      completions_open_q <= 1'b0;
+    end else begin
+      completions_open_q <= ~quiet_active;
+    end
+  end
+
+  assign take_completion = scpl_valid & completions_open_q;
   assign take_set_event = ~take_completion & set_event_valid;
   assign take_scan_event = ~take_completion & ~set_event_valid & scan_event_valid;
   assign take_want_event = ~take_completion & ~set_event_valid & ~scan_event_valid & want_event_valid;
@@ -184,6 +198,19 @@ module ecr_tracker_pipe (
     end else begin
       op0_valid_q <= next_valid;
     end
+  end
+
+  // Copies of the slot numbers of cycles 0 to 2, for the bypass compares alone.
+  logic [7:0] op0_compare_slot_q;
+  logic [7:0] op1_compare_slot_q;
+  logic [7:0] decided_compare_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (next_valid) begin
+      op0_compare_slot_q <= next_slot;
+    end
+    op1_compare_slot_q <= op0_compare_slot_q;
+    decided_compare_slot_q <= op1_compare_slot_q;
   end
 
   always_ff @(posedge clk) begin
@@ -271,8 +298,8 @@ module ecr_tracker_pipe (
   // Bypass selects for cycle 2, one-hot. The operation now in the decide stage writes when it is
   // valid and live.
   assign decide_writes = op1_valid_q & ~voided(op1_q.kind, op1_q.slot) & op1_live_q;
-  assign from_decided = decide_writes & (op0_q.slot == op1_q.slot);
-  assign from_written = ~from_decided & decided_q.write & (op0_q.slot == decided_q.slot);
+  assign from_decided = decide_writes & (op0_compare_slot_q == op1_compare_slot_q);
+  assign from_written = ~from_decided & decided_q.write & (op0_compare_slot_q == decided_compare_slot_q);
 
   always_ff @(posedge clk) begin
     op1_q <= op0_q;
@@ -525,7 +552,7 @@ module ecr_tracker_pipe (
     decided.write = rule_write;
     decided.slot = op1_q.slot;
     decided.select = 256'd1 << op1_q.slot;
-    decided.set_select = 8'd1 << rule_fields.set_index;
+    decided.set_select = rule_claim ? (8'd1 << alloc_set_index) : (8'd1 << op2_fields.set_index);
     decided.context_word = rule_context;
     decided.fields = rule_fields;
     decided.rearm = rule_rearm;
@@ -544,6 +571,10 @@ module ecr_tracker_pipe (
     decided.claim_count = rule_claim_count;
     decided.claim_attempt = rule_fields.attempt;
     decided.claim_mask = rule_claim_mask;
+    decided.claim_erased = '0;
+    for (int i = 0; i < 12; i++) begin
+      decided.claim_erased = decided.claim_erased + {3'd0, rule_claim_mask[i]};
+    end
     decided.claim_parent = op1_parent_q;
     decided.release_set = rule_release;
     decided.release_index = rule_release_index;
@@ -593,6 +624,7 @@ module ecr_tracker_pipe (
   assign claim_count = decided_q.claim_count;
   assign claim_attempt = decided_q.claim_attempt;
   assign claim_mask = decided_q.claim_mask;
+  assign claim_erased = decided_q.claim_erased;
   assign claim_handle = decided_q.context_word.handle;
   assign claim_parent = decided_q.claim_parent;
   assign release_valid = decided_q.release_set;

@@ -68,7 +68,9 @@ module ecr_tracker_scanner (
   logic         visit_want_q;
   logic         visit_recheck_q;
 
-  assign advance = ~event_valid | event_accept;
+  // The scan waits for a cycle while an event is handed over, so the accept reaches only the
+  // event's valid flag.
+  assign advance = ~event_valid;
   assign read_slot = index_q;
 
   // The slot is also kept as a one-hot vector, which selects the slot's flops without a decoder.
@@ -190,7 +192,7 @@ module ecr_tracker_scanner (
       event_valid <= 1'b0;
     end else if (advance) begin
       event_valid <= found;
-    end else if (rearmed_event) begin
+    end else if (rearmed_event | event_accept) begin
       event_valid <= 1'b0;
     end
   end

@@ -20,6 +20,8 @@ module ecr_tracker_sets (
   input  logic [4:0]     claim_count,
   input  logic           claim_attempt,
   input  logic [15:0]    claim_mask,
+  // erased data shards in claim_mask
+  input  logic [3:0]     claim_erased,
   input  logic [23:0]    claim_handle,
   input  logic [15:0]    claim_parent,
   input  logic           release_valid,
@@ -129,22 +131,11 @@ module ecr_tracker_sets (
   entry_t     entry_q [8];
 
   // Survivors of a mask: every non-erased data shard and as many of the lowest non-erased parity
-  // shards as there are erased data shards. Counts are taken per position rather than carried
-  // along the shards, which keeps the claim's path short.
-  function automatic logic [3:0] erased_data(input logic [15:0] mask);
-    logic [3:0] n;
-    n = '0;
-    for (int i = 0; i < 12; i++) begin
-      n = n + {3'd0, mask[i]};
-    end
-    return n;
-  endfunction
-
-  function automatic logic [15:0] survivors(input logic [15:0] mask);
-    logic [3:0]  need;
+  // shards as there are erased data shards (need). Counts are taken per position rather than
+  // carried along the shards, which keeps the claim's path short.
+  function automatic logic [15:0] survivors(input logic [15:0] mask, input logic [3:0] need);
     logic [2:0]  below;
     logic [15:0] result;
-    need = erased_data(mask);
     result = {4'd0, ~mask[11:0]};
     for (int p = 12; p < 16; p++) begin
       below = '0;
@@ -175,14 +166,15 @@ module ecr_tracker_sets (
     return result;
   endfunction
 
-  // Views of the erasure mask. They are worked out once from the claim's mask and kept in the
-  // entry, which holds the mask for all its segment sets.
+  // Views of the erasure mask. They are worked out once and kept in the entry, which holds the mask
+  // for all its segment sets. The reads to issue and the erased count are set at the claim; the
+  // survivor list and the row shards, which are needed only once the set has landed, are filled
+  // in the cycle after it from the entry's mask.
   logic [15:0] entry_rows [8];
   logic [3:0]  entry_erased [8];
   logic [15:0] entry_survivors [8];
   logic [15:0] claim_survivors;
-  logic [3:0]  claim_erased;
-  logic [15:0] claim_row_shards;
+  logic [7:0]  fill_q;
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
@@ -190,9 +182,17 @@ module ecr_tracker_sets (
       entry_erased[x] = entry_q[x].erased;
       entry_survivors[x] = entry_q[x].members;
     end
-    claim_survivors = survivors(claim_mask);
-    claim_erased = erased_data(claim_mask);
-    claim_row_shards = row_shards(claim_mask);
+    claim_survivors = survivors(claim_mask, claim_erased);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 8; x++) begin
+      if (!rst_sync_n) begin
+        fill_q[x] <= 1'b0;
+      end else begin
+        fill_q[x] <= claim_valid & (claim_index == 3'(x));
+      end
+    end
   end
 
   // The first read of a claim is its lowest parity survivor. A claim has at least one erased data
@@ -598,13 +598,14 @@ module ecr_tracker_sets (
   end
 
   // The event leaves from a register, which the decide pipeline reads in cycle 0 for the context
-  // bank's address. Its source is consumed as it is loaded. An event that waits there while its
+  // bank's address. The register is loaded only when empty, so the accept reaches no further than
+  // its valid flag, and the event's source is consumed as it is loaded. An event that waits there while its
   // set changes is one the decide rules already drop by the set, attempt and count it carries.
   logic event_load;
   logic done_event_pop;
   logic entry_event_taken;
 
-  assign event_load = ~event_valid | event_accept;
+  assign event_load = ~event_valid;
   assign done_event_pop = event_load & (done_event_count_q != 3'd0);
   assign entry_event_taken = event_load & (done_event_count_q == 3'd0) & entry_event_valid;
 
@@ -613,6 +614,8 @@ module ecr_tracker_sets (
       event_valid <= 1'b0;
     end else if (event_load) begin
       event_valid <= (done_event_count_q != 3'd0) | entry_event_valid;
+    end else if (event_accept) begin
+      event_valid <= 1'b0;
     end
   end
 
@@ -843,6 +846,11 @@ module ecr_tracker_sets (
           endcase
         end
 
+        if (fill_q[x]) begin
+          entry_q[x].members <= survivors(entry_q[x].mask, entry_q[x].erased);
+          entry_q[x].row_shards <= row_shards(entry_q[x].mask);
+        end
+
         // new claim
         if (claim_valid & (claim_index == 3'(x))) begin
           entry_q[x].state <= new_claim[e] ? ENTRY_ACTIVE : ENTRY_CLAIM;
@@ -864,8 +872,6 @@ module ecr_tracker_sets (
           entry_q[x].commit_pending <= 1'b0;
           entry_q[x].commit_wait <= '0;
           entry_q[x].chain <= 1'b0;
-          entry_q[x].members <= claim_survivors;
-          entry_q[x].row_shards <= claim_row_shards;
           entry_q[x].erased <= claim_erased;
         end
       end
