@@ -1,9 +1,15 @@
 # Reset pins
 #
 # Each reset asserts at once through the AND gate of its synchronizer and is released by the
-# synchronizer's second stage. The pin itself is asynchronous, so it has no input delay. Its
-# paths are bounded to two core periods: the logic behind it only needs the reset to arrive
-# within the reset pulse, which lasts many cycles. Hold does not apply to an asynchronous pin.
+# synchronizer's second stage. The release is a register path of the reset's own clock and is
+# timed as such. The assertion comes from a pin with no clock, and the logic behind it resets
+# synchronously, so it only has to reach every register a few edges before the pulse ends. The
+# pulses last at least 16 clk, 4 pclk and 4 tck cycles (Handloom-ECR integration notes, section Resets).
+# Each assertion is bounded to a quarter of its pulse (4 clk, 1 pclk and 1 tck period), with
+# the clock latencies left out because the pin is not launched by any clock. That leaves at
+# least three edges of reset at every register. Hold does not apply to an asynchronous pin.
 
-set_max_delay 1428 -from [get_ports {rst_n presetn trst_n}]
+set_max_delay 2856 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
