@@ -6,6 +6,10 @@
 # edge. A lockup latch (low-transparent) follows the last flop of each chain, and another one
 # goes wherever a chain passes from one clock domain to the next. SDFH has no Q, so the data
 # is inverted at every flop; the parity goes into the chain list.
+#
+# Outside test mode a scan_out pin would show the last flop of its chain, which has no reset
+# and is unknown after reset. An AND with test_mode after the end latch holds the pin at 0
+# there, ahead of the buffer that drives it.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -152,6 +156,16 @@ proc output_net {iterm} {
   return $net
 }
 
+set test_mode_port [$block findBTerm test_mode]
+if {$test_mode_port eq "NULL"} {
+  utl::error FLW 103 "no test_mode port to gate the scan outputs with"
+}
+set test_mode_net [$test_mode_port getNet]
+if {$test_mode_net eq "NULL"} {
+  set test_mode_net [odb::dbNet_create $block test_mode]
+  $test_mode_port connect $test_mode_net
+}
+
 set chain 0
 foreach ordered $chains {
   set port [expr {$port_base + $chain}]
@@ -198,9 +212,18 @@ foreach ordered $chains {
       odb::dbNet_destroy $old_net
     }
   }
+  # functional value 0
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$port"]
+  [$gate findITerm A] connect $out_net
+  [$gate findITerm B] connect $test_mode_net
+  set gated_net [odb::dbNet_create $block "scan_out_gate_${port}_y"]
+  [$gate findITerm Y] connect $gated_net
+  $gate setLocation $latch_x $latch_y
+  $gate setPlacementStatus PLACED
+
   # a buffer of its own drives the pin, as at every other port
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$port"]
-  [$buffer findITerm A] connect $out_net
+  [$buffer findITerm A] connect $gated_net
   set port_net [odb::dbNet_create $block "scan_out_buffer_${port}_y"]
   [$buffer findITerm Y] connect $port_net
   $buffer setLocation $latch_x $latch_y

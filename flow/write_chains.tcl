@@ -1,7 +1,8 @@
 # Chain list, traced in the database from each scan_out port back to its scan_in port
 #
-# Buffers that repair put on the chain and the lockup latches are passed through. Each scan
-# flop (SDFH drives QN only) and each inverter counts as an inversion. The list goes to
+# Buffers that repair put on the chain, the lockup latches and the test_mode gate at the
+# scan_out pin are passed through. Each scan flop (SDFH drives QN only) and each inverter
+# counts as an inversion. The list goes to
 # $LEVEL_BUILD/chains.txt, a line a chain: name, scan_in, scan_out, length, inversions and the
 # flops in shift order from scan_in. CHAIN_PREFIX names the chains (engine_chain, top_chain).
 
@@ -39,7 +40,7 @@ foreach bterm [lsort -dictionary [lmap term [$block getBTerms] {$term getName}]]
     } elseif {[string match DLL* $master] || [string match DHL* $master]} {
       incr latches
       set next [$inst findITerm D]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[regexp {^(BUF|HB)} $master] || [string match scan_out_gate_* [$inst getName]]} {
       set next [$inst findITerm A]
     } elseif {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
