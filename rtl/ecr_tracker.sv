@@ -103,6 +103,18 @@ module ecr_tracker (
 
   assign now_tick = now_q[20:6];
 
+  // Descriptors are taken a cycle after the quiet time ends, from a flag of the splitter's own, which
+  // keeps desc_ready off the quiet flag's wide fan-out.
+  logic descriptors_open_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      descriptors_open_q <= 1'b0;
+    end else begin
+      descriptors_open_q <= ~quiet_active;
+    end
+  end
+
   // free slots
   logic [1:0] free_empty;
   logic [7:0] free_head [2];
@@ -172,7 +184,7 @@ module ecr_tracker (
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_data(desc_data),
-    .accept_enable(~quiet_active & ~mbist_lock),
+    .accept_enable(descriptors_open_q & ~mbist_lock),
     .taking(splitter_taking),
     .write_bank_valid(write_bank_valid),
     .write_bank(write_bank),
@@ -205,6 +217,7 @@ module ecr_tracker (
   logic [7:0]    set_read_grant;
   logic          issued_valid;
   logic [7:0]    issued_slot;
+  logic [7:0]    issued_slot_copy;
   logic          issued_survivor;
 
   ecr_tracker_arbiter u_arbiter (
@@ -222,7 +235,8 @@ module ecr_tracker (
     .sreq_ready(sreq_ready),
     .sreq_data(sreq_data),
     .issued_valid(issued_valid),
-    .issued_slot(issued_slot)
+    .issued_slot(issued_slot),
+    .issued_slot_copy(issued_slot_copy)
   );
 
   assign issued_survivor = (sreq_data[TAG_KIND_LSB +: 2] == KIND_SURVIVOR);
@@ -509,6 +523,7 @@ module ecr_tracker (
     .want_event_accept(want_event_accept),
     .issued_valid(issued_valid),
     .issued_slot(issued_slot),
+    .issued_slot_copy(issued_slot_copy),
     .write_bank_valid(write_bank_valid),
     .write_bank(write_bank),
     .alloc_valid(alloc_valid),

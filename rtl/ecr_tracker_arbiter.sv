@@ -22,7 +22,9 @@ module ecr_tracker_arbiter (
 
   // slot of the read that entered the output register in the last cycle
   output logic          issued_valid,
-  output logic [7:0]    issued_slot
+  output logic [7:0]    issued_slot,
+  // a copy of issued_slot for the decide pipeline's compares
+  output logic [7:0]    issued_slot_copy
 );
 
   logic       load;
@@ -34,20 +36,6 @@ module ecr_tracker_arbiter (
   logic       pick_valid;
 
   assign load = ~sreq_valid | sreq_ready;
-
-  // Rotating priority from the set after the last winner. The choice is registered and used in
-  // the next cycle if that set still requests; a set granted meanwhile has its engine paced and
-  // requests no more.
-  always_comb begin
-    next_pick = '0;
-    next_pick_valid = 1'b0;
-    for (int i = 7; i >= 0; i--) begin
-      if (set_valid[3'(pointer_q + 3'(i))]) begin
-        next_pick = 3'(pointer_q + 3'(i));
-        next_pick_valid = 1'b1;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -93,6 +81,34 @@ module ecr_tracker_arbiter (
 
   assign fast_any = (fast_take != 4'd0);
 
+  // Rotating priority from the set after the last winner. The choice is registered and used in
+  // the next cycle if that set still requests. It leaves out both sets of an engine granted in
+  // this cycle, as the engine's pacing holds them back from the next cycle on, and it starts after
+  // a set granted now.
+  logic [7:0] available;
+  logic [2:0] next_pointer;
+  logic       slow_grant;
+
+  assign slow_grant = load & pick_valid & ~fast_any;
+  assign next_pointer = slow_grant ? 3'(pick + 3'd1) : pointer_q;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic granted;
+      granted = (slow_grant & (pick[2:1] == 2'(e))) | (load & fast_take[e]);
+      available[2 * e] = set_valid[2 * e] & ~granted;
+      available[2 * e + 1] = set_valid[2 * e + 1] & ~granted;
+    end
+    next_pick = '0;
+    next_pick_valid = 1'b0;
+    for (int i = 7; i >= 0; i--) begin
+      if (available[3'(next_pointer + 3'(i))]) begin
+        next_pick = 3'(next_pointer + 3'(i));
+        next_pick_valid = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     set_grant = '0;
     set_grant[pick] = load & pick_valid & ~fast_any;
@@ -120,12 +136,19 @@ module ecr_tracker_arbiter (
     end
   end
 
+  logic [127:0] next_data;
+
   always_ff @(posedge clk) begin
     if (load & (fast_any | pick_valid | read_valid)) begin
-      sreq_data <= ({128{fast_take[0]}} & fast_data[0]) | ({128{fast_take[1]}} & fast_data[1])
-                   | ({128{fast_take[2]}} & fast_data[2]) | ({128{fast_take[3]}} & fast_data[3])
-                   | ({128{~fast_any}} & slow_data);
+      sreq_data <= next_data;
+      issued_slot_copy <= next_data[7:0];
     end
+  end
+
+  always_comb begin
+    next_data = ({128{fast_take[0]}} & fast_data[0]) | ({128{fast_take[1]}} & fast_data[1])
+                | ({128{fast_take[2]}} & fast_data[2]) | ({128{fast_take[3]}} & fast_data[3])
+                | ({128{~fast_any}} & slow_data);
   end
 
   assign issued_slot = sreq_data[7:0];

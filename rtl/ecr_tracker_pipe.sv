@@ -33,6 +33,7 @@ module ecr_tracker_pipe (
   output logic          want_event_accept,
   input  logic          issued_valid,
   input  logic [7:0]    issued_slot,
+  input  logic [7:0]    issued_slot_copy,
 
   // context write of a new slot, in the bank the write stage leaves free
   output logic          write_bank_valid,
@@ -253,13 +254,16 @@ module ecr_tracker_pipe (
   end
 
   // A read issued for the slot of a deadline event in flight re-arms the slot, so the event is void.
-  function automatic logic voided(input logic [2:0] kind, input logic [7:0] slot);
-    return issued_valid & (issued_slot == slot) & ((kind == EVENT_TIMEOUT) | (kind == EVENT_ABANDON));
+  function automatic logic voided(input logic [2:0] kind, input logic [7:0] slot, input logic issue,
+                                  input logic [7:0] issue_slot);
+    return issue & (issue_slot == slot) & ((kind == EVENT_TIMEOUT) | (kind == EVENT_ABANDON));
   endfunction
 
   // cycle 1: context and flop read
   logic         op1_valid_q;
   operation_t   op1_q;
+  logic         op1_deadline_q;
+  logic         op1_voided;
   logic         op1_live_q;
   slot_fields_t op1_fields_q;
   logic         op1_entry_hit_q;
@@ -291,18 +295,20 @@ module ecr_tracker_pipe (
     if (!rst_sync_n) begin
       op1_valid_q <= 1'b0;
     end else begin
-      op1_valid_q <= op0_valid_q & ~voided(op0_q.kind, op0_q.slot);
+      op1_valid_q <= op0_valid_q & ~voided(op0_q.kind, op0_q.slot, issued_valid, issued_slot);
     end
   end
 
   // Bypass selects for cycle 2, one-hot. The operation now in the decide stage writes when it is
   // valid and live.
-  assign decide_writes = op1_valid_q & ~voided(op1_q.kind, op1_q.slot) & op1_live_q;
+  assign op1_voided = issued_valid & (issued_slot_copy == op1_compare_slot_q) & op1_deadline_q;
+  assign decide_writes = op1_valid_q & ~op1_voided & op1_live_q;
   assign from_decided = decide_writes & (op0_compare_slot_q == op1_compare_slot_q);
   assign from_written = ~from_decided & decided_q.write & (op0_compare_slot_q == decided_compare_slot_q);
 
   always_ff @(posedge clk) begin
     op1_q <= op0_q;
+    op1_deadline_q <= (op0_q.kind == EVENT_TIMEOUT) | (op0_q.kind == EVENT_ABANDON);
     op1_live_q <= live;
     op1_fields_q <= slot_fields;
     op1_entry_hit_q <= slot_entry_hit;
@@ -370,7 +376,7 @@ module ecr_tracker_pipe (
   logic [15:0]  op2_mask;
   logic [11:0]  op2_landed;
 
-  assign op2_valid = op1_valid_q & ~voided(op1_q.kind, op1_q.slot);
+  assign op2_valid = op1_valid_q & ~op1_voided;
 
   // The bank is read in cycle 0, as the operation enters the port register, so its data is
   // registered before the decide stage. The write of the operation three ahead lands in the

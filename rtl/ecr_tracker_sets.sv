@@ -147,14 +147,24 @@ module ecr_tracker_sets (
     return result;
   endfunction
 
-  // shard of matrix row r: the r-th erased data shard in ascending order
-  function automatic logic [15:0] row_shards(input logic [15:0] mask);
+  // Shard of matrix row r: the r-th erased data shard in ascending order. The erased count of
+  // shards 0 to 5 (low) is taken a cycle earlier.
+  function automatic logic [2:0] low_erased(input logic [15:0] mask);
+    logic [2:0] n;
+    n = '0;
+    for (int j = 0; j < 6; j++) begin
+      n = n + {2'd0, mask[j]};
+    end
+    return n;
+  endfunction
+
+  function automatic logic [15:0] row_shards(input logic [15:0] mask, input logic [2:0] low);
     logic [15:0] result;
     logic [3:0]  rank;
     result = '0;
     for (int i = 0; i < 12; i++) begin
-      rank = '0;
-      for (int j = 0; j < i; j++) begin
+      rank = (i < 6) ? 4'd0 : {1'b0, low};
+      for (int j = (i < 6) ? 0 : 6; j < i; j++) begin
         rank = rank + {3'd0, mask[j]};
       end
       for (int r = 0; r < 4; r++) begin
@@ -169,12 +179,14 @@ module ecr_tracker_sets (
   // Views of the erasure mask. They are worked out once and kept in the entry, which holds the mask
   // for all its segment sets. The reads to issue and the erased count are set at the claim; the
   // survivor list and the row shards, which are needed only once the set has landed, are filled
-  // in the cycle after it from the entry's mask.
+  // in the first and second cycles after it from the entry's mask.
   logic [15:0] entry_rows [8];
   logic [3:0]  entry_erased [8];
   logic [15:0] entry_survivors [8];
   logic [15:0] claim_survivors;
   logic [7:0]  fill_q;
+  logic [7:0]  fill_rows_q;
+  logic [2:0]  low_erased_q [8];
 
   always_comb begin
     for (int x = 0; x < 8; x++) begin
@@ -189,9 +201,12 @@ module ecr_tracker_sets (
     for (int x = 0; x < 8; x++) begin
       if (!rst_sync_n) begin
         fill_q[x] <= 1'b0;
+        fill_rows_q[x] <= 1'b0;
       end else begin
         fill_q[x] <= claim_valid & (claim_index == 3'(x));
+        fill_rows_q[x] <= fill_q[x];
       end
+      low_erased_q[x] <= low_erased(entry_q[x].mask);
     end
   end
 
@@ -848,7 +863,9 @@ module ecr_tracker_sets (
 
         if (fill_q[x]) begin
           entry_q[x].members <= survivors(entry_q[x].mask, entry_q[x].erased);
-          entry_q[x].row_shards <= row_shards(entry_q[x].mask);
+        end
+        if (fill_rows_q[x]) begin
+          entry_q[x].row_shards <= row_shards(entry_q[x].mask, low_erased_q[x]);
         end
 
         // new claim
