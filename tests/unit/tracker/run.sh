@@ -14,5 +14,5 @@ verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -Wn
 "$out/verilator/Vtb_tracker" "$@" | tee "$out/verilator.log"
 grep -q "^PASS tracker unit tests" "$out/verilator.log"
 
-poppy sim -I "$root/tests/unit/tracker" $files "$tb" --top tb_tracker --seed 1 "$@" | tee "$out/poppy.log"
-grep -q "^PASS tracker unit tests" "$out/poppy.log"
+"$root/tools/simulate.sh" -I "$root/tests/unit/tracker" $files "$tb" --top tb_tracker --seed 1 "$@" | tee "$out/event.log"
+grep -q "^PASS tracker unit tests" "$out/event.log"
