@@ -616,7 +616,13 @@ fields as they were, when ``test_mode`` is 1 or when any slot is in use (a slot 
 use). A request made during a run is ignored, and one made while the core is in reset is acted on when the
 reset ends. Otherwise refused, done and pass clear, running sets, and March C- runs on all 21 macros at
 ``clk`` speed. Done rises within 8,192 ``clk`` cycles
-of the start. The status is cleared by a core reset and not by a TAP reset. The procedure is in
+of the start. The status is cleared by a core reset and not by a TAP reset.
+
+The core clock is stopped in test mode, so the TAP passes a start request made in test mode to the
+core marked for refusal, and the core records the refusal when its clock runs again (once test mode
+is left, or when the core reset that ends it is released). Until the core's status shows it, the TAP
+shows refused from a flag of its own beside the other fields of its last copy of the status, taken
+before test mode. A TAP reset before the core has seen such a request drops the request and the flag. The procedure is in
 Handloom-ECR test protocol, section MBIST.
 
 Deadlines

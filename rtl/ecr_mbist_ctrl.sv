@@ -14,6 +14,8 @@ module ecr_mbist_ctrl (
 
   // TAP handshakes
   input  logic         tap_start_request,
+  // set by the TAP for a request made in test mode, one tck cycle before the request rises
+  input  logic         tap_start_refuse,
   output logic         tap_start_ack,
   output logic         tap_status_request,
   output logic [16:0]  tap_status_data,
@@ -110,14 +112,16 @@ module ecr_mbist_ctrl (
   logic [7:0]   first_address;
 
   // start request from the TAP
+  logic         start_refuse_sync;
+
   ecr_sync #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_tap_sync (
     .clk(clk),
     .rst_n(1'b1),
     .hold(capture_hold),
-    .d({tap_start_request, tap_status_ack}),
-    .q({start_sync, status_ack_sync})
+    .d({tap_start_request, tap_start_refuse, tap_status_ack}),
+    .q({start_sync, start_refuse_sync, status_ack_sync})
   );
 
   // A request that is still high when the core leaves reset starts a run then.
@@ -188,7 +192,7 @@ module ecr_mbist_ctrl (
 
       case (state)
         IDLE: begin
-          if (start_event && (test_mode || slots_busy)) begin
+          if (start_event && (test_mode || start_refuse_sync || slots_busy)) begin
             refused <= 1'b1;
           end else if (start_event) begin
             mbist_lock <= 1'b1;

@@ -13,6 +13,7 @@ module ecr_tap (
 
   // MBIST controller, core clock domain
   output logic        mbist_start_request,
+  output logic        mbist_start_refuse,
   input  logic        mbist_start_ack,
   input  logic        mbist_status_request,
   input  logic [16:0] mbist_status_data,
@@ -154,18 +155,35 @@ module ecr_tap (
     end
   end
 
-  // MBIST start request, four-phase towards the core clock
+  // MBIST start request, four-phase towards the core clock. A request made in test mode goes to
+  // the core marked for refusal, so that the core records the refusal in its status, which a core
+  // reset clears and a TAP reset keeps; the mark is set a tck cycle before the request rises. Until
+  // the core's status shows it, the TAP shows the refusal from its own flag.
+  logic start_update;
+  logic start_launch;
+
+  assign start_update = (state == UPDATE_DR) && (instruction == IR_MBIST_START) && dr_shift[0];
+
   always_ff @(posedge tck) begin
     if (!tap_rst_n) begin
       mbist_start_request <= 1'b0;
+      mbist_start_refuse <= 1'b0;
+      start_launch <= 1'b0;
       refused_in_test_mode <= 1'b0;
-    end else if (mbist_start_request && start_ack_sync) begin
-      mbist_start_request <= 1'b0;
-    end else if (state == UPDATE_DR && instruction == IR_MBIST_START && dr_shift[0]) begin
-      if (test_mode_sync) begin
-        refused_in_test_mode <= 1'b1;
-      end else if (!mbist_start_request && !start_ack_sync) begin
+    end else begin
+      start_launch <= 1'b0;
+      if (mbist_start_request && start_ack_sync) begin
+        mbist_start_request <= 1'b0;
+      end else if (start_launch) begin
         mbist_start_request <= 1'b1;
+      end else if (start_update && !mbist_start_request && !start_ack_sync) begin
+        mbist_start_refuse <= test_mode_sync;
+        start_launch <= 1'b1;
+      end
+      if (start_update && !mbist_start_request && !start_ack_sync && !start_launch) begin
+        refused_in_test_mode <= test_mode_sync;
+      end else if (status_request_sync && !mbist_status_ack && mbist_status_data[2] && !mbist_start_request
+                   && !start_launch) begin
         refused_in_test_mode <= 1'b0;
       end
     end

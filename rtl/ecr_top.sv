@@ -249,6 +249,7 @@ module ecr_top (
   // MBIST
   logic         tap_start_request;
   logic         tap_start_ack;
+  logic         tap_start_refuse;
   logic         tap_status_request;
   logic [16:0]  tap_status_data;
   logic         tap_status_ack;
@@ -1386,6 +1387,7 @@ module ecr_top (
     .slots_busy(slots_busy),
     .mbist_lock(mbist_lock),
     .tap_start_request(tap_start_request),
+    .tap_start_refuse(tap_start_refuse),
     .tap_start_ack(tap_start_ack),
     .tap_status_request(tap_status_request),
     .tap_status_data(tap_status_data),
@@ -1415,6 +1417,7 @@ module ecr_top (
     .tdo(tdo),
     .test_mode(test_mode),
     .mbist_start_request(tap_start_request),
+    .mbist_start_refuse(tap_start_refuse),
     .mbist_start_ack(tap_start_ack),
     .mbist_status_request(tap_status_request),
     .mbist_status_data(tap_status_data),

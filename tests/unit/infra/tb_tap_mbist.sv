@@ -135,6 +135,8 @@ module tb_tap_mbist;
     .rst_sync_n(core_rst_n)
   );
 
+  logic start_refuse;
+
   ecr_tap u_tap (
     .tck(tck),
     .trst_n(trst_n),
@@ -143,6 +145,7 @@ module tb_tap_mbist;
     .tdo(tdo),
     .test_mode(test_mode),
     .mbist_start_request(start_request),
+    .mbist_start_refuse(start_refuse),
     .mbist_start_ack(start_ack),
     .mbist_status_request(status_request),
     .mbist_status_data(status_data),
@@ -157,6 +160,7 @@ module tb_tap_mbist;
     .slots_busy(slots_busy),
     .mbist_lock(mbist_lock),
     .tap_start_request(start_request),
+    .tap_start_refuse(start_refuse),
     .tap_start_ack(start_ack),
     .tap_status_request(status_request),
     .tap_status_data(status_data),
