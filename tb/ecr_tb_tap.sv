@@ -104,6 +104,43 @@ module ecr_tb_tap (
     clock_tms(0);
   endtask
 
+  // Shift with a stop in Pause after the first split bits, and another before Update
+  task automatic shift_paused(input bit instruction, input int length, input int split, input logic [63:0] data_in,
+                              output logic [63:0] data_out);
+    data_out = '0;
+    clock_tms(1);
+    if (instruction) clock_tms(1);
+    clock_tms(0);
+    clock_tms(0);
+    for (int i = 0; i < length; i++) begin
+      @(negedge tck);
+      tdi = data_in[i];
+      tms = (i == split - 1 || i == length - 1);
+      @(posedge tck);
+      data_out[i] = tdo;
+      if (i == split - 1 && i != length - 1) begin
+        clock_tms(0);
+        clock_tms(0);
+        clock_tms(1);
+        clock_tms(0);
+      end
+    end
+    clock_tms(0);
+    clock_tms(1);
+    clock_tms(1);
+    clock_tms(0);
+  endtask
+
+  // Capture, then straight through Exit1 to Update with nothing shifted
+  task automatic capture_update(input bit instruction);
+    clock_tms(1);
+    if (instruction) clock_tms(1);
+    clock_tms(0);
+    clock_tms(1);
+    clock_tms(1);
+    clock_tms(0);
+  endtask
+
   task automatic shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
     logic [63:0] out;
     shift(1, 4, 64'(instruction), out);

@@ -631,6 +631,7 @@ module ecr_top_tb;
     load_mask(16'h0004);
     load_mask(16'h0024);
     load_mask(16'h0020);
+    load_mask(16'h0224);
     firmware_enabled = 1;
     for (int k = 0; k < 20; k++) begin
       p = faulty(0, 11, k % 16, 1, 16'h0004);
@@ -644,6 +645,18 @@ module ecr_top_tb;
       p.original_fault[5] = ORIGINAL_LATE;
       p.late_after_trigger[5] = 40 * k;
       p.trigger_shard = 12;
+      submit(p);
+    end
+    // the lower erasures come late, so the decode keeps only its higher rows
+    for (int k = 0; k < 6; k++) begin
+      p = faulty(0, 11, 10 + k, 1, k < 4 ? 16'h0020 : 16'h0200);
+      p.original_fault[2] = ORIGINAL_LATE;
+      p.late_after_trigger[2] = 10 * k;
+      if (k >= 4) begin
+        p.original_fault[5] = ORIGINAL_LATE;
+        p.late_after_trigger[5] = 10 * k;
+      end
+      p.trigger_shard = 13;
       submit(p);
     end
     // after the record
@@ -741,6 +754,12 @@ module ecr_top_tb;
     rdat_ready_percent = 0;
     wait_cycles(600);
     rdat_ready_percent = 40;
+    wait_all_done(12000);
+
+    // four-row decodes on every engine, drained slowly
+    load_mask(16'h0F00);
+    rdat_ready_percent = 15;
+    for (int k = 0; k < 8; k++) submit(faulty(0, 11, 2 * k, 2, 16'h0F00));
     wait_all_done(12000);
   endtask
 
@@ -900,6 +919,89 @@ module ecr_top_tb;
     end while (!status[0] && !status[2] && polls < 12);
   endtask
 
+  // Test mode is entered and left with the resets asserted, as scan test
+  // does. The core clock stops while it is set, and the start request meets
+  // a core out of reset.
+  task automatic enter_test_mode();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    presetn = 0;
+    core_in_reset = 1;
+    retire_live();
+    wait_cycles(8);
+    test_mode = 1;
+    wait_cycles(8);
+    presetn = 1;
+    rst_n = 1;
+  endtask
+
+  task automatic leave_test_mode();
+    rst_n = 0;
+    presetn = 0;
+    wait_cycles(8);
+    // A capture with the resets asserted. The port checks of the reset keep
+    // watching through its two clock pulses.
+    scan_en = 1;
+    wait_cycles(6);
+    scan_en = 0;
+    wait_cycles(12);
+    test_mode = 0;
+    wait_cycles(8);
+    presetn = 1;
+    rst_n = 1;
+    @(posedge clk);
+    core_in_reset = 0;
+    core_release_cycle = cycle;
+    quiet_end_cycle = cycle + QUIET_RESET_VALUE;
+    wait_core_ready();
+  endtask
+
+  task automatic test_mode_refusal();
+    logic [3:0] captured;
+    logic [63:0] out;
+    logic [31:0] status;
+    enter_test_mode();
+    u_tap.shift_ir(IR_MBIST_START, captured);
+    u_tap.shift_dr(1, 64'h1, out);
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    tap_read_status(status);
+    // The core clock is stopped in test mode, so the other fields are those of the TAP's last copy
+    // from before test mode (Handloom-ECR interface, section MBIST status); refused is set and
+    // running is not.
+    if (status[3:2] != 2'b01) fail($sformatf("MBIST start in test mode: status %h, expected refused and not running", status));
+    leave_test_mode();
+  endtask
+
+  // The refusal in test mode is part of the status, which a core reset clears
+  // and a TAP reset keeps.
+  task automatic test_testmode();
+    logic [3:0] captured;
+    logic [31:0] status;
+    wait_core_ready();
+    u_tap.reset_to_idle();
+
+    // cleared by a core reset
+    test_mode_refusal();
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    tap_read_status(status);
+    if (status != 32'h4) fail($sformatf("MBIST status after test mode %h, expected refused", status));
+    core_reset_pulse(20);
+    wait_core_ready();
+    tap_read_status(status);
+    if (status != 0) fail($sformatf("MBIST status after a core reset %h, expected 0", status));
+
+    // kept through a TAP reset
+    test_mode_refusal();
+    trst_n = 0;
+    #45;
+    trst_n = 1;
+    u_tap.reset_to_idle();
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    tap_read_status(status);
+    if (status != 32'h4) fail($sformatf("MBIST status after a TAP reset %h, expected refused kept", status));
+  endtask
+
   task automatic test_mbist();
     logic [3:0] captured;
     logic [63:0] out;
@@ -908,7 +1010,7 @@ module ecr_top_tb;
     parent_read raced;
     parent_read blocked;
     int polls;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     start_run(2000, 16000, 600);
     load_mask(16'h0004);
 
@@ -926,6 +1028,20 @@ module ecr_top_tb;
     u_tap.shift_ir(IR_IDCODE, captured);
     u_tap.shift_dr(32, 64'h0, out);
     if (out[31:0] != 32'h1EC7_0001) fail($sformatf("IDCODE %h", out[31:0]));
+
+    // Pause states, and Capture straight through Exit1 to Update
+    u_tap.shift_paused(1, 4, 2, 64'(IR_BYPASS), out);
+    if (out[3:0] != 4'b0001) fail($sformatf("IR capture through Pause-IR %b", out[3:0]));
+    u_tap.shift_dr(9, 64'h0B5, out);
+    if (out[8:0] != 9'h16A) fail($sformatf("BYPASS shifted in through Pause-IR gave %h, expected 16A", out[8:0]));
+    u_tap.capture_update(1);
+    u_tap.shift_paused(0, 32, 13, 64'h0, out);
+    if (out[31:0] != 32'h1EC7_0001) fail($sformatf("IDCODE through Pause-DR, after an empty IR scan, %h", out[31:0]));
+    u_tap.shift_ir(IR_MBIST_START, captured);
+    u_tap.capture_update(0);
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    tap_read_status(status);
+    if (status != 0) fail($sformatf("MBIST status %h after an Update-DR of the captured 0", status));
 
     // refused while slots are busy
     for (int k = 0; k < 6; k++) begin
@@ -1001,6 +1117,17 @@ module ecr_top_tb;
     load_mask(16'h0004);
     submit(faulty(0, 11, 3, 1, 16'h0004));
     wait_all_done(6000);
+
+    // refused in test mode, then a start once it has been left
+    test_mode_refusal();
+    u_tap.shift_ir(IR_MBIST_START, captured);
+    u_tap.shift_dr(32, 64'hFFFF_FFFF, out);
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    tap_poll_status(status, polls);
+    if (status != 32'h3) fail($sformatf("MBIST after leaving test mode: status %h, expected done and pass", status));
+
+    // the refusal in test mode under a core reset and a TAP reset
+    test_testmode();
   endtask
 
   // Each reset alone in mid-traffic, with an access in the first cycle after it
