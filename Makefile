@@ -256,3 +256,53 @@ layout-check:
 	$(PNR_SCRIPT_RUN) flow/check_layout.tcl > $(BUILD)/reports/$(STAGE)_checks.log 2>&1 || { tail -20 $(BUILD)/reports/$(STAGE)_checks.log; exit 1; }
 	$(PYTHON) scripts/ci_gate.py $(LEVEL) $(BUILD)/reports/$(STAGE) \
 	  $(if $(filter 5_% 6_%,$(STAGE)),$(ORFS_WORK)/reports/asap7/$(LEVEL)/base/5_route_drc.rpt)
+
+# ---------------------------------------------------------------------------------------------
+# Flat timing of the top, each engine copy taken in by its netlist and SPEF rather than its
+# Liberty view: make flat-timing [CORNER=slow|fast] [TOP_STAGE=6_final|5_route|4_cts]
+# A stage before 6_final needs its netlist (make netlist LEVEL=ecr_top STAGE=...) and is timed
+# without the top's parasitics where it has none. FLAT_LEVEL=ecr_engine times the engine alone.
+
+FLAT_LEVEL ?= ecr_top
+TOP_STAGE ?= 6_final
+CORNER ?= slow fast
+FLAT_TOP_RESULTS := $(ROOT)/build/flow/ecr_top/orfs/results/asap7/ecr_top/base
+FLAT_MACRO_LIBS := $(foreach macro,$(MACROS_ecr_engine) $(MACROS_ecr_top),$(LIB_DIR)/$(macro).lib)
+FLAT_LIBS_slow := $(foreach vt,$(VT_TAGS),$(call ss_libs,$(vt))) $(FLAT_MACRO_LIBS)
+FLAT_LIBS_fast := $(foreach vt,$(VT_TAGS),$(call ff_libs,$(vt))) $(FLAT_MACRO_LIBS)
+FLAT_ENGINE_ARGS := --block-module ecr_engine --block-netlist $(ENGINE_VIEWS)/ecr_engine.v \
+  --block-spef $(ENGINE_VIEWS)/ecr_engine.spef --block-sdc constraints/ecr_engine/derates.sdc
+FLAT_COMMON = --libs-slow "$(FLAT_LIBS_slow)" --libs-fast "$(FLAT_LIBS_fast)" --run "$(PNR_SCRIPT_RUN)"
+
+ifeq ($(FLAT_LEVEL),ecr_engine)
+FLAT_STAGE := final
+FLAT_ARGS := --design ecr_engine --stage final --netlist $(ENGINE_VIEWS)/ecr_engine.v \
+  --spef $(ENGINE_VIEWS)/ecr_engine.spef --sdc-dir constraints/ecr_engine
+else
+FLAT_STAGE := $(TOP_STAGE)
+FLAT_ARGS := --design ecr_top --stage $(TOP_STAGE) --sdc-dir constraints/ecr_top \
+  --netlist $(if $(filter 6_final,$(TOP_STAGE)),$(FLAT_TOP_RESULTS)/6_final.v,$(ROOT)/build/flow/ecr_top/netlist/$(TOP_STAGE).v) \
+  --spef $(FLAT_TOP_RESULTS)/$(TOP_STAGE).spef $(if $(filter 6_final,$(TOP_STAGE)),,--spef-optional) \
+  $(FLAT_ENGINE_ARGS) --instances u_engine0 u_engine1 u_engine2 u_engine3
+endif
+
+.PHONY: flat-timing flat-timing-cases
+flat-timing: PNR_THREADS := 4
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) $(FLAT_COMMON) --corners $(CORNER) \
+	  --out build/flat_timing/$(FLAT_LEVEL)_$(FLAT_STAGE)
+
+# Bad inputs of the flat timing: each case folder holds the options that make it bad (args) and
+# the failure that it must give (expect)
+FLAT_CASES := $(patsubst %/args,%,$(wildcard tests/cases/flat_timing/*/args))
+flat-timing-cases: PNR_THREADS := 4
+flat-timing-cases:
+	@mkdir -p build/flat_timing/cases
+	@for case in $(FLAT_CASES); do \
+	  name=$$(basename $$case); log=build/flat_timing/cases/$$name.log; \
+	  if $(PYTHON) scripts/flat_timing.py $(FLAT_COMMON) --corners slow @$$case/args \
+	      --out build/flat_timing/cases/$$name > $$log 2>&1; then \
+	    cat $$log; echo "flat timing passed its bad case $$name"; exit 1; \
+	  fi; \
+	  grep -E "^FAIL .*$$(cat $$case/expect)" $$log || { cat $$log; echo "bad case $$name failed for another reason"; exit 1; }; \
+	done

@@ -282,3 +282,111 @@ before. Byte ``12r + p`` of the entry is ``job_coef[8(12r+p)+7 : 8(12r+p)]``, an
 bytes ``16j`` to ``16j + 15``. Here macro 16 holds 0x0000_0000_0903_8DF6_452C_7BAC_528F_93C8 at address 7,
 and macros 17 and 18 hold 0 there. A quick check of an entry is to encode a random stripe, erase the
 mask's shards and rebuild them with the entry.
+
+Flat timing
+===========
+
+Sign-off times the top with each engine as its Liberty view, so a path that crosses an engine's pins is
+timed against the engine's timing model and never sees the engine's own cells and wires. The flat run
+closes that gap. It reads the top's last netlist and SPEF, and the engine's final netlist and SPEF into
+each of ``u_engine0`` to ``u_engine3`` (``read_spef -path``). The engine's Liberty view is never loaded,
+and the run stops if it is. Each mode (``func``, ``shift``, ``capture``, ``mbist``) is timed at the slow
+corner (SS libraries) and at the fast corner (FF libraries) in a session of its own, because with several
+corners loaded the generated clocks mix corners. The macros have typical Liberty only, at both corners.
+The engine's own derates are read before the top's mode file, so the engine's macros keep their 10% in the
+flat run as they do in the engine's sign-off.
+
+.. code-block:: none
+
+    make flat-timing [CORNER=slow|fast] [TOP_STAGE=6_final|5_route|4_cts]
+    make flat-timing FLAT_LEVEL=ecr_engine
+    make flat-timing-cases
+
+The run writes a table to ``build/flat_timing/ecr_top_STAGE/summary.txt`` (worst setup and hold slack,
+TNS, failing endpoints and unconstrained endpoints for each corner and mode), with each session's paths,
+log and figures in a folder below it. It fails on any of these:
+
+* negative setup or hold slack in any mode at either corner, or a mode with no timed path;
+* a file that is missing or cannot be read, a SPEF that names nets the netlist lacks, or a session that
+  ends with an error;
+* an engine copy that is missing, empty or left as a box without a timing model, or a copy in the
+  netlist for which no SPEF was read;
+* a loaded net without parasitics, inside an engine or (when the top's SPEF is read) at the top;
+* an unconstrained endpoint in ``func`` mode;
+* a session report that is incomplete or does not parse.
+
+An earlier stage of the top (``TOP_STAGE=5_route`` or ``4_cts``) needs its netlist from
+``make netlist LEVEL=ecr_top STAGE=...``, and takes the stage's SPEF where there is one. Without it the
+top's own nets are timed with no wire parasitics, and the table says so in its first lines. Such a figure
+is an estimate for finding paths, never a sign-off figure. A stage before the clock tree is timed with
+ideal clocks.
+
+The top had not been routed when the flat run was written, so it has not yet been run on the top. It was
+run on the engine alone with its own constraints, final netlist and SPEF (``FLAT_LEVEL=ecr_engine``),
+with these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mode
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - setup and hold TNS (ps)
+     - failing endpoints
+   * - slow
+     - func
+     - 22.6
+     - 25.4
+     - 0
+     - 0
+   * - slow
+     - shift
+     - 337.6
+     - 25.4
+     - 0
+     - 0
+   * - slow
+     - capture
+     - 14.6
+     - 25.4
+     - 0
+     - 0
+   * - slow
+     - mbist
+     - 22.6
+     - 25.4
+     - 0
+     - 0
+   * - fast
+     - func
+     - 209.1
+     - 7.7
+     - 0
+     - 0
+   * - fast
+     - shift
+     - 414.7
+     - 7.7
+     - 0
+     - 0
+   * - fast
+     - capture
+     - 91.7
+     - 7.7
+     - 0
+     - 0
+   * - fast
+     - mbist
+     - 209.1
+     - 7.7
+     - 0
+     - 0
+
+Each engine session took about 5 s and 0.6 GB on four threads. A trial top that only wires four engine
+copies to its ports, with a SPEF of its own (not kept), took 9 s and 1.2 GB a session, and showed that
+the top's SPEF and the engines' SPEF join at the engine pins with no net left partly annotated.
+
+``make flat-timing-cases`` runs the bad inputs in ``tests/cases/flat_timing``, each of which must fail
+with its own message: a top with ``u_engine3`` left out, a missing engine SPEF, the engine at a 400 ps
+period, and the engine's ``func`` mode without its port budgets.
