@@ -306,3 +306,36 @@ flat-timing-cases:
 	  fi; \
 	  grep -E "^FAIL .*$$(cat $$case/expect)" $$log || { cat $$log; echo "bad case $$name failed for another reason"; exit 1; }; \
 	done
+
+# ---------------------------------------------------------------------------------------------
+# Targets of the requirements that sign-off does not measure (Vt mix, routing layers, spine band,
+# static drop at 1.25 times peak): make check-targets LEVEL=ecr_engine|ecr_top
+# TARGET_CHECKS picks some of vt, layers, band and ir; TARGET_DEF another routed DEF of the level;
+# PEAK_MW a peak power of the level other than its workload run's.
+
+TARGET_CHECKS ?= vt layers band ir
+TARGET_DEF ?= $(FINAL_DEF)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+# every sign-off report under build/: the script takes the one of the level made on its DEF
+TARGET_REPORTS := $(wildcard build/signoff*/report.json build/signoff*/*/report.json)
+TARGET_ARGS_ecr_top := --engine-lef $(ENGINE_VIEWS)/ecr_engine.lef --engine-def build/flow/ecr_engine/final/ecr_engine.def \
+  --engine-reports $(TARGET_REPORTS)
+
+.PHONY: check-targets check-targets-cases
+check-targets:
+	$(PYTHON) scripts/check_targets.py --level $(LEVEL) --def $(TARGET_DEF) --tech-lef $(TECH_LEF) \
+	  --reports $(TARGET_REPORTS) $(TARGET_ARGS_$(LEVEL)) $(if $(PEAK_MW),--peak-mw $(PEAK_MW)) \
+	  --checks $(TARGET_CHECKS) --out build/targets/$(LEVEL)
+
+# Bad inputs of the target checks: each case folder holds its options (args) and the failure that
+# it must give (expect)
+TARGET_CASES := $(patsubst %/args,%,$(wildcard tests/cases/targets/*/args))
+check-targets-cases:
+	@mkdir -p build/targets/cases
+	@for case in $(TARGET_CASES); do \
+	  name=$$(basename $$case); log=build/targets/cases/$$name.log; \
+	  if $(PYTHON) scripts/check_targets.py --tech-lef $(TECH_LEF) $$(cat $$case/args) > $$log 2>&1; then \
+	    cat $$log; echo "target checks passed their bad case $$name"; exit 1; \
+	  fi; \
+	  grep -E "^FAIL .*$$(cat $$case/expect)" $$log || { cat $$log; echo "bad case $$name failed for another reason"; exit 1; }; \
+	done
