@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
 """Outline of the top: a west column for the top's own logic and the four engines in a row.
 
-The engines stand 11.5 um apart (12 um at most once snapped to the grid), with a channel as wide
-east of the last one for the merge and along the north edge for the spine. A 6 um channel lies
-under them. The column is 110 um wide unless its cells need more at 60% utilization, in which case it grows.
+The engines stand as far apart as the 12 um limit allows on the site grid, with a channel as wide
+east of the last one for the merge and stages, and one along the north edge for the spine, which
+the row grid makes a little narrower. A 6 um channel lies under them. The column is 110 um wide
+unless its cells need more at 50% utilization, in which case it grows: scan flops, the clock tree
+and repair add about a third to the synthesized area, and the column then stands near 65%.
 """
 import argparse
 import math
 import re
 
-CHANNEL = 11.5
+CHANNEL_MAX = 12.0
 SOUTH_CHANNEL = 6.0
 COLUMN = 110.0
-COLUMN_UTILIZATION = 0.60
+COLUMN_UTILIZATION = 0.50
 ENGINES = 4
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
@@ -57,11 +59,12 @@ def main():
             elif name != "ecr_engine":
                 cell_area += area
 
-    height = SOUTH_CHANNEL + engine_height + CHANNEL
-    height = math.ceil(height / ROW_HEIGHT) * ROW_HEIGHT
+    channel = math.floor(CHANNEL_MAX / SITE_WIDTH) * SITE_WIDTH
+    height = SOUTH_CHANNEL + engine_height + CHANNEL_MAX
+    height = math.floor(height / ROW_HEIGHT + 1e-6) * ROW_HEIGHT
     column = max(COLUMN, (cell_area / COLUMN_UTILIZATION + macro_area) / height)
     column = math.ceil(column / SITE_WIDTH) * SITE_WIDTH
-    width = column + ENGINES * (CHANNEL + engine_width) + CHANNEL
+    width = column + ENGINES * (channel + engine_width) + channel
     width = math.ceil(width / SITE_WIDTH) * SITE_WIDTH
 
     with open(args.out, "w") as out:
@@ -69,7 +72,7 @@ def main():
         out.write(f"export DIE_AREA = 0 0 {width:.3f} {height:.3f}\n")
         out.write(f"export CORE_AREA = 0 0 {width:.3f} {height:.3f}\n")
         out.write(f"export TOP_COLUMN_WIDTH = {column:.3f}\n")
-        out.write(f"export TOP_CHANNEL = {CHANNEL}\n")
+        out.write(f"export TOP_CHANNEL = {channel:.3f}\n")
         out.write(f"export TOP_SOUTH_CHANNEL = {SOUTH_CHANNEL}\n")
     print(f"top outline {width:.2f} x {height:.2f} um, column {column:.2f} um")
 

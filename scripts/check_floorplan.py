@@ -8,8 +8,9 @@ Engine: utilization 63% (cells, taps and macros over the core), a 2:1 outline, e
 the north edge with the ingress pins west of the egress pins, the four macros as a 2 x 2 block
 in the south two-thirds, flush with the west and east edges and with their pins toward the
 centre, M6 kept free over the north third but for three strap pairs, routing on M2 to M6.
-Top: the engines in a row east of the top's column with channels of at most 12 um, pins on the
-edges that the plan gives, routing on M2 to M7. Both: eight chains balanced within 1%.
+Top: the engines in a row east of the top's column with channels of at most 12 um, each channel
+stage in its channel and the merge east of the last engine, pins on the edges that the plan
+gives, routing on M2 to M7. Both: eight chains balanced within 1%.
 Prints each failure and exits 1 if there is any.
 """
 import argparse
@@ -209,6 +210,7 @@ def check_top(layout, sizes, check):
         south = min(y for x, y, w, h in engines) - bottom
         for name, gap in [("between engines", max(gaps) if gaps else 0.0), ("east", east), ("north", north), ("south", south)]:
             check.hold(gap <= CHANNEL_MAX_UM + 0.01, f"channel {name} {gap:.2f} um (12 um at most)")
+        check_channel_stages(layout, engines, right, top, check)
     for name, pin in layout["pins"].items():
         if pin["special"] or not pin["place"]:
             continue
@@ -219,6 +221,40 @@ def check_top(layout, sizes, check):
         if name in ("clk", "rst_n"):
             expected = ["west"]
         check.hold(edge in expected, f"pin {name} on the {edge} edge ({'/'.join(expected) or 'no plan'} planned)")
+
+
+def check_channel_stages(layout, engines, right, top, check):
+    """Channel k lies west of engine k; channel 4 east of engine 3, where the merge stands, and in
+    the north channel from the middle of engine 2 on, where its egress stages stand."""
+    dbu = layout["dbu"]
+    column_edge = engines[0][0] - CHANNEL_MAX_UM - 0.5
+    spans = [(column_edge, engines[0][0])]
+    for (x1, y1, w1, h1), (x2, *_rest) in zip(engines, engines[1:]):
+        spans.append((x1 + w1, x2))
+    last_x, last_y, last_w, last_h = engines[-1]
+    third_middle = engines[-2][0] + engines[-2][2] / 2
+    stray = {}
+    placed = {}
+    for name, master, x, y, orient in layout["components"]:
+        found = re.match(r"u_\w+_stage_\w+_c(\d)\.", name)
+        channel = int(found.group(1)) if found else (4 if name.startswith("u_merge.") else None)
+        if channel is None:
+            continue
+        x, y = x / dbu, y / dbu
+        if channel < 4:
+            west, east = spans[channel]
+            inside = west - 0.01 <= x <= east + 0.01
+        else:
+            inside = x >= last_x + last_w - 0.01 or (x >= third_middle - 0.01 and y >= last_y + last_h - 0.01)
+        placed[channel] = placed.get(channel, 0) + 1
+        if not inside:
+            stray.setdefault(channel, []).append(name)
+    for channel in range(5):
+        count = placed.get(channel, 0)
+        outside = stray.get(channel, [])
+        check.hold(count > 0 and not outside,
+                   f"channel {channel}: {count - len(outside)} of {count} stage cells inside"
+                   + (f" (not: {outside[:3]})" if outside else ""))
 
 
 def main():

@@ -40,6 +40,7 @@ export PARTITION_CHAINS = $(ENGINE_VIEWS)/ecr_engine_chains.txt
 # routing: M1 to M7 for signals, M8 and M9 for power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(ECR_FLOW)/ecr_top/fastroute.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -49,19 +49,186 @@ if {$x - $gap > $column} {
   utl::error FLW 131 "the column's macros reach [format %.1f [expr {$x - $gap}]] um, past the column"
 }
 
-# The merge's registers stay in the east channel, beside the rdat pins that they drive.
+# Channel stages by channel
+#
+# The register stages of channel k (instances *_stage_*_c<k>) stay in the gap west of
+# u_engine<k>, over its whole height, and the placer pulls them to the spine at its north end.
+# Channel 4 holds the merge beside the rdat pins, in bit slices along the east channel and over
+# the east half of u_engine3, while its egress stages take the north channel from the middle of
+# u_engine2 to the middle of u_engine3, where the egress lanes arrive. The east channel alone is
+# too small for both (4,600 flops), and a region of parts far apart strews a group's cells over
+# all of them, so each region is one piece and channel 3 yields its north end to the stages.
+# The regions are inclusive: repair buffers and the column's logic may stand there too.
 set die [$block getDieArea]
-set last_engine [lindex $engines end 1]
-set merge_left [expr {[[$last_engine getBBox] xMax]}]
-set merge [odb::dbRegion_create $block merge_channel]
-odb::dbBox_create $merge $merge_left [$die yMin] [$die xMax] [$die yMax]
-$merge setRegionType INCLUSIVE
-set group [odb::dbGroup_create $merge merge_channel]
-set members 0
+set column_edge [expr {[$die xMin] + round($column * $dbu)}]
+set engine_boxes [lmap item $engines {[lindex $item 1] getBBox}]
+set engine_top [[lindex $engine_boxes 0] yMax]
+set channel_boxes {}
+set west $column_edge
+foreach engine_box $engine_boxes {
+  lappend channel_boxes [list [list $west [$die yMin] [$engine_box xMin] [$die yMax]]]
+  set west [$engine_box xMax]
+}
+lassign [lrange $engine_boxes end-1 end] third_box last_box
+set third_middle [expr {([$third_box xMin] + [$third_box xMax]) / 2}]
+set last_middle [expr {([$last_box xMin] + [$last_box xMax]) / 2}]
+lset channel_boxes 3 [list [list [$third_box xMax] [$die yMin] [$last_box xMin] $engine_top]]
+lappend channel_boxes [list \
+  [list [$last_box xMax] [$die yMin] [$die xMax] [$die yMax]] \
+  [list $last_middle $engine_top [$last_box xMax] [$die yMax]]]
+lappend channel_boxes [list [list $third_middle $engine_top $last_middle [$die yMax]]]
+
+set patterns {}
+for {set k 0} {$k < 4} {incr k} {
+  lappend patterns [list "u_*_stage_*_c$k.*"]
+}
+lappend patterns [list {u_merge.*}] [list {u_*_stage_*_c4.*}]
+set region_names {channel_0 channel_1 channel_2 channel_3 merge channel_4}
+set region_count [llength $patterns]
+
+set groups {}
+for {set k 0} {$k < $region_count} {incr k} {
+  set region [odb::dbRegion_create $block [lindex $region_names $k]]
+  set area 0
+  foreach box [lindex $channel_boxes $k] {
+    odb::dbBox_create $region {*}$box
+    lassign $box x1 y1 x2 y2
+    set area [expr {$area + ($x2 - $x1) * double($y2 - $y1)}]
+  }
+  $region setRegionType INCLUSIVE
+  lappend groups [list [odb::dbGroup_create $region [lindex $region_names $k]] $area]
+}
+
+set counts [lrepeat $region_count 0]
+set cell_areas [lrepeat $region_count 0.0]
+set frontier {}
 foreach inst [$block getInsts] {
-  if {[string match {u_merge.*} [string map {"\\" ""} [$inst getName]]]} {
-    $group addInst $inst
-    incr members
+  set name [string map {"\\" ""} [$inst getName]]
+  if {![string match u_* $name]} {
+    continue
+  }
+  for {set k 0} {$k < $region_count} {incr k} {
+    set hit 0
+    foreach pattern [lindex $patterns $k] {
+      if {[string match $pattern $name]} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      [lindex $groups $k 0] addInst $inst
+      set member([$inst getId]) $k
+      lappend frontier $inst
+      set master [$inst getMaster]
+      lset counts $k [expr {[lindex $counts $k] + 1}]
+      lset cell_areas $k [expr {[lindex $cell_areas $k] + [$master getWidth] * double([$master getHeight])}]
+      break
+    }
   }
 }
-puts "merge channel: $members registers"
+# A clock gate joins the group of the registers that it clocks, when they all belong to one.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set group_index -1
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [set net [$output getNet]] == "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      set sink_id [[$sink getInst] getId]
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      if {![info exists member($sink_id)] || ($group_index >= 0 && $member($sink_id) != $group_index)} {
+        set group_index -2
+        break
+      }
+      set group_index $member($sink_id)
+    }
+  }
+  if {$group_index >= 0} {
+    [lindex $groups $group_index 0] addInst $inst
+    set member([$inst getId]) $group_index
+    set master [$inst getMaster]
+    lset counts $group_index [expr {[lindex $counts $group_index] + 1}]
+    lset cell_areas $group_index [expr {[lindex $cell_areas $group_index] + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+
+# Synthesis names only the registers after their module, so the logic between them joined no group,
+# and the placer had put the merge's rdat multiplexer 370 um west of its registers and pins. A
+# combinational cell whose inputs all come from one group's cells joins that group, which keeps
+# each stage's output multiplexer beside its registers. Tie cells count for any group.
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach driver $frontier {
+    set k $member([$driver getId])
+    foreach output [$driver getITerms] {
+      if {![$output isOutputSignal] || [set net [$output getNet]] == "NULL"} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        set id [$inst getId]
+        if {[info exists member($id)] || [[$inst getMaster] isSequential] || ![$sink isInputSignal]} {
+          continue
+        }
+        set same 1
+        foreach input [$inst getITerms] {
+          if {![$input isInputSignal] || [set input_net [$input getNet]] == "NULL"} {
+            continue
+          }
+          if {[llength [$input_net getBTerms]] > 0} {
+            set same 0
+            break
+          }
+          foreach source [$input_net getITerms] {
+            if {![$source isOutputSignal]} {
+              continue
+            }
+            set source_inst [$source getInst]
+            set source_id [$source_inst getId]
+            if {[string match TIE* [[$source_inst getMaster] getName]]} {
+              continue
+            }
+            if {![info exists member($source_id)] || $member($source_id) != $k} {
+              set same 0
+            }
+          }
+          if {!$same} {
+            break
+          }
+        }
+        if {$same} {
+          [lindex $groups $k 0] addInst $inst
+          set member($id) $k
+          lappend next $inst
+          set master [$inst getMaster]
+          lset counts $k [expr {[lindex $counts $k] + 1}]
+          lset cell_areas $k [expr {[lindex $cell_areas $k] + [$master getWidth] * double([$master getHeight])}]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+
+for {set k 0} {$k < $region_count} {incr k} {
+  set area [lindex $groups $k 1]
+  puts [format "%s: %d cells, %.0f um2 of %.0f um2 (%.0f%%)" [lindex $region_names $k] [lindex $counts $k] \
+    [expr {[lindex $cell_areas $k] / $dbu / $dbu}] [expr {$area / $dbu / $dbu}] \
+    [expr {100.0 * [lindex $cell_areas $k] / $area}]]
+  if {[lindex $counts $k] == 0} {
+    utl::error FLW 133 "no cell found for region [lindex $region_names $k]"
+  }
+}
+
+# Soft blockages keep the placer's logic out of the south channel under the engines, where it
+# crowds a 6 um strip with wires that have no way up through the engines. They are soft so that
+# the tap cells of those rows stay legal.
+foreach engine_box $engine_boxes {
+  set blockage [odb::dbBlockage_create $block [$engine_box xMin] [$die yMin] [$engine_box xMax] [$engine_box yMin]]
+  $blockage setSoft
+}
