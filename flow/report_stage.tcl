@@ -28,6 +28,7 @@ if {[info exists ::env(STAGE_SPEF)] && [file exists $::env(STAGE_SPEF)]} {
 set out $::env(STAGE_REPORT)
 file mkdir $out
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 -scene slow > $out/setup_paths.txt
+report_checks -path_delay max -format end -group_path_count 5000 -digits 1 -scene slow > $out/setup_ends.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 -scene fast > $out/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
 check_setup -verbose > $out/check_setup.txt
