@@ -20,7 +20,8 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.3}
+# M5 is wide because it carries the current of the spine band 11 um to the nearest strap pair
+add_pdn_stripe -grid {core} -layer {M5} -width {0.312} -spacing {0.072} -pitch {5.4} -offset {0.3}
 
 # M6 below the spine band
 set south_pitch 5.4
@@ -28,10 +29,12 @@ set south_straps [expr {int(($band_bottom - 1.0) / $south_pitch)}]
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch $south_pitch \
   -offset {0.513} -number_of_straps $south_straps
 
-# three pairs across the spine band
-set band_pitch [expr {($height - $band_bottom) / 3.0}]
+# Three pairs across the spine band, spaced so that no cell there is more than half their pitch
+# (about 11 um) of M5 away from a pair, the north edge included.
+set south_last [expr {0.513 + ($south_straps - 1) * $south_pitch}]
+set band_pitch [expr {($height - $south_last) * 2.0 / 7.0}]
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch $band_pitch \
-  -offset [expr {$band_bottom + $band_pitch / 2.0}] -number_of_straps 3
+  -offset [expr {$south_last + $band_pitch}] -number_of_straps 3
 
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
