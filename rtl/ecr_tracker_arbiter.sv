@@ -82,28 +82,14 @@ module ecr_tracker_arbiter (
   assign fast_any = (fast_take != 4'd0);
 
   // Rotating priority from the set after the last winner. The choice is registered and used in
-  // the next cycle if that set still requests. It leaves out both sets of an engine granted in
-  // this cycle, as the engine's pacing holds them back from the next cycle on, and it starts after
-  // a set granted now.
-  logic [7:0] available;
-  logic [2:0] next_pointer;
-  logic       slow_grant;
-
-  assign slow_grant = load & pick_valid & ~fast_any;
-  assign next_pointer = slow_grant ? 3'(pick + 3'd1) : pointer_q;
-
+  // the next cycle if that set still requests; a set granted meanwhile has its engine paced and
+  // requests no more.
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      logic granted;
-      granted = (slow_grant & (pick[2:1] == 2'(e))) | (load & fast_take[e]);
-      available[2 * e] = set_valid[2 * e] & ~granted;
-      available[2 * e + 1] = set_valid[2 * e + 1] & ~granted;
-    end
     next_pick = '0;
     next_pick_valid = 1'b0;
     for (int i = 7; i >= 0; i--) begin
-      if (available[3'(next_pointer + 3'(i))]) begin
-        next_pick = 3'(next_pointer + 3'(i));
+      if (set_valid[3'(pointer_q + 3'(i))]) begin
+        next_pick = 3'(pointer_q + 3'(i));
         next_pick_valid = 1'b1;
       end
     end
