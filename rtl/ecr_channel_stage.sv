@@ -18,6 +18,14 @@ module ecr_channel_stage #(
   output logic [WIDTH-1:0] out_data
 );
 
+  // Each stage takes the core reset through a register of its own, so that the release does not
+  // run from the column to the far channels in one cycle.
+  logic rst_local_n;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   if (HANDSHAKE) begin : g_queue
     logic [WIDTH-1:0] entry [2];
     logic             write_ptr;
@@ -39,7 +47,7 @@ module ecr_channel_stage #(
     assign count_next = count + {1'b0, push} - {1'b0, pop};
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_local_n) begin
         write_ptr <= 1'b0;
         read_ptr <= 1'b0;
         valid_q <= 1'b0;
@@ -66,7 +74,7 @@ module ecr_channel_stage #(
     assign in_ready = 1'b1;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_local_n) begin
         out_valid <= 1'b0;
         out_data <= '0;
       end else begin

@@ -45,6 +45,15 @@ module ecr_merge (
   // record fields: parent id, status, rebuilt bitmap, superseded bitmap
   localparam logic [63:0] RECORD_FIELDS = 64'h0FFF_0FFF_0007_FFFF;
 
+  // Local reset for the east end, one cycle behind the core reset, so that the reset release does
+  // not cross the die to every register here in one cycle. The output queue keeps the core reset,
+  // so rdat_valid falls at the first edge of a reset.
+  logic rst_local_n;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   // meta snoop
   logic [ENGINE_COUNT-1:0] snoop_valid;
   logic [35:0]             snoop_meta;
@@ -104,7 +113,7 @@ module ecr_merge (
     logic pop;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_local_n) begin
         snoop_valid[e] <= 1'b0;
       end else begin
         snoop_valid[e] <= job_valid[e] & (job_op == OP_DECODE);
@@ -114,7 +123,7 @@ module ecr_merge (
     assign pop = grant[e] & pack_last[e];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_local_n) begin
         meta_count[e] <= 3'd0;
         meta_write_ptr[e] <= 2'd0;
         meta_read_ptr[e] <= 2'd0;
@@ -153,7 +162,7 @@ module ecr_merge (
     assign shard = head[20 + 4 * row +: 4];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_local_n) begin
         pack_count[e] <= 2'd0;
         pack_full[e] <= 1'b0;
       end else begin
@@ -192,7 +201,7 @@ module ecr_merge (
   assign rec_ready = ~record_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       record_valid <= 1'b0;
     end else begin
       if (rec_valid && !record_valid) begin
@@ -238,7 +247,7 @@ module ecr_merge (
   assign grant = winner & {SOURCES{output_load}};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       last_grant <= {1'b1, {(SOURCES-1){1'b0}}};
     end else if (grant != '0) begin
       last_grant <= grant;
