@@ -294,9 +294,7 @@ and the run stops if it is. Each mode (``func``, ``shift``, ``capture``, ``mbist
 corner (SS libraries) and at the fast corner (FF libraries) in a session of its own, because with several
 corners loaded the generated clocks mix corners. The macros have typical Liberty only, at both corners.
 The engine's own derates are read before the top's mode file, so the engine's macros keep their 10% in the
-flat run as they do in the engine's sign-off.
-
-.. code-block:: none
+flat run as they do in the engine's sign-off. It is run with::
 
     make flat-timing [CORNER=slow|fast] [TOP_STAGE=6_final|5_route|4_cts]
     make flat-timing FLAT_LEVEL=ecr_engine
@@ -323,7 +321,7 @@ ideal clocks.
 
 The top had not been routed when the flat run was written, so it has not yet been run on the top. It was
 run on the engine alone with its own constraints, final netlist and SPEF (``FLAT_LEVEL=ecr_engine``),
-with these results:
+on the engine's present views, with these results:
 
 .. list-table::
    :header-rows: 1
@@ -336,57 +334,155 @@ with these results:
      - failing endpoints
    * - slow
      - func
-     - 22.6
-     - 25.4
+     - 25.8
+     - 18.8
      - 0
      - 0
    * - slow
      - shift
-     - 337.6
-     - 25.4
+     - 335.4
+     - 18.8
      - 0
      - 0
    * - slow
      - capture
-     - 14.6
-     - 25.4
+     - 12.4
+     - 18.8
      - 0
      - 0
    * - slow
      - mbist
-     - 22.6
-     - 25.4
+     - 25.8
+     - 18.8
      - 0
      - 0
    * - fast
      - func
-     - 209.1
-     - 7.7
+     - 201.8
+     - 9.0
      - 0
      - 0
    * - fast
      - shift
-     - 414.7
-     - 7.7
+     - 415.9
+     - 9.0
      - 0
      - 0
    * - fast
      - capture
-     - 91.7
-     - 7.7
+     - 92.9
+     - 9.0
      - 0
      - 0
    * - fast
      - mbist
-     - 209.1
-     - 7.7
+     - 201.8
+     - 9.0
      - 0
      - 0
 
 Each engine session took about 5 s and 0.6 GB on four threads. A trial top that only wires four engine
 copies to its ports, with a SPEF of its own (not kept), took 9 s and 1.2 GB a session, and showed that
-the top's SPEF and the engines' SPEF join at the engine pins with no net left partly annotated.
+the top's SPEF and the engines' SPEF join at the engine pins with no net left partly annotated. The flat
+figures are a little lower than sign-off's own slack of the engine (on the layout before, 22.6 ps against
+39.7 ps for setup at slow ``func``), and the two runs read different parasitics: the flat run reads the
+flow's SPEF, and sign-off extracts its own.
 
 ``make flat-timing-cases`` runs the bad inputs in ``tests/cases/flat_timing``, each of which must fail
 with its own message: a top with ``u_engine3`` left out, a missing engine SPEF, the engine at a 400 ps
 period, and the engine's ``func`` mode without its port budgets.
+
+Own target checks
+=================
+
+Four targets of the requirements are not judged by sign-off: the Vt mix, the routing layers, the spine
+band and the static drop at 1.25 times peak power. ``make check-targets LEVEL=ecr_engine`` (or
+``LEVEL=ecr_top``) checks them on the level's final DEF (``build/flow/LEVEL/final/LEVEL.def``) and the
+sign-off reports under ``build/``, writes ``build/targets/LEVEL/targets.txt`` and exits with 1 on any
+miss. ``TARGET_CHECKS`` picks some of ``vt``, ``layers``, ``band`` and ``ir``, and ``TARGET_DEF`` takes
+another routed DEF of the level, such as a ``5_route`` one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - check
+     - what is counted
+     - fails when
+   * - Vt mix
+     - Standard cells of the DEF (or of a netlist, with ``--netlist``) by master name: ``_SL`` is SLVT,
+       ``_L`` LVT and ``_R`` RVT. Taps, fill and decap are left out of the judged share and reported beside
+       it. Macros and engines are not counted. At the top the share of the top with four engine copies is
+       judged as well.
+     - SLVT above 32% of the logic cells
+   * - routing layers
+     - Every wire, via and patch in ``NETS`` (signal and clock nets) and in ``SPECIALNETS`` (supply nets)
+     - engine: any wire above M6; top: a signal wire above M7 or a supply wire above M9
+   * - spine band
+     - M6 tracks (horizontal, 64 nm pitch) in the north third of the engine's die. A track is taken by an
+       M6 wire on it, a via that lands on it, a vertical M6 piece that crosses it, or a strap within half a
+       pitch of it. At the top, the M6 tracks over each engine, in its band and over the whole engine.
+     - engine: any own signal wire in the band; top: a top signal wire on M6 over an engine outside its band
+   * - static drop
+     - Sign-off's worst static drop of each supply net and the power that it was solved at, from the report
+       of the level made on its present DEF (the newest one otherwise). At the top the engine's drop and the
+       top's are added.
+     - a rail above 3% at 1.25 times peak, no report with these figures, or a report of an older layout
+
+Sign-off solves the drop at the power of its workload run (``test=workload``, with the activity of
+``u_engine0`` for the engine) at the typical corner, so the percentages are of 0.7 V. Each memory macro
+counts there at its Liberty power plus 3 mW, about 7 mW. The specification takes peak as the power of
+that run (Handloom-ECR specification, section Power), so the drop is restated as the measured drop
+times 1.25, or times 1.25 times the ratio of a given peak (``PEAK_MW``) to the run's power where that is
+higher. The method is a linear scaling of drop with power, and it has three weaknesses:
+
+* The drop grows in proportion to power only if every cell's current grows by the same factor. At peak
+  the MAC array and the landing macros are likely to draw a larger share than in the mean, and the drop
+  near them then grows faster than the total.
+* The run's power is the mean over the whole workload run (5.9 us at the engine), with reset, matrix
+  loading and the drain after the last segment in it. The power while all four engines decode is higher
+  by a factor that this check does not know, and the restated drop is low by the same factor.
+* The macros count at about 7 mW against the requirements' 3 mW, which makes the run pessimistic by
+  16 mW of 63 mW at the engine. The check does not scale down for it.
+
+A restated figure is therefore an estimate. A power run over the window in which all engines decode
+would remove the second weakness, and its figure can be given as ``PEAK_MW``.
+
+On the engine's present DEF, with the drop from the sign-off report of an ``ir`` run on that DEF (its
+power, 63.6 mW, read from the solver's log beside the report, because that run has no power check of
+its own), the checks give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - check
+     - figure
+     - target
+   * - Vt mix
+     - SLVT 2,517 of 60,427 logic cells (4.2%), 4.3% with taps, fill and decap
+     - at most 32%
+   * - routing layers
+     - signal wires on M1 to M6 (3,097 nets on M6), supply wires on M1 to M6
+     - M1 to M6
+   * - spine band
+     - 0 of the 1,125 band tracks taken by signal wires, 32 by the three strap pairs
+     - none but the strap pairs
+   * - static drop, VDD
+     - 0.49% measured, 0.62% at 1.25 times peak
+     - 3% with the top's drop, of which the engine's share is 1.0%
+   * - static drop, VSS
+     - 0.87% measured, 1.09% at 1.25 times peak
+     - 3% with the top's drop, of which the engine's share is 1.0%
+
+All pass, but the VSS drop of the engine lies above its share, so the top has 1.91% left on VSS where the
+specification gives it 2.0% (sign-off's own limit of 0.8% at the run's power fails on the same figure).
+The top had no routed DEF when the checks were written, so they have not been run on it. They take
+``build/flow/ecr_top/final/ecr_top.def`` once it exists, with the engine's LEF for its outline, the
+engine's DEF for the Vt mix of the whole block, and the engine's sign-off report for the drop.
+
+``make check-targets-cases`` runs the bad inputs in ``tests/cases/targets``, each of which must fail with
+its own message: an engine DEF with 50% SLVT cells, a signal wire on M7 and a signal wire in the band, a
+top DEF with a signal wire on M8 and a top M6 wire over an engine below its band, and three reports (a
+VSS drop of 2.6%, which is 3.25% at 1.25 times, a run without the ``ir`` check, and a report made on
+another DEF).

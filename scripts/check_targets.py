@@ -365,8 +365,10 @@ def rail_drops(data):
     for item in data.get("checks", {}).get("ir", {}).get("items", []):
         match = re.match(r"drop/(\S+)$", item.get("name", ""))
         figures = re.match(r"\s*([\d.]+) % .*?([\d.]+) mV", item.get("text", ""))
+        limit = re.search(r"\(at most ([\d.]+)\)", item.get("text", ""))
         if match and figures:
-            drops[match.group(1)] = (float(figures.group(1)), float(figures.group(2)))
+            drops[match.group(1)] = (float(figures.group(1)), float(figures.group(2)),
+                                     float(limit.group(1)) if limit else None)
     return drops
 
 
@@ -384,18 +386,37 @@ def choose_report(paths, name, def_path):
             continue
         if data.get("name") != name:
             continue
-        if not (rail_drops(data) and "power_mw" in data.get("figures", {})):
+        if not rail_drops(data) or run_power(path, data) is None:
             notes.append(f"{path} has no static drop or no power figure")
             continue
         layouts = [value for key, value in data.get("inputs", {}).items() if key.endswith(".def")]
-        candidates.append((digest in layouts, os.path.getmtime(path), path, data))
+        candidates.append((digest in layouts, os.path.getmtime(path), bool(layouts), path, data))
     if not candidates:
         notes.append(f"no report of {name} among {', '.join(paths) or '(none given)'}")
         return None, None, notes
-    current, _, path, data = max(candidates, key=lambda candidate: candidate[:2])
-    if digest and not current:
+    current, _, known, path, data = max(candidates, key=lambda candidate: candidate[:2])
+    if digest and known and not current:
         notes.append(f"stale: made on an older layout than {def_path}")
+    elif not known:
+        notes.append(f"{path} does not name the DEF that it was made on")
     return path, data, notes
+
+
+def run_power(report_path, data):
+    """Power in mW at which the drop was solved, and where it was read: the report's figure, or
+    the solver's log beside the report where only the ir check was run."""
+    if "power_mw" in data.get("figures", {}):
+        return data["figures"]["power_mw"], "the power check"
+    powers = set()
+    for rail in rail_drops(data):
+        log = os.path.join(os.path.dirname(report_path), "ir", f"{rail}.log")
+        if os.path.isfile(log):
+            match = re.search(r"^Total power\s*:\s*([\d.eE+-]+) W", open(log).read(), re.M)
+            if match:
+                powers.add(float(match.group(1)) * 1e3)
+    if len(powers) == 1:
+        return powers.pop(), "the ir check's solver log"
+    return None
 
 
 def sha256(path):
@@ -426,10 +447,11 @@ def restate_level(label, paths, def_path, peak_mw, report):
     if data is None:
         return None, [f"static drop: no sign-off report with static drop and power for {label}"]
     report.append(f"  {label}: sign-off report {path} ({data.get('verdict', 'no verdict')})")
-    measured_mw = data["figures"]["power_mw"]
+    measured_mw, source = run_power(path, data)
     power_item = next((item["text"] for item in data["checks"].get("power", {}).get("items", [])
                        if item.get("name") == "total"), "")
-    report.append(f"    power {measured_mw:.2f} mW over the whole workload run ({power_item or 'no power item'})")
+    report.append(f"    power {measured_mw:.2f} mW over the whole workload run, from {source}"
+                  + (f" ({power_item})" if power_item else ""))
     count = macro_count(path)
     macro_mw = data["figures"].get("macro_power_mw")
     if count and macro_mw is not None:
@@ -441,9 +463,10 @@ def restate_level(label, paths, def_path, peak_mw, report):
     report.append(f"    peak {peak:.2f} mW ({'given' if peak_mw else 'the workload run, as the specification defines peak'}), "
                   f"so the drop is scaled by {factor:.3f}")
     restated = {}
-    for rail, (percent, millivolts) in sorted(rail_drops(data).items()):
+    for rail, (percent, millivolts, share) in sorted(rail_drops(data).items()):
         restated[rail] = percent * factor
-        report.append(f"    {rail}: {percent:.3f}% ({millivolts:.2f} mV) measured, {restated[rail]:.3f}% at 1.25 times peak")
+        report.append(f"    {rail}: {percent:.3f}% ({millivolts:.2f} mV) measured, {restated[rail]:.3f}% at 1.25 times peak"
+                      + (f", against this level's share of {share * PEAK_FACTOR:.2f}% there" if share else ""))
     return restated, failures
 
 
