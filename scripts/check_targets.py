@@ -77,7 +77,7 @@ def statements(lines):
 
 
 class Def:
-    def __init__(self, path, lef_vias):
+    def __init__(self, path, lef_vias, wiring=True):
         self.path = path
         self.units = None
         self.die = None
@@ -119,7 +119,7 @@ class Def:
                 raise ValueError(f"{path}: component does not parse: {statement[:80]}")
             placed = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
             self.components.append((fields[1], fields[2], placed and (int(placed.group(2)), int(placed.group(3)), placed.group(4))))
-        for section, special in (("NETS", False), ("SPECIALNETS", True)):
+        for section, special in (("NETS", False), ("SPECIALNETS", True)) if wiring else ():
             for statement in statements(sections[section]):
                 self.nets.append(self.read_net(statement, special))
 
@@ -528,7 +528,7 @@ def main():
                 masters = [master for name, master, place in design.components] if design else None
             engine_masters = None
             if args.level == "ecr_top" and args.engine_def:
-                engine_masters = [master for name, master, place in Def(args.engine_def, {}).components]
+                engine_masters = [master for name, master, place in Def(args.engine_def, {}, wiring=False).components]
             if masters is not None:
                 failures += check_vt(masters, engine_masters, report)
         except (OSError, ValueError, IndexError) as error:
