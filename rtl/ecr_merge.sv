@@ -180,7 +180,7 @@ module ecr_merge (
     // chunk k of the beat is word 2b + k/2, half k%2
     always_ff @(posedge clk) begin
       if (take) begin
-        pack_data[e][128 * {egr_word[3*e], egr_half[e]} +: 128] <= egr_data[128*e +: 128];
+        pack_data[e][{egr_word[3*e], egr_half[e], 7'd0} +: 128] <= egr_data[128*e +: 128];
       end
     end
 
