@@ -52,7 +52,7 @@ RTL_FILES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) rtl)
 FLOW_SDC := $(ROOT)/constraints/$(LEVEL)/flow.sdc
 CONSTRAINT_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
 
-.PHONY: synth floorplan place cts route finish views bench model signoff check-floorplan placed-def report picture netlist equiv layout-check FORCE
+.PHONY: synth floorplan place cts route finish views bench model signoff check-floorplan placed-def routed-def report picture netlist equiv layout-check FORCE
 
 # ---------------------------------------------------------------------------------------------
 # Content stamps: a stage reruns only when the content of its inputs has changed. Each stamp
@@ -195,6 +195,14 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 
 placed-def: $(PLACED_DEF)
 
+ROUTED_DEF := $(BUILD)/def/5_route.def
+
+$(ROUTED_DEF): $(RESULTS)/5_route.odb
+	@mkdir -p $(dir $@)
+	STAGE_ODB=$< STAGE_DEF=$@ $(PNR_SCRIPT_RUN) flow/write_def.tcl > $(BUILD)/def/write_routed_def.log 2>&1
+
+routed-def: $(ROUTED_DEF)
+
 check-floorplan: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
 	  --chains $(BUILD)/chains.txt --lef $(LEFS)
@@ -241,11 +249,24 @@ bench:
 model:
 	bash model/murphi/run.sh
 
+# Both levels to their views, the sign-off command on each, then the project's own checks on the
+# final netlists and layouts. Every step runs; the target fails if any of them failed.
+FINAL_TOP := $(ROOT)/build/flow/ecr_top/orfs/results/asap7/ecr_top/base/6_final.v
+FINAL_ENGINE := $(ROOT)/build/flow/ecr_engine/orfs/results/asap7/ecr_engine/base/6_final.v
 signoff:
 	$(MAKE) views LEVEL=ecr_engine
 	$(MAKE) views LEVEL=ecr_top
-	signoff run signoff/ecr_engine.toml
-	signoff run signoff/ecr_top.toml
+	@failed=""; \
+	signoff run signoff/ecr_engine.toml || failed="$$failed sign-off:ecr_engine"; \
+	signoff run signoff/ecr_top.toml || failed="$$failed sign-off:ecr_top"; \
+	$(MAKE) check-targets LEVEL=ecr_engine || failed="$$failed check-targets:ecr_engine"; \
+	$(MAKE) check-targets LEVEL=ecr_top || failed="$$failed check-targets:ecr_top"; \
+	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
+	bash tests/scan/run.sh $(FINAL_ENGINE) $(ROOT)/build/flow/ecr_engine/chains.txt || failed="$$failed scan:ecr_engine"; \
+	bash tests/scan/run.sh $(FINAL_TOP) $(FINAL_ENGINE) $(ROOT)/build/flow/ecr_top/chains.txt || failed="$$failed scan:ecr_top"; \
+	bash tests/xcheck/run.sh --top-netlist $(FINAL_TOP) --engine-netlist $(FINAL_ENGINE) || failed="$$failed xcheck"; \
+	bash tests/gate_mbist/run.sh --top-netlist $(FINAL_TOP) --engine-netlist $(FINAL_ENGINE) || failed="$$failed gate-mbist"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # layout checks of the last stage for CI: make layout-check STAGE=5_route
 layout-check:
