@@ -191,15 +191,19 @@ records.
        latency up to which 96 cycles a segment hold follows from the loop of a set, about 64 - 4e cycles
        for ``u_engine<e>`` (Handloom-ECR specification, section Read latency).
      - bench run test=workload at a read latency of 64 cycles
-     - fails with 110 cycles a segment against 96. The rate stays at 107 to 112 from 16 to 64 cycles of
-       latency, so the shard-data port (DR-2) limits it first. Open
+     - fails with 156 cycles a segment against 96 (bench at commit 534e320). Before the tracker's decide
+       stage was retimed the run read 110, and the rate stayed at 107 to 112 from 16 to 64 cycles of
+       latency, so the shard-data port (DR-2) limited it first. The retiming added the rest. Open
    * - R2-5
      - MBIST started in test mode runs on a core clock that the clock controller stops after two pulses,
        so the march never finishes.
      - minor
      - MBIST starts only with ``test_mode`` at 0 and no slot in use, and ``desc_ready`` stays low until the
-       core reset that must follow.
-     - bench run test=mbist, unit test ``tests/unit/infra`` (TAP and MBIST)
+       core reset that must follow. A start requested in test mode reaches the core marked for refusal,
+       and the core records the refusal when its clock runs again, so a core reset clears it and a TAP
+       reset does not.
+     - bench run test=mbist (refusals in test mode under a core reset and a TAP reset), unit test
+       ``tests/unit/infra`` (TAP and MBIST)
      - passes
    * - M-1
      - Shard 0 of a two-segment read fails, the survivors of segment set 0 land and its decode starts while
