@@ -360,9 +360,11 @@ module ecr_tracker_sets (
   //
   // Free entry choice. Engines whose job register is empty and whose read pacing ends within three
   // cycles go first, so the parity read of a new claim can leave at once, then engines with an
-  // empty job register, then any. The choice is registered. It skips the set offered in this
-  // cycle, which the decide stage may be claiming now, and the claim in the decide register; a
-  // set freed meanwhile is offered a cycle later.
+  // empty job register, then any. The choice is registered and offered in every cycle, and a set
+  // freed meanwhile is offered a cycle later. The set that the decide stage claims now can still be
+  // chosen for the next cycle, so the offer is withdrawn while the claim in the decide register
+  // has the chosen set. That compare is of registers and gates only alloc_valid, which meets the
+  // slot's used bits in the claim check, so the claim decision gets no longer.
   logic [1:0] engine_pointer_q;
   logic [3:0] engine_quick_q;
   logic [3:0] engine_open_q;
@@ -407,12 +409,12 @@ module ecr_tracker_sets (
     if (!rst_sync_n) begin
       choice_q <= '0;
     end else begin
-      choice_q <= choose(entry_free & ~({7'd0, choice_q[3]} << choice_q[2:0]), engine_pointer_q,
-                         engine_open_q, engine_quick_q);
+      choice_q <= choose(entry_free, engine_pointer_q, engine_open_q, engine_quick_q);
     end
   end
 
-  assign {alloc_valid, alloc_index} = choice_q;
+  assign alloc_valid = choice_q[3] & ~(claim_valid & (claim_index == choice_q[2:0]));
+  assign alloc_index = choice_q[2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

@@ -418,6 +418,29 @@
     end
   end
 
+  // Engines 1 to 3 refuse jobs with a CLAIM stuck in each job register. A survivor that fails its
+  // CRC makes each degraded read release its set of engine 0 and claim again in the same decision,
+  // when the other set of engine 0 is the only one that can proceed. The landing delay moves the
+  // decision by a cycle from one read to the next, and that set must be offered in every cycle.
+  task automatic test_claim_open_set();
+    start("claim_open_set", 64);
+    cfg_deadline = 16'd3000;
+    cfg_abandon = 20'd60000;
+    hold_job_ready = 4'b1110;
+    orig_error[10] = 1;
+    for (int i = 0; i < 4; i++) send(0, 10, 0, 1, 46 + i);
+    wait_records(1, 1500);
+    orig_error[10] = 0;
+    orig_error[3] = 1;
+    for (int i = 0; i < 6; i++) begin
+      land_delay = 36 + i;
+      crc_bad_count[7] = 1;
+      send(0, 11, 0, 1, 52 + i);
+      wait_records(2 + i, 1500);
+    end
+    for (int i = 0; i < 6; i++) expect_record(52 + i, 0, 12'h008, 12'h000);
+  endtask
+
   // A restart of the next segment set on a landing set whose DECODE still runs: the CLEAR must
   // wait for that decode, or it wipes words that the decode has still to read.
   task automatic test_clear_after_decode();
@@ -519,6 +542,7 @@
     if (only == "" || only == "clear_after_decode") test_clear_after_decode();
     if (only == "" || only == "table_full") test_table_full();
     if (only == "" || only == "held_issue") test_held_issue();
+    if (only == "" || only == "claim_open_set") test_claim_open_set();
     if (error_count == 0) begin
       $display("PASS tracker unit tests");
     end else begin
