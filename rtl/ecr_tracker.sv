@@ -213,6 +213,7 @@ module ecr_tracker (
   // request arbiter
   logic [7:0]    set_read_valid;
   logic [7:0]    set_read_fast;
+  logic [7:0]    set_read_soon;
   logic [1023:0] set_read_data;
   logic [7:0]    set_read_grant;
   logic          issued_valid;
@@ -225,6 +226,7 @@ module ecr_tracker (
     .rst_sync_n(rst_sync_n),
     .set_valid(set_read_valid),
     .set_fast(set_read_fast),
+    .set_soon(set_read_soon),
     .job_ready(job_ready),
     .set_data(set_read_data),
     .set_grant(set_read_grant),
@@ -460,6 +462,7 @@ module ecr_tracker (
     .view_landed(view_landed),
     .read_valid(set_read_valid),
     .read_fast(set_read_fast),
+    .read_soon(set_read_soon),
     .read_data(set_read_data),
     .read_grant(set_read_grant),
     .event_valid(set_event_valid),

@@ -8,6 +8,8 @@ module ecr_tracker_arbiter (
 
   input  logic [7:0]    set_valid,
   input  logic [7:0]    set_fast,
+  // sets that will request in the next cycle, as their engine's pacing ends
+  input  logic [7:0]    set_soon,
   input  logic [3:0]    job_ready,
   input  logic [1023:0] set_data,
   output logic [7:0]    set_grant,
@@ -82,14 +84,28 @@ module ecr_tracker_arbiter (
   assign fast_any = (fast_take != 4'd0);
 
   // Rotating priority from the set after the last winner. The choice is registered and used in
-  // the next cycle if that set still requests; a set granted meanwhile has its engine paced and
-  // requests no more.
+  // the next cycle if that set still requests. It leaves out both sets of an engine granted in
+  // this cycle, as the engine's pacing holds them back from the next cycle on, takes in the sets
+  // whose pacing ends now, and starts after a set granted now.
+  logic [7:0] available;
+  logic [2:0] next_pointer;
+  logic       slow_grant;
+
+  assign slow_grant = load & pick_valid & ~fast_any;
+  assign next_pointer = slow_grant ? 3'(pick + 3'd1) : pointer_q;
+
   always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic granted;
+      granted = (slow_grant & (pick[2:1] == 2'(e))) | (load & fast_take[e]);
+      available[2 * e] = (set_valid[2 * e] & ~granted) | set_soon[2 * e];
+      available[2 * e + 1] = (set_valid[2 * e + 1] & ~granted) | set_soon[2 * e + 1];
+    end
     next_pick = '0;
     next_pick_valid = 1'b0;
     for (int i = 7; i >= 0; i--) begin
-      if (set_valid[3'(pointer_q + 3'(i))]) begin
-        next_pick = 3'(pointer_q + 3'(i));
+      if (available[3'(next_pointer + 3'(i))]) begin
+        next_pick = 3'(next_pointer + 3'(i));
         next_pick_valid = 1'b1;
       end
     end

@@ -45,6 +45,7 @@ module ecr_tracker_sets (
   // survivor reads
   output logic [7:0]     read_valid,
   output logic [7:0]     read_fast,
+  output logic [7:0]     read_soon,
   output logic [1023:0]  read_data,
   input  logic [7:0]     read_grant,
 
@@ -338,7 +339,9 @@ module ecr_tracker_sets (
   end
 
   // Survivor read requests. A set whose CLAIM waits in the job register offers its first read as
-  // a fast request, which the arbiter takes in the cycle the engine takes the CLAIM.
+  // a fast request, which the arbiter takes in the cycle the engine takes the CLAIM. A set whose
+  // pacing ends in the next cycle is flagged as soon, because the arbiter registers its choice a
+  // cycle ahead and would otherwise stretch every engine's read spacing from 8 to 9 cycles.
   logic [7:0] claim_waiting;
 
   always_comb begin
@@ -348,6 +351,8 @@ module ecr_tracker_sets (
       offer = (entry_q[x].state == ENTRY_ACTIVE) & cand_valid[x] & (pace_q[x / 2] == 3'd0);
       read_valid[x] = offer & entry_q[x].claimed;
       read_fast[x] = offer & ~entry_q[x].claimed & claim_waiting[x];
+      read_soon[x] = (entry_q[x].state == ENTRY_ACTIVE) & cand_valid[x] & entry_q[x].claimed
+                     & (pace_q[x / 2] == 3'd1);
       read_data[128*x +: 128] = {60'd0, 4'd0, entry_q[x].segment, cand_shard[x], entry_q[x].handle,
                                  4'd0, entry_q[x].attempt, cand_pos[x], x[0], 2'(x / 2),
                                  KIND_SURVIVOR, entry_q[x].segment, cand_shard[x],

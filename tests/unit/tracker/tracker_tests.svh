@@ -404,6 +404,7 @@
 
   // Survivor reads go to one engine at most every eight cycles.
   longint last_engine_read [4];
+  int     slow_read_gaps;
 
   always @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -414,9 +415,26 @@
       if (cycle - last_engine_read[e] < 8) begin
         fail($sformatf("survivor reads to engine %0d %0d cycles apart", e, cycle - last_engine_read[e]));
       end
+      if (cycle - last_engine_read[e] > 8 && cycle - last_engine_read[e] < 16) slow_read_gaps++;
       last_engine_read[e] = cycle;
     end
   end
+
+  // Two degraded reads on two engines: within a segment set, each engine takes a survivor read
+  // every eight cycles, no later, also while the other engine's reads are paced beside it.
+  task automatic test_read_spacing();
+    start("read_spacing", 64);
+    slow_read_gaps = 0;
+    orig_error[3] = 1;
+    send(0, 11, 0, 2, 44);
+    send(0, 11, 0, 2, 45);
+    wait_records(2, 4000);
+    expect_record(44, 0, 12'h008, 12'h000);
+    expect_record(45, 0, 12'h008, 12'h000);
+    if (survivor_reads != 48) fail($sformatf("%0d survivor reads, expected 48", survivor_reads));
+    if (slow_read_gaps != 0) fail($sformatf("%0d survivor reads later than the pacing of their engine", slow_read_gaps));
+    wait_idle(1000);
+  endtask
 
   // Engines 1 to 3 refuse jobs with a CLAIM stuck in each job register. A survivor that fails its
   // CRC makes each degraded read release its set of engine 0 and claim again in the same decision,
@@ -542,6 +560,7 @@
     if (only == "" || only == "clear_after_decode") test_clear_after_decode();
     if (only == "" || only == "table_full") test_table_full();
     if (only == "" || only == "held_issue") test_held_issue();
+    if (only == "" || only == "read_spacing") test_read_spacing();
     if (only == "" || only == "claim_open_set") test_claim_open_set();
     if (error_count == 0) begin
       $display("PASS tracker unit tests");
