@@ -177,10 +177,17 @@ module ecr_merge (
       end
     end
 
-    // chunk k of the beat is word 2b + k/2, half k%2
+    // Chunk k of the beat is word 2b + k/2, half k%2. The four chunks are written by constant
+    // part-selects, because one front end sized the offset of a variable part-select too narrow
+    // and wrote the last chunk over the second.
     always_ff @(posedge clk) begin
       if (take) begin
-        pack_data[e][{egr_word[3*e], egr_half[e], 7'd0} +: 128] <= egr_data[128*e +: 128];
+        case ({egr_word[3*e], egr_half[e]})
+          2'd0: pack_data[e][127:0] <= egr_data[128*e +: 128];
+          2'd1: pack_data[e][255:128] <= egr_data[128*e +: 128];
+          2'd2: pack_data[e][383:256] <= egr_data[128*e +: 128];
+          default: pack_data[e][511:384] <= egr_data[128*e +: 128];
+        endcase
       end
     end
 
