@@ -238,15 +238,18 @@ four engines decoding four-erasure stripes at full ingress, prints ``FIGURE segm
 per segment of one engine in steady state) and ``FIGURE byte_columns N``.
 
 The current result misses this limit. The workload run (bench run test=workload, 80 parent reads of two
-segments with data shards 0 to 3 in error, read latency 64 cycles) prints::
+segments with data shards 0 to 3 in error, read latency 64 cycles) prints, at commit e6e3c53::
 
-    FIGURE segment_cycles 110
+    FIGURE segment_cycles 106
     FIGURE byte_columns 32
-    FIGURE request_occupancy_pct 44
+    FIGURE request_occupancy_pct 46
 
-so the product is 3,520 against 3,072. The run record Workload throughput probe varied the survivor
-read latency from 16 to 64 cycles and measured 107 to 112 cycles a segment, so at these latencies the
-rate is set by the shard-data port (section Shard-data port), not by the read latency. The same
+so the product is 3,392 against 3,072. The run record Workload throughput probe varied the survivor
+read latency from 16 to 64 cycles and measured 107 to 112 cycles a segment on an earlier tracker, so at
+these latencies the rate is set by the shard-data port (section Shard-data port), not by the read
+latency. The tracker must send each engine a survivor read every 8 cycles for this rate: with a
+registered arbiter pick that saw an engine's sets only once they requested again, the reads left 9 cycles
+apart and the run read 156 cycles a segment. The same
 probe at 16 byte columns gave 203 cycles a segment, a product of 3,248.
 
 Landing happens at the same time as decoding. A word (position ``s``, word ``w``, set ``k``) is written to
@@ -761,7 +764,13 @@ sum                                                2.4% (3% at 1.25x)
 
 Each rail is fed from bumps at a 50 um pitch over the whole outline, about 60 bumps a rail on 590 x 235 um.
 The M8 and M9 mesh spreads the current from the bumps, M7 straps carry it down over the engines to their M6
-straps, and the engines' own grid of M6 and lower layers takes it to the cells. Each SRAM macro is taken at
+straps, and the engines' own grid of M6 and lower layers takes it to the cells.
+
+In the engine, M6 straps run every 5.4 um below the spine band and in three pairs across it, and M5 straps
+of 0.312 um run north to south every 5.4 um. In the band a cell can be 11 um of M5 away from the nearest
+pair, and with M5 straps of 0.12 um the engine's own drop was 1.8% on VSS there, against its 0.8% share.
+The top row of the engine has no placement row, because its VSS rail lies on the north edge, which the M5
+straps do not reach, and cells there were fed only along their rails. Each SRAM macro is taken at
 3 mW, 63 mW for all 21. This is an estimate, because the kit gives no power model of the macros.
 
 Protocol models

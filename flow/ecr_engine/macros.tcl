@@ -55,3 +55,16 @@ dict for {name place} $places {
     [expr {int(($room_left + $buffer_room) * $dbu)}] [expr {int(($y + $macro_height) * $dbu)}]]
   $room setSoft
 }
+
+# The top row is left without a row, so it takes no cells and no taps. Its VSS rail lies on the
+# north edge, which the M5 straps stop short of, so cells there were fed only along their rails and
+# had the block's worst drop (1.05% against 0.57% for the next row).
+set top_row {}
+foreach row [$block getRows] {
+  if {$top_row eq "" || [[$row getBBox] yMax] > [[$top_row getBBox] yMax]} {
+    set top_row $row
+  }
+}
+set top_row_height [expr {[[$top_row getBBox] dy] / double([$block getDbUnitsPerMicron])}]
+odb::dbRow_destroy $top_row
+puts "top row removed: [format %.3f $top_row_height] um"
