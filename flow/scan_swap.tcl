@@ -99,3 +99,27 @@ dict for {name net} $freed_nets {
   }
 }
 puts "scan swap: $joined clock gates joined to scan_en ($ties tie cells removed), $already already on it, $gates_kept left out of scan"
+
+# Clock gates by load, where the level asks for it. Synthesis infers every gate as ICGx1, which
+# drove a gated branch of the top across its channel in up to 350 ps and left the tree with over
+# a nanosecond of skew.
+if {[info exists ::env(CLOCK_GATE_SIZING)] && $::env(CLOCK_GATE_SIZING)} {
+  set db [ord::get_db]
+  set resized 0
+  foreach inst $gates {
+    set master_name [[$inst getMaster] getName]
+    set flavour [lindex [split $master_name _] end]
+    set sinks 0
+    set clock_net [[$inst findITerm GCLK] getNet]
+    if {$clock_net ne "NULL"} {
+      set sinks [expr {[llength [$clock_net getITerms]] - 1}]
+    }
+    set size [expr {$sinks <= 8 ? "x2" : ($sinks <= 32 ? "x4" : "x5")}]
+    set master [$db findMaster "ICG${size}_ASAP7_75t_$flavour"]
+    if {$master ne "NULL" && [$master getName] ne $master_name} {
+      $inst swapMaster $master
+      incr resized
+    }
+  }
+  puts "scan swap: $resized clock gates sized by their load"
+}

@@ -29,6 +29,8 @@ export PDN_TCL = $(ECR_FLOW)/ecr_top/pdn.tcl
 
 # The TAP holds the test set-up and the clock controller makes the test clocks: no scan there.
 export SCAN_EXCLUDE = u_tap.* u_clock_ctrl.*
+# clock gates sized by their load after the scan swap
+export CLOCK_GATE_SIZING = 1
 
 # placement
 export PLACE_DENSITY = 0.60
