@@ -37,7 +37,8 @@ module ecr_channel_stage #(
     logic             push;
     logic             pop;
 
-    assign in_ready = ~full_q;
+    // Not ready in the cycle that the local reset adds, so no beat is taken and then cleared.
+    assign in_ready = ~full_q & rst_local_n;
     assign out_valid = valid_q;
     assign out_data = entry[read_ptr];
 

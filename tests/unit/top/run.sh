@@ -113,7 +113,7 @@ mutant ready_ignores_arriving_beat ecr_ingress.sv "s/assign arriving_stuck = kee
 mutant ready_ignores_drain ecr_ingress.sv "s/ - {1'b0, queue_pop\[e\]}) == 2'd2;/) == 2'd2;/"
 mutant lane_ignores_stage_ready ecr_ingress.sv "s/assign word_sent\[e\] = lane_in_valid\[e\] \& lane_in_ready\[e\];/assign word_sent[e] = lane_in_valid[e];/"
 mutant stage_overwrites_full_entry ecr_channel_stage.sv "s/      if (!full_q) begin/      if (1'b1) begin/"
-mutant stage_ready_ignores_full ecr_channel_stage.sv "s/assign in_ready = ~full_q;/assign in_ready = 1'b1;/"
+mutant stage_ready_ignores_full ecr_channel_stage.sv "s/assign in_ready = ~full_q \& rst_local_n;/assign in_ready = rst_local_n;/"
 mutant stage_pops_without_ready ecr_channel_stage.sv "s/assign pop = valid_q \& out_ready;/assign pop = valid_q;/"
 mutant bus_fixed_priority ecr_job_bus.sv "s/last_grant_q <= grant;/last_grant_q <= last_grant_q;/"
 mutant hold_one_cycle_short ecr_job_bus.sv "s/return 4'(2 + OUT_STAGES + BACK_STAGES + 2 \* engine);/return 4'(1 + OUT_STAGES + BACK_STAGES + 2 * engine);/"

@@ -38,6 +38,8 @@ module tb_channel_stage (
   bit source_stopped = 1'b0;
   logic [WIDTH-1:0] plain_expected = '0;
   logic             plain_expected_valid = 1'b0;
+  // the stage leaves reset a cycle after rst_n, through its local reset register
+  logic             plain_reset_n = 1'b0;
 
   assign hop_valid[0] = source_valid;
   assign hop_data[0] = source_data;
@@ -111,8 +113,9 @@ module tb_channel_stage (
                        plain_out_data, cycle, plain_expected_valid, plain_expected));
       end
     end
-    plain_expected_valid <= rst_n & plain_in_valid;
-    plain_expected <= rst_n ? plain_in_data : '0;
+    plain_reset_n <= rst_n;
+    plain_expected_valid <= plain_reset_n & plain_in_valid;
+    plain_expected <= plain_reset_n ? plain_in_data : '0;
   end
 
   // source, sink and the register-only stage's input change at the falling edge
