@@ -258,6 +258,27 @@ class Design:
             module.by_name = {name: (cell, pins) for cell, name, pins in module.instances}
         return module.by_name
 
+    def is_test_mode(self, module_name, net):
+        """True if the net is the module's test_mode input, directly or through buffers."""
+        drivers, _ = self.index(module_name)
+        for _ in range(64):
+            if net.split("[")[0] == "test_mode" and self.modules[module_name].direction.get("test_mode") == "input":
+                return True
+            driver = drivers.get(net)
+            if driver is None:
+                return False
+            kind, instance, _pin = driver
+            if kind == "assign":
+                net = instance
+                continue
+            if kind == "child":
+                return False
+            cell, pins = self.cell_of(module_name)[instance]
+            if not cell.startswith(("BUF", "HB")) or not pins.get("A"):
+                return False
+            net = pins["A"][0]
+        return False
+
     def trace(self, top, scan_out):
         """Walk back from a top output bit to a top input; return (input bit, flops, inversions)."""
         flops = []
@@ -313,6 +334,15 @@ class Design:
             elif cell.startswith(("INV", "CKINV")):
                 inversions += 1
                 next_pin = "A"
+            elif cell.startswith("AND2"):
+                # the gate that holds scan_out at 0 outside test: one input is test_mode
+                next_pin = None
+                for gate_pin, other_pin in (("B", "A"), ("A", "B")):
+                    if pins.get(gate_pin) and self.is_test_mode(module_name, pins[gate_pin][0]):
+                        next_pin = other_pin
+                        break
+                if next_pin is None:
+                    return None, flops[::-1], inversions, f"{prefix}{net} driven by {cell} {instance}.{pin}, no input on test_mode"
             else:
                 return None, flops[::-1], inversions, f"{prefix}{net} driven by {cell} {instance}.{pin}"
             if not pins.get(next_pin):
