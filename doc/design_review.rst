@@ -39,7 +39,7 @@ records.
      - serious
      - A two-beat queue per engine, and survivor reads paced at one every 8 cycles per engine.
      - bench run test=workload, unit test ``tests/unit/top`` (ingress)
-     - open. The unit test passes, but the workload run fails on throughput (110 cycles a segment). The
+     - open. The unit test passes, but the workload run fails on throughput (106 cycles a segment). The
        shard-data port carries a beat in 87% of cycles, and in 8% a beat waits for a full engine queue
        (run record Workload throughput probe)
    * - DR-3
@@ -191,9 +191,9 @@ records.
        latency up to which 96 cycles a segment hold follows from the loop of a set, about 64 - 4e cycles
        for ``u_engine<e>`` (Handloom-ECR specification, section Read latency).
      - bench run test=workload at a read latency of 64 cycles
-     - fails with 156 cycles a segment against 96 (bench at commit 534e320). Before the tracker's decide
-       stage was retimed the run read 110, and the rate stayed at 107 to 112 from 16 to 64 cycles of
-       latency, so the shard-data port (DR-2) limited it first. The retiming added the rest. Open
+     - fails with 106 cycles a segment against 96 (bench at commit e6e3c53). The rate stayed at 107 to 112
+       from 16 to 64 cycles of latency on an earlier tracker, so the shard-data port (DR-2) limits it
+       first. Open
    * - R2-5
      - MBIST started in test mode runs on a core clock that the clock controller stops after two pulses,
        so the march never finishes.

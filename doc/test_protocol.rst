@@ -34,37 +34,35 @@ not known before it.
      - ``scan_in[0]`` to ``scan_in[7]``
      - ``scan_out[0]`` to ``scan_out[7]``
      - ``u_engine0``
-     - from the layout run
+     - 1,257 (even chains) and 1,258 (odd chains)
    * - ``engine1_chain0`` to ``engine1_chain7``
      - ``scan_in[8]`` to ``scan_in[15]``
      - ``scan_out[8]`` to ``scan_out[15]``
      - ``u_engine1``
-     - from the layout run
+     - 1,257 (even chains) and 1,258 (odd chains)
    * - ``engine2_chain0`` to ``engine2_chain7``
      - ``scan_in[16]`` to ``scan_in[23]``
      - ``scan_out[16]`` to ``scan_out[23]``
      - ``u_engine2``
-     - from the layout run
+     - 1,257 (even chains) and 1,258 (odd chains)
    * - ``engine3_chain0`` to ``engine3_chain7``
      - ``scan_in[24]`` to ``scan_in[31]``
      - ``scan_out[24]`` to ``scan_out[31]``
      - ``u_engine3``
-     - from the layout run
+     - 1,257 (even chains) and 1,258 (odd chains)
    * - ``top_chain0`` to ``top_chain7``
      - ``scan_in[32]`` to ``scan_in[39]``
      - ``scan_out[32]`` to ``scan_out[39]``
      - ``ecr_top``
      - from the layout run
 
-In the RTL the scan outputs are tied to 0. They are connected when the chains are stitched.
+In the RTL the scan outputs are tied to 0. They are connected when the chains are stitched. Outside test
+mode each ``scan_out`` bit is held at 0 by an AND gate with ``test_mode``, which the stitch places between
+the chain's last lockup latch and the output buffer, so the pins are known after reset and carry no data.
 
-Open item: the value of ``scan_out`` in functional mode. On a stitched netlist each ``scan_out`` bit shows
-the last flop of its chain through the lockup latch and the output buffer. Those flops are data registers
-without a reset, so after reset ``scan_out`` is unknown. The routed engine gives unknown values on all
-eight of its outputs, both in the RTL top and in the synthesized top netlist, and the reset check of the
-netlists fails on them. Whether ``scan_out`` must be known outside test mode, and if so whether each chain
-ends on a flop with a reset or ``scan_out`` is gated with ``test_mode``, is not yet decided. Until then no
-functional-mode value of ``scan_out`` is specified, and the chip must not use it.
+The engine lengths are those of the layout run at commit 7ea4672, whose chain list (one line a chain,
+with every flop in shift order) is delivered as ``ecr_engine_chains.txt`` with the engine's views. The
+top's chain list is written in the same way by its layout run.
 
 Lockup latches
 --------------
