@@ -19,3 +19,13 @@ top_synth_cg_2,ecr_top,synth,-1199,,,,,,131496,tracker table and channel stages;
 top_route_1,ecr_top,global route,,,,2005982,,,,global route stopped with congestion (GRT-0116): 2.0 million tracks short on 558,606 gcell edges
 engine_signoff_1,ecr_engine,sign-off timing,34.4,,9.6,,,,,engine_flow_3; all modes and corners; electrical failed on unbuffered scan_out pins
 engine_signoff_2,ecr_engine,sign-off timing,35.6,,8.9,,,8993.6,,engine_flow_4; timing placement macros grid all pass
+engine_flow_5,ecr_engine,final,37.0,0.0,8.6,,0,8974.3,60602,0.312 um M5 straps and no placement row on the north edge (7ea4672); sign-off IR 0.59%
+top_place_3,ecr_top,place,-3554.7,-5778984.7,7.3,,,36791.3,227502,channel regions with hard blockages under the engines; detailed placement failed (DPL-0033); figures of the resized stage
+top_place_4,ecr_top,place,-2697.4,-1211006.0,7.3,,,31690.6,167987,soft blockages; logic with a single group's inputs joins that group
+top_place_5,ecr_top,place,-2417.0,-1527390.2,1.8,,,31852.8,170371,clock gates join their registers' group; local reset registers
+top_cts_3,ecr_top,cts,-1935.9,-1264407.9,-667.1,,,35300.8,206277,clock tree latency 86 to 1880 ps (skew 1794 ps)
+top_grt_1,ecr_top,global route,,,,911486,,,,global route of top_cts_3 with congestion allowed: 251130 gcell edges short
+top_place_6,ecr_top,place,-1944.1,-1767667.7,1.9,,,32009.3,172280,RTL freeze 39b0bb4; clock gates sized by load
+top_cts_4,ecr_top,cts,-1600.9,-1281211.7,-574.9,,,34178.7,193082,frozen RTL; tree latency 48 to 1659 ps; 13899 hold buffers
+top_grt_2,ecr_top,global route,,,,910931,,,,global route of top_cts_4 with congestion allowed: 256422 gcell edges short, worst in the north channel over u_engine2
+engine_signoff_3,ecr_engine,sign-off,37.0,,8.6,,0,8974.3,60602,whole run SIGNOFF OPEN: 27 passed; goals open (segment_cost 3552); drop 0.62%
