@@ -29,3 +29,4 @@ top_place_6,ecr_top,place,-1944.1,-1767667.7,1.9,,,32009.3,172280,RTL freeze 39b
 top_cts_4,ecr_top,cts,-1600.9,-1281211.7,-574.9,,,34178.7,193082,frozen RTL; tree latency 48 to 1659 ps; 13899 hold buffers
 top_grt_2,ecr_top,global route,,,,910931,,,,global route of top_cts_4 with congestion allowed: 256422 gcell edges short, worst in the north channel over u_engine2
 engine_signoff_3,ecr_engine,sign-off,37.0,,8.6,,0,8974.3,60602,whole run SIGNOFF OPEN: 27 passed; goals open (segment_cost 3552); drop 0.62%
+top_mutants_1,ecr_top,mutants,,,,,,,,17 of 30 caught and 11 of 20 in control logic; fails the bars (85% and 70%)
