@@ -31,3 +31,4 @@ top_grt_2,ecr_top,global route,,,,910931,,,,global route of top_cts_4 with conge
 engine_signoff_3,ecr_engine,sign-off,37.0,,8.6,,0,8974.3,60602,whole run SIGNOFF OPEN: 27 passed; goals open (segment_cost 3552); drop 0.62%
 top_mutants_1,ecr_top,mutants,,,,,,,,17 of 30 caught and 11 of 20 in control logic; fails the bars (85% and 70%)
 top_equiv_1,ecr_top,equivalence,,,,,,,193082,the top's netlist after the tree (top_cts_4) proved equal to the frozen RTL with scan_en at 0
+top_early_1,ecr_top,early sign-off,,,,,,,172280,SIGNOFF FAIL: lock and placement pass; exceptions (6 without a reason) constrained and sdc fail on the test clocks and scan ports

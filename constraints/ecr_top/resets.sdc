@@ -9,7 +9,11 @@
 # the clock latencies left out because the pin is not launched by any clock. That leaves at
 # least three edges of reset at every register. Hold does not apply to an asynchronous pin.
 
+# core reset assertion: a quarter of its 16-cycle pulse
 set_max_delay 2856 -ignore_clock_latency -from [get_ports rst_n]
+# APB reset assertion: one pclk period of its 4-cycle pulse
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
+# TAP reset assertion: one tck period of its 4-cycle pulse
 set_max_delay 20000 -ignore_clock_latency -from [get_ports trst_n]
+# no hold check on asynchronous reset pins
 set_false_path -hold -from [get_ports {rst_n presetn trst_n}]
