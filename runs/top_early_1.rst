@@ -24,7 +24,8 @@ which took about 16 minutes to reach its verdict::
     SIGNOFF FAIL ecr_top (not signed off): 2 passed; failed: sdc, constrained, exceptions; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid,
 
 Six exceptions lacked a reason next to them (the reset bounds and the crossing bounds, whose reasons
-stood only in the file's head); each now has its own comment line. The other misses are constraint
+stood only in the file's head); each now has its own comment line, and a second early run passed the
+exceptions check (3 of 3) with the other results unchanged. The other misses are constraint
 faults of the test clocks and scan ports, listed in signoff/pending:
 
 * in func and mbist, ``scan_clk`` is an input with no delay, and in shift ``clk`` and ``pclk`` are, since
