@@ -3,7 +3,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/tb
+# TB_OUT and TB_RTL point the bench at another build folder and another copy of the RTL
+out=${TB_OUT:-build/tb}
+rtl=${TB_RTL:-rtl}
 mkdir -p "$out"
 # one entry per run, as the sign-off configuration lists them
 runs=("+test=basic" "+test=errors" "+test=late" "+test=multiseg" "+test=reuse" "+test=rate"
@@ -15,9 +17,9 @@ fi
 
 # design files, packages first
 {
-  echo rtl/ecr_pkg.sv
-  ls rtl/*_pkg.sv | grep -v '^rtl/ecr_pkg.sv$'
-  ls rtl/*.sv | grep -v '_pkg.sv$'
+  echo "$rtl/ecr_pkg.sv"
+  ls "$rtl"/*_pkg.sv | grep -v "/ecr_pkg.sv$"
+  ls "$rtl"/*.sv | grep -v '_pkg.sv$'
   ls sim/macros/*.sv sim/cells/*.sv
 } > "$out/rtl.f"
 
