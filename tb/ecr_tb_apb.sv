@@ -23,6 +23,7 @@ module ecr_tb_apb (
   logic [31:0] result_data [int];
   bit result_error [int];
   bit result_ready [int];
+  realtime result_time [int];
   int issued = 0;
   int wait_limit = 4000;
   bit active = 0;
@@ -81,6 +82,7 @@ module ecr_tb_apb (
       end
       result_data[ticket] = r.hold_cycles > 0 ? 32'(ready_seen) : prdata;
       result_error[ticket] = pslverr;
+      result_time[ticket] = $realtime;
       result_ready[ticket] = 1;
       ticket++;
       #1;

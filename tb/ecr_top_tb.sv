@@ -1139,6 +1139,9 @@ module ecr_top_tb;
     bit error;
     bit pready_seen;
     bit first_error;
+    int ticket;
+    int edges;
+    realtime rise;
     watchdog_cycles = 24000;
     start_run(300, 3000, 400);
     load_mask(16'h0004);
@@ -1196,6 +1199,22 @@ module ecr_top_tb;
     if (error || data != 32'hEC70_0100) fail($sformatf("ID read right after the APB reset: %h error %0d", data, error));
     apb_expect(REG_DEADLINE, 32'd300);
     apb_expect(REG_QUIET, 32'd2048);
+
+    // An access waiting in its access phase over the rise of presetn completes only once the
+    // slave has left reset, two or three pclk cycles after the pin rises.
+    @(posedge pclk);
+    #1.1;
+    presetn = 0;
+    ticket = u_apb.post(REG_ID, 0, '0);
+    repeat (4) @(posedge pclk);
+    #1.1;
+    rise = $realtime;
+    presetn = 1;
+    u_apb.wait_ticket(ticket, data, error);
+    edges = int'((u_apb.result_time[ticket] - rise) / 5.0 + 0.5);
+    $display("INFO APB access over the release of presetn completed on pclk edge %0d", edges);
+    if (error || data != 32'hEC70_0100) fail($sformatf("ID read over the release of presetn: %h error %0d", data, error));
+    if (edges < 2 || edges > 4) fail($sformatf("ID read completed on pclk edge %0d after presetn rose, expected 2 to 4", edges));
     firmware_enabled = 1;
     wait_all_done(5000);
 
