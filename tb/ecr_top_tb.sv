@@ -519,6 +519,22 @@ module ecr_top_tb;
     if (!error || data != 0) fail($sformatf("unmapped read gave data %h, PSLVERR %0d", data, error));
     u_apb.write(12'h138, 32'h1234_5678, error);
     if (!error) fail("unmapped write gave no PSLVERR");
+
+    // registers sit at paddr[11:9] = 0 only
+    for (int b = 9; b < 12; b++) begin
+      logic [11:0] high;
+      high = 12'(1 << b);
+      u_apb.read(REG_ID | high, data, error);
+      if (!error || data != 0) fail($sformatf("read of %h gave data %h, PSLVERR %0d", REG_ID | high, data, error));
+      u_apb.read(REG_DEADLINE | high, data, error);
+      if (!error || data != 0) fail($sformatf("read of %h gave data %h, PSLVERR %0d", REG_DEADLINE | high, data, error));
+      u_apb.write(REG_DEADLINE | high, 32'h0000_0123, error);
+      if (!error) fail($sformatf("write to %h gave no PSLVERR", REG_DEADLINE | high));
+      u_apb.write(REG_MTX_INDEX | high, 32'h0000_0077, error);
+      if (!error) fail($sformatf("write to %h gave no PSLVERR", REG_MTX_INDEX | high));
+    end
+    apb_expect(REG_DEADLINE, 32'h0000_0400);
+    apb_expect(REG_MTX_INDEX, 32'h0);
     configure(500, 4000, 600);
     apb_expect(REG_DEADLINE, 32'd500);
     apb_expect(REG_ABANDON, 32'd4000);
