@@ -281,6 +281,10 @@ module ecr_top_tb;
   bit entry_used [256];
   int next_entry = 0;
   bit firmware_enabled = 0;
+
+  // Patterns go to entries spread over the whole cache, an odd stride apart, so every
+  // entry is used in turn.
+  localparam int ENTRY_STRIDE = 45;
   int misses_served = 0;
 
   initial begin
@@ -326,7 +330,7 @@ module ecr_top_tb;
       return;
     end
     if (index < 0) begin
-      while (entry_used[next_entry]) next_entry = (next_entry + 1) % 256;
+      while (entry_used[next_entry]) next_entry = (next_entry + ENTRY_STRIDE) % 256;
       index = next_entry;
     end
     load_entry(index, mask, coef);
