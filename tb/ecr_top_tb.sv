@@ -776,9 +776,11 @@ module ecr_top_tb;
     rdat_ready_percent = 40;
     wait_all_done(12000);
 
-    // four-row decodes on every engine, drained slowly
+    // four-row decodes on every engine, drained slowly, with the two beats of each read apart so
+    // that beats of different reads interleave at every engine
     load_mask(16'h0F00);
     rdat_ready_percent = 15;
+    survivor_beat_gap = 12;
     for (int k = 0; k < 8; k++) submit(faulty(0, 11, 2 * k, 2, 16'h0F00));
     wait_all_done(12000);
   endtask
