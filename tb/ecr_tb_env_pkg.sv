@@ -52,6 +52,7 @@ package ecr_tb_env_pkg;
     int survivor_completion_lead;
     outcome_e outcome;
     logic [7:0] fail_statuses;
+    bit deadline_window;
 
     bit accepted;
     int accept_cycle;
@@ -89,6 +90,7 @@ package ecr_tb_env_pkg;
       survivor_completion_lead = -1;
       outcome = OUTCOME_OK;
       fail_statuses = 8'b0000_1110;
+      deadline_window = 0;
       accepted = 0;
       accept_cycle = 0;
       flushed = 0;
@@ -206,9 +208,13 @@ package ecr_tb_env_pkg;
   bit core_in_reset = 0;
   int trace_id = -1;
 
-  // Deadlines take effect from 64 cycles before their nominal time, and the
-  // record leaves the tracker a few cycles before it is seen on rdat.
+  // Deadlines take effect from 64 cycles before to 400 cycles after their
+  // nominal time, and the record leaves the tracker a few cycles before it is
+  // seen on rdat. A claim on a free landing set needs the job bus and the
+  // arbiter, which CLAIM_MARGIN covers with room for a busy set.
   localparam int DEADLINE_MARGIN = 72;
+  localparam int DEADLINE_LATE = 400;
+  localparam int CLAIM_MARGIN = 160;
   localparam int RECORD_MARGIN = 16;
   localparam int QUIET_RESET_VALUE = 2048;
 

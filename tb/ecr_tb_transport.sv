@@ -50,6 +50,63 @@ module ecr_tb_transport (
   logic          held_valid = 0;
   logic [127:0]  held_data = '0;
 
+  // last parent read and generation seen on each slot since the core reset
+  int slot_owner [256];
+  bit generation_known [256];
+  logic [1:0] slot_generation [256];
+
+  initial forget_slots();
+
+  function automatic void forget_slots();
+    for (int i = 0; i < 256; i++) begin
+      slot_owner[i] = 0;
+      generation_known[i] = 0;
+    end
+  endfunction
+
+  // A malformed descriptor takes a slot without a read, so the next generation of that slot is not seen.
+  function automatic void forget_generations();
+    for (int i = 0; i < 256; i++) generation_known[i] = 0;
+  endfunction
+
+  // The previous parent read of the slot must have sent its record and had its reads answered,
+  // and the generation advances by one at each use of the slot.
+  function automatic void check_slot_reuse(parent_read p);
+    parent_read previous;
+    if (slot_owner[p.slot] != 0) begin
+      previous = parents[slot_owner[p.slot]];
+      if (!previous.flushed && !previous.record_seen) begin
+        fail($sformatf("parent %0d takes slot %0d while parent %0d in it has no record", p.id, p.slot, previous.id));
+      end
+      for (int s = 0; s < 12; s++) begin
+        if (!previous.flushed && previous.original_issued[s] && !previous.original_answered[s]
+            && (previous.original_fault[s] == ORIGINAL_OK || previous.original_fault[s] == ORIGINAL_ERROR)) begin
+          fail($sformatf("parent %0d takes slot %0d before the read of shard %0d of parent %0d completed",
+                         p.id, p.slot, s, previous.id));
+        end
+      end
+    end
+    if (generation_known[p.slot] && 2'(p.generation) != 2'(slot_generation[p.slot] + 2'd1)) begin
+      fail($sformatf("parent %0d in slot %0d has generation %0d, the slot's last use had %0d",
+                     p.id, p.slot, p.generation, slot_generation[p.slot]));
+    end
+    slot_owner[p.slot] = p.id;
+    slot_generation[p.slot] = 2'(p.generation);
+    generation_known[p.slot] = 1;
+  endfunction
+
+  // A timeout of an original read takes effect within the deadline's tolerance, and the
+  // claim of a free landing set follows within a short wait.
+  function automatic void check_deadline(parent_read p);
+    int gap;
+    gap = cycle - p.last_issue_cycle;
+    trace(p.id, $sformatf("first survivor read %0d cycles after the last original read", gap));
+    if (gap < deadline_cycles - DEADLINE_MARGIN || gap > deadline_cycles + DEADLINE_LATE + CLAIM_MARGIN) begin
+      fail($sformatf("parent %0d first survivor read %0d cycles after its last original read, DEADLINE %0d",
+                     p.id, gap, deadline_cycles));
+    end
+  endfunction
+
   initial begin
     sreq_ready = 0;
     scpl_valid = 0;
@@ -286,7 +343,9 @@ module ecr_tb_transport (
       p.slot_known = 1;
       p.slot = int'(tag[7:0]);
       p.generation = int'(tag[9:8]);
+      check_slot_reuse(p);
     end
+    if (tag[19:18] == 2'd1 && p.survivor_reads == 0 && p.deadline_window) check_deadline(p);
     p.last_issue_cycle = cycle;
 
     case (tag[19:18])
@@ -297,6 +356,8 @@ module ecr_tb_transport (
   endtask
 
   always @(posedge clk) begin
+    if (core_in_reset) forget_slots();
+
     // handshakes of the cycle that ends here
     if (sreq_valid && sreq_ready && !core_in_reset) begin
       request_cycles.push_back(cycle);

@@ -189,6 +189,7 @@ module ecr_top_tb;
         trace(p.id, "descriptor taken");
         live_ids.push_back(p.id);
         if (p.outcome != OUTCOME_MALFORMED) split_order.push_back(p.id);
+        else u_transport.forget_generations();
       end
       if (core_in_reset) fail("desc_ready high while rst_n is low");
       if (cycle + 8 < quiet_end_cycle) begin
