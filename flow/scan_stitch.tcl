@@ -8,8 +8,11 @@
 # is inverted at every flop; the parity goes into the chain list.
 #
 # Outside test mode a scan_out pin would show the last flop of its chain, which has no reset
-# and is unknown after reset. An AND with test_mode after the end latch holds the pin at 0
-# there, ahead of the buffer that drives it.
+# and is unknown after reset. An AND after the end latch holds the pin at 0 there, ahead of the
+# buffer that drives it. SCAN_OUT_GATE names the port on the AND's other input: test_mode in
+# the engine, whose pins are timed in every mode, and scan_en at the top, whose scan pins are
+# timed in shift alone and so must hold still in capture too. At the top the engines' chains get
+# the same gate between the engine's pin and the port.
 
 set block [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
@@ -156,14 +159,57 @@ proc output_net {iterm} {
   return $net
 }
 
-set test_mode_port [$block findBTerm test_mode]
-if {$test_mode_port eq "NULL"} {
-  utl::error FLW 103 "no test_mode port to gate the scan outputs with"
+set gate_port_name [expr {[info exists ::env(SCAN_OUT_GATE)] ? $::env(SCAN_OUT_GATE) : "test_mode"}]
+set gate_port [$block findBTerm $gate_port_name]
+if {$gate_port eq "NULL"} {
+  utl::error FLW 103 "no $gate_port_name port to gate the scan outputs with"
 }
-set test_mode_net [$test_mode_port getNet]
-if {$test_mode_net eq "NULL"} {
-  set test_mode_net [odb::dbNet_create $block test_mode]
-  $test_mode_port connect $test_mode_net
+set gate_net [$gate_port getNet]
+if {$gate_net eq "NULL"} {
+  set gate_net [odb::dbNet_create $block $gate_port_name]
+  $gate_port connect $gate_net
+}
+
+# AND gate and port buffer between a chain's last net and its scan_out port
+proc gate_scan_out {port out_net x y} {
+  set block $::scan_block
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$port"]
+  [$gate findITerm A] connect $out_net
+  [$gate findITerm B] connect $::scan_gate_net
+  set gated_net [odb::dbNet_create $block "scan_out_gate_${port}_y"]
+  [$gate findITerm Y] connect $gated_net
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$port"]
+  [$buffer findITerm A] connect $gated_net
+  set port_net [odb::dbNet_create $block "scan_out_buffer_${port}_y"]
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $scan_out connect $port_net
+}
+set ::scan_gate_net $gate_net
+
+proc pin_location {bterm} {
+  set pin_box [$bterm getBBox]
+  set core [$::scan_block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  return [list $x $y]
+}
+
+# ports below the level's own chains carry the engines' chains
+for {set port 0} {$port < $port_base} {incr port} {
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  set engine_net [$scan_out getNet]
+  if {$engine_net eq "NULL"} {
+    utl::error FLW 104 "scan_out\[$port\] has no net from its engine"
+  }
+  $scan_out disconnect
+  lassign [pin_location $scan_out] x y
+  gate_scan_out $port $engine_net $x $y
 }
 
 set chain 0
@@ -197,10 +243,7 @@ foreach ordered $chains {
   # The chain ends in a lockup latch next to its scan_out pin, which it drives alone. The latch
   # opens on the falling edge, so the wire from the last flop gets the whole period and the
   # half period after the falling edge is left for the short way out.
-  set pin_box [$scan_out getBBox]
-  set core [$block getCoreArea]
-  set latch_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
-  set latch_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+  lassign [pin_location $scan_out] latch_x latch_y
   set out_net [add_latch "scan_lockup_${port}_end" $previous $previous_clock [list $latch_x $latch_y]]
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
@@ -212,23 +255,7 @@ foreach ordered $chains {
       odb::dbNet_destroy $old_net
     }
   }
-  # functional value 0
-  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$port"]
-  [$gate findITerm A] connect $out_net
-  [$gate findITerm B] connect $test_mode_net
-  set gated_net [odb::dbNet_create $block "scan_out_gate_${port}_y"]
-  [$gate findITerm Y] connect $gated_net
-  $gate setLocation $latch_x $latch_y
-  $gate setPlacementStatus PLACED
-
-  # a buffer of its own drives the pin, as at every other port
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$port"]
-  [$buffer findITerm A] connect $gated_net
-  set port_net [odb::dbNet_create $block "scan_out_buffer_${port}_y"]
-  [$buffer findITerm Y] connect $port_net
-  $buffer setLocation $latch_x $latch_y
-  $buffer setPlacementStatus PLACED
-  $scan_out connect $port_net
+  gate_scan_out $port $out_net $latch_x $latch_y
   puts "scan chain $port: [llength $ordered] flops, [expr {$latches + 1}] lockup latches"
   incr chain
 }

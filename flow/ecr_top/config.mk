@@ -36,6 +36,8 @@ export CLOCK_GATE_SIZING = 1
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 export SCAN_PORT_BASE = 32
+# scan_out is held at 0 outside shift, capture included, where the limits give it no budget
+export SCAN_OUT_GATE = scan_en
 export CHAIN_PREFIX = top_chain
 export PARTITION_CHAINS = $(ENGINE_VIEWS)/ecr_engine_chains.txt
 

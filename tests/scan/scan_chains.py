@@ -259,10 +259,11 @@ class Design:
         return module.by_name
 
     def is_test_mode(self, module_name, net):
-        """True if the net is the module's test_mode input, directly or through buffers."""
+        """True if the net is the module's test_mode or scan_en input, directly or through buffers."""
         drivers, _ = self.index(module_name)
         for _ in range(64):
-            if net.split("[")[0] == "test_mode" and self.modules[module_name].direction.get("test_mode") == "input":
+            base = net.split("[")[0]
+            if base in ("test_mode", "scan_en") and self.modules[module_name].direction.get(base) == "input":
                 return True
             driver = drivers.get(net)
             if driver is None:
@@ -335,14 +336,14 @@ class Design:
                 inversions += 1
                 next_pin = "A"
             elif cell.startswith("AND2"):
-                # the gate that holds scan_out at 0 outside test: one input is test_mode
+                # the gate that holds scan_out at 0 outside test: one input is test_mode or scan_en
                 next_pin = None
                 for gate_pin, other_pin in (("B", "A"), ("A", "B")):
                     if pins.get(gate_pin) and self.is_test_mode(module_name, pins[gate_pin][0]):
                         next_pin = other_pin
                         break
                 if next_pin is None:
-                    return None, flops[::-1], inversions, f"{prefix}{net} driven by {cell} {instance}.{pin}, no input on test_mode"
+                    return None, flops[::-1], inversions, f"{prefix}{net} driven by {cell} {instance}.{pin}, no input on test_mode or scan_en"
             else:
                 return None, flops[::-1], inversions, f"{prefix}{net} driven by {cell} {instance}.{pin}"
             if not pins.get(next_pin):
