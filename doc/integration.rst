@@ -164,7 +164,8 @@ Test
 ====
 
 Scan, the capture procedure and the MBIST procedure are in Handloom-ECR test protocol. The chip's test
-controller must hold ``test_mode`` and ``scan_en`` at 0 in functional operation. The TAP has no boundary
+controller must hold ``test_mode``, ``scan_en``, ``scan_clk`` and ``scan_in`` at 0 in functional operation
+and during MBIST. ``scan_out`` is held at 0 whenever ``scan_en`` is 0. The TAP has no boundary
 register and is meant to sit behind the chip's own TAP. The manufacturer identity in bits ``[11:1]`` of the
 IDCODE is 0 in the delivered netlist. It is a constant of the design and needs a new synthesis of the top
 to change.

@@ -56,9 +56,13 @@ not known before it.
      - ``ecr_top``
      - 6,443 or 6,444 (placement at commit 39b0bb4)
 
-In the RTL the scan outputs are tied to 0. They are connected when the chains are stitched. Outside test
-mode each ``scan_out`` bit is held at 0 by an AND gate with ``test_mode``, which the stitch places between
-the chain's last lockup latch and the output buffer, so the pins are known after reset and carry no data.
+In the RTL the scan outputs are tied to 0. They are connected when the chains are stitched. Inside the
+engine each ``scan_out`` bit is held at 0 outside test mode by an AND gate with ``test_mode``, which the
+stitch places between the chain's last lockup latch and the output buffer, so the pins are known after
+reset. At the top the same gate takes ``scan_en`` instead, and the engines' chains pass through one as
+well, so every top ``scan_out`` pin is 0 in functional operation, MBIST and capture, and the chains are
+observed only while ``scan_en`` is 1. The tester strobes the first bit of each chain after it has raised
+``scan_en`` for the next shift.
 
 The engine lengths are those of the layout run at commit 7ea4672, whose chain list (one line a chain,
 with every flop in shift order) is delivered as ``ecr_engine_chains.txt`` with the engine's views. The
@@ -117,8 +121,9 @@ Shift
 
 Shift runs at 200 MHz on ``scan_clk`` with ``test_mode`` = 1 and ``scan_en`` = 1. Inputs are applied, and
 outputs strobed, with 2 ns of external delay against ``scan_clk``. ``rst_n`` and ``presetn`` are held high during shift.
-``clk`` should keep running, because the clock controller counts its capture pulses on it, and ``tck`` is
-stopped.
+``clk`` should keep running, because the clock controller counts its capture pulses on it. ``tck`` is
+stopped, and ``pclk`` is held low, since the APB domain runs on ``scan_clk`` in test mode. Between the last
+shift edge of one pattern and the first of the next, the tester holds ``scan_in`` low.
 
 Capture
 =======

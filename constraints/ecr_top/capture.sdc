@@ -12,6 +12,9 @@ source $constraints/clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 # scan_en is low: the flops take their functional data
 set_case_analysis 0 [get_ports scan_en]
+# The tester holds scan_in low from the last shift edge to the next, and scan_out is held at 0
+# by its gate on scan_en, so the scan pins are timed in shift alone.
+set_case_analysis 0 [get_ports scan_in*]
 
 source $constraints/environment.sdc
 source /opt/signoff/sdc.tcl
@@ -20,7 +23,6 @@ source $constraints/transport.sdc
 source $constraints/dma.sdc
 source $constraints/apb.sdc
 source $constraints/tap.sdc
-source $constraints/test_ports.sdc
 source $constraints/resets.sdc
 source $constraints/crossings.sdc
 source $constraints/derates.sdc

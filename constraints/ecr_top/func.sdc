@@ -11,6 +11,9 @@ source $constraints/clocks.sdc
 set_case_analysis 0 [get_ports test_mode]
 # scan_en is low: the flops take their functional data
 set_case_analysis 0 [get_ports scan_en]
+# The chip holds the tester's clock and the scan inputs low outside scan test, and scan_out is
+# held at 0 by its gate on scan_en, so no scan pin is timed in this mode.
+set_case_analysis 0 [get_ports {scan_clk scan_in*}]
 
 source $constraints/environment.sdc
 source /opt/signoff/sdc.tcl
@@ -19,7 +22,6 @@ source $constraints/transport.sdc
 source $constraints/dma.sdc
 source $constraints/apb.sdc
 source $constraints/tap.sdc
-source $constraints/test_ports.sdc
 source $constraints/resets.sdc
 source $constraints/crossings.sdc
 source $constraints/derates.sdc

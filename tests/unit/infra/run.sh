@@ -54,6 +54,7 @@ mutant() {
 }
 
 mutant three_capture_pulses ecr_clock_ctrl.sv "s/pulses_left <= 2'd2;/pulses_left <= 2'd3;/"
+mutant capture_enable_in_shift ecr_clock_ctrl.sv "/end else if (shift_sync) begin/,+2 s/capture_enable <= 1'b0;/capture_enable <= 1'b1;/"
 mutant capture_gate_without_latch ecr_clock_ctrl.sv "s/assign test_clk = shift_clk | capture_clk;/assign test_clk = shift_clk | (clk \& capture_enable);/"
 mutant stale_request_executed ecr_apb_core_side.sv "s/stale <= 1'b1;/stale <= 1'b0;/"
 mutant tdo_on_rising_edge ecr_tap.sv "s/always_ff @(negedge tck)/always_ff @(posedge tck)/"

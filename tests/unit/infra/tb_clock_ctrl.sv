@@ -59,6 +59,25 @@ module tb_clock_ctrl;
     apb_rises++;
   end
 
+  // The shift constraints hold the capture gate's enable at 0, so it must stay shut through
+  // shift once scan_en has passed its synchronizer.
+  int shift_edges = 0;
+
+  always @(posedge clk) begin
+    if (test_mode && scan_en) begin
+      shift_edges++;
+    end else begin
+      shift_edges = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (shift_edges >= 4 && dut.capture_enable !== 1'b0) begin
+      $error("capture gate enabled %0d clk cycles into shift at %0t", shift_edges, $time);
+      errors++;
+    end
+  end
+
   task automatic scan_pulses(input int count);
     repeat (count) begin
       #(SCAN_HALF) scan_clk = 1'b1;
