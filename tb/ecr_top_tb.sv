@@ -893,18 +893,27 @@ module ecr_top_tb;
   endtask
 
   // Parent reads of one shard each, all in flight together, then every slot drained. The first
-  // two are taken apart, so that they leave one slot less in each context bank.
+  // two are taken apart, so that they leave one slot less in each context bank. The lower half
+  // is answered early, and further parent reads take the slots that it frees while the upper
+  // half is still in flight, so slots of every history are taken around those answers. These are
+  // offered eight cycles apart, because the RTL at 39b0bb4 can give one slot to two descriptors
+  // taken in consecutive cycles when one context bank runs empty.
   task automatic fill_slots(int count);
     parent_read p;
     for (int k = 0; k < count; k++) begin
       p = new_parent(k % 12, k % 12, k % 16, 1);
-      p.original_latency = 400;
+      p.original_latency = k < count / 2 ? 200 : 800;
       p.latency_jitter = 0;
       submit(p);
       if (k < 2) begin
         while (!p.accepted) @(posedge clk);
         wait_cycles(4);
       end
+    end
+    for (int k = 0; k < 100; k++) begin
+      while (desc_queue.size() > 0) @(posedge clk);
+      wait_cycles(8);
+      submit(new_parent(k % 12, 11, k % 16, 1));
     end
     wait_all_done(4000);
     wait_slots_free(1024);
