@@ -282,11 +282,11 @@ module ecr_top_tb;
   bit entry_used [256];
   int next_entry = 0;
   bit firmware_enabled = 0;
+  int misses_served = 0;
 
   // Patterns go to entries spread over the whole cache, an odd stride apart, so every
   // entry is used in turn.
   localparam int ENTRY_STRIDE = 45;
-  int misses_served = 0;
 
   initial begin
     for (int i = 0; i < 256; i++) begin
