@@ -1,0 +1,55 @@
+Top, clock tree on the placement with the new scan gates
+========================================================
+
+The top was placed again after the scan outputs took their gate on ``scan_en`` (``top_place_7``, 172,345
+cells, placement unchanged otherwise) and given its tree and repair by the flow (``top_cts_5``). The
+layout gate read setup -1,950 ps, TNS -1,362 ns and hold -328 ps at 208,715 cells, and the tree builder
+reported::
+
+    [INFO CTS-0017]     Max level of the clock tree: 36.
+    [INFO CTS-0901]  Latency 48.2 - 1539.3 ps, skew 1491.1 ps, largest slew at a register 387.4 ps, wire 287297 um
+
+The worst path is still the merge's output register to ``rdat_data[182]``, whose clock arrives late
+against the port budget's mean.
+
+Where the latency comes from
+----------------------------
+
+We traced the clock path of sample registers in ``4_cts.odb`` back to the multiplexer. Every register
+sits 22 levels below it, wherever it stands, and a register of the column at x = 27 um is reached
+through buffers at x = 84, 171, 232, 344, 392, 451, 428, 344, 283, 232, 183, 147, 113, 79 and 50 um.
+The builder partitions the whole die, whose centre lies over the engines, so the trunk runs to the north
+channel at the east end and back for the column's 40,000 registers.
+
+Probes
+------
+
+``flow/cts_probe.tcl`` builds the tree on the saved placement with given options and times it before
+any repair (slow corner, placement parasitics), so that tree settings can be compared in five minutes:
+
+=================================== ============== ============= ============ ===========================
+Tree                                Latency (ps)   Setup WNS     Hold WNS     Note
+=================================== ============== ============= ============ ===========================
+flow's options                      44 - 1,249     -2,676 ps     -430 ps      37 levels
+``-max_skew 50``                    59 - 1,565     -2,869 ps     -735 ps      limit not held
+``-max_skew 50 -no_insertion_delay`` 62 - 1,237    -2,438 ps     -417 ps
+taps by region (``clock_taps.tcl``) 411 - 1,941    -2,523 ps     -1,148 ps    gated nets without trees
+=================================== ============== ============= ============ ===========================
+
+The skew limit changes little. The tap script splits the multiplexer's loads into the column and the
+north and south halves of each engine's span, builds a tree below each tap and leaves the trunk to the
+flow's call. Below the column's tap the tree came out at 132 to 251 ps in six levels, and the south
+taps at 56 to 264 ps. The north taps did not: the tap over ``u_engine3`` (the merge and channel 4's
+stages, 2,847 registers) read 112 to 1,612 ps with a slew of 4.8 ns at a register. Its clock gates
+drive six registers each a few microns away, so the slew comes from the tree above them, whose buffers
+find no room in the packed rows at the east end. Listing the 6,310 gated clock nets for trees of their
+own as well took the builder past the machine's 47 GB, and it was stopped by the system.
+
+Conclusion
+----------
+
+The tree cannot be balanced while the east end is as full as it is: the same crowding that makes its
+global route overflow leaves the tree builder no room there. A tap tree is worth taking up once the
+merge and the egress stages have room, and the column's part of it can be used as it stands. Not run:
+repair after any of the probe trees, and global routing of them. The tap script is not part of the
+flow.
