@@ -32,3 +32,6 @@ engine_signoff_3,ecr_engine,sign-off,37.0,,8.6,,0,8974.3,60602,whole run SIGNOFF
 top_mutants_1,ecr_top,mutants,,,,,,,,17 of 30 caught and 11 of 20 in control logic; fails the bars (85% and 70%)
 top_equiv_1,ecr_top,equivalence,,,,,,,193082,the top's netlist after the tree (top_cts_4) proved equal to the frozen RTL with scan_en at 0
 top_early_1,ecr_top,early sign-off,,,,,,,172280,SIGNOFF FAIL: lock and placement pass; exceptions (6 without a reason) constrained and sdc fail on the test clocks and scan ports
+top_place_7,ecr_top,place,-2331.5,-1799031.3,1.7,,,32014.6,172345,scan outputs gated by scan_en; worst path the merge to rdat_data[182]
+top_cts_5,ecr_top,cts,-1949.5,-1361596.4,-327.8,,,35545.8,208715,tree latency 48 to 1539 ps in 36 levels; layout gate with ecr_top-flow-setup and -hold listed
+top_early_2,ecr_top,early sign-off,,,,,,,172345,SIGNOFF PARTIAL: lock placement exceptions constrained sdc pass (5 of 5)
