@@ -53,3 +53,17 @@ global route overflow leaves the tree builder no room there. A tap tree is worth
 merge and the egress stages have room, and the column's part of it can be used as it stands. Not run:
 repair after any of the probe trees, and global routing of them. The tap script is not part of the
 flow.
+
+Global route
+------------
+
+A global route of ``top_cts_5`` with congestion allowed (``flow/route_probe.tcl``, ``top_grt_3``, four
+minutes on eight threads) overflowed as the earlier ones did::
+
+    [WARNING GRT-9012] 49% of the die asks for more than detailed routing can fill, up to 1737% near
+    (668.0, 12.5) um. With 771363 tracks over 115% and 215585 gcell edges short of free tracks
+
+Summed by area (``scripts/congestion_regions.py``), the north channel over ``u_engine2`` is 103,204
+tracks short in the horizontal direction, the vertical tracks over ``u_engine3`` 41,074, channel 4
+33,897, and the band over ``u_engine2`` 24,177 (vertical) and 17,730 (horizontal). Detailed routing was
+not started.
