@@ -203,6 +203,7 @@ package ecr_tb_env_pkg;
   int rdat_ready_percent = 100;
   int survivor_latency = 64;
   int survivor_beat_gap = 0;
+  int survivor_beat_delay = 0;
   int survivor_completion_order = 3;
   int transport_cutoff_cycle = -1;
   bit core_in_reset = 0;

@@ -297,7 +297,7 @@ module ecr_tb_transport (
     b.data = contents[1023:0];
     b.crc = 32'($urandom);
     add_beat(b);
-    b.due = first_beat + 1 + (survivor_beat_gap > 0 ? $urandom_range(0, survivor_beat_gap) : 0);
+    b.due = first_beat + 1 + survivor_beat_delay + (survivor_beat_gap > 0 ? $urandom_range(0, survivor_beat_gap) : 0);
     b.beat = 1;
     b.data = contents[2047:1024];
     b.crc = crc;

@@ -779,11 +779,13 @@ module ecr_top_tb;
     rdat_ready_percent = 40;
     wait_all_done(12000);
 
-    // four-row decodes on every engine, drained slowly, with the two beats of each read apart so
-    // that beats of different reads interleave at every engine
+    // Four-row decodes on every engine, drained slowly. Beat 1 of each survivor read comes 11 to 15
+    // cycles after its beat 0, so it follows beat 0 of the engine's next read and the words of
+    // different positions interleave at every engine.
     load_mask(16'h0F00);
     rdat_ready_percent = 15;
-    survivor_beat_gap = 12;
+    survivor_beat_delay = 10;
+    survivor_beat_gap = 4;
     for (int k = 0; k < 8; k++) submit(faulty(0, 11, 2 * k, 2, 16'h0F00));
     wait_all_done(12000);
   endtask
