@@ -402,6 +402,11 @@ module ecr_tb_transport (
         parent_read p;
         p = parents[c.id];
         if (!p.original_answered[c.shard]) begin
+          if (p.deadline_window && p.survivor_reads == 0
+              && cycle - p.last_issue_cycle > deadline_cycles + DEADLINE_LATE + CLAIM_MARGIN) begin
+            fail($sformatf("parent %0d shard %0d answered %0d cycles after the last read with no timeout seen, DEADLINE %0d",
+                           p.id, c.shard, cycle - p.last_issue_cycle, deadline_cycles));
+          end
           p.original_answered[c.shard] = 1;
           p.original_answer_cycle[c.shard] = cycle;
           p.original_answer_ok[c.shard] = (c.data[33:32] == 2'd0);
