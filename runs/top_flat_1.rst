@@ -21,7 +21,8 @@ Without wire parasitics at the top the worst setup path is -498 ps, against -1,9
 estimated from placement parasitics, so most of the top's miss lies in its wires and in the clock
 tree's wires. The 119 unconstrained endpoints are input pins with no load, such as unused bits of
 ``desc_data`` and ``scpl_data`` and ``paddr[1:0]``. The run also warned that 742 loads of 561 nets in the
-engine's SPEF are not joined to their drivers by resistors, which the engine's own sign-off did not
-report; this is not yet looked into.
+engine's SPEF are not joined to their drivers by resistors. The engine has 397 input and 164 output
+pins, 561 in all, so these are its port nets, whose drivers stand outside the engine's own SPEF once it
+is read below the top.
 
 Not run: flat timing on a routed and extracted top, which does not exist.
