@@ -904,7 +904,7 @@ module ecr_top_tb;
     parent_read p;
     for (int k = 0; k < count; k++) begin
       p = new_parent(k % 12, k % 12, k % 16, 1);
-      p.original_latency = k < count / 2 ? 200 : 800;
+      p.original_latency = k < count / 2 ? 300 : 800;
       p.latency_jitter = 0;
       submit(p);
       if (k < 2) begin
