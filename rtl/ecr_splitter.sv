@@ -91,7 +91,8 @@ module ecr_splitter (
   logic       stage_valid_q;
   logic       accept;
 
-  // The fuller bank is preferred; the comparison is a cycle old, which only shifts the balance.
+  // The fuller bank is preferred. The comparison is a cycle old, so it can name a bank that has just
+  // run empty, and the other bank is taken then.
   logic fuller_bank_q;
 
   always_ff @(posedge clk) begin
@@ -103,7 +104,7 @@ module ecr_splitter (
       bank_pick = ~write_bank;
       bank_ok = ~free_empty[~write_bank];
     end else begin
-      bank_pick = fuller_bank_q;
+      bank_pick = free_empty[fuller_bank_q] ? ~fuller_bank_q : fuller_bank_q;
       bank_ok = ~(free_empty[0] & free_empty[1]);
     end
   end

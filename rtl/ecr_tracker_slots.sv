@@ -112,6 +112,9 @@ module ecr_tracker_slots (
       down = count_original_retire & decide_select[i];
       if (!rst_sync_n) begin
         outstanding_q[i] <= '0;
+      end else if (alloc_valid & alloc_select[i]) begin
+        // reads of an abandoned use are never retired, so a new use starts from none
+        outstanding_q[i] <= 4'(up);
       end else if (up & ~down) begin
         outstanding_q[i] <= outstanding_q[i] + 4'd1;
       end else if (down & ~up) begin
