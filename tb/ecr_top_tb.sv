@@ -828,10 +828,9 @@ module ecr_top_tb;
     for (int k = 0; k < 16; k++) submit(faulty(0, 11, k, 1, 16'h0004));
     wait_all_done(6000);
 
-    // Nearly every slot in flight at once, then every slot drained. With all 256 taken, the RTL at
-    // 39b0bb4 gives one slot to two descriptors when one context bank runs empty, so the run stops
-    // at 254 unless +slots_in_flight asks for more.
-    if (!$value$plusargs("slots_in_flight=%d", in_flight)) in_flight = 254;
+    // Every slot in flight at once, then every slot drained. The RTL at 39b0bb4 gave one slot to two
+    // descriptors when one context bank ran empty with all 256 taken. +slots_in_flight sets fewer.
+    if (!$value$plusargs("slots_in_flight=%d", in_flight)) in_flight = 256;
     wait_slots_free(2048);
     fill_slots(in_flight);
 
@@ -842,13 +841,10 @@ module ecr_top_tb;
     wait_all_done(4000);
     while (cycle < abandoned.last_issue_cycle + 2000 + DEADLINE_LATE + 100) @(posedge clk);
 
-    // The RTL at 39b0bb4 keeps the abandoned read in the slot's count of original reads, so a
-    // later parent read in that slot drains only when ABANDON has passed again. +refill takes
-    // every slot once more and shows it.
-    if ($test$plusargs("refill")) begin
-      wait_slots_free(2048);
-      fill_slots(in_flight);
-    end
+    // Every slot once more. The RTL at 39b0bb4 kept the abandoned read in its slot's count of
+    // original reads, so a later parent read in that slot drained only when ABANDON had passed again.
+    wait_slots_free(2048);
+    fill_slots(in_flight);
 
     // A read that lives across the 32,768th cycle after the core reset, with ABANDON above that
     // age. Its answer comes after the record and is absorbed, not dropped as stale.
