@@ -37,3 +37,4 @@ top_cts_5,ecr_top,cts,-1949.5,-1361596.4,-327.8,,,35545.8,208715,tree latency 48
 top_early_2,ecr_top,early sign-off,,,,,,,172345,SIGNOFF PARTIAL: lock placement exceptions constrained sdc pass (5 of 5)
 top_grt_3,ecr_top,global route,,,,771363,,,208715,congestion allowed on top_cts_5; worst the north channel over u_engine2 (103204 tracks short)
 top_flat_1,ecr_top,flat timing,-497.6,-281413.6,-286.4,,,,451144,top_cts_5 netlist with routed engines; no top parasitics (estimate); all modes FAIL
+top_mutants_2,ecr_top,mutants,,,,,,,,23 of 30 caught and 13 of 20 in control logic at e8b569b; bars 85% and 70% not met
