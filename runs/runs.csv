@@ -38,3 +38,7 @@ top_early_2,ecr_top,early sign-off,,,,,,,172345,SIGNOFF PARTIAL: lock placement 
 top_grt_3,ecr_top,global route,,,,771363,,,208715,congestion allowed on top_cts_5; worst the north channel over u_engine2 (103204 tracks short)
 top_flat_1,ecr_top,flat timing,-497.6,-281413.6,-286.4,,,,451144,top_cts_5 netlist with routed engines; no top parasitics (estimate); all modes FAIL
 top_mutants_2,ecr_top,mutants,,,,,,,,23 of 30 caught and 13 of 20 in control logic at e8b569b; bars 85% and 70% not met
+top_place_8,ecr_top,place,-2321.0,-1942096.4,-3.8,,,32041.9,170580,RTL d92cb9c (splitter and slot-count fix); 135050 synthesized cells
+top_early_3,ecr_top,early sign-off,,,,,,,170580,SIGNOFF PARTIAL on top_place_8: lock placement exceptions constrained sdc pass (5 of 5)
+top_cts_6,ecr_top,cts,-1586.7,-1422505.5,-432.8,,,35078.4,199437,tree latency 73 to 897 ps; layout gate passes with setup and hold listed
+top_equiv_2,ecr_top,equivalence,,,,,,,199437,top_cts_6 netlist proved equal to the RTL at d92cb9c with scan_en at 0

@@ -67,3 +67,13 @@ Summed by area (``scripts/congestion_regions.py``), the north channel over ``u_e
 tracks short in the horizontal direction, the vertical tracks over ``u_engine3`` 41,074, channel 4
 33,897, and the band over ``u_engine2`` 24,177 (vertical) and 17,730 (horizontal). Detailed routing was
 not started.
+
+After the RTL fix
+-----------------
+
+The splitter and slot-count fix (d92cb9c) changed the top's synthesis to 135,050 cells. The top was
+synthesized, placed (``top_place_8``, -2,321 ps) and given its tree again with the same settings
+(``top_cts_6``). The builder reported a latency of 73 to 897 ps this time, and the layout gate read setup
+-1,587 ps and hold -433 ps at 199,437 cells. The early sign-off of this placement passed its five checks
+as before, and the netlist after the tree was proved equal to the RTL of d92cb9c. No global route was
+run on it.
