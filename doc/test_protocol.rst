@@ -203,6 +203,7 @@ Macro numbers
      - 128
 
 For example, a status of 0x0000_0031 (done, not passed, macro 3, address 0) means that the output buffer of ``u_engine0``
-failed at word address 0. The testbench's ``mbist`` run checks a clean pass on the final netlist, and a
-second pass with a fault planted in one macro model, where the reported macro and address must match the
-planted fault.
+failed at word address 0. The testbench's ``mbist`` run checks clean passes on the RTL. The MBIST test
+through the TAP (tests/gate_mbist) checks a clean pass and passes with a fault planted in one macro model
+at a time, where the reported macro and address must match the planted fault, on the RTL and on the
+netlists.
