@@ -42,3 +42,4 @@ top_place_8,ecr_top,place,-2321.0,-1942096.4,-3.8,,,32041.9,170580,RTL d92cb9c (
 top_early_3,ecr_top,early sign-off,,,,,,,170580,SIGNOFF PARTIAL on top_place_8: lock placement exceptions constrained sdc pass (5 of 5)
 top_cts_6,ecr_top,cts,-1586.7,-1422505.5,-432.8,,,35078.4,199437,tree latency 73 to 897 ps; layout gate passes with setup and hold listed
 top_equiv_2,ecr_top,equivalence,,,,,,,199437,top_cts_6 netlist proved equal to the RTL at d92cb9c with scan_en at 0
+top_mutants_3,ecr_top,mutants,,,,,,,,23 of 30 and 13 of 20 at 11f1241 on the fixed RTL; same survivors as top_mutants_2

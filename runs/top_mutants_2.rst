@@ -33,5 +33,6 @@ stay listed.
 
 While writing these checks the bench found two faults of the frozen RTL, which were fixed at d92cb9c
 with the bench's reuse run as the reason: with all 256 slots taken the splitter gave one slot to two
-descriptors, and an abandoned read stayed in its slot's count of original reads. The mutant check has
-not been run again on the fixed RTL.
+descriptors, and an abandoned read stayed in its slot's count of original reads. The check was run again
+on a clean clone at 11f1241, with the fixes and the reuse run at 256 slots, in 29 minutes. It drew the
+same mutants and gave the same result, 23 of 30 and 13 of 20, with the same 14 survivors.
