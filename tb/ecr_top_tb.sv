@@ -1005,7 +1005,17 @@ module ecr_top_tb;
     logic [63:0] out;
     u_tap.shift_dr(32, 64'h0, out);
     status = out[31:0];
+    check_status_fields(status);
   endtask
+
+  // Every status read names a macro of the 21 and a word address inside that macro
+  function automatic void check_status_fields(logic [31:0] status);
+    int words;
+    words = status[8:4] < 16 ? 64 : (status[8:4] < 19 ? 256 : 128);
+    if (status[31:17] != 0 || status[8:4] > 20 || int'(status[16:9]) >= words) begin
+      fail($sformatf("MBIST status %h: macro %0d, address %0d", status, status[8:4], status[16:9]));
+    end
+  endfunction
 
   // Poll until done or refused; done rises within 8,192 cycles of a start
   task automatic tap_poll_status(output logic [31:0] status, output int polls);
@@ -1107,7 +1117,7 @@ module ecr_top_tb;
     parent_read raced;
     parent_read blocked;
     int polls;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 80000;
     start_run(2000, 16000, 600);
     load_mask(16'h0004);
 
@@ -1225,6 +1235,49 @@ module ecr_top_tb;
 
     // the refusal in test mode under a core reset and a TAP reset
     test_testmode();
+
+    test_mbist_faults();
+  endtask
+
+  // Two runs with a stuck-at-1 bit planted in one macro model, then a clean run, with no core
+  // reset in between. A start requested during the second run is ignored.
+  task automatic test_mbist_faults();
+    logic [3:0] captured;
+    logic [63:0] out;
+    logic [31:0] status;
+    logic [31:0] expected;
+    int plants [3][3] = '{'{13, 37, 200}, '{17, 200, 5}, '{-1, 0, 0}};
+    int polls;
+    int start;
+
+    wait_core_ready();
+    for (int k = 0; k < 3; k++) begin
+      fault_macro = plants[k][0];
+      fault_word = plants[k][1];
+      fault_bit = plants[k][2];
+      u_tap.shift_ir(IR_MBIST_START, captured);
+      u_tap.shift_dr(32, 64'hFFFF_FFFF, out);
+      start = cycle;
+      u_tap.shift_ir(IR_MBIST_STATUS, captured);
+      polls = 0;
+      do begin
+        tap_read_status(status);
+        polls++;
+        if (k == 1 && polls == 1 && status[3]) begin
+          u_tap.shift_ir(IR_MBIST_START, captured);
+          u_tap.shift_dr(32, 64'hFFFF_FFFF, out);
+          u_tap.shift_ir(IR_MBIST_STATUS, captured);
+        end
+      end while (!status[0] && !status[2] && polls < 12);
+
+      if (fault_macro < 0) expected = 32'h3;
+      else expected = {15'd0, 8'(fault_word), 5'(fault_macro), 4'b0001};
+      $display("INFO MBIST with fault in macro %0d: status %h after %0d cycles", fault_macro, status, cycle - start);
+      if (status != expected) fail($sformatf("MBIST with fault in macro %0d word %0d: status %h, expected %h",
+                                             fault_macro, fault_word, status, expected));
+      if (cycle - start > 8192 + 2000) fail($sformatf("MBIST done seen %0d cycles after the start", cycle - start));
+    end
+    fault_macro = -1;
   endtask
 
   // Each reset alone in mid-traffic, with an access in the first cycle after it
@@ -1432,3 +1485,34 @@ module ecr_top_tb;
   end
 
 endmodule
+
+// Planted macro faults. Each macro model gets a bound instance that sets the planted bit again on
+// every falling clock edge, after any write, so every read of that word sees a stuck-at-1 bit.
+module ecr_tb_fault_64x256 (
+  input logic clk
+);
+  int number;
+  initial number = ecr_tb_env_pkg::macro_number($sformatf("%m"));
+
+  always @(negedge clk) begin
+    if (ecr_tb_env_pkg::fault_macro >= 0 && ecr_tb_env_pkg::fault_macro == number) begin
+      fakeram7_64x256.mem[ecr_tb_env_pkg::fault_word][ecr_tb_env_pkg::fault_bit] = 1'b1;
+    end
+  end
+endmodule
+
+module ecr_tb_fault_256x128 (
+  input logic clk
+);
+  int number;
+  initial number = ecr_tb_env_pkg::macro_number($sformatf("%m"));
+
+  always @(negedge clk) begin
+    if (ecr_tb_env_pkg::fault_macro >= 0 && ecr_tb_env_pkg::fault_macro == number) begin
+      fakeram_256x128.mem[ecr_tb_env_pkg::fault_word][ecr_tb_env_pkg::fault_bit] = 1'b1;
+    end
+  end
+endmodule
+
+bind fakeram7_64x256 ecr_tb_fault_64x256 u_tb_fault (.clk(clk));
+bind fakeram_256x128 ecr_tb_fault_256x128 u_tb_fault (.clk(clk));
