@@ -61,6 +61,7 @@ module ecr_mbist_ctrl (
   state_t       state;
   logic         start_sync;
   logic         start_event;
+  logic         start_accept;
   logic         status_ack_sync;
 
   // status fields
@@ -134,6 +135,9 @@ module ecr_mbist_ctrl (
   end
 
   assign start_event = start_sync && !tap_start_ack;
+
+  // A request during a run or a refused one must leave the failure records alone.
+  assign start_accept = state == IDLE && start_event && !(test_mode || start_refuse_sync || slots_busy);
 
   // status copy for the TAP, refreshed whenever the handshake is idle
   always_ff @(posedge clk) begin
@@ -316,7 +320,7 @@ module ecr_mbist_ctrl (
 
   // first failing address of each top macro
   always_ff @(posedge clk) begin
-    if (!rst_n || start_event) begin
+    if (!rst_n || start_accept) begin
       macro_failed <= '0;
       for (int macro = 0; macro < MACROS; macro++) begin
         macro_fail_address[macro] <= '0;
