@@ -8,6 +8,7 @@ through the plan, and the plan was then fixed. A second reading of the revised p
 R2-5.
 
 The protocol models then found four more faults, M-1 to M-4, in the tracker's protocol as first planned.
+Layout of the top found two faults of the plan's floorplan and sizes, L-1 and L-2, which are still open.
 
 In the status column, *passes* means that the covering test has been run on the current RTL and passes,
 *fails* that it runs and fails, *not run* that the test exists but has not yet been run on the design it
@@ -244,5 +245,28 @@ records.
      - unit test ``tests/unit/tracker`` (free after the write), ``make model``
        (``cex_new_slot_in_pipeline``)
      - passes
+   * - L-1
+     - The merge packs the four egress lanes into 512-bit beats with about 3,980 registers (1,970 um2
+       synthesized, about 2,520 um2 placed). The plan puts it in the 12 um east channel, 2,740 um2, so
+       it spills over the north channel and misses by 2,321 ps at placement (``top_place_8``), and the
+       global route overflows most over ``u_engine2`` and in channel 4.
+     - serious
+     - Open. With a 30 um east strip the placement misses by 952 ps and the overflow falls from 545,523
+       to 154,403 tracks (runs/top_east_probe.rst). That strip is wider than the specification's
+       12 um for the top's channels, so it is not in the flow. The alternatives are a smaller merge or
+       reading the limit as applying between and beside the engines only.
+     - run ``top_east_probe``
+     - open
+   * - L-2
+     - The plan gives the top column at least 23,000 registers and 36,000 cells. Synthesis gives 51,627
+       registers and 135,050 cells, 20,167 of them inverters behind the scan-compatible flops, which
+       have an inverted output only. The channel stages alone (two-entry queues of 313 and 138 bits,
+       twenty of them) hold 9,020 registers and fill the 12 um channels.
+     - serious
+     - Open. The top stays over the 72,000-cell limit and the sign-off command's capacity for one level.
+       Single-register lane stages would halve the channel stages but need a credit return from the
+       engine, whose ingress port is signed off as it stands.
+     - synthesis (runs/top_synth_size.rst)
+     - open
 
 None of the four model counterexamples has a run of its own in the top-level testbench yet.

@@ -43,3 +43,6 @@ top_early_3,ecr_top,early sign-off,,,,,,,170580,SIGNOFF PARTIAL on top_place_8: 
 top_cts_6,ecr_top,cts,-1586.7,-1422505.5,-432.8,,,35078.4,199437,tree latency 73 to 897 ps; layout gate passes with setup and hold listed
 top_equiv_2,ecr_top,equivalence,,,,,,,199437,top_cts_6 netlist proved equal to the RTL at d92cb9c with scan_en at 0
 top_mutants_3,ecr_top,mutants,,,,,,,,23 of 30 and 13 of 20 at 11f1241 on the fixed RTL; same survivors as top_mutants_2
+top_east_1,ecr_top,place,-952.0,-544987.6,3.2,154403,,31999.4,170217,probe: east strip 30 um with the merge and channel 4 stages in it; RTL 30465c0; not in the flow (channel limit 12 um)
+top_east_2,ecr_top,place,-1369.7,-718239.0,2.0,179831,,32029.8,170350,probe: as top_east_1 and channel 0 region 24 um into the column; worse; dropped
+top_grt_4,ecr_top,global route probe,,,,545523,,,170580,top_place_8 placement routed with congestion allowed; 37% of the die over capacity
