@@ -1,20 +1,50 @@
 #!/usr/bin/env bash
 # Scan chain trace and shift simulation of a stitched netlist
 #
-#   tests/scan/run.sh [--simulator event|verilator] NETLIST... CHAINS   (top: top and engine netlists)
+#   tests/scan/run.sh [--simulator event|verilator] [--engine-chains FILE | --flat] [--out DIR] NETLIST... CHAINS
+#   (top: top and engine netlists)
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
 
+usage="usage: $0 [--simulator event|verilator] [--engine-chains FILE | --flat] [--out DIR] NETLIST... CHAINS"
 simulator=
-if [ "${1:-}" = --simulator ]; then
-  simulator=${2:-}
-  case "$simulator" in
-    event|verilator) ;;
-    *) echo "usage: $0 [--simulator event|verilator] NETLIST... CHAINS"; exit 2 ;;
+engine_chains=
+flat=0
+out=
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --simulator)
+      simulator=${2:-}
+      case "$simulator" in
+        event|verilator) ;;
+        *) echo "$usage"; exit 2 ;;
+      esac
+      shift 2
+      ;;
+    --engine-chains)
+      [ -n "${2:-}" ] || { echo "$usage"; exit 2; }
+      engine_chains=$(realpath "$2")
+      shift 2
+      ;;
+    --flat)
+      flat=1
+      shift
+      ;;
+    --out)
+      [ -n "${2:-}" ] || { echo "$usage"; exit 2; }
+      out=$(realpath -m "$2")
+      shift 2
+      ;;
+    -*)
+      echo "$usage"
+      exit 2
+      ;;
+    *)
+      break
+      ;;
   esac
-  shift 2
-fi
+done
 
 if [ $# -ge 2 ]; then
   chains=$(realpath "${@: -1}")
@@ -41,7 +71,7 @@ elif [ $# -eq 0 ]; then
     [ -n "$engine" ] && netlists+=("$(realpath "$engine")")
   fi
 else
-  echo "usage: $0 [--simulator event|verilator] NETLIST... CHAINS"
+  echo "$usage"
   exit 2
 fi
 
@@ -80,8 +110,9 @@ else
   ports=8
   define=()
 fi
-out=$root/build/teststruct/scan/$top
+out=${out:-$root/build/teststruct/scan/$top}
 mkdir -p "$out"
+rm -f "$out/trace.log" "$out/shift.log"
 
 for port in $(seq 0 $((ports - 1))); do
   if ! awk -v port="scan_out[$port]" '!/^#/ && $3 == port { found = 1 } END { exit !found }' "$chains"; then
@@ -100,28 +131,78 @@ if [ $trace_status -ne 0 ] && ! grep -q '^TRACE' "$out/trace.log"; then
   tail -n 5 "$out/trace.log"
 fi
 
-# Shift simulation. The event-driven simulator runs four-state from X, so an unknown on a chain shows,
-# but it needs about 1.3 s a shift cycle at the top. Verilator runs two-state from random values.
+# engine scan models
+# The flat top takes hours to shift, so each engine instance is replaced by a model of its scan path.
+# The engine's own chains are shifted on its routed netlist at the engine level.
+shift_netlists=("${netlists[@]}")
+if [ "$top" = ecr_top ] && [ $flat -eq 0 ]; then
+  engine_netlist=
+  for file in "${netlists[@]}"; do
+    grep -qs '^module ecr_engine\b' "$file" && engine_netlist=$file
+  done
+  if [ -z "$engine_netlist" ]; then
+    record "engine netlist given" 1
+    echo "$passed passed, $failed failed"
+    exit 1
+  fi
+  if [ -z "$engine_chains" ]; then
+    folder=$(dirname "$engine_netlist")
+    if [ -s "$folder/ecr_engine_chains.txt" ]; then
+      engine_chains=$folder/ecr_engine_chains.txt
+    fi
+    for _ in 1 2 3 4 5 6; do
+      [ -n "$engine_chains" ] && break
+      if [ -s "$folder/chains.txt" ] && grep -qm1 '^engine_chain' "$folder/chains.txt"; then
+        engine_chains=$folder/chains.txt
+      fi
+      folder=$(dirname "$folder")
+    done
+  fi
+  if [ -z "$engine_chains" ]; then
+    echo "no engine chain list near $engine_netlist: give --engine-chains FILE, or --flat for the flat netlist"
+    record "engine chain list found" 1
+    echo "$passed passed, $failed failed"
+    exit 1
+  fi
+  echo "engine chain list: $engine_chains"
+  python3 tests/scan/engine_model.py --chains "$engine_chains" --out "$out/ecr_engine_model.v" "$engine_netlist" \
+    || { record "engine scan model generated" 1; echo "$passed passed, $failed failed"; exit 1; }
+  shift_netlists=()
+  for file in "${netlists[@]}"; do
+    [ "$file" != "$engine_netlist" ] && shift_netlists+=("$file")
+  done
+  shift_netlists+=("$out/ecr_engine_model.v")
+fi
+
+# Shift simulation. The event-driven simulator runs four-state from X, so an unknown on a chain shows.
+# Verilator runs two-state from random values.
 if [ -z "$simulator" ]; then
   simulator=event
 fi
 echo "simulator: $simulator"
+started=$(date +%s)
 python3 tests/scan/scan_chains.py bench --chains "$chains" --ports $ports --out "$out/chains.svh" || exit 1
 if [ "$simulator" = verilator ]; then
-  cells=$root/build/teststruct/kit_vl
+  cells=$out/kit_vl
   python3 tests/scan/kit_models.py --verilator "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$cells" || exit 1
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN "${define[@]}" \
-    --top-module tb_scan -Mdir "$out/obj" +incdir+"$out" tests/scan/tb_scan.sv "${netlists[@]}" \
-    -f "$cells/cells.f" "$root"/sim/macros/*.sv > "$out/build.log" 2>&1 \
-    && "$out/obj/Vtb_scan" +verilator+rand+reset+2 +verilator+seed+1 > "$out/shift.log" 2>&1
+    --top-module tb_scan -Mdir "$out/obj" +incdir+"$out" tests/scan/tb_scan.sv "${shift_netlists[@]}" \
+    -f "$cells/cells.f" "$root"/sim/macros/*.sv > "$out/build.log" 2>&1
   shift_status=$?
+  echo "build: $(( $(date +%s) - started )) s"
+  started=$(date +%s)
+  if [ $shift_status -eq 0 ]; then
+    "$out/obj/Vtb_scan" +verilator+rand+reset+2 +verilator+seed+1 > "$out/shift.log" 2>&1
+    shift_status=$?
+  fi
 else
-  cells=$root/build/teststruct/kit
+  cells=$out/kit
   python3 tests/scan/kit_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$cells" || exit 1
   tools/simulate.sh --no-specify --timescale 1ns/1ps "${define[@]}" +incdir+"$out" tests/scan/tb_scan.sv \
-    "${netlists[@]}" -f "$cells/cells.f" "$root"/sim/macros/*.sv --top tb_scan --seed 1 > "$out/shift.log" 2>&1
+    "${shift_netlists[@]}" -f "$cells/cells.f" "$root"/sim/macros/*.sv --top tb_scan --seed 1 > "$out/shift.log" 2>&1
   shift_status=$?
 fi
+echo "shift simulation: $(( $(date +%s) - started )) s"
 grep -E '^SHIFT FAIL' "$out/shift.log"
 if [ $shift_status -ne 0 ] && ! grep -q '^SHIFT' "$out/shift.log"; then
   grep -m 5 -E '^ERROR|: error|%Error' "$out/shift.log" "$out/build.log" 2>/dev/null
