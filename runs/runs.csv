@@ -46,3 +46,4 @@ top_mutants_3,ecr_top,mutants,,,,,,,,23 of 30 and 13 of 20 at 11f1241 on the fix
 top_east_1,ecr_top,place,-952.0,-544987.6,3.2,154403,,31999.4,170217,probe: east strip 30 um with the merge and channel 4 stages in it; RTL 30465c0; not in the flow (channel limit 12 um)
 top_east_2,ecr_top,place,-1369.7,-718239.0,2.0,179831,,32029.8,170350,probe: as top_east_1 and channel 0 region 24 um into the column; worse; dropped
 top_grt_4,ecr_top,global route probe,,,,545523,,,170580,top_place_8 placement routed with congestion allowed; 37% of the die over capacity
+top_mutants_4,ecr_top,mutants,,,,,,,,24 of 30 caught (80%; 85% needed) and 14 of 20 in control logic (passes) at 0bd5a27 after the MBIST planted-fault runs

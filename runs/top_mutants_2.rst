@@ -36,3 +36,44 @@ with the bench's reuse run as the reason: with all 256 slots taken the splitter 
 descriptors, and an abandoned read stayed in its slot's count of original reads. The check was run again
 on a clean clone at 11f1241, with the fixes and the reuse run at 256 slots, in 29 minutes. It drew the
 same mutants and gave the same result, 23 of 30 and 13 of 20, with the same 14 survivors.
+
+MBIST with planted faults
+-------------------------
+
+The bench's MBIST run then gained three runs without a core reset in between: a stuck-at-1 bit planted
+in engine 3's landing bank 1 (macro 13, word 37), one in matrix macro 1 (macro 17, word 200) with a
+second start requested during that run, and a clean run. Each must give the exact status (macro and
+address) within 8,192 + 2,000 cycles, and every status read must name one of the 21 macros and an address
+inside it. The planted bit is set again on every falling clock edge by a module bound to the macro
+models. The second run failed on the RTL: the ignored mid-run request had cleared the top macros'
+failure records, and MBIST reported pass (``status 00000003, expected 00019111``). The MBIST controller
+was fixed at 0bd5a27 with that run as the reason.
+
+The coverage and mutant checks were run alone on a clean clone at 0bd5a27 (``top_mutants_4``, 28
+minutes). The draw was the same 30 and 20 mutants::
+
+    PASS  coverage     3 of 3 items passed, 135 s
+    OPEN  mutants      1 of 2 items passed, 1652 s
+            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+
+==================== ============= ==================
+Run                  all (of 30)   control (of 20)
+==================== ============= ==================
+top_mutants_1        17            11
+top_mutants_2        23            13
+top_mutants_4        24            14 (passes)
+==================== ============= ==================
+
+Survivor 11 (engine 3's failing-macro register set at a start) and survivor 93 (the accepted start no
+longer clearing the failing address) are now caught. The control draw meets its 70%. The draw of all
+logic stays two short of 85%. We read its six survivors as follows, which is reasoning, not proof:
+
+* 6 cannot change the result, because ``desc_last > 11`` depends on bits 3 and 2 only.
+* 29 changes only the macro wrapper's observation term, which reaches no port in the RTL, where the scan
+  outputs are tied low.
+* 5 is unreachable: an ABANDON event marks no erasure, and every event that adds an erasure releases
+  the landing set in the same decision.
+* 2 lets the next event of a slot come one cycle earlier, and 23 delays engine 3's job port. The
+  specification bounds neither.
+* 25 loses an ABANDON register write only if it meets a matrix write cut short by an APB reset, a
+  window of a few core cycles, which no APB access can reach at the specification's clocks.
