@@ -47,3 +47,4 @@ top_east_1,ecr_top,place,-952.0,-544987.6,3.2,154403,,31999.4,170217,probe: east
 top_east_2,ecr_top,place,-1369.7,-718239.0,2.0,179831,,32029.8,170350,probe: as top_east_1 and channel 0 region 24 um into the column; worse; dropped
 top_grt_4,ecr_top,global route probe,,,,545523,,,170580,top_place_8 placement routed with congestion allowed; 37% of the die over capacity
 top_mutants_4,ecr_top,mutants,,,,,,,,24 of 30 caught (80%; 85% needed) and 14 of 20 in control logic (passes) at 0bd5a27 after the MBIST planted-fault runs
+top_east_3,ecr_top,place,-1006.3,-644064.8,3.8,128429,,29047.5,158943,probe: as top_east_1 with every lane handshake stage a plain register (structure only; ignores ready); 127503 synthesized cells

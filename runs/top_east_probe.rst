@@ -34,6 +34,7 @@ Placement              WNS (ps)  TNS (ns)     tracks over 115%   edges short  di
 top_place_8 (12 um)    -2,321    -1,942       545,523            160,602      37%
 east strip 30 um       -952      -545         154,403            31,097       20%
 and channel 0 widened  -1,370    -718         179,831            37,443       20%
+30 um, one-entry lanes -1,006    -644         128,429            24,951       18%
 ====================== ========= ============ ================== ============ =============
 
 With the wider strip the merge's region is at 36% and the merge leaves the failing list but for the
@@ -43,6 +44,13 @@ area (71,885 tracks short before). What remains is spread over the north channel
 (10,537), where the lanes' channel stages stand, and the worst paths are the lane stages of
 ``u_engine3``'s ingress lane (-947 ps) and the event lanes. Widening channel 0 into the column spread
 its stages and made both timing and routing worse, so that part was dropped.
+
+A third probe asked how much single-register lane stages would give. With the 30 um strip, every
+handshake stage of the lanes was built as a plain register (``HANDSHAKE`` 0), which ignores the
+engines' ready and so is not a working design, only its structure: 127,503 synthesized cells against
+134,649, placed -1,006 ps, and 128,429 tracks over on 24,951 edges. The overflow then sits where the
+spine is densest, in the band and the north channel over ``u_engine0`` and ``u_engine1`` (14,488 and
+14,438 tracks short over ``u_engine0``), and in the south channel under ``u_engine0``.
 
 The probe's changes to the committed scripts, for the first probe (the second also started channel 0's
 region 24 um west of the column's edge)::
@@ -65,7 +73,9 @@ channel limit to be read as applying between and beside the engines only, or a s
 The probe also shows that the east end is not the whole problem. With the merge out of the way, the
 placed design still misses by 952 ps and overflows by 154,403 tracks over 20% of the die, because the
 lane stages (two-entry queues of 313 bits, 626 registers a stage, ten of them) fill the 12 um channels.
-The top's size (135,050 synthesized cells against 72,000) remains the root cause.
+Even with both changes the placed design overflows over 18% of the die, around the spine over the first
+two engines. The top's size (135,050 synthesized cells against 72,000) and the spine's width remain the
+causes.
 
-Not run: clock tree, repair and detailed routing on either probe. The probes used the RTL of 30465c0,
+Not run: clock tree, repair and detailed routing on any probe. The probes used the RTL of 30465c0,
 before the MBIST controller's fix at 0bd5a27, which touches no east-end logic.
