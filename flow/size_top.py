@@ -63,9 +63,11 @@ def main():
     height = SOUTH_CHANNEL + engine_height + CHANNEL_MAX
     height = math.floor(height / ROW_HEIGHT + 1e-6) * ROW_HEIGHT
     column = max(COLUMN, (cell_area / COLUMN_UTILIZATION + macro_area) / height)
-    column = math.ceil(column / SITE_WIDTH) * SITE_WIDTH
+    column = math.ceil(column / SITE_WIDTH - 1e-6) * SITE_WIDTH
+    # Every part already lies on the site grid, so the sum is only rounded back onto it. Rounding up
+    # here once made the east channel a site wider than the limit.
     width = column + ENGINES * (channel + engine_width) + channel
-    width = math.ceil(width / SITE_WIDTH) * SITE_WIDTH
+    width = round(width / SITE_WIDTH) * SITE_WIDTH
 
     with open(args.out, "w") as out:
         out.write(f"# top cells {cell_area:.1f} um2 and macros {macro_area:.1f} um2 in a column {column:.2f} um wide\n")
