@@ -622,6 +622,11 @@ merge: 110 + 4 x 104 + 5 x 12 = 586 um, about 590 um with the edge margins. Its 
 north channel that carries the spine and a south channel: 209 + 12 + 12 = 233 um, about 235 um. The die is
 therefore near 590 x 235 um.
 
+The east channel is too small for the merge as built. Its 2,740 um2 would be about 92% full with the
+merge's placed cells alone, so the placer spreads them over the north channel, where they crowd the
+spine. A 30 um east strip was tried as a probe only, because it is wider than the 12 um allowed for the
+top's channels. This is open (Handloom-ECR design review, L-1).
+
 Spine
 -----
 
