@@ -48,3 +48,9 @@ top_east_2,ecr_top,place,-1369.7,-718239.0,2.0,179831,,32029.8,170350,probe: as 
 top_grt_4,ecr_top,global route probe,,,,545523,,,170580,top_place_8 placement routed with congestion allowed; 37% of the die over capacity
 top_mutants_4,ecr_top,mutants,,,,,,,,24 of 30 caught (80%; 85% needed) and 14 of 20 in control logic (passes) at 0bd5a27 after the MBIST planted-fault runs
 top_east_3,ecr_top,place,-1006.3,-644064.8,3.8,128429,,29047.5,158943,probe: as top_east_1 with every lane handshake stage a plain register (structure only; ignores ready); 127503 synthesized cells
+top_place_9,ecr_top,place,-3760.7,-2077162.7,7.2,,,,171392,RTL 0bd5a27 (MBIST controller fix); 134649 synthesized cells; die 725.976 x 233.82 um after the outline rounding fix
+top_early_4,ecr_top,early sign-off,,,,,,,169825,SIGNOFF PARTIAL on top_place_9: lock placement exceptions constrained sdc pass (5 of 5)
+top_cts_7,ecr_top,cts,-4021.3,-2734427.3,-463.4,,,33878.7,190331,tree latency 48 to 1458 ps; worst path u_merge.pack_full to a merge clock-gate enable; layout gate passes with setup and hold listed
+top_equiv_3,ecr_top,equivalence,,,,,,,190331,top_cts_7 netlist proved equal to the RTL at 0bd5a27 with scan_en at 0
+top_scan_1,ecr_top,scan shift,,,,,,,190331,top_cts_7 netlist with engine chain models: 40 of 40 chains traced and shifted in 81 s
+top_grt_5,ecr_top,global route probe,,,,783720,,,190331,top_cts_7 routed with congestion allowed; 213283 gcell edges short; 47% of the die over capacity; worst north channel over u_engine2

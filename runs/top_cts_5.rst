@@ -77,3 +77,21 @@ synthesized, placed (``top_place_8``, -2,321 ps) and given its tree again with t
 -1,587 ps and hold -433 ps at 199,437 cells. The early sign-off of this placement passed its five checks
 as before, and the netlist after the tree was proved equal to the RTL of d92cb9c. No global route was
 run on it.
+
+After the MBIST controller fix
+------------------------------
+
+The RTL of 0bd5a27 (the MBIST controller's fix, which touches no east-end logic) synthesized to 134,649
+cells. The outline script had rounded the die width up after a float sum, which made the east channel
+12.03 um, and the floorplan check failed it. With that fixed (1f9931a) the top was placed
+(``top_place_9``, -3,761 ps) and given its tree (``top_cts_7``). The builder reported::
+
+    [INFO CTS-0017]     Max level of the clock tree: 37.
+    [INFO CTS-0901]  Latency 47.9 - 1457.5 ps, skew 1409.6 ps, largest slew at a register 424.0 ps, wire 342191 um
+
+The layout gate read setup -4,021 ps and hold -463 ps at 190,331 cells, with the worst path from
+``u_merge.pack_full[3]`` to the enable of one of the merge's clock gates. Against ``top_cts_6`` (-1,587
+ps) this is the spread of a design that does not fit its east end: small changes move the merge's cells
+across the north channel. The early sign-off passed its five checks, the floorplan check passed, the
+netlist after the tree was proved equal to the RTL of 0bd5a27, and the scan check traced and shifted all
+40 chains of that netlist (with the engines as models of their chains, ``tests/scan``).
