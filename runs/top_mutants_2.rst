@@ -44,8 +44,10 @@ The bench's MBIST run then gained three runs without a core reset in between: a 
 in engine 3's landing bank 1 (macro 13, word 37), one in matrix macro 1 (macro 17, word 200) with a
 second start requested during that run, and a clean run. Each must give the exact status (macro and
 address) within 8,192 + 2,000 cycles, and every status read must name one of the 21 macros and an address
-inside it. The planted bit is set again on every falling clock edge by a module bound to the macro
-models. The second run failed on the RTL: the ignored mid-run request had cleared the top macros'
+inside it. The macro models read the planted macro number, word and bit from a package of their own
+(``sim/macros/ecr_macro_faults_pkg.sv``), which the bench sets, and force that bit to 1 on every read
+of the word. A first version bound a module of the bench into the models; the sign-off design check
+failed it as a bench that reaches inside the design, and it was replaced before landing. The second run failed on the RTL: the ignored mid-run request had cleared the top macros'
 failure records, and MBIST reported pass (``status 00000003, expected 00019111``). The MBIST controller
 was fixed at 0bd5a27 with that run as the reason.
 
