@@ -53,6 +53,14 @@ package ecr_tb_env_pkg;
     outcome_e outcome;
     logic [7:0] fail_statuses;
     bit deadline_window;
+    int expect_rebuilt;
+    int trigger_beats;
+    int error_in_slot;
+    int error_shard;
+    bit hold_answer [16];
+    bit hold_beats [16];
+    bit hold_survivor_answer [16];
+    int survivor_delay [16];
 
     bit accepted;
     int accept_cycle;
@@ -75,6 +83,20 @@ package ecr_tb_env_pkg;
     bit record_seen;
     int record_cycle;
     logic [2:0] record_status;
+    logic [11:0] record_rebuilt;
+    int record_quiet;
+    int first_segment_beats;
+    int trigger_cycle;
+    int last_answer_cycle;
+    int first_data_cycle;
+
+    // claims seen in the survivor tags, per segment: current owner, attempts used per engine
+    int claim_owner [16];
+    bit [1:0] attempts_used [16][4];
+    bit read_in_claim [16][16];
+    int claims [16];
+    int restarts;
+    string claim_log [$];
 
     function new(int id_value, int handle_value);
       id = id_value;
@@ -91,6 +113,17 @@ package ecr_tb_env_pkg;
       outcome = OUTCOME_OK;
       fail_statuses = 8'b0000_1110;
       deadline_window = 0;
+      expect_rebuilt = -1;
+      trigger_beats = -1;
+      error_in_slot = -1;
+      error_shard = 0;
+      record_rebuilt = 0;
+      record_quiet = 0;
+      first_segment_beats = 0;
+      trigger_cycle = -1;
+      last_answer_cycle = -1;
+      first_data_cycle = -1;
+      restarts = 0;
       accepted = 0;
       accept_cycle = 0;
       flushed = 0;
@@ -119,9 +152,17 @@ package ecr_tb_env_pkg;
         original_answer_ok[s] = 0;
         original_answer_in_time[s] = 0;
         may_be_late[s] = 0;
+        hold_answer[s] = 0;
+        hold_beats[s] = 0;
+        hold_survivor_answer[s] = 0;
+        survivor_delay[s] = 0;
+        claim_owner[s] = -1;
+        claims[s] = 0;
+        for (int e = 0; e < 4; e++) attempts_used[s][e] = 0;
         for (int g = 0; g < 16; g++) begin
           survivor_attempts[s][g] = 0;
           beats_seen[s][g] = 0;
+          read_in_claim[s][g] = 0;
         end
       end
     endfunction
@@ -173,6 +214,12 @@ package ecr_tb_env_pkg;
       return segment >= first_segment && segment < first_segment + segment_count;
     endfunction
 
+    // A set released without its decode: the job was dropped, or a segment set was claimed again
+    function bit gave_up_set();
+      if (survivor_reads == 0 || !record_seen) return 0;
+      return restarts > 0 || (record_status == 0 && record_rebuilt == 0);
+    endfunction
+
     function bit has_faults();
       for (int s = 0; s < 16; s++) begin
         if (original_fault[s] != ORIGINAL_OK) return 1;
@@ -195,8 +242,9 @@ package ecr_tb_env_pkg;
   int late_rebuilt_count = 0;
   int late_delivered_count = 0;
 
-  // DEADLINE as set
+  // DEADLINE and QUIET as set
   int deadline_cycles = 1024;
+  int quiet_cycles = 2048;
 
   // transport settings
   int sreq_ready_percent = 100;
@@ -308,6 +356,8 @@ package ecr_tb_env_pkg;
     fields[59:48] = 0;
     if (fields != 0) fail($sformatf("%s record has nonzero reserved bits %h", name, fields));
     p.record_status = status;
+    p.record_rebuilt = rebuilt;
+    p.record_quiet = quiet_cycles;
     records_checked++;
     status_count[status]++;
     for (int s = 0; s < 12; s++) begin
@@ -346,6 +396,9 @@ package ecr_tb_env_pkg;
       end
     endcase
     if (p.outcome == OUTCOME_MALFORMED) return;
+    if (p.expect_rebuilt >= 0 && rebuilt != 12'(p.expect_rebuilt)) begin
+      fail($sformatf("%s rebuilt %h, expected %h", name, rebuilt, 12'(p.expect_rebuilt)));
+    end
 
     for (int s = 0; s < 12; s++) begin
       if (!p.in_range(s) && (rebuilt[s] || superseded[s])) begin

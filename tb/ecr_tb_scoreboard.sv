@@ -40,6 +40,15 @@ module ecr_tb_scoreboard (
       return;
     end
     if (p.record_seen) fail($sformatf("parent %0d rebuilt beat after its record", id));
+    // the commit waits for every original read to complete or pass DEADLINE
+    if (p.first_data_cycle < 0) begin
+      p.first_data_cycle = cycle;
+      for (int s = 0; s < 12; s++) begin
+        if (p.original_issued[s] && !p.original_answered[s] && !p.may_be_late[s]) begin
+          fail($sformatf("parent %0d first rebuilt beat while the original read of shard %0d is out and inside DEADLINE", id, s));
+        end
+      end
+    end
     if (!p.in_range(shard) || shard > 11) begin
       fail($sformatf("parent %0d rebuilt beat of shard %0d outside %0d..%0d", id, shard, p.first_shard, p.last_shard));
       return;

@@ -23,6 +23,7 @@ module ecr_tb_transport (
     int id;
     int shard;
     bit original;
+    int issue;
   } completion_t;
 
   typedef struct {
@@ -32,10 +33,15 @@ module ecr_tb_transport (
     logic [1023:0] data;
     logic [31:0] crc;
     int id;
+    int issue;
   } beat_t;
 
   completion_t completions [$];
   beat_t beats [$];
+
+  // traffic held back until the test releases it
+  completion_t held_completions [$];
+  beat_t held_beats [$];
 
   int requests = 0;
   int request_cycles [$];
@@ -83,6 +89,15 @@ module ecr_tb_transport (
             && (previous.original_fault[s] == ORIGINAL_OK || previous.original_fault[s] == ORIGINAL_ERROR)) begin
           fail($sformatf("parent %0d takes slot %0d before the read of shard %0d of parent %0d completed",
                          p.id, p.slot, s, previous.id));
+        end
+      end
+      // a slot that released a set without decoding it is quarantined after its last completion
+      if (!previous.flushed && previous.gave_up_set()) begin
+        int quiet;
+        quiet = previous.record_quiet < quiet_cycles ? previous.record_quiet : quiet_cycles;
+        if (cycle < previous.last_answer_cycle + quiet - DEADLINE_MARGIN) begin
+          fail($sformatf("parent %0d takes slot %0d %0d cycles after the last completion of parent %0d, which gave up a set, QUIET %0d",
+                         p.id, p.slot, cycle - previous.last_answer_cycle, previous.id, quiet));
         end
       end
     end
@@ -138,6 +153,76 @@ module ecr_tb_transport (
     return {detail, status, tag};
   endfunction
 
+  function automatic void hold_completion(completion_t c);
+    c.issue = cycle;
+    held_completions.push_back(c);
+  endfunction
+
+  // Held traffic of one parent read, or of all with -1, goes out now: beats in their order, then
+  // the completions.
+  function automatic void release_held(int id);
+    beat_t kept_beats [$];
+    completion_t kept_completions [$];
+    int due;
+    due = cycle + 1;
+    foreach (held_beats[i]) begin
+      beat_t b;
+      b = held_beats[i];
+      if (id >= 0 && b.id != id) begin
+        kept_beats.push_back(b);
+      end else begin
+        b.due = due;
+        due++;
+        add_beat(b);
+      end
+    end
+    foreach (held_completions[i]) begin
+      completion_t c;
+      c = held_completions[i];
+      if (id >= 0 && c.id != id) begin
+        kept_completions.push_back(c);
+      end else begin
+        c.due = due + 1;
+        add_completion(c);
+      end
+    end
+    held_beats = kept_beats;
+    held_completions = kept_completions;
+  endfunction
+
+  // issue cycle of the oldest held read, for the transport lifetime
+  function automatic int held_since();
+    int oldest;
+    oldest = -1;
+    foreach (held_beats[i]) if (oldest < 0 || held_beats[i].issue < oldest) oldest = held_beats[i].issue;
+    foreach (held_completions[i]) if (oldest < 0 || held_completions[i].issue < oldest) oldest = held_completions[i].issue;
+    return oldest;
+  endfunction
+
+  function automatic bit holds(int id);
+    foreach (held_beats[i]) if (held_beats[i].id == id) return 1;
+    foreach (held_completions[i]) if (held_completions[i].id == id) return 1;
+    return 0;
+  endfunction
+
+  // Late answers timed from the trigger: a late shard completes OK, an erroring one with ERROR
+  function automatic void fire_trigger(parent_read p);
+    p.triggered = 1;
+    p.trigger_cycle = cycle;
+    for (int s = 0; s < 12; s++) begin
+      if ((p.original_fault[s] == ORIGINAL_LATE || p.original_fault[s] == ORIGINAL_ERROR)
+          && p.late_after_trigger[s] >= 0 && p.original_issued[s]) begin
+        completion_t late;
+        late.due = cycle + p.late_after_trigger[s];
+        late.data = completion_word(p.original_tag[s], p.original_fault[s] == ORIGINAL_LATE ? 2'd0 : 2'd1);
+        late.id = p.id;
+        late.shard = s;
+        late.original = 1;
+        add_completion(late);
+      end
+    end
+  endfunction
+
   // Old traffic of reads lost to a core reset stops when the transport
   // lifetime is over, which the quiet time covers.
   function automatic bit stale_expired(int id);
@@ -190,6 +275,11 @@ module ecr_tb_transport (
     c.id = p.id;
     c.shard = shard;
     c.original = 1;
+    if (p.hold_answer[shard] && (p.original_fault[shard] == ORIGINAL_OK || p.original_fault[shard] == ORIGINAL_ERROR)) begin
+      c.data = completion_word(tag, p.original_fault[shard] == ORIGINAL_OK ? 2'd0 : 2'($urandom_range(1, 3)));
+      hold_completion(c);
+      return;
+    end
     case (p.original_fault[shard])
       ORIGINAL_OK: begin
         c.due = cycle + p.original_latency + $urandom_range(0, p.latency_jitter);
@@ -197,9 +287,11 @@ module ecr_tb_transport (
         add_completion(c);
       end
       ORIGINAL_ERROR: begin
-        c.due = cycle + p.original_latency + $urandom_range(0, p.latency_jitter);
-        c.data = completion_word(tag, 2'($urandom_range(1, 3)));
-        add_completion(c);
+        if (p.late_after_trigger[shard] < 0) begin
+          c.due = cycle + p.original_latency + $urandom_range(0, p.latency_jitter);
+          c.data = completion_word(tag, 2'($urandom_range(1, 3)));
+          add_completion(c);
+        end
       end
       ORIGINAL_LATE: begin
         if (p.late_after_trigger[shard] < 0) begin
@@ -218,7 +310,38 @@ module ecr_tb_transport (
     endcase
   endtask
 
-  task automatic survivor_request(parent_read p, logic [127:0] d);
+  // A claim of a segment set again on an engine may reuse an attempt value there only once QUIET
+  // has passed since the slot's last read, less the deadline tolerance.
+  function automatic void check_claim(parent_read p, logic [31:0] tag, int shard, int segment, int previous_issue);
+    int owner;
+    int engine;
+    int attempt;
+    owner = int'({tag[27], tag[22:20]});
+    engine = int'(tag[21:20]);
+    attempt = int'(tag[27]);
+    if (owner == p.claim_owner[segment] && !p.read_in_claim[segment][shard]) begin
+      p.read_in_claim[segment][shard] = 1;
+      return;
+    end
+    if (p.claims[segment] > 0) p.restarts++;
+    p.claims[segment]++;
+    p.claim_log.push_back($sformatf("claim %0d of segment %0d at cycle %0d: engine %0d set %0d attempt %0d, slot %0d gen %0d",
+                                    p.claims[segment], segment, cycle, engine, tag[22], attempt, tag[7:0], tag[9:8]));
+    trace(p.id, p.claim_log[$]);
+    if (p.claims[segment] > 1 && p.attempts_used[segment][engine][attempt]) begin
+      if (cycle - previous_issue < quiet_cycles - DEADLINE_MARGIN) begin
+        fail($sformatf("parent %0d claims segment %0d again on engine %0d with attempt %0d, %0d cycles after its last read, QUIET %0d",
+                       p.id, segment, engine, attempt, cycle - previous_issue, quiet_cycles));
+      end
+      p.attempts_used[segment][engine] = 0;
+    end
+    p.attempts_used[segment][engine][attempt] = 1;
+    p.claim_owner[segment] = owner;
+    for (int s = 0; s < 16; s++) p.read_in_claim[segment][s] = 0;
+    p.read_in_claim[segment][shard] = 1;
+  endfunction
+
+  task automatic survivor_request(parent_read p, logic [127:0] d, int previous_issue);
     logic [31:0] tag;
     int shard;
     int segment;
@@ -247,6 +370,7 @@ module ecr_tb_transport (
     end
     if (!p.has_faults()) fail($sformatf("parent %0d survivor read of shard %0d with no erasure", p.id, shard));
     if (shard >= 12 && !first_parity_cycle.exists(p.id)) first_parity_cycle[p.id] = cycle;
+    check_claim(p, tag, shard, segment, previous_issue);
     survivor_requests++;
     engine_reads[tag[21:20]]++;
     trace(p.id, $sformatf("survivor read shard %0d segment %0d engine %0d set %0d position %0d attempt %0d",
@@ -255,20 +379,7 @@ module ecr_tb_transport (
     p.survivor_attempts[shard][segment]++;
 
     // a late shard timed from the first read of the trigger shard
-    if (shard == p.trigger_shard && !p.triggered) begin
-      p.triggered = 1;
-      for (int s = 0; s < 12; s++) begin
-        if (p.original_fault[s] == ORIGINAL_LATE && p.late_after_trigger[s] >= 0 && p.original_issued[s]) begin
-          completion_t late;
-          late.due = cycle + p.late_after_trigger[s];
-          late.data = completion_word(p.original_tag[s], 2'd0);
-          late.id = p.id;
-          late.shard = s;
-          late.original = 1;
-          add_completion(late);
-        end
-      end
-    end
+    if (shard == p.trigger_shard && !p.triggered) fire_trigger(p);
     attempt = p.survivor_attempts[shard][segment];
     fault = p.survivor_fault[shard];
 
@@ -289,19 +400,27 @@ module ecr_tb_transport (
     crc = crc32c(contents);
     if (fault == SURVIVOR_CRC || (fault == SURVIVOR_CRC_ONCE && attempt == 1)) crc = crc ^ 32'h0000_0100;
 
-    first_beat = cycle + latency;
+    first_beat = cycle + latency + p.survivor_delay[shard];
     b.id = p.id;
     b.tag = tag;
     b.due = first_beat;
     b.beat = 0;
     b.data = contents[1023:0];
     b.crc = 32'($urandom);
-    add_beat(b);
+    b.issue = cycle;
+    if (p.hold_beats[shard]) held_beats.push_back(b);
+    else add_beat(b);
     b.due = first_beat + 1 + survivor_beat_delay + (survivor_beat_gap > 0 ? $urandom_range(0, survivor_beat_gap) : 0);
     b.beat = 1;
     b.data = contents[2047:1024];
     b.crc = crc;
-    add_beat(b);
+    if (p.hold_beats[shard]) held_beats.push_back(b);
+    else add_beat(b);
+    if (p.hold_beats[shard] && p.hold_survivor_answer[shard]) begin
+      c.data = completion_word(tag, 2'd0);
+      hold_completion(c);
+      return;
+    end
 
     // completion before, between or after the beats
     order = survivor_completion_order == 3 ? $urandom_range(0, 2) : survivor_completion_order;
@@ -320,6 +439,7 @@ module ecr_tb_transport (
     parent_read p;
     logic [31:0] tag;
     int handle;
+    int previous_issue;
     tag = d[31:0];
     handle = int'(d[55:32]);
     requests++;
@@ -344,13 +464,16 @@ module ecr_tb_transport (
       p.slot = int'(tag[7:0]);
       p.generation = int'(tag[9:8]);
       check_slot_reuse(p);
+      // a read that fails only in the slot the test is after
+      if (p.error_in_slot == p.slot) p.original_fault[p.error_shard] = ORIGINAL_ERROR;
     end
     if (tag[19:18] == 2'd1 && p.survivor_reads == 0 && p.deadline_window) check_deadline(p);
+    previous_issue = p.last_issue_cycle;
     p.last_issue_cycle = cycle;
 
     case (tag[19:18])
       2'd0: original_request(p, d);
-      2'd1: survivor_request(p, d);
+      2'd1: survivor_request(p, d, previous_issue);
       default: fail($sformatf("request tag %h with reserved kind", tag));
     endcase
   endtask
@@ -374,6 +497,12 @@ module ecr_tb_transport (
       b = beats.pop_front();
       beats_sent++;
       trace(b.id, $sformatf("beat %0d of shard %0d segment %0d taken", b.beat, b.tag[13:10], b.tag[17:14]));
+      if (parents.exists(b.id)) begin
+        parent_read p;
+        p = parents[b.id];
+        if (int'(b.tag[17:14]) == p.first_segment) p.first_segment_beats++;
+        if (p.trigger_beats > 0 && p.first_segment_beats == p.trigger_beats && !p.triggered) fire_trigger(p);
+      end
     end
     if (sdat_valid && !sdat_ready && !core_in_reset) begin
       beat_stall_cycles++;
@@ -398,6 +527,7 @@ module ecr_tb_transport (
       scpl_valid <= 1;
       scpl_data <= c.data;
       trace(c.id, $sformatf("%s completion shard %0d status %0d", c.original ? "original" : "survivor", c.shard, c.data[33:32]));
+      if (parents.exists(c.id)) parents[c.id].last_answer_cycle = cycle;
       if (c.original && parents.exists(c.id)) begin
         parent_read p;
         p = parents[c.id];

@@ -170,6 +170,7 @@ module ecr_top_tb;
 
   // descriptors
   parent_read desc_queue [$];
+  int offer_cycle [int];
   bit desc_hold = 0;
   int desc_stall_cycles = 0;
   int desc_offered_cycles = 0;
@@ -201,6 +202,7 @@ module ecr_top_tb;
       if (!desc_ready) desc_stall_cycles++;
     end
     if (desc_queue.size() > 0 && !desc_hold) begin
+      if (!offer_cycle.exists(desc_queue[0].id)) offer_cycle[desc_queue[0].id] = cycle;
       desc_valid <= 1;
       desc_data <= desc_queue[0].descriptor;
     end else if (!(desc_valid && !desc_ready)) begin
@@ -375,6 +377,7 @@ module ecr_top_tb;
     split_order.delete();
     for (int i = 0; i < 256; i++) entry_loaded[i] = 0;
     deadline_cycles = 1024;
+    quiet_cycles = QUIET_RESET_VALUE;
     wait_cycles(length);
     #(period_ns * 0.6);
     rst_n = 1;
@@ -413,6 +416,7 @@ module ecr_top_tb;
     end
     apb_write(REG_QUIET, 32'(quiet));
     deadline_cycles = deadline;
+    quiet_cycles = quiet;
   endtask
 
   // Run end
@@ -575,7 +579,7 @@ module ecr_top_tb;
     parent_read p;
     parent_read solo;
     int gap;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 28000;
     start_run(1500, 6000, 600);
     load_mask(16'h0004);
     load_mask(16'h0042);
@@ -642,6 +646,60 @@ module ecr_top_tb;
     // a healthy read alongside
     submit(new_parent(0, 11, 2, 2));
     wait_all_done(14000);
+
+    attempt_not_reused();
+  endtask
+
+  // Model counterexample M-2, attempt value reused. Seven parent reads hold every landing set but
+  // one, with their survivor beats held back, so every claim of the next read goes to the same set.
+  // Its segment set is claimed three times: shard 3 fails, then the original read of survivor 7
+  // fails, then the survivor read of parity 13 fails its CRC. The beats and completion of the first
+  // claim's read of shard 7 (position 6) are held until the third claim has issued a read, or until
+  // the transport lifetime (QUIET - 64) runs out. They must be discarded, because in the third claim
+  // position 6 is shard 8. Its own beats come 600 cycles late, so a set that took the old beats would
+  // decode them rather than stall on the second write.
+  task automatic attempt_not_reused();
+    parent_read blockers [7];
+    parent_read p;
+    configure(4000, 20000, 2500);
+    load_mask(16'h0400);
+    load_mask(16'h0008);
+    load_mask(16'h0088);
+    load_mask(16'h2088);
+    wait_cycles(600);
+
+    for (int k = 0; k < 7; k++) begin
+      blockers[k] = faulty(0, 11, k, 1, 16'h0400);
+      for (int s = 0; s < 16; s++) blockers[k].hold_beats[s] = 1;
+      submit(blockers[k]);
+    end
+    for (int k = 0; k < 7; k++) begin
+      for (int waited = 0; blockers[k].survivor_reads == 0 && waited < 2000; waited++) @(posedge clk);
+      if (blockers[k].survivor_reads == 0) fail($sformatf("M-2: blocker parent %0d issued no survivor read", blockers[k].id));
+    end
+
+    p = faulty(0, 11, 9, 1, 16'h0008);
+    p.original_fault[7] = ORIGINAL_ERROR;
+    p.trigger_shard = 7;
+    p.late_after_trigger[7] = 30;
+    p.hold_beats[7] = 1;
+    p.hold_survivor_answer[7] = 1;
+    p.survivor_fault[13] = SURVIVOR_CRC_ONCE;
+    p.survivor_delay[8] = 600;
+    p.expect_rebuilt = 12'h088;
+    submit(p);
+
+    while (p.claims[9] < 3 && (u_transport.held_since() < 0 || cycle < u_transport.held_since() + quiet_cycles - 100)) begin
+      @(posedge clk);
+    end
+    wait_cycles(4);
+    $display("INFO M-2: held traffic released at cycle %0d, %0d claims seen", cycle, p.claims[9]);
+    u_transport.release_held(p.id);
+    wait_cycles(20);
+    u_transport.release_held(-1);
+    wait_all_done(10000);
+    foreach (p.claim_log[i]) $display("INFO M-2: %s", p.claim_log[i]);
+    if (p.claims[9] != 3) fail($sformatf("M-2: %0d claims of segment 9, expected 3", p.claims[9]));
   endtask
 
   // Late shards racing each step of a decode. The late completion is timed
@@ -788,6 +846,38 @@ module ecr_top_tb;
     survivor_beat_gap = 4;
     for (int k = 0; k < 8; k++) submit(faulty(0, 11, 2 * k, 2, 16'h0F00));
     wait_all_done(12000);
+
+    commit_waits_for_originals();
+  endtask
+
+  // Model counterexample M-1, commit before the originals resolve. Shard 2 fails at once, and the
+  // error of shard 5 is held back until every survivor beat of the first segment set has been taken,
+  // then sent 120 cycles later. Shard 5 is a survivor of that set, so the set must be claimed again
+  // with both erasures, and the record must list both shards as rebuilt in both segments.
+  task automatic commit_waits_for_originals();
+    parent_read p;
+    rdat_ready_percent = 100;
+    survivor_beat_delay = 0;
+    survivor_beat_gap = 0;
+    survivor_completion_order = 3;
+    load_mask(16'h0004);
+    load_mask(16'h0024);
+    p = faulty(0, 11, 6, 2, 16'h0004);
+    p.original_fault[5] = ORIGINAL_ERROR;
+    p.late_after_trigger[5] = 120;
+    p.trigger_beats = 24;
+    p.expect_rebuilt = 12'h024;
+    submit(p);
+    wait_all_done(6000);
+
+    $display("INFO M-1: segment 6 landed by cycle %0d, shard 5 failed at %0d, first rebuilt beat at %0d, record at %0d",
+             p.trigger_cycle, p.original_answer_cycle[5], p.first_data_cycle, p.record_cycle);
+    foreach (p.claim_log[i]) $display("INFO M-1: %s", p.claim_log[i]);
+    if (p.trigger_cycle < 0) fail("M-1: the survivors of the first segment set never all landed");
+    if (p.survivor_attempts[0][6] != 2) begin
+      fail($sformatf("M-1: shard 0 read %0d times in segment 6, expected again after the erasure of shard 5",
+                     p.survivor_attempts[0][6]));
+    end
   endtask
 
   // Slot reuse after dropped jobs, abandoned reads and old traffic after a core reset
@@ -800,7 +890,7 @@ module ecr_top_tb;
     logic [31:0] stale_before;
     int lost_shard;
     int in_flight;
-    watchdog_cycles = 44000;
+    watchdog_cycles = 64000;
     start_run(1000, 2000, 600);
     load_mask(16'h0020);
     load_mask(16'h0080);
@@ -877,6 +967,8 @@ module ecr_top_tb;
     while (cycle < long_lived.original_issue_cycle[5] + long_lived.lost_answer_delay[5] + 100) @(posedge clk);
     apb_read(REG_STALE_COUNT, stale);
     if (stale != stale_before) fail($sformatf("STALE_COUNT went from %0d to %0d with no read abandoned", stale_before, stale));
+
+    generation_wraps_with_beats_held();
     configure(1000, 2000, 600);
 
     // old traffic after a core reset
@@ -888,6 +980,80 @@ module ecr_top_tb;
     configure(1000, 2000, 2048);
     load_mask(16'h0020);
     wait_all_done(8000);
+  endtask
+
+  // Model counterexample M-3, slot reuse with survivor beats in flight. Shard 5 of a parent read
+  // times out and completes late before the commit, so its job is dropped. Every completion returns,
+  // but both beats of the survivor read of shard 0 (position 0) are held, and the slot must stay in
+  // quarantine. Parent reads then follow one at a time. Those that get the dropped job's slot fail
+  // one shard (shard 9 in the first three, shard 0 in the fourth), the others none, so the claims go
+  // once round the engines and the fourth reuse claims a set with the owner of the held read. The
+  // held beats go out once that read has issued a survivor read, or when the transport lifetime ends,
+  // and that read must rebuild shard 0 from shard 1 at position 0, not from the old beats. Shard 1
+  // comes 150 cycles late, so a set that took the old beats would decode them rather than stall on
+  // the second write until the survivor deadline.
+  task automatic generation_wraps_with_beats_held();
+    parent_read dropped;
+    parent_read p;
+    logic [31:0] held_tag;
+    int uses;
+    int reads;
+    int cap;
+    bit released;
+    configure(300, 20000, 12000);
+    load_mask(16'h0020);
+    load_mask(16'h0200);
+    load_mask(16'h0001);
+    wait_slots_free(2048);
+
+    dropped = new_parent(0, 11, 4, 1);
+    dropped.original_fault[5] = ORIGINAL_LATE;
+    dropped.trigger_shard = 12;
+    dropped.late_after_trigger[5] = 60;
+    dropped.survivor_completion_lead = 4;
+    dropped.hold_beats[0] = 1;
+    submit(dropped);
+    wait_all_done(3000);
+    if (dropped.survivor_reads == 0 || !u_transport.holds(dropped.id)) begin
+      fail("M-3: the dropped job held no survivor read");
+      return;
+    end
+    if (dropped.record_rebuilt != 0) fail("M-3: the late shard did not drop the job");
+    held_tag = u_transport.held_beats[0].tag;
+    cap = u_transport.held_since() + quiet_cycles - 100;
+
+    uses = 0;
+    reads = 0;
+    released = 0;
+    while (!released && reads < 24) begin
+      p = new_parent(0, 11, 4, 1);
+      p.error_in_slot = dropped.slot;
+      p.error_shard = uses < 3 ? 9 : 0;
+      p.survivor_delay[1] = 150;
+      submit(p);
+      reads++;
+      while (!p.record_seen && cycle < cap) begin
+        if (p.slot_known && p.slot == dropped.slot && p.survivor_reads > 0 && uses == 3) break;
+        @(posedge clk);
+      end
+      if (p.slot_known && p.slot == dropped.slot) begin
+        uses++;
+        foreach (p.claim_log[i]) $display("INFO M-3: use %0d of slot %0d, %s", uses, p.slot, p.claim_log[i]);
+      end
+      if (uses == 4 || cycle >= cap) begin
+        wait_cycles(2);
+        released = 1;
+      end else begin
+        wait_all_done(3000);
+        wait_cycles(300);
+      end
+    end
+    $display("INFO M-3: slot %0d reused %0d times in %0d parent reads, held beats released at cycle %0d, %0d cycles after their read",
+             dropped.slot, uses, reads, cycle, cycle - u_transport.held_since());
+    $display("INFO M-3: held read engine %0d set %0d attempt %0d, slot %0d gen %0d", held_tag[21:20], held_tag[22],
+             held_tag[27], held_tag[7:0], held_tag[9:8]);
+    u_transport.release_held(dropped.id);
+    wait_all_done(4000);
   endtask
 
   // Parent reads of one shard each, all in flight together, then every slot drained. The first
@@ -944,6 +1110,88 @@ module ecr_top_tb;
     if (desc_stall_cycles != 0) fail($sformatf("desc_ready low on %0d of %0d cycles at one descriptor a cycle",
                                                desc_stall_cycles, desc_offered_cycles));
     wait_all_done(4000);
+
+    slot_taken_after_last_completion();
+  endtask
+
+  // Model counterexample M-4, new slot while its last update is in the pipeline. Every slot is held
+  // by a one-shard read whose answer the transport holds. Then the last completion of one slot is
+  // sent, and a descriptor is offered one, two and three cycles later, so the only slot it can take
+  // is the one that completion ends. The target of round 1 is a one-shard read whose only completion
+  // sends its record. In round 2 it is the read of round 1, and its held shard 11 completes last with
+  // OK. In round 3 it is a read with five errors, whose held shard 11 completes with ERROR after its
+  // record. Each new read must end as specified, and no completion may count as stale.
+  task automatic slot_taken_after_last_completion();
+    parent_read fillers [$];
+    parent_read target;
+    parent_read next;
+    int held_shard;
+    logic [31:0] stale_before;
+    logic [31:0] stale;
+    watchdog_cycles = 16000;
+    configure(16'hFFFF, 20'hF_FFFF, 600);
+    load_mask(16'h0004);
+    firmware_enabled = 1;
+    wait_slots_free(1024);
+    apb_read(REG_STALE_COUNT, stale_before);
+
+    for (int k = 0; k < 256; k++) begin
+      parent_read p;
+      p = new_parent(k % 12, k % 12, k % 16, 1);
+      p.hold_answer[k % 12] = 1;
+      p.latency_jitter = 0;
+      submit(p);
+      fillers.push_back(p);
+    end
+    while (desc_queue.size() > 0 || issued_count(fillers[255]) == 0) @(posedge clk);
+    target = fillers[100];
+
+    held_shard = 100 % 12;
+    for (int round = 1; round <= 3; round++) begin
+      int released;
+      case (round)
+        1: next = new_parent(0, 11, 0, 1);
+        2: begin
+          next = faulty(0, 11, 1, 1, 16'h001F);
+          next.outcome = OUTCOME_FAIL;
+          next.fail_statuses = 8'b0000_0010;
+          next.original_fault[11] = ORIGINAL_ERROR;
+        end
+        default: next = faulty(0, 11, 2, 1, 16'h0004);
+      endcase
+      if (round < 3) next.hold_answer[11] = 1;
+      desc_hold = 1;
+      submit(next);
+
+      // Everything but the held completion of the target has been answered. The wait lets the
+      // scanner visit the slot at least once after the record of round 3.
+      if (round > 1) begin
+        while (!(issued_count(target) == 12 && (round == 2 || target.record_seen)
+                 && u_transport.completions.size() == 0 && u_transport.beats.size() == 0)) begin
+          @(posedge clk);
+        end
+        wait_cycles(400);
+      end
+      // the completion is driven after one rising edge and the descriptor after another
+      u_transport.release_held(target.id);
+      while (!target.original_answered[held_shard]) @(negedge clk);
+      released = target.original_answer_cycle[held_shard];
+      repeat (round - 1) @(negedge clk);
+      desc_hold = 0;
+      while (!next.slot_known) @(posedge clk);
+      $display("INFO M-4 round %0d: last completion of slot %0d driven at cycle %0d, descriptor %0d cycles later, taken at %0d in slot %0d gen %0d",
+               round, target.slot, released, offer_cycle[next.id] - released, next.accept_cycle, next.slot, next.generation);
+      held_shard = 11;
+      if (next.slot != target.slot) fail($sformatf("M-4 round %0d: the new read took slot %0d, not the freed slot %0d", round, next.slot, target.slot));
+      target = next;
+    end
+    wait_cycles(100);
+    u_transport.release_held(target.id);
+    while (!target.record_seen) @(posedge clk);
+    u_transport.release_held(-1);
+    wait_all_done(6000);
+    apb_read(REG_STALE_COUNT, stale);
+    if (stale != stale_before) fail($sformatf("M-4: STALE_COUNT went from %0d to %0d with no read abandoned", stale_before, stale));
   endtask
 
   // Matrix-cache miss, and an entry rewritten while stripes of its pattern decode
@@ -1036,6 +1284,8 @@ module ecr_top_tb;
     presetn = 0;
     core_in_reset = 1;
     retire_live();
+    deadline_cycles = 1024;
+    quiet_cycles = QUIET_RESET_VALUE;
     wait_cycles(8);
     test_mode = 1;
     wait_cycles(8);
