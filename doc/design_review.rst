@@ -213,7 +213,8 @@ records.
      - serious
      - The commit waits until every original read of the parent read has completed or passed
        ``DEADLINE``.
-     - unit test ``tests/unit/tracker`` (waiting for the originals), ``make model``
+     - bench run test=multiseg (shard 5 fails after the first segment set has landed), unit test
+       ``tests/unit/tracker`` (waiting for the originals), ``make model``
        (``cex_commit_before_originals``)
      - passes
    * - M-2
@@ -223,7 +224,8 @@ records.
      - serious
      - A claim takes an attempt value that the slot has not used on that engine for the segment set, and
        waits ``QUIET`` cycles after the slot's last read when both have been used.
-     - unit test ``tests/unit/tracker`` (attempt wait, also on one engine), ``make model``
+     - bench run test=errors (three claims on one landing set with the first claim's beats held),
+       unit test ``tests/unit/tracker`` (attempt wait, also on one engine), ``make model``
        (``cex_attempt_reused``)
      - passes
    * - M-3
@@ -233,7 +235,8 @@ records.
      - serious
      - A slot that gave up a landing set without decoding it is quarantined for ``QUIET`` cycles after its
        last completion.
-     - unit test ``tests/unit/tracker`` (quarantine after a release), ``make model``
+     - bench run test=reuse (beats of a dropped job held while its slot is reused), unit test
+       ``tests/unit/tracker`` (quarantine after a release), ``make model``
        (``cex_reuse_with_beats_in_flight``)
      - passes
    * - M-4
@@ -242,7 +245,8 @@ records.
      - serious
      - A slot returns to the free list only when the deadline scanner finds it drained, after its last
        update has left the decide pipeline's write stage.
-     - unit test ``tests/unit/tracker`` (free after the write), ``make model``
+     - bench run test=rate (a descriptor one to three cycles after the last completion of a slot, with
+       every other slot in use), unit test ``tests/unit/tracker`` (free after the write), ``make model``
        (``cex_new_slot_in_pipeline``)
      - passes
    * - L-1
@@ -269,4 +273,22 @@ records.
      - synthesis (runs/top_synth_size.rst)
      - open
 
-None of the four model counterexamples has a run of its own in the top-level testbench yet.
+Each model counterexample is a case of the bench run named in its row, driven only through the top's
+ports, and each case was seen to fail on a copy of the RTL with that fix taken out. The bench sees the
+claims only through the survivor tags, and it sees neither the commit nor the engine's owner compare.
+The cases differ from the counterexamples in these points:
+
+* M-1 sends the error of shard 5 120 cycles after the last survivor beat of the first segment set.
+  Without the fix the set was committed by then, which the bench sees only as the reads of the next
+  segment set starting before the error.
+* M-2 reaches its third claim through a CRC failure of a survivor rather than a survivor deadline miss.
+  Seven other parent reads hold the other landing sets so that all three claims fall on one set, and
+  with a deadline miss those reads would miss their own deadlines first.
+* In M-2 and M-3 the new claim's own read at the position of the old beats is delayed (600 and 150
+  cycles). Old beats that land first are then decoded. Without that delay the engine stalls on the
+  second write to the same words until a survivor deadline passes, and the fault shows as a stall and
+  an extra claim rather than as wrong data.
+* M-4 shows the last completion and the new descriptor at the ports one to three cycles apart. The RTL
+  frees the slot only after that completion has been written back, so the hazard inside the decide
+  pipeline cannot be forced from outside. The copy that fails frees a drained slot with a read still
+  outstanding, and the bench then sees that read's completion counted as stale.
