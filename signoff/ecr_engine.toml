@@ -21,16 +21,16 @@ sdc = ["constraints/ecr_engine/mbist.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["sim/macros/fakeram7_64x256.sv"]
+model = ["sim/macros/ecr_macro_faults_pkg.sv", "sim/macros/fakeram7_64x256.sv"]
 
 # the top's memories, for the bench that tests the engine where it stands
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/macros/fakeram_256x128.sv"]
+model = ["sim/macros/ecr_macro_faults_pkg.sv", "sim/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/macros/fakeregfile_128x64.sv"]
+model = ["sim/macros/ecr_macro_faults_pkg.sv", "sim/macros/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -28,15 +28,15 @@ lib = { slow = "build/flow/ecr_engine/views/ecr_engine_slow.lib", fast = "build/
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["sim/macros/fakeram7_64x256.sv"]
+model = ["sim/macros/ecr_macro_faults_pkg.sv", "sim/macros/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
-model = ["sim/macros/fakeram_256x128.sv"]
+model = ["sim/macros/ecr_macro_faults_pkg.sv", "sim/macros/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/macros/fakeregfile_128x64.sv"]
+model = ["sim/macros/ecr_macro_faults_pkg.sv", "sim/macros/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -257,11 +257,6 @@ package ecr_tb_env_pkg;
   bit core_in_reset = 0;
   int trace_id = -1;
 
-  // Stuck-at-1 bit planted in one macro model, by its MBIST macro number (-1 for none)
-  int fault_macro = -1;
-  int fault_word = 0;
-  int fault_bit = 0;
-
   // Deadlines take effect from 64 cycles before to 400 cycles after their
   // nominal time, and the record leaves the tracker a few cycles before it is
   // seen on rdat. A claim on a free landing set needs the job bus and the
@@ -276,32 +271,6 @@ package ecr_tb_env_pkg;
     error_count++;
     if (error_count <= 40) $display("ERROR cycle %0d: %s", cycle, message);
     if (error_count == 40) $display("ERROR further errors not printed");
-  endfunction
-
-  // MBIST macro number of a macro model from its instance path, as in the test protocol's table.
-  // Only the names of the path are used, so a netlist with flattened instance names gives the same.
-  function automatic int find_text(string text, string key, int from = 0);
-    for (int i = from; i + key.len() <= text.len(); i++) begin
-      if (text.substr(i, i + key.len() - 1) == key) return i;
-    end
-    return -1;
-  endfunction
-
-  function automatic int macro_number(string path);
-    int at;
-    int engine;
-    at = find_text(path, "u_engine");
-    if (at >= 0) begin
-      engine = path[at + 8] - "0";
-      if (find_text(path, "u_outbuf", at) >= 0) return 4 * engine + 3;
-      at = find_text(path, "g_bank[", at);
-      return at < 0 ? -1 : 4 * engine + (path[at + 7] - "0");
-    end
-    at = find_text(path, "g_macro[");
-    if (at >= 0) return 16 + (path[at + 8] - "0");
-    at = find_text(path, "g_bank[");
-    if (at >= 0) return 19 + (path[at + 7] - "0");
-    return -1;
   endfunction
 
   function automatic parent_read find_handle(int handle);

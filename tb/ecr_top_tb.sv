@@ -1502,9 +1502,9 @@ module ecr_top_tb;
 
     wait_core_ready();
     for (int k = 0; k < 3; k++) begin
-      fault_macro = plants[k][0];
-      fault_word = plants[k][1];
-      fault_bit = plants[k][2];
+      ecr_macro_faults_pkg::fault_macro = plants[k][0];
+      ecr_macro_faults_pkg::fault_word = plants[k][1];
+      ecr_macro_faults_pkg::fault_bit = plants[k][2];
       u_tap.shift_ir(IR_MBIST_START, captured);
       u_tap.shift_dr(32, 64'hFFFF_FFFF, out);
       start = cycle;
@@ -1520,14 +1520,14 @@ module ecr_top_tb;
         end
       end while (!status[0] && !status[2] && polls < 12);
 
-      if (fault_macro < 0) expected = 32'h3;
-      else expected = {15'd0, 8'(fault_word), 5'(fault_macro), 4'b0001};
-      $display("INFO MBIST with fault in macro %0d: status %h after %0d cycles", fault_macro, status, cycle - start);
+      if (plants[k][0] < 0) expected = 32'h3;
+      else expected = {15'd0, 8'(plants[k][1]), 5'(plants[k][0]), 4'b0001};
+      $display("INFO MBIST with fault in macro %0d: status %h after %0d cycles", plants[k][0], status, cycle - start);
       if (status != expected) fail($sformatf("MBIST with fault in macro %0d word %0d: status %h, expected %h",
-                                             fault_macro, fault_word, status, expected));
+                                             plants[k][0], plants[k][1], status, expected));
       if (cycle - start > 8192 + 2000) fail($sformatf("MBIST done seen %0d cycles after the start", cycle - start));
     end
-    fault_macro = -1;
+    ecr_macro_faults_pkg::fault_macro = -1;
   endtask
 
   // Each reset alone in mid-traffic, with an access in the first cycle after it
@@ -1735,34 +1735,3 @@ module ecr_top_tb;
   end
 
 endmodule
-
-// Planted macro faults. Each macro model gets a bound instance that sets the planted bit again on
-// every falling clock edge, after any write, so every read of that word sees a stuck-at-1 bit.
-module ecr_tb_fault_64x256 (
-  input logic clk
-);
-  int number;
-  initial number = ecr_tb_env_pkg::macro_number($sformatf("%m"));
-
-  always @(negedge clk) begin
-    if (ecr_tb_env_pkg::fault_macro >= 0 && ecr_tb_env_pkg::fault_macro == number) begin
-      fakeram7_64x256.mem[ecr_tb_env_pkg::fault_word][ecr_tb_env_pkg::fault_bit] = 1'b1;
-    end
-  end
-endmodule
-
-module ecr_tb_fault_256x128 (
-  input logic clk
-);
-  int number;
-  initial number = ecr_tb_env_pkg::macro_number($sformatf("%m"));
-
-  always @(negedge clk) begin
-    if (ecr_tb_env_pkg::fault_macro >= 0 && ecr_tb_env_pkg::fault_macro == number) begin
-      fakeram_256x128.mem[ecr_tb_env_pkg::fault_word][ecr_tb_env_pkg::fault_bit] = 1'b1;
-    end
-  end
-endmodule
-
-bind fakeram7_64x256 ecr_tb_fault_64x256 u_tb_fault (.clk(clk));
-bind fakeram_256x128 ecr_tb_fault_256x128 u_tb_fault (.clk(clk));

@@ -14,11 +14,17 @@ module fakeram_256x128 #(
 
   logic [127:0] mem [256];
   logic [127:0] fault_mask;
+  int           macro_number;
+
+  initial macro_number = ecr_macro_faults_pkg::macro_number($sformatf("%m"));
 
   always_comb begin
     fault_mask = '0;
     if (FAULT_ADDR >= 0 && int'(addr_in) == FAULT_ADDR) begin
       fault_mask[FAULT_BIT] = 1'b1;
+    end
+    if (ecr_macro_faults_pkg::planted(macro_number, int'(addr_in))) begin
+      fault_mask = fault_mask | (128'(1) << ecr_macro_faults_pkg::fault_bit);
     end
   end
 

@@ -17,11 +17,17 @@ module fakeregfile_128x64 #(
 
   logic [63:0] mem [128];
   logic [63:0] fault_mask;
+  int          macro_number;
+
+  initial macro_number = ecr_macro_faults_pkg::macro_number($sformatf("%m"));
 
   always_comb begin
     fault_mask = '0;
     if (FAULT_ADDR >= 0 && int'(raddr_in) == FAULT_ADDR) begin
       fault_mask[FAULT_BIT] = 1'b1;
+    end
+    if (ecr_macro_faults_pkg::planted(macro_number, int'(raddr_in))) begin
+      fault_mask = fault_mask | (64'(1) << ecr_macro_faults_pkg::fault_bit);
     end
   end
 

@@ -11,4 +11,5 @@ rtl/ecr_engine_egress.sv
 rtl/ecr_engine_mbist.sv
 rtl/ecr_engine.sv
 sim/cells/asap7_cells.sv
+sim/macros/ecr_macro_faults_pkg.sv
 sim/macros/fakeram7_64x256.sv

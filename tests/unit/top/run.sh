@@ -26,7 +26,7 @@ files() {
   echo "$rtl/ecr_pkg.sv $rtl/ecr_channel_stage.sv $rtl/ecr_ingress.sv $rtl/ecr_job_bus.sv $rtl/ecr_merge.sv"
   echo "$rtl/ecr_sram_256x128.sv"
   echo "$rtl/ecr_regfile_128x64.sv $rtl/ecr_matrix_cache.sv"
-  echo "sim/macros/fakeram_256x128.sv sim/macros/fakeregfile_128x64.sv"
+  echo "sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeram_256x128.sv sim/macros/fakeregfile_128x64.sv"
   echo "tests/unit/top/tb_ingress.sv tests/unit/top/tb_job_bus.sv tests/unit/top/tb_merge.sv"
   echo "tests/unit/top/tb_matrix_cache.sv tests/unit/top/tb_channel_stage.sv"
   echo "tests/unit/top/tb_macro_wrappers.sv tests/unit/top/tb_unit_top.sv"
@@ -45,11 +45,11 @@ lint ecr_channel_stage rtl/ecr_channel_stage.sv
 lint ecr_ingress rtl/ecr_ingress.sv rtl/ecr_channel_stage.sv
 lint ecr_job_bus rtl/ecr_job_bus.sv
 lint ecr_merge rtl/ecr_merge.sv
-lint ecr_matrix_cache rtl/ecr_matrix_cache.sv rtl/ecr_sram_256x128.sv sim/macros/fakeram_256x128.sv
-lint ecr_sram_256x128 rtl/ecr_sram_256x128.sv sim/macros/fakeram_256x128.sv
-lint ecr_regfile_128x64 rtl/ecr_regfile_128x64.sv sim/macros/fakeregfile_128x64.sv
-lint fakeram_256x128 sim/macros/fakeram_256x128.sv
-lint fakeregfile_128x64 sim/macros/fakeregfile_128x64.sv
+lint ecr_matrix_cache rtl/ecr_matrix_cache.sv rtl/ecr_sram_256x128.sv sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeram_256x128.sv
+lint ecr_sram_256x128 rtl/ecr_sram_256x128.sv sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeram_256x128.sv
+lint ecr_regfile_128x64 rtl/ecr_regfile_128x64.sv sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeregfile_128x64.sv
+lint fakeram_256x128 sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeram_256x128.sv
+lint fakeregfile_128x64 sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeregfile_128x64.sv
 
 # The whole top: every error fails, and so does a warning in one of the files above or the top.
 # Warnings in the other blocks stay in the log.

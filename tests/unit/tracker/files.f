@@ -12,4 +12,5 @@ rtl/ecr_tracker_pipe.sv
 rtl/ecr_splitter.sv
 rtl/ecr_tracker.sv
 rtl/ecr_regfile_128x64.sv
+sim/macros/ecr_macro_faults_pkg.sv
 sim/macros/fakeregfile_128x64.sv
