@@ -64,7 +64,12 @@ Run                  all (of 30)   control (of 20)
 top_mutants_1        17            11
 top_mutants_2        23            13
 top_mutants_4        24            14 (passes)
+top_mutants_5        24            14 (passes)
 ==================== ============= ==================
+
+``top_mutants_5`` is the same check at c50d4c6, after the faults were planted through the models'
+package and the bench gained its cases for the models' counterexamples (27 minutes, same draw, same
+survivors).
 
 Survivor 11 (engine 3's failing-macro register set at a start) and survivor 93 (the accepted start no
 longer clearing the failing address) are now caught. The control draw meets its 70%. The draw of all
@@ -78,4 +83,6 @@ logic stays two short of 85%. We read its six survivors as follows, which is rea
 * 2 lets the next event of a slot come one cycle earlier, and 23 delays engine 3's job port. The
   specification bounds neither.
 * 25 loses an ABANDON register write only if it meets a matrix write cut short by an APB reset, a
-  window of a few core cycles, which no APB access can reach at the specification's clocks.
+  window of a few core cycles, which no APB access can reach at the specification's clocks. Read the
+  other way, the RTL itself could lose such a write with a much slower core clock. That was not
+  simulated, and it stands as a weakness in the README.
