@@ -55,3 +55,4 @@ top_equiv_3,ecr_top,equivalence,,,,,,,190331,top_cts_7 netlist proved equal to t
 top_scan_1,ecr_top,scan shift,,,,,,,190331,top_cts_7 netlist with engine chain models: 40 of 40 chains traced and shifted in 81 s
 top_grt_5,ecr_top,global route probe,,,,783720,,,190331,top_cts_7 routed with congestion allowed; 213283 gcell edges short; 47% of the die over capacity; worst north channel over u_engine2
 top_mutants_5,ecr_top,mutants,,,,,,,,24 of 30 and 14 of 20 at c50d4c6 (faults planted through the models' package; counterexample cases); same survivors
+ci_dryrun_1,both,CI script,,,,,,,,.ci/run on a clean clone at 437de16 with an empty HOME: CI passed in 74 minutes; top after its tree identical to top_cts_7
