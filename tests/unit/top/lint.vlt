@@ -5,3 +5,5 @@ lint_off -rule UNUSEDPARAM -file "*/ecr_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/ecr_top.sv" -match "*scan_in*"
 // register-only channel stages have no ready, and the job stages carry their valid bits as data
 lint_off -rule PINCONNECTEMPTY -file "*/ecr_top.sv"
+// the cell models hold many cells in one file
+lint_off -rule DECLFILENAME -file "*/asap7_cells.sv"

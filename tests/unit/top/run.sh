@@ -23,7 +23,8 @@ note() {
 
 files() {
   local rtl=$1
-  echo "$rtl/ecr_pkg.sv $rtl/ecr_channel_stage.sv $rtl/ecr_ingress.sv $rtl/ecr_job_bus.sv $rtl/ecr_merge.sv"
+  echo "$rtl/ecr_pkg.sv $rtl/ecr_clock_gate.sv $rtl/ecr_channel_stage.sv $rtl/ecr_ingress.sv $rtl/ecr_job_bus.sv"
+  echo "$rtl/ecr_merge.sv sim/cells/asap7_cells.sv"
   echo "$rtl/ecr_sram_256x128.sv"
   echo "$rtl/ecr_regfile_128x64.sv $rtl/ecr_matrix_cache.sv"
   echo "sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeram_256x128.sv sim/macros/fakeregfile_128x64.sv"
@@ -41,10 +42,11 @@ lint() {
     > "$build/lint_$top.log" 2>&1
   note $? "lint $top" "$build/lint_$top.log"
 }
-lint ecr_channel_stage rtl/ecr_channel_stage.sv
-lint ecr_ingress rtl/ecr_ingress.sv rtl/ecr_channel_stage.sv
+gate="rtl/ecr_clock_gate.sv sim/cells/asap7_cells.sv"
+lint ecr_channel_stage rtl/ecr_channel_stage.sv $gate
+lint ecr_ingress rtl/ecr_ingress.sv rtl/ecr_channel_stage.sv $gate
 lint ecr_job_bus rtl/ecr_job_bus.sv
-lint ecr_merge rtl/ecr_merge.sv
+lint ecr_merge rtl/ecr_merge.sv $gate
 lint ecr_matrix_cache rtl/ecr_matrix_cache.sv rtl/ecr_sram_256x128.sv sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeram_256x128.sv
 lint ecr_sram_256x128 rtl/ecr_sram_256x128.sv sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeram_256x128.sv
 lint ecr_regfile_128x64 rtl/ecr_regfile_128x64.sv sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeregfile_128x64.sv
@@ -115,6 +117,12 @@ mutant lane_ignores_stage_ready ecr_ingress.sv "s/assign word_sent\[e\] = lane_i
 mutant stage_overwrites_full_entry ecr_channel_stage.sv "s/      if (!full_q) begin/      if (1'b1) begin/"
 mutant stage_ready_ignores_full ecr_channel_stage.sv "s/assign in_ready = ~full_q \& rst_local_n;/assign in_ready = rst_local_n;/"
 mutant stage_pops_without_ready ecr_channel_stage.sv "s/assign pop = valid_q \& out_ready;/assign pop = valid_q;/"
+mutant stage_takes_only_when_empty ecr_channel_stage.sv "s/assign in_ready = ~full_q/assign in_ready = ~valid_q/;s/assign push = in_valid \& ~full_q;/assign push = in_valid \& ~valid_q;/"
+mutant stage_ready_in_reset ecr_channel_stage.sv "s/assign in_ready = ~full_q \& rst_local_n;/assign in_ready = ~full_q;/"
+mutant stall_valid_loads_without_ready ecr_channel_stage.sv "s/      end else if (load) begin/      end else begin/"
+mutant stall_data_loads_without_ready ecr_channel_stage.sv "s/      .enable(load),/      .enable(1'b1),/"
+mutant stall_ready_ignores_out_ready ecr_channel_stage.sv "s/assign in_ready = load;/assign in_ready = ~valid_q;/"
+mutant stall_keeps_beat_in_reset ecr_channel_stage.sv "/g_stall/,/g_queue/s/valid_q <= 1'b0;/valid_q <= valid_q;/"
 mutant bus_fixed_priority ecr_job_bus.sv "s/last_grant_q <= grant;/last_grant_q <= last_grant_q;/"
 mutant hold_one_cycle_short ecr_job_bus.sv "s/return 4'(2 + OUT_STAGES + BACK_STAGES + 2 \* engine);/return 4'(1 + OUT_STAGES + BACK_STAGES + 2 * engine);/"
 mutant no_hold_after_clear ecr_job_bus.sv "s/(source_decode\[e\] | (in_op\[2\*e +: 2\] == OP_CLEAR))/source_decode[e]/"
@@ -122,9 +130,10 @@ mutant grant_one_cycle_late ecr_job_bus.sv "s/assign eligible = in_valid \& read
 mutant coef_eighths_reversed ecr_job_bus.sv "s/48\*part_q\[e\]\[2:0\]/48*(3'd7 - part_q[e][2:0])/"
 mutant meta_left_off_decode ecr_job_bus.sv "s/: {12'd0, in_meta\[36\*e +: 36\]};/: '0;/"
 mutant record_fields_unmasked ecr_merge.sv "s/record_data <= rec_data \& RECORD_FIELDS;/record_data <= rec_data;/"
-mutant fixed_priority ecr_merge.sv "s/last_grant <= grant;/last_grant <= last_grant;/"
+mutant fixed_priority ecr_merge.sv "s/last_grant <= winner;/last_grant <= last_grant;/"
 mutant output_pops_without_ready ecr_merge.sv "s/assign output_pop = output_valid \& rdat_ready;/assign output_pop = output_valid;/"
-mutant output_overwrites_full_entry ecr_merge.sv "s/assign output_load = ~output_full;/assign output_load = 1'b1;/"
+mutant output_overwrites_full_entry ecr_merge.sv "s/assign output_load = ~output_valid | rdat_ready;/assign output_load = 1'b1;/"
+mutant output_fills_only_when_empty ecr_merge.sv "s/assign request = {record_valid, pack_full};/assign request = {record_valid, pack_full} \& {SOURCES{~output_valid}};/"
 mutant chunks_in_wrong_order ecr_merge.sv "s/{egr_word\[3\*e\], egr_half\[e\]}/{egr_half[e], egr_word[3*e]}/"
 mutant commit_takes_lookup_port ecr_matrix_cache.sv "s/assign commit_now = commit_pending \& ~lookup_read;/assign commit_now = commit_pending;/"
 mutant coefficient_write_keeps_valid ecr_matrix_cache.sv "s/entry_valid\[i\] <= 1'b0;/entry_valid[i] <= entry_valid[i];/"

@@ -20,6 +20,7 @@ module tb_merge (
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
+  logic          scan_en = 1'b0;
   logic [3:0]    job_valid = '0;
   logic [1:0]    job_op = '0;
   logic [35:0]   job_meta = '0;
@@ -57,6 +58,12 @@ module tb_merge (
   bit record_taken = 1'b0;
   bit done_expected = 1'b0;
   bit bus_busy = 1'b0;
+  bit beat_due = 1'b0;
+  bit port_stalled = 1'b0;
+  logic [511:0] stalled_data;
+  logic [31:0] stalled_info;
+  int streak = 0;
+  int streak_max = 0;
   logic [2:0] done_expected_id;
   int served_last = 4;
   int jobs_per_engine = 40;
@@ -96,6 +103,29 @@ module tb_merge (
       jobs_done[done_engine]++;
     end
     done_expected = 1'b0;
+
+    // A full source reaches the port in the cycle after one with rdat_ready high, and a beat that
+    // the port refused stays there unchanged.
+    if (beat_due && rdat_valid !== 1'b1) begin
+      fail($sformatf("no beat at cycle %0d after a full source and rdat_ready high", cycle));
+    end
+    if (port_stalled && (rdat_valid !== 1'b1 || rdat_data !== stalled_data || rdat_info !== stalled_info)) begin
+      fail($sformatf("refused beat dropped or changed at cycle %0d", cycle));
+    end
+    beat_due = rdat_ready && (dut.record_valid || dut.pack_full != '0);
+    port_stalled = rdat_valid && !rdat_ready;
+    stalled_data = rdat_data;
+    stalled_info = rdat_info;
+
+    // longest run of back-to-back beats with the port always ready
+    if (rdat_valid && rdat_ready && !random_ready) begin
+      streak++;
+    end else begin
+      streak = 0;
+    end
+    if (streak > streak_max) begin
+      streak_max = streak;
+    end
 
     if (rdat_valid && rdat_ready) begin
       if (rdat_info[26]) begin
@@ -321,13 +351,16 @@ module tb_merge (
     if (expected_records.size() != 0) begin
       fail($sformatf("%0d records never left", expected_records.size()));
     end
+    if (streak_max < 4) begin
+      fail($sformatf("at most %0d beats back to back with the port always ready", streak_max));
+    end
     if (record_wait_max > 4 || engine_wait_max > 4) begin
       fail($sformatf("round robin: a record waited %0d cycles, a packer %0d", record_wait_max,
                      engine_wait_max));
     end
 
-    $display("merge: %0d data beats, %0d records, longest wait %0d (record) %0d (packer), %0d errors",
-             beats_seen, records_seen, record_wait_max, engine_wait_max, errors);
+    $display("merge: %0d data beats, %0d records, longest wait %0d (record) %0d (packer), %0d back to back, %0d errors",
+             beats_seen, records_seen, record_wait_max, engine_wait_max, streak_max, errors);
     finished = 1'b1;
   end
 
