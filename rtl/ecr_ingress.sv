@@ -193,6 +193,7 @@ module ecr_ingress (
     ) u_column_stage (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(1'b0),
       .in_valid(lane_in_valid[e]),
       .in_ready(lane_in_ready[e]),
       .in_data(lane_in_word[e]),

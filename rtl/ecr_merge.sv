@@ -1,5 +1,5 @@
 // Egress merge at the east end. Each engine's 128-bit egress beats are packed four at a time into a
-// 512-bit rdat beat, and a two-entry output queue takes a packed beat or a completion record in
+// 512-bit rdat beat, and an output register takes a packed beat or a completion record in
 // round-robin order. The parent id, segment and row shards of each beat come from the job meta,
 // which the shared job bus carries with each DECODE beat. Every beat on that bus is taken by its
 // engine, so we snoop the meta of every DECODE beat into a queue per engine, because an engine can
@@ -7,6 +7,7 @@
 module ecr_merge (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic [3:0]    job_valid,
   input  logic [1:0]    job_op,
@@ -46,7 +47,7 @@ module ecr_merge (
   localparam logic [63:0] RECORD_FIELDS = 64'h0FFF_0FFF_0007_FFFF;
 
   // Local reset for the east end, one cycle behind the core reset, so that the reset release does
-  // not cross the die to every register here in one cycle. The output queue keeps the core reset,
+  // not cross the die to every register here in one cycle. The output register keeps the core reset,
   // so rdat_valid falls at the first edge of a reset.
   logic rst_local_n;
 
@@ -76,25 +77,21 @@ module ecr_merge (
   logic        record_valid;
   logic [63:0] record_data;
 
-  // arbiter and output queue
+  // arbiter and output register
   logic [SOURCES-1:0] request;
   logic [SOURCES-1:0] winner;
   logic [SOURCES-1:0] grant;
   logic [SOURCES-1:0] last_grant;
   logic               output_load;
-  logic               output_push;
   logic               output_pop;
-  logic               output_write_ptr;
-  logic               output_read_ptr;
+  logic               output_clk;
+  logic               any_request;
   logic               output_valid;
-  logic               output_full;
-  logic [1:0]         output_count;
-  logic [1:0]         output_count_next;
-  logic [511:0]       output_data [2];
-  logic [31:0]        output_info [2];
-  logic               output_last [2];
-  logic [1:0]         output_engine [2];
-  logic               output_set [2];
+  logic [511:0]       output_data;
+  logic [31:0]        output_info;
+  logic               output_last;
+  logic [1:0]         output_engine;
+  logic               output_set;
   logic [511:0]       next_data;
   logic [31:0]        next_info;
   logic               next_last;
@@ -128,7 +125,12 @@ module ecr_merge (
         meta_write_ptr[e] <= 2'd0;
         meta_read_ptr[e] <= 2'd0;
       end else begin
-        meta_count[e] <= meta_count[e] + {2'd0, snoop_valid[e]} - {2'd0, pop};
+        // pop comes late from rdat_ready, so it only picks one of two sums
+        if (pop) begin
+          meta_count[e] <= meta_count[e] + {2'd0, snoop_valid[e]} - 3'd1;
+        end else begin
+          meta_count[e] <= meta_count[e] + {2'd0, snoop_valid[e]};
+        end
         if (snoop_valid[e]) begin
           meta_write_ptr[e] <= meta_write_ptr[e] + 2'd1;
         end
@@ -227,7 +229,6 @@ module ecr_merge (
 
   // round robin, starting after the last source served
   assign request = {record_valid, pack_full};
-  assign output_load = ~output_full;
 
   always_comb begin
     logic [2*SOURCES-1:0] doubled;
@@ -253,11 +254,13 @@ module ecr_merge (
 
   assign grant = winner & {SOURCES{output_load}};
 
+  assign any_request = (request != '0);
+
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       last_grant <= {1'b1, {(SOURCES-1){1'b0}}};
-    end else if (grant != '0) begin
-      last_grant <= grant;
+    end else if (output_load && any_request) begin
+      last_grant <= winner;
     end
   end
 
@@ -279,53 +282,53 @@ module ecr_merge (
     end
   end
 
-  // Output queue. rdat_ready from the pin reaches only the read pointer, the count and the done
-  // register, and the arbiter loads whenever the queue has room, which is a flop.
-  assign output_push = output_load & (request != '0);
+  // Output register. It loads whenever it is empty or its beat leaves at the port, so rdat_ready
+  // from the pin reaches the grant, the packers' full flags and one clock gate's enable, all beside
+  // the rdat pins.
+  assign output_load = ~output_valid | rdat_ready;
   assign output_pop = output_valid & rdat_ready;
-  assign output_count = {output_full, output_valid & ~output_full};
-  assign output_count_next = output_count + {1'b0, output_push} - {1'b0, output_pop};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      output_write_ptr <= 1'b0;
-      output_read_ptr <= 1'b0;
       output_valid <= 1'b0;
-      output_full <= 1'b0;
-    end else begin
-      output_write_ptr <= output_write_ptr ^ output_push;
-      output_read_ptr <= output_read_ptr ^ output_pop;
-      output_valid <= (output_count_next != 2'd0);
-      output_full <= (output_count_next == 2'd2);
+    end else if (output_load) begin
+      output_valid <= any_request;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_load) begin
-      output_data[output_write_ptr] <= next_data;
-      output_info[output_write_ptr] <= next_info;
-      output_last[output_write_ptr] <= next_last;
-      output_engine[output_write_ptr] <= next_engine;
-      output_set[output_write_ptr] <= next_set;
-    end
+  // rdat_ready arrives late from the pin, so the output register takes one instantiated gate
+  // rather than an enable multiplexer on every bit.
+  ecr_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(output_load),
+    .scan_en(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_data <= next_data;
+    output_info <= next_info;
+    output_last <= next_last;
+    output_engine <= next_engine;
+    output_set <= next_set;
   end
 
   assign rdat_valid = output_valid;
-  assign rdat_data = output_data[output_read_ptr];
-  assign rdat_info = output_info[output_read_ptr];
+  assign rdat_data = output_data;
+  assign rdat_info = output_info;
 
   // job done once its last beat is taken at the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
     end else begin
-      done_valid <= output_pop & output_last[output_read_ptr];
+      done_valid <= output_pop & output_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    done_engine <= output_engine[output_read_ptr];
-    done_set <= output_set[output_read_ptr];
+    done_engine <= output_engine;
+    done_set <= output_set;
   end
 
 endmodule

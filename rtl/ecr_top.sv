@@ -20,8 +20,11 @@
 // | north | none |
 //
 // The job stages carry the shared job bus and the MBIST start pulses, the evt stages carry each
-// engine's events, job_ready and MBIST results, and the ing, egr and rec stages are two-entry
-// stages with a registered ready. Cycles added for engine e: e+1 for job beats after the bus
+// engine's events, job_ready and MBIST results, and the rec stages are two-entry stages with a
+// registered ready. An ingress lane is a chain of single registers that all hold while its engine's
+// ing_ready is low, behind the two-entry stage at its head in the column. An egress lane is a
+// two-entry stage beside its engine, followed by single registers that hold while the merge's
+// egr_ready is low. A beat on a lane then takes one register a channel instead of two. Cycles added for engine e: e+1 for job beats after the bus
 // register, e+1 for job_ready (which the job bus registers again), e+2 for events and MBIST
 // results, e+1 for ingress words and 4-e for egress beats. Records reach the merge 5 cycles later
 // and done reaches the tracker 5 cycles later.
@@ -152,7 +155,7 @@ module ecr_top (
   logic [127:0]  lane_crc;
   logic [59:0]   lane_owner;
   logic          ing_hop_valid [4][5];
-  logic          ing_hop_ready [4][5];
+  logic          ing_hop_ready [4][5] /* verilator split_var */;
   ing_word_t     ing_hop [4][5];
 
   // tracker jobs, one register per engine
@@ -188,7 +191,7 @@ module ecr_top (
 
   // egress lanes: [e][e] at the engine, [e][k] leaves channel k, [e][4] into the merge
   logic          egr_hop_valid [4][5];
-  logic          egr_hop_ready [4][5];
+  logic          egr_hop_ready [4][5] /* verilator split_var */;
   egr_word_t     egr_hop [4][5];
   logic [3:0]    egr_valid;
   logic [3:0]    egr_ready;
@@ -502,6 +505,7 @@ module ecr_top (
   ) u_job_stage_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(1'b0),
     .in_ready(),
     .in_data(job_bus_word),
@@ -516,6 +520,7 @@ module ecr_top (
   ) u_job_stage_c1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(1'b0),
     .in_ready(),
     .in_data(job_hop[0]),
@@ -530,6 +535,7 @@ module ecr_top (
   ) u_job_stage_c2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(1'b0),
     .in_ready(),
     .in_data(job_hop[1]),
@@ -544,6 +550,7 @@ module ecr_top (
   ) u_job_stage_c3 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(1'b0),
     .in_ready(),
     .in_data(job_hop[2]),
@@ -552,13 +559,15 @@ module ecr_top (
     .out_data(job_hop[3])
   );
 
-  // ingress lanes, one stage in every channel up to the engine
+  // ingress lanes, one stage in every channel up to the engine, all held by the engine's ready
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_ing_stage_e0_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(ing_hop_valid[0][0]),
     .in_ready(ing_hop_ready[0][0]),
     .in_data(ing_hop[0][0]),
@@ -569,10 +578,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_ing_stage_e1_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(ing_hop_valid[1][0]),
     .in_ready(ing_hop_ready[1][0]),
     .in_data(ing_hop[1][0]),
@@ -583,10 +594,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_ing_stage_e1_c1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(ing_hop_valid[1][1]),
     .in_ready(ing_hop_ready[1][1]),
     .in_data(ing_hop[1][1]),
@@ -597,10 +610,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_ing_stage_e2_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(ing_hop_valid[2][0]),
     .in_ready(ing_hop_ready[2][0]),
     .in_data(ing_hop[2][0]),
@@ -611,10 +626,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_ing_stage_e2_c1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(ing_hop_valid[2][1]),
     .in_ready(ing_hop_ready[2][1]),
     .in_data(ing_hop[2][1]),
@@ -625,10 +642,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_ing_stage_e2_c2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(ing_hop_valid[2][2]),
     .in_ready(ing_hop_ready[2][2]),
     .in_data(ing_hop[2][2]),
@@ -639,10 +658,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_ing_stage_e3_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(ing_hop_valid[3][0]),
     .in_ready(ing_hop_ready[3][0]),
     .in_data(ing_hop[3][0]),
@@ -653,10 +674,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_ing_stage_e3_c1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(ing_hop_valid[3][1]),
     .in_ready(ing_hop_ready[3][1]),
     .in_data(ing_hop[3][1]),
@@ -667,10 +690,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_ing_stage_e3_c2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(ing_hop_valid[3][2]),
     .in_ready(ing_hop_ready[3][2]),
     .in_data(ing_hop[3][2]),
@@ -681,10 +706,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_ing_stage_e3_c3 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(ing_hop_valid[3][3]),
     .in_ready(ing_hop_ready[3][3]),
     .in_data(ing_hop[3][3]),
@@ -702,6 +729,7 @@ module ecr_top (
   ) u_evt_stage_e0_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[0][1]),
     .in_ready(),
     .in_data(evt_hop[0][1]),
@@ -716,6 +744,7 @@ module ecr_top (
   ) u_evt_stage_e0_col (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[0][0]),
     .in_ready(),
     .in_data(evt_hop[0][0]),
@@ -730,6 +759,7 @@ module ecr_top (
   ) u_evt_stage_e1_c1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[1][2]),
     .in_ready(),
     .in_data(evt_hop[1][2]),
@@ -744,6 +774,7 @@ module ecr_top (
   ) u_evt_stage_e1_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[1][1]),
     .in_ready(),
     .in_data(evt_hop[1][1]),
@@ -758,6 +789,7 @@ module ecr_top (
   ) u_evt_stage_e1_col (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[1][0]),
     .in_ready(),
     .in_data(evt_hop[1][0]),
@@ -772,6 +804,7 @@ module ecr_top (
   ) u_evt_stage_e2_c2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[2][3]),
     .in_ready(),
     .in_data(evt_hop[2][3]),
@@ -786,6 +819,7 @@ module ecr_top (
   ) u_evt_stage_e2_c1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[2][2]),
     .in_ready(),
     .in_data(evt_hop[2][2]),
@@ -800,6 +834,7 @@ module ecr_top (
   ) u_evt_stage_e2_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[2][1]),
     .in_ready(),
     .in_data(evt_hop[2][1]),
@@ -814,6 +849,7 @@ module ecr_top (
   ) u_evt_stage_e2_col (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[2][0]),
     .in_ready(),
     .in_data(evt_hop[2][0]),
@@ -828,6 +864,7 @@ module ecr_top (
   ) u_evt_stage_e3_c3 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[3][4]),
     .in_ready(),
     .in_data(evt_hop[3][4]),
@@ -842,6 +879,7 @@ module ecr_top (
   ) u_evt_stage_e3_c2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[3][3]),
     .in_ready(),
     .in_data(evt_hop[3][3]),
@@ -856,6 +894,7 @@ module ecr_top (
   ) u_evt_stage_e3_c1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[3][2]),
     .in_ready(),
     .in_data(evt_hop[3][2]),
@@ -870,6 +909,7 @@ module ecr_top (
   ) u_evt_stage_e3_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[3][1]),
     .in_ready(),
     .in_data(evt_hop[3][1]),
@@ -884,6 +924,7 @@ module ecr_top (
   ) u_evt_stage_e3_col (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(evt_hop_valid[3][0]),
     .in_ready(),
     .in_data(evt_hop[3][0]),
@@ -904,13 +945,15 @@ module ecr_top (
     assign engine_mbist_fail_addr[6*e +: 6] = evt_col[e].mbist_fail_addr;
   end
 
-  // egress lanes, one stage in every channel from the engine to the merge
+  // egress lanes, one stage in every channel from the engine to the merge: a two-entry stage beside
+  // the engine, so its egr_ready stays a local register, and the rest held by the merge's ready
   ecr_channel_stage #(
     .WIDTH(EGR_BITS),
     .HANDSHAKE(1'b1)
   ) u_egr_stage_e0_c1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(egr_hop_valid[0][0]),
     .in_ready(egr_hop_ready[0][0]),
     .in_data(egr_hop[0][0]),
@@ -921,10 +964,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(EGR_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_egr_stage_e0_c2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(egr_hop_valid[0][1]),
     .in_ready(egr_hop_ready[0][1]),
     .in_data(egr_hop[0][1]),
@@ -935,10 +980,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(EGR_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_egr_stage_e0_c3 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(egr_hop_valid[0][2]),
     .in_ready(egr_hop_ready[0][2]),
     .in_data(egr_hop[0][2]),
@@ -949,10 +996,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(EGR_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_egr_stage_e0_c4 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(egr_hop_valid[0][3]),
     .in_ready(egr_hop_ready[0][3]),
     .in_data(egr_hop[0][3]),
@@ -967,6 +1016,7 @@ module ecr_top (
   ) u_egr_stage_e1_c2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(egr_hop_valid[1][1]),
     .in_ready(egr_hop_ready[1][1]),
     .in_data(egr_hop[1][1]),
@@ -977,10 +1027,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(EGR_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_egr_stage_e1_c3 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(egr_hop_valid[1][2]),
     .in_ready(egr_hop_ready[1][2]),
     .in_data(egr_hop[1][2]),
@@ -991,10 +1043,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(EGR_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_egr_stage_e1_c4 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(egr_hop_valid[1][3]),
     .in_ready(egr_hop_ready[1][3]),
     .in_data(egr_hop[1][3]),
@@ -1009,6 +1063,7 @@ module ecr_top (
   ) u_egr_stage_e2_c3 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(egr_hop_valid[2][2]),
     .in_ready(egr_hop_ready[2][2]),
     .in_data(egr_hop[2][2]),
@@ -1019,10 +1074,12 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(EGR_BITS),
-    .HANDSHAKE(1'b1)
+    .HANDSHAKE(1'b1),
+    .STALL(1'b1)
   ) u_egr_stage_e2_c4 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(egr_hop_valid[2][3]),
     .in_ready(egr_hop_ready[2][3]),
     .in_data(egr_hop[2][3]),
@@ -1037,6 +1094,7 @@ module ecr_top (
   ) u_egr_stage_e3_c4 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(egr_hop_valid[3][3]),
     .in_ready(egr_hop_ready[3][3]),
     .in_data(egr_hop[3][3]),
@@ -1063,6 +1121,7 @@ module ecr_top (
   ) u_rec_stage_col (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(rec_valid),
     .in_ready(rec_ready),
     .in_data(rec_data),
@@ -1077,6 +1136,7 @@ module ecr_top (
   ) u_rec_stage_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(rec_col_valid),
     .in_ready(rec_col_ready),
     .in_data(rec_col),
@@ -1091,6 +1151,7 @@ module ecr_top (
   ) u_rec_stage_c1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(rec_hop_valid[0]),
     .in_ready(rec_hop_ready[0]),
     .in_data(rec_hop[0]),
@@ -1105,6 +1166,7 @@ module ecr_top (
   ) u_rec_stage_c2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(rec_hop_valid[1]),
     .in_ready(rec_hop_ready[1]),
     .in_data(rec_hop[1]),
@@ -1119,6 +1181,7 @@ module ecr_top (
   ) u_rec_stage_c3 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(rec_hop_valid[2]),
     .in_ready(rec_hop_ready[2]),
     .in_data(rec_hop[2]),
@@ -1139,6 +1202,7 @@ module ecr_top (
   ) u_done_stage_c3 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(done_hop_valid[4]),
     .in_ready(),
     .in_data(done_hop[4]),
@@ -1153,6 +1217,7 @@ module ecr_top (
   ) u_done_stage_c2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(done_hop_valid[3]),
     .in_ready(),
     .in_data(done_hop[3]),
@@ -1167,6 +1232,7 @@ module ecr_top (
   ) u_done_stage_c1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(done_hop_valid[2]),
     .in_ready(),
     .in_data(done_hop[2]),
@@ -1181,6 +1247,7 @@ module ecr_top (
   ) u_done_stage_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(done_hop_valid[1]),
     .in_ready(),
     .in_data(done_hop[1]),
@@ -1195,6 +1262,7 @@ module ecr_top (
   ) u_done_stage_col (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .in_valid(done_hop_valid[0]),
     .in_ready(),
     .in_data(done_hop[0]),
@@ -1460,6 +1528,7 @@ module ecr_top (
   ecr_merge u_merge (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .job_valid(job_hop[3].valid),
     .job_op(job_hop[3].op),
     .job_meta(job_hop[3].coef[35:0]),
