@@ -105,7 +105,7 @@ FLOW_COMMON := flow/common.mk flow/rc.tcl $(FLOW_CONFIG) $(CONSTRAINT_FILES) $(E
 LEVEL_SCRIPTS = $(wildcard flow/$(LEVEL)/*.tcl flow/$(LEVEL)/*.py)
 
 # outline from the synthesized area
-SIZE_ARGS_ecr_top := --engine-lef $(ENGINE_VIEWS)/ecr_engine.lef
+SIZE_ARGS_ecr_top := --engine-lef $(ENGINE_VIEWS)/ecr_engine.lef --netlist $(SYNTH_NETLIST)
 
 $(BUILD)/floorplan.mk: $(SYNTH_NETLIST) flow/size_$(subst ecr_,,$(LEVEL)).py $(EXTRA_LEFS_$(LEVEL))
 	$(PYTHON) flow/size_$(subst ecr_,,$(LEVEL)).py --cells $(SYNTH_DIR)/synth_cells.txt \

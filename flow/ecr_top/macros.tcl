@@ -53,37 +53,26 @@ if {$x - $gap > $column} {
 #
 # The register stages of channel k (instances *_stage_*_c<k>) stay in the gap west of
 # u_engine<k>, over its whole height, and the placer pulls them to the spine at its north end.
-# Channel 4 holds the merge beside the rdat pins, in bit slices along the east channel and over
-# the east half of u_engine3, while its egress stages take the north channel from the middle of
-# u_engine2 to the middle of u_engine3, where the egress lanes arrive. The east channel alone is
-# too small for both (4,600 flops), and a region of parts far apart strews a group's cells over
-# all of them, so each region is one piece and channel 3 yields its north end to the stages.
+# The merge and the egress stages of channel 4 share the east column beside the rdat pins.
 # The regions are inclusive: repair buffers and the column's logic may stand there too.
 set die [$block getDieArea]
 set column_edge [expr {[$die xMin] + round($column * $dbu)}]
 set engine_boxes [lmap item $engines {[lindex $item 1] getBBox}]
-set engine_top [[lindex $engine_boxes 0] yMax]
 set channel_boxes {}
 set west $column_edge
 foreach engine_box $engine_boxes {
   lappend channel_boxes [list [list $west [$die yMin] [$engine_box xMin] [$die yMax]]]
   set west [$engine_box xMax]
 }
-lassign [lrange $engine_boxes end-1 end] third_box last_box
-set third_middle [expr {([$third_box xMin] + [$third_box xMax]) / 2}]
-set last_middle [expr {([$last_box xMin] + [$last_box xMax]) / 2}]
-lset channel_boxes 3 [list [list [$third_box xMax] [$die yMin] [$last_box xMin] $engine_top]]
-lappend channel_boxes [list \
-  [list [$last_box xMax] [$die yMin] [$die xMax] [$die yMax]] \
-  [list $last_middle $engine_top [$last_box xMax] [$die yMax]]]
-lappend channel_boxes [list [list $third_middle $engine_top $last_middle [$die yMax]]]
+set last_box [lindex $engine_boxes end]
+lappend channel_boxes [list [list [$last_box xMax] [$die yMin] [$die xMax] [$die yMax]]]
 
 set patterns {}
 for {set k 0} {$k < 4} {incr k} {
   lappend patterns [list "u_*_stage_*_c$k.*"]
 }
-lappend patterns [list {u_merge.*}] [list {u_*_stage_*_c4.*}]
-set region_names {channel_0 channel_1 channel_2 channel_3 merge channel_4}
+lappend patterns [list {u_merge.*} {u_*_stage_*_c4.*}]
+set region_names {channel_0 channel_1 channel_2 channel_3 east}
 set region_count [llength $patterns]
 
 set groups {}
