@@ -26,6 +26,7 @@ export MACRO_PLACEMENT_TCL = $(ECR_FLOW)/ecr_top/macros.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(ECR_FLOW)/ecr_top/pdn.tcl
+export POST_PDN_TCL = $(ECR_FLOW)/ecr_top/post_pdn.tcl
 
 # The TAP holds the test set-up and the clock controller makes the test clocks: no scan there.
 export SCAN_EXCLUDE = u_tap.* u_clock_ctrl.*

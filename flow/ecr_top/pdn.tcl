@@ -35,3 +35,14 @@ add_pdn_connect -grid {engines} -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name {memories} -voltage_domains {CORE} -macro -cells {fakeram_256x128 fakeregfile_128x64} \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid {memories} -layers {M4 M5}
+
+# The core grid's M6 straps would cross every engine's spine band and take about 13% of the tracks
+# that the spine needs there. M6 obstructions over the engines keep them out of it while the grid is
+# built, and post_pdn.tcl removes them again, so that the router still sees the band free.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ecr_engine"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}

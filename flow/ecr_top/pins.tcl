@@ -3,7 +3,7 @@
 # Initiator ports and the core clock and reset on the west edge, transport ports on the north
 # edge above the top's column (M5 and M7), reconstructed data on the east edge, APB, TAP and test
 # ports on the south edge under the column. Pins alternate between two layers of the edge's
-# direction and keep their bit order.
+# direction and keep their bit order, but for rdat_data (below).
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -62,7 +62,16 @@ proc spread {names layers edge from to} {
 
 set west [ports_like $block {desc_* clk rst_n sreq_*}]
 set north [ports_like $block {scpl_* sdat_*}]
-set east [ports_like $block {rdat_*}]
+# rdat_data goes by 128-bit chunk: bits j, 128+j, 256+j and 384+j stand together, from bit 0 at the
+# south end. Each of them takes bit j of an engine's egress lane, so every lane wire then ends at
+# one place along the edge instead of running its whole height four times.
+proc chunk_order {a b} {
+  regexp {\[(\d+)\]} $a -> bit_a
+  regexp {\[(\d+)\]} $b -> bit_b
+  return [expr {($bit_a % 128 - $bit_b % 128) * 4 + $bit_a / 128 - $bit_b / 128}]
+}
+set east [concat [lsort -command chunk_order [ports_like $block {rdat_data*}]] \
+                 [ports_like $block {rdat_info* rdat_ready rdat_valid}]]
 set south [ports_like $block {p* tck tms tdi tdo trst_n scan_* test_mode}]
 
 set placed 0
