@@ -687,12 +687,15 @@ Every wire between the column, the engines and the merge passes a register stage
 channel that it crosses, where the spine crosses the channel, so no wire runs further than about one
 engine width in a cycle. Channel ``k`` is the gap west of ``u_engine<k>``, and channel 4 lies east of
 ``u_engine3`` beside the ``rdat`` pins. The record lanes use two-entry stages with a registered ready, so
-a lane keeps one beat a cycle with every hop from flop to flop. An ingress lane is a two-entry stage in
-the column followed by single registers that all hold their beat while the engine's ``ing_ready`` is low
-and take a beat whenever they are empty. An egress lane is a two-entry stage beside its engine followed by
-such registers, held by the merge's ``egr_ready``. The ready of a lane then crosses up to four channels in
-a cycle, but it leaves a register and each stage takes it on one clock gate, and a beat needs one register
-a channel instead of two, which saves about 3,900 registers. The job bus, the events and the done report
+a lane keeps one beat a cycle with every hop from flop to flop. An ingress lane runs from a two-entry
+stage in the column through single registers to a two-entry stage beside its engine. The single registers
+hold their beat while that last stage's registered ready is low, and take a beat whenever they are empty.
+The engine's ``ing_ready`` leaves the engine late (its own tree and output path take about 500 ps at the
+slow corner), so it reaches only the stage beside the engine. An egress lane is a two-entry stage beside
+its engine followed by such registers, held by the merge's ``egr_ready``. The ready of a lane then crosses
+up to three channels in a cycle, but it leaves a register and each stage takes it on one clock gate, and a
+beat needs one register a channel instead of two where the lane passes through, which saves about 2,700
+registers. The job bus, the events and the done report
 use plain registers. The column holds one more stage on each ingress lane, on
 the events, the records and the done report.
 

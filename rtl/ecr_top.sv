@@ -21,10 +21,11 @@
 //
 // The job stages carry the shared job bus and the MBIST start pulses, the evt stages carry each
 // engine's events, job_ready and MBIST results, and the rec stages are two-entry stages with a
-// registered ready. An ingress lane is a chain of single registers that all hold while its engine's
-// ing_ready is low, behind the two-entry stage at its head in the column. An egress lane is a
-// two-entry stage beside its engine, followed by single registers that hold while the merge's
-// egr_ready is low. A beat on a lane then takes one register a channel instead of two. Cycles added for engine e: e+1 for job beats after the bus
+// registered ready. An ingress lane ends in a two-entry stage beside its engine, whose registered
+// ready holds the single registers in the channels before it, behind the two-entry stage at its
+// head in the column. The engine's ing_ready leaves late, so it reaches only that last stage. An
+// egress lane is a two-entry stage beside its engine, followed by single registers that hold while
+// the merge's egr_ready is low. Cycles added for engine e: e+1 for job beats after the bus
 // register, e+1 for job_ready (which the job bus registers again), e+2 for events and MBIST
 // results, e+1 for ingress words and 4-e for egress beats. Records reach the merge 5 cycles later
 // and done reaches the tracker 5 cycles later.
@@ -559,11 +560,11 @@ module ecr_top (
     .out_data(job_hop[3])
   );
 
-  // ingress lanes, one stage in every channel up to the engine, all held by the engine's ready
+  // ingress lanes, one stage in every channel up to the engine: a two-entry stage beside the engine,
+  // and the rest held by its registered ready
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1),
-    .STALL(1'b1)
+    .HANDSHAKE(1'b1)
   ) u_ing_stage_e0_c0 (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -594,8 +595,7 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1),
-    .STALL(1'b1)
+    .HANDSHAKE(1'b1)
   ) u_ing_stage_e1_c1 (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -642,8 +642,7 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1),
-    .STALL(1'b1)
+    .HANDSHAKE(1'b1)
   ) u_ing_stage_e2_c2 (
     .clk(core_clk),
     .rst_n(core_rst_n),
@@ -706,8 +705,7 @@ module ecr_top (
 
   ecr_channel_stage #(
     .WIDTH(ING_BITS),
-    .HANDSHAKE(1'b1),
-    .STALL(1'b1)
+    .HANDSHAKE(1'b1)
   ) u_ing_stage_e3_c3 (
     .clk(core_clk),
     .rst_n(core_rst_n),
