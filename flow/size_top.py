@@ -40,7 +40,7 @@ def east_end(netlist, cell_size):
     seeds = re.compile("|".join(EAST_PATTERNS))
     instances = []
     text = open(netlist).read()
-    for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+    for found in re.finditer(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", text, re.M | re.S):
         cell, name, body = found.groups()
         if cell not in cell_size:
             continue
@@ -53,6 +53,16 @@ def east_end(netlist, cell_size):
         for net in outputs.values():
             driver[net] = index
     member = {index for index, item in enumerate(instances) if seeds.match(item[1])}
+    # a clock gate whose registers are all the east end's
+    loads = {}
+    for index, (cell, name, inputs, outputs) in enumerate(instances):
+        for net in inputs:
+            loads.setdefault(net, []).append(index)
+    for index, (cell, name, inputs, outputs) in enumerate(instances):
+        if cell.startswith("ICG") and "GCLK" in outputs:
+            sinks = loads.get(outputs["GCLK"], [])
+            if sinks and all(sink in member for sink in sinks):
+                member.add(index)
     changed = True
     while changed:
         changed = False

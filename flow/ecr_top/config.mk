@@ -35,6 +35,10 @@ export CLOCK_GATE_SIZING = 1
 
 # placement
 export PLACE_DENSITY = 0.60
+# No buffer at the ports: the east channel is full, so the placer had put the rdat_data buffers up to
+# 130 um away in the south channel, and repair then strung buffers back to the pins. Every port
+# register stands beside its pin, and repair still buffers an input of high fanout.
+export DONT_BUFFER_PORTS = 1
 export SCAN_CHAINS = 8
 export SCAN_PORT_BASE = 32
 # scan_out is held at 0 outside shift, capture included, where the limits give it no budget

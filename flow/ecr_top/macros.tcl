@@ -52,9 +52,13 @@ if {$x - $gap > $column} {
 # Channel stages by channel
 #
 # The register stages of channel k (instances *_stage_*_c<k>) stay in the gap west of
-# u_engine<k>, over its whole height, and the placer pulls them to the spine at its north end.
-# The merge and the egress stages of channel 4 share the east column beside the rdat pins.
-# The regions are inclusive: repair buffers and the column's logic may stand there too.
+# u_engine<k>, in its north part, where the spine and the engines' pins are. Over the whole height
+# the placer had put u_egr_stage_e0_c1 at the south end, and its 145 wires ran down the channel and
+# back. Each channel's region reaches down from the north edge as far as its cells need at half
+# density, and at least to the foot of the engines' spine band. The merge and the egress stages of
+# channel 4 share the east channel beside the rdat pins, over its whole height. The regions are
+# inclusive: repair buffers and the column's logic may stand there too.
+set stage_density 0.5
 set die [$block getDieArea]
 set column_edge [expr {[$die xMin] + round($column * $dbu)}]
 set engine_boxes [lmap item $engines {[lindex $item 1] getBBox}]
@@ -75,19 +79,6 @@ lappend patterns [list {u_merge.*} {u_*_stage_*_c4.*}]
 set region_names {channel_0 channel_1 channel_2 channel_3 east}
 set region_count [llength $patterns]
 
-set groups {}
-for {set k 0} {$k < $region_count} {incr k} {
-  set region [odb::dbRegion_create $block [lindex $region_names $k]]
-  set area 0
-  foreach box [lindex $channel_boxes $k] {
-    odb::dbBox_create $region {*}$box
-    lassign $box x1 y1 x2 y2
-    set area [expr {$area + ($x2 - $x1) * double($y2 - $y1)}]
-  }
-  $region setRegionType INCLUSIVE
-  lappend groups [list [odb::dbGroup_create $region [lindex $region_names $k]] $area]
-}
-
 set counts [lrepeat $region_count 0]
 set cell_areas [lrepeat $region_count 0.0]
 set frontier {}
@@ -105,7 +96,7 @@ foreach inst [$block getInsts] {
       }
     }
     if {$hit} {
-      [lindex $groups $k 0] addInst $inst
+      lappend region_insts($k) $inst
       set member([$inst getId]) $k
       lappend frontier $inst
       set master [$inst getMaster]
@@ -138,7 +129,7 @@ foreach inst [$block getInsts] {
     }
   }
   if {$group_index >= 0} {
-    [lindex $groups $group_index 0] addInst $inst
+    lappend region_insts($group_index) $inst
     set member([$inst getId]) $group_index
     set master [$inst getMaster]
     lset counts $group_index [expr {[lindex $counts $group_index] + 1}]
@@ -191,7 +182,7 @@ while {[llength $frontier] > 0} {
           }
         }
         if {$same} {
-          [lindex $groups $k 0] addInst $inst
+          lappend region_insts($k) $inst
           set member($id) $k
           lappend next $inst
           set master [$inst getMaster]
@@ -202,6 +193,29 @@ while {[llength $frontier] > 0} {
     }
   }
   set frontier $next
+}
+
+# regions, the channels' cut to what their cells need
+set band_foot [expr {[[lindex $engine_boxes 0] yMax] - ([[lindex $engine_boxes 0] yMax] - [[lindex $engine_boxes 0] yMin]) / 3}]
+set groups {}
+for {set k 0} {$k < $region_count} {incr k} {
+  set region [odb::dbRegion_create $block [lindex $region_names $k]]
+  set area 0
+  foreach box [lindex $channel_boxes $k] {
+    lassign $box x1 y1 x2 y2
+    if {$k < 4} {
+      set needed [expr {[lindex $cell_areas $k] / $stage_density / ($x2 - $x1)}]
+      set y1 [expr {max($y1, min($band_foot, $y2 - round($needed)))}]
+    }
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set area [expr {$area + ($x2 - $x1) * double($y2 - $y1)}]
+  }
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region [lindex $region_names $k]]
+  foreach inst [expr {[info exists region_insts($k)] ? $region_insts($k) : {}}] {
+    $group addInst $inst
+  }
+  lappend groups [list $group $area]
 }
 
 for {set k 0} {$k < $region_count} {incr k} {
@@ -215,9 +229,12 @@ for {set k 0} {$k < $region_count} {incr k} {
 }
 
 # Soft blockages keep the placer's logic out of the south channel under the engines, where it
-# crowds a 6 um strip with wires that have no way up through the engines. They are soft so that
-# the tap cells of those rows stay legal.
+# crowds a 6 um strip with wires that have no way up through the engines, and out of the north
+# channel over them, which the spine needs for its wires (the column's ingress queue had spread
+# 500 cells there). They are soft so that the tap cells of those rows stay legal.
 foreach engine_box $engine_boxes {
   set blockage [odb::dbBlockage_create $block [$engine_box xMin] [$die yMin] [$engine_box xMax] [$engine_box yMin]]
+  $blockage setSoft
+  set blockage [odb::dbBlockage_create $block [$engine_box xMin] [$engine_box yMax] [$engine_box xMax] [$die yMax]]
   $blockage setSoft
 }

@@ -70,8 +70,13 @@ proc chunk_order {a b} {
   regexp {\[(\d+)\]} $b -> bit_b
   return [expr {($bit_a % 128 - $bit_b % 128) * 4 + $bit_a / 128 - $bit_b / 128}]
 }
-set east [concat [lsort -command chunk_order [ports_like $block {rdat_data*}]] \
-                 [ports_like $block {rdat_info* rdat_ready rdat_valid}]]
+# The handshake and the info bits stand in the middle of the edge, because rdat_ready reaches
+# registers along its whole height.
+set east_data [lsort -command chunk_order [ports_like $block {rdat_data*}]]
+set east_half [expr {[llength $east_data] / 2}]
+set east [concat [lrange $east_data 0 [expr {$east_half - 1}]] \
+                 [ports_like $block {rdat_info* rdat_ready rdat_valid}] \
+                 [lrange $east_data $east_half end]]
 set south [ports_like $block {p* tck tms tdi tdo trst_n scan_* test_mode}]
 
 set placed 0
