@@ -99,7 +99,8 @@ RESULTS := $(ORFS_WORK)/results/asap7/$(LEVEL)/base
 FLOW_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-        WORK_HOME=$(ORFS_WORK) $(PNR_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+        WORK_HOME=$(ORFS_WORK) $(PNR_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+        $(if $(PNR_CTS_ARGS_$(LEVEL)),CTS_ARGS='$(PNR_CTS_ARGS_$(LEVEL))')
 FLOW_COMMON := flow/common.mk flow/rc.tcl $(FLOW_CONFIG) $(CONSTRAINT_FILES) $(EXTRA_LEFS_$(LEVEL)) \
                $(PARTITION_LIBS_$(LEVEL)) $(wildcard $(PARTITION_FAST_LIBS_$(LEVEL)))
 LEVEL_SCRIPTS = $(wildcard flow/$(LEVEL)/*.tcl flow/$(LEVEL)/*.py)
@@ -115,7 +116,7 @@ $(BUILD)/floorplan.mk: $(SYNTH_NETLIST) flow/size_$(subst ecr_,,$(LEVEL)).py $(E
 $(eval $(call stamp_rule,load,$(SYNTH_NETLIST) $(BUILD)/floorplan.mk $(FLOW_COMMON),$(DONT_USE_CELLS)))
 $(eval $(call stamp_rule,floorplan,$(RESULTS)/1_synth.odb $(BUILD)/floorplan.mk flow/scan_swap.tcl $(LEVEL_SCRIPTS) $(FLOW_COMMON),))
 $(eval $(call stamp_rule,place,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl $(FLOW_COMMON),))
-$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb flow/post_cts.tcl $(FLOW_COMMON),))
+$(eval $(call stamp_rule,cts,$(RESULTS)/3_place.odb flow/post_cts.tcl $(FLOW_COMMON),$(PNR_CTS_ARGS_$(LEVEL))))
 $(eval $(call stamp_rule,route,$(RESULTS)/4_cts.odb $(FLOW_COMMON),))
 $(eval $(call stamp_rule,finish,$(RESULTS)/5_route.odb $(FLOW_COMMON),))
 
