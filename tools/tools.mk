@@ -19,11 +19,6 @@ EQUIV_RUN = bash $(TOOLS_DIR)equiv.sh
 
 # Place and route: the layout flow runs the router's command line in place of OpenROAD's
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
-
-# The top's clock tree, with the router's own options: large clock gates may be copied by their
-# loads' places, and the tree may wait for late inputs (the merge's output gate sat nine levels
-# from the root with ten below it, and rdat_ready missed its enable by 448 ps in top_cts_9)
-PNR_CTS_ARGS_ecr_top = -sink_clustering_enable -repair_clock_nets -clone_clock_gates -latency_for_inputs auto
 PNR_SCRIPT_RUN = $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS)
 
 # Layout pictures come from OpenROAD's viewer, which reads DEF
