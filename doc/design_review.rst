@@ -8,7 +8,9 @@ through the plan, and the plan was then fixed. A second reading of the revised p
 R2-5.
 
 The protocol models then found four more faults, M-1 to M-4, in the tracker's protocol as first planned.
-Layout of the top found two faults of the plan's floorplan and sizes, L-1 and L-2, which are still open.
+Layout of the top found two faults of the plan's floorplan and sizes, L-1 and L-2. The change that
+answered them (single-register lanes, a smaller merge and the east end's layout) was read again in the
+same way, which gave R3-1 to R3-8.
 
 In the status column, *passes* means that the covering test has been run on the current RTL and passes,
 *fails* that it runs and fails, *not run* that the test exists but has not yet been run on the design it
@@ -120,8 +122,9 @@ records.
      - unit tests ``tests/unit/top`` (job bus, channel stage) and ``tests/unit/engine`` (COEF), every bench
        run, global route of the top without M6 overflow
      - open. The job bus passes its unit test and the bench runs, but the RTL puts 831 wires (79%) over
-       ``u_engine0`` (Handloom-ECR specification, section Spine), and the global route of the top
-       overflows (run record Top, first placement)
+       ``u_engine0`` (Handloom-ECR specification, section Spine). With the core grid's M6 straps kept
+       off the band, the global route of ``top_cts_9`` reads 3 gcell edges short, the most over
+       ``u_engine0`` and ``u_engine1`` in the north channel; detailed routing not yet run
    * - DR-12
      - ``tdo`` launches on the falling edge, so a 10 ns output delay against the next rising edge leaves no
        time.
@@ -255,22 +258,85 @@ records.
        it spills over the north channel and misses by 2,321 ps at placement (``top_place_8``), and the
        global route overflows most over ``u_engine2`` and in channel 4.
      - serious
-     - Open. With a 30 um east strip the placement misses by 952 ps and the overflow falls from 545,523
-       to 154,403 tracks (runs/top_east_probe.rst). That strip is wider than the specification's
-       12 um for the top's channels, so it is not in the flow. The alternatives are a smaller merge or
-       reading the limit as applying between and beside the engines only.
-     - run ``top_east_probe``
-     - open
+     - The merge's output queue is one register (c1e2157), and the merge and channel 4's stages share
+       one region over the east channel alone (8f361bb): 59% of the channel synthesized, 70% placed.
+       Its rdat pins go by 128-bit chunk and carry no port buffers (44b3c0a, 172704f). A 30 um strip
+       is no longer better (runs/top_lanes_1.rst), and the channel stays at 12 um.
+     - runs ``top_place_11``, ``top_grt_9``
+     - fixed at placement; the global route of ``top_cts_9`` reads 3 gcell edges short. Detailed
+       routing not yet run
    * - L-2
      - The plan gives the top column at least 23,000 registers and 36,000 cells. Synthesis gives 51,627
        registers and 135,050 cells, 20,167 of them inverters behind the scan-compatible flops, which
        have an inverted output only. The channel stages alone (two-entry queues of 313 and 138 bits,
        twenty of them) hold 9,020 registers and fill the 12 um channels.
      - serious
-     - Open. The top stays over the 72,000-cell limit and the sign-off command's capacity for one level.
-       Single-register lane stages would halve the channel stages but need a credit return from the
-       engine, whose ingress port is signed off as it stands.
-     - synthesis (runs/top_synth_size.rst)
+     - Lanes pass through single registers held by the next two-entry stage's ready (c1e2157,
+       d3f08c1): 128,644 cells and 48,358 registers. The top is still over the 72,000-cell limit and
+       the 108,000 of the size check.
+     - synthesis (runs/top_synth_size.rst, runs/top_lanes_1.rst)
+     - open
+   * - R3-1
+     - With every ingress stage held by the engine's ``ing_ready``, that pin must reach the column's
+       stage across four channels (about 430 um for ``u_engine3``) in a cycle. It leaves the engine
+       470 to 530 ps after the engine's clock pin at the slow corner, and the path needs 330 to 420 ps.
+     - serious
+     - Each ingress lane ends again in a two-entry stage beside its engine, whose registered ready
+       holds the stages before it (d3f08c1).
+     - run ``top_cts_9`` (no ingress stage among the worst paths), bench run test=workload
+     - fixed
+   * - R3-2
+     - The engine's port budget of 180 ps assumes a register of the top in the channel beside each pin.
+       Held from ``ing_ready``, the top would close only while the engine beats that budget by about
+       300 ps, which the engine's own sign-off does not hold it to.
+     - serious
+     - As R3-1.
+     - as R3-1
+     - fixed
+   * - R3-3
+     - The merge's ``egr_ready`` falls for a cycle after every fourth beat until the packer is granted,
+       which now stops the whole egress lane. Over seeds 0 to 12 of the workload run, the mean rose from
+       107.2 to 108.5 cycles a segment.
+     - minor
+     - None. Two-entry egress stages win it back for 816 registers; the throughput miss stays listed.
+     - bench run test=workload
+     - open
+   * - R3-4
+     - The outline script's count of the east end took only named cells, and read 54% of the east
+       channel where about 60% is right, because it missed the merge's inferred clock gates.
+     - minor
+     - Clock gates whose registers all belong to the east end are counted (172704f): 59%.
+     - run ``top_place_11`` (outline line in the floorplan settings)
+     - fixed
+   * - R3-5
+     - Reading the east strip as a column, wider than 12 um, would relax the specification's limit on the
+       top's channels, since the plan counts it as a channel.
+     - serious
+     - Not done: the east channel stays at 12 um (8f361bb).
+     - floorplan check (channel east 11.95 um)
+     - passes
+   * - R3-6
+     - The column is sized from all the top's cells, the merge and the channel stages included, which
+       stand outside it. The column is about 30 um wider than its own cells need.
+     - minor
+     - None yet. The column's spare room costs die area but no timing.
+     - floorplan settings of ``top_place_11``
+     - open
+   * - R3-7
+     - ``rdat_ready`` stood second from the top of the east edge, while its loads span the whole height
+       of the east channel.
+     - minor
+     - The handshake and info pins stand in the middle of the east edge (172704f).
+     - run ``top_cts_9``
+     - fixed
+   * - R3-8
+     - The reset synchronizer ANDs ``rst_n`` with its second flop, and its flops have no asynchronous
+       reset. A pulse on ``rst_n`` that covers one clock edge gives the core reset 0, 1, 0, 1 at four
+       edges, and the merge can load a beat in the cycle with 1.
+     - minor
+     - None in the RTL. The integration notes require ``rst_n`` low for at least 16 ``clk`` cycles, so
+       such a pulse is outside the specified use.
+     - none
      - open
 
 Each model counterexample is a case of the bench run named in its row, driven only through the top's

@@ -622,10 +622,12 @@ merge: 110 + 4 x 104 + 5 x 12 = 586 um, about 590 um with the edge margins. Its 
 north channel that carries the spine and a south channel: 209 + 12 + 12 = 233 um, about 235 um. The die is
 therefore near 590 x 235 um.
 
-The east channel is too small for the merge as built. Its 2,740 um2 would be about 92% full with the
-merge's placed cells alone, so the placer spreads them over the north channel, where they crowd the
-spine. A 30 um east strip was tried as a probe only, because it is wider than the 12 um allowed for the
-top's channels. This is open (Handloom-ECR design review, L-1).
+The east channel holds the merge and channel 4's egress stages. With one output register in the merge
+and single registers on the lanes, they fill 59% of the channel synthesized and about 70% placed, in one
+region over the channel's whole height, and the ``rdat_data`` pins go by 128-bit chunk (bits j, 128+j,
+256+j and 384+j together) so that each egress lane wire ends at one place along the edge (Handloom-ECR
+design review, L-1). The channel stages' regions reach down from the north edge only as far as their
+cells need at half density, and the north channel over the engines is kept free of logic for the spine.
 
 Spine
 -----

@@ -56,3 +56,24 @@ top_scan_1,ecr_top,scan shift,,,,,,,190331,top_cts_7 netlist with engine chain m
 top_grt_5,ecr_top,global route probe,,,,783720,,,190331,top_cts_7 routed with congestion allowed; 213283 gcell edges short; 47% of the die over capacity; worst north channel over u_engine2
 top_mutants_5,ecr_top,mutants,,,,,,,,24 of 30 and 14 of 20 at c50d4c6 (faults planted through the models' package; counterexample cases); same survivors
 ci_dryrun_1,both,CI script,,,,,,,,.ci/run on a clean clone at 437de16 with an empty HOME: CI passed in 74 minutes; top after its tree identical to top_cts_7
+top_synth_10,ecr_top,synthesis,,,,,,,127313,RTL c1e2157 (single-register lanes held by the engine's or the merge's ready; one merge output register); 47102 registers; layout estimate -131 ps
+top_place_p1,ecr_top,place,-2427.7,-1208196.2,2.5,,,29172.5,161582,probe: RTL c1e2157 with the former regions (merge over the east channel and the north channel over u_engine3); not in the flow
+top_place_10,ecr_top,place,-1660.0,-294094.6,-5.7,,,28786.9,156771,RTL c1e2157 at 8f361bb; merge and channel 4 stages in one region over the 12 um east channel; die 706.644 x 233.82 um; east end 54% of the channel synthesized
+top_grt_6,ecr_top,global route probe,,,,120066,,,156771,top_place_10 routed with congestion allowed; 10104 gcell edges short; 17% of the die; worst east channel vertical (24841) and north channel over u_engine0 and u_engine1
+top_cts_8,ecr_top,cts,-467.3,-154280.3,-183.9,,,29961.2,165735,top_place_10 after its tree and repair; tree latency 52.6 to 1115.8 ps; worst path scan_in[26] to u_engine3 (flow SDC times scan pins on clk)
+top_place_p2,ecr_top,place,-1670.3,-209529.8,-5.9,,,28741.2,156321,probe of 44b3c0a: core M6 straps kept off the engines' bands and rdat_data pins by 128-bit chunk
+top_grt_7,ecr_top,global route probe,,,,82924,,,156321,top_place_p2 routed with congestion allowed; 6434 gcell edges short; 15% of the die; east channel vertical 19883 short
+top_place_p3,ecr_top,place,-1285.8,-256881.7,-3.1,,,,155448,probe of 44b3c0a with the channel regions cut to their cells' needs and soft blockages over the north channel; not in the flow as such
+top_grt_p3,ecr_top,global route probe,,,,71871,,,155448,top_place_p3 routed with congestion allowed; 10545 gcell edges short; 12% of the die; east channel vertical 1601 short
+top_place_p4,ecr_top,place,-1369.2,-301404.4,-5.2,,,,157249,probe of 44b3c0a with a 30 um east strip (wider than the 12 um channel limit); not in the flow
+top_grt_p4,ecr_top,global route probe,,,,97883,,,157249,top_place_p4 routed with congestion allowed; 12324 gcell edges short; 14% of the die; overflow moves to the spine over u_engine0 and u_engine1
+top_synth_11,ecr_top,synthesis,,,,,,,128644,RTL d3f08c1 (two-entry ingress stage beside each engine again); 48358 registers; layout estimate -144 ps
+top_place_11,ecr_top,place,-1596.1,-132007.7,-1.3,,,,154064,RTL d3f08c1 at 172704f; die 711.882 x 233.82 um; east channel 11.95 um at 59% synthesized
+top_grt_8,ecr_top,global route probe,,,,38196,,,154064,top_place_11 routed with congestion allowed; 1 gcell edge short of free tracks; 9% of the die over 115%
+top_cts_9,ecr_top,cts,-448.0,-192191.2,-196.7,,,30525.0,165018,top_place_11 after its tree and repair; tree latency 67 to 1155 ps (east end about 1000 ps against a mean of 811); worst path rdat_ready to the merge's output clock gate
+top_grt_9,ecr_top,global route probe,,,,20280,,,165018,top_cts_9 routed with congestion allowed; 3 gcell edges short of free tracks; 10% of the die over 115%; the router reads that most such dies close
+top_early_5,ecr_top,early sign-off,,,,,,,154064,SIGNOFF PARTIAL on top_place_11 (d3f08c1): lock placement exceptions constrained sdc pass (5 of 5)
+top_cts_10,ecr_top,cts,-676.0,-387009.6,-462.7,,,30413.1,163232,top_place_11 with the tree options to copy clock gates and wait for late inputs (b61f362); worse after repair than top_cts_9 and taken back
+top_grt_10,ecr_top,global route probe,,,,31626,,,163232,top_cts_10 routed with congestion allowed; 317 gcell edges short; 13% of the die
+top_gate_mbist_2,ecr_top,gate-level MBIST,,,,,,,128644,tests/gate_mbist on the synthesized top of d3f08c1 with the routed engine: 12 of 12 pass
+top_xcheck_2,ecr_top,unknown-value check,,,,,,,128644,tests/xcheck on the synthesized top of d3f08c1 with the routed engine: 6 of 6 pass
