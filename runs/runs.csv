@@ -77,3 +77,6 @@ top_cts_10,ecr_top,cts,-676.0,-387009.6,-462.7,,,30413.1,163232,top_place_11 wit
 top_grt_10,ecr_top,global route probe,,,,31626,,,163232,top_cts_10 routed with congestion allowed; 317 gcell edges short; 13% of the die
 top_gate_mbist_2,ecr_top,gate-level MBIST,,,,,,,128644,tests/gate_mbist on the synthesized top of d3f08c1 with the routed engine: 12 of 12 pass
 top_xcheck_2,ecr_top,unknown-value check,,,,,,,128644,tests/xcheck on the synthesized top of d3f08c1 with the routed engine: 6 of 6 pass
+top_cts_9b,ecr_top,cts,-448.0,-192191.2,-196.7,,,30525.0,165018,top_cts_9 rebuilt at 2da8b70 after the tree options were taken back: identical figures; SLVT 6.9% of its cells
+top_equiv_4,ecr_top,equivalence,,,,,,,165018,top_cts_9b netlist proved equal to the RTL of d3f08c1 with scan_en at 0
+top_scan_2,ecr_top,scan shift,,,,,,,165018,top_cts_9b netlist with engine chain models: 40 of 40 chains traced and shifted
