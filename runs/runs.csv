@@ -80,3 +80,7 @@ top_xcheck_2,ecr_top,unknown-value check,,,,,,,128644,tests/xcheck on the synthe
 top_cts_9b,ecr_top,cts,-448.0,-192191.2,-196.7,,,30525.0,165018,top_cts_9 rebuilt at 2da8b70 after the tree options were taken back: identical figures; SLVT 6.9% of its cells
 top_equiv_4,ecr_top,equivalence,,,,,,,165018,top_cts_9b netlist proved equal to the RTL of d3f08c1 with scan_en at 0
 top_scan_2,ecr_top,scan shift,,,,,,,165018,top_cts_9b netlist with engine chain models: 40 of 40 chains traced and shifted
+engine_flow_6,ecr_engine,final,,,,,,,,engine rebuilt from committed files at c132485 on a new machine (make views LEVEL=ecr_engine at 8 threads); tree latency 281.9 to 288.8 ps; views written one corner a session
+top_cts_9c,ecr_top,cts,-448.0,-192191.2,-196.7,,,30525.0,165018,top_cts_9b rebuilt from committed files at c132485 on a new machine (make cts LEVEL=ecr_top at 8 threads): identical figures; synthesis to tree in 12.5 minutes
+top_cts_11,ecr_top,cts,-727.5,-214303.7,-125.2,,,30958.0,170576,probe (not taken): merge output register under five clock gates, one a 128-bit chunk of rdat_data and one for the beat's info (runs/top_cts_11_merge_gates.diff on d3f08c1), 6 threads; gates' clock pins at 811 ps against 331; output_load placed at the south edge and rdat_ready strung through 18 repair buffers via the north-east corner
+top_mutants_6,ecr_top,mutants,,,,,,,,CI dry run on a clean clone of c132485 (RTL d3f08c1): 24 of 30 caught over all logic (2 more proved equivalent), coverage 3 of 3; the same score as at 0bd5a27

@@ -116,6 +116,29 @@ The global route of ``top_cts_9`` with congestion allowed (``top_grt_9``) read::
 The most crowded areas are the north channel over ``u_engine0`` and ``u_engine1`` (horizontally 6,258
 tracks over 115%) and channel 1 (vertically 2,941), where the spine starts.
 
+Split output gate (probe, top_cts_11)
+-------------------------------------
+
+To take the merge's output clock gate off the root of the tree, the output register was put under five
+instantiated gates, one for each 128-bit chunk of ``rdat_data`` and one for the beat's information
+(``runs/top_cts_11_merge_gates.diff``, on the RTL of d3f08c1; the bench passed 12 of 12 with it). It was
+run from synthesis to the tree beside ``top_cts_9c``, at 6 threads, and judged after the tree's repair:
+
+=============================== ============ =========== =========== =========
+Run                             setup (ps)   TNS (ns)    hold (ps)   cells
+=============================== ============ =========== =========== =========
+top_cts_9c (one gate)           -448         -192        -197        165,018
+top_cts_11 (five gates)         -728         -214        -125        170,576
+=============================== ============ =========== =========== =========
+
+The gates' clock pins moved from 331 ps to 811 ps, as meant, but the placer put the five gates together at
+the south end of the east channel, about 90 um from the ``rdat_ready`` pin, and the OR gate of
+``output_load`` 60 um west of the channel at the die's south edge. The repair then strung 18 buffers
+from the pin to the gates through the north-east corner and back (about 850 ps), because the east channel
+has no free rows near the pin. The mean clock arrival rose from 811 to 973 ps. So the gate's place in the
+tree is not the whole cause: the east channel is too full for the logic that ``rdat_ready`` feeds to stay
+beside its pin. The change was not taken into the RTL.
+
 Other checks on the RTL of d3f08c1
 ----------------------------------
 
