@@ -468,7 +468,8 @@ Registers
 
 APB3 on ``pclk``, byte addresses, 32-bit registers. ``paddr[1:0]`` is ignored. ``ID``, and ``STATUS`` while
 the core is in reset, answer without wait states from the APB side. Every other access is carried to the
-core by a handshake and takes a few ``pclk`` cycles. While the core is in reset those accesses complete
+core by a handshake and takes a few ``pclk`` cycles. ``pready``, ``pslverr`` and ``prdata`` are driven from
+registers, so no APB input reaches them in the same cycle. While the core is in reset those accesses complete
 with PSLVERR and have no effect. Writes to read-only registers are ignored without error, and write-only
 registers read as 0.
 

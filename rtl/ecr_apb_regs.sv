@@ -1,7 +1,9 @@
 // APB3 register block.
-// ID and, while the core is in reset, STATUS answer at once from the APB side. Every other register lives
-// in the core clock domain and is reached through a request/acknowledge handshake that is raised as early
-// as the setup phase. While the core is in reset such accesses complete with PSLVERR.
+// ID and, while the core is in reset, STATUS answer in the first access cycle from the APB side. Every
+// other register lives in the core clock domain and is reached through a request/acknowledge handshake
+// that is raised as early as the setup phase. While the core is in reset such accesses complete with
+// PSLVERR. The response pins come from registers alone, never from an APB input in the same cycle,
+// which the pins' budgets would not allow.
 module ecr_apb_regs (
   // APB3, on the APB clock
   input  logic        pclk,
@@ -47,9 +49,12 @@ module ecr_apb_regs (
   logic        core_in_reset;
   logic        status_local;
   logic        core_access;
-  logic        local_done;
-  logic        core_done;
-  logic        core_error;
+  logic        transfer_end;
+  logic        core_answer;
+  logic        local_ready;
+  logic        local_error;
+  logic [31:0] local_rdata;
+  logic        reset_ready;
   logic        launch;
 
   logic        request;
@@ -87,27 +92,38 @@ module ecr_apb_regs (
   assign status_local = is_status && core_in_reset;
   assign core_access = is_core && !status_local;
 
-  // completion
-  assign local_done = access && !core_access;
-  assign core_done = access && core_access && ((request && ack_sync) || core_in_reset);
-  assign core_error = (request && ack_sync) ? response_error : 1'b1;
+  // Completion. A local answer is registered from the address in the setup phase, so it shows in
+  // the first access cycle. A core access is found to meet a core reset in an access cycle, since a
+  // reset that ends during the setup phase still lets it launch, and its error shows a cycle later.
+  // A core access completes as soon as the acknowledge is seen: request and ack_sync are registers,
+  // and the core side holds its response stable until the request falls.
+  assign core_answer = request && ack_sync;
+  assign transfer_end = access && pready;
   assign launch = psel && apb_rst_n && core_access && !request && !ack_sync && !core_in_reset;
 
-  assign pready = local_done || core_done;
-  assign pslverr = (local_done && !is_id && !status_local) || (core_done && core_error);
-
-  always_comb begin
-    prdata = '0;
-    if (pready && !pwrite) begin
-      if (is_id) begin
-        prdata = BLOCK_ID;
-      end else if (status_local) begin
-        prdata = 32'd1;
-      end else if (core_done && !core_error) begin
-        prdata = response_rdata;
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      local_ready <= 1'b0;
+      local_error <= 1'b0;
+      local_rdata <= '0;
+      reset_ready <= 1'b0;
+    end else begin
+      local_ready <= psel && !core_access && !transfer_end;
+      local_error <= !is_id && !status_local;
+      reset_ready <= access && core_access && core_in_reset && !transfer_end;
+      if (pwrite || !(is_id || status_local)) begin
+        local_rdata <= '0;
+      end else if (is_id) begin
+        local_rdata <= BLOCK_ID;
+      end else begin
+        local_rdata <= 32'd1;
       end
     end
   end
+
+  assign pready = local_ready || reset_ready || core_answer;
+  assign pslverr = (local_ready && local_error) || reset_ready || (core_answer && response_error);
+  assign prdata = (core_answer && !request_write && !response_error) ? response_rdata : local_rdata;
 
   // request to the core
   always_ff @(posedge pclk) begin
@@ -116,7 +132,7 @@ module ecr_apb_regs (
       request_write <= 1'b0;
       request_offset <= '0;
       request_wdata <= '0;
-    end else if (core_done) begin
+    end else if (transfer_end) begin
       request <= 1'b0;
     end else if (launch) begin
       request <= 1'b1;
