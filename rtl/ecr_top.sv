@@ -85,6 +85,7 @@ module ecr_top (
   logic apb_clk;
   logic capture_hold;
   logic core_rst_n;
+  logic [3:0] engine_rst_n;
   logic apb_rst_n;
 
   // port registers
@@ -298,6 +299,12 @@ module ecr_top (
     .test_mode(test_mode),
     .rst_sync_n(apb_rst_n)
   );
+
+  // Each engine takes the core reset through a register of its own, so that the reset does not run
+  // from the column to the far engines in one cycle.
+  always_ff @(posedge core_clk) begin
+    engine_rst_n <= {4{core_rst_n}};
+  end
 
   // completion port register
   always_ff @(posedge core_clk) begin
@@ -1272,7 +1279,7 @@ module ecr_top (
   // engines, west to east
   ecr_engine u_engine0 (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(engine_rst_n[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[7:0]),
@@ -1313,7 +1320,7 @@ module ecr_top (
 
   ecr_engine u_engine1 (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(engine_rst_n[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[15:8]),
@@ -1354,7 +1361,7 @@ module ecr_top (
 
   ecr_engine u_engine2 (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(engine_rst_n[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[23:16]),
@@ -1395,7 +1402,7 @@ module ecr_top (
 
   ecr_engine u_engine3 (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(engine_rst_n[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
     .scan_in(scan_in[31:24]),
