@@ -263,8 +263,9 @@ records.
        Its rdat pins go by 128-bit chunk and carry no port buffers (44b3c0a, 172704f). A 30 um strip
        is no longer better (runs/top_lanes_1.rst), and the channel stays at 12 um.
      - runs ``top_place_11``, ``top_grt_9``
-     - fixed at placement; the global route of ``top_cts_9`` reads 3 gcell edges short. Detailed
-       routing not yet run
+     - open: fixed at placement, but detailed routing of ``top_cts_9c`` rested with 55,240
+       violations and unrouted nets, most in and beside channels 1 and 2 and at the east end
+       (``top_route_1``)
    * - L-2
      - The plan gives the top column at least 23,000 registers and 36,000 cells. Synthesis gives 51,627
        registers and 135,050 cells, 20,167 of them inverters behind the scan-compatible flops, which

@@ -84,3 +84,18 @@ engine_flow_6,ecr_engine,final,,,,,,,,engine rebuilt from committed files at c13
 top_cts_9c,ecr_top,cts,-448.0,-192191.2,-196.7,,,30525.0,165018,top_cts_9b rebuilt from committed files at c132485 on a new machine (make cts LEVEL=ecr_top at 8 threads): identical figures; synthesis to tree in 12.5 minutes
 top_cts_11,ecr_top,cts,-727.5,-214303.7,-125.2,,,30958.0,170576,probe (not taken): merge output register under five clock gates, one a 128-bit chunk of rdat_data and one for the beat's info (runs/top_cts_11_merge_gates.diff on d3f08c1), 6 threads; gates' clock pins at 811 ps against 331; output_load placed at the south edge and rdat_ready strung through 18 repair buffers via the north-east corner
 top_mutants_6,ecr_top,mutants,,,,,,,,CI dry run on a clean clone of c132485 (RTL d3f08c1): 24 of 30 caught over all logic (2 more proved equivalent), coverage 3 of 3; the same score as at 0bd5a27
+top_route_1,ecr_top,route,,,,8,55240,,165018,top_cts_9c (d3f08c1) into detailed routing at 8 threads with global congestion allowed (8 gcell edges short; without it GRT-1285 stops at the north channel over channel 1: 2587 nets for 2237 tracks); the router rests after 12 rounds and 25 minutes with 55240 violations and unrouted nets; no database saved (runs/top_route_1.rst)
+top_cts_12a,ecr_top,cts,-581.6,-287701.2,-0.0,,,31177.0,175608,probe at 6 threads: egress lanes without a stage in channel 4 (not taken)
+top_cts_12b,ecr_top,cts,-697.7,-337740.4,-130.6,,,30864.0,170927,probe at 6 threads: 12a and the merge's output as a two-entry queue (runs/top_cts_12_east_queue.diff; not taken); repeated with the same figures
+top_cts_12c,ecr_top,cts,-659.5,-410407.4,-17.2,,,31553.7,180595,probe at 6 threads: 12b and one buffer in the east channel for its 721 clock sinks before the tree (not taken)
+top_cts_12d,ecr_top,cts,-1291.2,-1536106.5,-138.5,,,32922.6,192072,probe at 6 threads: 12b with no inferred clock gates in the merge (not taken)
+top_cts_12e,ecr_top,cts,-839.2,-1122988.3,-1028.3,,,30708.7,168171,probe at 6 threads: 12b with the east channel's clock built by hand and the tree builder given the other clock nets alone; gated branches left without buffers (not taken)
+top_cts_13,ecr_top,cts,-402.4,-272242.6,-134.2,,,30075.4,162968,probe at 6 threads: 12b and no pass-through stages in channel 1 (runs/top_cts_13_channel1.diff); global route 335 gcell edges short against 3 for top_cts_9c by the same script; not taken
+top_cts_14a,ecr_top,cts,-403.0,-403980.0,-262.8,,,30762.9,165902,probe at 8 threads: 12b with the APB and engine reset fixes (first version of the APB change)
+top_cts_14b,ecr_top,cts,-566.4,-266301.4,-130.1,,,31318.2,178297,probe at 8 threads: 12a with the APB and engine reset fixes
+top_cts_14c,ecr_top,cts,-501.8,-160335.1,-310.2,,,30759.3,168059,probe at 8 threads: the APB and engine reset fixes alone (first version of the APB change)
+top_synth_15,ecr_top,synthesis,,,,,,,129606,RTL 3794f15 (APB response from registers; a reset register per engine); 48397 registers; layout estimate -123 ps
+top_cts_15,ecr_top,cts,-474.9,-206042.2,-80.4,,,30646.5,167626,RTL 3794f15 at 8 threads; worst rdat_ready into the merge's arbiter and the tracker's decide loop; pclk group +1894 ps (was -227); no engine rst_n among the failing ends
+top_equiv_5,ecr_top,equivalence,,,,,,,167626,top_cts_15 netlist proved equal to the RTL of 3794f15 with scan_en at 0
+top_unit_infra_3,ecr_top,unit tests,,,,,,,,tests/unit/infra on 3794f15: 10 of 10 with the mutants; the first APB change failed its first access after a core reset and was corrected
+top_xcheck_3,ecr_top,unknown-value check,,,,,,,129606,tests/xcheck on the RTL of 3794f15 and its synthesized top: 6 of 6 pass
