@@ -121,9 +121,14 @@ module ecr_apb_regs (
     end
   end
 
-  assign pready = local_ready || reset_ready || core_answer;
-  assign pslverr = (local_ready && local_error) || reset_ready || (core_answer && response_error);
-  assign prdata = (core_answer && !request_write && !response_error) ? response_rdata : local_rdata;
+  // The APB reset asserts at once through the synchronizer, so the response falls with it and no
+  // transfer completes in the cycle in which the reset begins.
+  assign pready = apb_rst_n && (local_ready || reset_ready || core_answer);
+  assign pslverr = apb_rst_n && ((local_ready && local_error) || reset_ready
+                                 || (core_answer && response_error));
+  assign prdata = !apb_rst_n ? '0
+                : (core_answer && !request_write && !response_error) ? response_rdata
+                : local_rdata;
 
   // request to the core
   always_ff @(posedge pclk) begin
