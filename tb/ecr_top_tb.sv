@@ -1601,7 +1601,8 @@ module ecr_top_tb;
     apb_expect(REG_QUIET, 32'd2048);
 
     // An access waiting in its access phase over the rise of presetn completes only once the
-    // slave has left reset, two or three pclk cycles after the pin rises.
+    // slave has left reset, two or three pclk cycles after the pin rises, and its response is
+    // registered, so it is seen one edge later.
     @(posedge pclk);
     #1.1;
     presetn = 0;
@@ -1614,7 +1615,7 @@ module ecr_top_tb;
     edges = int'((u_apb.result_time[ticket] - rise) / 5.0 + 0.5);
     $display("INFO APB access over the release of presetn completed on pclk edge %0d", edges);
     if (error || data != 32'hEC70_0100) fail($sformatf("ID read over the release of presetn: %h error %0d", data, error));
-    if (edges < 2 || edges > 4) fail($sformatf("ID read completed on pclk edge %0d after presetn rose, expected 2 to 4", edges));
+    if (edges < 3 || edges > 4) fail($sformatf("ID read completed on pclk edge %0d after presetn rose, expected 3 or 4", edges));
     firmware_enabled = 1;
     wait_all_done(5000);
 
