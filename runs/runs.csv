@@ -99,3 +99,9 @@ top_cts_15,ecr_top,cts,-474.9,-206042.2,-80.4,,,30646.5,167626,RTL 3794f15 at 8 
 top_equiv_5,ecr_top,equivalence,,,,,,,167626,top_cts_15 netlist proved equal to the RTL of 3794f15 with scan_en at 0
 top_unit_infra_3,ecr_top,unit tests,,,,,,,,tests/unit/infra on 3794f15: 10 of 10 with the mutants; the first APB change failed its first access after a core reset and was corrected
 top_xcheck_3,ecr_top,unknown-value check,,,,,,,129606,tests/xcheck on the RTL of 3794f15 and its synthesized top: 6 of 6 pass
+top_cts_16,ecr_top,cts,-395.4,-189454.3,-152.9,,,30563.6,165225,probe at 8 threads on the RTL of 3794f15: the tree built with -max_skew 60 (tools' tree options); latency still 92 to 1161 ps, the builder reads its own skew as met; setup better and hold worse than top_cts_15; not taken
+top_mutants_7,ecr_top,mutants,,,,,,,,CI dry run on a clean clone of 56cb278: 23 of 30 caught over all logic (2 more proved equivalent) and 16 of 20 in control logic; new survivor 7 (the APB reset synchronizer's test-mode bypass stuck at 1) after the APB change; CI passed in 50 minutes and reproduced top_cts_15 exactly
+top_mutants_8,ecr_top,mutants,,,,,,,,CI dry run on a clean clone of de502b9 (the resets run expects the access over the release of presetn on edge 3 or 4): 24 of 30 over all logic (2 more proved equivalent) with the same six survivors as top_mutants_6; 15 of 20 in control logic
+top_equiv_6,ecr_top,equivalence,,,,,,,,top netlist after the tree on the RTL of de502b9 (6 threads) proved equal to the RTL with scan_en at 0
+top_xcheck_4,ecr_top,unknown-value check,,,,,,,,tests/xcheck on the RTL of de502b9 and its synthesized top: 6 of 6 pass; tests/unit/infra 10 of 10
+top_cts_17,ecr_top,cts,-329.5,-197831.1,-226.6,,,30611.1,165186,CI dry run on a clean clone of de502b9 (8 threads; 128932 synthesized cells): worst the core reset into the east end's local reset registers and hold between the merge's packers and output register; CI passed in 39 minutes

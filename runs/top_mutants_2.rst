@@ -86,3 +86,15 @@ logic stays two short of 85%. We read its six survivors as follows, which is rea
   window of a few core cycles, which no APB access can reach at the specification's clocks. Read the
   other way, the RTL itself could lose such a write with a much slower core clock. That was not
   simulated, and it stands as a weakness in the README.
+
+After the APB change of 45eeb0d
+-------------------------------
+
+The CI dry run on a clean clone of 56cb278 (``top_mutants_7``, 29 minutes) caught 23 of 30, one fewer.
+The new survivor is 7: the test-mode bypass of ``u_apb_reset`` stuck at 1, so that the APB slave leaves
+reset as soon as ``presetn`` rises. With the response now registered, the resets run's access over the
+release of ``presetn`` completed on edge 2 with the mutant, inside the 2 to 4 that the run allowed,
+against edge 4 on the RTL. The slave leaves reset two or three cycles after the pin rises and its
+response follows one edge later, so the run now expects edge 3 or 4 (de502b9). It fails with the mutant
+planted by hand (``test_mode`` of ``u_apb_reset`` tied to 1 in a copy of the RTL) and passes on the RTL.
+The score on de502b9 is in runs/runs.csv (``top_mutants_8``).

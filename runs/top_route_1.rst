@@ -94,8 +94,11 @@ from the bus inputs in the same cycle, which the pins' budgets do not allow (pcl
 the core reset ran from the column to each engine's ``rst_n`` in one cycle (-166 ps at u_engine3). At 8
 threads, with both fixes and the east-end changes 12a and 12b (``top_cts_14a``), setup read -403 ps,
 TNS -404 ns and hold -263 ps; with both fixes and 12a (``top_cts_14b``) -566 ps, -266 ns and -130 ps;
-with the two fixes alone (``top_cts_14c``) -502 ps, -160 ns and -310 ps. Only the two fixes were taken,
-and their result on the committed RTL is ``top_cts_15`` in runs/runs.csv.
+with the two fixes alone (``top_cts_14c``) -502 ps, -160 ns and -310 ps. Only the two fixes were taken.
+On the committed RTL the top reads setup -474.9 ps and hold -80.4 ps (``top_cts_15``, 3794f15), and
+after the APB response was also gated by the APB reset, -329.5 ps and -226.6 ps (``top_cts_17``,
+de502b9, CI dry run). A change of a few gates in the APB block moved both by 100 to 150 ps, which shows
+how much of the miss is the tree's placement of the east end rather than the logic.
 
 What is left
 ------------
