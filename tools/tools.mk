@@ -21,6 +21,9 @@ EQUIV_RUN = bash $(TOOLS_DIR)equiv.sh
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS)
 PNR_SCRIPT_RUN = $(PNR_EXE) -exit -no_splash -threads $(PNR_THREADS)
 
+# Extraction of a layout kept with opens and shorts (a first pass with ROUTE_KEEP_OPEN=1)
+EXTRACT_OPEN_RUN = $(PNR_SCRIPT_RUN) $(TOOLS_DIR)extract_open.tcl
+
 # Layout pictures come from OpenROAD's viewer, which reads DEF
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -no_splash -exit
 
