@@ -135,11 +135,23 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.inputs
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
 
+# ROUTE_KEEP_OPEN=1 finishes a route that left nets open, from the database that the route hook
+# kept, so that a first pass reaches GDS and sign-off however dirty. CI never sets it.
 $(RESULTS)/5_route.odb: $(STAMPS)/route.inputs
-	$(ORFS) do-route
+	rm -f $(RESULTS)/5_2_route_open.odb
+	$(ORFS) do-route || { test "$(ROUTE_KEEP_OPEN)" = 1 && test -f $(RESULTS)/5_2_route_open.odb \
+	  && echo "route: nets left open, the kept database goes on (ROUTE_KEEP_OPEN=1)" \
+	  && cp $(RESULTS)/5_2_route_open.odb $(RESULTS)/5_2_route.odb \
+	  && $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc; }
 
+# With ROUTE_KEEP_OPEN=1 the final report's extraction refuses the shorts of a route that did not
+# close; the final database, DEF and netlist are written by then, and the parasitics come from an
+# extraction that keeps them despite the faults.
 $(RESULTS)/6_final.odb: $(STAMPS)/finish.inputs
-	$(ORFS) do-finish
+	$(ORFS) do-finish || { test "$(ROUTE_KEEP_OPEN)" = 1 && test -f $(RESULTS)/6_final.odb \
+	  && echo "finish: extraction of a route with faults (ROUTE_KEEP_OPEN=1)" \
+	  && STAGE_ODB=$(RESULTS)/6_final.odb RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules STAGE_SPEF=$(RESULTS)/6_final.spef \
+	     $(EXTRACT_OPEN_RUN) > $(BUILD)/extract_open.log 2>&1; }
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb

@@ -29,5 +29,8 @@ export POST_CTS_TCL = $(ECR_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# routing: a route that leaves nets open is kept for a first pass (Makefile, ROUTE_KEEP_OPEN)
+export POST_DETAIL_ROUTE_TCL = $(ECR_FLOW)/keep_open_route.tcl
+
 # reports
 export SKIP_REPORT_METRICS = 1

@@ -50,6 +50,9 @@ export PARTITION_CHAINS = $(ENGINE_VIEWS)/ecr_engine_chains.txt
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(ECR_FLOW)/ecr_top/fastroute.tcl
+# Global routing ends with some gcell edges short of tracks (runs/top_route_1.rst), and detailed
+# routing takes the rest, so the global route is allowed to end with congestion.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
