@@ -208,6 +208,9 @@ for {set port 0} {$port < $port_base} {incr port} {
     utl::error FLW 104 "scan_out\[$port\] has no net from its engine"
   }
   $scan_out disconnect
+  # The net kept the port's name from synthesis. Left so, a DEF reader joins it to the port
+  # again, which sign-off read as a second driver on scan_out and a loop through the gate.
+  $engine_net rename "scan_chain_end_$port"
   lassign [pin_location $scan_out] x y
   gate_scan_out $port $engine_net $x $y
 }
