@@ -105,3 +105,11 @@ top_mutants_8,ecr_top,mutants,,,,,,,,CI dry run on a clean clone of de502b9 (the
 top_equiv_6,ecr_top,equivalence,,,,,,,,top netlist after the tree on the RTL of de502b9 (6 threads) proved equal to the RTL with scan_en at 0
 top_xcheck_4,ecr_top,unknown-value check,,,,,,,,tests/xcheck on the RTL of de502b9 and its synthesized top: 6 of 6 pass; tests/unit/infra 10 of 10
 top_cts_17,ecr_top,cts,-329.5,-197831.1,-226.6,,,30611.1,165186,CI dry run on a clean clone of de502b9 (8 threads; 128932 synthesized cells): worst the core reset into the east end's local reset registers and hold between the merge's packers and output register; CI passed in 39 minutes
+top_route_2,ecr_top,route,-722.9,-650490.5,-526.3,28987,42832,,,first pass to GDS at aa182b1 (RTL of de502b9; top_cts_17 rebuilt at 8 threads): global route with congestion allowed (10% of the die above what detailed routing can fill; 17 gcell edges short); WNS/TNS/hold from the repair on global-route parasitics; detailed route rested after 11 rounds with 42832 violations and 12 open nets (13181 in channel 1); kept with ROUTE_KEEP_OPEN=1 and extracted despite 6574 connection faults (runs/top_route_2.rst)
+top_route_3,ecr_top,route probe,-946.3,-503530.9,-256.9,13063,42404,30647.5,169729,ingress lanes without pass-through stages and job stages fed from channel 0 (runs/top_route_3_lanes.diff; 6 threads): channel 1 fell from 13181 to 4112 violations but the total stayed and the east end took more; segment_cycles 105 (tb/run.sh) and 109 (sign-off bench); not taken; WNS/TNS/hold from the global-route repair and cells after the tree (4_cts: -394.6 ps / -100.3 ps hold)
+top_scan_3,ecr_top,scan shift,,,,,,,,final top netlist of top_route_2 with each engine as a model of its chains: 40 of 40 chains shift in 25 s
+top_gate_mbist_3,ecr_top,gate-level MBIST,,,,,,,,final top netlist of top_route_2 with the routed engine netlist: 12 of 12 (RTL, RTL top with the engine netlist, final top netlist; clean and three planted faults reported by macro and address) in 1.6 minutes
+top_xcheck_5,ecr_top,unknown-value check,,,,,,,,final top and engine netlists of top_route_2: 6 of 6
+top_flat_2,ecr_top,flat timing,-465.1,-488641.4,-306.8,,,,407615,final netlists and SPEF of the top (top_route_2) and four engine copies, func mode at SS (FF: setup -58.6 ps and hold -245.3 ps; shift at SS -1649.0 ps setup and -612.5 ps hold); the check fails on 32 top nets without parasitics (the engines' chain-end nets named as scan_out ports; fixed for later builds in f8612a3)
+top_signoff_1,ecr_top,sign-off,-494.4,,-297.3,,,,128690,whole sign-off run at aa182b1 on the unfinished route of top_route_2 (-j 2): SIGNOFF FAIL; passes lock design bench coverage placement grid power macros corners; fails size structure equiv crossings ir lvs (298 shorts 12 opens) parasitics electrical slack; rtl not decided (reader killed when memory ran out) (runs/top_signoff_1.rst)
+top_signoff_1b,ecr_top,sign-off crossings,,,,,,,,--only crossings with the APB and TAP handshakes and the test-mode resets listed: 8 of 10 items pass; fails the raw presetn reaching the APB response registers (design review R3-8) and the synchronizers' hold on test_mode (now listed under gated_by)

@@ -55,6 +55,64 @@ from = ["rst_n", "presetn", "trst_n"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "trst_n"]
+modes = ["shift", "capture", "mbist"]
+reason = "in the test modes test_mode bypasses each reset synchronizer, so that the chip's reset pins reach the registers directly while scan or MBIST runs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.u_core_side.response_ack", "u_apb_regs.u_core_side.core_alive", "u_tap.mbist_start_request", "u_tap.mbist_start_refuse", "u_tap.mbist_status_ack", "u_mbist_ctrl.tap_start_ack", "u_mbist_ctrl.tap_status_request"]
+gated_by = ["test_mode"]
+reason = "request and acknowledge levels of the APB and TAP handshakes, each through a two-flop synchronizer whose first stage holds while test_mode is set, so that scan capture never samples another clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_offset", "u_apb_regs.request_write", "u_apb_regs.request_wdata", "u_apb_regs.u_core_side.response_rdata", "u_apb_regs.u_core_side.response_error", "u_mbist_ctrl.tap_status_data"]
+reason = "held by the sending side from its request until the synchronized acknowledge returns, and taken only when the synchronized request or acknowledge enables it"
+
+# Bumps at a 50 um pitch for each rail over the whole outline, each on an M9 strap of its own rail
+# where it crosses an M8 strap of that rail (flow/ecr_top/pdn.tcl): VDD at x = 49.2 + 50i and
+# y = 49.2 + 50j, VSS at x = 24.2 + 50i and y = 24.2 + 50j (um).
+[power]
+sources.VDD = [
+  ["M9", 49.2, 49.2], ["M9", 49.2, 99.2], ["M9", 49.2, 149.2], ["M9", 49.2, 199.2],
+  ["M9", 99.2, 49.2], ["M9", 99.2, 99.2], ["M9", 99.2, 149.2], ["M9", 99.2, 199.2],
+  ["M9", 149.2, 49.2], ["M9", 149.2, 99.2], ["M9", 149.2, 149.2], ["M9", 149.2, 199.2],
+  ["M9", 199.2, 49.2], ["M9", 199.2, 99.2], ["M9", 199.2, 149.2], ["M9", 199.2, 199.2],
+  ["M9", 249.2, 49.2], ["M9", 249.2, 99.2], ["M9", 249.2, 149.2], ["M9", 249.2, 199.2],
+  ["M9", 299.2, 49.2], ["M9", 299.2, 99.2], ["M9", 299.2, 149.2], ["M9", 299.2, 199.2],
+  ["M9", 349.2, 49.2], ["M9", 349.2, 99.2], ["M9", 349.2, 149.2], ["M9", 349.2, 199.2],
+  ["M9", 399.2, 49.2], ["M9", 399.2, 99.2], ["M9", 399.2, 149.2], ["M9", 399.2, 199.2],
+  ["M9", 449.2, 49.2], ["M9", 449.2, 99.2], ["M9", 449.2, 149.2], ["M9", 449.2, 199.2],
+  ["M9", 499.2, 49.2], ["M9", 499.2, 99.2], ["M9", 499.2, 149.2], ["M9", 499.2, 199.2],
+  ["M9", 549.2, 49.2], ["M9", 549.2, 99.2], ["M9", 549.2, 149.2], ["M9", 549.2, 199.2],
+  ["M9", 599.2, 49.2], ["M9", 599.2, 99.2], ["M9", 599.2, 149.2], ["M9", 599.2, 199.2],
+  ["M9", 649.2, 49.2], ["M9", 649.2, 99.2], ["M9", 649.2, 149.2], ["M9", 649.2, 199.2],
+  ["M9", 699.2, 49.2], ["M9", 699.2, 99.2], ["M9", 699.2, 149.2], ["M9", 699.2, 199.2],
+]
+sources.VSS = [
+  ["M9", 24.2, 24.2], ["M9", 24.2, 74.2], ["M9", 24.2, 124.2], ["M9", 24.2, 174.2],
+  ["M9", 24.2, 224.2], ["M9", 74.2, 24.2], ["M9", 74.2, 74.2], ["M9", 74.2, 124.2],
+  ["M9", 74.2, 174.2], ["M9", 74.2, 224.2], ["M9", 124.2, 24.2], ["M9", 124.2, 74.2],
+  ["M9", 124.2, 124.2], ["M9", 124.2, 174.2], ["M9", 124.2, 224.2], ["M9", 174.2, 24.2],
+  ["M9", 174.2, 74.2], ["M9", 174.2, 124.2], ["M9", 174.2, 174.2], ["M9", 174.2, 224.2],
+  ["M9", 224.2, 24.2], ["M9", 224.2, 74.2], ["M9", 224.2, 124.2], ["M9", 224.2, 174.2],
+  ["M9", 224.2, 224.2], ["M9", 274.2, 24.2], ["M9", 274.2, 74.2], ["M9", 274.2, 124.2],
+  ["M9", 274.2, 174.2], ["M9", 274.2, 224.2], ["M9", 324.2, 24.2], ["M9", 324.2, 74.2],
+  ["M9", 324.2, 124.2], ["M9", 324.2, 174.2], ["M9", 324.2, 224.2], ["M9", 374.2, 24.2],
+  ["M9", 374.2, 74.2], ["M9", 374.2, 124.2], ["M9", 374.2, 174.2], ["M9", 374.2, 224.2],
+  ["M9", 424.2, 24.2], ["M9", 424.2, 74.2], ["M9", 424.2, 124.2], ["M9", 424.2, 174.2],
+  ["M9", 424.2, 224.2], ["M9", 474.2, 24.2], ["M9", 474.2, 74.2], ["M9", 474.2, 124.2],
+  ["M9", 474.2, 174.2], ["M9", 474.2, 224.2], ["M9", 524.2, 24.2], ["M9", 524.2, 74.2],
+  ["M9", 524.2, 124.2], ["M9", 524.2, 174.2], ["M9", 524.2, 224.2], ["M9", 574.2, 24.2],
+  ["M9", 574.2, 74.2], ["M9", 574.2, 124.2], ["M9", 574.2, 174.2], ["M9", 574.2, 224.2],
+  ["M9", 624.2, 24.2], ["M9", 624.2, 74.2], ["M9", 624.2, 124.2], ["M9", 624.2, 174.2],
+  ["M9", 624.2, 224.2], ["M9", 674.2, 24.2], ["M9", 674.2, 74.2], ["M9", 674.2, 124.2],
+  ["M9", 674.2, 174.2], ["M9", 674.2, 224.2],
+]
+
 [files]
 synth = "build/flow/ecr_top/synth/ecr_top.v"
 def = "build/flow/ecr_top/final/ecr_top.def"
