@@ -8,8 +8,8 @@ through the plan, and the plan was then fixed. A second reading of the revised p
 R2-5.
 
 The protocol models then found four more faults, M-1 to M-4, in the tracker's protocol as first planned.
-Layout of the top found two faults of the plan's floorplan and sizes, L-1 and L-2. The change that
-answered them (single-register lanes, a smaller merge and the east end's layout) was read again in the
+Layout of the top found three faults of the plan's floorplan and sizes, L-1 to L-3. The change that
+answered the first two (single-register lanes, a smaller merge and the east end's layout) was read again in the
 same way, which gave R3-1 to R3-8.
 
 In the status column, *passes* means that the covering test has been run on the current RTL and passes,
@@ -276,6 +276,17 @@ records.
        d3f08c1): 128,644 cells and 48,358 registers. The top is still over the 72,000-cell limit and
        the 108,000 of the size check.
      - synthesis (runs/top_synth_size.rst, runs/top_lanes_1.rst)
+     - open
+   * - L-3
+     - Every ingress lane has a register in each channel that it crosses. Channel 1 then holds 1,932
+       registers, 2,098 repair buffers and 1,525 other cells (about 1,250 um2) in 12 um beside the
+       spine band's 1,000 um2, and every lane bit comes down from the spine into it and goes back up.
+       The first full route left 13,181 of its 42,832 violations in channel 1 (``top_route_2``).
+     - serious
+     - None taken. Ingress lanes without their pass-through stages, with the job bus fed from channel
+       0 to each engine's channel, cut channel 1's violations to 4,112 but left the total at 42,404,
+       with more at the east end (``top_route_3``, runs/top_route_2.rst).
+     - ``top_route_2``, ``top_route_3``
      - open
    * - R3-1
      - With every ingress stage held by the engine's ``ing_ready``, that pin must reach the column's
