@@ -79,4 +79,9 @@ What the run showed besides the route
   (45eeb0d); and the synchronizers' first stages hold on ``test_mode``, which the entry now names under
   ``gated_by`` and which was not run again.
 * The drop check had no bumps. The configuration now gives one source a bump, at a 50 um pitch for
-  each rail on the M9 straps of that rail.
+  each rail on the M9 straps of that rail. With them (``--only power,ir``, ``top_signoff_1c``) the drop
+  is 11.43% on VDD, worst at a context macro in the column's south-west, and 11.61% on VSS, worst at the
+  north edge, against 1.6%. We have not yet found why the grid drops that much between the bumps::
+
+      fail drop/VDD: 11.43 % (at most 1.6), 80 mV at u_tracker.u_pipe.g_bank[1].u_context.u_macro (98.7, 16.944)
+      fail drop/VSS: 11.61 % (at most 1.6), 81.3 mV at u_ingress.port_data[528]$_DFFE_PP_ (119.637, 233.82)
