@@ -1,12 +1,12 @@
 Top, first whole sign-off run (``top_signoff_1``)
 =================================================
 
-The sign-off command ran once over the whole top, in all four modes at the slow, typical and fast
+The sign-off command ran once over the whole top (every check, not --only), in all four modes at the slow, typical and fast
 corners, on the first pass of ``top_route_2`` (commit aa182b1, RTL of de502b9, route unfinished with
 42,832 violations and 12 open nets; runs/top_route_2.rst). It ran with two jobs
 (``signoff run signoff/ecr_top.toml -j 2``) because the top's 165,000 cells are above the command's
-capacity for one level on this machine. Its verdict is SIGNOFF FAIL, as a route that does not close
-must give. The lines below are from its log.
+capacity for one level on this machine. It had no verdict yet when the session ended it, but nine checks
+had failed, as a route that does not close must give. The lines below are from its log.
 
 Checks
 ------
@@ -36,8 +36,9 @@ slack      fail (39 of 72)         setup -494 ps, hold -297 ps in func at SS
 ========== ======================= =================================================================
 
 The remaining checks (drc, routing, clocks, sdc, constrained, exceptions, gatesim, mutants, levels,
-goals, faults and record) had not reported when this record was written; the README and
-signoff/pending give their results where the run finished.
+goals, faults and record) had not reported after 3 hours 40 minutes, when the session ended the run: the
+timing audit of func at SS had run for over an hour and the mutants had just started. They have no
+result for this layout.
 
 Excerpts::
 
