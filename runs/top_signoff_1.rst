@@ -82,7 +82,9 @@ What the run showed besides the route
 * The drop check had no bumps. The configuration now gives one source a bump, at a 50 um pitch for
   each rail on the M9 straps of that rail. With them (``--only power,ir``, ``top_signoff_1c``) the drop
   is 11.43% on VDD, worst at a context macro in the column's south-west, and 11.61% on VSS, worst at the
-  north edge, against 1.6%. We have not yet found why the grid drops that much between the bumps::
+  north edge, against 1.6%, at 166 mW in all. The pins over 1.6% (238,000 on VDD) lie across the whole
+  column, under the tracker, the ingress and the matrix cache, and under the merge, so the grid over the
+  column is too weak for its share rather than cut at one via. It has not been redrawn yet::
 
       fail drop/VDD: 11.43 % (at most 1.6), 80 mV at u_tracker.u_pipe.g_bank[1].u_context.u_macro (98.7, 16.944)
       fail drop/VSS: 11.61 % (at most 1.6), 81.3 mV at u_ingress.port_data[528]$_DFFE_PP_ (119.637, 233.82)
