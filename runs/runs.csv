@@ -111,7 +111,7 @@ top_scan_3,ecr_top,scan shift,,,,,,,,final top netlist of top_route_2 with each 
 top_gate_mbist_3,ecr_top,gate-level MBIST,,,,,,,,final top netlist of top_route_2 with the routed engine netlist: 12 of 12 (RTL, RTL top with the engine netlist, final top netlist; clean and three planted faults reported by macro and address) in 1.6 minutes
 top_xcheck_5,ecr_top,unknown-value check,,,,,,,,final top and engine netlists of top_route_2: 6 of 6
 top_flat_2,ecr_top,flat timing,-465.1,-488641.4,-306.8,,,,407615,final netlists and SPEF of the top (top_route_2) and four engine copies, func mode at SS (FF: setup -58.6 ps and hold -245.3 ps; shift at SS -1649.0 ps setup and -612.5 ps hold); the check fails on 32 top nets without parasitics (the engines' chain-end nets named as scan_out ports; fixed for later builds in f8612a3)
-top_signoff_1,ecr_top,sign-off,-494.4,,-297.3,,,,128690,whole sign-off run at aa182b1 on the unfinished route of top_route_2 (-j 2), stopped by the end of the session after 3 h 40 min with drc routing clocks sdc constrained exceptions gatesim mutants levels goals faults and record not reported: passes lock design bench coverage placement grid power macros corners; fails size structure equiv crossings ir lvs (298 shorts 12 opens) parasitics electrical slack; rtl not decided (reader killed when memory ran out) (runs/top_signoff_1.rst)
+top_signoff_1,ecr_top,sign-off,-494.4,,-297.3,,,,128690,whole sign-off run at aa182b1 on the unfinished route of top_route_2 (-j 2), stopped by the end of the session after 4 h with drc routing clocks sdc constrained exceptions mutants levels goals faults and record not reported: passes lock design bench coverage placement grid power macros corners gatesim (20 of 20); fails size structure equiv crossings ir lvs (298 shorts 12 opens) parasitics electrical slack; rtl not decided (reader killed when memory ran out) (runs/top_signoff_1.rst)
 top_signoff_1b,ecr_top,sign-off crossings,,,,,,,,--only crossings with the APB and TAP handshakes and the test-mode resets listed: 8 of 10 items pass; fails the raw presetn reaching the APB response registers (design review R3-8) and the synchronizers' hold on test_mode (now listed under gated_by)
 top_signoff_1c,ecr_top,sign-off power and drop,,,,,,,,--only power,ir with the bumps at a 50 um pitch for each rail as sources, on the unfinished route of top_route_2: power passes 5 of 5; drop 11.43% on VDD (at the context macro u_tracker.u_pipe.g_bank[1].u_context.u_macro) and 11.61% on VSS (at the north edge) against 1.6%
 top_cts_18,ecr_top,cts,-329.5,-197831.1,-226.6,,,30611.1,165186,the CI steps that this session changes run by hand on a clean worktree of 3aa8239 (no full CI dry run): engine to route with the new route hook; top placement with the renamed chain-end nets and the floorplan check; early sign-off 5 of 5 with the new configuration; the tree gives the same figures as top_cts_17; layout gate passes with the pending rows; the netlist after the tree is proved equal to the RTL

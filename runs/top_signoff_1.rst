@@ -23,6 +23,7 @@ grid       pass (7 of 7)
 power      pass (5 of 5)
 macros     pass (15 of 15)
 corners    pass (17 of 17)
+gatesim    pass (20 of 20)          the bench on the synthesized and the final netlist
 size       fail                    128,690 cells, at most 108,000 (design review L-2)
 structure  fail (4 of 7)           loops and double drivers at scan_out; 116 unread inputs
 rtl        error                   the reader was killed (exit -9) when memory ran out
@@ -35,8 +36,8 @@ electrical fail (0 of 25)          1,353 pins over the slew limit at SS
 slack      fail (39 of 72)         setup -494 ps, hold -297 ps in func at SS
 ========== ======================= =================================================================
 
-The remaining checks (drc, routing, clocks, sdc, constrained, exceptions, gatesim, mutants, levels,
-goals, faults and record) had not reported after 3 hours 40 minutes, when the session ended the run: the
+The remaining checks (drc, routing, clocks, sdc, constrained, exceptions, mutants, levels, goals,
+faults and record) had not reported after 4 hours, when the session ended the run: the
 timing audit of func at SS had run for over an hour and the mutants had just started. They have no
 result for this layout.
 
