@@ -239,6 +239,24 @@ picture:
 	PICTURE_DEF=$(BUILD)/def/$(STAGE).def PICTURE_RESOLUTION=0.25 PICTURE_PNG=$(PICTURE_PNG) PICTURE_HEATMAP="$(HEATMAP)" \
 	$(VIEWER_RUN) flow/picture.tcl > $(BUILD)/def/picture.log 2>&1
 
+# Drop probe of a level's grid, for drawing it (not a check; sign-off's ir is the check):
+# make ir-probe IR_PROBE_DEF=... IR_PROBE_POWER=.../power/instances.tsv [PDN_PROBE=flow/ecr_top/pdn.tcl]
+# redraws the grid of PDN_PROBE on the cells of a placed or routed DEF, gives each instance its power
+# from a table of a sign-off run, feeds the grid at the [power] sources of the level's configuration and
+# writes each supply net's voltages and currents under build/flow/LEVEL/ir_probe.
+PDN_PROBE ?= flow/$(LEVEL)/pdn.tcl
+IR_PROBE_NETS ?= VDD
+IR_PROBE_EXTRA_MW_ecr_top := fakeram_256x128 3.0 fakeregfile_128x64 3.0
+ir-probe:
+	@test -n "$(IR_PROBE_DEF)" -a -n "$(IR_PROBE_POWER)" || { echo "ir-probe needs IR_PROBE_DEF and IR_PROBE_POWER"; exit 1; }
+	@mkdir -p $(BUILD)/ir_probe
+	$(PYTHON) scripts/ir_probe_inputs.py $(IR_PROBE_DEF) $(BUILD)/ir_probe/cells.def signoff/$(LEVEL).toml $(BUILD)/ir_probe/feeds.txt
+	IRP_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)" IRP_DEF=$(BUILD)/ir_probe/cells.def \
+	PDN_SCRIPT=$(PDN_PROBE) IRP_POWER=$(IR_PROBE_POWER) IRP_SOURCES=$(BUILD)/ir_probe/feeds.txt \
+	IRP_EXTRA_MW="$(IR_PROBE_EXTRA_MW_$(LEVEL))" IRP_NETS="$(IR_PROBE_NETS)" IRP_OUT=$(BUILD)/ir_probe \
+	$(PNR_SCRIPT_RUN) flow/ir_probe.tcl > $(BUILD)/ir_probe/probe.log 2>&1 || { tail -20 $(BUILD)/ir_probe/probe.log; exit 1; }
+	@grep -E "ir probe: power|Percentage drop|Worstcase voltage" $(BUILD)/ir_probe/probe.log
+
 # netlist of a saved stage: make netlist STAGE=5_route
 netlist:
 	@mkdir -p $(BUILD)/netlist
