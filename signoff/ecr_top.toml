@@ -49,6 +49,26 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the chain ends and where a chain changes clock"
 
+[[allow]]
+what = "unread_input"
+names = ["desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]", "desc_data[64]", "desc_data[65]", "desc_data[66]", "desc_data[67]", "desc_data[68]", "desc_data[69]", "desc_data[70]", "desc_data[71]", "desc_data[72]", "desc_data[73]", "desc_data[74]", "desc_data[75]", "desc_data[76]", "desc_data[77]", "desc_data[78]", "desc_data[79]", "desc_data[80]", "desc_data[81]", "desc_data[82]", "desc_data[83]", "desc_data[84]", "desc_data[85]", "desc_data[86]", "desc_data[87]", "desc_data[88]", "desc_data[89]", "desc_data[90]", "desc_data[91]", "desc_data[92]", "desc_data[93]", "desc_data[94]", "desc_data[95]", "desc_data[96]", "desc_data[97]", "desc_data[98]", "desc_data[99]", "desc_data[100]", "desc_data[101]", "desc_data[102]", "desc_data[103]", "desc_data[104]", "desc_data[105]", "desc_data[106]", "desc_data[107]", "desc_data[108]", "desc_data[109]", "desc_data[110]", "desc_data[111]", "desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]", "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]", "desc_data[124]", "desc_data[125]", "desc_data[126]", "desc_data[127]"]
+reason = "descriptor bits [127:56] are reserved, written as 0 and ignored (Handloom-ECR interface, section Descriptor)"
+
+[[allow]]
+what = "unread_input"
+names = ["scpl_data[28]", "scpl_data[29]", "scpl_data[30]", "scpl_data[31]", "scpl_data[34]", "scpl_data[35]", "scpl_data[36]", "scpl_data[37]", "scpl_data[38]", "scpl_data[39]", "scpl_data[40]", "scpl_data[41]", "scpl_data[42]", "scpl_data[43]", "scpl_data[44]", "scpl_data[45]", "scpl_data[46]", "scpl_data[47]", "scpl_data[48]", "scpl_data[49]", "scpl_data[50]", "scpl_data[51]", "scpl_data[52]", "scpl_data[53]", "scpl_data[54]", "scpl_data[55]", "scpl_data[56]", "scpl_data[57]", "scpl_data[58]", "scpl_data[59]", "scpl_data[60]", "scpl_data[61]", "scpl_data[62]", "scpl_data[63]"]
+reason = "completion bits [63:34] are error detail, which the block ignores, and tag bits [31:28] are always 0 (Handloom-ECR interface, sections Tag and Completion)"
+
+[[allow]]
+what = "unread_input"
+names = ["sdat_tag[10]", "sdat_tag[11]", "sdat_tag[12]", "sdat_tag[13]", "sdat_tag[28]", "sdat_tag[29]", "sdat_tag[30]", "sdat_tag[31]"]
+reason = "an original read never returns data on sdat, and the block places each survivor beat by its survivor position (tag bits [26:23]), so the shard field [13:10] is not needed, and tag bits [31:28] are always 0 (Handloom-ECR interface, section Tag)"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB registers are 32 bits wide at word addresses, and paddr[1:0] is ignored (Handloom-ECR interface, section Registers)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn", "trst_n"]
