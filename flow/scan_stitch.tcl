@@ -106,6 +106,12 @@ if {$total < $chain_count} {
   utl::error FLW 102 "only $total scan flops for $chain_count chains"
 }
 
+# First stages of the synchronizers (ecr_sync) and of the reset synchronizers (ecr_reset_sync)
+proc is_first_stage {inst} {
+  set name [$inst getName]
+  return [string match *sync_stage1* $name]
+}
+
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -132,7 +138,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set by_x [lsort -integer -index 0 $by_x]
     set west [lmap item [lrange $by_x 0 [expr {$half - 1}]] {lindex $item 1}]
     set east [lmap item [lrange $by_x $half end] {lindex $item 1}]
-    lappend ordered {*}[serpentine $west south] {*}[serpentine $east north]
+    set run [concat [serpentine $west south] [serpentine $east north]]
+    # The flop before a lockup latch (the chain's end, or a change of clock) feeds the latch directly,
+    # which no case analysis cuts. A synchronizer's first stage there would feed more than the next
+    # stage, so such a flop moves back in the run, behind the last one that is not a first stage.
+    set last [expr {[llength $run] - 1}]
+    if {[is_first_stage [lindex $run $last]]} {
+      for {set other [expr {$last - 1}]} {$other >= 0} {incr other -1} {
+        if {![is_first_stage [lindex $run $other]]} {
+          set moved [lindex $run $last]
+          set run [lreplace $run $last $last [lindex $run $other]]
+          set run [lreplace $run $other $other $moved]
+          break
+        }
+      }
+    }
+    lappend ordered {*}$run
   }
   lappend chains $ordered
 }
