@@ -346,10 +346,15 @@ records.
        reset. A pulse on ``rst_n`` that covers one clock edge gives the core reset 0, 1, 0, 1 at four
        edges, and the merge can load a beat in the cycle with 1.
      - minor
-     - None in the RTL. The integration notes require ``rst_n`` low for at least 16 ``clk`` cycles, so
-       such a pulse is outside the specified use.
-     - none
-     - open
+     - The port now reaches only the synchronizer's two flops, whose second flop is the reset: assertion
+       and release both come at the second edge after the pin changes, a pulse that covers no edge is
+       not seen and one that covers one edge gives one clean cycle of reset. That is also the structure
+       that sign-off's crossings check asks of a reset, which had failed the AND on 10,534 registers
+       (``top_signoff_1b``); a version whose two flops were cleared at once from the pin failed it
+       the same way, through the flops' clear (``top_cts_19``).
+     - unit test ``tests/unit/infra`` (pulses that cover no edge and one edge; the AND fails them as a
+       mutant), bench run resets, sign-off crossings
+     - fixed
 
 Each model counterexample is a case of the bench run named in its row, driven only through the top's
 ports, and each case was seen to fail on a copy of the RTL with that fix taken out. The bench sees the

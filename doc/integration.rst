@@ -45,9 +45,10 @@ logic uses synchronous resets and the scan capture counts its pulses on ``clk``.
 Resets
 ======
 
-``rst_n``, ``presetn`` and ``trst_n`` are active low, asserted asynchronously and released inside through
-synchronizers. Because the logic behind them resets synchronously, each reset must be held with its
-clock running: ``rst_n`` for at least 16 ``clk`` cycles, ``presetn`` for at least 4 ``pclk`` cycles and
+``rst_n``, ``presetn`` and ``trst_n`` are active low and may change at any time. Each is taken inside
+through a two-flop synchronizer, so it takes effect at the second edge of its clock after it falls and
+ends at the second edge after it rises. Because the logic behind them resets synchronously, each reset
+must be held with its clock running: ``rst_n`` for at least 16 ``clk`` cycles, ``presetn`` for at least 4 ``pclk`` cycles and
 ``trst_n`` for at least 4 ``tck`` cycles. Each may be asserted alone at any time (Handloom-ECR
 specification, section Resets). At power-on the order is free. The block is ready for traffic when
 ``STATUS`` reads 0, that is when the core is out of reset (bit 0) and the quiet time has ended (bit 1).

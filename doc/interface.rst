@@ -31,7 +31,7 @@ and ``desc_ready`` do not depend on the valid of the same cycle.
      - in
      - 1
      - west
-     - core reset, active low, asynchronous assertion
+     - core reset, active low, taken through a two-flop synchronizer
    * - ``desc_valid``, ``desc_ready``
      - in, out
      - 1, 1

@@ -483,11 +483,15 @@ Resets
 ======
 
 There are three resets, all active low: ``rst_n`` for the core (``clk``), ``presetn`` for APB (``pclk``)
-and ``trst_n`` for the TAP (``tck``). Each is asserted asynchronously and released through its own
-two-flop synchronizer, and the logic behind it uses a synchronous reset, because the kit's scan flops have
-no asynchronous reset. The engines get the core reset already synchronized from the top. In test mode each
-synchronizer output is taken straight from its reset port through a test multiplexer, so the tester
-controls every reset directly.
+and ``trst_n`` for the TAP (``tck``). Each pin may change at any time, and reaches only its own two-flop
+synchronizer, so both its assertion and its release take effect at the second edge of its clock after the
+pin changes. The logic behind it uses a synchronous reset, because the kit's scan flops have no
+asynchronous reset, and each reset must therefore be held with its clock running (Handloom-ECR
+integration notes, section Resets). A transfer taken on the first two edges after the pin falls is lost
+with the rest of the domain's state. A pulse that covers no edge is not seen, and one that covers a single
+edge gives one cycle of reset. The engines get the core reset already synchronized from the top. In test
+mode each synchronizer output is taken straight from its reset port through a test multiplexer, so the
+tester controls every reset directly.
 
 No port accepts a transfer while the logic behind it is in reset. Each reset can be asserted alone, at any
 time, and the other domains keep working.
@@ -498,7 +502,7 @@ time, and the other domains keep working.
 
    * - reset
      - what it clears
-     - what is seen while it is asserted
+     - what is seen from the second edge after the pin falls until the second edge after it rises
    * - ``rst_n``
      - Every ``clk`` flop of the top and the engines: slots and their generations, deadlines, queues,
        landing owners and valid bits, pending jobs, the merge, every matrix-cache valid bit, the MBIST

@@ -121,8 +121,8 @@ module ecr_apb_regs (
     end
   end
 
-  // The APB reset asserts at once through the synchronizer, so the response falls with it and no
-  // transfer completes in the cycle in which the reset begins.
+  // The response falls with the synchronized APB reset, so no transfer completes while the slave is
+  // in reset.
   assign pready = apb_rst_n && (local_ready || reset_ready || core_answer);
   assign pslverr = apb_rst_n && ((local_ready && local_error) || reset_ready
                                  || (core_answer && response_error));

@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, synchronized release
+// Reset synchronizer: assertion and release both through two flops
 module ecr_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -6,17 +6,29 @@ module ecr_reset_sync (
   output logic rst_sync_n
 );
 
-  logic release_stage1;
-  logic release_stage2;
+  logic sync_stage1;
+  logic sync_stage2;
+  logic port_pass;
 
-  // The kit has no scan flop with an asynchronous reset, so the port is ANDed onto the output to assert at
-  // once and the two flops only delay the release. In test mode the output follows the port directly,
-  // which gives the tester full control of every reset.
+  // The port reaches nothing but this two-flop chain, so the logic behind it never sees the port
+  // change between clock edges: the reset asserts and releases at the second edge after the port
+  // changes, and a pulse that covers one edge gives one cycle of reset, never a broken one. The
+  // kit's scan flops have no asynchronous reset, and the reset pulses are specified with their clock
+  // running (Handloom-ECR integration notes, section Resets).
   always_ff @(posedge clk) begin
-    release_stage1 <= rst_n;
-    release_stage2 <= release_stage1;
+    sync_stage1 <= rst_n;
+    sync_stage2 <= sync_stage1;
   end
 
-  assign rst_sync_n = test_mode ? rst_n : (rst_n & release_stage2);
+  // In test mode the output follows the port directly, which gives the tester full control of every
+  // reset. The port passes through a gate of its own, so that with test_mode held at 0 the gate's
+  // output is constant and no path from the port reaches the logic around the chain.
+  AND2x2_ASAP7_75t_R u_port_pass (
+    .A(test_mode),
+    .B(rst_n),
+    .Y(port_pass)
+  );
+
+  assign rst_sync_n = port_pass | (~test_mode & sync_stage2);
 
 endmodule

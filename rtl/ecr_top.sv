@@ -354,7 +354,7 @@ module ecr_top (
   assign sreq_valid = sreq_main_valid;
   assign sreq_data = sreq_main_data;
 
-  // The core reset asserts at once at the port, before the first clock edge clears the tracker.
+  // No descriptor is taken while the core is in reset, before the first clock edge clears the tracker.
   assign desc_ready = tracker_desc_ready & core_rst_n;
 
   // splitter and tracker

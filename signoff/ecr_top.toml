@@ -73,7 +73,7 @@ reason = "APB registers are 32 bits wide at word addresses, and paddr[1:0] is ig
 scheme = "reset"
 from = ["rst_n", "presetn", "trst_n"]
 modes = ["func"]
-reason = "each reset asserts at once and is released through its own two-flop synchronizer"
+reason = "each reset pin reaches only its own two-flop synchronizer, which asserts and releases the reset of its domain"
 
 [[crossing]]
 scheme = "other"

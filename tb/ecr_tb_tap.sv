@@ -37,8 +37,9 @@ module ecr_tb_tap (
     endcase
   endfunction
 
-  // The tdo flop takes its reset on a falling edge, so the checks wait for
-  // two of them in each reset.
+  // The TAP takes trst_n at the second tck edge after it falls, and the tdo
+  // flop follows on the next falling edge, so the checks wait for three
+  // falling edges in each reset.
   int reset_falls = 0;
   always @(negedge trst_n) reset_falls = 0;
 
@@ -51,7 +52,7 @@ module ecr_tb_tap (
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
-      if (state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0 && reset_falls >= 2) begin
+      if (state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0 && reset_falls >= 3) begin
         ecr_tb_env_pkg::fail($sformatf("tdo is %b in TAP state %s", tdo, state.name()));
       end
       state <= next_state(state, tms);
@@ -59,7 +60,7 @@ module ecr_tb_tap (
   end
 
   always @(posedge tck) begin
-    if (!trst_n && reset_falls >= 2 && tdo !== 1'b0) ecr_tb_env_pkg::fail("tdo is not 0 while trst_n is low");
+    if (!trst_n && reset_falls >= 3 && tdo !== 1'b0) ecr_tb_env_pkg::fail("tdo is not 0 while trst_n is low");
   end
 
   initial begin

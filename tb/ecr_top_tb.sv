@@ -211,14 +211,15 @@ module ecr_top_tb;
     end
   end
 
-  // Ports must refuse transfers while the core is in reset. Outputs get a
-  // few cycles after the asynchronous assertion, because the logic behind
-  // the reset synchronizer resets on a clock edge.
+  // Ports must refuse transfers while the core is in reset. The reset takes
+  // effect at the second clock edge after rst_n falls (Handloom-ECR
+  // specification, section Resets), so transfers on the first two edges are
+  // still taken, and registered outputs get a few cycles more.
   int reset_cycles = 0;
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_cycles++;
-      if (sdat_valid && sdat_ready) fail("sdat_ready high while rst_n is low");
+      if (reset_cycles > 2 && sdat_valid && sdat_ready) fail("sdat_ready high while the core is in reset");
       if (reset_cycles > 4 && sreq_valid !== 1'b0) fail("sreq_valid not low while the core is in reset");
       if (reset_cycles > 4 && rdat_valid !== 1'b0) fail("rdat_valid not low while the core is in reset");
     end else begin
@@ -369,6 +370,9 @@ module ecr_top_tb;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 0;
+    // the core takes the reset at the second edge; what it took before then is lost with the rest
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.3);
     core_in_reset = 1;
     foreach (live_ids[i]) begin
       if (!parents[live_ids[i]].record_seen) parents[live_ids[i]].flushed = 1;
@@ -1282,6 +1286,8 @@ module ecr_top_tb;
     #(period_ns * 0.3);
     rst_n = 0;
     presetn = 0;
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.3);
     core_in_reset = 1;
     retire_live();
     deadline_cycles = 1024;
@@ -1590,6 +1596,9 @@ module ecr_top_tb;
     @(posedge pclk);
     #1.1;
     presetn = 0;
+    // the APB side takes the reset at the second pclk edge
+    repeat (2) @(posedge pclk);
+    #1.1;
     u_apb.hold_transfer(REG_ID, 8, pready_seen);
     if (pready_seen) fail("APB completed a transfer while presetn was low");
     if (prdata != 0 || pslverr) fail($sformatf("prdata %h pslverr %0d while presetn is low", prdata, pslverr));
@@ -1606,6 +1615,8 @@ module ecr_top_tb;
     @(posedge pclk);
     #1.1;
     presetn = 0;
+    repeat (2) @(posedge pclk);
+    #1.1;
     ticket = u_apb.post(REG_ID, 0, '0);
     repeat (4) @(posedge pclk);
     #1.1;

@@ -9,3 +9,13 @@ module OR2x2_ASAP7_75t_R (
   assign Y = A | B;
 
 endmodule
+
+module AND2x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A & B;
+
+endmodule

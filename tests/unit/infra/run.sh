@@ -60,7 +60,8 @@ mutant stale_request_executed ecr_apb_core_side.sv "s/stale <= 1'b1;/stale <= 1'
 mutant tdo_on_rising_edge ecr_tap.sv "s/always_ff @(negedge tck)/always_ff @(posedge tck)/"
 mutant wrong_top_macro_number ecr_mbist_ctrl.sv "s/first_macro = FIRST_TOP_MACRO + 5'(macro);/first_macro = FIRST_TOP_MACRO;/"
 mutant march_without_down_elements ecr_mbist_ctrl.sv "s/assign element_down = element == 3'd3 || element == 3'd4;/assign element_down = 1'b0;/"
-mutant reset_release_after_one_edge ecr_reset_sync.sv "s/rst_n \& release_stage2/rst_n \& release_stage1/"
+mutant reset_release_after_one_edge ecr_reset_sync.sv "s/(~test_mode \& sync_stage2);/(~test_mode \& sync_stage1);/"
+mutant reset_port_past_the_flops ecr_reset_sync.sv "s/(~test_mode \& sync_stage2);/(~test_mode \& rst_n \& sync_stage2);/"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

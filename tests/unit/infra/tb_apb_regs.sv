@@ -274,6 +274,8 @@ module tb_apb_regs;
         rst_n = 1'b0;
         @(negedge clk);
         rst_n = 1'b1;
+        // the pulse takes effect at the second edge after it, as one cycle of core reset
+        repeat (2) @(negedge clk);
         mtx_stall = 1'b0;
       end
     join

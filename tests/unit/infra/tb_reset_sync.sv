@@ -54,17 +54,49 @@ module tb_reset_sync;
     #1;
     check("two edges after release", rst_sync_n, 1'b1);
 
-    // assertion needs no clock edge
+    // assertion also waits for the second edge: the port reaches only the two flops
     @(posedge clk);
     #(100);
     rst_n = 1'b0;
     #1;
-    check("assertion without an edge", rst_sync_n, 1'b0);
+    check("no assertion between edges", rst_sync_n, 1'b1);
+    @(posedge clk);
+    #1;
+    check("one edge after assertion", rst_sync_n, 1'b1);
+    @(posedge clk);
+    #1;
+    check("two edges after assertion", rst_sync_n, 1'b0);
+    #(100);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #1;
+    check("released again", rst_sync_n, 1'b1);
+
+    // a pulse that covers no edge is not seen
+    #(100);
+    rst_n = 1'b0;
     #(50);
     rst_n = 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (3) begin
+      @(posedge clk);
+      #1;
+      check("a pulse that covers no edge", rst_sync_n, 1'b1);
+    end
+
+    // a pulse that covers one edge gives exactly one cycle of reset
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
     #1;
-    check("after a short reset pulse", rst_sync_n, 1'b1);
+    check("one cycle of reset after a one-edge pulse", rst_sync_n, 1'b0);
+    @(posedge clk);
+    #1;
+    check("after one cycle of reset", rst_sync_n, 1'b1);
+    @(posedge clk);
+    #1;
+    check("still out of reset", rst_sync_n, 1'b1);
 
     // the synchronizer takes two edges, and hold freezes its first stage
     @(negedge clk);
