@@ -288,6 +288,19 @@ records.
        with more at the east end (``top_route_3``, runs/top_route_2.rst).
      - ``top_route_2``, ``top_route_3``
      - open
+   * - L-4
+     - The top's grid that meets the drop from the bumps (probe 1.4 to 1.6% against 1.6%) needs M5 pairs
+       every 1.8 um and M6 pairs every 2.7 um in the column and the channels, because the drop lies at
+       clock buffer clusters in the channels and at the macros. In the 12 um channels that takes about
+       a fifth of M5 and more than a quarter of M6, where the lanes and the spine band's routes cross.
+       Global overflow rose from about 14,000 tracks (``top_route_2``) to 31,588 (``top_route_4``), and
+       the estimates after the tree led rdat_ready round the closed east channel through about 50
+       buffers (``top_cts_21``, -1,349 ps).
+     - serious
+     - None yet. The grid is to be shaped: dense over the column and the macros, and in the channels
+       only where the clock tree's buffers stand, with the band's heights left to the routes.
+     - ``top_pdn_1``, ``top_cts_21``, ``top_route_6``
+     - open
    * - R3-1
      - With every ingress stage held by the engine's ``ing_ready``, that pin must reach the column's
        stage across four channels (about 430 um for ``u_engine3``) in a cycle. It leaves the engine

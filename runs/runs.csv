@@ -115,3 +115,9 @@ top_signoff_1,ecr_top,sign-off,-494.4,,-297.3,,,,128690,whole sign-off run at aa
 top_signoff_1b,ecr_top,sign-off crossings,,,,,,,,--only crossings with the APB and TAP handshakes and the test-mode resets listed: 8 of 10 items pass; fails the raw presetn reaching the APB response registers (design review R3-8) and the synchronizers' hold on test_mode (now listed under gated_by)
 top_signoff_1c,ecr_top,sign-off power and drop,,,,,,,,--only power,ir with the bumps at a 50 um pitch for each rail as sources, on the unfinished route of top_route_2: power passes 5 of 5; drop 11.43% on VDD (at the context macro u_tracker.u_pipe.g_bank[1].u_context.u_macro) and 11.61% on VSS (at the north edge) against 1.6%
 top_cts_18,ecr_top,cts,-329.5,-197831.1,-226.6,,,30611.1,165186,the CI steps that this session changes run by hand on a clean worktree of 3aa8239 (no full CI dry run): engine to route with the new route hook; top placement with the renamed chain-end nets and the floorplan check; early sign-off 5 of 5 with the new configuration; the tree gives the same figures as top_cts_17; layout gate passes with the pending rows; the netlist after the tree is proved equal to the RTL
+top_pdn_1,ecr_top,grid probe,,,,,,,,drop probes of redrawn grids on the final DEF of top_route_2 with the power of top_signoff_1c (flow/ir_probe.tcl): old grid 11.03% (OpenROAD's solver) and 15.76% (the router's) against sign-off's 11.43%; taken grid (dense M5 and M6 in column and channels; thin M7 every 5.4 um; M8 and M9 every 5.556 um; straps over the macros) 1.38% and 1.55% against 1.6% (runs/top_pdn_1.rst)
+top_cts_19,ecr_top,cts,-489.2,-160984.1,-128.5,,,30112.7,160125,new grid (34fbf6a) with reset synchronizers whose two flops cleared at once from the pin (not taken): crossings 8 of 10 on the CTS DEF (the pin reached 10560 registers through the flops' clear; a chain ended on a synchronizer's first stage); structure 7 of 7 with the unread inputs listed; the route (top_route_4) was stopped in detailed routing with global overflow of 31588 tracks against about 14000 for top_route_2
+top_cts_20,ecr_top,cts,-274.4,-206691.3,-116.7,,,30691.4,166856,fully synchronous reset synchronizers and the stitch fix (5b836d9), test-mode bypass left to synthesis (not taken): crossings 9 of 10 (synthesis merged the bypass into an OA222 with the pin on two inputs, which case analysis does not cut); structure 7 of 7; its route (top_route_5) was stopped after global routing: 14% of the die above what detailed routing can fill and 1256 gcell edges short (10% and 17 for top_route_2)
+top_cts_21,ecr_top,cts,-1348.7,-270200.1,-396.9,,,30397.5,165921,966c8f6 (bypass through its own AND gate): crossings 10 of 10 on the CTS DEF; worst paths from rdat_ready into the merge through about 50 buffers strung round the east end (the estimates lead wires round layers closed by the denser grid in the east channel)
+top_route_7,ecr_top,route,-1346.4,-714857.4,-458.9,54467,183306,,,first pass to GDS of 966c8f6 (top_cts_21) with the new grid: global overflow 54467 tracks (15% of the die above what detailed routing can fill); WNS/TNS/hold from the repair on global routes; detailed routing stopped after 4 rounds (DETAILED_ROUTE_END_ITERATION=4; 670528 violations before the first round and not converging in the uncapped runs top_route_4 to top_route_6) with 183306 violations; kept with ROUTE_KEEP_OPEN=1; extraction found 13153 faults
+engine_signoff_4,ecr_engine,sign-off,,,,,,9067.6,,whole run (--record -j 2) on the engine layout rebuilt this session, with the top RTL of 966c8f6 in its bench: SIGNOFF FAIL, 26 passed (slack 72 of 72, drc, lvs, ir, equiv, crossings, mutants, sdc among them); goals open (segment_cycles 107); gatesim 10 of 20: the final netlist from random start seed1 fails on the top RTL's job-beat assertion in the two unreset edges before the synchronized reset (guard fixed after it)
