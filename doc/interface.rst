@@ -293,7 +293,9 @@ rows in ascending shard order. In a record beat, ``rdat_info[15:0]`` holds the p
    * - ``[43:32]``
      - rebuilt: data shards 0 to 11 delivered by reconstruction, for every segment of the range
    * - ``[59:48]``
-     - superseded: rebuilt shards whose own late completion arrived before the record left
+     - superseded: rebuilt shards whose own late completion arrived before the last data beat of the parent
+       read was taken on ``rdat``. For a completion that arrives after that beat and before the record, the
+       bit is free.
    * - other bits
      - 0
 
@@ -310,8 +312,8 @@ status  meaning
 With status 0 every shard of the range was delivered either by its original read (its bit in rebuilt is
 0) or by reconstruction (its bit is 1), never both. A superseded shard's late data, which the transport
 has already passed to the host, must not be used. With status 1 to 3 the data of the parent read is not
-valid, and the rebuilt bitmap still lists the shards whose reconstruction had started, whose data beats
-have all been sent.
+valid, the superseded bits are free, and the rebuilt bitmap still lists the shards whose reconstruction
+had started, whose data beats have all been sent.
 
 Engine ports
 ============
@@ -330,7 +332,8 @@ end. ``BYTE_COLUMNS`` is 32 (16 is also supported).
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - core clock, and the core reset already synchronized by the top
+     - core clock, and the core reset, already synchronized by the top, taken through one more register,
+       so it acts at the second edge after the pin changes
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -402,7 +405,7 @@ end. ``BYTE_COLUMNS`` is 32 (16 is also supported).
    * - ``egr_set``, ``egr_row``, ``egr_word``
      - out
      - 1, 2, 3
-     - where the half belongs
+     - the landing set of the DECODE, and the row and word of the half
    * - ``egr_half``
      - out
      - 1
@@ -433,9 +436,14 @@ end. ``BYTE_COLUMNS`` is 32 (16 is also supported).
      - first failure: 0 to 2 landing banks, 3 output buffer
 
 Jobs are taken in order. CLAIM sets the owner of a landing set and leaves its word valid bits alone. CLEAR
-clears the 96 valid bits of the set and invalidates its owner. A CLEAR of a set that a decode is still
+clears the 96 valid bits of the set and invalidates its owner. A CLEAR also drops the words of its set
+that wait in the write queue or in the register ahead of it, and the landing events of its set still in
+the CRC pipeline, that is of a word 7 taken up to 4 cycles before the CLEAR takes effect (for a CLEAR
+that need not wait, a word 7 taken in the same cycle as the CLEAR or in the three cycles before it). A CLEAR of a set that a decode is still
 reading waits until that decode has read its last word, and the jobs behind it wait as well. An ingress
 word whose set and owner do not match the set's current owner is accepted and discarded, without an event.
+A set is claimed again only once every word of its previous owner has been taken on ``ing_*``, or after a
+CLEAR.
 
 The coefficients of a DECODE arrive ahead of it as exactly eight COEF jobs. Each COEF loads the next 48
 bits of a 384-bit staging register, so the first COEF after a DECODE or reset fills bits ``[47:0]`` and the
@@ -452,10 +460,11 @@ segment.
 
 CLAIM, CLEAR and DECODE pass through a one-entry pending register. CLAIM takes effect in the cycle after it
 is taken, as does a CLEAR that need not wait, and a DECODE waits in that register while another decode runs.
-``job_ready`` is low in the first cycle after reset and while a DECODE or a waiting CLEAR is pending, which
-includes the cycle after every DECODE, and it does not depend on the job offered in the same cycle. A COEF
-does not use the pending register, so once ``job_ready`` is high it stays high through a run of COEF jobs,
-and eight COEF jobs and their DECODE can be taken in nine consecutive cycles.
+``job_ready`` is low from the second edge after ``rst_n`` falls until the second edge after it rises, and
+while a DECODE or a waiting CLEAR is pending, which includes the cycle after every DECODE. It is high at
+every other time and does not depend on the job offered in the same cycle. A COEF does not use the
+pending register, so once ``job_ready`` is high it stays high through a run of COEF jobs, and eight COEF
+jobs and their DECODE can be taken in nine consecutive cycles.
 
 A decode starts only when an output set is free. It reads the set's 96 words
 word-major, stalling on words whose valid bit is 0, and clears each valid bit as it reads. Row ``r`` of
@@ -471,7 +480,7 @@ the core is in reset, answer without wait states from the APB side. Every other 
 core by a handshake and takes a few ``pclk`` cycles. ``pready``, ``pslverr`` and ``prdata`` are driven from
 registers, so no APB input reaches them in the same cycle. While the core is in reset those accesses complete
 with PSLVERR and have no effect. Writes to read-only registers are ignored without error, and write-only
-registers read as 0.
+registers read as 0. Bits outside a register's fields read as 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +632,8 @@ The core clock is stopped in test mode, so the TAP passes a start request made i
 core marked for refusal, and the core records the refusal when its clock runs again (once test mode
 is left, or when the core reset that ends it is released). Until the core's status shows it, the TAP
 shows refused from a flag of its own beside the other fields of its last copy of the status, taken
-before test mode. A TAP reset before the core has seen such a request drops the request and the flag. The procedure is in
+before test mode, which may still hold the fields from before the core reset that precedes it.
+A TAP reset before the core has seen such a request drops the request and the flag. The procedure is in
 Handloom-ECR test protocol, section MBIST.
 
 Deadlines
@@ -670,9 +680,10 @@ taken on ``rdat``.
        apart. Completions never hold back ``desc_ready``.
    * - Original reads of one parent read, survivor reads and other parent reads on ``sreq``
      - Survivor and parity reads go before original reads, round-robin over landing sets. While
-       ``sreq_ready`` is high, survivor reads for one engine (tag bits ``[21:20]``) leave at least 8 cycles
-       apart. Original reads of one parent read leave in ascending shard order, and parent reads in the
-       order they were taken. The order of the reads within one segment set is free. With a landing set free and no other survivor read
+       ``sreq_ready`` stays high, survivor reads for one engine (tag bits ``[21:20]``) leave at least 8
+       cycles apart. Reads held back by a low ``sreq_ready`` may leave back to back when it rises. Original
+       reads of one parent read leave in ascending shard order, and parent reads in the order they were
+       taken. The order of the reads within one segment set is free. With a landing set free and no other survivor read
        waiting, the first parity read after an error completion is on ``sreq`` (valid high) within 7
        cycles of the completion.
    * - Late shard before the commit
@@ -683,7 +694,7 @@ taken on ``rdat``.
        are absorbed.
    * - Late shard after the commit
      - The shard is rebuilt in every segment of the range. Its completion is absorbed, and the record has
-       its rebuilt and superseded bits at 1.
+       its rebuilt bit at 1 and its superseded bit as section Data out and records gives.
    * - Late shard after the record
      - The completion is absorbed and nothing is sent. If the read had been abandoned, the completion is
        dropped as stale.
@@ -723,18 +734,18 @@ taken on ``rdat``.
        is not affected.
    * - Claim of a set for the same segment set again (after a deadline miss or a new erasure)
      - The new claim takes an attempt value that the slot has not yet used on that engine for this segment
-       set. When both values have been used there, the claim waits until ``QUIET`` cycles have passed
-       since the slot's last read was issued, with the same tolerance as a deadline, and both values are
-       then free again. The value of the attempt bit in the first claim is free.
+       set, and waits while both values have been used there. Once ``QUIET`` cycles have passed since the
+       slot's last read was issued, with the same tolerance as a deadline, both values are free again. The
+       value of the attempt bit in the first claim is free.
    * - More degraded parent reads than the 16 entries of the tracker's table
      - A parent read that needs an entry while all 16 are taken keeps its erasures and its deadline, but
        claims no set and sends no record until an entry is free. It is then decided again and goes on as
        usual. Nothing is lost, and its record comes later.
    * - Reuse of a slot
-     - A slot is reused only when its record has left and every read that it issued has completed. A
-       slot whose reads were abandoned, or which cleared a landing set without decoding it, is first held
-       for ``QUIET`` cycles (less up to 64), because beats of its survivor reads may still arrive. Its
-       generation then advances by 1, modulo 4.
+     - A slot is reused only when its record has left the tracker (it may still wait for ``rdat_ready``)
+       and every read that it issued has completed. A slot whose reads were abandoned, or which cleared a
+       landing set without decoding it, is first held for ``QUIET`` cycles (less up to 64), because beats
+       of its survivor reads may still arrive. Its generation then advances by 1, modulo 4.
    * - Last completion of a slot against a descriptor that would take the same slot
      - The slot is freed only after that completion has been fully applied, so the new parent read starts
        from a clean context and sees nothing of the old one.

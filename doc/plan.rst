@@ -109,8 +109,8 @@ needed or fixed as choices.
 * A survivor error completion after its segment has landed with good CRC is ignored. A shard whose
   survivor read failed stays erased for the rest of the parent read.
 * The attempt bit tells the claims of one segment set apart. A new claim takes an attempt value that
-  the slot has not yet used on that engine for this segment set. When both values have been used there,
-  the claim waits until ``QUIET`` cycles have passed since the slot's last read, and both values are then
+  the slot has not yet used on that engine for this segment set, and waits while both values have been
+  used there. Once ``QUIET`` cycles have passed since the slot's last read was issued, both values are
   free again. With one bit and no such wait, a third claim could take the value of the first while reads
   of the first are still in flight.
 * A slot that gave up a landing set without decoding it (a dropped job, a new claim of the same segment
