@@ -87,9 +87,10 @@ slows the block. The initiator should combine reads of degraded stripes into rea
 segments where it can.
 
 The rate also depends on the transport. At 96 cycles a segment the four engines take one survivor beat on
-``sdat`` in every cycle, so the transport must keep a beat offered in every cycle (Handloom-ECR
-specification, section Shard-data port), and its read latency must stay within the bound derived in
-section Read latency of the same document.
+``sdat`` in every cycle, so the transport must keep a beat offered in every cycle, with the beats of
+different reads in the order of their requests, because a beat whose engine queue is full holds the port
+for every engine (Handloom-ECR specification, section Shard-data port). Its read latency must also stay
+within the bound derived in section Read latency of the same document.
 
 Port timing
 ===========

@@ -238,7 +238,8 @@ four engines decoding four-erasure stripes at full ingress, prints ``FIGURE segm
 per segment of one engine in steady state) and ``FIGURE byte_columns N``.
 
 The current result misses this limit. The workload run (bench run test=workload, 80 parent reads of two
-segments with data shards 0 to 3 in error, read latency 64 cycles) prints, at commit e6e3c53::
+segments with data shards 0 to 3 in error, read latency 64 cycles, survivor beats offered in the order of
+their requests) prints, at commit e6e3c53::
 
     FIGURE segment_cycles 106
     FIGURE byte_columns 32
@@ -278,10 +279,11 @@ Shard-data port
 
 Four engines at 96 cycles a segment land four 32-byte words a cycle between them, which is one 1024-bit
 ``sdat`` beat in every cycle. The port therefore has no slack: every cycle without a beat, and every cycle
-in which a beat waits because its engine's two-beat queue is full, is lost to the rate. In the workload
-run the port carried a beat in 87% of the cycles (a beat waited for a full queue in 8% of them, and none
-was offered in 5%), and the decode rate follows the port at 86 to 88% (run record Workload throughput
-probe). Reaching 96 cycles a segment needs the port at its full beat rate, for example through deeper
+in which a beat waits because its engine's two-beat queue is full, is lost to the rate. Such a beat holds
+the port for every engine, so the rate also depends on the order in which the transport offers the beats
+of different reads. In the workload run the port carried a beat in 87% of the cycles (a beat waited for
+a full queue in 8% of them, and none was offered in 5%), and the decode rate follows the port at 86 to
+88% (run record Workload throughput probe). Reaching 96 cycles a segment needs the port at its full beat rate, for example through deeper
 ingress queues, which cost flops at a top that is already over its size limit. This is open.
 
 Read latency
