@@ -129,8 +129,8 @@ needed or fixed as choices.
 * An error record waits until every DECODE already sent for its parent read has finished, so it still
   follows all data beats. An abandon with no record sent gives status 3, unless an error was already
   decided.
-* A late completion of a committed shard sets the shard's superseded bit if it arrives before the record,
-  and is absorbed after it.
+* A late completion of a committed shard sets the shard's superseded bit if it arrives before the tracker forms
+  the record, and is absorbed after it.
 * Timeout, abandon, CRC, commit and done events enter the decide pipeline in cycles without a completion,
   and take the same bypasses as completions.
 
@@ -265,7 +265,7 @@ Request port
 
 The request port carries one read a cycle. A four-erasure segment set needs 12 survivor reads (4 parity and
 8 data), so four engines at 96 cycles a segment need 48 reads per 96 cycles, or 0.5 a cycle. Survivor
-reads to one engine leave at most one every 8 cycles, which is exactly the rate of one decode every 96
+reads to one engine are granted at most one every 8 cycles, which is exactly the rate of one decode every 96
 cycles. On top of that each parent read issues up to 12 original reads, one per data shard, whatever its
 length. With every stripe losing four shards, the port load for parent reads of ``n`` segments is
 ``0.5 + 0.5 / n`` reads a cycle, which is 0.75 for two segments and less for longer reads. At one segment
