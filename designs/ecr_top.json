@@ -106,7 +106,8 @@
       "+test=matrix",
       "+test=mbist",
       "+test=resets",
-      "+test=workload"
+      "+test=workload",
+      "+test=tapidle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -45,11 +45,14 @@ logic uses synchronous resets and the scan capture counts its pulses on ``clk``.
 Resets
 ======
 
-``rst_n``, ``presetn`` and ``trst_n`` are active low and may change at any time. Each is taken inside
-through a two-flop synchronizer, so it takes effect at the second edge of its clock after it falls and
-ends at the second edge after it rises. Because the logic behind them resets synchronously, each reset
-must be held with its clock running: ``rst_n`` for at least 16 ``clk`` cycles, ``presetn`` for at least 4 ``pclk`` cycles and
-``trst_n`` for at least 4 ``tck`` cycles. Each may be asserted alone at any time (Handloom-ECR
+``rst_n``, ``presetn`` and ``trst_n`` are active low and may change at any time. ``rst_n`` and ``presetn``
+are each taken inside through a two-flop synchronizer, so each takes effect at the second edge of its
+clock after it falls and ends at the second edge after it rises. Because the logic behind them resets
+synchronously, each must be held with its clock running: ``rst_n`` for at least 16 ``clk`` cycles and
+``presetn`` for at least 4 ``pclk`` cycles. ``trst_n`` resets the TAP at once, with or without ``tck``, as
+IEEE 1149.1 requires, and must be held low for at least 80 ns (4 ``tck`` periods). The TAP leaves reset at
+the second rising ``tck`` edge after ``trst_n`` rises. A board without a tester should hold ``trst_n`` low,
+and ``tck`` may then stay stopped. Each reset may be asserted alone at any time (Handloom-ECR
 specification, section Resets). At power-on the order is free. The block is ready for traffic when
 ``STATUS`` reads 0, that is when the core is out of reset (bit 0) and the quiet time has ended (bit 1).
 

@@ -575,8 +575,9 @@ TAP
 ===
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose capture value is 0001. It has no
-boundary register, so EXTEST and SAMPLE/PRELOAD are the chip TAP's job. ``tdo`` is 0 outside the Shift-IR
-and Shift-DR states.
+boundary register, so EXTEST and SAMPLE/PRELOAD are the chip TAP's job. ``trst_n`` puts the TAP in
+Test-Logic-Reset at once, without ``tck``. ``tdo`` is 0 while ``trst_n`` is low and outside the Shift-IR and
+Shift-DR states.
 
 =====  ==============  ====================================================================
 IR     instruction     data register

@@ -483,15 +483,24 @@ Resets
 ======
 
 There are three resets, all active low: ``rst_n`` for the core (``clk``), ``presetn`` for APB (``pclk``)
-and ``trst_n`` for the TAP (``tck``). Each pin may change at any time, and reaches only its own two-flop
-synchronizer, so both its assertion and its release take effect at the second edge of its clock after the
-pin changes. The logic behind it uses a synchronous reset, because the kit's scan flops have no
-asynchronous reset, and each reset must therefore be held with its clock running (Handloom-ECR
-integration notes, section Resets). A transfer taken on the first two edges after the pin falls is lost
-with the rest of the domain's state. A pulse that covers no edge is not seen, and one that covers a single
-edge gives one cycle of reset. The engines get the core reset already synchronized from the top. In test
-mode each synchronizer output is taken straight from its reset port through a test multiplexer, so the
-tester controls every reset directly.
+and ``trst_n`` for the TAP (``tck``). Each pin may change at any time and is released through its own
+two-flop synchronizer, so the logic behind it leaves reset at the second edge of its clock after the pin
+rises.
+
+``rst_n`` and ``presetn`` reach only their synchronizers, so their assertion also takes effect at the
+second edge after the pin falls. The logic behind them uses a synchronous reset, because the kit's scan
+flops have no asynchronous reset, and these two resets must therefore be held with their clocks running
+(Handloom-ECR integration notes, section Resets). A transfer taken on the first two edges after the pin
+falls is lost with the rest of the domain's state. A pulse that covers no edge is not seen, and one that
+covers a single edge gives one cycle of reset. The engines get the core reset already synchronized from
+the top. In test mode each of the two synchronizer outputs is taken straight from its reset port through
+a test multiplexer, so the tester controls both resets directly.
+
+``trst_n`` resets the TAP at once and needs no ``tck``, as IEEE 1149.1 requires. It clears the TAP
+controller, the instruction and ``tdo`` registers, the start and status handshake outputs towards the core
+and both flops of its synchronizer asynchronously, so a board without a tester can hold ``trst_n`` low with
+``tck`` stopped. The TAP is not scanned, so these flops need no scan twin, and its synchronizer has no
+test multiplexer.
 
 No port accepts a transfer while the logic behind it is in reset. Each reset can be asserted alone, at any
 time, and the other domains keep working.
@@ -502,7 +511,7 @@ time, and the other domains keep working.
 
    * - reset
      - what it clears
-     - what is seen from the second edge after the pin falls until the second edge after it rises
+     - what is seen while the reset is in effect
    * - ``rst_n``
      - Every ``clk`` flop of the top and the engines: slots and their generations, deadlines, queues,
        landing owners and valid bits, pending jobs, the merge, every matrix-cache valid bit, the MBIST
@@ -519,8 +528,9 @@ time, and the other domains keep working.
        configuration it holds.
    * - ``trst_n``
      - The TAP controller, which goes to Test-Logic-Reset with ``IDCODE`` selected.
-     - ``tms`` and ``tdi`` are ignored and ``tdo`` is 0. A running MBIST is not stopped, and its result can
-       be read through the TAP once the reset ends.
+     - ``tms`` and ``tdi`` are ignored and ``tdo`` is 0. A start request that is still waiting for the
+       core is withdrawn. A running MBIST is not stopped, and its result can be read through the TAP once
+       the reset ends.
 
 After a core reset firmware must write the configuration again and refill the matrix cache (see
 Handloom-ECR integration notes, section Firmware duties).

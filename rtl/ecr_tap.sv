@@ -2,7 +2,8 @@
 // The controller, the instruction register and the data registers run on the rising edge of tck and tdo
 // changes on the falling edge. MBIST_START raises a start request towards the core clock domain on
 // Update-DR, and MBIST_STATUS captures a copy of the controller's status that is refreshed continuously
-// through a second handshake, so a reset of the TAP loses nothing that cannot be read again.
+// through a second handshake, so a reset of the TAP loses nothing that cannot be read again. trst_n
+// resets the TAP at once, without tck, and the TAP takes tms from the third rising tck edge after it rises.
 module ecr_tap (
   input  logic        tck,
   input  logic        trst_n,
@@ -56,8 +57,12 @@ module ecr_tap (
   logic [16:0] status;
   logic        refused_in_test_mode;
 
-  // The TAP is not scanned, so its reset synchronizer needs no test bypass.
-  ecr_reset_sync u_reset_sync (
+  // trst_n clears every register that reaches tdo or the core at once, as IEEE 1149.1 asks, because a
+  // board without a tester may hold trst_n low with tck stopped. The TAP is not scanned, so these
+  // flops may have an asynchronous reset, and the synchronizer needs no test bypass.
+  ecr_reset_sync #(
+    .ASYNC_ASSERT(1'b1)
+  ) u_reset_sync (
     .clk(tck),
     .rst_n(trst_n),
     .test_mode(1'b0),
@@ -98,7 +103,7 @@ module ecr_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
@@ -108,16 +113,20 @@ module ecr_tap (
 
   // instruction register
   always_ff @(posedge tck) begin
-    if (!tap_rst_n || state == TEST_LOGIC_RESET) begin
-      ir_shift <= 4'b0001;
+    case (state)
+      TEST_LOGIC_RESET, CAPTURE_IR: ir_shift <= 4'b0001;
+      SHIFT_IR: ir_shift <= {tdi, ir_shift[3:1]};
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge tap_rst_n) begin
+    if (!tap_rst_n) begin
       instruction <= IR_IDCODE;
-    end else begin
-      case (state)
-        CAPTURE_IR: ir_shift <= 4'b0001;
-        SHIFT_IR: ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR: instruction <= ir_shift;
-        default: ;
-      endcase
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -143,7 +152,7 @@ module ecr_tap (
   end
 
   // tdo on the falling edge
-  always_ff @(negedge tck) begin
+  always_ff @(negedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       tdo <= 1'b0;
     end else if (state == SHIFT_IR) begin
@@ -164,12 +173,11 @@ module ecr_tap (
 
   assign start_update = (state == UPDATE_DR) && (instruction == IR_MBIST_START) && dr_shift[0];
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       mbist_start_request <= 1'b0;
       mbist_start_refuse <= 1'b0;
       start_launch <= 1'b0;
-      refused_in_test_mode <= 1'b0;
     end else begin
       start_launch <= 1'b0;
       if (mbist_start_request && start_ack_sync) begin
@@ -180,6 +188,13 @@ module ecr_tap (
         mbist_start_refuse <= test_mode_sync;
         start_launch <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    if (!tap_rst_n) begin
+      refused_in_test_mode <= 1'b0;
+    end else begin
       if (start_update && !mbist_start_request && !start_ack_sync && !start_launch) begin
         refused_in_test_mode <= test_mode_sync;
       end else if (status_request_sync && !mbist_status_ack && mbist_status_data[2] && !mbist_start_request
@@ -190,15 +205,21 @@ module ecr_tap (
   end
 
   // MBIST status copy, four-phase from the core clock
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge tap_rst_n) begin
     if (!tap_rst_n) begin
       mbist_status_ack <= 1'b0;
-      status <= '0;
     end else if (status_request_sync && !mbist_status_ack) begin
-      status <= mbist_status_data;
       mbist_status_ack <= 1'b1;
     end else if (!status_request_sync) begin
       mbist_status_ack <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge tck) begin
+    if (!tap_rst_n) begin
+      status <= '0;
+    end else if (status_request_sync && !mbist_status_ack) begin
+      status <= mbist_status_data;
     end
   end
 

@@ -71,15 +71,20 @@ reason = "APB registers are 32 bits wide at word addresses, and paddr[1:0] is ig
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "presetn", "trst_n"]
+from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset pin reaches only its own two-flop synchronizer, which asserts and releases the reset of its domain"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn", "trst_n"]
+from = ["rst_n", "presetn"]
 modes = ["shift", "capture", "mbist"]
 reason = "in the test modes test_mode bypasses each reset synchronizer, so that the chip's reset pins reach the registers directly while scan or MBIST runs"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP controller, its instruction and tdo registers, its handshake outputs and both flops of its own synchronizer asynchronously, as IEEE 1149.1 asks of TRST*. That synchronizer releases them at the second rising tck edge after trst_n rises. The TAP is not scanned and its synchronizer has no test bypass, so this holds in every mode"
 
 [[crossing]]
 scheme = "synchroniser"

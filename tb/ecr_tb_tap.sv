@@ -37,30 +37,33 @@ module ecr_tb_tap (
     endcase
   endfunction
 
-  // The TAP takes trst_n at the second tck edge after it falls, and the tdo
-  // flop follows on the next falling edge, so the checks wait for three
-  // falling edges in each reset.
-  int reset_falls = 0;
-  always @(negedge trst_n) reset_falls = 0;
+  // tdo is 0 outside the shift states, and from the moment trst_n falls, with or without tck. The TAP
+  // takes tms from the third rising edge after trst_n rises.
+  int release_edges = 0;
 
-  always @(negedge tck) begin
-    if (!trst_n) reset_falls++;
-  end
-
-  // tdo is 0 outside the shift states and while the TAP is in reset
   always @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
+      release_edges <= 0;
     end else begin
-      if (state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0 && reset_falls >= 3) begin
+      if (state != SHIFT_DR && state != SHIFT_IR && tdo !== 1'b0) begin
         ecr_tb_env_pkg::fail($sformatf("tdo is %b in TAP state %s", tdo, state.name()));
       end
-      state <= next_state(state, tms);
+      if (release_edges < 2) begin
+        release_edges <= release_edges + 1;
+      end else begin
+        state <= next_state(state, tms);
+      end
     end
   end
 
+  always @(negedge trst_n) begin
+    #0.1;
+    if (!trst_n && tdo !== 1'b0) ecr_tb_env_pkg::fail("tdo is not 0 once trst_n has fallen");
+  end
+
   always @(posedge tck) begin
-    if (!trst_n && reset_falls >= 3 && tdo !== 1'b0) ecr_tb_env_pkg::fail("tdo is not 0 while trst_n is low");
+    if (!trst_n && tdo !== 1'b0) ecr_tb_env_pkg::fail("tdo is not 0 while trst_n is low");
   end
 
   initial begin

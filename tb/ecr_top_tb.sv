@@ -36,7 +36,8 @@ module ecr_top_tb;
 
   always #(period_ns / 2.0) clk = ~clk;
   always #2.5 pclk = ~pclk;
-  always #10 tck = ~tck;
+  bit tck_stopped = 0;
+  always #10 tck = ~tck & ~tck_stopped;
 
   // ports
   logic          rst_n = 0;
@@ -1650,6 +1651,50 @@ module ecr_top_tb;
     wait_all_done(5000);
   endtask
 
+  // A board without a tester holds trst_n low with tck stopped. The TAP is left with an MBIST start
+  // request waiting for the core, which is in reset, and a 1 on tdo when tck stops and trst_n falls.
+  // The request must go at once, and traffic must run once the core reset ends.
+  task automatic test_tapidle();
+    logic [3:0] captured;
+    logic [63:0] out;
+    int waited;
+    watchdog_cycles = 16000;
+    wait_core_ready();
+    fork
+      core_reset_pulse(1500);
+      begin
+        wait_cycles(4);
+        u_tap.reset_to_idle();
+        u_tap.shift_ir(IR_MBIST_START, captured);
+        u_tap.shift_dr(1, 64'h1, out);
+        u_tap.clock_tms(1);
+        u_tap.clock_tms(0);
+        u_tap.clock_tms(0);
+        u_tap.drive(0, 1);
+        @(negedge tck);
+        #3;
+        tck_stopped = 1;
+        if (tdo !== 1'b1) fail($sformatf("tdo is %b in Shift-DR after a 1 was shifted in", tdo));
+        #5;
+        trst_n = 0;
+        #1;
+        if (tdo !== 1'b0) fail($sformatf("tdo is %b with trst_n low and tck stopped", tdo));
+      end
+    join
+
+    start_run(300, 3000, 400);
+    load_mask(16'h0004);
+    waited = 0;
+    while (!desc_ready && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!desc_ready) fail("desc_ready low 2000 cycles after the quiet time, with trst_n low and tck stopped");
+    for (int k = 0; k < 8; k++) submit(faulty(0, 11, k, 2, 16'h0004));
+    wait_all_done(6000);
+    if (tdo !== 1'b0) fail($sformatf("tdo is %b at the end, with trst_n low and tck stopped", tdo));
+  endtask
+
   // All four engines decoding four-erasure stripes at full ingress
   task automatic test_workload();
     parent_read p;
@@ -1739,6 +1784,7 @@ module ecr_top_tb;
       "matrix": test_matrix();
       "mbist": test_mbist();
       "resets": test_resets();
+      "tapidle": test_tapidle();
       "workload": test_workload();
       "stress": test_stress();
       default: fail($sformatf("unknown test %s", test_name));

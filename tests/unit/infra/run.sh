@@ -57,10 +57,11 @@ mutant three_capture_pulses ecr_clock_ctrl.sv "s/pulses_left <= 2'd2;/pulses_lef
 mutant capture_enable_in_shift ecr_clock_ctrl.sv "/end else if (shift_sync) begin/,+2 s/capture_enable <= 1'b0;/capture_enable <= 1'b1;/"
 mutant capture_gate_without_latch ecr_clock_ctrl.sv "s/assign test_clk = shift_clk | capture_clk;/assign test_clk = shift_clk | (clk \& capture_enable);/"
 mutant stale_request_executed ecr_apb_core_side.sv "s/stale <= 1'b1;/stale <= 1'b0;/"
-mutant tdo_on_rising_edge ecr_tap.sv "s/always_ff @(negedge tck)/always_ff @(posedge tck)/"
+mutant tdo_on_rising_edge ecr_tap.sv "s/always_ff @(negedge tck or/always_ff @(posedge tck or/"
 mutant wrong_top_macro_number ecr_mbist_ctrl.sv "s/first_macro = FIRST_TOP_MACRO + 5'(macro);/first_macro = FIRST_TOP_MACRO;/"
 mutant march_without_down_elements ecr_mbist_ctrl.sv "s/assign element_down = element == 3'd3 || element == 3'd4;/assign element_down = 1'b0;/"
 mutant reset_release_after_one_edge ecr_reset_sync.sv "s/(~test_mode \& sync_stage2);/(~test_mode \& sync_stage1);/"
+mutant tap_reset_waits_for_tck ecr_reset_sync.sv "s/always_ff @(posedge clk or negedge rst_n)/always_ff @(posedge clk)/"
 mutant reset_port_past_the_flops ecr_reset_sync.sv "s/(~test_mode \& sync_stage2);/(~test_mode \& rst_n \& sync_stage2);/"
 
 echo "$passed passed, $failed failed"

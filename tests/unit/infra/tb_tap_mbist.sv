@@ -125,7 +125,10 @@ module tb_tap_mbist;
   bit finished = 1'b0;
   time last_tck_fall = 0;
 
-  always #(TCK_HALF) tck = ~tck;
+  bit tck_stopped = 1'b0;
+  time last_trst_fall = 0;
+
+  always #(TCK_HALF) tck = ~tck & ~tck_stopped;
   always #(CLK_HALF) clk = ~clk;
 
   ecr_reset_sync u_core_reset (
@@ -232,16 +235,23 @@ module tb_tap_mbist;
     );
   end
 
-  // tdo may only change on a falling edge of tck
+  // tdo may only change on a falling edge of tck, or as trst_n falls; its first value is free
+  logic tdo_before = 1'bx;
+
   always @(negedge tck) begin
     last_tck_fall = $time;
   end
 
+  always @(negedge trst_n) begin
+    last_trst_fall = $time;
+  end
+
   always @(tdo) begin
-    if ($time != 0 && $time != last_tck_fall) begin
+    if ($time != 0 && tdo_before !== 1'bx && $time != last_tck_fall && $time != last_trst_fall) begin
       $error("tdo changed at %0t, away from a falling tck edge", $time);
       errors++;
     end
+    tdo_before = tdo;
   end
 
   task automatic check(input string what, input logic [31:0] seen, input logic [31:0] expected);
@@ -309,6 +319,7 @@ module tb_tap_mbist;
   logic [31:0] status;
   int reads_before;
   int polls;
+  logic tdo_seen;
 
   initial begin
     repeat (3) @(posedge tck);
@@ -417,6 +428,36 @@ module tb_tap_mbist;
       polls++;
     end while (!status[0] && polls < 40);
     check("run after a core reset", status, 32'h3);
+
+    // trst_n with tck stopped: a start request waiting for the core and a 1 on tdo
+    rst_n = 1'b0;
+    request_start();
+    repeat (3) @(posedge tck);
+    check("request waiting in core reset", {31'd0, start_request}, 32'd1);
+    tap_step(1'b1, 1'b0, tdo_seen);
+    tap_step(1'b0, 1'b0, tdo_seen);
+    tap_step(1'b0, 1'b0, tdo_seen);
+    tap_step(1'b0, 1'b1, tdo_seen);
+    @(negedge tck);
+    #(TCK_HALF / 2);
+    tck_stopped = 1'b1;
+    check("tdo in Shift-DR before the reset", {31'd0, tdo}, 32'd1);
+    #(TCK_HALF);
+    trst_n = 1'b0;
+    #(TCK_HALF / 10);
+    check("tdo with trst_n low and tck stopped", {31'd0, tdo}, 32'd0);
+    check("start request with trst_n low and tck stopped", {31'd0, start_request}, 32'd0);
+    check("status acknowledge with trst_n low and tck stopped", {31'd0, status_ack}, 32'd0);
+    rst_n = 1'b1;
+    repeat (200) @(posedge clk);
+    check("lock after the core reset with trst_n low", {31'd0, mbist_lock}, 32'd0);
+    tck_stopped = 1'b0;
+    repeat (3) @(posedge tck);
+    trst_n = 1'b1;
+    repeat (4) @(posedge tck);
+    tap_reset();
+    read_status(status);
+    check("status after the core reset with trst_n low", status, 32'h0);
 
     $display("tb_tap_mbist: %0d errors", errors);
     finished = 1'b1;
