@@ -72,14 +72,14 @@ reason = "APB registers are 32 bits wide at word addresses, and paddr[1:0] is ig
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "each reset pin reaches only its own two-flop synchronizer, which asserts and releases the reset of its domain"
+modes = ["func", "mbist"]
+reason = "each of the two reset pins reaches only its own two-flop synchronizer, which asserts and releases the reset of its domain, and mbist holds test_mode at 0 as func does"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
-modes = ["shift", "capture", "mbist"]
-reason = "in the test modes test_mode bypasses each reset synchronizer, so that the chip's reset pins reach the registers directly while scan or MBIST runs"
+modes = ["shift", "capture"]
+reason = "in the scan modes test_mode bypasses both reset synchronizers, so that the chip's reset pins reach the registers directly while scan runs"
 
 [[crossing]]
 scheme = "other"
