@@ -107,7 +107,8 @@
       "+test=mbist",
       "+test=resets",
       "+test=workload",
-      "+test=tapidle"
+      "+test=tapidle",
+      "+test=resetports"
     ]
   },
   "spec": "doc/interface.rst",

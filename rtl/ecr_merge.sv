@@ -47,8 +47,8 @@ module ecr_merge (
   localparam logic [63:0] RECORD_FIELDS = 64'h0FFF_0FFF_0007_FFFF;
 
   // Local reset for the east end, one cycle behind the core reset, so that the reset release does
-  // not cross the die to every register here in one cycle. The output register keeps the core reset,
-  // so rdat_valid falls at the first edge of a reset.
+  // not cross the die to every register here in one cycle. rdat_valid is gated with the core reset
+  // itself, so it is low from the edge at which the reset takes effect.
   logic rst_local_n;
 
   always_ff @(posedge clk) begin
@@ -313,7 +313,7 @@ module ecr_merge (
     output_set <= next_set;
   end
 
-  assign rdat_valid = output_valid;
+  assign rdat_valid = output_valid & rst_n;
   assign rdat_data = output_data;
   assign rdat_info = output_info;
 

@@ -351,10 +351,10 @@ module ecr_top (
     end
   end
 
-  assign sreq_valid = sreq_main_valid;
+  // Both handshake outputs fall with the synchronized reset, an edge before it clears the registers
+  // behind them, so no port takes a transfer while the core is in reset.
+  assign sreq_valid = sreq_main_valid & core_rst_n;
   assign sreq_data = sreq_main_data;
-
-  // No descriptor is taken while the core is in reset, before the first clock edge clears the tracker.
   assign desc_ready = tracker_desc_ready & core_rst_n;
 
   // splitter and tracker

@@ -120,7 +120,7 @@ module ecr_tb_scoreboard (
       if (rdat_info[26]) take_record(rdat_data, rdat_info);
       else take_data(rdat_data, rdat_info);
     end
-    if (held_valid && !(rdat_valid && rdat_ready)) begin
+    if (held_valid && !(rdat_valid && rdat_ready) && !core_in_reset) begin
       if (!rdat_valid || rdat_data != held_data || rdat_info != held_info) fail("rdat beat changed or valid fell before it was taken");
     end
     held_valid <= rdat_valid && !rdat_ready && !core_in_reset;

@@ -486,7 +486,7 @@ module ecr_tb_transport (
       request_cycles.push_back(cycle);
       take_request(sreq_data);
     end
-    if (held_valid && !(sreq_valid && sreq_ready)) begin
+    if (held_valid && !(sreq_valid && sreq_ready) && !core_in_reset) begin
       if (!sreq_valid || sreq_data != held_data) fail("sreq_data changed or valid fell before the request was taken");
     end
     held_valid <= sreq_valid && !sreq_ready && !core_in_reset;

@@ -215,14 +215,14 @@ module ecr_top_tb;
   // Ports must refuse transfers while the core is in reset. The reset takes
   // effect at the second clock edge after rst_n falls (Handloom-ECR
   // specification, section Resets), so transfers on the first two edges are
-  // still taken, and registered outputs get a few cycles more.
+  // still taken.
   int reset_cycles = 0;
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_cycles++;
       if (reset_cycles > 2 && sdat_valid && sdat_ready) fail("sdat_ready high while the core is in reset");
-      if (reset_cycles > 4 && sreq_valid !== 1'b0) fail("sreq_valid not low while the core is in reset");
-      if (reset_cycles > 4 && rdat_valid !== 1'b0) fail("rdat_valid not low while the core is in reset");
+      if (reset_cycles > 2 && sreq_valid !== 1'b0) fail("sreq_valid not low while the core is in reset");
+      if (reset_cycles > 2 && rdat_valid !== 1'b0) fail("rdat_valid not low while the core is in reset");
     end else begin
       reset_cycles = 0;
     end
@@ -1695,6 +1695,54 @@ module ecr_top_tb;
     if (tdo !== 1'b0) fail($sformatf("tdo is %b at the end, with trst_n low and tck stopped", tdo));
   endtask
 
+  // Shard requests and output beats wait at their ports, with both readies held low, when rst_n
+  // falls between two clk edges. From the second edge every port must refuse transfers.
+  task automatic test_resetports();
+    int waited;
+    watchdog_cycles = 20000;
+    start_run(300, 3000, 400);
+    load_mask(16'h0004);
+    for (int round = 0; round < 3; round++) begin
+      rdat_ready_percent = 0;
+      for (int k = 0; k < 4; k++) submit(faulty(0, 11, k, 2, 16'h0004));
+      waited = 0;
+      while (!rdat_valid && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      sreq_ready_percent = 0;
+      for (int k = 0; k < 4; k++) submit(faulty(0, 11, k + 4, 1, 16'h0004));
+      while (!(rdat_valid && sreq_valid) && waited < 8000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!(rdat_valid && sreq_valid)) begin
+        fail("sreq_valid and rdat_valid never high together with both readies low");
+        break;
+      end
+      wait_cycles(round * 5);
+      fork
+        core_reset_pulse(40);
+        begin
+          @(negedge rst_n);
+          repeat (2) @(posedge clk);
+          #(period_ns * 0.1);
+          if (sreq_valid !== 1'b0) fail("sreq_valid high after the second clk edge of the core reset");
+          if (rdat_valid !== 1'b0) fail("rdat_valid high after the second clk edge of the core reset");
+          if (desc_ready !== 1'b0) fail("desc_ready high after the second clk edge of the core reset");
+          if (sdat_ready !== 1'b0) fail("sdat_ready high after the second clk edge of the core reset");
+        end
+      join
+      sreq_ready_percent = 100;
+      rdat_ready_percent = 100;
+      wait_core_ready();
+      configure(300, 3000, 400);
+      load_mask(16'h0004);
+      for (int k = 0; k < 4; k++) submit(faulty(0, 11, k + 8, 1, 16'h0004));
+      wait_all_done(6000);
+    end
+  endtask
+
   // All four engines decoding four-erasure stripes at full ingress
   task automatic test_workload();
     parent_read p;
@@ -1785,6 +1833,7 @@ module ecr_top_tb;
       "mbist": test_mbist();
       "resets": test_resets();
       "tapidle": test_tapidle();
+      "resetports": test_resetports();
       "workload": test_workload();
       "stress": test_stress();
       default: fail($sformatf("unknown test %s", test_name));
