@@ -108,7 +108,8 @@
       "+test=resets",
       "+test=workload",
       "+test=tapidle",
-      "+test=resetports"
+      "+test=resetports",
+      "+test=apbreset"
     ]
   },
   "spec": "doc/interface.rst",

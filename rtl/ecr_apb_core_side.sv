@@ -99,8 +99,6 @@ module ecr_apb_core_side (
       stale <= 1'b1;
       core_alive <= 1'b0;
       response_ack <= 1'b0;
-      response_error <= 1'b0;
-      response_rdata <= '0;
       cfg_deadline <= 16'h0400;
       cfg_abandon <= 20'h0_4000;
       cfg_quiet <= 16'h0800;
@@ -121,13 +119,9 @@ module ecr_apb_core_side (
       case (state)
         IDLE: begin
           if (request_sync && stale) begin
-            response_error <= 1'b1;
-            response_rdata <= '0;
             response_ack <= 1'b1;
             state <= DONE;
           end else if (request_sync) begin
-            response_error <= 1'b0;
-            response_rdata <= request_write ? 32'd0 : read_value;
             if (matrix_access) begin
               mtx_wr_valid <= 1'b1;
               mtx_wr_index <= mtx_index;
@@ -169,6 +163,15 @@ module ecr_apb_core_side (
 
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // The response is kept through a core reset. The APB side can still complete an access on the
+  // acknowledge it synchronized before the reset, for up to two pclk edges, and takes the response then.
+  always_ff @(posedge clk) begin
+    if (rst_n && state == IDLE && request_sync) begin
+      response_error <= stale;
+      response_rdata <= (stale || request_write) ? 32'd0 : read_value;
     end
   end
 

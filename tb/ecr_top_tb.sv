@@ -1743,6 +1743,41 @@ module ecr_top_tb;
     end
   endtask
 
+  // An APB read meets the assertion of the core reset, which falls between the (k+1)th and (k+2)th
+  // clk edges after its setup phase starts. It must complete with the register's value or with
+  // PSLVERR, and STATUS must read 0x2 (quiet time) or 0x1.
+  task automatic test_apbreset();
+    logic [11:0] address;
+    logic [31:0] data;
+    bit error;
+    int ticket;
+    watchdog_cycles = 60000;
+    wait_core_ready();
+    for (int target = 0; target < 2; target++) begin
+      address = target == 0 ? REG_DEADLINE : REG_STATUS;
+      for (int k = 0; k < 64; k++) begin
+        // a core reset before each read keeps the quiet time open for the QUIET write
+        core_reset_pulse(24);
+        wait_core_ready();
+        apb_write(REG_QUIET, 32'hFFFF);
+        apb_write(REG_DEADLINE, 32'h0155);
+        ticket = u_apb.post(address, 0, '0);
+        @(posedge psel);
+        repeat (k) @(posedge clk);
+        fork
+          core_reset_pulse(24);
+          u_apb.wait_ticket(ticket, data, error);
+        join
+        if (target == 0 && !error && data != 32'h0155) begin
+          fail($sformatf("DEADLINE read over a core reset %0d cycles after its setup phase gave %h without PSLVERR", k, data));
+        end
+        if (target == 1 && (error || (data != 32'h2 && data != 32'h1))) begin
+          fail($sformatf("STATUS read over a core reset %0d cycles after its setup phase gave %h, PSLVERR %0d", k, data, error));
+        end
+      end
+    end
+  endtask
+
   // All four engines decoding four-erasure stripes at full ingress
   task automatic test_workload();
     parent_read p;
@@ -1834,6 +1869,7 @@ module ecr_top_tb;
       "resets": test_resets();
       "tapidle": test_tapidle();
       "resetports": test_resetports();
+      "apbreset": test_apbreset();
       "workload": test_workload();
       "stress": test_stress();
       default: fail($sformatf("unknown test %s", test_name));
