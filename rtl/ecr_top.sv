@@ -1441,13 +1441,14 @@ module ecr_top (
     .mbist_fail_addr(evt_hop[3][4].mbist_fail_addr)
   );
 
-  // The job bus grants a beat only when its engine will take it on arrival. The synchronized reset
-  // takes effect two edges after the pin, so the check also waits for the pin: from an arbitrary
-  // start state the logic runs those two edges unreset.
+  // The job bus grants a beat only when its engine will take it on arrival. From an arbitrary start
+  // state the logic runs unreset until the synchronized reset first takes effect, two edges after the
+  // pin, so the check skips an edge only while the pin has been low at it and the two edges before.
+  // In mid-traffic the two edges after the pin falls are checked.
   for (genvar e = 0; e < 4; e++) begin : g_job_check
     always_ff @(posedge core_clk) begin
-      if (rst_n && core_rst_n && job_hop[e].valid[e]) begin
-        assert (evt_hop[e][e+1].job_ready)
+      if (core_rst_n && job_hop[e].valid[e]) begin
+        assert (evt_hop[e][e+1].job_ready || (rst_n || $past(rst_n) || $past(rst_n, 2)) !== 1'b1)
           else $error("ecr_top: u_engine%0d refused a job beat", e);
       end
     end
