@@ -559,8 +559,9 @@ three cycles of its own clock after the pin rises. A descriptor offered in the f
 cycle is ignored. An APB access that starts in the first ``pclk`` cycle after ``rst_n`` rises either
 completes with PSLVERR and no effect, or completes normally with its full effect, depending on when the
 core's reset state reaches the APB side. An access in the first ``pclk`` cycle after ``presetn`` rises waits
-(``pready`` low) until the slave is out of reset, and then completes normally. A TAP operation in the first
-``tck`` cycle after ``trst_n`` rises starts from Test-Logic-Reset.
+(``pready`` low) until the slave is out of reset, and then completes normally. The TAP stays in
+Test-Logic-Reset through the first two rising ``tck`` edges after ``trst_n`` rises and takes ``tms`` from the
+third.
 
 MBIST
 -----
