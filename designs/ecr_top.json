@@ -106,7 +106,10 @@
       "+test=matrix",
       "+test=mbist",
       "+test=resets",
-      "+test=workload"
+      "+test=workload",
+      "+test=tapidle",
+      "+test=resetports",
+      "+test=apbreset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,7 +36,8 @@ module ecr_top_tb;
 
   always #(period_ns / 2.0) clk = ~clk;
   always #2.5 pclk = ~pclk;
-  always #10 tck = ~tck;
+  bit tck_stopped = 0;
+  always #10 tck = ~tck & ~tck_stopped;
 
   // ports
   logic          rst_n = 0;
@@ -214,14 +215,14 @@ module ecr_top_tb;
   // Ports must refuse transfers while the core is in reset. The reset takes
   // effect at the second clock edge after rst_n falls (Handloom-ECR
   // specification, section Resets), so transfers on the first two edges are
-  // still taken, and registered outputs get a few cycles more.
+  // still taken.
   int reset_cycles = 0;
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_cycles++;
       if (reset_cycles > 2 && sdat_valid && sdat_ready) fail("sdat_ready high while the core is in reset");
-      if (reset_cycles > 4 && sreq_valid !== 1'b0) fail("sreq_valid not low while the core is in reset");
-      if (reset_cycles > 4 && rdat_valid !== 1'b0) fail("rdat_valid not low while the core is in reset");
+      if (reset_cycles > 2 && sreq_valid !== 1'b0) fail("sreq_valid not low while the core is in reset");
+      if (reset_cycles > 2 && rdat_valid !== 1'b0) fail("rdat_valid not low while the core is in reset");
     end else begin
       reset_cycles = 0;
     end
@@ -1650,6 +1651,133 @@ module ecr_top_tb;
     wait_all_done(5000);
   endtask
 
+  // A board without a tester holds trst_n low with tck stopped. The TAP is left with an MBIST start
+  // request waiting for the core, which is in reset, and a 1 on tdo when tck stops and trst_n falls.
+  // The request must go at once, and traffic must run once the core reset ends.
+  task automatic test_tapidle();
+    logic [3:0] captured;
+    logic [63:0] out;
+    int waited;
+    watchdog_cycles = 16000;
+    wait_core_ready();
+    fork
+      core_reset_pulse(1500);
+      begin
+        wait_cycles(4);
+        u_tap.reset_to_idle();
+        u_tap.shift_ir(IR_MBIST_START, captured);
+        u_tap.shift_dr(1, 64'h1, out);
+        u_tap.clock_tms(1);
+        u_tap.clock_tms(0);
+        u_tap.clock_tms(0);
+        u_tap.drive(0, 1);
+        @(negedge tck);
+        #3;
+        tck_stopped = 1;
+        if (tdo !== 1'b1) fail($sformatf("tdo is %b in Shift-DR after a 1 was shifted in", tdo));
+        #5;
+        trst_n = 0;
+        #1;
+        if (tdo !== 1'b0) fail($sformatf("tdo is %b with trst_n low and tck stopped", tdo));
+      end
+    join
+
+    start_run(300, 3000, 400);
+    load_mask(16'h0004);
+    waited = 0;
+    while (!desc_ready && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!desc_ready) fail("desc_ready low 2000 cycles after the quiet time, with trst_n low and tck stopped");
+    for (int k = 0; k < 8; k++) submit(faulty(0, 11, k, 2, 16'h0004));
+    wait_all_done(6000);
+    if (tdo !== 1'b0) fail($sformatf("tdo is %b at the end, with trst_n low and tck stopped", tdo));
+  endtask
+
+  // Shard requests and output beats wait at their ports, with both readies held low, when rst_n
+  // falls between two clk edges. From the second edge every port must refuse transfers.
+  task automatic test_resetports();
+    int waited;
+    watchdog_cycles = 20000;
+    start_run(300, 3000, 400);
+    load_mask(16'h0004);
+    for (int round = 0; round < 3; round++) begin
+      rdat_ready_percent = 0;
+      for (int k = 0; k < 4; k++) submit(faulty(0, 11, k, 2, 16'h0004));
+      waited = 0;
+      while (!rdat_valid && waited < 4000) begin
+        @(posedge clk);
+        waited++;
+      end
+      sreq_ready_percent = 0;
+      for (int k = 0; k < 4; k++) submit(faulty(0, 11, k + 4, 1, 16'h0004));
+      while (!(rdat_valid && sreq_valid) && waited < 8000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!(rdat_valid && sreq_valid)) begin
+        fail("sreq_valid and rdat_valid never high together with both readies low");
+        break;
+      end
+      wait_cycles(round * 5);
+      fork
+        core_reset_pulse(40);
+        begin
+          @(negedge rst_n);
+          repeat (2) @(posedge clk);
+          #(period_ns * 0.1);
+          if (sreq_valid !== 1'b0) fail("sreq_valid high after the second clk edge of the core reset");
+          if (rdat_valid !== 1'b0) fail("rdat_valid high after the second clk edge of the core reset");
+          if (desc_ready !== 1'b0) fail("desc_ready high after the second clk edge of the core reset");
+          if (sdat_ready !== 1'b0) fail("sdat_ready high after the second clk edge of the core reset");
+        end
+      join
+      sreq_ready_percent = 100;
+      rdat_ready_percent = 100;
+      wait_core_ready();
+      configure(300, 3000, 400);
+      load_mask(16'h0004);
+      for (int k = 0; k < 4; k++) submit(faulty(0, 11, k + 8, 1, 16'h0004));
+      wait_all_done(6000);
+    end
+  endtask
+
+  // An APB read meets the assertion of the core reset, which falls between the (k+1)th and (k+2)th
+  // clk edges after its setup phase starts. It must complete with the register's value or with
+  // PSLVERR, and STATUS must read 0x2 (quiet time) or 0x1.
+  task automatic test_apbreset();
+    logic [11:0] address;
+    logic [31:0] data;
+    bit error;
+    int ticket;
+    watchdog_cycles = 60000;
+    wait_core_ready();
+    for (int target = 0; target < 2; target++) begin
+      address = target == 0 ? REG_DEADLINE : REG_STATUS;
+      for (int k = 0; k < 64; k++) begin
+        // a core reset before each read keeps the quiet time open for the QUIET write
+        core_reset_pulse(24);
+        wait_core_ready();
+        apb_write(REG_QUIET, 32'hFFFF);
+        apb_write(REG_DEADLINE, 32'h0155);
+        ticket = u_apb.post(address, 0, '0);
+        @(posedge psel);
+        repeat (k) @(posedge clk);
+        fork
+          core_reset_pulse(24);
+          u_apb.wait_ticket(ticket, data, error);
+        join
+        if (target == 0 && !error && data != 32'h0155) begin
+          fail($sformatf("DEADLINE read over a core reset %0d cycles after its setup phase gave %h without PSLVERR", k, data));
+        end
+        if (target == 1 && (error || (data != 32'h2 && data != 32'h1))) begin
+          fail($sformatf("STATUS read over a core reset %0d cycles after its setup phase gave %h, PSLVERR %0d", k, data, error));
+        end
+      end
+    end
+  endtask
+
   // All four engines decoding four-erasure stripes at full ingress
   task automatic test_workload();
     parent_read p;
@@ -1739,6 +1867,9 @@ module ecr_top_tb;
       "matrix": test_matrix();
       "mbist": test_mbist();
       "resets": test_resets();
+      "tapidle": test_tapidle();
+      "resetports": test_resetports();
+      "apbreset": test_apbreset();
       "workload": test_workload();
       "stress": test_stress();
       default: fail($sformatf("unknown test %s", test_name));
