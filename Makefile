@@ -39,7 +39,10 @@ SYNTH_LIBS := $(foreach vt,$(VT_TAGS),$(call ss_libs,$(vt))) $(MACRO_LIBS) $(PAR
 # Every flop that synthesis may use has a scan twin (DFFHQN to SDFH, DFFLQN to SDFL), so the
 # scan swap after the floorplan finds one for each. Latches come from the RTL alone, and so do the
 # clock gates but for those that clock gating infers (below).
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF* ICG* DHL* DLL*
+# The TAP's registers that trst_n clears without tck need the flop with an asynchronous reset, which
+# has no scan twin; the TAP is kept out of scan. The engine has no such register.
+ASYNC_FLOPS_ecr_engine := DFFASRHQN*
+SYNTH_DONT_USE := $(strip *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* $(ASYNC_FLOPS_$(LEVEL)) SDF* ICG* DHL* DLL*)
 
 # Clock gating by level. The top's registers with an enable take a clock gate of at least four
 # bits in place of a multiplexer each, which saves about 55,000 cells there. The engine is
@@ -97,7 +100,7 @@ synth: $(SYNTH_NETLIST)
 ORFS_WORK := $(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(LEVEL)/base
 FLOW_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*
+DONT_USE_CELLS := $(strip *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* $(ASYNC_FLOPS_$(LEVEL)) DHL* DLL*)
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
         WORK_HOME=$(ORFS_WORK) $(PNR_FLOW_VARS) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
         $(if $(PNR_CTS_ARGS_$(LEVEL)),CTS_ARGS='$(PNR_CTS_ARGS_$(LEVEL))')
