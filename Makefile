@@ -248,6 +248,7 @@ picture:
 # from a table of a sign-off run, feeds the grid at the [power] sources of the level's configuration and
 # writes each supply net's voltages and currents under build/flow/LEVEL/ir_probe.
 PDN_PROBE ?= flow/$(LEVEL)/pdn.tcl
+POST_PDN_PROBE ?= $(wildcard flow/$(LEVEL)/post_pdn.tcl)
 IR_PROBE_NETS ?= VDD
 IR_PROBE_EXTRA_MW_ecr_top := fakeram_256x128 3.0 fakeregfile_128x64 3.0
 ir-probe:
@@ -255,7 +256,7 @@ ir-probe:
 	@mkdir -p $(BUILD)/ir_probe
 	$(PYTHON) scripts/ir_probe_inputs.py $(IR_PROBE_DEF) $(BUILD)/ir_probe/cells.def signoff/$(LEVEL).toml $(BUILD)/ir_probe/feeds.txt
 	IRP_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LEFS)" IRP_DEF=$(BUILD)/ir_probe/cells.def \
-	PDN_SCRIPT=$(PDN_PROBE) IRP_POWER=$(IR_PROBE_POWER) IRP_SOURCES=$(BUILD)/ir_probe/feeds.txt \
+	PDN_SCRIPT=$(PDN_PROBE) IRP_POST_PDN=$(POST_PDN_PROBE) IRP_POWER=$(IR_PROBE_POWER) IRP_SOURCES=$(BUILD)/ir_probe/feeds.txt \
 	IRP_EXTRA_MW="$(IR_PROBE_EXTRA_MW_$(LEVEL))" IRP_NETS="$(IR_PROBE_NETS)" IRP_OUT=$(BUILD)/ir_probe \
 	$(PNR_SCRIPT_RUN) flow/ir_probe.tcl > $(BUILD)/ir_probe/probe.log 2>&1 || { tail -20 $(BUILD)/ir_probe/probe.log; exit 1; }
 	@grep -E "ir probe: power|Percentage drop|Worstcase voltage" $(BUILD)/ir_probe/probe.log

@@ -6,7 +6,8 @@
 # per square are the platform's wire figures (setRC.tcl, ohm per um at the layer's minimum width);
 # M8 and M9, which have none there, take M7's sheet resistance.
 #
-# Environment: IRP_LEFS, IRP_DEF, PDN_SCRIPT, IRP_POWER (tab-separated: instance, ..., total_w last),
+# Environment: IRP_LEFS, IRP_DEF, PDN_SCRIPT, IRP_POST_PDN (optional, sourced after pdngen as the flow's
+# POST_PDN_TCL is), IRP_POWER (tab-separated: instance, ..., total_w last),
 # IRP_SOURCES (lines: net layer x_um y_um half_width_um half_height_um), IRP_NETS (nets to solve),
 # IRP_EXTRA_MW (master mW ...: added to each instance of those masters), IRP_OUT (folder).
 
@@ -29,6 +30,9 @@ foreach {name type} {VDD POWER VSS GROUND} {
 source $::env(PDN_SCRIPT)
 puts "ir probe: [clock format [clock seconds]] drawing the grid"
 pdngen
+if {[info exists ::env(IRP_POST_PDN)] && $::env(IRP_POST_PDN) ne ""} {
+  source $::env(IRP_POST_PDN)
+}
 puts "ir probe: [clock format [clock seconds]] grid drawn"
 
 # sheet resistance of each routing layer, and resistance of each cut
