@@ -121,3 +121,5 @@ top_cts_20,ecr_top,cts,-274.4,-206691.3,-116.7,,,30691.4,166856,fully synchronou
 top_cts_21,ecr_top,cts,-1348.7,-270200.1,-396.9,,,30397.5,165921,966c8f6 (bypass through its own AND gate): crossings 10 of 10 on the CTS DEF; worst paths from rdat_ready into the merge through about 50 buffers strung round the east end (the estimates lead wires round layers closed by the denser grid in the east channel)
 top_route_7,ecr_top,route,-1346.4,-714857.4,-458.9,54467,183306,,,first pass to GDS of 966c8f6 (top_cts_21) with the new grid: global overflow 54467 tracks (15% of the die above what detailed routing can fill); WNS/TNS/hold from the repair on global routes; detailed routing stopped after 4 rounds (DETAILED_ROUTE_END_ITERATION=4; 670528 violations before the first round and not converging in the uncapped runs top_route_4 to top_route_6) with 183306 violations; kept with ROUTE_KEEP_OPEN=1; extraction found 13153 faults
 engine_signoff_4,ecr_engine,sign-off,,,,,,9067.6,,whole run (--record -j 2) on the engine layout rebuilt this session, with the top RTL of 966c8f6 in its bench: SIGNOFF FAIL, 26 passed (slack 72 of 72, drc, lvs, ir, equiv, crossings, mutants, sdc among them); goals open (segment_cycles 107); gatesim 10 of 20: the final netlist from random start seed1 fails on the top RTL's job-beat assertion in the two unreset edges before the synchronized reset (guard fixed after it)
+top_cts_22,ecr_top,cts,-412.2,-198370.5,-109.4,,,30818.7,168569,rebuild at 8 threads on a new machine of the RTL of 6dc6d0d (engine rebuilt first): worst the capture clock gate's enable (its register 1 ns later on the tree than the gate) and descriptor inputs into the tracker's free lists; global route 55196 tracks over (15.8% of the die above 100%)
+top_pdn_2,ecr_top,grid probe,,,,33587,,,,every other M5 pair removed in channels 1 to 3 and east on top_cts_22's floorplan (6 threads; runs/top_pdn_2.rst): global overflow 33587 against 55196; drop probe with a vectorless power table 2.56% against 1.27% for the taken grid (5.18% with two of three pairs removed); not taken
