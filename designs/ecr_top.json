@@ -106,7 +106,8 @@
       "+test=matrix",
       "+test=mbist",
       "+test=resets",
-      "+test=workload"
+      "+test=workload",
+      "+test=waiting_decode +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -472,10 +472,14 @@ module ecr_tracker_sets (
     end
   end
 
+  // The register stays with its set while the set's DECODE waits in the job register, whatever
+  // the entry does meanwhile. That entry counts as free, so it can be claimed and released again
+  // before the engine takes the DECODE, which must still leave with these coefficients.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       logic owner_live;
-      owner_live = mask_fixed[{2'(e), coef_set_q[e]}] | (entry_q[{2'(e), coef_set_q[e]}].state == ENTRY_DECODE);
+      owner_live = mask_fixed[{2'(e), coef_set_q[e]}]
+                   | (job_valid_q[e] & (job_op_q[e] == OP_DECODE) & (job_set_q[e] == coef_set_q[e]));
       coef_drop[e] = coef_owned_q[e] & (~owner_live | (job_take[e] & (job_op_q[e] == OP_DECODE)));
       coef_take[e] = ~coef_owned_q[e] & (mask_fixed[2 * e] | mask_fixed[2 * e + 1]);
       if (mask_fixed[2 * e] & mask_fixed[2 * e + 1]) begin

@@ -1704,6 +1704,41 @@ module ecr_top_tb;
     if (segment_cycles * 32 > 3072) $display("NOTE segment_cycles %0d times 32 byte columns exceeds 3072", segment_cycles);
   endtask
 
+  // Rounds of degraded one-shard reads with rdat held low for a while at the start of each, so
+  // that DECODEs wait in the job registers while other stripes claim and release their sets.
+  task automatic waiting_decode_rounds(int rounds, int per_round, int hold, outcome_e outcome);
+    parent_read p;
+    for (int i = 0; i < 12; i++) load_mask(16'(1 << i));
+    for (int round = 0; round < rounds; round++) begin
+      rdat_ready_percent = 0;
+      for (int k = 0; k < per_round; k++) begin
+        int shard;
+        shard = $urandom_range(0, 11);
+        p = faulty(shard, shard, $urandom_range(0, 15), 1, 16'(1 << shard));
+        p.original_latency = 20;
+        p.latency_jitter = 20;
+        p.survivor_latency_override = $urandom_range(20, 40);
+        p.outcome = outcome;
+        submit(p);
+      end
+      wait_cycles(hold);
+      rdat_ready_percent = 100;
+      wait_all_done(8000);
+    end
+  endtask
+
+  // Every rebuilt beat is checked, so a DECODE that leaves with the coefficients of another set's
+  // mask fails here. The statuses are free. A set claimed and released behind a waiting DECODE is
+  // rare, so the run list names a seed that gives one.
+  task automatic test_waiting_decode();
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 12;
+    watchdog_cycles = 6000 + 9000 * rounds;
+    start_run(300, 3000, 600);
+    waiting_decode_rounds(rounds, 24, 2500, OUTCOME_ANY);
+    $display("INFO records by status 0..3: %0d %0d %0d %0d", status_count[0], status_count[1], status_count[2], status_count[3]);
+  endtask
+
   string test_name;
   int seed;
   initial begin
@@ -1741,6 +1776,7 @@ module ecr_top_tb;
       "resets": test_resets();
       "workload": test_workload();
       "stress": test_stress();
+      "waiting_decode": test_waiting_decode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run("end");
