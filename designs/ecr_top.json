@@ -107,7 +107,8 @@
       "+test=mbist",
       "+test=resets",
       "+test=workload",
-      "+test=waiting_decode +seed=3"
+      "+test=waiting_decode +seed=3",
+      "+test=miss_abandon"
     ]
   },
   "spec": "doc/interface.rst",

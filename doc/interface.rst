@@ -642,8 +642,9 @@ cleared, claimed again (with the attempt rule of section Ordering rules), and it
 again. A second such miss in the same segment set ends the parent read with status 2.
 
 When ``ABANDON`` passes with reads still outstanding and no decode of the slot running, those reads are
-abandoned. If the parent read has not sent its record, it ends at once with status 3 (or with the error
-already decided). The slot then stays in quarantine for ``QUIET`` cycles (less up to 64) before it can be
+abandoned. A committed decode that still waits on a matrix miss has not started, so the abandon drops it.
+If the parent read has not sent its record, it ends at once with status 3 (or with the error already
+decided). The slot then stays in quarantine for ``QUIET`` cycles (less up to 64) before it can be
 used again, and any completion of an abandoned read that arrives is dropped as stale.
 
 Ordering rules

@@ -277,6 +277,10 @@ module ecr_tracker (
   logic         scan_quarantine;
   logic         scan_want_quiet;
   logic         scan_idle;
+  logic         scan_one_job;
+  logic         scan_parked;
+  logic [63:0]  view_slot;
+  logic [7:0]   view_parked;
   logic         scan_want;
   logic         scan_recheck;
   logic [15:0]  entry_want;
@@ -331,6 +335,7 @@ module ecr_tracker (
     .scan_quarantine(scan_quarantine),
     .scan_want_quiet(scan_want_quiet),
     .scan_idle(scan_idle),
+    .scan_one_job(scan_one_job),
     .scan_want(scan_want),
     .scan_recheck(scan_recheck),
     .recheck(slot_recheck),
@@ -342,6 +347,16 @@ module ecr_tracker (
 
   // An MBIST start checks slots_busy, so it also covers a descriptor taken in this cycle.
   assign slots_busy = slots_held | splitter_taking;
+
+  // A slot whose only job is a decode parked on a matrix miss has no decode running, so the
+  // scanner may abandon it.
+  always_comb begin
+    scan_parked = 1'b0;
+    for (int x = 0; x < 8; x++) begin
+      scan_parked = scan_parked | (view_parked[x] & (view_slot[8*x +: 8] == scan_slot));
+    end
+    scan_parked = scan_parked & scan_one_job;
+  end
 
   // deadline scanner
   logic       set_any_free;
@@ -365,7 +380,7 @@ module ecr_tracker (
     .read_outstanding_zero(scan_outstanding_zero),
     .read_quarantine(scan_quarantine),
     .read_want_quiet(scan_want_quiet),
-    .read_idle(scan_idle),
+    .read_idle(scan_idle | scan_parked),
     .read_want(scan_want),
     .read_recheck(scan_recheck),
     .set_free(set_any_free),
@@ -413,6 +428,7 @@ module ecr_tracker (
   logic [15:0]  claim_parent;
   logic         release_valid;
   logic [2:0]   release_index;
+  logic         release_drop;
   logic         commit_valid;
   logic [2:0]   commit_index;
   logic [11:0]  commit_rows;
@@ -449,6 +465,7 @@ module ecr_tracker (
     .claim_parent(claim_parent),
     .release_valid(release_valid),
     .release_index(release_index),
+    .release_drop(release_drop),
     .commit_valid(commit_valid),
     .commit_index(commit_index),
     .commit_rows(commit_rows),
@@ -460,6 +477,8 @@ module ecr_tracker (
     .any_free(set_any_free),
     .view_mask(view_mask),
     .view_landed(view_landed),
+    .view_slot(view_slot),
+    .view_parked(view_parked),
     .read_valid(set_read_valid),
     .read_fast(set_read_fast),
     .read_soon(set_read_soon),
@@ -560,6 +579,8 @@ module ecr_tracker (
     .alloc_set_index(alloc_set_index),
     .view_mask(view_mask),
     .view_landed(view_landed),
+    .view_slot(view_slot),
+    .view_parked(view_parked),
     .claim_valid(claim_valid),
     .claim_index(claim_index),
     .claim_slot(claim_slot),
@@ -574,6 +595,7 @@ module ecr_tracker (
     .claim_parent(claim_parent),
     .release_valid(release_valid),
     .release_index(release_index),
+    .release_drop(release_drop),
     .commit_valid(commit_valid),
     .commit_index(commit_index),
     .commit_rows(commit_rows),

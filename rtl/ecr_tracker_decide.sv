@@ -19,6 +19,9 @@ module ecr_tracker_decide (
   input  logic          entry_free,
   input  logic [15:0]   parent,
   input  logic          issuing,
+  // a committed set of the slot waits on a matrix miss, so its decode has not started
+  input  logic          parked,
+  input  logic [2:0]    parked_index,
   // erasure mask and landed positions of the slot's landing set
   input  logic [15:0]   mask,
   input  logic [11:0]   landed,
@@ -43,6 +46,7 @@ module ecr_tracker_decide (
   output logic [15:0]   claim_mask,
   output logic          release_set,
   output logic [2:0]    release_index,
+  output logic          release_drop,
   output logic          commit,
   output logic [2:0]    commit_index,
   output logic [11:0]   commit_rows,
@@ -62,6 +66,11 @@ module ecr_tracker_decide (
 
   assign set_match = fields.has_set & (op.index == fields.set_index) & (op.attempt == fields.attempt);
   assign segments = {1'b0, context_word.segment_count} + 5'd1;
+
+  // An abandon drops a parked decode when it is the slot's only job and no other set is held.
+  logic        drop_parked;
+
+  assign drop_parked = parked & (fields.jobs == 3'd1) & (~fields.has_set | (parked_index == fields.set_index));
 
   // bitmap update
   logic        open;
@@ -229,12 +238,19 @@ module ecr_tracker_decide (
             end
           end
           EVENT_ABANDON: begin
-            if (fields.jobs == 3'd0) begin
+            if ((fields.jobs == 3'd0) | drop_parked) begin
               if (~f.error_pending) begin
                 f.error_pending = 1'b1;
                 f.status = REC_ABANDONED;
               end
-              do_release = fields.has_set;
+              do_release = fields.has_set | drop_parked;
+            end
+            // no reconstruction has started if the dropped decode is the first commit
+            if (drop_parked) begin
+              f.jobs = 3'd0;
+              if (fields.segment == 5'd1) begin
+                f.committed = '0;
+              end
             end
           end
           default: begin
@@ -331,7 +347,8 @@ module ecr_tracker_decide (
   assign claim_count = f.segment;
   assign claim_mask = erased;
   assign release_set = op_valid & open & do_release;
-  assign release_index = fields.set_index;
+  assign release_drop = op_valid & open & (op.kind == EVENT_ABANDON) & drop_parked;
+  assign release_index = release_drop ? parked_index : fields.set_index;
   assign commit = op_valid & open & commit_now & ~do_release;
   assign commit_index = fields.set_index;
   assign commit_rows = rows;

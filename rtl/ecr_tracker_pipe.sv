@@ -73,6 +73,8 @@ module ecr_tracker_pipe (
   input  logic [2:0]    alloc_set_index,
   input  logic [127:0]  view_mask,
   input  logic [95:0]   view_landed,
+  input  logic [63:0]   view_slot,
+  input  logic [7:0]    view_parked,
   output logic          claim_valid,
   output logic [2:0]    claim_index,
   output logic [7:0]    claim_slot,
@@ -87,6 +89,7 @@ module ecr_tracker_pipe (
   output logic [15:0]   claim_parent,
   output logic          release_valid,
   output logic [2:0]    release_index,
+  output logic          release_drop,
   output logic          commit_valid,
   output logic [2:0]    commit_index,
   output logic [11:0]   commit_rows,
@@ -138,6 +141,7 @@ module ecr_tracker_pipe (
     logic [15:0]  claim_parent;
     logic         release_set;
     logic [2:0]   release_index;
+    logic         release_drop;
     logic         commit;
     logic [2:0]   commit_index;
     logic [11:0]  commit_rows;
@@ -273,6 +277,8 @@ module ecr_tracker_pipe (
   logic [15:0]  op1_shard_select_q;
   logic [11:0]  op1_pos_select_q;
   logic         op1_issuing_q;
+  logic         op1_parked_q;
+  logic [2:0]   op1_parked_index_q;
   decided_t     decided_q;
   logic         decide_writes;
   logic         from_decided;
@@ -318,6 +324,18 @@ module ecr_tracker_pipe (
     op1_shard_select_q <= 16'd1 << op0_q.shard;
     op1_pos_select_q <= 12'(16'd1 << op0_q.pos);
     op1_issuing_q <= slot_issuing;
+  end
+
+  // a committed set of the slot parked on a matrix miss
+  always_ff @(posedge clk) begin
+    op1_parked_q <= 1'b0;
+    op1_parked_index_q <= '0;
+    for (int x = 0; x < 8; x++) begin
+      if (view_parked[x] & (view_slot[8*x +: 8] == op0_q.slot)) begin
+        op1_parked_q <= 1'b1;
+        op1_parked_index_q <= 3'(x);
+      end
+    end
   end
 
   // context banks
@@ -482,6 +500,7 @@ module ecr_tracker_pipe (
   logic [15:0]  rule_claim_mask;
   logic         rule_release;
   logic [2:0]   rule_release_index;
+  logic         rule_release_drop;
   logic         rule_commit;
   logic [2:0]   rule_commit_index;
   logic [11:0]  rule_commit_rows;
@@ -507,6 +526,8 @@ module ecr_tracker_pipe (
     .entry_free(entry_free),
     .parent(op1_parent_q),
     .issuing(op1_issuing_q),
+    .parked(op1_parked_q),
+    .parked_index(op1_parked_index_q),
     .mask(op2_mask),
     .landed(op2_landed),
     .alloc_set_valid(alloc_set_valid),
@@ -529,6 +550,7 @@ module ecr_tracker_pipe (
     .claim_mask(rule_claim_mask),
     .release_set(rule_release),
     .release_index(rule_release_index),
+    .release_drop(rule_release_drop),
     .commit(rule_commit),
     .commit_index(rule_commit_index),
     .commit_rows(rule_commit_rows),
@@ -584,6 +606,7 @@ module ecr_tracker_pipe (
     decided.claim_parent = op1_parent_q;
     decided.release_set = rule_release;
     decided.release_index = rule_release_index;
+    decided.release_drop = rule_release_drop;
     decided.commit = rule_commit;
     decided.commit_index = rule_commit_index;
     decided.commit_rows = rule_commit_rows;
@@ -635,6 +658,7 @@ module ecr_tracker_pipe (
   assign claim_parent = decided_q.claim_parent;
   assign release_valid = decided_q.release_set;
   assign release_index = decided_q.release_index;
+  assign release_drop = decided_q.release_drop;
   assign commit_valid = decided_q.commit;
   assign commit_index = decided_q.commit_index;
   assign commit_rows = decided_q.commit_rows;

@@ -26,6 +26,7 @@ module ecr_tracker_sets (
   input  logic [15:0]    claim_parent,
   input  logic           release_valid,
   input  logic [2:0]     release_index,
+  input  logic           release_drop,
   input  logic           commit_valid,
   input  logic [2:0]     commit_index,
   input  logic [11:0]    commit_rows,
@@ -41,6 +42,8 @@ module ecr_tracker_sets (
   // entry view for the decide stage
   output logic [127:0]   view_mask,
   output logic [95:0]    view_landed,
+  output logic [63:0]    view_slot,
+  output logic [7:0]     view_parked,
 
   // survivor reads
   output logic [7:0]     read_valid,
@@ -434,6 +437,7 @@ module ecr_tracker_sets (
     for (int x = 0; x < 8; x++) begin
       view_mask[16*x +: 16] = entry_q[x].mask;
       view_landed[12*x +: 12] = entry_q[x].landed;
+      view_slot[8*x +: 8] = entry_q[x].slot;
     end
   end
 
@@ -445,6 +449,8 @@ module ecr_tracker_sets (
   logic [3:0] coef_ready_q;
   logic [3:0] coef_requested_q;
   logic [3:0] coef_missed_q;
+  logic [3:0] coef_miss_seen_q;
+  logic [1:0] coef_settle_q [4];
   logic [7:0] mask_fixed;
   logic [3:0] coef_take;
   logic       coef_take_set [4];
@@ -540,6 +546,29 @@ module ecr_tracker_sets (
                             & (mtx_rsp_id[0] == coef_set_q[response_engine])
                             & (mtx_rsp_id[4:3] == coef_tag_q[response_engine]);
 
+  // A set that has missed stays parked until a lookup hits, and its DECODE then waits three
+  // cycles more, so an abandon decided on the parked flag reaches the set before the DECODE can.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (!rst_sync_n) begin
+        coef_miss_seen_q[e] <= 1'b0;
+        coef_settle_q[e] <= '0;
+      end else begin
+        if (coef_settle_q[e] != 2'd0) begin
+          coef_settle_q[e] <= coef_settle_q[e] - 2'd1;
+        end
+        if (coef_drop[e] | coef_take[e]) begin
+          coef_miss_seen_q[e] <= 1'b0;
+        end else if (response_current & (response_engine == 2'(e))) begin
+          coef_miss_seen_q[e] <= ~mtx_rsp_hit;
+          if (mtx_rsp_hit & coef_miss_seen_q[e]) begin
+            coef_settle_q[e] <= 2'd3;
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (!rst_sync_n) begin
@@ -579,6 +608,18 @@ module ecr_tracker_sets (
     for (int e = 0; e < 4; e++) begin
       if (response_current & mtx_rsp_hit & (response_engine == 2'(e))) begin
         job_coef_q[e] <= mtx_rsp_coef;
+      end
+    end
+  end
+
+  // committed sets parked on a miss
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 8; x++) begin
+      if (!rst_sync_n) begin
+        view_parked[x] <= 1'b0;
+      end else begin
+        view_parked[x] <= (entry_q[x].state == ENTRY_LOOKUP) & coef_owned_q[x / 2] & (coef_set_q[x / 2] == x[0])
+                          & coef_miss_seen_q[x / 2];
       end
     end
   end
@@ -678,7 +719,7 @@ module ecr_tracker_sets (
         want_clear[k] = (entry_q[2 * e + k].state == ENTRY_CLEAR) & ~decode_busy[2 * e + k];
         want_claim[k] = (entry_q[2 * e + k].state == ENTRY_CLAIM);
       end
-      want_decode = coef_owned_q[e] & coef_ready_q[e] & ~coef_drop[e]
+      want_decode = coef_owned_q[e] & coef_ready_q[e] & ~coef_drop[e] & (coef_settle_q[e] == 2'd0)
                     & (entry_q[{2'(e), coef_set_q[e]}].state == ENTRY_LOOKUP);
       load_claim[e] = 1'b0;
       load_clear[e] = 1'b0;
@@ -866,7 +907,13 @@ module ecr_tracker_sets (
               entry_q[x].crc_pending <= 1'b0;
               entry_q[x].commit_pending <= 1'b0;
             end
-            ENTRY_LOOKUP, ENTRY_DECODE: entry_q[x].chain <= 1'b0;
+            ENTRY_LOOKUP: begin
+              entry_q[x].chain <= 1'b0;
+              if (release_drop) begin
+                entry_q[x].state <= ENTRY_CLEAR;
+              end
+            end
+            ENTRY_DECODE: entry_q[x].chain <= 1'b0;
             default: begin
             end
           endcase

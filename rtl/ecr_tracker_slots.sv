@@ -67,6 +67,7 @@ module ecr_tracker_slots (
   output logic        scan_quarantine,
   output logic        scan_want_quiet,
   output logic        scan_idle,
+  output logic        scan_one_job,
   output logic        scan_want,
   output logic        scan_recheck,
   output logic [255:0] recheck,
@@ -379,6 +380,7 @@ module ecr_tracker_slots (
   assign scan_quarantine = scan_entry_fields.quarantine;
   assign scan_want_quiet = scan_entry_fields.want_quiet;
   assign scan_idle = (scan_entry_fields.jobs == 3'd0);
+  assign scan_one_job = (scan_entry_fields.jobs == 3'd1);
   assign scan_want = scan_entry_fields.want;
   assign scan_recheck = scan_recheck_or;
   assign recheck = recheck_q;

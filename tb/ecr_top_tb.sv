@@ -1739,6 +1739,35 @@ module ecr_top_tb;
     $display("INFO records by status 0..3: %0d %0d %0d %0d", status_count[0], status_count[1], status_count[2], status_count[3]);
   endtask
 
+  // A committed decode whose matrix lookup misses while a read of the stripe is still out. No
+  // entry is loaded and no firmware serves the miss, so the stripe must end with status 3 once
+  // ABANDON has passed, and the late answer of shard 1 must then be dropped as stale.
+  task automatic test_miss_abandon();
+    parent_read p;
+    logic [31:0] stale;
+    int waited;
+    watchdog_cycles = 14000;
+    start_run(500, 2000, 600);
+    while (cycle < quiet_end_cycle) @(posedge clk);
+    configure(500, 2000, 8000);
+    p = faulty(0, 3, 4, 1, 16'h0001);
+    p.original_fault[1] = ORIGINAL_LATE;
+    p.late_delay[1] = 6000;
+    p.outcome = OUTCOME_FAIL;
+    p.fail_statuses = 8'b0000_1000;
+    submit(p);
+    wait_all_done(4000);
+    if (p.record_seen) begin
+      waited = p.record_cycle - p.last_issue_cycle;
+      $display("INFO record status %0d %0d cycles after the last read, %0d survivor reads", p.record_status, waited, p.survivor_reads);
+      if (waited > 2000 + DEADLINE_LATE + RECORD_MARGIN) fail($sformatf("record %0d cycles after the last read, ABANDON 2000", waited));
+    end
+    if (p.survivor_reads < 12) fail($sformatf("only %0d survivor reads, so the set never committed", p.survivor_reads));
+    while (cycle < p.original_issue_cycle[1] + 6000 + 50) @(posedge clk);
+    apb_read(REG_STALE_COUNT, stale);
+    if (stale != 1) fail($sformatf("STALE_COUNT %0d after the late answer of an abandoned read, expected 1", stale));
+  endtask
+
   string test_name;
   int seed;
   initial begin
@@ -1777,6 +1806,7 @@ module ecr_top_tb;
       "workload": test_workload();
       "stress": test_stress();
       "waiting_decode": test_waiting_decode();
+      "miss_abandon": test_miss_abandon();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run("end");
