@@ -108,7 +108,8 @@
       "+test=resets",
       "+test=workload",
       "+test=waiting_decode +seed=3",
-      "+test=miss_abandon"
+      "+test=miss_abandon",
+      "+test=held_deadline"
     ]
   },
   "spec": "doc/interface.rst",

@@ -637,9 +637,18 @@ of completions delays it further. A testbench keeps traffic out of that window w
 ``ABANDON`` must be larger than ``DEADLINE``.
 
 When ``DEADLINE`` passes and an original read of the slot is still outstanding, every such shard becomes
-an erasure. When it passes with the survivors of the current segment set not all landed, the set is
-cleared, claimed again (with the attempt rule of section Ordering rules), and its 12 survivors are read
-again. A second such miss in the same segment set ends the parent read with status 2.
+an erasure. A read counts as issued once the block has queued it for ``sreq``, so time that it then
+waits for ``sreq_ready`` counts against ``DEADLINE`` and ``ABANDON``. With ``sreq_ready`` held low for
+longer than ``DEADLINE``, the slot's outstanding original reads become erasures, a waiting one included.
+
+The survivors of the current segment set have a ``DEADLINE`` of their own, which measures the transport
+alone. It starts again with each survivor read of the set and counts only cycles in which every survivor
+read of the set has been offered on ``sreq``, no read waits there for ``sreq_ready``, and ``sdat_ready``
+is high. Time in which the block holds the set back, with its CLAIM waiting for the engine or its reads
+waiting for their turn on ``sreq``, therefore does not count. When this deadline passes
+with the survivors not all landed, the set is cleared, claimed again (with the attempt rule of section
+Ordering rules), and its 12 survivors are read again. A second such miss in the same segment set ends
+the parent read with status 2.
 
 When ``ABANDON`` passes with reads still outstanding and no decode of the slot running, those reads are
 abandoned. A committed decode that still waits on a matrix miss has not started, so the abandon drops it.
@@ -757,7 +766,8 @@ taken on ``rdat``.
      - They are independent, each in its own slot, and the order of their records is free.
    * - ``rdat_ready`` held low
      - Engines stop when their output sets are full, landing stops when the landing sets are full, and
-       ``sdat_ready`` falls. No data is lost, and the block continues when ``rdat_ready`` rises.
+       ``sdat_ready`` falls. Survivor deadlines do not run while ``sdat_ready`` is low. No data is lost,
+       and the block continues when ``rdat_ready`` rises.
 
 Resets at the ports
 -------------------

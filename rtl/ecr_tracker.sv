@@ -18,8 +18,11 @@ module ecr_tracker (
   output logic          sreq_valid,
   input  logic          sreq_ready,
   output logic [127:0]  sreq_data,
+  // the top's request port holds a read back on sreq_ready
+  input  logic          sreq_held,
   input  logic          scpl_valid,
   input  logic [63:0]   scpl_data,
+  input  logic          sdat_ready,
 
   // engines
   output logic [3:0]    job_valid,
@@ -281,6 +284,7 @@ module ecr_tracker (
   logic         scan_parked;
   logic [63:0]  view_slot;
   logic [7:0]   view_parked;
+  logic [7:0]   view_late;
   logic         scan_want;
   logic         scan_recheck;
   logic [15:0]  entry_want;
@@ -448,9 +452,25 @@ module ecr_tracker (
   logic [3:0]   set_event_shard;
   logic         set_event_accept;
 
+  // Survivor deadlines stop while the ports hold survivor traffic back.
+  logic port_held_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      port_held_q <= 1'b1;
+    end else begin
+      port_held_q <= ~sdat_ready | sreq_held;
+    end
+  end
+
   ecr_tracker_sets u_sets (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
+    .cfg_deadline(cfg_deadline),
+    .sreq_valid(sreq_valid),
+    .sreq_ready(sreq_ready),
+    .sreq_tag(sreq_data[31:0]),
+    .port_held(port_held_q),
     .claim_valid(claim_valid),
     .claim_index(claim_index),
     .claim_slot(claim_slot),
@@ -479,6 +499,7 @@ module ecr_tracker (
     .view_landed(view_landed),
     .view_slot(view_slot),
     .view_parked(view_parked),
+    .view_late(view_late),
     .read_valid(set_read_valid),
     .read_fast(set_read_fast),
     .read_soon(set_read_soon),
@@ -581,6 +602,7 @@ module ecr_tracker (
     .view_landed(view_landed),
     .view_slot(view_slot),
     .view_parked(view_parked),
+    .view_late(view_late),
     .claim_valid(claim_valid),
     .claim_index(claim_index),
     .claim_slot(claim_slot),

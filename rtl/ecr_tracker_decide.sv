@@ -25,6 +25,8 @@ module ecr_tracker_decide (
   // erasure mask and landed positions of the slot's landing set
   input  logic [15:0]   mask,
   input  logic [11:0]   landed,
+  // the set's survivor deadline has passed, counted in transport time
+  input  logic          survivor_late,
   input  logic          alloc_set_valid,
   input  logic [2:0]    alloc_set_index,
   input  logic          record_space,
@@ -225,7 +227,7 @@ module ecr_tracker_decide (
           end
           EVENT_TIMEOUT: begin
             rearm = active & ~issuing & (waiting_before != 12'd0);
-            if (active & ~issuing & (waiting_before == 12'd0) & fields.has_set & (landed != 12'hFFF)) begin
+            if (active & ~issuing & (waiting_before == 12'd0) & fields.has_set & (landed != 12'hFFF) & survivor_late) begin
               rearm = 1'b1;
               if (~fields.misses) begin
                 f.misses = 1'b1;

@@ -75,6 +75,7 @@ module ecr_tracker_pipe (
   input  logic [95:0]   view_landed,
   input  logic [63:0]   view_slot,
   input  logic [7:0]    view_parked,
+  input  logic [7:0]    view_late,
   output logic          claim_valid,
   output logic [2:0]    claim_index,
   output logic [7:0]    claim_slot,
@@ -393,6 +394,7 @@ module ecr_tracker_pipe (
   logic [3:0]   op2_entry;
   logic [15:0]  op2_mask;
   logic [11:0]  op2_landed;
+  logic         op2_late;
 
   assign op2_valid = op1_valid_q & ~op1_voided;
 
@@ -474,9 +476,11 @@ module ecr_tracker_pipe (
   always_comb begin
     op2_mask = {16{claim_view_q}} & decided_q.claim_mask;
     op2_landed = '0;
+    op2_late = 1'b0;
     for (int x = 0; x < 8; x++) begin
       op2_mask = op2_mask | ({16{set_select_q[0][x]}} & view_mask[16*x +: 16]);
       op2_landed = op2_landed | ({12{set_select_q[1][x]}} & view_landed[12*x +: 12]);
+      op2_late = op2_late | (set_select_q[1][x] & view_late[x]);
     end
   end
 
@@ -530,6 +534,7 @@ module ecr_tracker_pipe (
     .parked_index(op1_parked_index_q),
     .mask(op2_mask),
     .landed(op2_landed),
+    .survivor_late(op2_late),
     .alloc_set_valid(alloc_set_valid),
     .alloc_set_index(alloc_set_index),
     .record_space(record_space),

@@ -34,6 +34,13 @@ module ecr_tracker_sets (
   input  logic           retry_valid,
   input  logic [2:0]     retry_index,
 
+  // survivor deadline
+  input  logic [15:0]    cfg_deadline,
+  input  logic           sreq_valid,
+  input  logic           sreq_ready,
+  input  logic [31:0]    sreq_tag,
+  input  logic           port_held,
+
   // free entry for the decide stage, round-robin over the engines
   output logic           alloc_valid,
   output logic [2:0]     alloc_index,
@@ -44,6 +51,7 @@ module ecr_tracker_sets (
   output logic [95:0]    view_landed,
   output logic [63:0]    view_slot,
   output logic [7:0]     view_parked,
+  output logic [7:0]     view_late,
 
   // survivor reads
   output logic [7:0]     read_valid,
@@ -620,6 +628,46 @@ module ecr_tracker_sets (
       end else begin
         view_parked[x] <= (entry_q[x].state == ENTRY_LOOKUP) & coef_owned_q[x / 2] & (coef_set_q[x / 2] == x[0])
                           & coef_miss_seen_q[x / 2];
+      end
+    end
+  end
+
+  // Survivor deadline of each set, in cycles. It restarts at the claim and at each survivor read
+  // that the set hands to the port, and it runs only while all the set's reads have been handed
+  // over and the ports hold nothing back (port_held covers sdat_ready low and a request waiting
+  // on sreq_ready). Time in which the block itself holds the set back is not charged to the
+  // transport.
+  logic [15:0] survivor_age_q [8];
+  logic [7:0]  survivor_sent;
+  logic [7:0]  survivor_restart;
+  logic [7:0]  survivor_waiting;
+  logic [7:0]  survivor_due;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      logic in_request;
+      in_request = sreq_valid & (sreq_tag[TAG_KIND_LSB +: 2] == KIND_SURVIVOR)
+                   & ({sreq_tag[TAG_ENGINE_LSB +: 2], sreq_tag[TAG_SET_BIT]} == 3'(x));
+      survivor_sent[x] = in_request & sreq_ready;
+      survivor_restart[x] = survivor_sent[x] | (claim_valid & (claim_index == 3'(x))) | chain_reload[x];
+      survivor_waiting[x] = (entry_q[x].state == ENTRY_ACTIVE) & entry_q[x].claimed & (entry_q[x].to_issue == 16'd0)
+                            & ~in_request;
+      survivor_due[x] = at_least({16'd0, survivor_age_q[x]}, {16'd0, cfg_deadline});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 8; x++) begin
+      if (!rst_sync_n) begin
+        survivor_age_q[x] <= '0;
+        view_late[x] <= 1'b0;
+      end else begin
+        if (survivor_restart[x]) begin
+          survivor_age_q[x] <= '0;
+        end else if (survivor_waiting[x] & ~port_held & ~survivor_due[x]) begin
+          survivor_age_q[x] <= survivor_age_q[x] + 16'd1;
+        end
+        view_late[x] <= ~survivor_restart[x] & survivor_waiting[x] & survivor_due[x];
       end
     end
   end

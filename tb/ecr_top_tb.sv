@@ -1768,6 +1768,38 @@ module ecr_top_tb;
     if (stale != 1) fail($sformatf("STALE_COUNT %0d after the late answer of an abandoned read, expected 1", stale));
   endtask
 
+  // Survivor deadlines against the block's own backpressure and a stalled request port. Every
+  // read of the transport comes back within 40 cycles, so every parent read must end with status 0.
+  // First rdat_ready is held low for 4,000 cycles from the first descriptor, which fills the
+  // engines' output sets, stops landing and leaves CLAIMs waiting in the job registers. Then
+  // sreq_ready is held low for 1,500 cycles while the parity reads of a second batch are due.
+  task automatic test_held_deadline();
+    parent_read p;
+    int reads_before;
+    watchdog_cycles = 30000;
+    start_run(300, 16384, 600);
+    waiting_decode_rounds(1, 40, 4000, OUTCOME_OK);
+
+    reads_before = u_transport.survivor_requests;
+
+    for (int k = 0; k < 24; k++) begin
+      int shard;
+      shard = $urandom_range(0, 11);
+      p = faulty(shard, shard, $urandom_range(0, 15), 1, 16'(1 << shard));
+      p.original_latency = 20;
+      p.latency_jitter = 20;
+      p.survivor_latency_override = $urandom_range(20, 40);
+      submit(p);
+    end
+    while (u_transport.survivor_requests == reads_before || desc_queue.size() > 0) @(posedge clk);
+    wait_cycles(100);
+    sreq_ready_percent = 0;
+    wait_cycles(1500);
+    sreq_ready_percent = 100;
+    wait_all_done(8000);
+    $display("INFO records by status 0..3: %0d %0d %0d %0d", status_count[0], status_count[1], status_count[2], status_count[3]);
+  endtask
+
   string test_name;
   int seed;
   initial begin
@@ -1807,6 +1839,7 @@ module ecr_top_tb;
       "stress": test_stress();
       "waiting_decode": test_waiting_decode();
       "miss_abandon": test_miss_abandon();
+      "held_deadline": test_held_deadline();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run("end");

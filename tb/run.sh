@@ -11,7 +11,7 @@ mkdir -p "$out"
 runs=("+test=basic" "+test=errors" "+test=late" "+test=multiseg" "+test=reuse" "+test=rate"
       "+test=matrix" "+test=mbist" "+test=resets" "+test=workload" "+test=stress +seed=2"
       "+test=stress +seed=4" "+test=waiting_decode +seed=3"
-      "+test=miss_abandon")
+      "+test=miss_abandon" "+test=held_deadline")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
