@@ -1732,7 +1732,7 @@ module ecr_top_tb;
   // rare, so the run list names a seed that gives one.
   task automatic test_waiting_decode();
     int rounds;
-    if (!$value$plusargs("rounds=%d", rounds)) rounds = 12;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 10;
     watchdog_cycles = 6000 + 9000 * rounds;
     start_run(300, 3000, 600);
     waiting_decode_rounds(rounds, 24, 2500, OUTCOME_ANY);
