@@ -109,7 +109,10 @@
       "+test=workload",
       "+test=tapidle",
       "+test=resetports",
-      "+test=apbreset"
+      "+test=apbreset",
+      "+test=waiting_decode +seed=3",
+      "+test=miss_abandon",
+      "+test=held_deadline"
     ]
   },
   "spec": "doc/interface.rst",

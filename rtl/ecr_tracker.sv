@@ -18,8 +18,11 @@ module ecr_tracker (
   output logic          sreq_valid,
   input  logic          sreq_ready,
   output logic [127:0]  sreq_data,
+  // the top's request port holds a read back on sreq_ready
+  input  logic          sreq_held,
   input  logic          scpl_valid,
   input  logic [63:0]   scpl_data,
+  input  logic          sdat_ready,
 
   // engines
   output logic [3:0]    job_valid,
@@ -277,6 +280,11 @@ module ecr_tracker (
   logic         scan_quarantine;
   logic         scan_want_quiet;
   logic         scan_idle;
+  logic         scan_one_job;
+  logic         scan_parked;
+  logic [63:0]  view_slot;
+  logic [7:0]   view_parked;
+  logic [7:0]   view_late;
   logic         scan_want;
   logic         scan_recheck;
   logic [15:0]  entry_want;
@@ -331,6 +339,7 @@ module ecr_tracker (
     .scan_quarantine(scan_quarantine),
     .scan_want_quiet(scan_want_quiet),
     .scan_idle(scan_idle),
+    .scan_one_job(scan_one_job),
     .scan_want(scan_want),
     .scan_recheck(scan_recheck),
     .recheck(slot_recheck),
@@ -342,6 +351,16 @@ module ecr_tracker (
 
   // An MBIST start checks slots_busy, so it also covers a descriptor taken in this cycle.
   assign slots_busy = slots_held | splitter_taking;
+
+  // A slot whose only job is a decode parked on a matrix miss has no decode running, so the
+  // scanner may abandon it.
+  always_comb begin
+    scan_parked = 1'b0;
+    for (int x = 0; x < 8; x++) begin
+      scan_parked = scan_parked | (view_parked[x] & (view_slot[8*x +: 8] == scan_slot));
+    end
+    scan_parked = scan_parked & scan_one_job;
+  end
 
   // deadline scanner
   logic       set_any_free;
@@ -365,7 +384,7 @@ module ecr_tracker (
     .read_outstanding_zero(scan_outstanding_zero),
     .read_quarantine(scan_quarantine),
     .read_want_quiet(scan_want_quiet),
-    .read_idle(scan_idle),
+    .read_idle(scan_idle | scan_parked),
     .read_want(scan_want),
     .read_recheck(scan_recheck),
     .set_free(set_any_free),
@@ -413,6 +432,7 @@ module ecr_tracker (
   logic [15:0]  claim_parent;
   logic         release_valid;
   logic [2:0]   release_index;
+  logic         release_drop;
   logic         commit_valid;
   logic [2:0]   commit_index;
   logic [11:0]  commit_rows;
@@ -432,9 +452,25 @@ module ecr_tracker (
   logic [3:0]   set_event_shard;
   logic         set_event_accept;
 
+  // Survivor deadlines stop while the ports hold survivor traffic back.
+  logic port_held_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      port_held_q <= 1'b1;
+    end else begin
+      port_held_q <= ~sdat_ready | sreq_held;
+    end
+  end
+
   ecr_tracker_sets u_sets (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
+    .cfg_deadline(cfg_deadline),
+    .sreq_valid(sreq_valid),
+    .sreq_ready(sreq_ready),
+    .sreq_tag(sreq_data[31:0]),
+    .port_held(port_held_q),
     .claim_valid(claim_valid),
     .claim_index(claim_index),
     .claim_slot(claim_slot),
@@ -449,6 +485,7 @@ module ecr_tracker (
     .claim_parent(claim_parent),
     .release_valid(release_valid),
     .release_index(release_index),
+    .release_drop(release_drop),
     .commit_valid(commit_valid),
     .commit_index(commit_index),
     .commit_rows(commit_rows),
@@ -460,6 +497,9 @@ module ecr_tracker (
     .any_free(set_any_free),
     .view_mask(view_mask),
     .view_landed(view_landed),
+    .view_slot(view_slot),
+    .view_parked(view_parked),
+    .view_late(view_late),
     .read_valid(set_read_valid),
     .read_fast(set_read_fast),
     .read_soon(set_read_soon),
@@ -560,6 +600,9 @@ module ecr_tracker (
     .alloc_set_index(alloc_set_index),
     .view_mask(view_mask),
     .view_landed(view_landed),
+    .view_slot(view_slot),
+    .view_parked(view_parked),
+    .view_late(view_late),
     .claim_valid(claim_valid),
     .claim_index(claim_index),
     .claim_slot(claim_slot),
@@ -574,6 +617,7 @@ module ecr_tracker (
     .claim_parent(claim_parent),
     .release_valid(release_valid),
     .release_index(release_index),
+    .release_drop(release_drop),
     .commit_valid(commit_valid),
     .commit_index(commit_index),
     .commit_rows(commit_rows),

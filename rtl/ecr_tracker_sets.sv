@@ -26,12 +26,20 @@ module ecr_tracker_sets (
   input  logic [15:0]    claim_parent,
   input  logic           release_valid,
   input  logic [2:0]     release_index,
+  input  logic           release_drop,
   input  logic           commit_valid,
   input  logic [2:0]     commit_index,
   input  logic [11:0]    commit_rows,
   input  logic           commit_chain,
   input  logic           retry_valid,
   input  logic [2:0]     retry_index,
+
+  // survivor deadline
+  input  logic [15:0]    cfg_deadline,
+  input  logic           sreq_valid,
+  input  logic           sreq_ready,
+  input  logic [31:0]    sreq_tag,
+  input  logic           port_held,
 
   // free entry for the decide stage, round-robin over the engines
   output logic           alloc_valid,
@@ -41,6 +49,9 @@ module ecr_tracker_sets (
   // entry view for the decide stage
   output logic [127:0]   view_mask,
   output logic [95:0]    view_landed,
+  output logic [63:0]    view_slot,
+  output logic [7:0]     view_parked,
+  output logic [7:0]     view_late,
 
   // survivor reads
   output logic [7:0]     read_valid,
@@ -434,6 +445,7 @@ module ecr_tracker_sets (
     for (int x = 0; x < 8; x++) begin
       view_mask[16*x +: 16] = entry_q[x].mask;
       view_landed[12*x +: 12] = entry_q[x].landed;
+      view_slot[8*x +: 8] = entry_q[x].slot;
     end
   end
 
@@ -445,6 +457,8 @@ module ecr_tracker_sets (
   logic [3:0] coef_ready_q;
   logic [3:0] coef_requested_q;
   logic [3:0] coef_missed_q;
+  logic [3:0] coef_miss_seen_q;
+  logic [1:0] coef_settle_q [4];
   logic [7:0] mask_fixed;
   logic [3:0] coef_take;
   logic       coef_take_set [4];
@@ -472,10 +486,14 @@ module ecr_tracker_sets (
     end
   end
 
+  // The register stays with its set while the set's DECODE waits in the job register, whatever
+  // the entry does meanwhile. That entry counts as free, so it can be claimed and released again
+  // before the engine takes the DECODE, which must still leave with these coefficients.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       logic owner_live;
-      owner_live = mask_fixed[{2'(e), coef_set_q[e]}] | (entry_q[{2'(e), coef_set_q[e]}].state == ENTRY_DECODE);
+      owner_live = mask_fixed[{2'(e), coef_set_q[e]}]
+                   | (job_valid_q[e] & (job_op_q[e] == OP_DECODE) & (job_set_q[e] == coef_set_q[e]));
       coef_drop[e] = coef_owned_q[e] & (~owner_live | (job_take[e] & (job_op_q[e] == OP_DECODE)));
       coef_take[e] = ~coef_owned_q[e] & (mask_fixed[2 * e] | mask_fixed[2 * e + 1]);
       if (mask_fixed[2 * e] & mask_fixed[2 * e + 1]) begin
@@ -536,6 +554,29 @@ module ecr_tracker_sets (
                             & (mtx_rsp_id[0] == coef_set_q[response_engine])
                             & (mtx_rsp_id[4:3] == coef_tag_q[response_engine]);
 
+  // A set that has missed stays parked until a lookup hits, and its DECODE then waits three
+  // cycles more, so an abandon decided on the parked flag reaches the set before the DECODE can.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (!rst_sync_n) begin
+        coef_miss_seen_q[e] <= 1'b0;
+        coef_settle_q[e] <= '0;
+      end else begin
+        if (coef_settle_q[e] != 2'd0) begin
+          coef_settle_q[e] <= coef_settle_q[e] - 2'd1;
+        end
+        if (coef_drop[e] | coef_take[e]) begin
+          coef_miss_seen_q[e] <= 1'b0;
+        end else if (response_current & (response_engine == 2'(e))) begin
+          coef_miss_seen_q[e] <= ~mtx_rsp_hit;
+          if (mtx_rsp_hit & coef_miss_seen_q[e]) begin
+            coef_settle_q[e] <= 2'd3;
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (!rst_sync_n) begin
@@ -575,6 +616,58 @@ module ecr_tracker_sets (
     for (int e = 0; e < 4; e++) begin
       if (response_current & mtx_rsp_hit & (response_engine == 2'(e))) begin
         job_coef_q[e] <= mtx_rsp_coef;
+      end
+    end
+  end
+
+  // committed sets parked on a miss
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 8; x++) begin
+      if (!rst_sync_n) begin
+        view_parked[x] <= 1'b0;
+      end else begin
+        view_parked[x] <= (entry_q[x].state == ENTRY_LOOKUP) & coef_owned_q[x / 2] & (coef_set_q[x / 2] == x[0])
+                          & coef_miss_seen_q[x / 2];
+      end
+    end
+  end
+
+  // Survivor deadline of each set, in cycles. It restarts at the claim and at each survivor read
+  // that the set hands to the port, and it runs only while all the set's reads have been handed
+  // over and the ports hold nothing back (port_held covers sdat_ready low and a request waiting
+  // on sreq_ready). Time in which the block itself holds the set back is not charged to the
+  // transport.
+  logic [15:0] survivor_age_q [8];
+  logic [7:0]  survivor_sent;
+  logic [7:0]  survivor_restart;
+  logic [7:0]  survivor_waiting;
+  logic [7:0]  survivor_due;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      logic in_request;
+      in_request = sreq_valid & (sreq_tag[TAG_KIND_LSB +: 2] == KIND_SURVIVOR)
+                   & ({sreq_tag[TAG_ENGINE_LSB +: 2], sreq_tag[TAG_SET_BIT]} == 3'(x));
+      survivor_sent[x] = in_request & sreq_ready;
+      survivor_restart[x] = survivor_sent[x] | (claim_valid & (claim_index == 3'(x))) | chain_reload[x];
+      survivor_waiting[x] = (entry_q[x].state == ENTRY_ACTIVE) & entry_q[x].claimed & (entry_q[x].to_issue == 16'd0)
+                            & ~in_request;
+      survivor_due[x] = at_least({16'd0, survivor_age_q[x]}, {16'd0, cfg_deadline});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 8; x++) begin
+      if (!rst_sync_n) begin
+        survivor_age_q[x] <= '0;
+        view_late[x] <= 1'b0;
+      end else begin
+        if (survivor_restart[x]) begin
+          survivor_age_q[x] <= '0;
+        end else if (survivor_waiting[x] & ~port_held & ~survivor_due[x]) begin
+          survivor_age_q[x] <= survivor_age_q[x] + 16'd1;
+        end
+        view_late[x] <= ~survivor_restart[x] & survivor_waiting[x] & survivor_due[x];
       end
     end
   end
@@ -674,7 +767,7 @@ module ecr_tracker_sets (
         want_clear[k] = (entry_q[2 * e + k].state == ENTRY_CLEAR) & ~decode_busy[2 * e + k];
         want_claim[k] = (entry_q[2 * e + k].state == ENTRY_CLAIM);
       end
-      want_decode = coef_owned_q[e] & coef_ready_q[e] & ~coef_drop[e]
+      want_decode = coef_owned_q[e] & coef_ready_q[e] & ~coef_drop[e] & (coef_settle_q[e] == 2'd0)
                     & (entry_q[{2'(e), coef_set_q[e]}].state == ENTRY_LOOKUP);
       load_claim[e] = 1'b0;
       load_clear[e] = 1'b0;
@@ -862,7 +955,13 @@ module ecr_tracker_sets (
               entry_q[x].crc_pending <= 1'b0;
               entry_q[x].commit_pending <= 1'b0;
             end
-            ENTRY_LOOKUP, ENTRY_DECODE: entry_q[x].chain <= 1'b0;
+            ENTRY_LOOKUP: begin
+              entry_q[x].chain <= 1'b0;
+              if (release_drop) begin
+                entry_q[x].state <= ENTRY_CLEAR;
+              end
+            end
+            ENTRY_DECODE: entry_q[x].chain <= 1'b0;
             default: begin
             end
           endcase

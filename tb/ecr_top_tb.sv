@@ -1832,6 +1832,102 @@ module ecr_top_tb;
     if (segment_cycles * 32 > 3072) $display("NOTE segment_cycles %0d times 32 byte columns exceeds 3072", segment_cycles);
   endtask
 
+  // Rounds of degraded one-shard reads with rdat held low for a while at the start of each, so
+  // that DECODEs wait in the job registers while other stripes claim and release their sets.
+  task automatic waiting_decode_rounds(int rounds, int per_round, int hold, outcome_e outcome);
+    parent_read p;
+    for (int i = 0; i < 12; i++) load_mask(16'(1 << i));
+    for (int round = 0; round < rounds; round++) begin
+      rdat_ready_percent = 0;
+      for (int k = 0; k < per_round; k++) begin
+        int shard;
+        shard = $urandom_range(0, 11);
+        p = faulty(shard, shard, $urandom_range(0, 15), 1, 16'(1 << shard));
+        p.original_latency = 20;
+        p.latency_jitter = 20;
+        p.survivor_latency_override = $urandom_range(20, 40);
+        p.outcome = outcome;
+        submit(p);
+      end
+      wait_cycles(hold);
+      rdat_ready_percent = 100;
+      wait_all_done(8000);
+    end
+  endtask
+
+  // Every rebuilt beat is checked, so a DECODE that leaves with the coefficients of another set's
+  // mask fails here. The statuses are free. A set claimed and released behind a waiting DECODE is
+  // rare, so the run list names a seed that gives one.
+  task automatic test_waiting_decode();
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 10;
+    watchdog_cycles = 6000 + 9000 * rounds;
+    start_run(300, 3000, 600);
+    waiting_decode_rounds(rounds, 24, 2500, OUTCOME_ANY);
+    $display("INFO records by status 0..3: %0d %0d %0d %0d", status_count[0], status_count[1], status_count[2], status_count[3]);
+  endtask
+
+  // A committed decode whose matrix lookup misses while a read of the stripe is still out. No
+  // entry is loaded and no firmware serves the miss, so the stripe must end with status 3 once
+  // ABANDON has passed, and the late answer of shard 1 must then be dropped as stale.
+  task automatic test_miss_abandon();
+    parent_read p;
+    logic [31:0] stale;
+    int waited;
+    watchdog_cycles = 14000;
+    start_run(500, 2000, 600);
+    while (cycle < quiet_end_cycle) @(posedge clk);
+    configure(500, 2000, 8000);
+    p = faulty(0, 3, 4, 1, 16'h0001);
+    p.original_fault[1] = ORIGINAL_LATE;
+    p.late_delay[1] = 6000;
+    p.outcome = OUTCOME_FAIL;
+    p.fail_statuses = 8'b0000_1000;
+    submit(p);
+    wait_all_done(4000);
+    if (p.record_seen) begin
+      waited = p.record_cycle - p.last_issue_cycle;
+      $display("INFO record status %0d %0d cycles after the last read, %0d survivor reads", p.record_status, waited, p.survivor_reads);
+      if (waited > 2000 + DEADLINE_LATE + RECORD_MARGIN) fail($sformatf("record %0d cycles after the last read, ABANDON 2000", waited));
+    end
+    if (p.survivor_reads < 12) fail($sformatf("only %0d survivor reads, so the set never committed", p.survivor_reads));
+    while (cycle < p.original_issue_cycle[1] + 6000 + 50) @(posedge clk);
+    apb_read(REG_STALE_COUNT, stale);
+    if (stale != 1) fail($sformatf("STALE_COUNT %0d after the late answer of an abandoned read, expected 1", stale));
+  endtask
+
+  // Survivor deadlines against the block's own backpressure and a stalled request port. Every
+  // read of the transport comes back within 40 cycles, so every parent read must end with status 0.
+  // First rdat_ready is held low for 4,000 cycles from the first descriptor, which fills the
+  // engines' output sets, stops landing and leaves CLAIMs waiting in the job registers. Then
+  // sreq_ready is held low for 1,500 cycles while the parity reads of a second batch are due.
+  task automatic test_held_deadline();
+    parent_read p;
+    int reads_before;
+    watchdog_cycles = 30000;
+    start_run(300, 16384, 600);
+    waiting_decode_rounds(1, 40, 4000, OUTCOME_OK);
+
+    reads_before = u_transport.survivor_requests;
+
+    for (int k = 0; k < 24; k++) begin
+      int shard;
+      shard = $urandom_range(0, 11);
+      p = faulty(shard, shard, $urandom_range(0, 15), 1, 16'(1 << shard));
+      p.original_latency = 20;
+      p.latency_jitter = 20;
+      p.survivor_latency_override = $urandom_range(20, 40);
+      submit(p);
+    end
+    while (u_transport.survivor_requests == reads_before || desc_queue.size() > 0) @(posedge clk);
+    wait_cycles(100);
+    sreq_ready_percent = 0;
+    wait_cycles(1500);
+    sreq_ready_percent = 100;
+    wait_all_done(8000);
+    $display("INFO records by status 0..3: %0d %0d %0d %0d", status_count[0], status_count[1], status_count[2], status_count[3]);
+  endtask
+
   string test_name;
   int seed;
   initial begin
@@ -1872,6 +1968,9 @@ module ecr_top_tb;
       "apbreset": test_apbreset();
       "workload": test_workload();
       "stress": test_stress();
+      "waiting_decode": test_waiting_decode();
+      "miss_abandon": test_miss_abandon();
+      "held_deadline": test_held_deadline();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run("end");
