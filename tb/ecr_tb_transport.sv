@@ -75,15 +75,13 @@ module ecr_tb_transport (
     for (int i = 0; i < 256; i++) generation_known[i] = 0;
   endfunction
 
-  // The previous parent read of the slot must have sent its record and had its reads answered,
-  // and the generation advances by one at each use of the slot.
+  // The previous parent read of the slot must have had its reads answered, and the generation
+  // advances by one at each use of the slot. Its record may still wait for rdat_ready: the tracker
+  // frees the slot once the record has left it.
   function automatic void check_slot_reuse(parent_read p);
     parent_read previous;
     if (slot_owner[p.slot] != 0) begin
       previous = parents[slot_owner[p.slot]];
-      if (!previous.flushed && !previous.record_seen) begin
-        fail($sformatf("parent %0d takes slot %0d while parent %0d in it has no record", p.id, p.slot, previous.id));
-      end
       for (int s = 0; s < 12; s++) begin
         if (!previous.flushed && previous.original_issued[s] && !previous.original_answered[s]
             && (previous.original_fault[s] == ORIGINAL_OK || previous.original_fault[s] == ORIGINAL_ERROR)) begin
