@@ -160,7 +160,7 @@ route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.odb
 
 # ---------------------------------------------------------------------------------------------
-# Hand-off views of a level: DEF, GDS, netlist, SPEF, SDC, abstract LEF and Liberty a corner
+# Hand-off views of a level: DEF, GDS, netlist, SPEF, SDC, pin order, abstract LEF and Liberty a corner
 
 VIEWS := $(BUILD)/views
 FINAL_DEF := $(BUILD)/final/$(LEVEL).def
@@ -187,7 +187,15 @@ $(VIEWS)/$(LEVEL)_$(1).lib: $(RESULTS)/6_final.odb $(VIEW_SDC) flow/write_views.
 endef
 $(foreach corner,slow fast typical,$(eval $(call view_rule,$(corner))))
 
-views: $(FINAL_DEF) $(RESULTS)/6_final.gds $(foreach corner,slow fast typical,$(VIEWS)/$(LEVEL)_$(corner).lib)
+# pin order of the final layout, held to the integration notes
+PIN_ORDER_ARGS_ecr_top := --engine-lef $(ENGINE_VIEWS)/ecr_engine.lef
+$(VIEWS)/$(LEVEL)_pins.txt: $(FINAL_DEF) scripts/pin_order.py
+	@mkdir -p $(VIEWS)
+	$(PYTHON) scripts/pin_order.py --level $(LEVEL) --def $(FINAL_DEF) $(PIN_ORDER_ARGS_$(LEVEL)) --out $@.tmp
+	mv $@.tmp $@
+
+views: $(FINAL_DEF) $(RESULTS)/6_final.gds $(foreach corner,slow fast typical,$(VIEWS)/$(LEVEL)_$(corner).lib) \
+       $(VIEWS)/$(LEVEL)_pins.txt
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(LEVEL).v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(LEVEL).spef
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds

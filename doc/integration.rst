@@ -26,15 +26,15 @@ Clocks
    * - ``pclk``
      - 200 MHz
      - chip APB clock
-     - south edge
+     - south edge, under the top column
    * - ``tck``
      - 50 MHz
      - chip TAP controller
-     - south edge
+     - south edge, under the top column
    * - ``scan_clk``
      - 200 MHz
      - tester, in scan test only
-     - south edge
+     - south edge, under the top column
 
 The block assumes no relation between ``clk``, ``pclk`` and ``tck``, and every crossing between them is
 synchronized inside. If the chip derives ``pclk`` from the core PLL by division, it must deliver the
@@ -100,8 +100,9 @@ the falling-edge timing of ``tdo``, are given in Handloom-ECR specification, sec
 Pins
 ====
 
-The top's pins lie on all four edges. Buses are in ascending bit order in the direction given. Horizontal
-edges use M5 and M7, vertical edges M4 and M6. Exact positions are in the pin-order files of the hand-off.
+The top's pins lie on all four edges. Horizontal edges use M5 and M7 and vertical edges M4 and M6, the
+two layers taking turns from pin to pin, and the pins of a group are spread evenly over their part of the
+edge. Buses are in ascending bit order in the direction given, but for ``rdat_data``.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +120,9 @@ edges use M5 and M7, vertical edges M4 and M6. Exact positions are in the pin-or
      - ``scpl_valid``, ``scpl_data[63:0]``, ``sdat_valid``, ``sdat_ready``, ``sdat_beat``,
        ``sdat_tag[31:0]``, ``sdat_crc[31:0]``, ``sdat_data[1023:0]``
    * - east
-     - north to south, beside the merge
-     - ``rdat_valid``, ``rdat_ready``, ``rdat_info[31:0]``, ``rdat_data[511:0]``
+     - south to north, beside the merge
+     - bits 0 to 63 of the four 128-bit chunks of ``rdat_data``, then ``rdat_info[31:0]``, ``rdat_ready``
+       and ``rdat_valid`` at the middle of the edge, then bits 64 to 127 of the chunks
    * - south
      - west to east
      - under the top column: ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``,
@@ -129,8 +131,19 @@ edges use M5 and M7, vertical edges M4 and M6. Exact positions are in the pin-or
        below the channel west of each ``u_engine<e>`` in turn, ``scan_in[8e+7:8e]`` and
        ``scan_out[8e+7:8e]``
 
+On the east edge the ``rdat_data`` bits go by chunk: bit ``j`` of each chunk stands beside bit ``j`` of
+the others, so the edge reads ``rdat_data[0]``, ``[128]``, ``[256]``, ``[384]``, ``[1]``, ``[129]`` and
+so on. Bit ``j`` of every chunk comes from bit ``j`` of an engine's egress lane, so each lane wire ends at
+one place along the edge. The handshake and info pins stand in the middle because ``rdat_ready`` reaches
+registers over the whole height of the east channel.
+
 The engine scan pins sit below their engine's channel so that the chains reach the engine through the
 south channel and that channel, and stay out of the spine.
+
+The hand-off holds a pin-order file for each level, written from its final layout. Each line gives a
+pin's edge, its place in the order along that edge in the direction above (west to east for the
+engine), its name, its layer and the x and y of its centre in um. The file is checked against this
+section when it is written, and the views are not delivered if a pin is out of place.
 
 Engines
 =======
