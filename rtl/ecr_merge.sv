@@ -7,6 +7,8 @@
 module ecr_merge (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_port_n,
+  input  logic          test_mode,
   input  logic          scan_en,
 
   input  logic [3:0]    job_valid,
@@ -47,13 +49,24 @@ module ecr_merge (
   localparam logic [63:0] RECORD_FIELDS = 64'h0FFF_0FFF_0007_FFFF;
 
   // Local reset for the east end, one cycle behind the core reset, so that the reset release does
-  // not cross the die to every register here in one cycle. rdat_valid is gated with the core reset
-  // itself, so it is low from the edge at which the reset takes effect.
+  // not cross the die to every register here in one cycle.
   logic rst_local_n;
 
   always_ff @(posedge clk) begin
     rst_local_n <= rst_n;
   end
+
+  // rdat_valid must be low from the edge at which the core reset takes effect, one edge before the
+  // output register clears. The core reset's synchronizer stands in the west column, too far from
+  // the rdat pins for one cycle, so the reset pin has a second synchronizer here to gate rdat_valid.
+  logic port_rst_n;
+
+  ecr_reset_sync u_port_reset (
+    .clk(clk),
+    .rst_n(rst_port_n),
+    .test_mode(test_mode),
+    .rst_sync_n(port_rst_n)
+  );
 
   // meta snoop
   logic [ENGINE_COUNT-1:0] snoop_valid;
@@ -313,7 +326,7 @@ module ecr_merge (
     output_set <= next_set;
   end
 
-  assign rdat_valid = output_valid & rst_n;
+  assign rdat_valid = output_valid & port_rst_n;
   assign rdat_data = output_data;
   assign rdat_info = output_info;
 

@@ -1538,6 +1538,8 @@ module ecr_top (
   ecr_merge u_merge (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .rst_port_n(rst_n),
+    .test_mode(test_mode),
     .scan_en(scan_en),
     .job_valid(job_hop[3].valid),
     .job_op(job_hop[3].op),

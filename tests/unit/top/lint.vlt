@@ -7,3 +7,4 @@ lint_off -rule UNUSEDSIGNAL -file "*/ecr_top.sv" -match "*scan_in*"
 lint_off -rule PINCONNECTEMPTY -file "*/ecr_top.sv"
 // the cell models hold many cells in one file
 lint_off -rule DECLFILENAME -file "*/asap7_cells.sv"
+lint_off -rule DECLFILENAME -file "*/ecr_infra_cells.sv"

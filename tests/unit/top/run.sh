@@ -24,7 +24,7 @@ note() {
 files() {
   local rtl=$1
   echo "$rtl/ecr_pkg.sv $rtl/ecr_clock_gate.sv $rtl/ecr_channel_stage.sv $rtl/ecr_ingress.sv $rtl/ecr_job_bus.sv"
-  echo "$rtl/ecr_merge.sv sim/cells/asap7_cells.sv"
+  echo "$rtl/ecr_merge.sv $rtl/ecr_reset_sync.sv sim/cells/asap7_cells.sv sim/cells/ecr_infra_cells.sv"
   echo "$rtl/ecr_sram_256x128.sv"
   echo "$rtl/ecr_regfile_128x64.sv $rtl/ecr_matrix_cache.sv"
   echo "sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeram_256x128.sv sim/macros/fakeregfile_128x64.sv"
@@ -46,7 +46,7 @@ gate="rtl/ecr_clock_gate.sv sim/cells/asap7_cells.sv"
 lint ecr_channel_stage rtl/ecr_channel_stage.sv $gate
 lint ecr_ingress rtl/ecr_ingress.sv rtl/ecr_channel_stage.sv $gate
 lint ecr_job_bus rtl/ecr_job_bus.sv
-lint ecr_merge rtl/ecr_merge.sv $gate
+lint ecr_merge rtl/ecr_merge.sv rtl/ecr_reset_sync.sv sim/cells/ecr_infra_cells.sv $gate
 lint ecr_matrix_cache rtl/ecr_matrix_cache.sv rtl/ecr_sram_256x128.sv sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeram_256x128.sv
 lint ecr_sram_256x128 rtl/ecr_sram_256x128.sv sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeram_256x128.sv
 lint ecr_regfile_128x64 rtl/ecr_regfile_128x64.sv sim/macros/ecr_macro_faults_pkg.sv sim/macros/fakeregfile_128x64.sv

@@ -20,6 +20,8 @@ module tb_merge (
 
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
+  logic          rst_port_n;
+  logic          test_mode = 1'b0;
   logic          scan_en = 1'b0;
   logic [3:0]    job_valid = '0;
   logic [1:0]    job_op = '0;
@@ -72,6 +74,8 @@ module tb_merge (
   rdat_beat_t expected_beats [4][$];
   logic [63:0] expected_records [$];
   job_t issued_jobs [4][$];
+
+  assign rst_port_n = rst_n;
 
   ecr_merge dut (.*);
 
