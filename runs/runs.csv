@@ -123,3 +123,4 @@ top_route_7,ecr_top,route,-1346.4,-714857.4,-458.9,54467,183306,,,first pass to 
 engine_signoff_4,ecr_engine,sign-off,,,,,,9067.6,,whole run (--record -j 2) on the engine layout rebuilt this session, with the top RTL of 966c8f6 in its bench: SIGNOFF FAIL, 26 passed (slack 72 of 72, drc, lvs, ir, equiv, crossings, mutants, sdc among them); goals open (segment_cycles 107); gatesim 10 of 20: the final netlist from random start seed1 fails on the top RTL's job-beat assertion in the two unreset edges before the synchronized reset (guard fixed after it)
 top_cts_22,ecr_top,cts,-412.2,-198370.5,-109.4,,,30818.7,168569,rebuild at 8 threads on a new machine of the RTL of 6dc6d0d (engine rebuilt first): worst the capture clock gate's enable (its register 1 ns later on the tree than the gate) and descriptor inputs into the tracker's free lists; global route 55196 tracks over (15.8% of the die above 100%)
 top_pdn_2,ecr_top,grid probe,,,,33587,,,,every other M5 pair removed in channels 1 to 3 and east on top_cts_22's floorplan (6 threads; runs/top_pdn_2.rst): global overflow 33587 against 55196; drop probe with a vectorless power table 2.56% against 1.27% for the taken grid (5.18% with two of three pairs removed); not taken
+top_cts_23,ecr_top,cts,-488.8,-192361.9,-118.4,75640,,30809.0,170078,RTL of 6e2f6cc (reset and TAP fixes; tracker deadline; pins in the documented order with clk at the middle of the west edge; 8 threads): worst the core reset synchronizer in the column to rdat_valid on the east edge (the port gate added by b783919); global route 75640 tracks over (14.6% of the die above 100%); detailed routing stopped in its second round for the RTL fix of a6036d6
