@@ -187,6 +187,49 @@ $(VIEWS)/$(LEVEL)_$(1).lib: $(RESULTS)/6_final.odb $(VIEW_SDC) flow/write_views.
 endef
 $(foreach corner,slow fast typical,$(eval $(call view_rule,$(corner))))
 
+# SDC of each mode and corner with the port budgets as numbers, so that it loads without the
+# sign-off install. It runs in the open OpenROAD, from the final DEF, as sign-off's timing does. The
+# router lacks the timer's inner commands, so the sign-off install's sdc.tcl takes a simpler choice
+# of reference pin there, which picked another register of the engine, 2.5 ps away.
+VIEW_MODES := func shift capture mbist
+VIEW_CORNERS := slow fast typical
+TIMER_RUN = $(VIEWER_EXE) -no_splash -exit -threads $(PNR_THREADS)
+TIMER_DB := $(BUILD)/final/$(LEVEL)_timer.odb
+
+$(TIMER_DB): $(FINAL_DEF)
+	TIMER_LEFS="$(TECH_LEF) $(LEFS)" TIMER_DEF=$< TIMER_DB=$@ \
+	$(TIMER_RUN) flow/timer_db.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+
+define view_sdc_rule
+$(VIEWS)/$(LEVEL)_$(1)_$(2).sdc: $(TIMER_DB) $(RESULTS)/6_final.spef $(CONSTRAINT_FILES) flow/write_view_sdc.tcl
+	@mkdir -p $(VIEWS)
+	VIEW_LIBS="$(VIEW_LIBS_$(2))" VIEW_DB=$(TIMER_DB) VIEW_SPEF=$(RESULTS)/6_final.spef \
+	VIEW_MODE_SDC=$(ROOT)/constraints/$(LEVEL)/$(1).sdc VIEW_MODE_OUT=$$@ \
+	VIEW_NOTE="$(LEVEL), $(1) mode at the $(2) corner, port budgets from the final layout" \
+	$(TIMER_RUN) flow/write_view_sdc.tcl > $(VIEWS)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS)/sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc_rule,$(mode),$(corner)))))
+VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_$(mode)_$(corner).sdc))
+
+# Each hand-off SDC in a session of its own with the level's netlist, Liberty and SPEF, and nothing
+# from the sign-off install
+check_view_sdc = file=$(VIEWS)/$(LEVEL)_$(1)_$(2).sdc; \
+  if [ ! -f $$file ] || grep -nE '^\s*source |reference_pin|at_mean_arrival|/opt/signoff' $$file; then \
+    failed="$$failed $(1)_$(2)"; \
+  elif ! CHECK_LEFS="$(TECH_LEF) $(LEFS)" CHECK_LIBS="$(VIEW_LIBS_$(2))" CHECK_NETLIST=$(VIEWS)/$(LEVEL).v CHECK_DESIGN=$(LEVEL) \
+         CHECK_SPEF=$(VIEWS)/$(LEVEL).spef CHECK_SDC=$$file \
+         $(TIMER_RUN) flow/check_view_sdc.tcl > $(VIEWS)/check_$(1)_$(2).log 2>&1 \
+       || grep -q '^\[ERROR' $(VIEWS)/check_$(1)_$(2).log; then \
+    tail -5 $(VIEWS)/check_$(1)_$(2).log; failed="$$failed $(1)_$(2)"; \
+  fi;
+
+.PHONY: check-view-sdc
+check-view-sdc:
+	@failed=""; \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call check_view_sdc,$(mode),$(corner)))) \
+	if [ -n "$$failed" ]; then echo "view SDC that needs more than the timer:$$failed"; exit 1; fi; \
+	echo "$(words $(VIEW_SDC_FILES)) view SDC files load on their own"
+
 # pin order of the final layout, held to the integration notes
 PIN_ORDER_ARGS_ecr_top := --engine-lef $(ENGINE_VIEWS)/ecr_engine.lef
 $(VIEWS)/$(LEVEL)_pins.txt: $(FINAL_DEF) scripts/pin_order.py
@@ -195,12 +238,12 @@ $(VIEWS)/$(LEVEL)_pins.txt: $(FINAL_DEF) scripts/pin_order.py
 	mv $@.tmp $@
 
 views: $(FINAL_DEF) $(RESULTS)/6_final.gds $(foreach corner,slow fast typical,$(VIEWS)/$(LEVEL)_$(corner).lib) \
-       $(VIEWS)/$(LEVEL)_pins.txt
+       $(VIEW_SDC_FILES) $(VIEWS)/$(LEVEL)_pins.txt
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(LEVEL).v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/$(LEVEL).spef
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(LEVEL).gds
 	cp $(FINAL_DEF) $(VIEWS)/$(LEVEL).def
-	cp constraints/$(LEVEL)/*.sdc $(VIEWS)/
+	rm -f $(addprefix $(VIEWS)/,$(notdir $(CONSTRAINT_FILES)))
 	cp $(BUILD)/chains.txt $(VIEWS)/$(LEVEL)_chains.txt
 
 # ---------------------------------------------------------------------------------------------

@@ -151,7 +151,10 @@ Engines
 ``ecr_engine`` is hardened once and placed four times, ``u_engine0`` to ``u_engine3`` from west to east,
 all in the same orientation (R0) with their pins on the north edge. They must not be mirrored, because
 ingress pins are at each engine's west end and egress pins at its east end. For each level the hand-off
-holds GDS, LEF, Liberty, the netlist, SPEF, the SDC of each mode, the pin orders and the scan chain list.
+holds GDS, LEF, Liberty, the netlist, SPEF, the SDC of each mode at each corner, the pin order and the scan
+chain list. The SDC gives every port delay as a number against the clock's edge at the level's clock
+pin, with the level's own clock latency at that corner included, so it is read with the level's clocks
+propagated from its pins and needs nothing beyond the timer.
 The top is built from the engines' LEF, Liberty and netlist, and the merged GDS holds all five layouts.
 
 The spine
