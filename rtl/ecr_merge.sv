@@ -6,7 +6,6 @@
 // accept the next DECODE for a landing set while the previous result of that set is still leaving.
 module ecr_merge (
   input  logic          clk,
-  input  logic          rst_n,
   input  logic          rst_port_n,
   input  logic          test_mode,
   input  logic          scan_en,
@@ -35,7 +34,9 @@ module ecr_merge (
 
   output logic          done_valid,
   output logic [1:0]    done_engine,
-  output logic          done_set
+  output logic          done_set,
+
+  output logic          east_rst_n
 );
 
   import ecr_pkg::OP_DECODE;
@@ -48,18 +49,13 @@ module ecr_merge (
   // record fields: parent id, status, rebuilt bitmap, superseded bitmap
   localparam logic [63:0] RECORD_FIELDS = 64'h0FFF_0FFF_0007_FFFF;
 
-  // Local reset for the east end, one cycle behind the core reset, so that the reset release does
-  // not cross the die to every register here in one cycle.
-  logic rst_local_n;
-
-  always_ff @(posedge clk) begin
-    rst_local_n <= rst_n;
-  end
-
-  // rdat_valid must be low from the edge at which the core reset takes effect, one edge before the
-  // output register clears. The core reset's synchronizer stands in the west column, too far from
-  // the rdat pins for one cycle, so the reset pin has a second synchronizer here to gate rdat_valid.
+  // The core reset's synchronizer stands in the west column, too far from the east end for one
+  // cycle, so the reset pin has a second synchronizer here. Its output gates rdat_valid, which must be
+  // low from the edge at which the core reset takes effect, and feeds the east end's local reset one
+  // cycle behind it, here and in channel 4's stages. Both synchronizers assert and release at the
+  // same edge unless the pin changes within a flop's setup window, when they may differ by one edge.
   logic port_rst_n;
+  logic rst_local_n;
 
   ecr_reset_sync u_port_reset (
     .clk(clk),
@@ -67,6 +63,12 @@ module ecr_merge (
     .test_mode(test_mode),
     .rst_sync_n(port_rst_n)
   );
+
+  assign east_rst_n = port_rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_local_n <= port_rst_n;
+  end
 
   // meta snoop
   logic [ENGINE_COUNT-1:0] snoop_valid;
@@ -302,7 +304,7 @@ module ecr_merge (
   assign output_pop = output_valid & rdat_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       output_valid <= 1'b0;
     end else if (output_load) begin
       output_valid <= any_request;
@@ -332,7 +334,7 @@ module ecr_merge (
 
   // job done once its last beat is taken at the port
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_local_n) begin
       done_valid <= 1'b0;
     end else begin
       done_valid <= output_pop & output_last;

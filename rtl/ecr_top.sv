@@ -85,6 +85,7 @@ module ecr_top (
   logic apb_clk;
   logic capture_hold;
   logic core_rst_n;
+  logic east_rst_n;
   logic [3:0] engine_rst_n;
   logic apb_rst_n;
 
@@ -1007,7 +1008,7 @@ module ecr_top (
     .STALL(1'b1)
   ) u_egr_stage_e0_c4 (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(east_rst_n),
     .scan_en(scan_en),
     .in_valid(egr_hop_valid[0][3]),
     .in_ready(egr_hop_ready[0][3]),
@@ -1054,7 +1055,7 @@ module ecr_top (
     .STALL(1'b1)
   ) u_egr_stage_e1_c4 (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(east_rst_n),
     .scan_en(scan_en),
     .in_valid(egr_hop_valid[1][3]),
     .in_ready(egr_hop_ready[1][3]),
@@ -1085,7 +1086,7 @@ module ecr_top (
     .STALL(1'b1)
   ) u_egr_stage_e2_c4 (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(east_rst_n),
     .scan_en(scan_en),
     .in_valid(egr_hop_valid[2][3]),
     .in_ready(egr_hop_ready[2][3]),
@@ -1100,7 +1101,7 @@ module ecr_top (
     .HANDSHAKE(1'b1)
   ) u_egr_stage_e3_c4 (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(east_rst_n),
     .scan_en(scan_en),
     .in_valid(egr_hop_valid[3][3]),
     .in_ready(egr_hop_ready[3][3]),
@@ -1537,7 +1538,6 @@ module ecr_top (
   // egress merge
   ecr_merge u_merge (
     .clk(core_clk),
-    .rst_n(core_rst_n),
     .rst_port_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
@@ -1561,7 +1561,8 @@ module ecr_top (
     .rdat_info(rdat_info),
     .done_valid(done_valid),
     .done_engine(done_engine),
-    .done_set(done_set)
+    .done_set(done_set),
+    .east_rst_n(east_rst_n)
   );
 
   // the top's own chains are stitched after placement

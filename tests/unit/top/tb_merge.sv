@@ -21,6 +21,7 @@ module tb_merge (
   logic          clk = 1'b0;
   logic          rst_n = 1'b0;
   logic          rst_port_n;
+  logic          east_rst_n;
   logic          test_mode = 1'b0;
   logic          scan_en = 1'b0;
   logic [3:0]    job_valid = '0;
