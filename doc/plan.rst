@@ -495,9 +495,10 @@ flops have no asynchronous reset, and these two resets must therefore be held wi
 (Handloom-ECR integration notes, section Resets). A transfer taken on the first two edges after the pin
 falls is lost with the rest of the domain's state. A pulse that covers no edge is not seen, and one that
 covers a single edge gives one cycle of reset. The engines get the core reset already synchronized from
-the top. ``rst_n`` has a second synchronizer beside the merge at the east end, which only gates
-``rdat_valid``, because the core reset's synchronizer in the column is too far from the ``rdat`` pins to
-gate them within a cycle. In test mode each synchronizer output is taken straight from its reset port
+the top. ``rst_n`` has a second synchronizer beside the merge at the east end, which gates ``rdat_valid``
+and resets the merge and channel 4's stages, because the core reset's synchronizer in the column is too
+far from them for one cycle. The two synchronizers assert and release at the same edge, unless the pin
+changes within a flop's setup window, when they can differ by one edge. In test mode each synchronizer output is taken straight from its reset port
 through a test multiplexer, so the tester controls both resets directly.
 
 ``trst_n`` resets the TAP at once and needs no ``tck``, as IEEE 1149.1 requires. It clears the TAP

@@ -73,7 +73,7 @@ reason = "APB registers are 32 bits wide at word addresses, and paddr[1:0] is ig
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func", "mbist"]
-reason = "each of the two reset pins reaches only two-flop synchronizers of its own domain, which assert and release its reset (rst_n has a second one beside the merge, which only gates rdat_valid), and mbist holds test_mode at 0 as func does"
+reason = "each of the two reset pins reaches only two-flop synchronizers of its own domain, which assert and release its reset (rst_n has a second one beside the merge, for rdat_valid and the east end's local reset), and mbist holds test_mode at 0 as func does"
 
 [[crossing]]
 scheme = "other"
