@@ -107,12 +107,8 @@
       "+test=mbist",
       "+test=resets",
       "+test=workload",
-      "+test=tapidle",
-      "+test=resetports",
-      "+test=apbreset",
-      "+test=waiting_decode +seed=3",
-      "+test=miss_abandon",
-      "+test=held_deadline"
+      "+test=waiting_decode,held_deadline,miss_abandon +seed=3",
+      "+test=resetports,apbreset,tapidle"
     ]
   },
   "spec": "doc/interface.rst",

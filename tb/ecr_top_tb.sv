@@ -42,7 +42,7 @@ module ecr_top_tb;
   // ports
   logic          rst_n = 0;
   logic          presetn = 0;
-  logic          trst_n = 0;
+  logic          trst_n = 1;
   logic          desc_valid = 0;
   logic          desc_ready;
   logic [127:0]  desc_data = '0;
@@ -441,11 +441,13 @@ module ecr_top_tb;
     $finish;
   endtask
 
+  // Each test sets its own limit, counted from the cycle at which it starts in a chained run.
   int watchdog_cycles = 30000;
+  int watchdog_base = 0;
   initial begin
     #1;
-    while (cycle < int'(watchdog_cycles)) @(posedge clk);
-    fail($sformatf("watchdog: run not finished after %0d cycles", watchdog_cycles));
+    while (cycle < watchdog_base + int'(watchdog_cycles)) @(posedge clk);
+    fail($sformatf("watchdog: test not finished after %0d cycles", watchdog_cycles));
     finish_run("watchdog");
   end
 
@@ -1929,7 +1931,19 @@ module ecr_top_tb;
   endtask
 
   string test_name;
+  string parts [$];
   int seed;
+
+  function automatic void split_name(string names, ref string found [$]);
+    int start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        found.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
     gf_init();
     check_reference();
@@ -1938,12 +1952,15 @@ module ecr_top_tb;
     if (!$value$plusargs("trace=%d", trace_id)) trace_id = -1;
     $display("TEST %s period %0.3f ns", test_name, period_ns);
 
-    // power-on reset of every domain
+    // Power-on reset of every domain. trst_n falls just after time 0, so that the TAP's flops with an
+    // asynchronous reset see its edge from any start state, as the level would clear them in silicon.
     rst_n = 0;
     presetn = 0;
-    trst_n = 0;
+    trst_n = 1;
     core_in_reset = 1;
-    #70;
+    #1;
+    trst_n = 0;
+    #69;
     presetn = 1;
     trst_n = 1;
     @(posedge clk);
@@ -1953,26 +1970,33 @@ module ecr_top_tb;
     core_release_cycle = cycle;
     quiet_end_cycle = cycle + QUIET_RESET_VALUE;
 
-    case (test_name)
-      "basic": test_basic();
-      "errors": test_errors();
-      "late": test_late();
-      "multiseg": test_multiseg();
-      "reuse": test_reuse();
-      "rate": test_rate();
-      "matrix": test_matrix();
-      "mbist": test_mbist();
-      "resets": test_resets();
-      "tapidle": test_tapidle();
-      "resetports": test_resetports();
-      "apbreset": test_apbreset();
-      "workload": test_workload();
-      "stress": test_stress();
-      "waiting_decode": test_waiting_decode();
-      "miss_abandon": test_miss_abandon();
-      "held_deadline": test_held_deadline();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may chain several tests, named with commas, in one simulation.
+    split_name(test_name, parts);
+    foreach (parts[k]) begin
+      string part;
+      part = parts[k];
+      watchdog_base = cycle;
+      case (part)
+        "basic": test_basic();
+        "errors": test_errors();
+        "late": test_late();
+        "multiseg": test_multiseg();
+        "reuse": test_reuse();
+        "rate": test_rate();
+        "matrix": test_matrix();
+        "mbist": test_mbist();
+        "resets": test_resets();
+        "tapidle": test_tapidle();
+        "resetports": test_resetports();
+        "apbreset": test_apbreset();
+        "workload": test_workload();
+        "stress": test_stress();
+        "waiting_decode": test_waiting_decode();
+        "miss_abandon": test_miss_abandon();
+        "held_deadline": test_held_deadline();
+        default: fail($sformatf("unknown test %s", part));
+      endcase
+    end
     finish_run("end");
   end
 
