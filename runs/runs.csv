@@ -126,3 +126,4 @@ top_pdn_2,ecr_top,grid probe,,,,33587,,,,every other M5 pair removed in channels
 top_cts_23,ecr_top,cts,-488.8,-192361.9,-118.4,75640,,30809.0,170078,RTL of 6e2f6cc (reset and TAP fixes; tracker deadline; pins in the documented order with clk at the middle of the west edge; 8 threads): worst the core reset synchronizer in the column to rdat_valid on the east edge (the port gate added by b783919); global route 75640 tracks over (14.6% of the die above 100%); detailed routing stopped in its second round for the RTL fix of a6036d6
 top_cts_24,ecr_top,cts,-481.5,-228612.3,-346.5,94190,,30823.5,169526,RTL of cc8d730 (the east end's own reset synchronizer; 8 threads): worst rdat_ready into the merge's output clock gate; the column's core reset into channel 3's local reset registers at -360 ps; global route 94190 tracks over (19.0% of the die above 100%)
 top_route_8,ecr_top,route,,,,94190,297761,,,first pass to GDS of cc8d730 (top_cts_24; DETAILED_ROUTE_END_ITERATION=4, ROUTE_KEEP_OPEN=1): 297761 violations after four rounds, not converging; the pin-order file passes; the hand-off SDC of all 12 mode and corner pairs fails in the open timer (pclk and scan_clk reach no register upright through the test clock multiplexer's gates)
+engine_signoff_5,ecr_engine,sign-off,37.0,,8.6,,,8974.3,,whole run (--record -j 3) of the engine rebuilt on a new machine with the top RTL of cc8d730 in its bench: SIGNOFF OPEN, 26 passed; gatesim 0 of 20 (the bench held trst_n low from time 0, so the TAP's asynchronous reset saw no edge from the all-ones start; bench fixed in 98c0e62); goal segment_cycles 105 open (runs/engine_signoff_5.rst)
