@@ -127,3 +127,4 @@ top_cts_23,ecr_top,cts,-488.8,-192361.9,-118.4,75640,,30809.0,170078,RTL of 6e2f
 top_cts_24,ecr_top,cts,-481.5,-228612.3,-346.5,94190,,30823.5,169526,RTL of cc8d730 (the east end's own reset synchronizer; 8 threads): worst rdat_ready into the merge's output clock gate; the column's core reset into channel 3's local reset registers at -360 ps; global route 94190 tracks over (19.0% of the die above 100%)
 top_route_8,ecr_top,route,,,,94190,297761,,,first pass to GDS of cc8d730 (top_cts_24; DETAILED_ROUTE_END_ITERATION=4, ROUTE_KEEP_OPEN=1): 297761 violations after four rounds, not converging; the pin-order file passes; the hand-off SDC of all 12 mode and corner pairs fails in the open timer (pclk and scan_clk reach no register upright through the test clock multiplexer's gates)
 engine_signoff_5,ecr_engine,sign-off,37.0,,8.6,,,8974.3,,whole run (--record -j 3) of the engine rebuilt on a new machine with the top RTL of cc8d730 in its bench: SIGNOFF OPEN, 26 passed; gatesim 0 of 20 (the bench held trst_n low from time 0, so the TAP's asynchronous reset saw no edge from the all-ones start; bench fixed in 98c0e62); goal segment_cycles 105 open (runs/engine_signoff_5.rst)
+engine_gatesim_5,ecr_engine,gate-level simulation,,,,,,,,sign-off --only gatesim on the engine of engine_signoff_5 with the bench of 98c0e62 (trst_n falls just after time 0): 20 of 20 runs pass on the synthesized and final netlists, from three random starts and all ones
