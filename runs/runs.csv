@@ -128,3 +128,7 @@ top_cts_24,ecr_top,cts,-481.5,-228612.3,-346.5,94190,,30823.5,169526,RTL of cc8d
 top_route_8,ecr_top,route,,,,94190,297761,,,first pass to GDS of cc8d730 (top_cts_24; DETAILED_ROUTE_END_ITERATION=4, ROUTE_KEEP_OPEN=1): 297761 violations after four rounds, not converging; the pin-order file passes; the hand-off SDC of all 12 mode and corner pairs fails in the open timer (pclk and scan_clk reach no register upright through the test clock multiplexer's gates)
 engine_signoff_5,ecr_engine,sign-off,37.0,,8.6,,,8974.3,,whole run (--record -j 3) of the engine rebuilt on a new machine with the top RTL of cc8d730 in its bench: SIGNOFF OPEN, 26 passed; gatesim 0 of 20 (the bench held trst_n low from time 0, so the TAP's asynchronous reset saw no edge from the all-ones start; bench fixed in 98c0e62); goal segment_cycles 105 open (runs/engine_signoff_5.rst)
 engine_gatesim_5,ecr_engine,gate-level simulation,,,,,,,,sign-off --only gatesim on the engine of engine_signoff_5 with the bench of 98c0e62 (trst_n falls just after time 0): 20 of 20 runs pass on the synthesized and final netlists, from three random starts and all ones
+top_scan_4,ecr_top,scan shift,,,,,,,,final top netlist of top_route_8 with the engine's routed netlist (chains of the engine taken from its views): 40 of 40 chains traced and shifted (tests/scan)
+top_gate_mbist_4,ecr_top,gate-level MBIST,,,,,,,,final top netlist of top_route_8 with the routed engine netlist: 12 of 12 (RTL, RTL top with the engine netlist, final top netlist; clean and planted faults reported by macro and address)
+top_xcheck_6,ecr_top,unknown-value check,,,,,,,,final top and engine netlists of top_route_8: 6 of 6
+top_power_8,ecr_top,sign-off power and drop,,,,,,,,--only power,ir on top_route_8 (-j 2): power 5 of 5 at 446 mW; drop 2.19% on VDD at context bank 0 and 1.69% on VSS at a clock buffer in channel 1, against 1.6% (open)
