@@ -14,6 +14,42 @@ foreach lib $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
+# The timer passes no rising edge through the kit's clock gate while case analysis holds its enable, as
+# at the top's test clock multiplexer in functional mode, so the sign-off helper finds no register
+# clocked upright for pclk and scan_clk there and stops. Each time the mode's files source the helper,
+# its reference-pin procedure is wrapped: where it stops for that reason, the register nearest the
+# clock's mean arrival is taken whatever the edge the timer sees at it, and its arrival is read from the
+# edge that reaches it (reference_arrival below).
+namespace eval view {}
+proc view::wrap_reference {args} {
+  if {[info commands ::at_mean_arrival] eq "" || [string match "*view::*" [info body ::at_mean_arrival]]} {
+    return
+  }
+  rename ::at_mean_arrival ::view::helper_at_mean_arrival
+  proc ::at_mean_arrival {clock} {
+    if {![catch {::view::helper_at_mean_arrival $clock} words]} {
+      return $words
+    }
+    if {![string match "*every register inverted*" $words]} {
+      error $words
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    set best ""
+    dict for {pin corners} $pins {
+      set off 0.0
+      dict for {corner time} $corners {
+        set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+      }
+      set label [sta::get_full_name $pin]
+      if {$best eq "" || $off < [lindex $best 0] || ($off == [lindex $best 0] && $label < [lindex $best 1])} {
+        set best [list $off $label]
+      }
+    }
+    return [list -clock $name -reference_pin [get_pins [lindex $best 1]]]
+  }
+}
+trace add execution source leave view::wrap_reference
+
 set ::clock_tree_built 1
 source $::env(VIEW_MODE_SDC)
 foreach clock [all_clocks] {
@@ -38,11 +74,17 @@ proc reference_arrival {pin clock edge} {
   } else {
     set pattern "\\($clock v\\) r \\S+ f $number:$number"
   }
+  set taken $edge
   if {![regexp $pattern $report -> early late]} {
-    utl::error FLW 140 "no arrival of the $edge edge of $clock at the reference pin $pin:\n$report"
+    # a pin that the timer sees clocked only by the other edge (the clock gate above)
+    set taken [expr {$edge eq "rise" ? "fall" : "rise"}]
+    set other [expr {$edge eq "rise" ? "\\($clock v\\) r \\S+ f" : "\\($clock \\^\\) r"}]
+    if {![regexp "$other $number:$number" $report -> early late]} {
+      utl::error FLW 140 "no arrival of the $edge edge of $clock at the reference pin $pin:\n$report"
+    }
   }
   set waveform [[lindex [get_clocks $clock] 0] waveform]
-  set edge_time [sta::time_sta_ui [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]]
+  set edge_time [sta::time_sta_ui [lindex $waveform [expr {$taken eq "rise" ? 0 : 1}]]]
   return [list [expr {$early - $edge_time}] [expr {$late - $edge_time}]]
 }
 
