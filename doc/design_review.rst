@@ -297,9 +297,11 @@ records.
        the estimates after the tree led rdat_ready round the closed east channel through about 50
        buffers (``top_cts_21``, -1,349 ps).
      - serious
-     - None yet. The grid is to be shaped: dense over the column and the macros, and in the channels
-       only where the clock tree's buffers stand, with the band's heights left to the routes.
-     - ``top_pdn_1``, ``top_cts_21``, ``top_route_6``
+     - None yet. Every other M5 pair taken out of channels 1 to 3 and the east channel cut the overflow
+       from 55,196 to 33,587 tracks but doubled the drop in a probe (1.27% to 2.56%, ``top_pdn_2``), so
+       the channels keep their density and the demand there has to fall instead: fewer cells or wires
+       per channel, or clock buffers spread out.
+     - ``top_pdn_1``, ``top_pdn_2``, ``top_cts_21``, ``top_route_6``
      - open
    * - R3-1
      - With every ingress stage held by the engine's ``ing_ready``, that pin must reach the column's
