@@ -133,3 +133,4 @@ top_gate_mbist_4,ecr_top,gate-level MBIST,,,,,,,,final top netlist of top_route_
 top_xcheck_6,ecr_top,unknown-value check,,,,,,,,final top and engine netlists of top_route_8: 6 of 6
 top_power_8,ecr_top,sign-off power and drop,,,,,,,,--only power,ir on top_route_8 (-j 2): power 5 of 5 at 446 mW; drop 2.19% on VDD at context bank 0 and 1.69% on VSS at a clock buffer in channel 1, against 1.6% (open)
 top_mutants_9,ecr_top,mutants,,,,,,,,CI dry run on a clean clone of 3f9d718 with an empty HOME: coverage 3 of 3; mutants 25 of 30 over all logic (83.3%; 2 more proved equivalent) and 15 of 20 in control logic, new survivors in the tracker's sreq_held input and the survivor-deadline comparator
+top_views_8,ecr_top,hand-off views,,,,,,,,make views on top_route_8 with b8d187a: pin-order file passes the integration notes' order; 12 of 12 mode and corner SDC files written and loaded on their own (make check-view-sdc); engine: 12 of 12 (engine views of this session)

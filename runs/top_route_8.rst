@@ -72,6 +72,8 @@ Not run or not finished
 * The timing group's sdc, clocks, constrained and exceptions checks, and gatesim, had not reported when
   these excerpts were taken; runs.csv records their results where they came.
 * routing, lvs, drc, antenna, rtl, coverage, mutants, goals and levels were not run on this layout.
-* The top's hand-off SDC files were not written: in the open timer the kit's clock gate passes no
-  rising edge while case analysis holds its enable, so the reference pin of ``pclk`` and ``scan_clk``
-  finds no register clocked upright (signoff/pending, ecr_top-view-sdc).
+* The top's hand-off SDC files failed at first: in the open timer the kit's clock gate passes no rising
+  edge while case analysis holds its enable, so the sign-off helper found no register clocked upright
+  for ``pclk`` and ``scan_clk``. With b8d187a the reference register of such a clock is taken by its
+  arrival of the edge that reaches it; all twelve files were then written and load on their own
+  (``make check-view-sdc``).
