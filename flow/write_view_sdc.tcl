@@ -25,6 +25,9 @@ proc view::wrap_reference {args} {
   if {[info commands ::at_mean_arrival] eq "" || [string match "*view::*" [info body ::at_mean_arrival]]} {
     return
   }
+  if {[info commands ::view::helper_at_mean_arrival] ne ""} {
+    rename ::view::helper_at_mean_arrival ""
+  }
   rename ::at_mean_arrival ::view::helper_at_mean_arrival
   proc ::at_mean_arrival {clock} {
     if {![catch {::view::helper_at_mean_arrival $clock} words]} {
