@@ -352,8 +352,8 @@ module ecr_tracker (
   // An MBIST start checks slots_busy, so it also covers a descriptor taken in this cycle.
   assign slots_busy = slots_held | splitter_taking;
 
-  // A slot whose only job is a decode parked on a matrix miss has no decode running, so the
-  // scanner may abandon it.
+  // A slot whose only job is a parked decode (committed, its coefficients not yet in its engine's
+  // register) has no decode running, so the scanner may abandon it.
   always_comb begin
     scan_parked = 1'b0;
     for (int x = 0; x < 8; x++) begin

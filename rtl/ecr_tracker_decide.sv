@@ -19,7 +19,7 @@ module ecr_tracker_decide (
   input  logic          entry_free,
   input  logic [15:0]   parent,
   input  logic          issuing,
-  // a committed set of the slot waits on a matrix miss, so its decode has not started
+  // a committed set of the slot waits for its coefficients, so its decode has not started
   input  logic          parked,
   input  logic [2:0]    parked_index,
   // erasure mask and landed positions of the slot's landing set
@@ -69,7 +69,8 @@ module ecr_tracker_decide (
   assign set_match = fields.has_set & (op.index == fields.set_index) & (op.attempt == fields.attempt);
   assign segments = {1'b0, context_word.segment_count} + 5'd1;
 
-  // An abandon drops a parked decode when it is the slot's only job and no other set is held.
+  // An abandon drops a parked decode (committed, its coefficients not yet in its engine's register)
+  // when it is the slot's only job and no other set is held.
   logic        drop_parked;
 
   assign drop_parked = parked & (fields.jobs == 3'd1) & (~fields.has_set | (parked_index == fields.set_index));

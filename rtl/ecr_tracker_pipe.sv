@@ -327,7 +327,7 @@ module ecr_tracker_pipe (
     op1_issuing_q <= slot_issuing;
   end
 
-  // a committed set of the slot parked on a matrix miss
+  // a committed set of the slot whose decode has not started (parked)
   always_ff @(posedge clk) begin
     op1_parked_q <= 1'b0;
     op1_parked_index_q <= '0;

@@ -457,7 +457,6 @@ module ecr_tracker_sets (
   logic [3:0] coef_ready_q;
   logic [3:0] coef_requested_q;
   logic [3:0] coef_missed_q;
-  logic [3:0] coef_miss_seen_q;
   logic [1:0] coef_settle_q [4];
   logic [7:0] mask_fixed;
   logic [3:0] coef_take;
@@ -554,25 +553,17 @@ module ecr_tracker_sets (
                             & (mtx_rsp_id[0] == coef_set_q[response_engine])
                             & (mtx_rsp_id[4:3] == coef_tag_q[response_engine]);
 
-  // A set that has missed stays parked until a lookup hits, and its DECODE then waits three
-  // cycles more, so an abandon decided on the parked flag reaches the set before the DECODE can.
+  // A committed set is parked until its own coefficients are in the register (see view_parked), and
+  // the coefficients come only with a hit. The DECODE waits three cycles after each hit, so an
+  // abandon decided on the parked flag reaches the set before the DECODE can.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (!rst_sync_n) begin
-        coef_miss_seen_q[e] <= 1'b0;
         coef_settle_q[e] <= '0;
-      end else begin
-        if (coef_settle_q[e] != 2'd0) begin
-          coef_settle_q[e] <= coef_settle_q[e] - 2'd1;
-        end
-        if (coef_drop[e] | coef_take[e]) begin
-          coef_miss_seen_q[e] <= 1'b0;
-        end else if (response_current & (response_engine == 2'(e))) begin
-          coef_miss_seen_q[e] <= ~mtx_rsp_hit;
-          if (mtx_rsp_hit & coef_miss_seen_q[e]) begin
-            coef_settle_q[e] <= 2'd3;
-          end
-        end
+      end else if (response_current & mtx_rsp_hit & (response_engine == 2'(e))) begin
+        coef_settle_q[e] <= 2'd3;
+      end else if (coef_settle_q[e] != 2'd0) begin
+        coef_settle_q[e] <= coef_settle_q[e] - 2'd1;
       end
     end
   end
@@ -620,14 +611,17 @@ module ecr_tracker_sets (
     end
   end
 
-  // committed sets parked on a miss
+  // Committed sets whose decode has not started: the set is committed and its coefficients are not
+  // in its engine's register, because the register is held by the engine's other set, or the lookup
+  // is still out, or it missed and waits for firmware. Such a set cannot load its DECODE, and once
+  // the coefficients are in, its DECODE loads after the settle time.
   always_ff @(posedge clk) begin
     for (int x = 0; x < 8; x++) begin
       if (!rst_sync_n) begin
         view_parked[x] <= 1'b0;
       end else begin
-        view_parked[x] <= (entry_q[x].state == ENTRY_LOOKUP) & coef_owned_q[x / 2] & (coef_set_q[x / 2] == x[0])
-                          & coef_miss_seen_q[x / 2];
+        view_parked[x] <= (entry_q[x].state == ENTRY_LOOKUP)
+                          & ~(coef_owned_q[x / 2] & (coef_set_q[x / 2] == x[0]) & coef_ready_q[x / 2]);
       end
     end
   end
