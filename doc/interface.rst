@@ -578,7 +578,9 @@ entries the same mask.
 
 A stripe whose mask misses waits, the tracker looks again every 256 cycles, and the miss flag is set with
 the mask in ``MISS_MASK`` if the flag was clear. The stripe then waits until firmware fills a matching
-entry, or until its abandon deadline passes if it still has reads outstanding.
+entry, or until its abandon deadline passes if it still has reads outstanding. Each engine has one
+coefficient register for its two landing sets, so a set committed behind a stripe that waits on a miss
+waits as well, under the same abandon rule.
 
 TAP
 ===
@@ -662,7 +664,9 @@ Ordering rules), and its 12 survivors are read again. A second such miss in the 
 the parent read with status 2.
 
 When ``ABANDON`` passes with reads still outstanding and no decode of the slot running, those reads are
-abandoned. A committed decode that still waits on a matrix miss has not started, so the abandon drops it.
+abandoned. A committed decode has not started until its coefficients are in its engine's coefficient
+register, so one that still waits for that register, for its lookup or on a matrix miss is dropped by
+the abandon.
 If the parent read has not sent its record, it ends at once with status 3 (or with the error already
 decided). The slot then stays in quarantine for ``QUIET`` cycles (less up to 64) before it can be
 used again, and any completion of an abandoned read that arrives is dropped as stale.
