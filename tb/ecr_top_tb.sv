@@ -1930,6 +1930,201 @@ module ecr_top_tb;
     $display("INFO records by status 0..3: %0d %0d %0d %0d", status_count[0], status_count[1], status_count[2], status_count[3]);
   endtask
 
+  // reads answered in 20 to 40 cycles
+  function automatic void short_latency(parent_read p);
+    p.original_latency = 20;
+    p.latency_jitter = 20;
+    p.survivor_latency_override = $urandom_range(20, 40);
+  endfunction
+
+  function automatic int claimed_engine(parent_read p, int segment);
+    return p.claim_owner[segment] & 3;
+  endfunction
+
+  function automatic int claimed_set(parent_read p, int segment);
+    return (p.claim_owner[segment] >> 2) & 1;
+  endfunction
+
+  // Decodes parked behind a coefficient register. Four one-shard reads (parked) take set 0 of every
+  // engine, commit and miss in the matrix cache, with no read left outstanding and no firmware
+  // serving the miss, so each holds its engine's register. Three two-shard reads (blocked) then
+  // claim set 1. The second shard of each is held for 6,000 cycles, so at DEADLINE it becomes an
+  // erasure and the set is claimed again with both shards and commits behind the parked read's
+  // register. A blocked read must end with status 3 once ABANDON has passed, its late answer must
+  // count as stale and its slot must stay in quarantine for QUIET, while the parked reads wait
+  // until their misses are served. With preload set, the blocked reads' own masks are loaded first.
+  task automatic coef_wait_phase(bit preload);
+    parent_read parked [4];
+    parent_read blocked [3];
+    int parked_on [4];
+    int first_set [3];
+    int limit;
+    int waited;
+    int stale_due;
+    int last_record;
+    int abandoned;
+    int free_cycle;
+    logic [31:0] status;
+    logic [31:0] mask;
+    logic [31:0] stale;
+    logic [15:0] own_masks [6] = '{16'h0010, 16'h0030, 16'h0040, 16'h00C0, 16'h0100, 16'h0300};
+    string phase;
+    phase = preload ? "masks loaded" : "cache empty";
+
+    // A core reset empties the matrix cache and clears STALE_COUNT.
+    core_reset_pulse(20);
+    firmware_enabled = 0;
+    sreq_ready_percent = 100;
+    rdat_ready_percent = 100;
+    start_run(500, 2000, 600);
+    while (cycle < quiet_end_cycle) @(posedge clk);
+    configure(500, 2000, 8000);
+    if (preload) begin
+      foreach (own_masks[i]) load_mask(own_masks[i]);
+    end
+
+    // parked reads, one per engine
+    for (int k = 0; k < 4; k++) begin
+      parked[k] = faulty(k, k, k, 1, 16'(1 << k));
+      short_latency(parked[k]);
+      parked[k].expect_rebuilt = 1 << k;
+      submit(parked[k]);
+      wait_cycles(700);
+    end
+
+    for (int e = 0; e < 4; e++) parked_on[e] = -1;
+    for (int k = 0; k < 4; k++) begin
+      foreach (parked[k].claim_log[i]) $display("INFO coef_wait %s: parked read %0d, %s", phase, k, parked[k].claim_log[i]);
+      if (parked[k].claims[k] != 1 || parked[k].survivor_reads != 12) begin
+        fail($sformatf("coef_wait %s: parked read %0d made %0d claims and %0d survivor reads, expected 1 and 12",
+                       phase, k, parked[k].claims[k], parked[k].survivor_reads));
+      end else if (claimed_set(parked[k], k) != 0) begin
+        fail($sformatf("coef_wait %s: parked read %0d is on set 1", phase, k));
+      end else begin
+        parked_on[claimed_engine(parked[k], k)] = k;
+      end
+    end
+    for (int e = 0; e < 4; e++) begin
+      if (parked_on[e] < 0) fail($sformatf("coef_wait %s: no parked read on set 0 of engine %0d", phase, e));
+    end
+    apb_read(REG_STATUS, status);
+    apb_read(REG_MISS_MASK, mask);
+    if (!status[2] || mask != 32'h0000_0001) fail($sformatf("coef_wait %s: STATUS %h and MISS_MASK %h, expected the miss of mask 0001", phase, status, mask));
+
+    // blocked reads, the first shard in error and the second held
+    for (int k = 0; k < 3; k++) begin
+      int first;
+      first = 4 + 2 * k;
+      blocked[k] = faulty(first, first + 1, 8 + k, 1, 16'(1 << first));
+      short_latency(blocked[k]);
+      blocked[k].original_fault[first + 1] = ORIGINAL_LATE;
+      blocked[k].late_delay[first + 1] = 6000;
+      blocked[k].outcome = OUTCOME_FAIL;
+      blocked[k].fail_statuses = 8'b0000_1000;
+      submit(blocked[k]);
+      first_set[k] = -1;
+      wait_cycles(50);
+    end
+
+    // first claim, then the claim again with two erasures after DEADLINE
+    limit = cycle + 2500;
+    forever begin
+      bit claiming;
+      claiming = 0;
+      foreach (blocked[k]) begin
+        if (blocked[k].claims[8 + k] == 1) first_set[k] = claimed_set(blocked[k], 8 + k);
+        if (blocked[k].claims[8 + k] < 2 || blocked[k].survivor_reads < 24) claiming = 1;
+      end
+      if (!claiming || cycle >= limit) break;
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    foreach (blocked[k]) begin
+      int segment;
+      int engine;
+      segment = 8 + k;
+      engine = claimed_engine(blocked[k], segment);
+      foreach (blocked[k].claim_log[i]) $display("INFO coef_wait %s: blocked read %0d, %s", phase, k, blocked[k].claim_log[i]);
+      if (blocked[k].claims[segment] != 2 || blocked[k].survivor_reads != 24 || blocked[k].survivor_attempts[13][segment] != 1) begin
+        fail($sformatf("coef_wait %s: blocked read %0d made %0d claims and %0d survivor reads, expected 2 and 24 with parity 13 in the second",
+                       phase, k, blocked[k].claims[segment], blocked[k].survivor_reads));
+      end else if (first_set[k] != 1 || claimed_set(blocked[k], segment) != 1) begin
+        fail($sformatf("coef_wait %s: blocked read %0d claimed sets %0d and %0d, expected set 1 both times",
+                       phase, k, first_set[k], claimed_set(blocked[k], segment)));
+      end else if (parked_on[engine] < 0 || parked[parked_on[engine]].record_seen) begin
+        fail($sformatf("coef_wait %s: set 0 of engine %0d holds no parked read", phase, engine));
+      end else begin
+        $display("INFO coef_wait %s: blocked read %0d committed on engine %0d set 1, whose set 0 holds parked read %0d on a miss",
+                 phase, k, engine, parked_on[engine]);
+      end
+    end
+    if (u_transport.beats.size() != 0) fail($sformatf("coef_wait %s: %0d survivor beats not landed", phase, u_transport.beats.size()));
+
+    // abandon behind the register
+    limit = 2000 + DEADLINE_LATE + RECORD_MARGIN;
+    forever begin
+      bit outstanding;
+      outstanding = 0;
+      foreach (blocked[k]) begin
+        if (!blocked[k].record_seen && cycle <= blocked[k].last_issue_cycle + limit) outstanding = 1;
+      end
+      if (!outstanding) break;
+      @(posedge clk);
+    end
+    last_record = 0;
+    abandoned = 0;
+    foreach (blocked[k]) begin
+      waited = (blocked[k].record_seen ? blocked[k].record_cycle : cycle) - blocked[k].last_issue_cycle;
+      if (!blocked[k].record_seen) begin
+        fail($sformatf("coef_wait %s: no record of blocked read %0d %0d cycles after its last read, ABANDON 2000", phase, k, waited));
+      end else begin
+        $display("INFO coef_wait %s: blocked read %0d record status %0d %0d cycles after its last read", phase, k, blocked[k].record_status, waited);
+        if (blocked[k].record_status != 3) fail($sformatf("coef_wait %s: blocked read %0d ended with status %0d, expected 3", phase, k, blocked[k].record_status));
+        else abandoned++;
+        if (blocked[k].record_cycle > last_record) last_record = blocked[k].record_cycle;
+      end
+    end
+    foreach (parked[k]) begin
+      if (parked[k].record_seen) fail($sformatf("coef_wait %s: parked read %0d sent a record with its miss not served", phase, k));
+    end
+
+    // The parked reads go on once firmware serves their misses.
+    firmware_enabled = 1;
+    stale_due = 0;
+    foreach (blocked[k]) begin
+      if (blocked[k].original_issue_cycle[5 + 2 * k] + 6000 > stale_due) stale_due = blocked[k].original_issue_cycle[5 + 2 * k] + 6000;
+    end
+    while (cycle < stale_due + 50) @(posedge clk);
+    apb_read(REG_STALE_COUNT, stale);
+    $display("INFO coef_wait %s: STALE_COUNT %0d after the late answers", phase, stale);
+    if (stale != 3) fail($sformatf("coef_wait %s: STALE_COUNT %0d after the late answers of three abandoned reads, expected 3", phase, stale));
+    wait_all_done(6000);
+
+    // quarantine of the blocked reads' slots
+    if (abandoned < 3) begin
+      fail($sformatf("coef_wait %s: quarantine not checked, %0d of 3 blocked reads abandoned", phase, abandoned));
+    end else begin
+      do begin
+        apb_read(REG_STATUS, status);
+      end while (status[3] && cycle < last_record + 8000 + 1024);
+      free_cycle = cycle;
+      $display("INFO coef_wait %s: slots free %0d cycles after the last record of a blocked read, QUIET 8000", phase, free_cycle - last_record);
+      if (status[3]) begin
+        fail($sformatf("coef_wait %s: slots still in use %0d cycles after the last record", phase, free_cycle - last_record));
+      end else if (free_cycle < last_record + 8000 - DEADLINE_MARGIN - RECORD_MARGIN) begin
+        fail($sformatf("coef_wait %s: slots free %0d cycles after the last abandon, QUIET 8000", phase, free_cycle - last_record));
+      end
+    end
+    firmware_enabled = 0;
+  endtask
+
+  // the case with the cache empty, then with the blocked reads' masks loaded
+  task automatic test_coef_wait_abandon();
+    watchdog_cycles = 45000;
+    coef_wait_phase(0);
+    coef_wait_phase(1);
+  endtask
+
   string test_name;
   string parts [$];
   int seed;
@@ -1994,6 +2189,7 @@ module ecr_top_tb;
         "waiting_decode": test_waiting_decode();
         "miss_abandon": test_miss_abandon();
         "held_deadline": test_held_deadline();
+        "coef_wait_abandon": test_coef_wait_abandon();
         default: fail($sformatf("unknown test %s", part));
       endcase
     end
