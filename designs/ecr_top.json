@@ -107,7 +107,7 @@
       "+test=mbist",
       "+test=resets",
       "+test=workload",
-      "+test=waiting_decode,held_deadline,miss_abandon +seed=3",
+      "+test=waiting_decode,held_deadline,miss_abandon,coef_wait_abandon +seed=3",
       "+test=resetports,apbreset,tapidle"
     ]
   },

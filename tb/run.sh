@@ -10,8 +10,8 @@ mkdir -p "$out"
 # one entry per run, as the sign-off configuration lists them
 runs=("+test=basic" "+test=errors" "+test=late" "+test=multiseg" "+test=reuse" "+test=rate"
       "+test=matrix" "+test=mbist" "+test=resets" "+test=workload" "+test=stress +seed=2"
-      "+test=stress +seed=4"
-      "+test=waiting_decode,held_deadline,miss_abandon +seed=3" "+test=resetports,apbreset,tapidle")
+      "+test=stress +seed=4" "+test=waiting_decode,held_deadline,miss_abandon,coef_wait_abandon +seed=3"
+      "+test=resetports,apbreset,tapidle")
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
