@@ -134,3 +134,10 @@ top_xcheck_6,ecr_top,unknown-value check,,,,,,,,final top and engine netlists of
 top_power_8,ecr_top,sign-off power and drop,,,,,,,,--only power,ir on top_route_8 (-j 2): power 5 of 5 at 446 mW; drop 2.19% on VDD at context bank 0 and 1.69% on VSS at a clock buffer in channel 1, against 1.6% (open)
 top_mutants_9,ecr_top,mutants,,,,,,,,CI dry run on a clean clone of 3f9d718 with an empty HOME: coverage 3 of 3; mutants 25 of 30 over all logic (83.3%; 2 more proved equivalent) and 15 of 20 in control logic, new survivors in the tracker's sreq_held input and the survivor-deadline comparator
 top_views_8,ecr_top,hand-off views,,,,,,,,make views on top_route_8 with b8d187a: pin-order file passes the integration notes' order; 12 of 12 mode and corner SDC files written and loaded on their own (make check-view-sdc); engine: 12 of 12 (engine views of this session)
+engine_flow_7,ecr_engine,final,8.6,0.0,9.0,,0,8974.3,60602,engine rebuilt from committed files at 4a4cc5c on a new machine (make views LEVEL=ecr_engine PNR_THREADS=8; about 3 minutes to GDS); detailed route clean after five rounds; cell count and area equal those of engine_signoff_5; stage report with the flow's SDC
+top_cts_25,ecr_top,cts,-494.8,-174834.8,-216.6,18081,,30927.1,170582,RTL of 4a66de0 (the abandon fix; 8 threads; stage report at 4_cts): worst engine 3's ingress channel 2 stall register into channel 0's data clock gate; 11568 hold buffers and no room for more; global route 18081 tracks over (9.1% of the die above 100%) and -1132.3 ps setup after its repair
+top_route_9,ecr_top,route,-538.7,,-362.5,18081,29271,30931,,first pass to GDS of 4a66de0 (top_cts_25; DETAILED_ROUTE_END_ITERATION=10 and ROUTE_KEEP_OPEN=1): 29267 violations after four rounds and no better wiring in six more; 15 nets open; WNS and hold from sign-off's slack at SS in func; runs/top_route_9.rst
+top_scan_5,ecr_top,scan shift,,,,,,,,final top netlist of top_route_9 with the engine's routed netlist (chains of the engine from its views): 40 of 40 chains traced and shifted (tests/scan)
+top_gate_mbist_5,ecr_top,gate-level MBIST,,,,,,,,final top netlist of top_route_9 with the routed engine netlist: 12 of 12 (clean and planted faults reported by macro and address)
+top_xcheck_7,ecr_top,unknown-value check,,,,,,,,final top and engine netlists of top_route_9: 7 of 7
+top_views_9,ecr_top,hand-off views,,,,,,,,make views on top_route_9: pin-order file passes the integration notes' order; 12 of 12 mode and corner SDC files of each level written and loaded on their own (make check-view-sdc)
