@@ -54,7 +54,7 @@ not known before it.
      - ``scan_in[32]`` to ``scan_in[39]``
      - ``scan_out[32]`` to ``scan_out[39]``
      - ``ecr_top``
-     - 6,060 or 6,061 (placement of top_route_8, commit cc8d730)
+     - 6,059 or 6,060 (placement of top_route_9, RTL of commit 4a66de0)
 
 In the RTL the scan outputs are tied to 0. They are connected when the chains are stitched. Inside the
 engine each ``scan_out`` bit is held at 0 outside test mode by an AND gate with ``test_mode``, which the
