@@ -310,7 +310,7 @@ ir-probe:
 	PDN_SCRIPT=$(PDN_PROBE) IRP_POST_PDN=$(POST_PDN_PROBE) IRP_POWER=$(IR_PROBE_POWER) IRP_SOURCES=$(BUILD)/ir_probe/feeds.txt \
 	IRP_EXTRA_MW="$(IR_PROBE_EXTRA_MW_$(LEVEL))" IRP_NETS="$(IR_PROBE_NETS)" IRP_OUT=$(BUILD)/ir_probe \
 	$(PNR_SCRIPT_RUN) flow/ir_probe.tcl > $(BUILD)/ir_probe/probe.log 2>&1 || { tail -20 $(BUILD)/ir_probe/probe.log; exit 1; }
-	@grep -E "ir probe: power|Percentage drop|Worstcase voltage" $(BUILD)/ir_probe/probe.log
+	@grep -E "ir probe: |Percentage drop|Worstcase voltage" $(BUILD)/ir_probe/probe.log
 
 # netlist of a saved stage: make netlist STAGE=5_route
 netlist:

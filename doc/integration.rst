@@ -448,8 +448,11 @@ another routed DEF of the level, such as a ``5_route`` one.
    * - static drop
      - Sign-off's worst static drop of each supply net and the power that it was solved at, from the report
        of the level made on its present DEF (the newest one otherwise). At the top the engine's drop and the
-       top's are added.
-     - a rail above 3% at 1.25 times peak, no report with these figures, or a report of an older layout
+       top's are added, and the top's report must come from a run whose power check counted the engines
+       with the engine's own run.
+     - a rail above 3% at 1.25 times peak, no report with these figures, a report of an older layout, or
+       at the top a report without a power check or whose power check took the engines from their
+       Liberty views alone
 
 Sign-off solves the drop at the power of its workload run (``test=workload``, with the activity of
 ``u_engine0`` for the engine) at the typical corner, so the percentages are of 0.7 V. Each memory macro
@@ -507,4 +510,5 @@ engine's DEF for the Vt mix of the whole block, and the engine's sign-off report
 its own message: an engine DEF with 50% SLVT cells, a signal wire on M7 and a signal wire in the band, a
 top DEF with a signal wire on M8 and a top M6 wire over an engine below its band, and three reports (a
 VSS drop of 2.6%, which is 3.25% at 1.25 times, a run without the ``ir`` check, and a report made on
-another DEF).
+another DEF), and a top report whose power check names ``ecr_engine`` among the blocks it took from
+Liberty alone (the engines' views carry no power, so such a run leaves them out).

@@ -84,6 +84,23 @@ dict for {name watts} $power {
   set total [expr {$total + $watts}]
 }
 puts [format "ir probe: power given to %d instances, %.2f mW; %d names not found" [dict size $power] [expr {$total * 1000.0}] $missing]
+# hardened blocks: their Liberty views carry no power, so the table counts them only if its
+# sign-off run found each block's own run; say which
+set blocks 0
+set block_watts 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK" && ![string match fake* [[$inst getMaster] getName]]} {
+    incr blocks
+    set name [$inst getName]
+    if {[dict exists $power $name]} {
+      set block_watts [expr {$block_watts + [dict get $power $name]}]
+    }
+  }
+}
+if {$blocks > 0} {
+  puts [format "ir probe: %d hardened blocks given %.2f mW%s" $blocks [expr {$block_watts * 1000.0}] \
+    [expr {$block_watts > 0.0 ? "" : " (the table leaves them out)"}]]
+}
 
 # feeds: one block pin a net, with a box at each bump
 set dbu [$block getDbUnitsPerMicron]

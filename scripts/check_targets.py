@@ -419,6 +419,20 @@ def run_power(report_path, data):
     return None
 
 
+def blocks_left_out(data):
+    """Hardened blocks and macros whose power the run took only from their Liberty views, read from
+    the notes of sign-off's power check; None where the report has no power check to tell."""
+    power = data.get("checks", {}).get("power")
+    if not power:
+        return None
+    left_out = []
+    for note in power.get("notes", []):
+        match = re.match(r"the power of (.+?) is only what Liberty", note)
+        if match:
+            left_out += [name.strip() for name in match.group(1).split(",")]
+    return left_out
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as file:
@@ -447,6 +461,20 @@ def restate_level(label, paths, def_path, peak_mw, report):
     if data is None:
         return None, [f"static drop: no sign-off report with static drop and power for {label}"]
     report.append(f"  {label}: sign-off report {path} ({data.get('verdict', 'no verdict')})")
+    if label == "ecr_top":
+        # The engines' Liberty views carry no power, so the top's power counts them only where
+        # sign-off found the engine's own run; a drop without them is not the drop at peak.
+        left_out = blocks_left_out(data)
+        if left_out is None:
+            failures.append(f"static drop: {path} has no power check, so whether its power counts the engines "
+                            f"is unknown: run sign-off's power and ir together")
+        elif ENGINE_MODULE in left_out:
+            failures.append(f"static drop: the power of {path} leaves out the engines (the power check took "
+                            f"{ENGINE_MODULE} from its Liberty view alone): run the engine's whole sign-off, "
+                            f"then the top's power and ir")
+        else:
+            report.append(f"    the power check counts {ENGINE_MODULE} with its own run"
+                          + (f"; from Liberty alone: {', '.join(left_out)}" if left_out else ""))
     measured_mw, source = run_power(path, data)
     power_item = next((item["text"] for item in data["checks"].get("power", {}).get("items", [])
                        if item.get("name") == "total"), "")
