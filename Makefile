@@ -295,13 +295,15 @@ picture:
 
 # Drop probe of a level's grid, for drawing it (not a check; sign-off's ir is the check):
 # make ir-probe IR_PROBE_DEF=... IR_PROBE_POWER=.../power/instances.tsv [PDN_PROBE=flow/ecr_top/pdn.tcl]
+#   [IR_PROBE_ENGINE_MW=mW]
 # redraws the grid of PDN_PROBE on the cells of a placed or routed DEF, gives each instance its power
 # from a table of a sign-off run, feeds the grid at the [power] sources of the level's configuration and
 # writes each supply net's voltages and currents under build/flow/LEVEL/ir_probe.
 PDN_PROBE ?= flow/$(LEVEL)/pdn.tcl
 POST_PDN_PROBE ?= $(wildcard flow/$(LEVEL)/post_pdn.tcl)
 IR_PROBE_NETS ?= VDD
-IR_PROBE_EXTRA_MW_ecr_top := fakeram_256x128 3.0 fakeregfile_128x64 3.0
+# IR_PROBE_ENGINE_MW: each engine copy's power, from the engine's own sign-off run
+IR_PROBE_EXTRA_MW_ecr_top := fakeram_256x128 3.0 fakeregfile_128x64 3.0 $(if $(IR_PROBE_ENGINE_MW),ecr_engine $(IR_PROBE_ENGINE_MW))
 ir-probe:
 	@test -n "$(IR_PROBE_DEF)" -a -n "$(IR_PROBE_POWER)" || { echo "ir-probe needs IR_PROBE_DEF and IR_PROBE_POWER"; exit 1; }
 	@mkdir -p $(BUILD)/ir_probe

@@ -84,8 +84,8 @@ dict for {name watts} $power {
   set total [expr {$total + $watts}]
 }
 puts [format "ir probe: power given to %d instances, %.2f mW; %d names not found" [dict size $power] [expr {$total * 1000.0}] $missing]
-# hardened blocks: their Liberty views carry no power, so the table counts them only if its
-# sign-off run found each block's own run; say which
+# hardened blocks: sign-off's table of instances gives them 0 W, also where its power check counted
+# them with their own runs, so they draw power here only through IRP_EXTRA_MW; say what they got
 set blocks 0
 set block_watts 0.0
 foreach inst [$block getInsts] {
@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
 }
 if {$blocks > 0} {
   puts [format "ir probe: %d hardened blocks given %.2f mW%s" $blocks [expr {$block_watts * 1000.0}] \
-    [expr {$block_watts > 0.0 ? "" : " (the table leaves them out)"}]]
+    [expr {$block_watts > 0.0 ? "" : " (left out: give their mW in IRP_EXTRA_MW)"}]]
 }
 
 # feeds: one block pin a net, with a box at each bump
