@@ -433,6 +433,23 @@ def blocks_left_out(data):
     return left_out
 
 
+def blocks_counted(report_path, data):
+    """Power in mW that sign-off's macro figure holds for hardened blocks counted with their own runs:
+    each such block's mW from the power check's notes, times its instances in the table beside the report.
+    None where a block is counted but the table is not there to count its copies."""
+    table = os.path.join(os.path.dirname(report_path), "power", "instances.tsv")
+    total = 0.0
+    for note in data.get("checks", {}).get("power", {}).get("notes", []):
+        match = re.match(r"each (\S+) counts with the ([\d.]+) mW of its own run", note)
+        if not match:
+            continue
+        if not os.path.isfile(table):
+            return None
+        copies = sum(1 for line in open(table) if line.split("\t")[1:2] == [match.group(1)])
+        total += copies * float(match.group(2))
+    return total
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as file:
@@ -482,7 +499,11 @@ def restate_level(label, paths, def_path, peak_mw, report):
                   + (f" ({power_item})" if power_item else ""))
     count = macro_count(path)
     macro_mw = data["figures"].get("macro_power_mw")
-    if count and macro_mw is not None:
+    block_mw = blocks_counted(path, data)
+    if macro_mw is not None and block_mw:
+        report.append(f"    of the macros' {macro_mw:.2f} mW, {block_mw:.2f} mW are hardened blocks counted with their own runs")
+        macro_mw -= block_mw
+    if count and macro_mw is not None and block_mw is not None:
         defined = measured_mw - macro_mw + 3.0 * count
         report.append(f"    {count} memory macros at {macro_mw / count:.2f} mW each in that run (Liberty's power and "
                       f"3 mW on top); at 3 mW each, as the requirements take them, {defined:.2f} mW")
