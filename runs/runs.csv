@@ -113,16 +113,16 @@ top_xcheck_5,ecr_top,unknown-value check,,,,,,,,final top and engine netlists of
 top_flat_2,ecr_top,flat timing,-465.1,-488641.4,-306.8,,,,407615,final netlists and SPEF of the top (top_route_2) and four engine copies, func mode at SS (FF: setup -58.6 ps and hold -245.3 ps; shift at SS -1649.0 ps setup and -612.5 ps hold); the check fails on 32 top nets without parasitics (the engines' chain-end nets named as scan_out ports; fixed for later builds in f8612a3)
 top_signoff_1,ecr_top,sign-off,-494.4,,-297.3,,,,128690,whole sign-off run at aa182b1 on the unfinished route of top_route_2 (-j 2), stopped by the end of the session after 4 h with drc routing clocks sdc constrained exceptions mutants levels goals faults and record not reported: passes lock design bench coverage placement grid power macros corners gatesim (20 of 20); fails size structure equiv crossings ir lvs (298 shorts 12 opens) parasitics electrical slack; rtl not decided (reader killed when memory ran out) (runs/top_signoff_1.rst)
 top_signoff_1b,ecr_top,sign-off crossings,,,,,,,,--only crossings with the APB and TAP handshakes and the test-mode resets listed: 8 of 10 items pass; fails the raw presetn reaching the APB response registers (design review R3-8) and the synchronizers' hold on test_mode (now listed under gated_by)
-top_signoff_1c,ecr_top,sign-off power and drop,,,,,,,,--only power,ir with the bumps at a 50 um pitch for each rail as sources, on the unfinished route of top_route_2: power passes 5 of 5; drop 11.43% on VDD (at the context macro u_tracker.u_pipe.g_bank[1].u_context.u_macro) and 11.61% on VSS (at the north edge) against 1.6%
+top_signoff_1c,ecr_top,sign-off power and drop,,,,,,,,--only power,ir with the bumps at a 50 um pitch for each rail as sources, on the unfinished route of top_route_2: power passes 5 of 5; drop 11.43% on VDD (at the context macro u_tracker.u_pipe.g_bank[1].u_context.u_macro) and 11.61% on VSS (at the north edge) against 1.6%; the engines not counted (no engine run on that machine, and their Liberty views carry no power)
 top_cts_18,ecr_top,cts,-329.5,-197831.1,-226.6,,,30611.1,165186,the CI steps that this session changes run by hand on a clean worktree of 3aa8239 (no full CI dry run): engine to route with the new route hook; top placement with the renamed chain-end nets and the floorplan check; early sign-off 5 of 5 with the new configuration; the tree gives the same figures as top_cts_17; layout gate passes with the pending rows; the netlist after the tree is proved equal to the RTL
-top_pdn_1,ecr_top,grid probe,,,,,,,,drop probes of redrawn grids on the final DEF of top_route_2 with the power of top_signoff_1c (flow/ir_probe.tcl): old grid 11.03% (OpenROAD's solver) and 15.76% (the router's) against sign-off's 11.43%; taken grid (dense M5 and M6 in column and channels; thin M7 every 5.4 um; M8 and M9 every 5.556 um; straps over the macros) 1.38% and 1.55% against 1.6% (runs/top_pdn_1.rst)
+top_pdn_1,ecr_top,grid probe,,,,,,,,drop probes of redrawn grids on the final DEF of top_route_2 with the power of top_signoff_1c, which leaves out the engines (flow/ir_probe.tcl): old grid 11.03% (OpenROAD's solver) and 15.76% (the router's) against sign-off's 11.43%; taken grid (dense M5 and M6 in column and channels; thin M7 every 5.4 um; M8 and M9 every 5.556 um; straps over the macros) 1.38% and 1.55% against 1.6% (runs/top_pdn_1.rst)
 top_cts_19,ecr_top,cts,-489.2,-160984.1,-128.5,,,30112.7,160125,new grid (34fbf6a) with reset synchronizers whose two flops cleared at once from the pin (not taken): crossings 8 of 10 on the CTS DEF (the pin reached 10560 registers through the flops' clear; a chain ended on a synchronizer's first stage); structure 7 of 7 with the unread inputs listed; the route (top_route_4) was stopped in detailed routing with global overflow of 31588 tracks against about 14000 for top_route_2
 top_cts_20,ecr_top,cts,-274.4,-206691.3,-116.7,,,30691.4,166856,fully synchronous reset synchronizers and the stitch fix (5b836d9), test-mode bypass left to synthesis (not taken): crossings 9 of 10 (synthesis merged the bypass into an OA222 with the pin on two inputs, which case analysis does not cut); structure 7 of 7; its route (top_route_5) was stopped after global routing: 14% of the die above what detailed routing can fill and 1256 gcell edges short (10% and 17 for top_route_2)
 top_cts_21,ecr_top,cts,-1348.7,-270200.1,-396.9,,,30397.5,165921,966c8f6 (bypass through its own AND gate): crossings 10 of 10 on the CTS DEF; worst paths from rdat_ready into the merge through about 50 buffers strung round the east end (the estimates lead wires round layers closed by the denser grid in the east channel)
 top_route_7,ecr_top,route,-1346.4,-714857.4,-458.9,54467,183306,,,first pass to GDS of 966c8f6 (top_cts_21) with the new grid: global overflow 54467 tracks (15% of the die above what detailed routing can fill); WNS/TNS/hold from the repair on global routes; detailed routing stopped after 4 rounds (DETAILED_ROUTE_END_ITERATION=4; 670528 violations before the first round and not converging in the uncapped runs top_route_4 to top_route_6) with 183306 violations; kept with ROUTE_KEEP_OPEN=1; extraction found 13153 faults
 engine_signoff_4,ecr_engine,sign-off,,,,,,9067.6,,whole run (--record -j 2) on the engine layout rebuilt this session, with the top RTL of 966c8f6 in its bench: SIGNOFF FAIL, 26 passed (slack 72 of 72, drc, lvs, ir, equiv, crossings, mutants, sdc among them); goals open (segment_cycles 107); gatesim 10 of 20: the final netlist from random start seed1 fails on the top RTL's job-beat assertion in the two unreset edges before the synchronized reset (guard fixed after it)
 top_cts_22,ecr_top,cts,-412.2,-198370.5,-109.4,,,30818.7,168569,rebuild at 8 threads on a new machine of the RTL of 6dc6d0d (engine rebuilt first): worst the capture clock gate's enable (its register 1 ns later on the tree than the gate) and descriptor inputs into the tracker's free lists; global route 55196 tracks over (15.8% of the die above 100%)
-top_pdn_2,ecr_top,grid probe,,,,33587,,,,every other M5 pair removed in channels 1 to 3 and east on top_cts_22's floorplan (6 threads; runs/top_pdn_2.rst): global overflow 33587 against 55196; drop probe with a vectorless power table 2.56% against 1.27% for the taken grid (5.18% with two of three pairs removed); not taken
+top_pdn_2,ecr_top,grid probe,,,,33587,,,,every other M5 pair removed in channels 1 to 3 and east on top_cts_22's floorplan (6 threads; runs/top_pdn_2.rst): global overflow 33587 against 55196; drop probe with a vectorless power table, which leaves out the engines (their Liberty views carry no power), 2.56% against 1.27% for the taken grid (5.18% with two of three pairs removed); not taken
 top_cts_23,ecr_top,cts,-488.8,-192361.9,-118.4,75640,,30809.0,170078,RTL of 6e2f6cc (reset and TAP fixes; tracker deadline; pins in the documented order with clk at the middle of the west edge; 8 threads): worst the core reset synchronizer in the column to rdat_valid on the east edge (the port gate added by b783919); global route 75640 tracks over (14.6% of the die above 100%); detailed routing stopped in its second round for the RTL fix of a6036d6
 top_cts_24,ecr_top,cts,-481.5,-228612.3,-346.5,94190,,30823.5,169526,RTL of cc8d730 (the east end's own reset synchronizer; 8 threads): worst rdat_ready into the merge's output clock gate; the column's core reset into channel 3's local reset registers at -360 ps; global route 94190 tracks over (19.0% of the die above 100%)
 top_route_8,ecr_top,route,,,,94190,297761,,,first pass to GDS of cc8d730 (top_cts_24; DETAILED_ROUTE_END_ITERATION=4, ROUTE_KEEP_OPEN=1): 297761 violations after four rounds, not converging; the pin-order file passes; the hand-off SDC of all 12 mode and corner pairs fails in the open timer (pclk and scan_clk reach no register upright through the test clock multiplexer's gates)
@@ -131,13 +131,15 @@ engine_gatesim_5,ecr_engine,gate-level simulation,,,,,,,,sign-off --only gatesim
 top_scan_4,ecr_top,scan shift,,,,,,,,final top netlist of top_route_8 with the engine's routed netlist (chains of the engine taken from its views): 40 of 40 chains traced and shifted (tests/scan)
 top_gate_mbist_4,ecr_top,gate-level MBIST,,,,,,,,final top netlist of top_route_8 with the routed engine netlist: 12 of 12 (RTL, RTL top with the engine netlist, final top netlist; clean and planted faults reported by macro and address)
 top_xcheck_6,ecr_top,unknown-value check,,,,,,,,final top and engine netlists of top_route_8: 6 of 6
-top_power_8,ecr_top,sign-off power and drop,,,,,,,,--only power,ir on top_route_8 (-j 2): power 5 of 5 at 446 mW; drop 2.19% on VDD at context bank 0 and 1.69% on VSS at a clock buffer in channel 1, against 1.6% (open)
+top_power_8,ecr_top,sign-off power and drop,,,,,,,,--only power,ir on top_route_8 (-j 2): power 5 of 5 at 446 mW with engine_signoff_5 on that machine (its power check's notes were not kept; 283 mW above top_route_9's run without the engine's, about four engines); drop 2.19% on VDD at context bank 0 and 1.69% on VSS at a clock buffer in channel 1, against 1.6% (open)
 top_mutants_9,ecr_top,mutants,,,,,,,,CI dry run on a clean clone of 3f9d718 with an empty HOME: coverage 3 of 3; mutants 25 of 30 over all logic (83.3%; 2 more proved equivalent) and 15 of 20 in control logic, new survivors in the tracker's sreq_held input and the survivor-deadline comparator
 top_views_8,ecr_top,hand-off views,,,,,,,,make views on top_route_8 with b8d187a: pin-order file passes the integration notes' order; 12 of 12 mode and corner SDC files written and loaded on their own (make check-view-sdc); engine: 12 of 12 (engine views of this session)
 engine_flow_7,ecr_engine,final,8.6,0.0,9.0,,0,8974.3,60602,engine rebuilt from committed files at 4a4cc5c on a new machine (make views LEVEL=ecr_engine PNR_THREADS=8; about 3 minutes to GDS); detailed route clean after five rounds; cell count and area equal those of engine_signoff_5; stage report with the flow's SDC
 top_cts_25,ecr_top,cts,-494.8,-174834.8,-216.6,18081,,30927.1,170582,RTL of 4a66de0 (the abandon fix; 8 threads; stage report at 4_cts): worst engine 3's ingress channel 2 stall register into channel 0's data clock gate; 11568 hold buffers and no room for more; global route 18081 tracks over (9.1% of the die above 100%) and -1132.3 ps setup after its repair
-top_route_9,ecr_top,route,-538.7,,-362.5,18081,29271,30931,,first pass to GDS of 4a66de0 (top_cts_25; DETAILED_ROUTE_END_ITERATION=10 and ROUTE_KEEP_OPEN=1): 29267 violations after four rounds and no better wiring in six more; 15 nets open; WNS and hold from sign-off's slack at SS in func; runs/top_route_9.rst
+top_route_9,ecr_top,route,-538.7,,-362.5,18081,29271,30931,,first pass to GDS of 4a66de0 (top_cts_25; DETAILED_ROUTE_END_ITERATION=10 and ROUTE_KEEP_OPEN=1): 29267 violations after four rounds and no better wiring in six more; 15 nets open; WNS and hold from sign-off's slack at SS in func; its groups' power (162.76 mW) and drop left out the engines, see top_power_9; runs/top_route_9.rst
 top_scan_5,ecr_top,scan shift,,,,,,,,final top netlist of top_route_9 with the engine's routed netlist (chains of the engine from its views): 40 of 40 chains traced and shifted (tests/scan)
 top_gate_mbist_5,ecr_top,gate-level MBIST,,,,,,,,final top netlist of top_route_9 with the routed engine netlist: 12 of 12 (clean and planted faults reported by macro and address)
 top_xcheck_7,ecr_top,unknown-value check,,,,,,,,final top and engine netlists of top_route_9: 7 of 7
 top_views_9,ecr_top,hand-off views,,,,,,,,make views on top_route_9: pin-order file passes the integration notes' order; 12 of 12 mode and corner SDC files of each level written and loaded on their own (make check-view-sdc)
+engine_signoff_6,ecr_engine,sign-off,37.0,,8.6,,0,8974.3,,whole run (--record -j 3) of engine_flow_7 with the top RTL of 4a66de0 in its bench, on the machine and build of top_route_9: SIGNOFF OPEN, 27 passed, only the throughput goal open (segment_cycles 108, 3456); gatesim 20 of 20; power 68.52 mW; drop 0.63% VDD and 0.60% VSS; mutants 26 of 30 and control 17 of 20 (runs/engine_signoff_6.rst)
+top_power_9,ecr_top,sign-off power and drop,,,,,,,,--only power,ir,levels on top_route_9 after engine_signoff_6 on the same machine (-j 2): power 5 of 5 at 436.85 mW with each engine counted at its own run's 68.52 mW; drop 2.17% on VDD and 2.18% on VSS against 1.6% (open); levels open (the engine run is open on its goal); own check with the engine: 3.49% and 3.48% at 1.25 times peak against 3% (runs/top_power_9.rst)

@@ -105,7 +105,10 @@ Excerpts of the verdicts::
             fail opens: 15 of 173236 signal nets open
     figures: wire_length_um=2.7082e+06
 
-The drop on VSS reads 1.42% and passes. Power is 162.76 mW on the workload run of this bench. Against
+The power (162.76 mW) and drop (VSS 1.42%) of this group leave out the four engines: no engine run was on the
+machine, so the power check took ecr_engine from its Liberty view, which carries no power (its note says so,
+and its table lists u_engine0 to u_engine3 at 0 W). With the engine's run the same layout reads 436.85 mW
+and 2.17% on VDD and 2.18% on VSS, both open (``top_power_9``, runs/top_power_9.rst). Against
 top_route_8, the slack check passes 68 items rather than 55, 682 pins rather than 1,484 exceed the slew
 limit at SS, and 15 nets rather than 39 lack parasitics. Gate-level simulation passes 24 of 24 at the top
 for the first time. The routing check fails on the router's own faults, listed in its violations file.
