@@ -289,7 +289,7 @@ records.
      - ``top_route_2``, ``top_route_3``
      - open
    * - L-4
-     - The top's grid that meets the drop from the bumps (probe 1.4 to 1.6% against 1.6%) needs M5 pairs
+     - The top's grid that meets the drop from the bumps (probe 1.4 to 1.6% against 1.6%, with the engines' power left out) needs M5 pairs
        every 1.8 um and M6 pairs every 2.7 um in the column and the channels, because the drop lies at
        clock buffer clusters in the channels and at the macros. In the 12 um channels that takes about
        a fifth of M5 and more than a quarter of M6, where the lanes and the spine band's routes cross.
@@ -298,7 +298,7 @@ records.
        buffers (``top_cts_21``, -1,349 ps).
      - serious
      - None yet. Every other M5 pair taken out of channels 1 to 3 and the east channel cut the overflow
-       from 55,196 to 33,587 tracks but doubled the drop in a probe (1.27% to 2.56%, ``top_pdn_2``), so
+       from 55,196 to 33,587 tracks but doubled the drop in a probe (1.27% to 2.56%, ``top_pdn_2``, the engines' power left out), so
        the channels keep their density and the demand there has to fall instead: fewer cells or wires
        per channel, or clock buffers spread out.
      - ``top_pdn_1``, ``top_pdn_2``, ``top_cts_21``, ``top_route_6``

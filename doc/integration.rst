@@ -473,9 +473,8 @@ higher. The method is a linear scaling of drop with power, and it has three weak
 A restated figure is therefore an estimate. A power run over the window in which all engines decode
 would remove the second weakness, and its figure can be given as ``PEAK_MW``.
 
-On the engine's present DEF, with the drop from the sign-off report of an ``ir`` run on that DEF (its
-power, 63.6 mW, read from the solver's log beside the report, because that run has no power check of
-its own), the checks give:
+On the engine's DEF of ``engine_flow_7``, with the drop and power of its whole sign-off run
+``engine_signoff_6`` (68.52 mW), the checks give:
 
 .. list-table::
    :header-rows: 1
@@ -485,26 +484,27 @@ its own), the checks give:
      - figure
      - target
    * - Vt mix
-     - SLVT 2,517 of 60,427 logic cells (4.2%), 4.3% with taps, fill and decap
+     - SLVT 2,845 of 60,602 logic cells (4.7%), 4.8% with taps, fill and decap
      - at most 32%
    * - routing layers
-     - signal wires on M1 to M6 (3,097 nets on M6), supply wires on M1 to M6
+     - signal wires on M1 to M6 (3,064 nets on M6), supply wires on M1 to M6
      - M1 to M6
    * - spine band
      - 0 of the 1,125 band tracks taken by signal wires, 32 by the three strap pairs
      - none but the strap pairs
    * - static drop, VDD
-     - 0.49% measured, 0.62% at 1.25 times peak
+     - 0.63% measured, 0.78% at 1.25 times peak
      - 3% with the top's drop, of which the engine's share is 1.0%
    * - static drop, VSS
-     - 0.87% measured, 1.09% at 1.25 times peak
+     - 0.60% measured, 0.76% at 1.25 times peak
      - 3% with the top's drop, of which the engine's share is 1.0%
 
-All pass, but the VSS drop of the engine lies above its share, so the top has 1.91% left on VSS where the
-specification gives it 2.0% (sign-off's own limit of 0.8% at the run's power fails on the same figure).
-The top had no routed DEF when the checks were written, so they have not been run on it. They take
-``build/flow/ecr_top/final/ecr_top.def`` once it exists, with the engine's LEF for its outline, the
-engine's DEF for the Vt mix of the whole block, and the engine's sign-off report for the drop.
+All pass. At the top only the drop has been checked, on the unfinished route of ``top_route_9`` with the
+top's power and ir run ``top_power_9`` (436.85 mW, each engine copy at its own run's 68.52 mW): the top's
+2.17% on VDD and 2.18% on VSS are 2.71% and 2.73% at 1.25 times peak, and with the engine's figures
+3.49% and 3.48%, against 3%, so the check fails. A top run whose power check took the engines from their
+Liberty views, as one made without the engine's run under ``build/signoff`` does, is refused. The Vt mix,
+layers and band have not been run on the top's final DEF.
 
 ``make check-targets-cases`` runs the bad inputs in ``tests/cases/targets``, each of which must fail with
 its own message: an engine DEF with 50% SLVT cells, a signal wire on M7 and a signal wire in the band, a
