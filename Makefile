@@ -139,7 +139,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
 
 # ROUTE_KEEP_OPEN=1 finishes a route that left nets open, from the database that the route hook
-# kept, so that a first pass reaches GDS and sign-off however dirty. CI never sets it.
+# kept, so that the layout reaches GDS and sign-off however dirty. make signoff sets it and lists
+# such a route as a failure; CI never sets it.
 $(RESULTS)/5_route.odb: $(STAMPS)/route.inputs
 	rm -f $(RESULTS)/5_2_route_open.odb
 	$(ORFS) do-route || { test "$(ROUTE_KEEP_OPEN)" = 1 && test -f $(RESULTS)/5_2_route_open.odb \
@@ -338,23 +339,13 @@ model:
 	bash model/murphi/run.sh
 
 # Both levels to their views, the sign-off command on each, then the project's own checks on the
-# final netlists and layouts. Every step runs; the target fails if any of them failed.
-FINAL_TOP := $(ROOT)/build/flow/ecr_top/orfs/results/asap7/ecr_top/base/6_final.v
-FINAL_ENGINE := $(ROOT)/build/flow/ecr_engine/orfs/results/asap7/ecr_engine/base/6_final.v
+# final netlists and layouts (scripts/signoff_all.sh): every step runs once its inputs exist, a route
+# left open goes on as it stands and is listed, and the target fails unless both levels pass.
+# The sign-off command's cores a level are pinned: the top's lvs and rtl checks took 17 and 31 GB.
+SIGNOFF_JOBS_ENGINE ?= 3
+SIGNOFF_JOBS_TOP ?= 2
 signoff:
-	$(MAKE) views LEVEL=ecr_engine
-	$(MAKE) views LEVEL=ecr_top
-	@failed=""; \
-	signoff run signoff/ecr_engine.toml || failed="$$failed sign-off:ecr_engine"; \
-	signoff run signoff/ecr_top.toml || failed="$$failed sign-off:ecr_top"; \
-	$(MAKE) check-targets LEVEL=ecr_engine || failed="$$failed check-targets:ecr_engine"; \
-	$(MAKE) check-targets LEVEL=ecr_top || failed="$$failed check-targets:ecr_top"; \
-	$(MAKE) flat-timing || failed="$$failed flat-timing"; \
-	bash tests/scan/run.sh $(FINAL_ENGINE) $(ROOT)/build/flow/ecr_engine/chains.txt || failed="$$failed scan:ecr_engine"; \
-	bash tests/scan/run.sh $(FINAL_TOP) $(FINAL_ENGINE) $(ROOT)/build/flow/ecr_top/chains.txt || failed="$$failed scan:ecr_top"; \
-	bash tests/xcheck/run.sh --top-netlist $(FINAL_TOP) --engine-netlist $(FINAL_ENGINE) || failed="$$failed xcheck"; \
-	bash tests/gate_mbist/run.sh --top-netlist $(FINAL_TOP) --engine-netlist $(FINAL_ENGINE) || failed="$$failed gate-mbist"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	MAKE="$(MAKE)" SIGNOFF_JOBS_ENGINE=$(SIGNOFF_JOBS_ENGINE) SIGNOFF_JOBS_TOP=$(SIGNOFF_JOBS_TOP) bash scripts/signoff_all.sh
 
 # layout checks of the last stage for CI: make layout-check STAGE=5_route
 layout-check:

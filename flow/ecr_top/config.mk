@@ -53,6 +53,10 @@ export FASTROUTE_TCL = $(ECR_FLOW)/ecr_top/fastroute.tcl
 # Global routing ends with some gcell edges short of tracks (runs/top_route_1.rst), and detailed
 # routing takes the rest, so the global route is allowed to end with congestion.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Detailed routing stops after ten rounds. In top_route_9 its violations fell from 89,447 to 29,267 in
+# four rounds, and the next six found no better set of wires, so the route did not converge; more
+# rounds cost hours and leave the same faults. The route is then judged as it stands.
+export DETAILED_ROUTE_END_ITERATION = 10
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
