@@ -14,8 +14,8 @@ step                            start         result
 ecr_engine views                10:26         made (from the earlier call)
 ecr_engine sign-off, -j 3       10:26         SIGNOFF OPEN after 2 h 8 min: 28 passed, goals open
 ecr_top views, beside it        10:26         made at 12:21 (1 h 55 min), with the route kept open
-ecr_top sign-off, -j 2          12:34         no verdict: ended with the session (below)
-own checks                                    not reached
+ecr_top sign-off, -j 2          12:34         no verdict: killed at 15:34, exit 137 (below)
+own checks                      15:34         stopped by hand at 15:43 (below)
 =============================== ============= ===================================================
 
 The engine
@@ -53,9 +53,13 @@ that allows connection faults, and taken to GDS and views. The target listed it:
 The top's sign-off
 ------------------
 
-``signoff run signoff/ecr_top.toml -j 2``, started at 12:34 by the target, had reported these groups when
-the record was written at 15:15 (2 h 41 min in); it was still running its timing, drc, gatesim, lvs and
-remaining groups, and it ended with the session, before its verdict::
+``signoff run signoff/ecr_top.toml -j 2``, started at 12:34 by the target, had reported the groups below
+by 15:10. At 15:10 a second ``make signoff`` was started by mistake in the same checkout (``make -n
+signoff``, which runs the recipe because it calls make). It deleted the first run's logs under
+build/signoff_logs and started a second engine sign-off, which emptied build/signoff/ecr_engine, beside
+the top's run. It was stopped at once, but its engine run went on until about 15:34. The memory in use
+rose to 45.2 GB at 15:32, and at 15:34 the top's run ended with exit 137 (killed), without a verdict or
+report.json. The groups it had reported, from its log as read at 15:10::
 
     PASS  lock         2 of 2 items passed, 0 s
     OPEN  size         1 of 2 items passed, 95 s
@@ -82,12 +86,18 @@ against 108,000 (ecr_top:size). Both are open on their pending rows, so they do 
 
 Not run or not finished: the top's timing groups (slack, electrical, parasitics, sdc, clocks,
 constrained, exceptions, corners), drc, lvs, routing, macros, gatesim, coverage, mutants, goals and
-levels had not reported, and make signoff's own checks (target checks, flat timing, scan shift, the
-unknown-value check and gate-level MBIST) were not reached.
+levels had not reported. After the kill, the target went on to its own checks, which then read an
+emptied engine report: check-targets failed for both levels on "no sign-off report with static drop and
+power for ecr_engine", and flat timing had reported the slow corner's four modes (func setup -551.4 ps,
+hold -368.3 ps, 119 unconstrained endpoints) when the target was stopped by hand at 15:43, to land.
+These own-check results are not a judgement of the layout; the scan shift, unknown-value and gate-level
+MBIST checks did not run. The build's engine report has to be made again (``signoff run
+signoff/ecr_engine.toml -j 3``) before the top's power, ir and levels checks can be run.
 
 Memory
 ------
 
 The machine's memory in use, sampled once a minute, peaked at 48.2 GB of 48.3 GB at 12:56, in the top's
-run, four minutes before its rtl check reported its reader killed. While the engine's sign-off ran beside
+run, four minutes before its rtl check reported its reader killed, and again 45.2 GB at 15:32 with
+the mistaken second engine run beside it. While the engine's sign-off ran beside
 the top's layout, the two used at most 19.2 GB together.

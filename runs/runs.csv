@@ -145,4 +145,4 @@ engine_signoff_6,ecr_engine,sign-off,37.0,,8.6,,0,8974.3,,whole run (--record -j
 top_power_9,ecr_top,sign-off power and drop,,,,,,,,--only power,ir,levels on top_route_9 after engine_signoff_6 on the same machine (-j 2): power 5 of 5 at 436.85 mW with each engine counted at its own run's 68.52 mW; drop 2.17% on VDD and 2.18% on VSS against 1.6% (open); levels open (the engine run is open on its goal); own check with the engine: 3.49% and 3.48% at 1.25 times peak against 3% (runs/top_power_9.rst)
 make_signoff_1_engine,ecr_engine,sign-off,37.0,,8.6,,0,8974.3,53314,make signoff at b399113 from an empty build folder: the engine's whole run (-j 3) beside the top's layout; SIGNOFF OPEN in 2 h 8 min with 28 passed and only the throughput goal open (segment cost 3456); every figure of engine_signoff_6 again; mutants 26 of 30 and 17 of 20
 make_signoff_1_top,ecr_top,route,,,,,29271,,131866,make signoff at b399113: the top's layout with detailed routing stopped after ten rounds by the flow configuration; 29271 violations and nets left open as in top_route_9 round by round; kept as it stands to GDS and views and listed by make signoff as route:ecr_top
-make_signoff_1_top_signoff,ecr_top,sign-off,,,,,,,,make signoff at b399113 (-j 2): no verdict when the session ended after 2 h 41 min; lock design bench structure equiv placement grid crossings power pass; ir open at 2.17% VDD and 2.18% VSS (top_power_9's figures); size open at 1.3165e+05 cells; rtl not decided (reader killed when the machine ran out of memory at about 48 GB); timing drc lvs routing gatesim and the rest not reported; own checks not reached
+make_signoff_1_top_signoff,ecr_top,sign-off,,,,,,,,make signoff at b399113 (-j 2): no verdict: killed (exit 137) at 15:34 after a mistaken second make signoff ran an engine sign-off beside it; lock design bench structure equiv placement grid crossings power pass; ir open at 2.17% VDD and 2.18% VSS (top_power_9's figures); size open at 1.3165e+05 cells; rtl not decided (reader killed when the machine ran out of memory at about 48 GB); timing drc lvs routing gatesim and the rest not reported; own checks not reached
