@@ -55,7 +55,7 @@ RTL_FILES := $(shell $(PYTHON) scripts/design_files.py $(DESIGN_JSON) rtl)
 FLOW_SDC := $(ROOT)/constraints/$(LEVEL)/flow.sdc
 CONSTRAINT_FILES := $(wildcard constraints/$(LEVEL)/*.sdc)
 
-.PHONY: synth floorplan place cts route finish views bench model signoff check-floorplan placed-def routed-def report picture netlist equiv layout-check FORCE
+.PHONY: synth floorplan place cts route finish views bench model signoff check-signoff-all check-floorplan placed-def routed-def report picture netlist equiv layout-check FORCE
 
 # ---------------------------------------------------------------------------------------------
 # Content stamps: a stage reruns only when the content of its inputs has changed. Each stamp
@@ -346,6 +346,11 @@ SIGNOFF_JOBS_ENGINE ?= 3
 SIGNOFF_JOBS_TOP ?= 2
 signoff:
 	MAKE="$(MAKE)" SIGNOFF_JOBS_ENGINE=$(SIGNOFF_JOBS_ENGINE) SIGNOFF_JOBS_TOP=$(SIGNOFF_JOBS_TOP) bash scripts/signoff_all.sh
+
+# make signoff's script against stand-ins of the sign-off command, make and the own checks, with
+# verdict lines in the command's format: a passing pair, an open level and a level with no verdict
+check-signoff-all:
+	bash tests/signoff_all/run.sh
 
 # layout checks of the last stage for CI: make layout-check STAGE=5_route
 layout-check:

@@ -63,7 +63,9 @@ read_signoff() {
   verdicts[$level]=${line:-"no verdict (exit $rc, see $log)"}
   echo "$level: ${verdicts[$level]} (log $log)"
   grep -E '^(OPEN|FAIL) ' "$log" | sed "s/^/  $level: /" || true
-  if [ "$line" != "SIGNOFF PASS" ]; then
+  # The verdict line is 'SIGNOFF <verdict> <name>', then ' (not signed off)' for any verdict but
+  # PASS, then ': ' and the counts; the level passed only where it starts 'SIGNOFF PASS '.
+  if [[ "$line" != "SIGNOFF PASS "* ]]; then
     fail "sign-off:$level (${verdicts[$level]})"
   fi
 }
