@@ -651,7 +651,8 @@ of completions delays it further. A testbench keeps traffic out of that window w
 
 When ``DEADLINE`` passes and an original read of the slot is still outstanding, every such shard becomes
 an erasure. A read counts as issued once the block has queued it for ``sreq``, so time that it then
-waits for ``sreq_ready`` counts against ``DEADLINE`` and ``ABANDON``. With ``sreq_ready`` held low for
+waits for ``sreq_ready`` counts against ``DEADLINE`` and ``ABANDON``. A queued read is offered on ``sreq``
+within two cycles, unless reads queued before it still wait there. With ``sreq_ready`` held low for
 longer than ``DEADLINE``, the slot's outstanding original reads become erasures, a waiting one included.
 
 The survivors of the current segment set have a ``DEADLINE`` of their own, which measures the transport
@@ -705,8 +706,8 @@ taken on ``rdat``.
      - The shard counts as delivered by its own read, and its row is taken out of the decode. The set's
        erasure mask and survivors stay as they were claimed. If no erased shard of the range is left, the
        landing set is cleared, no data of the read appears on ``rdat``, and the record has status 0 with
-       the shard's rebuilt and superseded bits at 0. The survivor reads already issued still complete and
-       are absorbed.
+       the shard's rebuilt and superseded bits at 0. Reads of the set are then as the row on a completion
+       that ends the reads of a set gives.
    * - Late shard after the commit
      - The shard is rebuilt in every segment of the range. Its completion is absorbed, and the record has
        its rebuilt bit at 1 and its superseded bit as section Data out and records gives.
@@ -733,6 +734,11 @@ taken on ``rdat``.
      - No further reads or decodes are started for the parent read, and its uncommitted set is cleared.
        Decodes already committed finish, and their data beats are sent. The record, status 1, follows
        them, with the committed shards in its rebuilt bitmap. Outstanding reads complete and are absorbed.
+   * - A completion that ends or replaces the reads of a set (a late shard before the commit that leaves
+       no erased shard, a new erasure, the fifth erasure) against the reads of that set
+     - A completion acts on the tracker from the fourth cycle after it is taken on ``scpl``, so a read of a
+       set that it ends can still be issued until then. Every issued read still leaves on ``sreq``,
+       possibly after the record, and completes and is absorbed.
    * - APB rewrite of a matrix entry against a lookup of its mask
      - A lookup gets the whole old entry, the whole new entry, or a miss, never a mix. From the first
        ``MTX_COEF`` write until the ``MTX_TAG`` write has reached the macros, lookups of the old mask miss.
