@@ -14,7 +14,7 @@ step                            start         result
 ecr_engine views                20:18         made at 20:42 (24 min)
 ecr_engine sign-off, -j 3       20:42         SIGNOFF OPEN at 22:47 (2 h 5 min): 28 passed, goals open
 ecr_top views, beside it        20:42         made at 22:39 (1 h 57 min), with the route kept open
-ecr_top sign-off, -j 2          22:47         no verdict by 01:39, when this record was
+ecr_top sign-off, -j 2          22:47         no verdict by 02:03, when this record was
                                               written; the run went on (below)
 own checks                      not reached   the target waits for the top's sign-off
 =============================== ============= ===================================================
@@ -93,6 +93,17 @@ Excerpt of build/signoff_logs/ecr_top.log, reasons of the pending rows cut::
             fail drop/VDD: 2.17 % (at most 1.6), 15.2 mV at _191351_ (88.02, 31.59) [open: ...]
             fail drop/VSS: 2.1821 % (at most 1.6), 15.3 mV at clkbuf_leaf_148__049694_ (695.79, 3.24) [open: ...]
 
+By 02:03 (3 h 15 min) three more groups had reported::
+
+    PASS  bench        18 of 18 items passed, 10424 s
+    PASS  coverage     3 of 3 items passed, 10894 s
+    OPEN  lvs          5 of 7 items passed, 11287 s
+            fail shorts: 538 shorts: VDD to VSS to _003787_ to _004671_, net36468 to rdat_data[152], ... and 533 more [open: ...]
+            fail opens: 13 of 173238 nets open: net35734 (...), net13574 (...), clknet_0__051126_ (...), ...
+
+The shorts and opens are those of the route left open (298 shorts and 12 opens on top_route_2's
+unfinished route).
+
 Power and drop are top_power_9's and make_signoff_1's to the instance and coordinate, with the engines
 counted from this run's engine report. The size check counts the same 1.3165e+05 cells. The rtl check
 did not decide: its reader, read_slang, was killed by the kernel when the machine ran out of memory (the
@@ -100,7 +111,7 @@ kernel log names yosys.bin with 36.9 GB resident, at about 00:29), as in make_si
 fallback reader cannot parse the package's assignment pattern. These three are open on their rows in
 signoff/pending, so they do not fail the run by themselves.
 
-Not reported by 01:39: lvs, macros, routing, drc, bench, coverage, mutants, gatesim, the timing groups
+Not reported by 02:03: macros, routing, drc, mutants, gatesim, the timing groups
 (slack, electrical, parasitics, corners, sdc, clocks, constrained, exceptions), goals and levels. The
 verdict of the top and the target's summary are therefore not known from this run.
 

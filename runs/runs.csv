@@ -148,4 +148,4 @@ make_signoff_1_top,ecr_top,route,,,,,29271,,131866,make signoff at b399113: the 
 make_signoff_1_top_signoff,ecr_top,sign-off,,,,,,,,make signoff at b399113 (-j 2): no verdict: killed (exit 137) at 15:34 after a mistaken second make signoff ran an engine sign-off beside it; lock design bench structure equiv placement grid crossings power pass; ir open at 2.17% VDD and 2.18% VSS (top_power_9's figures); size open at 1.3165e+05 cells; rtl not decided (reader killed when the machine ran out of memory at about 48 GB); timing drc lvs routing gatesim and the rest not reported; own checks not reached
 make_signoff_2_engine,ecr_engine,sign-off,37.0,,8.6,,0,8974.3,53314,make signoff at 1b380ed from an empty build folder with the engine's views made by the target (24 min): the engine's whole run (-j 3) beside the top's layout; SIGNOFF OPEN in 2 h 5 min with 28 passed and only the throughput goal open (segment cost 3456); every figure of runs/signoff.csv again; mutants 26 of 30 and 17 of 20; listed by the target as sign-off:ecr_engine with its verdict line
 make_signoff_2_top,ecr_top,route,,,,,29271,,131866,make signoff at 1b380ed: the top's layout (1 h 57 min) with detailed routing stopped after ten rounds; 29271 violations and nets left open as in top_route_9 and make_signoff_1 round by round; kept as it stands to GDS and views and listed by the target as route:ecr_top
-make_signoff_2_top_signoff,ecr_top,sign-off,,,,,,,,make signoff at 1b380ed (-j 2) alone on the machine: no verdict on record; after 2 h 51 min lock structure design placement grid equiv power crossings pass; ir open at 2.17% VDD and 2.18% VSS; size open at 1.3165e+05 cells; rtl not decided (reader killed when the machine ran out of memory at 45.3 GB in use); timing lvs drc routing macros bench coverage mutants gatesim goals levels not yet reported; own checks not reached
+make_signoff_2_top_signoff,ecr_top,sign-off,,,,,,,,make signoff at 1b380ed (-j 2) alone on the machine: no verdict on record; after 3 h 15 min lock structure design placement grid equiv power crossings bench coverage pass; lvs open on 538 shorts and 13 open nets of the open route; ir open at 2.17% VDD and 2.18% VSS; size open at 1.3165e+05 cells; rtl not decided (reader killed when the machine ran out of memory at 45.3 GB in use); timing drc routing macros mutants gatesim goals levels not yet reported; own checks not reached
