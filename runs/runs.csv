@@ -148,4 +148,7 @@ make_signoff_1_top,ecr_top,route,,,,,29271,,131866,make signoff at b399113: the 
 make_signoff_1_top_signoff,ecr_top,sign-off,,,,,,,,make signoff at b399113 (-j 2): no verdict: killed (exit 137) at 15:34 after a mistaken second make signoff ran an engine sign-off beside it; lock design bench structure equiv placement grid crossings power pass; ir open at 2.17% VDD and 2.18% VSS (top_power_9's figures); size open at 1.3165e+05 cells; rtl not decided (reader killed when the machine ran out of memory at about 48 GB); timing drc lvs routing gatesim and the rest not reported; own checks not reached
 make_signoff_2_engine,ecr_engine,sign-off,37.0,,8.6,,0,8974.3,53314,make signoff at 1b380ed from an empty build folder with the engine's views made by the target (24 min): the engine's whole run (-j 3) beside the top's layout; SIGNOFF OPEN in 2 h 5 min with 28 passed and only the throughput goal open (segment cost 3456); every figure of runs/signoff.csv again; mutants 26 of 30 and 17 of 20; listed by the target as sign-off:ecr_engine with its verdict line
 make_signoff_2_top,ecr_top,route,,,,,29271,,131866,make signoff at 1b380ed: the top's layout (1 h 57 min) with detailed routing stopped after ten rounds; 29271 violations and nets left open as in top_route_9 and make_signoff_1 round by round; kept as it stands to GDS and views and listed by the target as route:ecr_top
-make_signoff_2_top_signoff,ecr_top,sign-off,,,,,,,,make signoff at 1b380ed (-j 2) alone on the machine: no verdict on record; after 3 h 15 min lock structure design placement grid equiv power crossings bench coverage pass; lvs open on 538 shorts and 13 open nets of the open route; ir open at 2.17% VDD and 2.18% VSS; size open at 1.3165e+05 cells; rtl not decided (reader killed when the machine ran out of memory at 45.3 GB in use); timing drc routing macros mutants gatesim goals levels not yet reported; own checks not reached
+make_signoff_2_top_signoff,ecr_top,sign-off,,,,,,,,make signoff at 1b380ed (-j 2) alone on the machine: no verdict; ended unfinished with the machine's session (last line 3 h 7 min in); by then lock structure design placement grid equiv power crossings bench coverage pass; lvs open on 538 shorts and 13 open nets of the open route; ir open at 2.17% VDD and 2.18% VSS; size open at 1.3165e+05 cells; rtl not decided (reader killed when the machine ran out of memory at 45.3 GB in use); timing drc routing macros mutants gatesim goals levels not yet reported; own checks not reached
+make_signoff_2_top_signoff_b,ecr_top,sign-off,-538.7,,-563.3,,,,,the top's whole sign-off taken on by hand on make_signoff_2's build (-j 3) alone on the machine: no verdict; stopped after 5 h 18 min; lock structure design placement equiv crossings grid power bench coverage macros corners gatesim pass; size ir parasitics electrical slack lvs open with the first run's and top_route_9's figures; rtl not decided (reader killed at 30.8 GB); sdc clocks constrained exceptions routing drc mutants goals levels not reported (drc 81 of 346 windows; timing audit 1,213 of 2137 ports in func at SS)
+make_signoff_2_flat,ecr_top,flat timing,-551.4,-580889.0,-368.3,,,,,make flat-timing on make_signoff_2's final netlists with four routed engine copies and extracted parasitics: func at SS; FF -231.6 and -363.0; shift at SS -441.6 and -593.8; every mode fails at both corners; 119 unconstrained endpoints in func (177 in shift and capture)
+make_signoff_2_own,ecr_top,own checks,,,,,,,,make signoff's own checks run by hand on make_signoff_2's build: check-targets engine pass; check-targets top fail on the spine band (1575 1546 1269 1836 M6 tracks over u_engine0 to 3 outside their bands) and on the drop (no top report); scan 8 of 8 and 40 of 40; xcheck 6 of 6; gate-level MBIST 12 of 12; flat timing fail
